@@ -1,0 +1,158 @@
+=============
+Design review
+=============
+
+Before design work began, the plan was reviewed by reviewers who had no part
+in it and were given only the requirements and the plan. They worked concrete
+cases through it step by step, in ordinary operation, at its limits with
+errors and mode changes, and against its budgets, and reported only faults
+that they could show with a failing case. The plan was then fixed. Each row
+below gives the failing case, its severity, the fix, and the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - An idle port receives a whole cell in one cycle, followed by two more
+       cells of the same port. Only the next word bypassed the ring, so the
+       other beats were read from macros that kept losing to writes, and the
+       last beat left after 8 cycles (26 in a burst of 20 cells).
+     - Four word-position registers per port, loaded from the broadcast when
+       the arriving beat is the next word of their position. A beat that is
+       next in order never takes the ring path. The arbiter never chooses a
+       port in two consecutive cycles.
+     - ``test=latency``, ``test=workload`` (goal of at most 7 on
+       ``FIGURE return_latency``), tests/unit/return_path_tb.sv,
+       tests/unit/issue_tb.sv
+   * - R2
+     - high
+     - The read-ahead word was held on the macro's read-data pins, which
+       change on every enabled clock, writes included. A word read at one
+       edge and used three edges later was lost when the macro was written
+       in between.
+     - Read data is captured into the word-position register in the cycle
+       after the read. The macro models change read data on every enabled
+       clock, and the design never relies on it holding.
+     - ``test=workload``, ``test=random``, tests/unit/return_path_tb.sv
+   * - R3
+     - high
+     - The cut-through compare failed at the 2^22 wrap of the count, either
+       stalling the port for good or releasing cells that were not stored.
+       It also failed for interleaved packets, a packet cut short, a length
+       of 0, and a core reset alone.
+     - Compare (count - base - k) modulo 2^22 within 1 to 2^21 - 1. The
+       Integration notes bind the write side to whole packets in descriptor
+       order, exact cell counts, padded short packets, and a count that
+       restarts with the core reset. A length of 0 counts as one bad cell.
+     - tests/unit/walker_tb.sv (across the 2^22 wrap), ``test=cut_through``,
+       ``test=core_reset``
+   * - R4
+     - medium
+     - A 64-byte packet's slot was freed after two words, and its unused
+       beats 2 and 3 arrived later and set arrival bits in the reused slot.
+       A later cell in that slot sent old data and a false error.
+     - A slot is freed only when all four beats have arrived and its words
+       have left. The buffer returns all four beats of every read. A beat
+       for a slot that is not allocated is dropped and counted.
+     - ``test=latency`` (short end cells with late unused beats, one with an
+       error, then 64 more cells)
+   * - R5
+     - medium
+     - ``rst_n`` alone with 30 reads outstanding. Sequence numbers restarted
+       at 0 and the old returns filled the slots of new cells.
+     - The minimum length of ``rst_n`` covers the buffer's longest return
+       time R, and beats that arrive in reset are dropped.
+     - ``test=core_reset``
+   * - R6
+     - medium
+     - A synchronizer on ``hresetn`` lost an AHB write made in the first cycle
+       after reset while answering OKAY. A write-progress word sent in the
+       first cycle after ``rst_n`` rose was lost and hung a one-cell
+       cut-through packet.
+     - ``hresetn`` is used as a synchronous reset, so the first address
+       phase is taken. Neighbours send nothing on the core side until three
+       ``clk`` edges after ``rst_n`` rises.
+     - ``test=fabric_reset``, ``test=core_reset``
+   * - R7
+     - medium
+     - Ports and weights programmed, then ``rst_n`` alone in mid-traffic. The
+       core copy of the configuration returned to reset values and no write
+       came to resend it. ``hresetn`` alone gave the reverse.
+     - The ``hclk`` side sends the whole configuration again after every
+       acknowledge, so the core copy follows the registers within one
+       transfer after either reset.
+     - ``test=core_reset``, ``test=fabric_reset``, ``test=reset_sweep``,
+       tests/unit/ahb_cdc_tb.sv
+   * - R8
+     - medium
+     - An early macro clock of 50 ps built at SS is about 30 ps at FF, where
+       the macro hold stays 50 ps, so short macro inputs missed hold by 4 to
+       13 ps. A FIFO macro written from the pins was a port register 50 ps
+       off the mean.
+     - The offset is stated at FF with OCV (35 ps) and applies to the ring
+       macros only. Other macros stay on the register tree with hold repair,
+       and the descriptor inputs are registered before the FIFO. Macro timing
+       figures are marked as estimates.
+     - CTS run (macro against register clock arrival at SS and FF),
+       sign-off run (hold at FF on macro pins, port register skew)
+   * - R9
+     - medium
+     - Over the macro stack only M6 carries horizontal signals, about 1,100
+       usable tracks for 1,064 broadcast bits. A 20 um channel had about 960
+       usable vertical tracks for 1,024 read-data nets.
+     - The channel is 28 um, with the word select at its north end, so about
+       300 bits leave it northward. The broadcast also uses M4 and M6 in the
+       south band, and the macro grid joins as few M4 straps as the IR limit
+       allows.
+     - placement run (congestion map by layer and region)
+   * - R10
+     - medium
+     - The stack, two 15 um bands and the halos need about 128 um against a
+       planned 123 um core, and the listed registers alone exceeded the
+       planned flop count, which under-sized the area.
+     - The core height is taken from the stack (about 130 um) and the width
+       from the area (about 490 um). The flop count is derived again by unit
+       and recounted by module at the first synthesis before the outline is
+       fixed.
+     - first synthesis (flop count by module), placement run (legal macros,
+       density map of the north band)
+   * - R11
+     - low
+     - Each repeater stage in the broadcast adds a cycle to every return, and
+       two would break the bound. A single ``hclk`` chain of a few hundred
+       flops cannot be within 10% of the ``clk`` chains.
+     - No repeater is planned, with about 400 ps of estimated slack. The 10%
+       balance applies to the 15 ``clk`` chains.
+     - placement run (timing from the return input register to the
+       farthest macro, chain lengths)
+   * - R12
+     - low
+     - Four ports sending packets of 16,383 bytes. The second walk context
+       waits for the 64-cell window, so each port walks one chain at one cell
+       per five cycles for half of each packet.
+     - The specification states the issue rate measured for maximum-length
+       packets beside the workload's figure.
+     - ``test=max_length`` (``FIGURE issue_rate_max_length``)
+   * - R13
+     - low
+     - A word-only AHB slave never reads ``ahb_htrans[0]``, so the final
+       netlist holds an unread input.
+     - Other sizes and unaligned addresses get an ERROR response, so
+       ``ahb_hsize`` and ``ahb_haddr[1:0]`` are read. Inputs with no use are
+       listed with their reasons in the Interface specification, section
+       Unread inputs.
+     - ``test=registers`` (byte and unaligned access), sign-off run
+       (structure check)
+
+The reviewers also worked through the macro area and the utilization, the
+macro orientations, the pin counts on every edge, the port budgets, the
+arbiter loop and the macro-to-register path at SS, and the issue rate at every
+``PREFETCH_DEPTH`` from 2 to 6, and found them consistent.

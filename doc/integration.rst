@@ -1,0 +1,175 @@
+=================
+Integration notes
+=================
+
+``rance_egr`` sits between the shared buffer, along its south edge, and the
+four egress MAC pipelines, along its north edge. The egress scheduler and the
+AHB fabric reach it on its west edge. The block relies on the rules below
+and checks few of them, so a neighbour that breaks one can make it send wrong
+data or stall a port. The ports themselves are given in the Interface
+specification.
+
+
+Shared buffer
+=============
+
+The buffer must keep these rules for every read that the block requests.
+
+* It returns all four beats of every read, beat c on channel c, each exactly
+  once and with the tag of the request. Beats past a packet's end are
+  returned too, because a ring slot is freed only when all four beats of its
+  cell have arrived.
+* Each beat is on the pins between 2 and R = 64 cycles after the request was
+  on the pins. The beats of one cell may come in any cycles and in any order,
+  and beats of different reads may come in any order.
+* A beat whose data is bad has its error flag set. A cell of a packet that
+  was cut short at ingress returns the error flag on all four beats.
+* The buffer takes one read per cycle with no ready. The block never reads a
+  bank twice within four cycles, so a bank that is busy for four cycles per
+  read is never overrun.
+
+R sets the minimum length of the core reset, so a buffer that can return a
+beat later than 64 cycles after its request needs a longer reset.
+
+
+Link memory
+===========
+
+* The link port takes one request per cycle.
+* It answers on ``link_rsp_next`` in exactly the fourth cycle after the
+  request was on the pins.
+* The link of a store-and-forward packet's cell is valid before the
+  packet's descriptor is sent.
+* The link of cell k of a cut-through packet is valid once cell k+1 is
+  counted on ``wrprog_data``.
+
+
+Write side
+==========
+
+The cut-through gate compares the write-progress count with the cell index
+of each packet. It is sound only if the write side stores cut-through packets
+as follows.
+
+* Cut-through packets of one port are stored one at a time, whole, and in
+  descriptor order.
+* A packet of L bytes is stored as exactly max(1, ceil(L / 128)) cells,
+  including L = 0.
+* A packet cut short at ingress is padded to that number of cells with cells
+  whose reads return the error flag on all beats.
+* A cell is counted only once it can be read from the buffer.
+* The words for a port come in nondecreasing count order modulo 2^22, and at
+  most one word is sent per cycle.
+* The count of every port restarts at 0 with the core reset, and the reset
+  discards the packet being stored.
+
+Store-and-forward packets are stored whole, with all their links, before their
+descriptor is sent. Their cells are not counted.
+
+
+Scheduler and MAC
+=================
+
+The scheduler sends the descriptors of each port in the order in which the
+packets must leave. A core reset discards the descriptors queued in the
+block, so the scheduler must not count on them after ``rst_n``.
+
+The MAC may hold ``tx{p}_ready`` low for any time. A core reset can cut a
+packet on the port bus before its end word, so the MAC must discard a packet
+whose next word carries ``start`` before an ``end`` has come.
+
+
+Clocks and resets
+=================
+
+``clk`` and ``hclk`` may come from unrelated sources. Both must run during
+their resets, because every flop of the block is reset synchronously.
+
+* ``rst_n`` may fall at any time. It must stay low for at least 72 ``clk``
+  cycles, the length derived in the Rance-EGR specification, section Reset
+  lengths.
+* Nothing is sent on the core side (``bufret{c}_valid``, ``wrprog_valid``,
+  ``desc{p}_valid``) until three ``clk`` edges after ``rst_n`` rises. The
+  buffer may still return beats of reads made before the reset while
+  ``rst_n`` is low, and these are dropped.
+* ``hresetn`` must be deasserted on an ``hclk`` edge, as AHB requires, and
+  stay low for at least 2 ``hclk`` cycles.
+* The two resets may come in any order and may overlap.
+
+
+Scan
+====
+
+The block has two modes. In ``func`` the clocks run at their own periods and
+``scan_en`` is 0. In ``shift`` both clocks run at 10 ns (100 MHz) and
+``scan_en`` is 1, which also opens every clock gate through its test enable.
+Capture uses the functional clocks with ``scan_en`` at 0.
+
+There are 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chain 15
+holds only the ``hclk`` flops. Chains 0 to 14 hold the ``clk`` flops and are
+within 10% of each other in length. The scan step writes the order of every
+chain with the netlist. The scan ports have 40% of the shift period, 4.0 ns,
+outside the block.
+
+
+Power and IR drop
+=================
+
+The supply pins ``VDD`` and ``VSS`` are on M9, over straps on M8 and M9. The
+block's power is measured by its sign-off run with the activity of the
+workload run, and the macros are counted at 2.0 mW per 64x256, 1.2 mW per
+64x64 and 0.6 mW per 32x46.
+
+The static drop of 3% per rail is the whole budget from the chip's supply to
+the cell rails inside the block, and the drops of the two levels add. The
+block's own drop, from its M9 pins to its cell rails, is part of the 3%. The
+block takes the drop measured at its sign-off, and the chip grid takes the
+rest, so the chip grid must keep its own drop to the block's M9 pins within
+3% less the block's measured drop. The block's measured drop is from the
+sign-off run.
+
+
+Outline and pins
+================
+
+The core is about 130 by 490 um, derived in the Rance-EGR specification,
+section Floorplan, and fixed at RTL freeze. The request, return, link and
+write-progress pins are on the south edge, the port buses on the north edge
+above their quarters, and the descriptors, AHB, clocks, resets and scan pins
+on the west edge. The chip must place the block so that these edges face
+their neighbours, with no change to the outline.
+
+
+Hand-over
+=========
+
+The Makefile builds the hand-over set from a clean checkout of the
+repository with the installed tools.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Content
+   * - GDS
+     - the routed block
+   * - LEF
+     - the block's abstract, with pins and obstructions
+   * - Liberty
+     - the block's timing model at the sign-off corners
+   * - netlist
+     - the final netlist, with scan chains
+   * - SPEF
+     - parasitics extracted from the routed block
+   * - constraints
+     - one SDC for each mode, ``func`` and ``shift``
+   * - pin order
+     - the edge, layer and order of every pin
+   * - memory set-up script
+     - builds the macro list from the installed kit and removes
+       ``fakeram7_256x256`` and ``fakeram_256x128``, so that a netlist that
+       instantiates a withdrawn shape fails when it is read. Use it at the
+       chip level too.
+   * - limits file
+     - the specification's targets, ``signoff/rance_egr.limits.toml``

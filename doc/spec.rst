@@ -1,0 +1,1029 @@
+=======================
+Rance-EGR specification
+=======================
+
+Rance-EGR is the egress cell read and reorder engine of a 51.2 Tb/s
+shared-buffer switch. It takes packet descriptors from the egress scheduler,
+reads each packet's cells out of the shared buffer, puts the returning data
+back in order and hands it to four 200G egress MAC pipelines. The chip holds
+64 instances, so each instance serves 800 Gb/s. The block is one flat level,
+``rance_egr``, built in ASAP7 for a core clock ``clk`` of 1.06 GHz (0.943 ns)
+with 24 SRAM macros of the new memory release.
+
+The block issues one 128-byte cell read per cycle and retires one 256-bit word
+per cycle on each of its four port buses. At 1.06 GHz one cell per cycle is
+1.09 Tb/s of reads, and each port bus carries 271 Gb/s, 36% more than its
+port. Line rate needs 800 Gb/s, which is 0.74 full cells per cycle. The goal
+of 0.9 issues per cycle leaves the difference for partly filled end cells.
+
+The ports, registers and the exact latency definition are given in the
+Interface specification. The rules that the neighbouring blocks must keep are
+given in the Integration notes.
+
+
+Data flow
+=========
+
+A packet passes through seven steps.
+
+Descriptor
+   The egress scheduler sends one 46-bit descriptor per packet. It names the
+   packet's first cell, its length in bytes, a cut-through flag and 15 bits of
+   meta data for the MAC. Each port queues its descriptors in a 32-entry FIFO.
+
+Walk
+   The port's walker takes the descriptor and follows the packet's link list
+   through the shared link-read port, one cell pointer per read. The first
+   cell needs no link read. For a cut-through packet the walker also waits
+   until the write side reports each cell as stored.
+
+Allocation
+   Once a cell pointer is known and the cell may be read, the cell gets the
+   port's next sequence number, which is also its ring slot, and its cell
+   table entry is written. The cell then waits in the port's prefetch
+   entries as a candidate for issue.
+
+Issue
+   The issue arbiter sends one cell read per cycle to the buffer. It chooses
+   a port by weighted round-robin among the candidates whose bank is free.
+   The request carries the port and the sequence number as its tag.
+
+Return
+   The buffer returns every cell as four tagged beats of 32 bytes, beat c on
+   return channel c, in any cycles and in any order.
+
+Reorder
+   Each beat is steered into its port's reorder ring, a 64-slot store indexed
+   by sequence number, and its arrival is recorded.
+
+Retire
+   Each port sends its words in sequence order on its 256-bit port bus,
+   marked with start, end, empty, error and meta.
+
+
+Units
+=====
+
+Every unit below is one SystemVerilog module in its own file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Module
+     - Copies
+     - Job
+   * - ``egr_desc_fifo``
+     - 4
+     - Descriptor input register and queue on a two-port 32x46 macro
+   * - ``egr_walker``
+     - 4
+     - Two walk contexts, sequence numbers, cell table entries, cut-through
+       gating, window check
+   * - ``egr_link_port``
+     - 1
+     - Shares the link-read port among the eight walk contexts and routes
+       each response back
+   * - ``egr_prefetch``
+     - 4
+     - ``PREFETCH_DEPTH`` cell candidates per port, in age order
+   * - ``egr_issue_arb``
+     - 1
+     - Bank-busy state, weighted round-robin, one read per cycle
+   * - ``egr_ret_in``
+     - 1
+     - Return input registers, tag decode, broadcast of the four channels
+   * - ``egr_ring``
+     - 4
+     - Four 64x256 ring macros and the 64x64 cell table, write and read
+       control
+   * - ``egr_retire``
+     - 4
+     - Arrival and error bits, four word-position registers, read-ahead,
+       two-entry output stage, slot freeing
+   * - ``egr_ahb_regs``
+     - 1
+     - AHB-Lite slave on ``hclk`` with port enables, weights and counter
+       registers
+   * - ``egr_cfg_sync``
+     - 1
+     - Configuration handshake from ``hclk`` into ``clk``
+   * - ``egr_count_sync``
+     - 1
+     - Counter snapshots from ``clk`` into ``hclk``
+   * - ``egr_sync``, ``egr_reset_sync``, ``egr_clock_gate``
+     - as needed
+     - Two-flop synchronizer, reset synchronizer and clock gate wrappers
+   * - ``egr_sram_64x256``, ``egr_rf_64x64``, ``egr_rf_32x46``
+     - 16, 4, 4
+     - Macro wrappers
+
+The top level ``rance_egr`` has one parameter, ``PREFETCH_DEPTH``. It is 4 as
+planned, and values from 2 to 6 are accepted.
+
+
+Memories
+========
+
+The block uses three macro shapes of the new memory release, 24 macros in
+all. Sizes are those of the kit's LEF views. The powers are the memory
+release's figures for IR analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 8 14 10 16
+
+   * - Macro
+     - Ports
+     - Size (um)
+     - Count
+     - Area (um2)
+     - Power (mW)
+     - Use
+   * - ``fakeram7_64x256``
+     - single port
+     - 33.25 x 46.80
+     - 16
+     - 24,898
+     - 2.0 each
+     - ring data, four per port
+   * - ``fakeregfile_64x64``
+     - 1 read, 1 write
+     - 8.36 x 28.00
+     - 4
+     - 936
+     - 1.2 each
+     - cell table, one per port
+   * - ``fakeregfile_32x46``
+     - 1 read, 1 write
+     - 6.08 x 16.80
+     - 4
+     - 409
+     - 0.6 each
+     - descriptor FIFO, one per port
+   * - Total
+     -
+     -
+     - 24
+     - 26,242
+     - 39.2
+     -
+
+The release withdraws ``fakeram7_256x256`` and ``fakeram_256x128``, which the
+first architecture had used for the rings. The rings are rebanked on the
+64x256 shape at the same latency. The technology set-up script builds the
+macro list from the installed kit and removes the two withdrawn shapes, so a
+netlist that instantiates one fails when it is read.
+
+The kit ships no usable simulation model for these three macros, so the
+project keeps its own, each held to the macro's LEF pins and Liberty arcs.
+They behave like the kit's single-port family. Read data changes on every
+enabled clock, writes included, and is unknown when the macro is not enabled.
+A register-file read of the address written at the same edge returns unknown
+data. The design never relies on read data holding on a macro's pins, and
+never reads a register-file entry in the cycle that it is written.
+
+Ring data
+   Port p owns four 64x256 macros. Beat b of every cell of port p lives in
+   macro b at the address of the cell's sequence number. Return channel c
+   feeds only macro c of each port, so a ring macro takes at most one write
+   per cycle. A write never waits. A read that meets a write to the same
+   macro in the same cycle waits a cycle. Read data is captured into a
+   word-position register in the cycle after the read.
+
+Cell table
+   The walker writes a cell's entry when the cell is allocated. The retire
+   unit reads the entries of allocated cells ahead into a short queue, so
+   that the entry of the next cell is ready when its first word is due. The
+   entry is laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 0
+     - first, the cell is cell 0 of its packet
+   * - 1
+     - last, the cell is the packet's last cell
+   * - 3:2
+     - number of words of the cell, minus 1
+   * - 8:4
+     - empty bytes of the end word (last cell only, else 0)
+   * - 23:9
+     - meta (first cell only, else 0)
+   * - 24
+     - bad, the descriptor's length was 0
+   * - 63:25
+     - 0
+
+Descriptor FIFO
+   The descriptor inputs are registered before the FIFO macro, so no macro is
+   a port register. The FIFO holds 32 descriptors besides its input register
+   and output staging.
+
+The macros' timing views are typical only. Every macro timing figure in this
+specification (a clock-to-read-data delay of 218 ps, setup and hold of 50 ps)
+is therefore an estimate.
+
+
+Issue path
+==========
+
+Walk contexts and the link port
+-------------------------------
+
+Each walker runs two contexts, one for the current packet and one for the
+next. A context follows one chain at one cell per five cycles. Its link
+request is on the pins in cycle q, the next pointer comes back on
+``link_rsp_next`` in cycle q+4, and the context's next request is on the pins
+in cycle q+5. To reach five cycles the response is loaded from the pins
+straight into the link request register in cycle q+4, when the context's next
+link read is already allowed by registered state. Otherwise the context
+arbitrates again in the normal way.
+
+The second context walks the next packet while the first finishes its own, so
+the next packet's first cells are known by the time the current packet's last
+cell is allocated, and a packet boundary costs no walk time. The first cell of
+every packet needs no link read. Within one packet a port is held to the chain
+rate of 0.2 cells per cycle, a little below the 0.25 cells per cycle at which a
+port retires full cells. Short packets make up the difference, and long
+packets are the slow case described under Throughput.
+
+The link port takes one request per cycle and serves the eight contexts in
+round-robin order among those that are ready.
+
+Cut-through gating
+------------------
+
+Store-and-forward packets are stored whole before their descriptor is sent
+and are never gated. For cut-through packets the walker follows the
+write-progress stream. Each port keeps a 22-bit count, the last count received
+on ``wrprog_data`` for that port, which is 0 after core reset. Each
+cut-through packet has a 22-bit base. The base of the port's first cut-through
+packet after core reset is 0, and every cut-through packet adds its cell
+count N to the base of the port's next cut-through packet, modulo 2^22.
+Store-and-forward packets do not move the base.
+
+With d(k) = (count - base - k) modulo 2^22, the rules are:
+
+* cell k of the packet may be allocated and issued once d(k) lies between 1
+  and 2^21 - 1
+* the link of cell k, which gives cell k+1, may be requested once d(k+1)
+  lies between 1 and 2^21 - 1.
+
+The window of half the count range makes the comparison correct across the
+wrap of the count. The count can never run 2^21 cells ahead of a cell that
+waits, because cell pointers have 16 bits and the buffer holds at most 65,536
+cells. Because the count only grows, the gate flag may be registered one
+cycle late without releasing a cell early. The gate is sound only if the write
+side keeps the rules in the Integration notes, section Write side.
+
+Window and allocation
+---------------------
+
+Sequence numbers are 6 bits per port. A cell is allocated when it is pushed
+into the port's prefetch entries. It then gets the port's next sequence
+number, and its cell table entry is written. Cells are allocated in packet
+order and in cell order within a packet, so the numbers are consecutive
+modulo 64. They restart at 0 after core reset.
+
+A port holds at most 64 allocated cells, counted from allocation until the
+slot is freed. The walker keeps a 7-bit allocation count ``tail``, and the
+retire unit sends it ``retire_head``, a registered 7-bit count of the slots
+freed so far. ``tail - retire_head`` modulo 128 is the number of allocated
+cells, and allocation stalls while it is 64 or the prefetch entries are full.
+
+A disabled port starts no new packet, because its walker takes no
+descriptor from the FIFO. A packet already taken is walked, issued and retired
+whole. After core reset the walkers take no descriptor until the first
+configuration transfer has arrived from ``hclk``, so that a disabled port
+cannot start a packet under the reset configuration.
+
+Prefetch and arbitration
+------------------------
+
+Each port offers ``PREFETCH_DEPTH`` candidates in age order. An entry holds
+the cell pointer (16 bits), the sequence number (6 bits) and the bank as a
+one-hot vector of 8 bits, made from ``cell[2:0]`` when the entry is written.
+
+The arbiter keeps a busy state for the eight buffer banks. A read to bank b
+in cycle t makes b busy in cycles t+1, t+2 and t+3, so the next read to b is
+in cycle t+4 at the earliest. A candidate is eligible when its bank is free and
+its port was not chosen in the previous cycle. A port contends when it has an
+eligible candidate.
+
+The port is chosen by weighted round-robin. Each port has a credit counter.
+Among contending ports with a credit above 0, the first in cyclic order after
+the port chosen last wins and loses one credit. When no contending port has
+credit, every port's credit is reloaded to its weight, where a weight of 0
+acts as 1, and the choice is made among all contending ports in the same way.
+The winner's reloaded credit then loses one. Credits are 0 and the port chosen
+last is port 3 after core reset, so the first choice reloads the credits and
+starts the order at port 0. A weight written over AHB takes effect at the next
+reload.
+
+The oldest eligible candidate of the chosen port is issued through the
+registered ``bufreq_valid``, ``bufreq_cell`` and ``bufreq_tag``. The round-robin
+order for the next cycle is computed from registers, and the choice and the
+busy update close in one cycle.
+
+A port needs only one cell in four, so the rule against choosing a port twice
+in a row costs no issue rate. It keeps the return bursts of one port short,
+which protects the latency bound.
+
+
+Return path
+===========
+
+Pipeline
+--------
+
+A beat that is next in order passes the return path in the edges below,
+counted from cycle i, in which the beat is on the ``bufret{c}`` pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Stage
+     - Place
+   * - i+1
+     - Return input register (``egr_ret_in``, gated per channel on valid),
+       tag decoded, broadcast to the four rings
+     - south band, middle of the ring region
+   * - i+2
+     - Macro c of port p written at the sequence number, arrival bit and
+       error bit of the beat set. If position register c is free and waits
+       for this beat, the beat is loaded into it too.
+     - port quarter, channel
+   * - i+3
+     - First entry of the output stage loaded from the position register of
+       the next word
+     - north band, above the channel
+   * - i+4
+     - Word transferred on ``tx{p}`` if ``tx{p}_ready`` is 1
+     - north edge
+
+Reorder and retire
+------------------
+
+The retire unit of each port keeps a cursor (r, w), the sequence number r of
+the cell being sent and the index w of its next word. Each port has four
+256-bit word-position registers at the north end of its channel, each with an
+error bit and a valid bit. Position b holds word b of cell t_b, where t_b is
+r if b is at least w, and r+1 otherwise.
+
+Position b is loaded in one of two ways.
+
+* From the broadcast, when channel b carries beat (p, t_b) and the register
+  is free.
+* Otherwise from macro b at address t_b, when the arrival bit of that beat
+  is set, the register is free and no read is pending. The read is made in a
+  cycle in which channel b writes no beat of port p, and the read data is
+  captured in the next cycle.
+
+A beat that is next in order therefore never takes the ring path.
+
+When position w is valid and the output stage has room, the word goes to the
+output stage with its start, end, empty and meta fields from the cell table
+entry of cell r and with the packet's error so far. When the last word of
+cell r leaves, the cursor moves to (r+1, 0). Position registers above w then
+hold or wait for beats past the end of the packet, so they are invalidated and
+any read pending for them is cancelled.
+
+The output stage is a two-entry skid buffer, so ``tx{p}_ready`` goes only into
+a register.
+
+Slots are freed in sequence order. The head pointer (7 bits) advances past
+slot s once all four beats of s have arrived and all its words have left. The
+arrival and error bits of the slot are cleared when it is freed. Because the
+buffer returns all four beats of every read, beats past a packet's end also
+arrive before their slot is reused. A beat whose slot is not allocated is
+dropped and counted.
+
+The error of a packet is the bad flag of its descriptor joined with the error
+flags of the beats that are sent as its words. Error flags of beats past the
+end word are ignored.
+
+The seven-cycle bound
+---------------------
+
+The return latency and the bound of seven cycles are defined in the
+Interface specification, section Return latency. The pipeline above sets the
+expected values.
+
+* A single beat that is next in order is in the return input register at edge
+  i+1, in its position register at i+2 and in the output register at i+3. It
+  is on the port bus in cycle i+3, so its latency is 3.
+* When a whole cell arrives in one cycle and its beat 0 is next in order,
+  all four beats count as next in order. Their words leave one per cycle in
+  cycles i+3 to i+6, so the last beat's latency is 6.
+
+The remaining cycle of margin is for one repeater register in the broadcast,
+which is not planned because the broadcast has an estimated slack of about
+400 ps (see Timing). Two repeaters would break the bound. The testbench prints
+the largest latency that it measures as ``FIGURE return_latency``.
+
+
+Throughput
+==========
+
+The sustained issue rate is measured on a uniform random bank workload, the
+bench run ``test=workload``:
+
+* all four ports enabled with weight 1 and backlogged, so that no
+  descriptor FIFO runs empty
+* store-and-forward packets of a length uniform from 1 to 1024 bytes
+* random distinct cell pointers, so the banks are uniform
+* a random return delay from 2 to 64 cycles for every beat
+* ``tx{p}_ready`` always 1.
+
+The issue rate is the number of cycles with ``bufreq_valid`` high divided by
+the number of cycles, over a window that starts after warm-up at cycle 1000.
+The run prints it as ``FIGURE issue_rate``.
+
+Bank conflicts cost little. Three banks are busy at any time, and with
+``PREFETCH_DEPTH`` = 4 the three ports that may be chosen offer twelve
+candidates. All twelve land on busy banks with a probability of (3/8)^12,
+about 8e-6. The rate is therefore set by the supply of candidates from the
+walkers, the shared link port and the 64-cell window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 16 28
+
+   * - Figure
+     - Run
+     - Goal
+     - Measured
+   * - issue rate, ``PREFETCH_DEPTH`` = 4
+     - ``test=workload``
+     - at least 0.9
+     - see the run table in the README
+   * - issue rate, maximum-length packets
+     - ``test=max_length``
+     - stated, no goal
+     - see the run table in the README
+
+Packets of the maximum length, 16,383 bytes or 128 cells, are the slow case.
+Cells are allocated in packet order, so the second context can only walk the
+first cells of the next packet ahead. For almost all of every packet the port
+walks one chain at one cell per five cycles, and with such packets on all four
+ports the rate is expected near 4 x 0.2 = 0.8 issues per cycle. The run
+``test=max_length`` sends them on all four ports and prints
+``FIGURE issue_rate_max_length``.
+
+If the first synthesis moves ``PREFETCH_DEPTH`` from 4, both figures are
+restated for the value chosen.
+
+
+Clocks and resets
+=================
+
+Clock domains
+-------------
+
+``clk`` (0.943 ns) drives everything except the AHB slave, which runs on the
+fabric clock ``hclk`` (4.0 ns, 250 MHz). The two clocks are asynchronous.
+Three things cross between them, and nothing else does.
+
+* The configuration (20 bits of port enables and weights) crosses from
+  ``hclk`` to ``clk`` by a four-phase request and acknowledge handshake over
+  held data.
+* The counters (384 bits) cross from ``clk`` to ``hclk`` as snapshots, by the
+  same handshake in the other direction.
+* ``rst_n`` enters the core through a two-flop reset synchronizer.
+
+Every request and acknowledge passes a two-flop ``egr_sync``.
+
+Configuration transfer
+----------------------
+
+The ``hclk`` side loads the held register from the AHB registers and raises
+its request. The core side captures the held data when its synchronized
+request is 1 and its acknowledge is 0, then raises the acknowledge and sets
+``cfg_valid``. The ``hclk`` side lowers the request when it sees the
+acknowledge, the core lowers the acknowledge when it sees the request fall,
+and the ``hclk`` side then reloads the held register and raises the request
+again. Transfers repeat without end. The held data never changes while the
+request is up.
+
+One transfer takes about six ``hclk`` cycles. Each crossing of the request
+into ``clk`` takes up to three ``clk`` cycles (2.8 ns, within one ``hclk``
+cycle), and each crossing of the acknowledge into ``hclk`` takes up to three
+``hclk`` edges. A write that just misses a load of the held register is
+carried by the next transfer, about seven ``hclk`` cycles after its data phase.
+A write, or the end of a reset of either domain, is in force in the core
+within 16 ``hclk`` cycles (64 ns). About eight are needed, and the rest is
+margin.
+
+A counter snapshot follows the same scheme. The ``hclk`` side raises the
+request, the core copies all counters at one edge into a held snapshot
+register and raises its acknowledge, and the ``hclk`` side copies the snapshot
+into the counter registers and lowers the request. A counter register
+therefore shows a core count that is at most 16 ``hclk`` cycles old.
+
+Reset of the core alone
+-----------------------
+
+``rst_n`` is an asynchronous input, and its assertion and release both pass
+the two synchronizer flops. All flops use synchronous reset, because the
+kit's scan flops have no asynchronous reset, so ``clk`` must run during the
+reset. The core reset clears the core state, sets the counters to 0,
+returns the core copy of the configuration to its reset values with
+``cfg_valid`` at 0, and drops both acknowledges of the handshakes. The
+counter snapshot register has no reset, so a core reset never changes it while
+the ``hclk`` side may be copying it.
+
+The ``hclk`` side is not reset. The AHB registers keep their values and AHB
+accesses go on with no wait states. The configuration handshake finishes or
+restarts by itself. If the reset cuts a transfer, the ``hclk`` side is either
+waiting with its request up, and the core captures the held data once it
+leaves reset, or it is waiting for the acknowledge to fall, which the reset
+has already done, and it loads and sends the registers again. In both cases
+the core captures whole held data, never a mix, and holds the programmed
+configuration within 16 ``hclk`` cycles of the end of the reset. The walkers
+start no packet before that. The counter registers keep the last snapshot
+until the first snapshot after the reset, which shows the restarted counts.
+
+The port behaviour during and after the reset is given in the Interface
+specification, section Resets.
+
+Reset of the fabric side alone
+------------------------------
+
+``hresetn`` is deasserted on an ``hclk`` edge, as AHB requires, so it is used
+directly as a synchronous reset of the ``hclk`` domain, without a synchronizer,
+and the first address phase after it is captured. It returns the AHB
+registers to their reset values (all ports enabled, every weight 1), clears
+the counter registers and lowers both handshake requests.
+
+The core is not reset. It keeps its copy of the configuration and goes on
+counting. The next transfer carries the reset values, so every port is
+enabled with weight 1 within 16 ``hclk`` cycles after ``hresetn`` rises. The
+counter registers read 0 until the first snapshot after the reset, which
+shows the running core counts.
+
+The held register of the configuration has no reset, so a fabric reset never
+changes it under a capture in the core. If the reset cuts a transfer, the core
+takes either the whole programmed configuration or nothing, and the next
+transfer carries the reset values. The synchronizer of the acknowledge on the
+``hclk`` side resets to 1, so after the reset the request waits until the
+core's acknowledge is seen low, and no transfer starts out of step.
+
+Both resets together return every register of both domains to its reset
+value. The first transfer after both are released carries the reset values.
+
+Reset lengths
+-------------
+
+``rst_n`` must stay low for at least 72 ``clk`` cycles. The length must cover
+the buffer's longest return time R = 64 cycles, given in the Integration
+notes, section Shared buffer, so that every beat of a read issued before the
+reset arrives while the core is still in reset and is dropped. Otherwise an
+old beat could land in the slot of a new cell with the same sequence number.
+
+Count the cycles from the one in which ``rst_n`` falls. The fall reaches the
+core after up to three cycles, one of uncertainty and two synchronizer flops,
+and the arbiter can issue until then, so the last read can be on the pins in
+cycle 3. Its last beat can be on the pins R = 64 cycles later, in cycle 67,
+and the return input register must still be in reset at edge 68, when it
+would capture that beat. After ``rst_n`` rises the synchronizer holds the core
+in reset for two more edges, so ``rst_n`` must be low for at least
+68 - 2 = 66 cycles. The specification asks for 72, which leaves six cycles of
+margin.
+
+``hresetn`` must stay low for at least 2 ``hclk`` cycles. It has no
+synchronizer, so one edge with ``hresetn`` low resets every ``hclk`` register
+and lowers both handshake requests. The core sees a request fall within three
+``clk`` edges and lowers its acknowledge at the fourth, 3.8 ns later and
+before the second ``hclk`` edge of the reset. With two cycles the ``hclk``
+side therefore leaves reset with both acknowledges already low, and its first
+transfers start at once. A shorter reset would only delay them, because the
+acknowledge synchronizers reset to 1.
+
+
+Clock gating and scan
+=====================
+
+Clock gates are ``ICGx*`` cells behind the ``egr_clock_gate`` wrapper, with
+their test enable on ``scan_en``. They gate the return input registers of
+each channel (enabled by the channel's valid), the output stage of each port,
+the prefetch entries and the counters (enabled on an increment). Together
+these hold about 4,200 of the core's flops.
+
+Every flop is scanned. Project scripts on the database swap the flops for
+scan flops and stitch 16 chains by location, from ``scan_in[i]`` to
+``scan_out[i]``. The ``hclk`` flops, about 480, form chain 15 alone, so that
+no chain crosses between the two clock domains. The other 12,300 or so
+``clk`` flops are split into the 15 chains 0 to 14, about 820 flops each, and
+these 15 are within 10% of each other in length. A chain of 820 flops shifts in 8.2 us at
+the shift clock of 100 MHz. The ``hclk`` chain is shorter and is not held to
+the 10% balance.
+
+In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is held at 1.
+Scan ports have 40% of the shift period, 4.0 ns, outside the block.
+
+
+Floorplan
+=========
+
+The outline is close to 4 to 1. The shared buffer lies along the south edge,
+the egress MAC pipelines along the north edge, and the scheduler and fabric on
+the west edge. The main sizes are derived below from the first estimate of
+the cell area. The first synthesis gives the cell area again, and the outline
+is fixed from it at RTL freeze.
+
+Core height
+-----------
+
+Each port's four ring macros stand in a stack two high, so the macros need
+2 x 46.8 um = 93.6 um. Halos of 2 um below, between and above the macros add
+6 um. A south band and a north band of 15 um each hold the return input
+registers and broadcast, and the word-position registers and output stages.
+The total is 93.6 + 6 + 30 = 129.6 um, so the core is about 130 um high,
+on whole rows of 0.27 um.
+
+Core width
+----------
+
+The macros cover 26,242 um2. The cells are estimated at 6,500 um2 (see Size),
+an estimate until the first synthesis. At a starting utilization of 52% the
+core needs (26,242 + 6,500) / 0.52 = 62,970 um2, which at 129.6 um high is
+486 um wide. The core is therefore about 130 by 490 um, a ratio of 3.8 to 1.
+
+Columns and quarters
+--------------------
+
+From west to east the core holds a control column of about 40 um and then the
+quarters of ports 0 to 3, about 112 um each (40 + 4 x 112 = 488 um).
+
+The control column holds the four descriptor FIFO macros along the west edge,
+the descriptor input registers, the walkers, the link port, the prefetch
+entries, the arbiter, the AHB slave and the handshakes. The arbiter's choice
+and its bank-busy update close in one cycle and read the candidates of all
+four ports, so the prefetch entries, the arbiter and the busy state stand
+together here rather than in the port quarters.
+
+In each quarter the four 64x256 macros stand two by two around a central pin
+channel of about 28 um. Two macro columns and the channel take
+2 x 33.25 + 28 = 94.5 um. The 64x64 cell table (8.36 um wide) stands beside
+the stack near the north band, and the halos take the rest of the 112 um.
+The word-position registers and the word select sit in the north band at the
+north end of the channel, and the output stage of the port under its pins.
+The return input registers sit in the south band at the middle of the ring
+region.
+
+Each north band holds about 1,600 flops of its port, the position registers
+and the output stage. They take about 580 um2, and with their select logic
+they fill roughly half of the 1,680 um2 of the band in the quarter. The
+placement density map of the north band checks this.
+
+Macro orientation
+-----------------
+
+In its LEF view (R0) the 64x256 macro has all its signal pins on its west edge,
+with the read data at the bottom, the write data in the middle, and the
+address, enables and clock at the top. The left column of each stack is
+placed R180, which puts the pins on the east edge, facing the channel, and
+the read data at the top. The right column is placed MX, which keeps the pins
+on the west edge, facing the channel, and also moves the read data to the
+top. Every macro's pins therefore face the channel, and its read data leaves
+at the end nearest the word-position registers.
+
+Channel width
+-------------
+
+The macros block M1 to M4. Over the 93.6 um stack, M5 and M7 run vertically
+and M8 carries power, so M6 is the only free horizontal layer. It gives
+93.6 / 0.064 = 1,462 tracks, about 1,100 after the router's stock 25%
+adjustment, against 1,064 broadcast bits. The broadcast therefore also runs
+on M4 and M6 in the south band, which adds 15 / 0.048 + 15 / 0.064 = 547
+tracks, about 410 after adjustment. Every joint of the macro power grid to a
+macro's M4 straps blocks M6 tracks over the macro, so the grid joins as few
+M4 straps as the IR limit allows.
+
+The 1,024 read-data nets of a port run north inside the channel to the
+word-position registers. A 20 um channel would give 20 / 0.036 + 20 / 0.048 +
+20 / 0.064 = 1,285 vertical tracks on M3, M5 and M7, about 960 after
+adjustment, fewer than the nets. The 28 um channel gives 1,799 tracks, about
+1,350 after adjustment, 32% more than the nets. Because the word select sits
+at the north end of the channel, only about 300 bits (one word with its
+fields) leave the channel northward in place of 1,024.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 18 16 18
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span
+     - Mean pitch
+   * - south
+     - ``bufreq_``, ``link_``, ``wrprog_``, under the control column
+     - 83
+     - 40 um
+     - 0.48 um
+   * - south
+     - ``bufret{c}``, across the middle half of the ring region
+     - 1,064
+     - 224 um
+     - 0.21 um
+   * - north
+     - ``tx{p}``, above quarter p
+     - 281 per port
+     - 112 um
+     - 0.40 um
+   * - west
+     - ``desc{p}``, ``ahb_``, ``hresetn``, ``scan_``, ``clk``, ``hclk``,
+       ``rst_n``
+     - 315
+     - 130 um
+     - 0.41 um
+
+Pins on the south and north edges are on M5, and pins on the west edge are
+on M4 and M6. The finest pitch, 0.21 um on the return channels, is over four M5
+tracks of 0.048 um.
+
+
+Power
+=====
+
+Power straps run on M8 and M9, with the block's supply pins on M9 and the
+cell rails on M1 and M2. Macro grids join the macros' M4 straps, on as few of
+them as the IR limit allows (see Channel width). Signals use M2 to M7.
+
+Static IR drop must stay within 3% per rail at the power of the workload run.
+The macros are counted at the memory release's figures, 2.0 mW per 64x256,
+1.2 mW per 64x64 and 0.6 mW per 32x46, 39.2 mW in all. The power and the drop
+of the cells come from the sign-off run on the final netlist with the
+activity of ``test=workload``. How the 3% is shared with the chip grid is
+given in the Integration notes, section Power and IR drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Limit
+     - Measured
+   * - total power at the workload
+     - none
+     - from the sign-off run
+   * - static IR drop, VDD
+     - 3%
+     - from the sign-off run
+   * - static IR drop, VSS
+     - 3%
+     - from the sign-off run
+
+
+Timing
+======
+
+Every target holds at SS, 0.63 V, 100 C with OCV, and hold also at FF. The
+setup uncertainty is 30 ps and the hold uncertainty 8 ps.
+
+Port budgets
+------------
+
+A budget is the largest delay outside the block, counted from the mean clock
+arrival at the port registers. What is left inside at SS is the period minus
+the budget and the setup uncertainty. The minimum delay outside is 0 on every
+port. The registers on port paths must lie within 30 ps of the mean clock
+arrival, which is why no macro is a port register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - Ports
+     - Budget
+     - Left inside
+     - Path inside
+   * - ``bufreq_*``
+     - 425 ps
+     - 488 ps
+     - arbiter output register in the control column to the south pins
+       below it
+   * - ``bufret{c}_*``
+     - 425 ps
+     - 488 ps
+     - south pins to the return input registers just above them
+   * - ``link_req_*``, ``link_rsp_next``
+     - 470 ps
+     - 443 ps
+     - link request register to the south pins, and the response into the
+       same register through its select
+   * - ``wrprog_*``
+     - 470 ps
+     - 443 ps
+     - south pins to the write-progress register in the control column
+   * - ``desc{p}_*``
+     - 470 ps
+     - 443 ps
+     - west pins to the descriptor input registers, and ``desc{p}_ready``
+       from its register
+   * - ``tx{p}_*``
+     - 375 ps
+     - 538 ps
+     - output register in the north band to the pins above it, and
+       ``tx{p}_ready`` into its register
+   * - ``ahb_*``, ``hresetn``
+     - 2.0 ns
+     - 1.97 ns
+     - half the ``hclk`` period, AHB registers in the control column
+   * - ``scan_*`` in ``shift``
+     - 4.0 ns
+     - 5.97 ns
+     - 40% of the 10 ns shift period
+
+Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
+
+Clock plan
+----------
+
+``clk`` enters on the west edge. Its register tree feeds every flop and the
+cell-table and FIFO macros. The 16 ring macros take their clock ahead of the
+register tree by an offset of 35 ps, stated at FF with OCV. The offset pays
+for most of the macros' hold requirement, so that the 4,224 ring macro inputs
+(256 write data, 6 address, write enable and chip enable on each macro) need
+few hold buffers.
+
+The offset is derived at FF, where hold is checked. A ring macro input must
+stay stable for 50 ps after the macro clock (typical view, an estimate) plus
+8 ps of hold uncertainty, 58 ps in all. The shortest launching path is an LVT
+scan flop next to the macro, whose clock-to-output delay at FF is about 29 ps.
+An offset of 35 ps with OCV leaves that path a few picoseconds of hold slack.
+Inputs with less margin are buffered by hold repair.
+
+The offset is about 40% larger at SS, about 50 ps. It is paid by the
+broadcast into the macros, whose setup budget at SS is 943 - 30 - 50 - 50 -
+53 = 760 ps for the wire from the return input register to the farthest
+macro, about 300 um (macro setup 50 ps and flop clock-to-output 53 ps). The
+broadcast is estimated to leave about 400 ps of slack. The offset helps the
+macro read path, which at SS has 943 + 50 - 30 - 218 - 26 = 719 ps for about
+60 um from the macro's read pins to the word-position register (macro read
+218 ps and flop setup 26 ps). Both figures rest on the typical macro views and
+are estimates.
+
+An early clock pays only where many inputs share it, so the cell-table and
+FIFO macros stay on the register tree, and hold repair buffers their 984
+inputs.
+
+``hclk`` enters on the west edge and has a small tree of its own in the
+control column. Clock-pin slew is held to 60 ps at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Figure
+     - Plan
+     - Measured
+   * - ring macro clock ahead of the registers, FF
+     - 35 ps
+     - from the CTS run
+   * - ring macro clock ahead of the registers, SS
+     - about 50 ps
+     - from the CTS run
+   * - port register skew to the mean, every corner
+     - at most 30 ps
+     - from the sign-off run
+   * - broadcast slack at SS (estimate)
+     - about 400 ps
+     - from the placement run
+   * - macro read path slack at SS (estimate)
+     - positive
+     - from the placement run
+   * - arbiter loop slack at SS
+     - positive
+     - from the placement run
+
+Threshold voltages
+------------------
+
+Most logic is LVT. SLVT is used only on the critical loops (the arbiter's
+choice and busy update, the broadcast into the macros and the macro read
+path), on at most 28% of the cells. RVT stays in the library set for two
+uses. The port driver of the constraints is an RVT buffer, and RVT hold
+buffers add delay with little leakage. The SLVT share comes from the sign-off
+run.
+
+
+Size
+====
+
+The flop count is derived by unit below. Rows marked "about" are estimates of
+control state. The first synthesis counts the flops by module.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 38 20
+
+   * - Unit
+     - Flops
+     - Derivation
+     - First synthesis
+   * - ``egr_ret_in``
+     - 1,064
+     - 4 channels x (256 data, 8 tag, error, valid)
+     - from the first synthesis
+   * - ``egr_retire``, position registers
+     - 4,128
+     - 4 ports x 4 positions x (256 data, error, valid)
+     - from the first synthesis
+   * - ``egr_retire``, output stage
+     - 2,240
+     - 4 ports x 2 entries x 280 (256 data, start, end, 5 empty, error,
+       15 meta, valid)
+     - from the first synthesis
+   * - ``egr_retire``, arrival and error bits
+     - 2,048
+     - 4 ports x 64 slots x 4 beats x 2
+     - from the first synthesis
+   * - ``egr_retire``, control
+     - about 300
+     - cursor, head, cell-table queue and pending reads, about 75 per port
+     - from the first synthesis
+   * - ``egr_prefetch``
+     - 496
+     - 4 ports x (4 entries x 30 bits + 4 valid) at ``PREFETCH_DEPTH`` = 4
+     - from the first synthesis
+   * - ``egr_desc_fifo``
+     - about 240
+     - 4 ports x (47 input register bits, about 12 pointer bits)
+     - from the first synthesis
+   * - ``egr_walker``
+     - about 900
+     - 4 ports x (2 contexts of about 85, about 55 for count, base and tail)
+     - from the first synthesis
+   * - ``egr_link_port``, ``egr_issue_arb``
+     - about 120
+     - link pipeline, bank-busy state, credits, request register
+     - from the first synthesis
+   * - ``egr_count_sync``
+     - about 1,160
+     - 4 ports x 96 counter bits, three times (core counters, snapshot,
+       counter registers), and the handshake
+     - from the first synthesis
+   * - ``egr_ahb_regs``
+     - about 60
+     - 20 configuration bits, read data, response and write flags
+     - from the first synthesis
+   * - ``egr_cfg_sync``, ``egr_reset_sync``
+     - about 50
+     - held data, core copy, request, acknowledge, synchronizers
+     - from the first synthesis
+   * - Total
+     - about 12,800
+     -
+     - from the first synthesis
+
+About 480 of these flops are on ``hclk`` and about 12,300 on ``clk``. The
+position registers, output stages, arrival bits and return input registers
+are set by the data path and make up 9,480 of the total. The prefetch row
+scales with ``PREFETCH_DEPTH``, from 248 flops at 2 to 744 at 6.
+
+With about 25,000 logic cells beside the flops, the synthesized netlist has
+about 38,000 cells. Clock tree and repair buffers bring the placed count to
+about 45,000 to 55,000. The limits state a ceiling of 100,000 cells, twice
+the planned size.
+
+The cell area estimate of the floorplan follows from these counts. At
+0.36 um2 per scan flop (``SDFHx1``) the flops take about 4,700 um2, and the
+logic cells at about 0.07 um2 each take about 1,800 um2, about 6,500 um2 in
+all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Estimate
+     - Measured
+   * - flops
+     - about 12,800
+     - from the first synthesis
+   * - synthesized cells
+     - about 38,000
+     - from the first synthesis
+   * - cell area
+     - about 6,500 um2
+     - from the first synthesis
+   * - placed cells
+     - 45,000 to 55,000
+     - from the placement run
+   * - utilization at start
+     - 52%
+     - from the placement run
+
+``PREFETCH_DEPTH`` is set after the first synthesis to come nearest the
+planned size within 2 to 6.
