@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+"""Unit testbenches"""
+import argparse
+import json
+import os
+import pathlib
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+
+def expand(paths):
+    out = []
+    for path in paths:
+        out.append(os.path.expandvars(path))
+    return out
+
+
+def run_one(name, entry, build):
+    folder = build / name
+    folder.mkdir(parents=True, exist_ok=True)
+    files = expand(entry["files"])
+    command = ["verilator", "--binary", "--timing", "-j", "2", "--timescale", "1ns/1ps", "-Wno-SPECIFYIGN",
+               "--top-module", entry["top"], "--Mdir", str(folder), "-o", "sim"]
+    for name_value in entry.get("parameters", {}).items():
+        command.append("-G%s=%s" % name_value)
+    # Large benches build faster than they run, so skip C++ optimisation there.
+    if entry.get("fast_build"):
+        command += ["--unroll-count", "1", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
+    command += files
+    print(f"unit {name}: building", flush=True)
+    started = time.time()
+    built = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    if built.returncode != 0:
+        print(built.stdout[-4000:])
+        print(built.stderr[-4000:])
+        print(f"unit {name}: BUILD FAILED")
+        return False
+    print(f"unit {name}: running", flush=True)
+    ran = subprocess.run([str(folder / "sim")] + entry.get("plusargs", []), cwd=ROOT,
+                         capture_output=True, text=True, timeout=entry.get("seconds", 120))
+    lines = ran.stdout.strip().splitlines()
+    for line in lines[-5:]:
+        print(f"  {line}")
+    verdicts = [line.strip() for line in lines if line.strip() in ("UNIT PASS", "UNIT FAIL")]
+    passed = ran.returncode == 0 and verdicts == ["UNIT PASS"]
+    print(f"unit {name}: {'PASS' if passed else 'FAIL'} in {time.time() - started:.0f} s", flush=True)
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build/unit")
+    parser.add_argument("--manifest", default="tests/unit/manifest.json")
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    manifest = json.loads((ROOT / args.manifest).read_text())
+    build = ROOT / args.build
+    names = args.names or sorted(manifest)
+    failed = []
+    for name in names:
+        try:
+            if not run_one(name, manifest[name], build):
+                failed.append(name)
+        except subprocess.TimeoutExpired:
+            print(f"unit {name}: TIMEOUT")
+            failed.append(name)
+    if failed:
+        print("UNIT TESTS FAILED: " + " ".join(failed))
+        sys.exit(1)
+    print(f"UNIT TESTS PASS ({len(names)})")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,853 @@
+// Return path unit testbench
+
+`timescale 1ns/1ps
+
+module return_path_tb;
+
+  localparam int MAX_CELLS = 1024;
+  localparam int MAX_WORDS = 4 * MAX_CELLS;
+  localparam int TIMEOUT = 20000;
+
+  logic clk;
+  logic reset_n;
+  logic scan_en;
+
+  // Return pins
+  logic [3:0]        bufret_valid;
+  logic [3:0][7:0]   bufret_tag;
+  logic [3:0]        bufret_error;
+  logic [3:0][255:0] bufret_data;
+
+  // Broadcast
+  logic [3:0][3:0]   return_valid;
+  logic [3:0][5:0]   return_seq;
+  logic [3:0]        return_error;
+  logic [3:0][255:0] return_data;
+
+  // Allocation and retire
+  logic [3:0]        alloc_valid;
+  logic [3:0][5:0]   alloc_seq;
+  logic [3:0][24:0]  alloc_entry;
+  logic [3:0][6:0]   retire_head;
+  logic [3:0][2:0]   drop_beats;
+  logic [3:0]        pkt_done;
+  logic [3:0]        pkt_error;
+
+  // Port buses
+  logic [3:0]        tx_valid;
+  logic [3:0]        tx_ready;
+  logic [3:0][255:0] tx_data;
+  logic [3:0]        tx_start;
+  logic [3:0]        tx_end;
+  logic [3:0][4:0]   tx_empty;
+  logic [3:0]        tx_error;
+  logic [3:0][14:0]  tx_meta;
+
+  egr_ret_in u_ret_in (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .bufret_valid (bufret_valid),
+    .bufret_tag   (bufret_tag),
+    .bufret_error (bufret_error),
+    .bufret_data  (bufret_data),
+    .return_valid (return_valid),
+    .return_seq   (return_seq),
+    .return_error (return_error),
+    .return_data  (return_data)
+  );
+
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    logic [3:0]        ring_read;
+    logic [3:0][5:0]   ring_read_address;
+    logic [3:0][255:0] ring_read_data;
+    logic              table_read;
+    logic [5:0]        table_read_address;
+    logic [24:0]       table_read_data;
+
+    egr_ring #(.PORT(p)) u_ring (
+      .clk                (clk),
+      .return_valid       (return_valid),
+      .return_seq         (return_seq),
+      .return_data        (return_data),
+      .ring_read          (ring_read),
+      .ring_read_address  (ring_read_address),
+      .ring_read_data     (ring_read_data),
+      .alloc_valid        (alloc_valid[p]),
+      .alloc_seq          (alloc_seq[p]),
+      .alloc_entry        (alloc_entry[p]),
+      .table_read         (table_read),
+      .table_read_address (table_read_address),
+      .table_read_data    (table_read_data)
+    );
+
+    egr_retire #(.PORT(p)) u_retire (
+      .clk                (clk),
+      .reset_n            (reset_n),
+      .scan_en            (scan_en),
+      .return_valid       (return_valid),
+      .return_seq         (return_seq),
+      .return_error       (return_error),
+      .return_data        (return_data),
+      .alloc_valid        (alloc_valid[p]),
+      .ring_read          (ring_read),
+      .ring_read_address  (ring_read_address),
+      .ring_read_data     (ring_read_data),
+      .table_read         (table_read),
+      .table_read_address (table_read_address),
+      .table_read_data    (table_read_data),
+      .retire_head        (retire_head[p]),
+      .drop_beats         (drop_beats[p]),
+      .pkt_done           (pkt_done[p]),
+      .pkt_error          (pkt_error[p]),
+      .tx_valid           (tx_valid[p]),
+      .tx_ready           (tx_ready[p]),
+      .tx_data            (tx_data[p]),
+      .tx_start           (tx_start[p]),
+      .tx_end             (tx_end[p]),
+      .tx_empty           (tx_empty[p]),
+      .tx_error           (tx_error[p]),
+      .tx_meta            (tx_meta[p])
+    );
+  end
+
+  // Cells of the current phase, numbered per port from reset
+  int          cell_count [4];
+  int          cell_words [4][MAX_CELLS];
+  bit          cell_first [4][MAX_CELLS];
+  bit          cell_last [4][MAX_CELLS];
+  bit [4:0]    cell_empty [4][MAX_CELLS];
+  bit [14:0]   cell_meta [4][MAX_CELLS];
+  bit          cell_bad [4][MAX_CELLS];
+  int          cell_base [4][MAX_CELLS];
+  int          cell_packet [4][MAX_CELLS];
+  bit [3:0]    cell_beat_error [4][MAX_CELLS];
+  bit [3:0]    cell_arrived [4][MAX_CELLS];
+  int          cell_alloc_cycle [4][MAX_CELLS];
+
+  // Words of the current phase
+  int          word_count [4];
+  int          word_cell [4][MAX_WORDS];
+  int          word_in_order [4][MAX_WORDS];
+  int          word_ahead [4][MAX_WORDS];
+  int          word_latency [4][MAX_WORDS];
+
+  // Progress per port
+  int          allocated_count [4];
+  int          issued_count [4];
+  int          sent_count [4];
+  int          freed_count [4];
+  int          packet_count [4];
+  int          error_packet_count [4];
+  int          done_seen [4];
+  int          error_seen [4];
+  int          drops_sent [4];
+  int          drops_seen [4];
+  int          last_ready_low [4];
+  logic [6:0]  head_seen [4];
+
+  // Beats waiting for their channel
+  int          queue_due [4][$];
+  int          queue_port [4][$];
+  int          queue_cell [4][$];
+
+  // Controls of the current phase
+  bit [3:0]    alloc_enable;
+  bit          issue_enable;
+  int          delay_min;
+  int          delay_max;
+  int          ready_percent [4];
+  int          stale_percent;
+  int          whole_percent;
+  int          issue_percent;
+  int          error_percent;
+  int          phase;
+  int          phase_time;
+  int          phase_length;
+  bit          reset_request;
+  int          issue_cycles;
+  int          issue_total;
+  bit          issued_now;
+  int          last_issue_port;
+
+  // Results
+  int          cycle;
+  int          failures;
+  int          max_latency;
+  int          in_order_beats;
+  int          total_words;
+
+  // Free-running clock
+  initial begin
+    clk = 1'b0;
+    forever begin
+      #5 clk = ~clk;
+    end
+  end
+
+  function automatic bit [31:0] mix(input bit [31:0] value);
+    bit [31:0] x;
+    x = value;
+    x = x ^ (x >> 16);
+    x = x * 32'h7feb352d;
+    x = x ^ (x >> 15);
+    x = x * 32'h846ca68b;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic bit [255:0] beat_data(input int port, input int number, input int beat);
+    bit [255:0] data;
+    for (int i = 0; i < 8; i++) begin
+      data[32 * i +: 32] = mix(32'(phase * 1000003 + port * 7000003 + number * 131 + beat * 17 + i));
+    end
+    return data;
+  endfunction
+
+  task automatic fail(input string message);
+    failures++;
+    if (failures <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // Append one packet of length bytes to port
+  task automatic add_packet(input int port, input int length, input bit [14:0] meta);
+    int cells;
+    int words;
+    int first_cell;
+    cells = (length == 0) ? 1 : (length + 127) / 128;
+    words = (length == 0) ? 1 : (length + 31) / 32;
+    first_cell = cell_count[port];
+    for (int k = 0; k < cells; k++) begin
+      int n;
+      n = cell_count[port];
+      cell_words[port][n] = (k == cells - 1) ? words - 4 * (cells - 1) : 4;
+      cell_first[port][n] = k == 0;
+      cell_last[port][n] = k == cells - 1;
+      cell_empty[port][n] = (k == cells - 1 && length > 0) ? 5'((32 - length % 32) % 32) : 5'd0;
+      cell_meta[port][n] = (k == 0) ? meta : 15'd0;
+      cell_bad[port][n] = length == 0;
+      cell_base[port][n] = word_count[port];
+      cell_packet[port][n] = first_cell;
+      cell_arrived[port][n] = 4'd0;
+      cell_alloc_cycle[port][n] = -1;
+      for (int b = 0; b < 4; b++) begin
+        cell_beat_error[port][n][b] = ($urandom_range(99) < error_percent);
+      end
+      for (int j = 0; j < cell_words[port][n]; j++) begin
+        word_cell[port][word_count[port]] = n;
+        word_in_order[port][word_count[port]] = -1;
+        word_latency[port][word_count[port]] = -1;
+        word_count[port]++;
+      end
+      cell_count[port]++;
+    end
+  endtask
+
+  task automatic schedule(input int port, input int number, input int beat, input int due);
+    queue_due[beat].push_back(due);
+    queue_port[beat].push_back(port);
+    queue_cell[beat].push_back(number);
+    if (issued_count[port] <= number) begin
+      issued_count[port] = number + 1;
+    end
+  endtask
+
+  function automatic bit packet_error(input int port, input int number);
+    bit error;
+    error = cell_bad[port][number];
+    for (int m = cell_packet[port][number]; m <= number; m++) begin
+      for (int j = 0; j < cell_words[port][m]; j++) begin
+        error = error | cell_beat_error[port][m][j];
+      end
+    end
+    return error;
+  endfunction
+
+  // Check every transfer on the port buses
+  logic [3:0]        hold_valid;
+  logic [3:0][255:0] hold_data;
+  logic [3:0][22:0]  hold_fields;
+
+  task automatic check_transfers();
+    for (int p = 0; p < 4; p++) begin
+      if (hold_valid[p]) begin
+        if (!tx_valid[p] || tx_data[p] != hold_data[p] || {tx_start[p], tx_end[p], tx_empty[p], tx_error[p], tx_meta[p]} != hold_fields[p]) begin
+          fail($sformatf("port %0d dropped or changed a word before its transfer", p));
+        end
+      end
+      hold_valid[p] = tx_valid[p] && !tx_ready[p];
+      hold_data[p] = tx_data[p];
+      hold_fields[p] = {tx_start[p], tx_end[p], tx_empty[p], tx_error[p], tx_meta[p]};
+      if (!tx_ready[p]) begin
+        last_ready_low[p] = cycle;
+      end
+      if (tx_valid[p] && tx_ready[p]) begin
+        int k;
+        int n;
+        int j;
+        bit start;
+        bit last;
+        k = sent_count[p];
+        if (k >= word_count[p]) begin
+          fail($sformatf("port %0d sent an unexpected word", p));
+          continue;
+        end
+        n = word_cell[p][k];
+        j = k - cell_base[p][n];
+        start = cell_first[p][n] && j == 0;
+        last = cell_last[p][n] && j == cell_words[p][n] - 1;
+        if (tx_data[p] != beat_data(p, n, j)) begin
+          fail($sformatf("port %0d word %0d (cell %0d beat %0d) data mismatch", p, k, n, j));
+        end
+        if (tx_start[p] != start || tx_end[p] != last) begin
+          fail($sformatf("port %0d word %0d start/end %0b%0b expected %0b%0b", p, k, tx_start[p], tx_end[p], start, last));
+        end
+        if (tx_empty[p] != (last ? cell_empty[p][n] : 5'd0)) begin
+          fail($sformatf("port %0d word %0d empty %0d", p, k, tx_empty[p]));
+        end
+        if (tx_meta[p] != (start ? cell_meta[p][n] : 15'd0)) begin
+          fail($sformatf("port %0d word %0d meta %0h", p, k, tx_meta[p]));
+        end
+        if (tx_error[p] != (last ? packet_error(p, n) : 1'b0)) begin
+          fail($sformatf("port %0d word %0d error %0b", p, k, tx_error[p]));
+        end
+        if (last) begin
+          packet_count[p]++;
+          error_packet_count[p] += int'(tx_error[p]);
+        end
+        if (word_in_order[p][k] >= 0 && last_ready_low[p] < word_in_order[p][k]) begin
+          int latency;
+          latency = cycle - word_in_order[p][k];
+          word_latency[p][k] = latency;
+          in_order_beats++;
+          if (latency > max_latency) begin
+            max_latency = latency;
+          end
+          if (latency > 3 + word_ahead[p][k] || latency > 7) begin
+            fail($sformatf("port %0d word %0d latency %0d with %0d earlier words on the pins", p, k, latency, word_ahead[p][k]));
+          end
+          if (word_ahead[p][k] == 0 && latency != 3) begin
+            fail($sformatf("port %0d word %0d single beat latency %0d", p, k, latency));
+          end
+        end
+        sent_count[p]++;
+        total_words++;
+      end
+    end
+  endtask
+
+  // Drive the return channels
+  task automatic drive_returns();
+    int pins_port [4];
+    int pins_word [4];
+    bit stale_allowed;
+    stale_allowed = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      stale_allowed = stale_allowed || issued_count[p] < cell_count[p];
+    end
+    for (int c = 0; c < 4; c++) begin
+      int best;
+      best = -1;
+      pins_port[c] = -1;
+      pins_word[c] = -1;
+      bufret_valid[c] = 1'b0;
+      bufret_tag[c] = 'x;
+      bufret_error[c] = 1'bx;
+      bufret_data[c] = 'x;
+      for (int i = 0; i < queue_due[c].size(); i++) begin
+        if (queue_due[c][i] <= cycle && (best < 0 || queue_due[c][i] < queue_due[c][best])) begin
+          best = i;
+        end
+      end
+      if (best >= 0) begin
+        int p;
+        int n;
+        p = queue_port[c][best];
+        n = queue_cell[c][best];
+        queue_due[c].delete(best);
+        queue_port[c].delete(best);
+        queue_cell[c].delete(best);
+        bufret_valid[c] = 1'b1;
+        bufret_tag[c] = {2'(p), 6'(n % 64)};
+        bufret_error[c] = cell_beat_error[p][n][c];
+        bufret_data[c] = beat_data(p, n, c);
+        cell_arrived[p][n][c] = 1'b1;
+        pins_port[c] = p;
+        if (c < cell_words[p][n]) begin
+          pins_word[c] = cell_base[p][n] + c;
+        end
+      end else if (stale_allowed && $urandom_range(99) < stale_percent) begin
+        int p;
+        logic [6:0] open;
+        p = $urandom_range(3);
+        open = 7'(allocated_count[p]) - retire_head[p];
+        if (open < 7'd50) begin
+          bufret_valid[c] = 1'b1;
+          bufret_tag[c] = {2'(p), 6'(allocated_count[p] + 10 + $urandom_range(3))};
+          bufret_error[c] = 1'($urandom_range(1));
+          bufret_data[c] = {8{$urandom}};
+          drops_sent[p]++;
+        end
+      end
+    end
+
+    // Mark beats that are next in order
+    for (int c = 0; c < 4; c++) begin
+      if (pins_word[c] >= 0) begin
+        int p;
+        int k;
+        bit in_order;
+        p = pins_port[c];
+        k = pins_word[c];
+        in_order = 1'b1;
+        for (int j = sent_count[p]; j < k; j++) begin
+          bit on_pins;
+          on_pins = 1'b0;
+          for (int d = 0; d < 4; d++) begin
+            if (pins_port[d] == p && pins_word[d] == j) begin
+              on_pins = 1'b1;
+            end
+          end
+          in_order = in_order && on_pins;
+        end
+        if (in_order) begin
+          word_in_order[p][k] = cycle;
+          word_ahead[p][k] = k - sent_count[p];
+        end
+      end
+    end
+  endtask
+
+  // Allocate cells in order while the window has room
+  task automatic drive_alloc();
+    for (int p = 0; p < 4; p++) begin
+      int n;
+      logic [6:0] open;
+      n = allocated_count[p];
+      open = 7'(n) - retire_head[p];
+      alloc_valid[p] = 1'b0;
+      alloc_seq[p] = 'x;
+      alloc_entry[p] = 'x;
+      if (alloc_enable[p] && n < cell_count[p] && open < 7'd64) begin
+        alloc_valid[p] = 1'b1;
+        alloc_seq[p] = 6'(n % 64);
+        alloc_entry[p] = {cell_bad[p][n], cell_meta[p][n], cell_empty[p][n], 2'(cell_words[p][n] - 1), cell_last[p][n], cell_first[p][n]};
+        cell_alloc_cycle[p][n] = cycle;
+        allocated_count[p]++;
+      end
+    end
+  endtask
+
+  // Issue one allocated cell per cycle, never the same port twice in a row
+  task automatic drive_issue();
+    int start;
+    issued_now = 1'b0;
+    if (!issue_enable || $urandom_range(99) >= issue_percent) begin
+      last_issue_port = -1;
+      return;
+    end
+    start = $urandom_range(3);
+    for (int i = 0; i < 4; i++) begin
+      int p;
+      int n;
+      p = (start + i) % 4;
+      n = issued_count[p];
+      if (p != last_issue_port && n < allocated_count[p] && cell_alloc_cycle[p][n] < cycle) begin
+        int delay;
+        bit whole;
+        whole = $urandom_range(99) < whole_percent;
+        delay = $urandom_range(delay_max, delay_min);
+        for (int b = 0; b < 4; b++) begin
+          schedule(p, n, b, cycle + 1 + (whole ? delay : $urandom_range(delay_max, delay_min)));
+        end
+        last_issue_port = p;
+        issued_now = 1'b1;
+        return;
+      end
+    end
+    last_issue_port = -1;
+  endtask
+
+  // Follow retire_head and check every freed slot
+  // A freed cell may still have up to two words in the output stage.
+  task automatic check_free();
+    for (int p = 0; p < 4; p++) begin
+      logic [6:0] advance;
+      advance = retire_head[p] - head_seen[p];
+      if (advance > 7'd1) begin
+        fail($sformatf("port %0d freed %0d slots in one cycle", p, advance));
+      end
+      if (advance == 7'd1) begin
+        int n;
+        n = freed_count[p];
+        if (n >= allocated_count[p]) begin
+          fail($sformatf("port %0d freed an unallocated slot", p));
+        end else if (cell_arrived[p][n] != 4'hf) begin
+          fail($sformatf("port %0d freed cell %0d before all beats arrived", p, n));
+        end else if (sent_count[p] + 2 < cell_base[p][n] + cell_words[p][n]) begin
+          fail($sformatf("port %0d freed cell %0d before its words left", p, n));
+        end
+        freed_count[p]++;
+      end
+      head_seen[p] = retire_head[p];
+      done_seen[p] += int'(pkt_done[p]);
+      error_seen[p] += int'(pkt_error[p]);
+      drops_seen[p] += int'(drop_beats[p]);
+    end
+  endtask
+
+  // Whole cells of 128 bytes on one port
+  task automatic add_cells(input int port, input int count);
+    for (int i = 0; i < count; i++) begin
+      add_packet(port, 128, 15'(100 + i));
+    end
+    alloc_enable[port] = 1'b1;
+  endtask
+
+  // Return cells first .. first + count - 1 whole, one cell per cycle
+  task automatic return_cells(input int port, input int first, input int count);
+    for (int i = 0; i < count; i++) begin
+      for (int b = 0; b < 4; b++) begin
+        schedule(port, first + i, b, cycle + 1 + i);
+      end
+    end
+  endtask
+
+  task automatic expect_latency(input int port, input int number, input int beat, input int latency);
+    int k;
+    k = cell_base[port][number] + beat;
+    if (word_latency[port][k] != latency) begin
+      fail($sformatf("port %0d cell %0d beat %0d latency %0d, expected %0d", port, number, beat, word_latency[port][k], latency));
+    end
+  endtask
+
+  task automatic expect_whole_cell(input int port, input int number);
+    for (int b = 0; b < 4; b++) begin
+      expect_latency(port, number, b, 3 + b);
+    end
+  endtask
+
+  task automatic add_random_packets(input int count, input int short_percent, input int longest);
+    for (int p = 0; p < 4; p++) begin
+      while (cell_count[p] < count) begin
+        int length;
+        if ($urandom_range(99) < short_percent) begin
+          length = $urandom_range(20) == 0 ? 0 : $urandom_range(128, 1);
+        end else begin
+          length = $urandom_range(longest, 1);
+        end
+        add_packet(p, length, 15'($urandom));
+      end
+    end
+  endtask
+
+  // Directed steps of each phase by cycle within the phase
+  task automatic phase_event();
+    case (phase)
+      1: begin
+        case (phase_time)
+          0: begin
+            add_cells(0, 1);
+            add_cells(1, 6);
+            add_packet(2, 96, 15'h1234);
+            alloc_enable[2] = 1'b1;
+          end
+          10: return_cells(0, 0, 1);
+          20: begin
+            for (int n = 0; n < 6; n++) begin
+              for (int b = 1; b < 4; b++) begin
+                schedule(1, n, b, cycle + 1 + n);
+              end
+              schedule(1, n, 0, cycle + 20 + n);
+            end
+          end
+          30: begin
+            schedule(2, 0, 1, cycle + 1);
+            schedule(2, 0, 3, cycle + 1);
+          end
+          40: schedule(2, 0, 0, cycle + 1);
+          50: schedule(2, 0, 2, cycle + 1);
+          70: begin
+            expect_whole_cell(0, 0);
+            expect_latency(1, 0, 0, 3);
+            expect_latency(2, 0, 0, 3);
+            expect_latency(2, 0, 2, 3);
+          end
+          default: ;
+        endcase
+        phase_length = 80;
+      end
+      2: begin
+        case (phase_time)
+          0: add_cells(0, 3);
+          10: return_cells(0, 0, 3);
+          50: begin
+            expect_whole_cell(0, 0);
+            add_cells(0, 5);
+          end
+          60: return_cells(0, 3, 5);
+          110: begin
+            expect_whole_cell(0, 3);
+            add_cells(3, 5);
+            add_random_packets(40, 0, 512);
+            alloc_enable = '1;
+            ready_percent[1] = 0;
+          end
+          120: begin
+            return_cells(3, 0, 5);
+            issue_enable = 1'b1;
+          end
+          170: begin
+            expect_whole_cell(3, 0);
+            ready_percent[1] = 100;
+          end
+          default: ;
+        endcase
+        phase_length = 180;
+      end
+      3: begin
+        case (phase_time)
+          0: begin
+            for (int i = 0; i < 8; i++) begin
+              add_packet(1, 33 + 8 * i, 15'(i));
+            end
+            cell_beat_error[1][2][3] = 1'b1;
+            cell_beat_error[1][5][2] = 1'b1;
+            cell_beat_error[1][7][3] = 1'b1;
+            alloc_enable[1] = 1'b1;
+          end
+          10: begin
+            for (int n = 0; n < 8; n++) begin
+              for (int b = 0; b < 4; b++) begin
+                schedule(1, n, b, cycle + (b < cell_words[1][n] ? 1 + n : 60 + n));
+              end
+            end
+          end
+          60: begin
+            if (sent_count[1] != cell_base[1][7] + cell_words[1][7]) begin
+              fail("short cells held by their unused beats");
+            end
+            if (retire_head[1] != 7'd0) begin
+              fail("a short cell was freed before its unused beats arrived");
+            end
+          end
+          180: begin
+            for (int i = 0; i < 16; i++) begin
+              add_packet(1, 512, 15'(200 + i));
+            end
+            issue_enable = 1'b1;
+          end
+          default: ;
+        endcase
+        phase_length = 200;
+      end
+      4: begin
+        case (phase_time)
+          0: begin
+            error_percent = 3;
+            add_random_packets(700, 20, 3000);
+            ready_percent = '{60, 70, 80, 90};
+            alloc_enable = '1;
+            issue_enable = 1'b1;
+            stale_percent = 3;
+          end
+          1000: ready_percent[1] = 0;
+          1500: begin
+            ready_percent = '{100, 100, 100, 100};
+            stale_percent = 0;
+          end
+          default: ;
+        endcase
+        phase_length = 1600;
+      end
+      5: begin
+        if (phase_time == 0) begin
+          error_percent = 2;
+          add_random_packets(500, 25, 1024);
+          delay_max = 12;
+          whole_percent = 50;
+          issue_percent = 40;
+          stale_percent = 5;
+          alloc_enable = '1;
+          issue_enable = 1'b1;
+        end
+        phase_length = 10;
+      end
+      6: begin
+        case (phase_time)
+          0: begin
+            for (int p = 0; p < 4; p++) begin
+              for (int i = 0; i < 150; i++) begin
+                add_packet(p, p == 0 ? 128 : $urandom_range(512, 1), 15'(i));
+              end
+            end
+            ready_percent = '{100, 0, 0, 0};
+            alloc_enable = '1;
+            issue_enable = 1'b1;
+          end
+          1000: ready_percent = '{100, 100, 100, 100};
+          default: ;
+        endcase
+        phase_length = 1010;
+      end
+      7: begin
+        if (phase_time == 0) begin
+          add_random_packets(800, 0, 1024);
+          alloc_enable = '1;
+          issue_enable = 1'b1;
+          stale_percent = 5;
+        end
+        if (phase_time >= 500) begin
+          bit backlogged;
+          backlogged = 1'b1;
+          for (int p = 0; p < 4; p++) begin
+            backlogged = backlogged && cell_count[p] - allocated_count[p] > 8;
+          end
+          if (backlogged) begin
+            issue_cycles++;
+            issue_total += int'(issued_now);
+          end
+        end
+        phase_length = 10;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Drive and check the pins at every falling edge
+  always @(negedge clk) begin
+    cycle++;
+    reset_n = !reset_request;
+    if (reset_request) begin
+      bufret_valid = '0;
+      alloc_valid = '0;
+      tx_ready = '1;
+      hold_valid = '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        tx_ready[p] = ($urandom_range(99) < ready_percent[p]);
+      end
+      check_free();
+      check_transfers();
+      drive_returns();
+      drive_alloc();
+      drive_issue();
+      phase_event();
+      phase_time++;
+    end
+  end
+
+  function automatic bit phase_busy();
+    bit busy;
+    busy = phase_time < phase_length;
+    for (int p = 0; p < 4; p++) begin
+      busy = busy || sent_count[p] < word_count[p] || freed_count[p] < cell_count[p] || queue_due[p].size() > 0;
+    end
+    return busy;
+  endfunction
+
+  // Clear the testbench state and hold the core in reset
+  task automatic clear_phase(input int number);
+    phase = number;
+    phase_time = 0;
+    phase_length = 1;
+    reset_request = 1'b1;
+    alloc_enable = '0;
+    issue_enable = 1'b0;
+    stale_percent = 0;
+    whole_percent = 0;
+    issue_percent = 100;
+    error_percent = 0;
+    delay_min = 2;
+    delay_max = 64;
+    last_issue_port = -1;
+    ready_percent = '{100, 100, 100, 100};
+    for (int p = 0; p < 4; p++) begin
+      cell_count[p] = 0;
+      word_count[p] = 0;
+      allocated_count[p] = 0;
+      issued_count[p] = 0;
+      sent_count[p] = 0;
+      freed_count[p] = 0;
+      packet_count[p] = 0;
+      error_packet_count[p] = 0;
+      done_seen[p] = 0;
+      error_seen[p] = 0;
+      drops_sent[p] = 0;
+      drops_seen[p] = 0;
+      last_ready_low[p] = -1;
+      head_seen[p] = '0;
+      queue_due[p].delete();
+      queue_port[p].delete();
+      queue_cell[p].delete();
+    end
+  endtask
+
+  // Check the totals of a drained phase
+  task automatic check_phase();
+    for (int p = 0; p < 4; p++) begin
+      if (sent_count[p] != word_count[p]) begin
+        fail($sformatf("port %0d sent %0d of %0d words", p, sent_count[p], word_count[p]));
+      end
+      if (freed_count[p] != cell_count[p] || retire_head[p] != 7'(cell_count[p])) begin
+        fail($sformatf("port %0d freed %0d of %0d cells, head %0d", p, freed_count[p], cell_count[p], retire_head[p]));
+      end
+      if (drops_seen[p] != drops_sent[p]) begin
+        fail($sformatf("port %0d counted %0d drops, %0d sent", p, drops_seen[p], drops_sent[p]));
+      end
+      if (done_seen[p] != packet_count[p] || error_seen[p] != error_packet_count[p]) begin
+        fail($sformatf("port %0d pkt_done %0d/%0d pkt_error %0d/%0d", p, done_seen[p], packet_count[p], error_seen[p], error_packet_count[p]));
+      end
+    end
+    $display("  %0d cycles, words %0d %0d %0d %0d, drops %0d %0d %0d %0d, largest in-order latency so far %0d, errors %0d",
+      phase_time, sent_count[0], sent_count[1], sent_count[2], sent_count[3],
+      drops_seen[0], drops_seen[1], drops_seen[2], drops_seen[3], max_latency, failures);
+  endtask
+
+  initial begin
+    int seed;
+    string names [8];
+    names[1] = "idle port, whole cell and single beats";
+    names[2] = "whole cell followed by 2 and by 4 same-port cells";
+    names[3] = "short end cells with late unused beats, then 64 more cells";
+    names[4] = "random traffic, stale beats, random tx_ready";
+    names[5] = "light random traffic, tx_ready high, short return delays, half of the cells whole";
+    names[6] = "port 0 streaming 128-byte packets, ports 1 to 3 stalled";
+    names[7] = "all ports backlogged, tx_ready high";
+    scan_en = 1'b0;
+    hold_valid = '0;
+    clear_phase(0);
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $display("return path unit test, seed %0d", seed);
+
+    for (int number = 1; number <= 7; number++) begin
+      int waited;
+      $display("phase %0d: %s", number, names[number]);
+      clear_phase(number);
+      repeat (4) @(posedge clk);
+      reset_request = 1'b0;
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+      end while (phase_busy() && waited < TIMEOUT);
+      repeat (4) @(posedge clk);
+      check_phase();
+    end
+
+    $display("issue rate with all ports backlogged %0d/%0d cycles", issue_total, issue_cycles);
+    $display("FIGURE return_latency %0d (%0d next-in-order beats measured, %0d words checked)", max_latency, in_order_beats, total_words);
+    if (failures == 0 && in_order_beats > 0) begin
+      $display("UNIT PASS");
+    end else begin
+      $display("UNIT FAIL (%0d errors)", failures);
+    end
+    $finish;
+  end
+
+endmodule
