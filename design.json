@@ -55,7 +55,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 30,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

@@ -364,9 +364,10 @@ module egr_retire #(
     end
   end
 
+  // Open the output gate in reset too, so that start, end and the other fields clear
   egr_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (out_load || !reset_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -379,7 +380,11 @@ module egr_retire #(
   );
 
   always_ff @(posedge out_clk) begin
-    out_word <= skid_valid ? skid_word : send_word;
+    if (!reset_n) begin
+      out_word[278:256] <= '0;
+    end else begin
+      out_word <= skid_valid ? skid_word : send_word;
+    end
   end
 
   always_ff @(posedge skid_clk) begin

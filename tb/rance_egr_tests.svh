@@ -1,0 +1,778 @@
+// Rance-EGR bench runs
+
+  // Rates this far below the figures expected mean a lost arbiter or walker path, not a missed target
+  task automatic report_issue_rate(string figure, int floor_pct);
+    real rate;
+    rate = real'(measure_issues) / real'(measure_to - measure_from);
+    $display("[%0d] issue rate %0.4f over cycles %0d..%0d, reads by port %0d %0d %0d %0d", cyc, rate, measure_from,
+             measure_to, measure_port[0], measure_port[1], measure_port[2], measure_port[3]);
+    $display("FIGURE %s %0.4f", figure, rate);
+    if (rate * 100.0 < real'(floor_pct)) fail($sformatf("issue rate %0.4f below %0d%%", rate, floor_pct));
+  endtask
+
+  // Uniform random bank workload
+  task automatic test_workload();
+    int base;
+    for (int p = 0; p < PORTS; p++) begin
+      auto_gen[p] = 1;
+      gen_len_min[p] = 1;
+      gen_len_max[p] = 1024;
+    end
+    bring_up();
+    base = cyc;
+    measure(base + 1000, base + 4000);
+    while (cyc < base + 4000) begin
+      wait_cycles(500);
+      sample_counters();
+      $display("[%0d] workload: %0d packets done", cyc, packets_done);
+    end
+    report_issue_rate("issue_rate", 80);
+    drain(3000);
+    check_counters();
+  endtask
+
+  // Maximum-length packets on every port
+  task automatic test_max_length();
+    int base;
+    bring_up();
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 9; i++) queue_packet(p, 16383, 0);
+    base = cyc;
+    measure(base + 800, base + 3800);
+    while (cyc < base + 3800) begin
+      wait_cycles(600);
+      $display("[%0d] max_length: %0d packets done", cyc, packets_done);
+    end
+    report_issue_rate("issue_rate_max_length", 60);
+    drain(3000);
+    check_counters();
+  endtask
+
+  // Hold the reads of a set of packets, then return them in stream order at chosen cycles
+  task automatic hold_packets(int p, int count_cells, int limit);
+    int start;
+    start = cyc;
+    while (held[p].size() < count_cells) begin
+      wait_cycles(1);
+      if (cyc - start > limit) begin
+        fail($sformatf("bench: only %0d of %0d reads of port %0d arrived", held[p].size(), count_cells, p));
+        return;
+      end
+    end
+    held[p].sort() with (item.position);
+  endtask
+
+  function automatic int held_latest(int p);
+    int latest;
+    latest = 0;
+    foreach (held[p][i]) if (held[p][i].cycle > latest) latest = held[p][i].cycle;
+    return latest;
+  endfunction
+
+  // Whole cells of one port on consecutive cycles, the first one next in order
+  task automatic whole_cells_in_a_row(string label, int p, int count, int length);
+    int first;
+    int cells;
+    latency_case_start();
+    hold_returns[p] = 1;
+    cells = 0;
+    for (int i = 0; i < count; i++) begin
+      queue_packet(p, length, 0);
+      cells += cells_of(length);
+    end
+    hold_packets(p, cells, 400);
+    first = held_latest(p) + 2;
+    if (first <= cyc) first = cyc + 1;
+    for (int i = 0; i < held[p].size(); i++) release_held(p, i, first + i, first + i, first + i, first + i);
+    held[p].delete();
+    hold_returns[p] = 0;
+    wait_port_idle(p, 600);
+    latency_case_report(label);
+  endtask
+
+  // Same-port beats on channel 0 in consecutive cycles
+  task automatic channel_run(string label, int p, int count, int length);
+    int first;
+    latency_case_start();
+    hold_returns[p] = 1;
+    for (int i = 0; i < count; i++) queue_packet(p, length, 0);
+    hold_packets(p, count, 400);
+    first = held_latest(p) + 2;
+    if (first <= cyc) first = cyc + 1;
+    for (int i = 0; i < held[p].size(); i++) begin
+      if (length > 96) release_held(p, i, first + 12 + i, first + i, first + i, first + i);
+      else release_held(p, i, first + i, first + 20 + i, first + 20 + i, first + 20 + i);
+    end
+    held[p].delete();
+    hold_returns[p] = 0;
+    wait_port_idle(p, 600);
+    latency_case_report(label);
+  endtask
+
+  // Directed return orders for the latency bound and the slot free rule
+  task automatic test_latency();
+    for (int p = 0; p < PORTS; p++) begin
+      delay_min[p] = 2;
+      delay_max[p] = 8;
+    end
+    bring_up();
+    wait_cycles(100);
+
+    whole_cells_in_a_row("idle port, single beat", 0, 1, 32);
+    whole_cells_in_a_row("idle port, one whole cell", 1, 1, 128);
+    whole_cells_in_a_row("whole cell followed by 2 same-port cells", 2, 3, 128);
+    whole_cells_in_a_row("whole cell followed by 4 same-port cells", 3, 5, 128);
+    whole_cells_in_a_row("five-cell packet, cells in consecutive cycles", 0, 1, 640);
+    whole_cells_in_a_row("eight 64-byte cells in consecutive cycles", 1, 8, 64);
+    channel_run("run of same-port beats on channel 0, one-word cells", 2, 8, 32);
+    channel_run("run of same-port beats on channel 0, whole cells", 3, 8, 128);
+
+    // Stream one port from idle while the others are held by tx_ready
+    $display("[%0d] port 0 streams 128-byte packets, ports 1 to 3 stalled", cyc);
+    for (int p = 1; p < PORTS; p++) begin
+      ready_pct[p] = 0;
+      auto_gen[p] = 1;
+      gen_len_min[p] = 128;
+      gen_len_max[p] = 512;
+      delay_max[p] = R_MAX;
+    end
+    wait_cycles(300);
+    latency_case_start();
+    auto_gen[0] = 1;
+    gen_len_min[0] = 128;
+    gen_len_max[0] = 128;
+    delay_max[0] = 10;
+    whole_pct[0] = 50;
+    desc_gap_pct[0] = 80;
+    wait_cycles(1000);
+    latency_case_report("streaming port beside three stalled ports");
+    for (int p = 0; p < PORTS; p++) begin
+      auto_gen[p] = 0;
+      ready_pct[p] = 100;
+      whole_pct[p] = 0;
+      desc_gap_pct[p] = 0;
+    end
+    drain(3000);
+
+    // Short end cells whose unused beats come back long after the end word
+    $display("[%0d] short end cells with late unused beats", cyc);
+    latency_case_start();
+    delay_min[2] = 2;
+    delay_max[2] = 8;
+    late_unused_min[2] = 40;
+    for (int i = 0; i < 16; i++) begin
+      egr_packet pkt;
+      int last;
+      pkt = new_packet(2, 128 * rng.range(0, 2) + rng.range(1, 96), 0, -1);
+      last = pkt.cells - 1;
+      for (int k = 0; k < pkt.cells; k++) begin
+        for (int j = 0; j < pkt.cell_words[k]; j++) pkt.beat_error[k][j] = 1'b0;
+        for (int j = pkt.cell_words[k]; j < 4; j++) pkt.beat_error[k][j] = (i == 0) || rng.chance(30);
+        store.store_cell(pkt, k);
+      end
+    end
+    wait_port_idle(2, 1000);
+    late_unused_min[2] = 0;
+    delay_max[2] = R_MAX;
+    wait_cycles(100);
+    for (int i = 0; i < 16; i++) queue_packet(2, 512, 0);
+    wait_port_idle(2, 1500);
+    latency_case_report("short end cells, then 64 cells after an idle gap");
+
+    drain(2000);
+    check_counters();
+  endtask
+
+  // Cut-through with slow writers, truncated packets and length 0
+  task automatic test_cut_through();
+    for (int p = 0; p < PORTS; p++) auto_gen[p] = 1;
+    gen_ct_pct[0] = 100;
+    gen_len_max[0] = 1200;
+    writer_gap_max[0] = 6;
+    gen_ct_pct[1] = 100;
+    gen_len_min[1] = 100;
+    gen_len_max[1] = 700;
+    writer_gap_max[1] = 24;
+    gen_ct_pct[2] = 50;
+    gen_len_max[2] = 900;
+    writer_gap_max[2] = 10;
+    gen_ct_pct[3] = 0;
+    gen_len_max[3] = 800;
+    writer_hold_pct = 30;
+    writer_repeat_pct = 10;
+    gen_trunc_pct = 10;
+    gen_zero_pct = 2;
+    bring_up();
+
+    // Directed packets: truncated with padding cells, length 0, stored long after the descriptor
+    begin
+      egr_packet pkt;
+      pkt = new_packet(1, 700, 1, 2);
+      pkt = new_packet(0, 0, 1, -1);
+      pkt = new_packet(2, 0, 0, -1);
+      pkt = new_packet(3, 0, 0, -1);
+    end
+    wait_cycles(800);
+    $display("[%0d] cut_through: writer of port 0 paused for 250 cycles", cyc);
+    writer_wait[0] = 250;
+    wait_cycles(800);
+    begin
+      egr_packet pkt;
+      pkt = new_packet(2, 1500, 1, 5);
+      pkt = new_packet(0, 129, 1, 1);
+    end
+    wait_cycles(900);
+    $display("[%0d] cut_through: %0d packets done", cyc, packets_done);
+    drain(4000);
+    check_counters();
+  endtask
+
+  // Random tx_ready and gaps between descriptors
+  task automatic test_backpressure();
+    for (int p = 0; p < PORTS; p++) begin
+      auto_gen[p] = 1;
+      gen_len_max[p] = 700;
+      gen_ct_pct[p] = 20;
+      writer_gap_max[p] = 8;
+      desc_gap_pct[p] = 40;
+      ready_pct[p] = 20 + 20 * p;
+      ready_hold_max[p] = 1 + 5 * p;
+    end
+    bring_up();
+    for (int i = 0; i < 5; i++) begin
+      wait_cycles(500);
+      sample_counters();
+      $display("[%0d] backpressure: %0d packets done", cyc, packets_done);
+    end
+    $display("[%0d] every port stalled for 300 cycles", cyc);
+    for (int p = 0; p < PORTS; p++) ready_pct[p] = 0;
+    wait_cycles(300);
+    for (int p = 0; p < PORTS; p++) begin
+      ready_pct[p] = 100;
+      desc_gap_pct[p] = 0;
+    end
+    drain(4000);
+    check_counters();
+  endtask
+
+  // Weighted shares with every port offering single-word cells in its own two banks
+  task automatic share_test(logic [31:0] weights, bit write, string label);
+    int total;
+    real weight [PORTS];
+    real expect_share [PORTS];
+    if (write) set_weight(weights);
+    for (int p = 0; p < PORTS; p++) begin
+      int w;
+      w = int'(weights[8*p +: 8]);
+      weight[p] = (w == 0) ? 1.0 : real'(w);
+    end
+    share_expectation(weight, expect_share);
+    for (int p = 0; p < PORTS; p++) begin
+      gen_bank[p] = 2 * p;
+      gen_len_min[p] = 1;
+      gen_len_max[p] = 32;
+      gen_ct_pct[p] = 0;
+      delay_min[p] = 2;
+      delay_max[p] = 6;
+      auto_gen[p] = 1;
+    end
+    gen_depth = 4;
+    wait_cycles(300);
+    measure(cyc, cyc + 900);
+    wait_cycles(900);
+    total = measure_issues;
+    for (int p = 0; p < PORTS; p++) begin
+      real seen;
+      seen = real'(measure_port[p]) / real'(total);
+      $display("[%0d] %s: port %0d share %0.3f, expected %0.3f", cyc, label, p, seen, expect_share[p]);
+      if (seen < expect_share[p] - 0.05 || seen > expect_share[p] + 0.05)
+        fail($sformatf("%s: port %0d share %0.3f, expected %0.3f", label, p, seen, expect_share[p]));
+    end
+    $display("[%0d] %s: %0d reads in 900 cycles", cyc, label, total);
+    drain(2000);
+    for (int p = 0; p < PORTS; p++) begin
+      gen_bank[p] = -1;
+      delay_max[p] = R_MAX;
+    end
+    gen_depth = 3;
+  endtask
+
+  // Shares of the weighted round-robin when every port but the last chosen contends each cycle
+  function automatic void share_expectation(real weight [PORTS], output real share [PORTS]);
+    int credit [PORTS];
+    int count [PORTS];
+    int last;
+    int previous;
+    for (int p = 0; p < PORTS; p++) begin
+      credit[p] = 0;
+      count[p] = 0;
+    end
+    last = PORTS - 1;
+    previous = -1;
+    for (int t = 0; t < 6000; t++) begin
+      int winner;
+      winner = -1;
+      for (int i = 1; i <= PORTS && winner < 0; i++) begin
+        int p;
+        p = (last + i) % PORTS;
+        if (p != previous && credit[p] > 0) winner = p;
+      end
+      if (winner < 0) begin
+        for (int p = 0; p < PORTS; p++) credit[p] = int'(weight[p]);
+        for (int i = 1; i <= PORTS && winner < 0; i++) begin
+          int p;
+          p = (last + i) % PORTS;
+          if (p != previous) winner = p;
+        end
+      end
+      credit[winner]--;
+      count[winner]++;
+      last = winner;
+      previous = winner;
+    end
+    for (int p = 0; p < PORTS; p++) share[p] = real'(count[p]) / 6000.0;
+  endfunction
+
+  // Core reset alone: programmed configuration, reads in flight, half-stored cut-through packet
+  task automatic test_core_reset();
+    egr_packet pkt;
+    bring_up();
+
+    // Weights in force again after a core reset
+    set_weight(32'h0102_0201);
+    for (int p = 0; p < PORTS; p++) begin
+      auto_gen[p] = 1;
+      gen_len_max[p] = 600;
+      gen_ct_pct[p] = 20;
+      writer_gap_max[p] = 4;
+      delay_min[p] = 30;
+    end
+    wait_cycles(300);
+    $display("[%0d] core reset with %0d packets done, reads in flight", cyc, packets_done);
+    for (int p = 0; p < PORTS; p++) auto_gen[p] = 0;
+    core_reset_assert();
+    for (int p = 0; p < PORTS; p++) begin
+      delay_min[p] = 2;
+      queue_packet(p, rng.range(1, 500), 0);
+    end
+    // A one-cell cut-through packet whose only count word comes in the first allowed cycle
+    pkt = new_packet(0, 100, 1, -1);
+    core_reset_release(CORE_RESET_CYCLES);
+    wait_core_run();
+    drain(2000);
+    share_test(32'h0102_0201, 0, "weights 1,2,2,1 after core reset");
+
+    // Enables in force again after a core reset
+    set_enable(4'b1011);
+    port_must_idle[2] = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      auto_gen[p] = 1;
+      gen_len_max[p] = 600;
+      delay_min[p] = 40;
+    end
+    wait_cycles(300);
+    for (int p = 0; p < PORTS; p++) auto_gen[p] = 0;
+    core_reset_assert();
+    for (int p = 0; p < PORTS; p++) queue_packet(p, rng.range(1, 500), rng.chance(30));
+    core_reset_release(CORE_RESET_CYCLES);
+    wait_core_run();
+    for (int p = 0; p < PORTS; p++) begin
+      delay_min[p] = 2;
+      auto_gen[p] = (p != 2);
+    end
+    wait_cycles(400);
+    for (int p = 0; p < PORTS; p++) auto_gen[p] = 0;
+    for (int p = 0; p < PORTS; p++) if (p != 2) wait_port_idle(p, 2000);
+    if (model.port[2].packets.size() == 0) fail("bench: port 2 had no packet waiting while disabled");
+    port_must_idle[2] = 0;
+    set_enable(4'b1111);
+    drain(2000);
+
+    // Core reset while a cut-through packet is half stored
+    writer_gap_max[1] = 12;
+    pkt = new_packet(1, 1280, 1, -1);
+    auto_gen[0] = 1;
+    auto_gen[3] = 1;
+    while (pkt.stored < 5) wait_cycles(1);
+    $display("[%0d] core reset with cut-through packet %0d stored to cell %0d", cyc, pkt.id, pkt.stored);
+    auto_gen[0] = 0;
+    auto_gen[3] = 0;
+    core_reset_assert();
+    writer_gap_max[1] = 3;
+    pkt = new_packet(1, 200, 1, -1);
+    pkt = new_packet(1, 600, 1, -1);
+    queue_packet(0, 100, 0);
+    core_reset_release(CORE_RESET_CYCLES);
+    wait_core_run();
+    drain(2000);
+
+    // Walkers wait for the first configuration transfer after a core reset
+    $display("[%0d] core reset released while the fabric stays in reset", cyc);
+    for (int p = 0; p < PORTS; p++) port_must_idle[p] = 1;
+    fabric_reset_assert();
+    core_reset_assert();
+    for (int p = 0; p < PORTS; p++) queue_packet(p, rng.range(1, 400), 0);
+    pkt = new_packet(3, 300, 1, -1);
+    core_reset_release(CORE_RESET_CYCLES);
+    wait_core_run();
+    wait_cycles(250);
+    for (int p = 0; p < PORTS; p++) port_must_idle[p] = 0;
+    fabric_reset_release(1);
+    drain(2000);
+    check_counters();
+  endtask
+
+  // Fabric reset alone in mid-traffic
+  task automatic test_fabric_reset();
+    int id;
+    int id_last;
+    bring_up();
+    set_weight(32'h0102_0201);
+    set_enable(4'b0111);
+    port_must_idle[3] = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      auto_gen[p] = 1;
+      gen_len_max[p] = 600;
+      gen_ct_pct[p] = 20;
+      writer_gap_max[p] = 4;
+    end
+    wait_cycles(400);
+    auto_gen[3] = 0;
+    if (model.counter_value(0, PKT_COUNT) == 0) fail("bench: no packet done before the fabric reset");
+
+    // A write during the reset is ignored, accesses follow from the first cycle after it
+    $display("[%0d] fabric reset in mid-traffic", cyc);
+    ahb_poke_in_reset = 1;
+    fabric_reset_assert();
+    id = ahb_push_write(ADDR_WEIGHT, 32'h0201_0102);
+    id = ahb_push_read(12'h100, CHECK_ZERO);
+    id = ahb_push_read(ADDR_WEIGHT, CHECK_VALUE);
+    id = ahb_push_read(ADDR_ENABLE, CHECK_VALUE);
+    fabric_reset_release(2);
+    ahb_poke_in_reset = 0;
+    port_must_idle[3] = 0;
+    ahb_wait(id);
+    wait_port_idle(3, 2000);
+    $display("[%0d] port 3 drained with the reset configuration", cyc);
+
+    // Write of PORT_ENABLE in the first cycle, read back directly behind it
+    fabric_reset_assert();
+    id = ahb_push_write(ADDR_ENABLE, 32'h0000_000E);
+    id = ahb_push_read(ADDR_ENABLE, CHECK_VALUE);
+    id = ahb_push_read(12'h114, CHECK_ZERO);
+    fabric_reset_release(3);
+    ahb_wait(id);
+    wait_cycles(CONFIG_WAIT + 300);
+    port_must_idle[0] = 1;
+    wait_cycles(300);
+    port_must_idle[0] = 0;
+    set_enable(4'b1111);
+
+    // Fabric reset with transfers in flight
+    sample_counters();
+    wait_cycles(2);
+    fabric_reset(3);
+    id = ahb_push_read(ADDR_ENABLE, CHECK_VALUE);
+    ahb_wait(id);
+    wait_cycles(300);
+    drain(3000);
+    check_counters();
+  endtask
+
+  // Both resets from a random state, each reset alone at every offset of a configuration transfer
+  task automatic test_reset_sweep();
+    $display("[%0d] random start: inputs toggle with both resets high", cyc);
+    wait_cycles(60);
+    scramble = 0;
+    fork
+      core_reset_assert();
+      fabric_reset_assert();
+    join
+    fork
+      fabric_reset_release(3);
+      core_reset_release(CORE_RESET_CYCLES + 8);
+    join
+    wait_core_run();
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 3; i++) queue_packet(p, rng.range(0, 600), 0);
+    drain(1500);
+
+    // Core reset alone at each cycle offset after the previous release
+    set_enable(4'b1101);
+    port_must_idle[1] = 1;
+    for (int k = 0; k < 40; k++) begin
+      for (int p = 0; p < PORTS; p++) queue_packet(p, rng.range(1, 256), rng.chance(20));
+      while (cyc < run_start_cycle + k) wait_cycles(1);
+      core_reset(CORE_RESET_CYCLES);
+    end
+    $display("[%0d] core reset sweep done", cyc);
+    for (int p = 0; p < PORTS; p++) queue_packet(p, rng.range(1, 600), 0);
+    for (int p = 0; p < PORTS; p++) if (p != 1) wait_port_idle(p, 1500);
+    port_must_idle[1] = 0;
+    set_enable(4'b1111);
+    drain(1500);
+
+    // Fabric reset alone at each hclk offset after a configuration write
+    for (int j = 0; j < 12; j++) begin
+      queue_packet(2, rng.range(1, 300), 0);
+      ahb_write(ADDR_ENABLE, 32'h0000_000B);
+      repeat (j) @(posedge hclk);
+      fabric_reset(2);
+      ahb_check(ADDR_ENABLE);
+      wait_port_idle(2, 1000);
+    end
+    $display("[%0d] fabric reset sweep done", cyc);
+
+    // Both resets together in mid-traffic
+    for (int p = 0; p < PORTS; p++) begin
+      auto_gen[p] = 1;
+      gen_len_max[p] = 600;
+      gen_ct_pct[p] = 20;
+    end
+    wait_cycles(300);
+    fork
+      core_reset_assert();
+      fabric_reset_assert();
+    join
+    fork
+      fabric_reset_release(2);
+      core_reset_release(CORE_RESET_CYCLES);
+    join
+    wait_core_run();
+    wait_cycles(400);
+    drain(2000);
+    check_counters();
+  endtask
+
+  // Register map, access errors, counters, shares, port disable
+  task automatic test_registers();
+    int id;
+    logic [11:0] unmapped [$];
+    logic [11:0] mapped [$];
+    unmapped = '{12'h008, 12'h00C, 12'h010, 12'h040, 12'h080, 12'h0FC, 12'h140, 12'h1FC, 12'h200, 12'h400, 12'h800, 12'hFFC};
+    bring_up();
+
+    // Reset values
+    ahb_check(ADDR_ENABLE);
+    ahb_check(ADDR_WEIGHT);
+    check_counters();
+    foreach (unmapped[i]) id = ahb_push_read(unmapped[i], CHECK_VALUE);
+    ahb_wait(id);
+
+    // Read and write, reserved bits read 0
+    ahb_write(ADDR_ENABLE, 32'hFFFF_FFF0);
+    ahb_check(ADDR_ENABLE);
+    ahb_write(ADDR_ENABLE, 32'h5A5A_5A5F);
+    ahb_check(ADDR_ENABLE);
+    ahb_write(ADDR_WEIGHT, 32'hFFFF_FFFF);
+    ahb_check(ADDR_WEIGHT);
+    ahb_write(ADDR_WEIGHT, 32'h1234_5678);
+    ahb_check(ADDR_WEIGHT);
+
+    // Back-to-back write and read of one register
+    id = ahb_push_write(ADDR_WEIGHT, 32'h0000_8421);
+    id = ahb_push_read(ADDR_WEIGHT, CHECK_VALUE);
+    id = ahb_push_write(ADDR_ENABLE, 32'h0000_0003);
+    id = ahb_push_read(ADDR_ENABLE, CHECK_VALUE);
+    ahb_wait(id);
+
+    // Writes to read-only and unmapped words are ignored
+    for (int a = 12'h100; a <= 12'h13C; a += 4) id = ahb_push_write(12'(a), 32'hFFFF_FFFF);
+    foreach (unmapped[i]) id = ahb_push_write(unmapped[i], 32'hFFFF_FFFF);
+    ahb_wait(id);
+    ahb_check(ADDR_ENABLE);
+    ahb_check(ADDR_WEIGHT);
+    check_counters();
+
+    // Sizes other than a word and unaligned addresses get ERROR and write nothing
+    $display("[%0d] registers: ERROR responses", cyc);
+    id = ahb_push(1, ADDR_ENABLE, 32'h0, 3'd0, 2'b10, 1, 0, CHECK_VALUE);
+    id = ahb_push(1, ADDR_WEIGHT, 32'h0, 3'd1, 2'b10, 1, 0, CHECK_VALUE);
+    id = ahb_push(1, ADDR_ENABLE, 32'h0, 3'd3, 2'b10, 1, 0, CHECK_VALUE);
+    id = ahb_push(1, 12'h001, 32'h0, 3'd2, 2'b10, 1, 0, CHECK_VALUE);
+    id = ahb_push(1, 12'h006, 32'h0, 3'd2, 2'b11, 1, 0, CHECK_VALUE);
+    id = ahb_push(1, 12'h007, 32'h0, 3'd2, 2'b10, 1, 0, CHECK_VALUE);
+    id = ahb_push(0, 12'h100, 32'h0, 3'd0, 2'b10, 1, 0, CHECK_VALUE);
+    id = ahb_push(0, 12'h106, 32'h0, 3'd2, 2'b10, 1, 0, CHECK_VALUE);
+    id = ahb_push(0, ADDR_ENABLE, 32'h0, 3'd1, 2'b11, 1, 0, CHECK_VALUE);
+    id = ahb_push_read(ADDR_ENABLE, CHECK_VALUE);
+    id = ahb_push_read(ADDR_WEIGHT, CHECK_VALUE);
+    ahb_wait(id);
+
+    // SEQ is taken like NONSEQ, IDLE and BUSY are not taken, other slaves' transfers are ignored
+    $display("[%0d] registers: transfer kinds and other slaves", cyc);
+    id = ahb_push(1, ADDR_WEIGHT, 32'h0000_2222, 3'd2, 2'b11, 1, 0, CHECK_VALUE);
+    id = ahb_push(0, ADDR_WEIGHT, 32'h0, 3'd2, 2'b11, 1, 0, CHECK_VALUE);
+    id = ahb_push(1, ADDR_WEIGHT, 32'h0000_3333, 3'd2, 2'b01, 1, 0, CHECK_VALUE);
+    id = ahb_push(1, ADDR_WEIGHT, 32'h0000_4444, 3'd2, 2'b00, 1, 0, CHECK_VALUE);
+    id = ahb_push(1, ADDR_WEIGHT, 32'h0000_5555, 3'd2, 2'b10, 0, 2, CHECK_VALUE);
+    id = ahb_push(0, ADDR_WEIGHT, 32'h0, 3'd2, 2'b10, 1, 0, CHECK_VALUE);
+    id = ahb_push(1, ADDR_ENABLE, 32'h0000_0000, 3'd2, 2'b10, 0, 3, CHECK_VALUE);
+    id = ahb_push(1, ADDR_ENABLE, 32'h0000_0000, 3'd0, 2'b10, 1, 0, CHECK_VALUE);
+    id = ahb_push(0, ADDR_ENABLE, 32'h0, 3'd2, 2'b10, 0, 1, CHECK_VALUE);
+    id = ahb_push(1, ADDR_ENABLE, 32'h0000_0005, 3'd2, 2'b10, 1, 0, CHECK_VALUE);
+    id = ahb_push_read(ADDR_ENABLE, CHECK_VALUE);
+    id = ahb_push_read(ADDR_WEIGHT, CHECK_VALUE);
+    ahb_wait(id);
+    ahb_write(ADDR_WEIGHT, 32'h0101_0101);
+    set_enable(4'hF);
+
+    // Counters against the scoreboard, drops on idle ports
+    $display("[%0d] registers: counters", cyc);
+    gen_zero_pct = 5;
+    beat_error_pct = 3;
+    for (int p = 0; p < 3; p++) begin
+      auto_gen[p] = 1;
+      gen_len_min[p] = 0;
+      gen_len_max[p] = 600;
+      gen_ct_pct[p] = 20;
+      writer_gap_max[p] = 4;
+    end
+    drop_port_queue.push_back(3);
+    drop_mask_queue.push_back(4'hF);
+    drop_port_queue.push_back(3);
+    drop_mask_queue.push_back(4'h1);
+    drop_port_queue.push_back(3);
+    drop_mask_queue.push_back(4'h6);
+    wait_cycles(400);
+    sample_counters();
+    drop_port_queue.push_back(3);
+    drop_mask_queue.push_back(4'hF);
+    wait_cycles(400);
+    auto_gen[2] = 0;
+    wait_port_idle(2, 1500);
+    wait_cycles(20);
+    drop_port_queue.push_back(2);
+    drop_mask_queue.push_back(4'hA);
+    drop_port_queue.push_back(3);
+    drop_mask_queue.push_back(4'h5);
+    wait_cycles(200);
+    drain(2000);
+    check_counters();
+    gen_zero_pct = 0;
+    beat_error_pct = 1;
+
+    // Address decode: words one address bit away from a register read 0
+    mapped = '{ADDR_ENABLE, ADDR_WEIGHT};
+    for (int a = 12'h100; a <= 12'h13C; a += 4) mapped.push_back(12'(a));
+    foreach (mapped[i])
+      for (int b = 2; b < 12; b++) begin
+        logic [11:0] near;
+        near = mapped[i] ^ (12'd1 << b);
+        if (!mapped_address(near)) id = ahb_push_read(near, CHECK_VALUE);
+      end
+    ahb_wait(id);
+    $display("[%0d] registers: address decode checked", cyc);
+
+    // Weighted shares
+    share_test(32'h0102_0201, 1, "weights 1,2,2,1");
+    share_test(32'h0002_0200, 1, "weights 0,2,2,0");
+    share_test(32'h0201_0102, 1, "weights 2,1,1,2");
+    share_test(32'h1020_2010, 1, "weights 16,32,32,16");
+    set_weight(32'h0101_0101);
+
+    // Port disable at a packet boundary, then the descriptor FIFO fills
+    $display("[%0d] registers: port 1 disabled in mid-traffic", cyc);
+    for (int p = 0; p < PORTS; p++) begin
+      auto_gen[p] = 1;
+      gen_len_min[p] = (p == 1) ? 300 : 1;
+      gen_len_max[p] = (p == 1) ? 600 : 300;
+      gen_ct_pct[p] = 0;
+    end
+    gen_depth = 2;
+    wait_cycles(300);
+    ahb_write(ADDR_ENABLE, 32'h0000_000D);
+    wait_cycles(CONFIG_WAIT + 300);
+    port_must_idle[1] = 1;
+    begin
+      egr_port_model pm;
+      pm = model.port[1];
+      foreach (pm.slots[i])
+        if (pm.slots[i].issued && !pm.slots[i].pkt.complete)
+          fail($sformatf("port 1 stopped inside %s", pm.slots[i].pkt.name()));
+      if (pm.packets.size() != 0 && pm.slots.size() != 0 && pm.slots[0].pkt == pm.packets[0] && pm.slots[0].k == 0 &&
+          pm.slots[0].first_word != pm.words_done)
+        fail("port 1 stopped away from a packet boundary");
+    end
+    begin
+      int low;
+      int start;
+      low = 0;
+      start = cyc;
+      while (low < 50 && cyc - start < 600) begin
+        wait_cycles(1);
+        low = (desc_ready[1] === 1'b0) ? low + 1 : 0;
+      end
+      $display("[%0d] registers: port 1 holds %0d descriptors while disabled", cyc, model.port[1].packets.size());
+      if (low < 50) fail("desc1_ready stayed high with port 1 disabled");
+      if (model.port[1].packets.size() < 33 || model.port[1].packets.size() > 40)
+        fail($sformatf("port 1 accepted %0d descriptors while disabled, expected 33 to 40", model.port[1].packets.size()));
+    end
+    for (int p = 0; p < PORTS; p++) auto_gen[p] = 0;
+    port_must_idle[1] = 0;
+    set_enable(4'hF);
+    drain(3000);
+    check_counters();
+  endtask
+
+  function automatic void randomize_knobs();
+    for (int p = 0; p < PORTS; p++) begin
+      int size_class;
+      delay_min[p] = rng.range(2, 20);
+      delay_max[p] = rng.range(delay_min[p], R_MAX);
+      whole_pct[p] = rng.range(0, 40);
+      late_unused_min[p] = rng.chance(20) ? rng.range(10, 50) : 0;
+      ready_pct[p] = rng.range(40, 100);
+      ready_hold_max[p] = rng.range(1, 12);
+      desc_gap_pct[p] = rng.range(0, 50);
+      size_class = rng.range(0, 2);
+      gen_len_min[p] = (size_class == 2) ? 500 : 1;
+      gen_len_max[p] = (size_class == 0) ? 128 : (size_class == 1) ? 1024 : 3000;
+      gen_ct_pct[p] = rng.range(0, 60);
+      writer_gap_max[p] = rng.range(0, 16);
+      auto_gen[p] = rng.chance(90);
+    end
+    gen_zero_pct = rng.range(0, 4);
+    gen_max_pct = rng.chance(30) ? 1 : 0;
+    gen_trunc_pct = rng.range(0, 20);
+    writer_hold_pct = rng.range(0, 40);
+    writer_repeat_pct = rng.range(0, 10);
+    beat_error_pct = rng.range(0, 3);
+  endfunction
+
+  // Everything random together
+  task automatic test_random();
+    int id;
+    bring_up();
+    for (int phase = 0; phase < 8; phase++) begin
+      randomize_knobs();
+      $display("[%0d] random phase %0d, %0d packets done", cyc, phase, packets_done);
+      for (int step = 0; step < 4; step++) begin
+        wait_cycles(150);
+        sample_counters();
+        if (rng.chance(40)) id = ahb_push_write(ADDR_WEIGHT, 32'(rng.bits(32)));
+        if (rng.chance(30)) begin
+          drop_port_queue.push_back(rng.range(0, PORTS - 1));
+          drop_mask_queue.push_back(4'(rng.range(1, 15)));
+        end
+        if (phase == 2 && step == 1) id = ahb_push_write(ADDR_ENABLE, {28'd0, 4'(rng.range(0, 15))});
+        if (phase == 2 && step == 3) id = ahb_push_write(ADDR_ENABLE, 32'h0000_000F);
+        if (phase == 3 && step == 2) begin
+          $display("[%0d] random: core reset", cyc);
+          core_reset(CORE_RESET_CYCLES + rng.range(0, 20));
+        end
+        if (phase == 5 && step == 1) begin
+          $display("[%0d] random: fabric reset", cyc);
+          fabric_reset(rng.range(2, 4));
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      ready_pct[p] = 100;
+      desc_gap_pct[p] = 0;
+    end
+    ahb_write(ADDR_ENABLE, 32'h0000_000F);
+    wait_config();
+    drain(8000);
+    check_counters();
+  endtask
