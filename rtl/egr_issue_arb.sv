@@ -17,12 +17,19 @@ module egr_issue_arb #(
   output logic [3:0]                           issue_port
 );
 
+  // Credits are two's complement, from the floor of -256 up to the weight
+  localparam logic [8:0] FLOOR = 9'h100;
+
   // Bank and port history
   logic [7:0]      busy;
   logic [7:0]      recent;
   logic [7:0]      previous;
   logic [1:0]      last_port;
-  logic [3:0][7:0] credit;
+  logic [1:0]      earlier_port;
+
+  // Credit per port, and credit > 0 held in a flop of its own for the choice
+  logic [3:0][8:0] credit;
+  logic [3:0]      has_credit;
 
   // Oldest eligible candidate of each port
   logic [3:0]       contend;
@@ -31,16 +38,20 @@ module egr_issue_arb #(
   logic [3:0][7:0]  oldest_bank;
 
   // Port choice
-  logic [3:0]      has_credit;
   logic [3:0][1:0] position;
   logic [3:0][3:0] beaten_by;
   logic [3:0]      win;
   logic            chosen;
-  logic            reload;
   logic [7:0]      chosen_bank;
   logic [15:0]     chosen_cell;
   logic [5:0]      chosen_seq;
   logic [1:0]      chosen_port;
+
+  // Refill
+  logic [3:0]      active;
+  logic [3:0]      keeps_credit;
+  logic [3:0]      at_floor;
+  logic            refill;
 
   for (genvar p = 0; p < 4; p++) begin : g_port
     logic [PREFETCH_DEPTH-1:0] eligible;
@@ -50,6 +61,15 @@ module egr_issue_arb #(
     logic [5:0]                seq_sum;
     logic [7:0]                bank_sum;
     logic [7:0]                weight;
+    logic [8:0]                debited;
+    logic [8:0]                topped;
+    logic [8:0]                topped_debited;
+    logic                      topped_positive;
+    logic                      topped_debited_positive;
+    logic [8:0]                spent;
+    logic [8:0]                refilled;
+    logic [8:0]                credit_next;
+    logic                      positive_next;
 
     // Find the oldest candidate whose bank is free
     for (genvar i = 0; i < PREFETCH_DEPTH; i++) begin : g_entry
@@ -82,9 +102,9 @@ module egr_issue_arb #(
     // Remove the issued candidate, moving the younger ones down
     assign shift[p] = {PREFETCH_DEPTH{win[p]}} & (older_eligible | eligible);
 
-    // Order the ports from registers, credit first, then cyclic after the last chosen port
-    assign has_credit[p] = credit[p] != 8'd0;
-    assign position[p] = 2'(p) - last_port - 2'd1;
+    // Order the ports from registers, credit first, then cyclic starting at the port of the read before the last one.
+    // Starting there lets a port with credit take every other read, which a weight near half the total needs.
+    assign position[p] = 2'(p) - earlier_port;
 
     for (genvar q = 0; q < 4; q++) begin : g_rival
       if (q == p) begin : g_self
@@ -97,22 +117,40 @@ module egr_issue_arb #(
     // Choose the port that no other contender beats
     assign win[p] = contend[p] & ((contend & beaten_by[p]) == 4'd0);
 
-    // Spend one credit per read, reloading every port when the winner has none
+    // Work out the credit with and without a read ahead of the choice, so the late win only selects
     assign weight = (port_weight[p] == 8'd0) ? 8'd1 : port_weight[p];
+    assign debited = credit[p] - 9'd1;
+    assign topped = credit[p] + {1'b0, weight};
+    assign topped_debited = topped - 9'd1;
+    assign topped_positive = ~topped[8] & (topped != 9'd0);
+    assign topped_debited_positive = ~topped_debited[8] & (topped_debited != 9'd0);
+
+    // Spend one credit per read, going below zero when the winner has none
+    assign spent = win[p] ? debited : credit[p];
+    assign active[p] = |entry_valid[p];
+    assign keeps_credit[p] = has_credit[p] & ~(win[p] & (credit[p] == 9'd1));
+    assign at_floor[p] = win[p] & (credit[p] == FLOOR + 9'd1);
+
+    // Add the weight on a refill, cutting any credit left over to the weight
+    assign refilled = keeps_credit[p] ? {1'b0, weight} : (win[p] ? topped_debited : topped);
+    assign credit_next = refill ? refilled : spent;
+    assign positive_next = keeps_credit[p] | (refill & (win[p] ? topped_debited_positive : topped_positive));
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        credit[p] <= 8'd0;
-      end else if (reload) begin
-        credit[p] <= weight - {7'd0, win[p]};
+        credit[p] <= 9'd0;
+        has_credit[p] <= 1'b0;
       end else begin
-        credit[p] <= credit[p] - {7'd0, win[p]};
+        credit[p] <= credit_next;
+        has_credit[p] <= positive_next;
       end
     end
   end
 
   assign chosen = |contend;
-  assign reload = chosen & ((win & has_credit) == 4'd0);
+
+  // Refill once no port holding a candidate keeps credit, or when a winner reaches the floor
+  assign refill = ((active & keeps_credit) == 4'd0) | (at_floor != 4'd0);
 
   // Select the winner's candidate
   always_comb begin
@@ -141,23 +179,28 @@ module egr_issue_arb #(
     end
   end
 
-  // Register the read request
+  // Register the read request and the ports of the last two reads
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       bufreq_valid <= 1'b0;
       issue_port <= 4'd0;
-      last_port <= 2'd3;
+      last_port <= 2'd0;
+      earlier_port <= 2'd0;
     end else begin
       bufreq_valid <= chosen;
       issue_port <= win;
       if (chosen) begin
         last_port <= chosen_port;
+        earlier_port <= last_port;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (chosen) begin
+    if (!reset_n) begin
+      bufreq_cell <= '0;
+      bufreq_tag <= '0;
+    end else if (chosen) begin
       bufreq_cell <= chosen_cell;
       bufreq_tag <= {chosen_port, chosen_seq};
     end

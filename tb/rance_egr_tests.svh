@@ -297,40 +297,24 @@
     gen_depth = 3;
   endtask
 
-  // Shares of the weighted round-robin when every port but the last chosen contends each cycle
+  // Expected shares of the weighted round-robin for backlogged ports
   function automatic void share_expectation(real weight [PORTS], output real share [PORTS]);
-    int credit [PORTS];
-    int count [PORTS];
-    int last;
-    int previous;
+    real total;
+    real effective [PORTS];
+    total = 0.0;
     for (int p = 0; p < PORTS; p++) begin
-      credit[p] = 0;
-      count[p] = 0;
+      effective[p] = (weight[p] == 0.0) ? 1.0 : weight[p];
+      total += effective[p];
     end
-    last = PORTS - 1;
-    previous = -1;
-    for (int t = 0; t < 6000; t++) begin
-      int winner;
-      winner = -1;
-      for (int i = 1; i <= PORTS && winner < 0; i++) begin
-        int p;
-        p = (last + i) % PORTS;
-        if (p != previous && credit[p] > 0) winner = p;
+    // Shares follow the weights, but a port never gets more than every other read
+    for (int p = 0; p < PORTS; p++) begin
+      if (effective[p] > total - effective[p]) begin
+        for (int q = 0; q < PORTS; q++)
+          share[q] = (q == p) ? 0.5 : 0.5 * effective[q] / (total - effective[p]);
+        return;
       end
-      if (winner < 0) begin
-        for (int p = 0; p < PORTS; p++) credit[p] = int'(weight[p]);
-        for (int i = 1; i <= PORTS && winner < 0; i++) begin
-          int p;
-          p = (last + i) % PORTS;
-          if (p != previous) winner = p;
-        end
-      end
-      credit[winner]--;
-      count[winner]++;
-      last = winner;
-      previous = winner;
     end
-    for (int p = 0; p < PORTS; p++) share[p] = real'(count[p]) / 6000.0;
+    for (int p = 0; p < PORTS; p++) share[p] = effective[p] / total;
   endfunction
 
   // Core reset alone: programmed configuration, reads in flight, half-stored cut-through packet
@@ -669,6 +653,7 @@
     share_test(32'h0002_0200, 1, "weights 0,2,2,0");
     share_test(32'h0201_0102, 1, "weights 2,1,1,2");
     share_test(32'h1020_2010, 1, "weights 16,32,32,16");
+    share_test(32'h0102_0304, 1, "weights 4,3,2,1");
     set_weight(32'h0101_0101);
 
     // Port disable at a packet boundary, then the descriptor FIFO fills

@@ -74,7 +74,8 @@ module issue_tb #(
   logic [15:0] model_cell [4][$];
   logic [5:0]  model_seq [4][$];
   int          credit [4];
-  int          last_port = 3;
+  int          last_port = 0;
+  int          earlier_port = 0;
   logic [7:0]  bank_history [3];
   int          port_history = -1;
   bit          expect_valid = 1'b0;
@@ -94,6 +95,7 @@ module issue_tb #(
   longint issued_total = 0;
   longint window_cycles = 0;
   int     deep_picks = 0;
+  int     lowest_credit = 0;
   bit     counting = 1'b0;
 
   function automatic void fail(input string message);
@@ -107,20 +109,22 @@ module issue_tb #(
   function automatic void choose();
     bit  eligible;
     bit  contend [4];
+    bit  active [4];
     int  oldest [4];
-    bit  has_credit [4];
     int  winner;
     int  rank;
     int  best_rank;
+    int  weight;
     bit  any_credit;
+    bit  refill;
     logic [7:0] busy;
     logic [7:0] bank;
 
     busy = bank_history[0] | bank_history[1] | bank_history[2];
     for (int p = 0; p < 4; p++) begin
       contend[p] = 1'b0;
+      active[p] = model_cell[p].size() > 0;
       oldest[p] = -1;
-      has_credit[p] = credit[p] > 0;
       for (int i = 0; i < model_cell[p].size(); i++) begin
         bank = 8'd1 << model_cell[p][i][2:0];
         eligible = (p != port_history) && ((bank & busy) == 8'd0);
@@ -133,16 +137,17 @@ module issue_tb #(
 
     any_credit = 1'b0;
     for (int p = 0; p < 4; p++) begin
-      if (contend[p] && has_credit[p]) begin
+      if (contend[p] && credit[p] > 0) begin
         any_credit = 1'b1;
       end
     end
 
+    // Take the first contender in cyclic order from the port of the read before the last one
     winner = -1;
     best_rank = 100;
     for (int p = 0; p < 4; p++) begin
-      if (contend[p] && (has_credit[p] || !any_credit)) begin
-        rank = (p - last_port - 1 + 8) % 4;
+      if (contend[p] && (credit[p] > 0 || !any_credit)) begin
+        rank = (p - earlier_port + 4) % 4;
         if (rank < best_rank) begin
           best_rank = rank;
           winner = p;
@@ -152,12 +157,8 @@ module issue_tb #(
 
     expect_valid = (winner >= 0);
     if (winner >= 0) begin
-      if (!any_credit) begin
-        for (int p = 0; p < 4; p++) begin
-          credit[p] = (port_weight[p] == 8'd0) ? 1 : int'(port_weight[p]);
-        end
-      end
       credit[winner]--;
+      earlier_port = last_port;
       last_port = winner;
       expect_cell = model_cell[winner][oldest[winner]];
       expect_tag = {2'(winner), model_seq[winner][oldest[winner]]};
@@ -167,6 +168,33 @@ module issue_tb #(
       end
       model_cell[winner].delete(oldest[winner]);
       model_seq[winner].delete(oldest[winner]);
+    end
+
+    // Refill when no port holding a candidate keeps credit or when a credit falls to the floor
+    refill = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      if (active[p] && credit[p] > 0) begin
+        refill = 1'b0;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (credit[p] == -256) begin
+        refill = 1'b1;
+      end
+    end
+    if (refill) begin
+      for (int p = 0; p < 4; p++) begin
+        weight = (port_weight[p] == 8'd0) ? 1 : int'(port_weight[p]);
+        credit[p] = (credit[p] > 0) ? weight : credit[p] + weight;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (credit[p] < -255 || credit[p] > 255) begin
+        fail($sformatf("reference credit of port %0d out of range: %0d", p, credit[p]));
+      end
+      if (counting && credit[p] < lowest_credit) begin
+        lowest_credit = credit[p];
+      end
     end
   endfunction
 
@@ -247,88 +275,68 @@ module issue_tb #(
     end
   end
 
-  // Shares that the credit rule gives when every port but the last chosen one contends
-  function automatic void rule_shares(input logic [3:0][7:0] weights, output real shares [4]);
-    int  credits [4];
-    int  counts [4];
-    int  last;
-    int  previous;
-    int  winner;
-    int  rank;
-    int  best_rank;
-    bit  any_credit;
+  // Shares in proportion to the weights, a port owed more than half being held to half, which is returned
+  function automatic int weight_shares(input logic [3:0][7:0] weights, output real shares [4]);
+    int weight [4];
+    int total;
+    int held;
 
-    last = 3;
-    previous = -1;
+    total = 0;
+    held = -1;
     for (int p = 0; p < 4; p++) begin
-      credits[p] = 0;
-      counts[p] = 0;
-    end
-    for (int step = 0; step < 100000; step++) begin
-      any_credit = 1'b0;
-      for (int p = 0; p < 4; p++) begin
-        if (p != previous && credits[p] > 0) begin
-          any_credit = 1'b1;
-        end
-      end
-      winner = -1;
-      best_rank = 100;
-      for (int p = 0; p < 4; p++) begin
-        if (p != previous && (credits[p] > 0 || !any_credit)) begin
-          rank = (p - last - 1 + 8) % 4;
-          if (rank < best_rank) begin
-            best_rank = rank;
-            winner = p;
-          end
-        end
-      end
-      if (!any_credit) begin
-        for (int p = 0; p < 4; p++) begin
-          credits[p] = (weights[p] == 8'd0) ? 1 : int'(weights[p]);
-        end
-      end
-      credits[winner]--;
-      counts[winner]++;
-      last = winner;
-      previous = winner;
+      weight[p] = (weights[p] == 8'd0) ? 1 : int'(weights[p]);
+      total += weight[p];
     end
     for (int p = 0; p < 4; p++) begin
-      shares[p] = real'(counts[p]) / 100000.0;
+      shares[p] = real'(weight[p]) / real'(total);
     end
+    for (int p = 0; p < 4; p++) begin
+      if (2 * weight[p] > total) begin
+        held = p;
+        for (int q = 0; q < 4; q++) begin
+          shares[q] = (q == p) ? 0.5 : 0.5 * real'(weight[q]) / real'(total - weight[p]);
+        end
+      end
+    end
+    return held;
   endfunction
 
   // Measure the shares of the ports over a window
   task automatic measure(input string name, input logic [3:0][7:0] weights, input int cycles);
     real share;
-    real rule [4];
-    real weight_share;
+    real expected [4];
     real tolerance;
-    int  total_weight;
+    int  held;
 
-    // Allow more spread with two candidates, where a bank conflict often leaves a port out
-    tolerance = (DEPTH >= 4) ? 0.02 : 0.07;
+    // Allow 0.01 (200 reads of 20000) for the credit carried across the window edges, a few tens of reads. A port
+    // held to half also misses turns when both its candidates wait for busy banks, one turn in five at depth 2.
+    held = weight_shares(weights, expected);
+    if (held < 0) begin
+      tolerance = 0.01;
+    end else if (DEPTH >= 4) begin
+      tolerance = 0.025;
+    end else begin
+      tolerance = 0.12;
+    end
+
     port_weight = weights;
-    rule_shares(weights, rule);
-    repeat (200) @(posedge clk);
+    repeat (2000) @(posedge clk);
     for (int p = 0; p < 4; p++) begin
       issued[p] = 0;
     end
     issued_total = 0;
     window_cycles = 0;
+    lowest_credit = 0;
     counting = 1'b1;
     repeat (cycles) @(posedge clk);
     counting = 1'b0;
-    total_weight = 0;
-    for (int p = 0; p < 4; p++) begin
-      total_weight += (weights[p] == 8'd0) ? 1 : int'(weights[p]);
-    end
-    $display("  %s: issue rate %0.3f", name, real'(issued_total) / real'(window_cycles));
+    $display("  %s: issue rate %0.3f, lowest credit %0d, tolerance %0.3f", name, real'(issued_total) / real'(window_cycles),
+             lowest_credit, tolerance);
     for (int p = 0; p < 4; p++) begin
       share = real'(issued[p]) / real'(issued_total);
-      weight_share = real'((weights[p] == 8'd0) ? 1 : int'(weights[p])) / real'(total_weight);
-      $display("    port %0d share %0.3f, credit rule %0.3f, weight ratio %0.3f", p, share, rule[p], weight_share);
-      if (share < rule[p] - tolerance || share > rule[p] + tolerance) begin
-        fail($sformatf("%s: port %0d share %0.3f against %0.3f", name, p, share, rule[p]));
+      $display("    port %0d share %0.4f, weight ratio %0.4f", p, share, expected[p]);
+      if (share < expected[p] - tolerance || share > expected[p] + tolerance) begin
+        fail($sformatf("%s: port %0d share %0.4f against %0.4f", name, p, share, expected[p]));
       end
     end
   endtask
@@ -358,6 +366,7 @@ module issue_tb #(
     $display("issue_tb: backlogged ports, weighted shares");
     measure("weights 1 1 1 1", {8'd1, 8'd1, 8'd1, 8'd1}, 20000);
     measure("weights 4 3 2 1", {8'd1, 8'd2, 8'd3, 8'd4}, 20000);
+    measure("weights 2 1 1 1", {8'd1, 8'd1, 8'd1, 8'd2}, 20000);
     measure("weights 0 2 1 0", {8'd0, 8'd1, 8'd2, 8'd0}, 20000);
     measure("weights 15 1 7 3", {8'd3, 8'd7, 8'd1, 8'd15}, 20000);
 
