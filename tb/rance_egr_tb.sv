@@ -213,10 +213,14 @@ module rance_egr_tb;
   int writer_hold_pct;
   int writer_repeat_pct;
   int writer_last_port;
+  bit writer_hold_all;
+  int writer_script [$];
 
   // Descriptor drivers
   egr_packet desc_queue [PORTS][$];
   bit desc_up [PORTS];
+  bit desc_through_reset;
+  int last_accept_cycle [PORTS];
 
   // Buffer model schedule, one entry per channel and cycle
   bit sched_valid [CHANNELS][RING];
@@ -247,6 +251,8 @@ module rance_egr_tb;
   bit link_pending [8];
   int link_pending_cycle [8];
   logic [15:0] link_pending_value [8];
+  bit link_record;
+  int link_record_port [$];
 
   // Spurious beats for DROP_COUNT
   int drop_port_queue [$];
@@ -627,11 +633,16 @@ module rance_egr_tb;
         writer_wait[p] = rng.range(0, writer_gap_max[p]);
       end
     end
+    // Send count words in a scripted port order, or round-robin unless held
     chosen = -1;
-    for (int i = 1; i <= PORTS && chosen < 0; i++) begin
-      int p;
-      p = (writer_last_port + i) % PORTS;
-      if (writer_sent[p] != writer_count[p] && !rng.chance(writer_hold_pct)) chosen = p;
+    if (writer_script.size() != 0) begin
+      if (writer_sent[writer_script[0]] != writer_count[writer_script[0]]) chosen = writer_script.pop_front();
+    end else if (!writer_hold_all) begin
+      for (int i = 1; i <= PORTS && chosen < 0; i++) begin
+        int p;
+        p = (writer_last_port + i) % PORTS;
+        if (writer_sent[p] != writer_count[p] && !rng.chance(writer_hold_pct)) chosen = p;
+      end
     end
     if (chosen >= 0) begin
       wrprog_valid = 1'b1;
@@ -641,7 +652,7 @@ module rance_egr_tb;
       while (writer_pending_packet[chosen].size() != 0) begin
         model.counted(t, writer_pending_packet[chosen].pop_front(), writer_pending_k[chosen].pop_front());
       end
-    end else if (rng.chance(writer_repeat_pct)) begin
+    end else if (!writer_hold_all && rng.chance(writer_repeat_pct)) begin
       int p;
       p = rng.range(0, PORTS - 1);
       wrprog_valid = 1'b1;
@@ -661,6 +672,7 @@ module rance_egr_tb;
         desc_data[p] = desc_queue[p][0].descriptor();
         if (desc_ready[p] === 1'b1) begin
           model.accept(t, desc_queue[p].pop_front());
+          last_accept_cycle[p] = t;
           desc_up[p] = 0;
         end
       end else begin
@@ -743,6 +755,7 @@ module rance_egr_tb;
     end
     owner = store.owner[int'(link_req_cell)];
     if (owner != null && port_must_idle[owner.port]) fail($sformatf("port %0d read a link while disabled", owner.port));
+    if (link_record) link_record_port.push_back(owner == null ? -1 : owner.port);
     model.check_link(t, link_req_cell);
     i = (t + 4) % 8;
     link_pending[i] = 1;
@@ -881,6 +894,10 @@ module rance_egr_tb;
           for (int p = 0; p < PORTS; p++) if (auto_gen[p] && desc_queue[p].size() < gen_depth) auto_packet(p);
           drive_descriptors(t);
           write_side(t);
+        end else if (desc_through_reset) begin
+          // Keep offering descriptors until the reset acts
+          drive_descriptors(t);
+          wrprog_valid = 1'b0;
         end else begin
           for (int p = 0; p < PORTS; p++) begin
             desc_valid[p] = 1'b0;
@@ -1334,6 +1351,9 @@ module rance_egr_tb;
     counter_zero_until = 0;
     stale_beats = 0;
     writer_last_port = 0;
+    writer_hold_all = 0;
+    link_record = 0;
+    desc_through_reset = 0;
     scan_en = 1'b0;
     scan_in = 16'd0;
     link_rsp_next = 16'd0;
@@ -1364,6 +1384,7 @@ module rance_egr_tb;
       writer_wait[p] = 0;
       tx_prev_valid[p] = 0;
       tx_prev_taken[p] = 0;
+      last_accept_cycle[p] = -1;
     end
     default_knobs();
     measure(-1, -1);

@@ -109,6 +109,28 @@
     latency_case_report(label);
   endtask
 
+  // Beats 0 to split of each cell arrive with the remaining beats of the cell before, so every batch is next in
+  // order, and word positions 0 to split hold the next cell while the cursor cell finishes. The batches are
+  // 8 cycles apart, after the four words of the last batch have left.
+  task automatic staggered_cells(string label, int p, int split);
+    int first;
+    latency_case_start();
+    hold_returns[p] = 1;
+    queue_packet(p, 512, 0);
+    hold_packets(p, 4, 400);
+    first = held_latest(p) + 2;
+    if (first <= cyc) first = cyc + 1;
+    for (int i = 0; i < held[p].size(); i++) begin
+      int target [CHANNELS];
+      for (int c = 0; c < CHANNELS; c++) target[c] = first + 8 * ((c <= split) ? i : i + 1);
+      release_held(p, i, target[0], target[1], target[2], target[3]);
+    end
+    held[p].delete();
+    hold_returns[p] = 0;
+    wait_port_idle(p, 600);
+    latency_case_report(label);
+  endtask
+
   // Directed return orders for the latency bound and the slot free rule
   task automatic test_latency();
     for (int p = 0; p < PORTS; p++) begin
@@ -126,6 +148,9 @@
     whole_cells_in_a_row("eight 64-byte cells in consecutive cycles", 1, 8, 64);
     channel_run("run of same-port beats on channel 0, one-word cells", 2, 8, 32);
     channel_run("run of same-port beats on channel 0, whole cells", 3, 8, 128);
+    for (int split = 0; split < 3; split++)
+      for (int p = 0; p < PORTS; p++)
+        staggered_cells($sformatf("port %0d, next cell's beats 0 to %0d with the cell before", p, split), p, split);
 
     // Stream one port from idle while the others are held by tx_ready
     $display("[%0d] port 0 streams 128-byte packets, ports 1 to 3 stalled", cyc);
@@ -196,8 +221,9 @@
     gen_ct_pct[2] = 50;
     gen_len_max[2] = 900;
     writer_gap_max[2] = 10;
-    gen_ct_pct[3] = 0;
+    gen_ct_pct[3] = 60;
     gen_len_max[3] = 800;
+    writer_gap_max[3] = 16;
     writer_hold_pct = 30;
     writer_repeat_pct = 10;
     gen_trunc_pct = 10;
@@ -224,7 +250,56 @@
     wait_cycles(900);
     $display("[%0d] cut_through: %0d packets done", cyc, packets_done);
     drain(4000);
+
+    // Ports become ready one cycle apart, so the order shows where the round-robin resumes
+    link_burst(1, '{2, 3, 1, 0}, '{2, 2, 3, 3, 0, 0, 1, 1});
+    link_burst(3, '{1, 0, 3, 2}, '{1, 1, 3, 3, 0, 0, 2, 2});
+    drain(1000);
     check_counters();
+  endtask
+
+  // Two-cell cut-through packets on both contexts of every port wait for their count words, which come one
+  // port per cycle in the given order. Each context then wants one link read, and the link port must serve
+  // them round-robin, starting after the port of the last link read.
+  task automatic link_burst(int last_port, int order [PORTS], int expected [8]);
+    int start;
+    string seen;
+    string wanted;
+    for (int p = 0; p < PORTS; p++) writer_gap_max[p] = 0;
+    link_record_port.delete();
+    link_record = 1;
+    queue_packet(last_port, 200, 0);
+    wait_port_idle(last_port, 400);
+    writer_hold_all = 1;
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 2; i++) queue_packet(p, 200, 1);
+    start = cyc;
+    while (!(writer_queue[0].size() == 0 && writer_queue[1].size() == 0 && writer_queue[2].size() == 0 &&
+             writer_queue[3].size() == 0 && desc_queue[0].size() == 0 && desc_queue[1].size() == 0 &&
+             desc_queue[2].size() == 0 && desc_queue[3].size() == 0)) begin
+      wait_cycles(1);
+      if (cyc - start > 400) begin
+        fail("bench: link burst packets not accepted and stored within 400 cycles");
+        break;
+      end
+    end
+    wait_cycles(40);
+    if (link_record_port.size() != 1 || link_record_port[0] != last_port)
+      fail($sformatf("link burst: %0d link reads before the count words, expected one of port %0d",
+                     link_record_port.size(), last_port));
+    link_record_port.delete();
+    for (int i = 0; i < PORTS; i++) writer_script.push_back(order[i]);
+    start = cyc;
+    while (link_record_port.size() < 8 && cyc - start < 200) wait_cycles(1);
+    link_record = 0;
+    writer_hold_all = 0;
+    seen = "";
+    wanted = "";
+    foreach (link_record_port[i]) seen = {seen, $sformatf(" %0d", link_record_port[i])};
+    for (int i = 0; i < 8; i++) wanted = {wanted, $sformatf(" %0d", expected[i])};
+    $display("[%0d] link burst after port %0d, count words for ports %0d %0d %0d %0d: link reads by port%s", cyc,
+             last_port, order[0], order[1], order[2], order[3], seen);
+    if (seen != wanted) fail($sformatf("link burst: link reads by port%s, expected%s", seen, wanted));
   endtask
 
   // Random tx_ready and gaps between descriptors
@@ -255,17 +330,29 @@
     check_counters();
   endtask
 
+  // A weight bit stuck at 0 or 1 moves some share of the register run's sets by 0.068 or more, while a
+  // correct arbiter stays within 0.01
+  localparam real SHARE_TOLERANCE = 0.02;
+
   // Weighted shares with every port offering single-word cells in its own two banks
+  // Beats return at once, because a port that falls behind reads single-word cells back from the ring at one
+  // in three cycles and could not take its share. Two ports with credit alternate, and the pair that ends one
+  // credit round starts the next, so the reads repeat every two rounds and the window holds whole pairs of them.
   task automatic share_test(logic [31:0] weights, bit write, string label);
     int total;
+    int round;
+    int window;
     real weight [PORTS];
     real expect_share [PORTS];
     if (write) set_weight(weights);
+    round = 0;
     for (int p = 0; p < PORTS; p++) begin
       int w;
       w = int'(weights[8*p +: 8]);
       weight[p] = (w == 0) ? 1.0 : real'(w);
+      round += (w == 0) ? 1 : w;
     end
+    window = 2 * round * ((900 + 2 * round - 1) / (2 * round));
     share_expectation(weight, expect_share);
     for (int p = 0; p < PORTS; p++) begin
       gen_bank[p] = 2 * p;
@@ -273,22 +360,22 @@
       gen_len_max[p] = 32;
       gen_ct_pct[p] = 0;
       delay_min[p] = 2;
-      delay_max[p] = 6;
+      delay_max[p] = 3;
       auto_gen[p] = 1;
     end
     gen_depth = 4;
     wait_cycles(300);
-    measure(cyc, cyc + 900);
-    wait_cycles(900);
+    measure(cyc, cyc + window);
+    wait_cycles(window);
     total = measure_issues;
     for (int p = 0; p < PORTS; p++) begin
       real seen;
       seen = real'(measure_port[p]) / real'(total);
       $display("[%0d] %s: port %0d share %0.3f, expected %0.3f", cyc, label, p, seen, expect_share[p]);
-      if (seen < expect_share[p] - 0.05 || seen > expect_share[p] + 0.05)
+      if (seen < expect_share[p] - SHARE_TOLERANCE || seen > expect_share[p] + SHARE_TOLERANCE)
         fail($sformatf("%s: port %0d share %0.3f, expected %0.3f", label, p, seen, expect_share[p]));
     end
-    $display("[%0d] %s: %0d reads in 900 cycles", cyc, label, total);
+    $display("[%0d] %s: %0d reads in %0d cycles", cyc, label, total, window);
     drain(2000);
     for (int p = 0; p < PORTS; p++) begin
       gen_bank[p] = -1;
@@ -386,6 +473,25 @@
     pkt = new_packet(1, 200, 1, -1);
     pkt = new_packet(1, 600, 1, -1);
     queue_packet(0, 100, 0);
+    core_reset_release(CORE_RESET_CYCLES);
+    wait_core_run();
+    drain(2000);
+
+    // Core reset at an edge that transfers a descriptor on every port
+    // desc_ready is registered behind the reset synchronizer, so descriptors offered through the fall of rst_n
+    // are taken up to the edge at which the reset acts. The reset must discard every one of them.
+    $display("[%0d] core reset while descriptors are taken on every port", cyc);
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 6; i++) queue_packet(p, rng.range(1, 600), rng.chance(30));
+    desc_through_reset = 1;
+    core_reset_assert();
+    desc_through_reset = 0;
+    for (int p = 0; p < PORTS; p++)
+      if (last_accept_cycle[p] != reset_enter_cycle - 1)
+        fail($sformatf("bench: port %0d took its last descriptor in cycle %0d, not at the reset edge (cycle %0d)", p,
+                       last_accept_cycle[p], reset_enter_cycle - 1));
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 3; i++) queue_packet(p, rng.range(1, 600), rng.chance(30));
     core_reset_release(CORE_RESET_CYCLES);
     wait_core_run();
     drain(2000);
@@ -654,6 +760,13 @@
     share_test(32'h0201_0102, 1, "weights 2,1,1,2");
     share_test(32'h1020_2010, 1, "weights 16,32,32,16");
     share_test(32'h0102_0304, 1, "weights 4,3,2,1");
+    share_test(32'h0705_0301, 1, "weights 1,3,5,7");
+
+    // Equal weights with two bits set, so each weight bit of each port is seen both set and clear
+    share_test(32'h0303_0303, 1, "weights 3,3,3,3");
+    share_test(32'h0C0C_0C0C, 1, "weights 12,12,12,12");
+    share_test(32'h3030_3030, 1, "weights 48,48,48,48");
+    share_test(32'hC0C0_C0C0, 1, "weights 192,192,192,192");
     set_weight(32'h0101_0101);
 
     // Port disable at a packet boundary, then the descriptor FIFO fills
