@@ -35,6 +35,10 @@ module egr_retire #(
   logic [6:0]        tail;
   logic [6:0]        head;
   logic [6:0]        cursor;
+  logic [6:0]        cursor_next;
+  logic [6:0]        cursor_after;
+  logic              cursor_allocated;
+  logic              next_allocated;
   logic [1:0]        word;
   logic [6:0]        table_pointer;
 
@@ -58,30 +62,25 @@ module egr_retire #(
   // Output stage
   logic              accumulated_error;
   logic              out_valid;
-  logic [278:0]      out_word;
+  logic [255:0]      out_data;
+  logic [278:256]    out_fields;
   logic              skid_valid;
   logic [278:0]      skid_word;
 
   // Look up the cursor cell and the one after it
-  logic [6:0]  cursor_next;
   logic [1:0]  next_index;
   logic [24:0] head_entry;
   logic        head_valid;
   logic [1:0]  head_last_word;
   logic        next_valid;
   logic [1:0]  next_last_word;
-  logic        cursor_allocated;
-  logic        next_allocated;
 
-  assign cursor_next = cursor + 7'd1;
   assign next_index = cursor[1:0] + 2'd1;
   assign head_entry = entry[cursor[1:0]];
   assign head_valid = entry_valid[cursor[1:0]];
   assign head_last_word = head_entry[3:2];
   assign next_valid = entry_valid[next_index];
   assign next_last_word = 2'(entry[next_index] >> 2);
-  assign cursor_allocated = cursor != tail;
-  assign next_allocated = cursor_allocated && (cursor_next != tail);
 
   // Send the word at the cursor
   logic         send;
@@ -105,14 +104,19 @@ module egr_retire #(
   assign send_word[278:264] = start_word ? head_entry[23:9] : 15'd0;
 
   // Advance cursor and accumulate packet error
+  // The two cells after the cursor are kept as registers, so that the ring read and the position loads need no adder.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      cursor <= '0;
+      cursor <= 7'd0;
+      cursor_next <= 7'd1;
+      cursor_after <= 7'd2;
       word <= '0;
       accumulated_error <= 1'b0;
     end else if (send) begin
       if (cell_done) begin
         cursor <= cursor_next;
+        cursor_next <= cursor_after;
+        cursor_after <= cursor_after + 7'd1;
         word <= '0;
       end else begin
         word <= word + 2'd1;
@@ -120,6 +124,37 @@ module egr_retire #(
       accumulated_error <= !end_word && (accumulated_error || word_error);
     end
   end
+
+  // Register the allocation of the cursor cell and the one after it
+  logic [6:0] tail_update;
+  logic [6:0] cursor_update;
+  logic [6:0] cursor_next_update;
+
+  assign tail_update = tail + 7'(alloc_valid);
+  assign cursor_update = cell_done ? cursor_next : cursor;
+  assign cursor_next_update = cell_done ? cursor_after : cursor_next;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cursor_allocated <= 1'b0;
+      next_allocated <= 1'b0;
+    end else begin
+      cursor_allocated <= cursor_update != tail_update;
+      next_allocated <= (cursor_update != tail_update) && (cursor_next_update != tail_update);
+    end
+  end
+
+  // Look up the slot state of the three cells from the cursor on
+  logic [2:0] slot_allocated;
+  logic [2:0] slot_freed;
+  logic       free_head;
+
+  assign slot_allocated[0] = allocated[cursor[5:0]];
+  assign slot_allocated[1] = allocated[cursor_next[5:0]];
+  assign slot_allocated[2] = allocated[cursor_after[5:0]];
+  assign slot_freed[0] = free_head && (head[5:0] == cursor[5:0]);
+  assign slot_freed[1] = free_head && (head[5:0] == cursor_next[5:0]);
+  assign slot_freed[2] = free_head && (head[5:0] == cursor_after[5:0]);
 
   // Decode word positions
   logic [3:0] word_select;
@@ -138,10 +173,18 @@ module egr_retire #(
     logic         beat_valid;
     logic [63:0]  beat_arrived;
     logic [63:0]  beat_error_bits;
+    logic [2:0]   slot_match;
+    logic [2:0]   slot_arrived;
+    logic [2:0]   slot_error;
+    logic         current_arrived;
+    logic         current_error;
+    logic         next_arrived;
+    logic         next_error;
     logic         want_current;
     logic         target_wanted;
     logic         target_allocated;
     logic [5:0]   target_seq;
+    logic         target_match;
     logic         target_arrived;
     logic         target_error;
     logic         valid;
@@ -162,15 +205,42 @@ module egr_retire #(
     assign beat_arrived = arrived[b];
     assign beat_error_bits = beat_error[b];
 
+    // Update the arrival and error bits of the cursor cell and the one after it
+    // These registers follow the arrival bits one to one, which takes the slot lookup off the ring read path.
+    for (genvar k = 0; k < 3; k++) begin : g_slot
+      logic [5:0] slot;
+      logic       hit;
+
+      assign slot = (k == 0) ? cursor[5:0] : (k == 1) ? cursor_next[5:0] : cursor_after[5:0];
+      assign slot_match[k] = return_seq[b] == slot;
+      assign hit = beat_valid && slot_match[k] && slot_allocated[k];
+      assign slot_arrived[k] = (beat_arrived[slot] || hit) && !slot_freed[k];
+      assign slot_error[k] = hit ? return_error[b] : beat_error_bits[slot];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        current_arrived <= 1'b0;
+        next_arrived <= 1'b0;
+      end else begin
+        current_arrived <= cell_done ? slot_arrived[1] : slot_arrived[0];
+        next_arrived <= cell_done ? slot_arrived[2] : slot_arrived[1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      current_error <= cell_done ? slot_error[1] : slot_error[0];
+      next_error <= cell_done ? slot_error[2] : slot_error[1];
+    end
+
     // Choose the cell to wait for
     assign want_current = from_word[b] && (!head_valid || within_head[b]);
     assign target_wanted = want_current || !next_valid || within_next[b];
     assign target_allocated = want_current ? cursor_allocated : next_allocated;
     assign target_seq = want_current ? cursor[5:0] : cursor_next[5:0];
-
-    // Look up both candidate slots before the choice, to keep the ring read off the cell table path
-    assign target_arrived = want_current ? beat_arrived[cursor[5:0]] : beat_arrived[cursor_next[5:0]];
-    assign target_error = want_current ? beat_error_bits[cursor[5:0]] : beat_error_bits[cursor_next[5:0]];
+    assign target_match = want_current ? slot_match[0] : slot_match[1];
+    assign target_arrived = want_current ? current_arrived : next_arrived;
+    assign target_error = want_current ? current_error : next_error;
 
     // Free a position that holds a beat past the end of its cell
     assign stale = ahead ? (next_valid && !within_next[b]) : (head_valid && !within_head[b]);
@@ -180,7 +250,7 @@ module egr_retire #(
     assign occupied = valid || pending;
     assign keep = occupied && !(send && word_select[b]) && !stale && !(cell_done && !ahead);
     assign load_allowed = !occupied && target_allocated && target_wanted && !(cell_done && want_current);
-    assign bypass = load_allowed && beat_valid && (return_seq[b] == target_seq);
+    assign bypass = load_allowed && beat_valid && target_match;
     assign read = load_allowed && target_arrived && !beat_valid;
     assign enable = (pending && keep) || bypass;
 
@@ -277,7 +347,6 @@ module egr_retire #(
   end
 
   // Allocate and free slots
-  logic        free_head;
   logic [63:0] free_mask;
   logic [63:0] alloc_mask;
 
@@ -291,7 +360,7 @@ module egr_retire #(
       head <= '0;
       allocated <= '0;
     end else begin
-      tail <= tail + 7'(alloc_valid);
+      tail <= tail_update;
       head <= head + 7'(free_head);
       allocated <= (allocated | alloc_mask) & ~free_mask;
     end
@@ -300,7 +369,29 @@ module egr_retire #(
   assign retire_head = head;
 
   // Record arrivals of allocated slots and count the rest as dropped
-  logic [3:0] dropped;
+  // The drop check uses a local copy of the beat tags and the window, one cycle late, because the broadcast comes from far away.
+  logic [3:0]      late_valid;
+  logic [3:0][5:0] late_seq;
+  logic [5:0]      late_head;
+  logic [6:0]      late_count;
+  logic [3:0]      dropped;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      late_valid <= '0;
+      late_count <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        late_valid[c] <= return_valid[c][PORT];
+      end
+      late_count <= tail - head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_seq <= return_seq;
+    late_head <= head[5:0];
+  end
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
     logic        beat_valid;
@@ -310,7 +401,7 @@ module egr_retire #(
 
     assign beat_valid = return_valid[c][PORT];
     assign arrive = beat_valid ? (allocated & (64'd1 << return_seq[c])) : 64'd0;
-    assign dropped[c] = beat_valid && !allocated[return_seq[c]];
+    assign dropped[c] = late_valid[c] && ({1'b0, late_seq[c] - late_head} >= late_count);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -364,10 +455,9 @@ module egr_retire #(
     end
   end
 
-  // Open the output gate in reset too, so that start, end and the other fields clear
   egr_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load || !reset_n),
+    .enable      (out_load),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -379,11 +469,17 @@ module egr_retire #(
     .gated_clk   (skid_clk)
   );
 
+  // Load output data and fields
+  // Only the fields are reset, which keeps the reset off the 256 data bits.
   always_ff @(posedge out_clk) begin
+    out_data <= skid_valid ? skid_word[255:0] : send_word[255:0];
+  end
+
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
-      out_word[278:256] <= '0;
-    end else begin
-      out_word <= skid_valid ? skid_word : send_word;
+      out_fields <= '0;
+    end else if (out_load) begin
+      out_fields <= skid_valid ? skid_word[278:256] : send_word[278:256];
     end
   end
 
@@ -392,11 +488,11 @@ module egr_retire #(
   end
 
   assign tx_valid = out_valid;
-  assign tx_data = out_word[255:0];
-  assign tx_start = out_word[256];
-  assign tx_end = out_word[257];
-  assign tx_empty = out_word[262:258];
-  assign tx_error = out_word[263];
-  assign tx_meta = out_word[278:264];
+  assign tx_data = out_data;
+  assign tx_start = out_fields[256];
+  assign tx_end = out_fields[257];
+  assign tx_empty = out_fields[262:258];
+  assign tx_error = out_fields[263];
+  assign tx_meta = out_fields[278:264];
 
 endmodule
