@@ -119,7 +119,8 @@ covers it.
        planned 123 um core, and the listed registers alone exceeded the
        planned flop count, which under-sized the area.
      - The core height is taken from the stack (about 130 um) and the width
-       from the area (about 490 um). The flop count is derived again by unit
+       from the area (about 490 um from the estimate, 537 um from the first
+       synthesis). The flop count is derived again by unit
        and recounted by module at the first synthesis before the outline is
        fixed.
      - first synthesis (flop count by module), placement run (legal macros,
@@ -137,9 +138,13 @@ covers it.
      - low
      - Four ports sending packets of 16,383 bytes. The second walk context
        waits for the 64-cell window, so each port walks one chain at one cell
-       per five cycles for half of each packet.
-     - The specification states the issue rate measured for maximum-length
-       packets beside the workload's figure.
+       per five cycles for half of each packet. A cycle model gives 0.90
+       to 0.92 issues per cycle.
+     - The design does not reach the review's 0.90 to 0.92 for
+       maximum-length packets, because sequence numbers are allocated in
+       packet order and the next packet's context reads ahead only its first
+       cells. It measures 0.805, which the specification
+       states beside the workload's figure. No limit applies to it.
      - ``test=max_length`` (``FIGURE issue_rate_max_length``)
    * - R13
      - low

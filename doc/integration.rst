@@ -62,6 +62,15 @@ as follows.
   most one word is sent per cycle.
 * The count of every port restarts at 0 with the core reset, and the reset
   discards the packet being stored.
+* The count of a port never runs 2^21 or more cells ahead of the gate, the
+  oldest cut-through cell of that port that the walker has not yet
+  allocated. Otherwise the gate stays closed for good. A buffer of 2^16 cells
+  cannot store that many, so this holds by construction.
+* Every cut-through packet that the write side counts for a port reaches
+  that port as a descriptor, in the same order, and none is dropped once its
+  first cell has been counted. A counted packet with no descriptor would
+  shift every later gate by its cell count and release cells before they are
+  stored.
 
 Store-and-forward packets are stored whole, with all their links, before their
 descriptor is sent. Their cells are not counted.
@@ -72,7 +81,8 @@ Scheduler and MAC
 
 The scheduler sends the descriptors of each port in the order in which the
 packets must leave. A core reset discards the descriptors queued in the
-block, so the scheduler must not count on them after ``rst_n``.
+block, including those accepted in the two or three cycles after ``rst_n``
+falls, so the scheduler must not count on any of them after ``rst_n``.
 
 The MAC may hold ``tx{p}_ready`` low for any time. A core reset can cut a
 packet on the port bus before its end word, so the MAC must discard a packet
@@ -132,7 +142,7 @@ sign-off run.
 Outline and pins
 ================
 
-The core is about 130 by 490 um, derived in the Rance-EGR specification,
+The core is about 130 by 537 um, derived in the Rance-EGR specification,
 section Floorplan, and fixed at RTL freeze. The request, return, link and
 write-progress pins are on the south edge, the port buses on the north edge
 above their quarters, and the descriptors, AHB, clocks, resets and scan pins

@@ -267,6 +267,13 @@ A request in cycle q is answered in cycle q+4, and ``link_rsp_next`` is read
 only in those cycles. The block makes at most one request per cycle. The
 first cell of a packet needs no link read.
 
+Each port has two walk contexts, and the link port serves the ready contexts
+round-robin in port order (contexts 0 and 1 of port 0, then those of port 1,
+and so on), resuming after the port of the last link read. A context whose
+next link read is already allowed when its response arrives sends that read
+in the next cycle, ahead of this order, so that one chain is walked at one
+cell per five cycles.
+
 
 Write progress
 ==============
@@ -429,7 +436,7 @@ AHB-Lite slave
      - 32
      - ``hclk``
      - 2.0 ns
-     - write data. Bits 31:16 are not read.
+     - write data
    * - ``ahb_hready``
      - in
      - 1
@@ -489,8 +496,8 @@ Register map
    * - 0x004
      - ``WEIGHT``
      - RW
-     - 0x00001111
-     - [4p+3:4p] weight of port p. A weight of 0 acts as 1.
+     - 0x01010101
+     - [8p+7:8p] weight of port p. A weight of 0 acts as 1.
    * - 0x100 + 0x10 p
      - ``PKT_COUNT_p``
      - RO
@@ -586,8 +593,7 @@ Where requests meet
      - The beat is dropped and counted in ``DROP_COUNT`` of the port in its
        tag. Up to four beats of one port can be dropped in one cycle.
    * - Several walk contexts want the link port in one cycle
-     - One request is sent per cycle, in round-robin order among the ready
-       contexts. Which context goes first is free.
+     - One request is sent per cycle, in the order given under Link reads.
    * - Several ports have an eligible candidate (bank free, port not chosen
        in the previous cycle)
      - The weighted round-robin of the arbiter chooses one port, and the
@@ -620,16 +626,20 @@ Resets
 Core reset
 ----------
 
-While ``rst_n`` is low, and until the core leaves reset two or three ``clk``
-edges after it rises, the core side accepts nothing.
+``rst_n`` reaches the core through a two-flop synchronizer, so the core reset
+takes effect two or three ``clk`` edges after ``rst_n`` falls and ends two or
+three edges after it rises. From the time it takes effect until it ends, the
+core side accepts nothing.
 
 * ``desc{p}_ready``, ``tx{p}_valid``, ``bufreq_valid`` and
   ``link_req_valid`` are 0.
 * Return beats, link responses and write-progress words are dropped and not
   counted.
 
-The reset discards the descriptors in the FIFOs, the reads outstanding and
-the packets in flight. A packet that was being sent on ``tx{p}`` stops without
+In the two or three cycles between the fall of ``rst_n`` and the core reset
+taking effect, ``desc{p}_ready`` can still be 1 and descriptors can be
+accepted. The reset discards them along with the descriptors in the FIFOs,
+the reads outstanding and the packets in flight. A packet that was being sent on ``tx{p}`` stops without
 its end word. After the reset the sequence numbers, the write-progress count
 and the cut-through base restart at 0, and the counters at 0.
 
@@ -667,8 +677,8 @@ the core reset, and its first packet starts under the reset configuration.
 Unread inputs
 =============
 
-These input bits have no use in the block and stay unread in the final
-netlist.
+This input bit has no use in the block and stays unread in the final
+netlist. Every bit of ``ahb_hwdata`` is used by the register fields.
 
 .. list-table::
    :header-rows: 1
@@ -679,5 +689,3 @@ netlist.
    * - ``ahb_htrans[0]``
      - A word-only slave with no wait states treats SEQ and NONSEQ alike, so
        it needs only bit 1 to tell an active transfer from IDLE or BUSY.
-   * - ``ahb_hwdata[31:16]``
-     - No register field lies above bit 15.
