@@ -1,0 +1,63 @@
+# Rance-EGR flow settings
+
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+export KIT_DIR ?= $(PROJECT_DIR)/build/kit
+
+# Design
+export DESIGN_NAME = rance_egr
+export DESIGN_NICKNAME = rance_egr
+export PLATFORM = asap7
+
+# Released memory macros from the kit set-up
+include $(KIT_DIR)/macros.mk
+export ADDITIONAL_LEFS = $(KIT_MACRO_LEFS)
+export ADDITIONAL_LIBS = $(KIT_MACRO_LIBS)
+
+# Sources and constraints
+export RTL_DIR ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/rance_egr_func.sdc
+export FUNC_SDC_FILE = $(SDC_FILE)
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/rance_egr_shift.sdc
+
+# Synthesis at the slow corner
+# LVT comes first, so flops, clock buffers and ties are LVT. RVT stays for the
+# port drivers and hold buffers, and SLVT only where repair needs it.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export ADDER_MAP_FILE =
+export SYNTH_HIERARCHICAL ?= 0
+export SYNTH_MINIMUM_KEEP_SIZE ?= 0
+
+# Outline
+# The core height is the ring stack (2 x 46.8 um) with halos and a band of
+# about 16 um above and below it: 482 rows of 0.270 um. The width gives 52%
+# utilization to the first synthesis with scan flops (10,129 um2 of cells and
+# 26,242 um2 of macros): 9,952 sites of 0.054 um.
+export CORE_AREA = 1.080 1.080 538.488 131.220
+export DIE_AREA = 0 0 539.568 132.300
+
+# Floorplan, macros, pins and power grid
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/constraints_hook.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
+export HOLD_BUF_CELL = BUFx2_ASAP7_75t_R
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY ?= 0.60
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/constraints_hook.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/constraints_hook.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_hook.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_hook.tcl

@@ -1,0 +1,67 @@
+# Implementation flow targets
+
+FLOW_BUILD ?= build
+NUM_CORES ?= 8
+RTL_DIR ?= $(CURDIR)/rtl
+PLACE_STEP ?= 3_4_place_resized
+
+KIT_DIR = $(abspath $(FLOW_BUILD))/kit
+FLOW_WORK = $(abspath $(FLOW_BUILD))/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/rance_egr/base
+
+# The platform sets its own dont-use list after the design settings, so the
+# list goes on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(NUM_CORES) KIT_DIR=$(KIT_DIR) RTL_DIR=$(RTL_DIR) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: kit synth floorplan place ci-flow check-macros check-placed check-floorplan
+
+kit: $(KIT_DIR)/macros.mk
+
+$(KIT_DIR)/macros.mk: flow/tech_setup.sh
+	flow/tech_setup.sh $(KIT_DIR)
+
+# Check the synthesized netlist for withdrawn shapes
+CHECK_MACROS = KIT_DIR=$(KIT_DIR) NETLIST=$(FLOW_RESULTS)/1_2_yosys.v TOP=rance_egr \
+	openroad -exit -no_init -no_splash scripts/check_netlist_macros.tcl
+
+# Check constraints, macros and supplies on the placed database, in each mode
+CHECK_PLACED = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl \
+	CHECK_ODB=$(FLOW_RESULTS)/$(PLACE_STEP).odb
+
+# Check the floorplan and scan targets on the placed database
+CHECK_FLOORPLAN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py \
+	RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(FLOW_RESULTS)/$(PLACE_STEP).odb
+
+synth: kit
+	@mkdir -p $(FLOW_WORK)
+	$(ORFS) synth
+	$(CHECK_MACROS)
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) $(PLACE_STEP)
+
+check-macros:
+	$(CHECK_MACROS)
+
+check-placed:
+	$(CHECK_PLACED) RUN_LOG_NAME_STEM=check_placed_func CHECK_SDC=$(CURDIR)/constraints/rance_egr_func.sdc
+	$(CHECK_PLACED) RUN_LOG_NAME_STEM=check_placed_shift CHECK_SDC=$(CURDIR)/constraints/rance_egr_shift.sdc
+
+check-floorplan:
+	$(CHECK_FLOORPLAN)
+
+ci-flow: place
+	$(CHECK_MACROS)
+	$(CHECK_PLACED) RUN_LOG_NAME_STEM=check_placed_func CHECK_SDC=$(CURDIR)/constraints/rance_egr_func.sdc
+	$(CHECK_PLACED) RUN_LOG_NAME_STEM=check_placed_shift CHECK_SDC=$(CURDIR)/constraints/rance_egr_shift.sdc
+	$(CHECK_FLOORPLAN)
+	tests/test_macro_kit.sh
+	tests/test_check_floorplan.sh $(FLOW_RESULTS)/$(PLACE_STEP).odb
