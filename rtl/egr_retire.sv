@@ -381,9 +381,7 @@ module egr_retire #(
       late_valid <= '0;
       late_count <= '0;
     end else begin
-      for (int c = 0; c < 4; c++) begin
-        late_valid[c] <= return_valid[c][PORT];
-      end
+      late_valid <= {return_valid[3][PORT], return_valid[2][PORT], return_valid[1][PORT], return_valid[0][PORT]};
       late_count <= tail - head;
     end
   end
