@@ -1,0 +1,12 @@
+# Runs
+
+Each row is one run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, on placement parasitics. Hold, DRC and routing have not been run yet, so those columns read "not run".
+
+| run | RTL | stage reached | WNS (ps) | TNS (ps) | hold | overflow | DRC | area |
+|---|---|---|---|---|---|---|---|---|
+| [first synthesis](first_synthesis.rst) | `cdc0758` and later | synthesis | | | not run | | not run | 72,044 cells, 34,815 um2 with macros (Liberty) |
+| [placement 1](placement_1.rst) | early full RTL | global placement, resized (3_4), trial global route | -113.9 | -573.6 | not run | congested: 11,317 overflowed regions reported | not run | core 490 x 130 um |
+| [placement 2](placement_1.rst#placement-2) | `601eea2` | global placement, resized (3_4) | -178.4 | -3,639 | not run | not run | not run | core 537 x 130 um |
+| [placement 3](placement_1.rst#placement-3) | `b7333bd` (retire paths shortened) | global placement, resized (3_4) | -68.8 | -10,362 | not run | not run | not run | 55% utilization after resizing |
+
+The layout picture `placed.png` is of placement 3, made by `scripts/layout_picture.tcl` from its `3_4_place_resized.odb`. Magenta marks the rings and retire units (with their macros), yellow the descriptor FIFOs, walkers and prefetch entries, red the issue arbiter, cyan the return input registers and green the AHB registers, handshakes and link port.
