@@ -128,31 +128,6 @@ for {set port 0} {$port < 4} {incr port} {
   soft_blockage $channel_x0 $stack_y0 $channel_x1 [expr {$stack_y0 + 1.3 * $ring_height}] 0.33
 }
 
-# Keep each port's retire registers in its own quarter
-# Left free, the registers of ports 1 and 2 meet over the middle stacks and
-# their read data crosses the macros on M6. The region takes the channel and
-# the north band of the quarter, and other cells may share it.
-set retire_regions [dict create]
-for {set port 0} {$port < 4} {incr port} {
-  set quarter_x0 [expr {$core_x0 + $control_width + $port * $quarter_width}]
-  set channel_x0 [expr {$quarter_x0 + $halo + $ring_width}]
-  set region [odb::dbRegion_create $block retire_$port]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($channel_x0 * $dbu)}] [expr {round($stack_y0 * $dbu)}] \
-    [expr {round(($channel_x0 + $channel_width) * $dbu)}] [expr {round($stack_y1 * $dbu)}]
-  odb::dbBox_create $region [expr {round($quarter_x0 * $dbu)}] [expr {round($stack_y1 * $dbu)}] \
-    [expr {round(($quarter_x0 + $quarter_width) * $dbu)}] [$core yMax]
-  dict set retire_regions $port [odb::dbGroup_create $region retire_$port]
-}
-set fenced 0
-foreach inst [$block getInsts] {
-  if { [regexp {return\D{0,3}(\d+)\D{0,3}\.u_retire\.} [$inst getName] -> port] } {
-    [dict get $retire_regions $port] addInst $inst
-    incr fenced
-  }
-}
-puts "floorplan: $fenced retire cells held to their quarters"
-
 # Pin sides
 # Ports go on M4 and M6 at the west edge and on M5 at the south and north
 # edges. Buses keep their bit order in one group.
