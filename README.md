@@ -61,6 +61,8 @@ Keep `build/` as a link to a folder outside the checkout if you want it elsewher
 The open items are listed in `signoff/pending` with their figures:
 
 - Setup slack after placement is -68.8 ps at the slow corner. The slot free in the retire unit is the worst path.
+- Global routing on the 537 um core is congested over the middle ring stacks (18,759 horizontal overflows after three congestion iterations), where return data crosses the macros on M6.
+- The power grid keeps M8, and M5 to reach it, in the macro grids only, because the grid generator stops with M8 in the core grid. No IR analysis has been run.
 - The clock tree, scan stitching, routing, GDS and the whole sign-off run have not been done, so there is no `make signoff` target yet.
 - The weighted round-robin does not hold a port whose weight is larger than the other three together to half of the reads (weights 1,7,1,1 left port 3 with no reads).
 - Single-word cells that have to come back from the ring leave at one per three cycles.
