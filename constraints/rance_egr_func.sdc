@@ -67,11 +67,23 @@ set_output_delay {*}$outside -min 0 [get_ports {link_req_valid link_req_cell*}]
 set_input_delay {*}$outside -max 470 [get_ports {link_rsp_next* wrprog_*}]
 set_input_delay {*}$outside -min 0 [get_ports {link_rsp_next* wrprog_*}]
 
-# Scan ports, at half the core period
-set_input_delay {*}$outside -max 471.5 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 471.5 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# Scan ports, at half the period of their chain's clock
+# Chains 0 to 14 shift on clk. Chain 15 holds the hclk flops, so its ports are
+# timed on hclk.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set index 0} {$index < 15} {incr index} {
+  lappend core_scan_inputs "scan_in\[$index\]"
+  lappend core_scan_outputs "scan_out\[$index\]"
+}
+set_input_delay {*}$outside -max 471.5 [get_ports [concat scan_en $core_scan_inputs]]
+set_input_delay {*}$outside -min 0 [get_ports [concat scan_en $core_scan_inputs]]
+set_output_delay {*}$outside -max 471.5 [get_ports $core_scan_outputs]
+set_output_delay {*}$outside -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$fabric_outside -max 2000 [get_ports {scan_in[15]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$fabric_outside -max 2000 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[15]}]
 
 # AHB-Lite and its reset, at half the fabric period
 set_input_delay {*}$fabric_outside -max 2000 [get_ports {ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_haddr* ahb_hwdata* ahb_hready hresetn}]
@@ -86,8 +98,10 @@ set_input_delay {*}$outside -max 471.5 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # The core reset is asynchronous to every clock and enters through its own
-# two-flop synchronizer, so only its wire delay is bounded.
-set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n]
+# two-flop synchronizer, so its delay is only bounded, to one period after its
+# port budget. The budget counts from the mean register clock, so the bound
+# keeps the clock latencies.
+set_max_delay 943 -from [get_ports rst_n]
 
 # Hold has no meaning for an asynchronous input.
 set_false_path -hold -from [get_ports rst_n]

@@ -872,6 +872,16 @@ synchronizer's first stage. The scan flops of ASAP7 have only an inverted
 output, so the data is inverted at every flop of a chain. A chain of 1,099
 flops shifts in 11 us at the shift clock of 100 MHz.
 
+Once the clock tree is built, each chain is ordered again with the same flops
+and ends (flow/post_cts.tcl, by the same script). Its flops are grouped by
+their clock leaf net, the leaves are split into four rows by their clock
+arrival at SS, latest first, and each row is crossed along the band. A link
+inside a leaf then sees no skew, and a link between leaves mostly meets a
+capture clock no later than its launch clock. Ordered by location alone, 11,209
+of the 16,964 links joined flops on different leaves; ordered by leaf, 2,368.
+The order after the tree is recorded in ``scan_chains_cts.txt`` and
+``scan_chains_cts.order``, which the shift simulation reads.
+
 The scan shift simulation (``make scan-sim``) builds the netlist with
 Verilator and cell models read from the kit's Liberty at run time, shifts a
 random stream through every chain with both clocks at 10 ns, and checks each
@@ -1156,6 +1166,12 @@ are estimates.
 An early clock pays only where many inputs share it, so the cell-table and
 FIFO macros stay on the register tree, and hold repair buffers their 984
 inputs.
+
+Every macro has a clock buffer of its own (``BUFx4``) at its clock pins. Its
+input is taken from the tree net nearby whose arrival best gives the macro's
+target at FF, the mean register arrival for the cell-table and FIFO macros and
+35 ps ahead of it for the ring macros. Hung straight on a leaf net up to 73 um
+away, a cell-table macro saw a clock slew of up to 253 ps at SS.
 
 ``hclk`` enters on the west edge and has a small tree of its own in the
 control column. Clock-pin slew is held to 60 ps at the typical corner.

@@ -10,8 +10,8 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(FLOW_CONSTRAINTS_TCL)
 
-# Arrival of a rising clk edge at a pin, in ps, at one corner
-proc clock_arrival { pin corner side } {
+# Arrival of a rising clock edge at a pin, in ps, at one corner
+proc clock_arrival { pin corner side { clock_name clk } } {
   sta::worst_slack_cmd $side
   set vertex [lindex [[sta::find_pin $pin] vertices] 0]
   set found ""
@@ -19,7 +19,7 @@ proc clock_arrival { pin corner side } {
   while { [$paths has_next] } {
     set path [$paths next]
     if { ![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner clock]
-         || $path_corner != $corner || $clock != "clk" } {
+         || $path_corner != $corner || $clock != $clock_name } {
       continue
     }
     set time [sta::time_sta_ui [$path arrival]]
@@ -75,32 +75,6 @@ proc distance_um { iterm_a iterm_b } {
   return [expr { (abs($xa - $xb) + abs($ya - $yb)) / double($::dbu) }]
 }
 
-# Hang the cell-table and FIFO macros on the nearest leaf
-set ring_pins {}
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name mterm_name net_name
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $mterm_name]
-  if { [[$inst getMaster] getName] == "fakeram7_64x256" } {
-    lappend ring_pins [list $iterm $net_name]
-    continue
-  }
-  set best ""
-  foreach tree [tree_nets [$block findNet $net_name]] {
-    lassign $tree net driver sinks
-    if { $sinks == 0 } {
-      continue
-    }
-    set distance [distance_um $iterm $driver]
-    if { $best == "" || $distance < [lindex $best 1] } {
-      set best [list $net $distance]
-    }
-  }
-  $iterm connect [lindex $best 0]
-  puts "post_cts: $inst_name/$mterm_name on [[lindex $best 0] getName], [format %.0f [lindex $best 1]] um from its driver"
-}
-estimate_parasitics -placement
-
 # Find the mean register arrival at FF
 # Early arrival at the launching registers against late arrival at the
 # macro is what the hold check of a ring macro input sees.
@@ -125,20 +99,21 @@ set ring_target [expr { $register_mean - $::env(RING_OFFSET_FF) }]
 puts "post_cts: mean register arrival at FF [format %.1f $register_mean] ps over $count pins,\
   ring macro target [format %.1f $ring_target] ps"
 
-# Drive each ring macro from a buffer of its own, fed early by the offset
-# The buffer stands at the macro's clock pin, so the long wire back to an
-# upper level of the tree carries only the buffer's input. Its input goes to
-# the tree net nearby whose arrival best meets the target. The delay of the
-# buffer and wire is estimated and then measured. A macro more than 8 ps off
-# is moved with the measured error taken off its target, for up to four
-# rounds, and keeps the best net measured.
-set tree [tree_nets [$block findNet [lindex $ring_pins 0 1]]]
+# Drive each macro from a buffer of its own
+# The buffer stands at the macro's clock pins, so the long wire back to the
+# tree carries only the buffer's input. Its input goes to the tree net nearby
+# whose arrival best meets the target: the register mean for the cell-table
+# and FIFO macros, and the specification's offset ahead of it for the ring
+# macros. The delay of the buffer and wire is estimated and then measured. A
+# macro more than 8 ps off is moved with the measured error taken off its
+# target, for up to four rounds, and keeps the best net measured.
+set tree [tree_nets [$block findNet [lindex $::macro_clock_pins 0 2]]]
 set driver_arrival {}
 foreach entry $tree {
   lassign $entry net driver sinks
   dict set driver_arrival [$driver getId] [clock_arrival [pin_name $driver] fast max]
 }
-proc pick_ring_net { iterm tree driver_arrival target exclude } {
+proc pick_macro_net { iterm tree driver_arrival target exclude } {
   set best ""
   foreach entry $tree {
     lassign $entry net driver sinks
@@ -155,35 +130,50 @@ proc pick_ring_net { iterm tree driver_arrival target exclude } {
   }
   return [lindex $best 0]
 }
+set macro_pins [dict create]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name mterm_name
+  set inst [$block findInst $inst_name]
+  dict lappend macro_pins $inst_name [$inst findITerm $mterm_name]
+}
 set targets {}
-set ring_buffers {}
+set aims {}
+set macro_buffers {}
 set index 0
-foreach entry $ring_pins {
-  set iterm [lindex $entry 0]
-  set net [pick_ring_net $iterm $tree $driver_arrival $ring_target {}]
+dict for {inst_name iterms} $macro_pins {
+  set iterm [lindex $iterms 0]
+  if { [[[$iterm getInst] getMaster] getName] == "fakeram7_64x256" } {
+    set target $ring_target
+  } else {
+    set target $register_mean
+  }
+  set net [pick_macro_net $iterm $tree $driver_arrival $target {}]
   lassign [$iterm getAvgXY] - x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ring_clkbuf_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] macro_clkbuf_$index]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ring_clk_$index]
+  set output [odb::dbNet_create $block macro_clk_$index]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
-  $iterm connect $output
+  foreach pin $iterms {
+    $pin connect $output
+  }
   [$buffer findITerm A] connect $net
-  dict set ring_buffers $iterm [$buffer findITerm A]
-  dict set targets $iterm $ring_target
+  dict set macro_buffers $iterm [$buffer findITerm A]
+  dict set targets $iterm $target
+  dict set aims $iterm $target
   incr index
 }
 set best_nets {}
 for { set round 0 } { $round < 4 } { incr round } {
   estimate_parasitics -placement
   set errors {}
-  dict for {iterm input} $ring_buffers {
-    dict set errors $iterm [expr { [clock_arrival [pin_name $iterm] fast max] - $ring_target }]
+  dict for {iterm input} $macro_buffers {
+    dict set errors $iterm [expr { [clock_arrival [pin_name $iterm] fast max] - [dict get $targets $iterm] }]
   }
   set moved 0
   dict for {iterm error} $errors {
-    set input [dict get $ring_buffers $iterm]
+    set input [dict get $macro_buffers $iterm]
     set net [$input getNet]
     if { ![dict exists $best_nets $iterm] || abs($error) < [lindex [dict get $best_nets $iterm] 1] } {
       dict set best_nets $iterm [list $net [expr { abs($error) }]]
@@ -191,26 +181,34 @@ for { set round 0 } { $round < 4 } { incr round } {
     if { abs($error) <= 8 } {
       continue
     }
-    dict set targets $iterm [expr { [dict get $targets $iterm] - $error }]
-    set better [pick_ring_net $iterm $tree $driver_arrival [dict get $targets $iterm] [list [$net getName]]]
+    dict set aims $iterm [expr { [dict get $aims $iterm] - $error }]
+    set better [pick_macro_net $iterm $tree $driver_arrival [dict get $aims $iterm] [list [$net getName]]]
     $input disconnect
     $input connect $better
     incr moved
   }
-  puts "post_cts: round $round moved $moved ring macros, errors [lmap error [dict values $errors] {format %.0f $error}] ps"
+  puts "post_cts: round $round moved $moved macros, errors [lmap error [dict values $errors] {format %.0f $error}] ps"
 }
 
-# Keep the best net measured for each ring macro
+# Keep the best net measured for each macro
 dict for {iterm best} $best_nets {
-  set input [dict get $ring_buffers $iterm]
+  set input [dict get $macro_buffers $iterm]
   $input disconnect
   $input connect [lindex $best 0]
 }
 estimate_parasitics -placement
-dict for {iterm input} $ring_buffers {
+dict for {iterm input} $macro_buffers {
   set pin [pin_name $iterm]
   puts "post_cts: $pin from [[$input getNet] getName], FF late arrival [format %.1f [clock_arrival $pin fast max]] ps"
 }
+
+# Order the scan chains again by clock leaf
+# Chains ordered before the tree link flops on different branches, and each
+# such link needs hold buffers against the skew and the derate of the
+# branches. The chains keep their flops and ends.
+set ::scan_restitch 1
+source $::env(SCAN_STITCH_TCL)
+estimate_parasitics -placement
 
 # Save the tree before repair
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb

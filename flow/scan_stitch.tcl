@@ -7,6 +7,10 @@ set fabric_chain 15
 set chain_balance 0.10
 set row_pitch 12.0
 set end_margin 3
+set arrival_rows 4
+
+# Stitch by location, or order the stitched chains again after the tree
+set restitch [expr {[info exists ::scan_restitch] && $::scan_restitch}]
 
 # Trace a clock pin back to its port
 # Buffers, inverters and clock gates are passed through, and each inverter
@@ -84,6 +88,61 @@ proc scan_snake {flops row_pitch from_south} {
   return $ordered
 }
 
+# Order flops by clock leaf and clock arrival
+# Flops on one leaf net see nearly the same clock, so a scan link between them
+# needs no hold buffer. The leaves of a chain are cut into four rows by their
+# clock arrival at SS, latest first, and each row is crossed west to east or
+# back by the leaves' centres. A link between leaves then meets a capture clock
+# close to its launch clock or earlier. Each leaf's flops are taken nearest
+# first from where the chain stands.
+proc scan_leaf_order {flops rows} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 6] $flop
+  }
+  set centres {}
+  dict for {leaf members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach flop $members {
+      set x [expr {$x + [lindex $flop 1]}]
+      set y [expr {$y + [lindex $flop 2]}]
+    }
+    set pin "[string map {\\ {}} [lindex $members 0 0]]/CLK"
+    lappend centres [list $leaf [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] \
+      [clock_arrival $pin slow min [lindex $members 0 3]]]
+  }
+  set centres [lsort -real -decreasing -index 3 $centres]
+  set count [llength $centres]
+  set ordered {}
+  set x 0.0
+  set y 0.0
+  for {set row 0} {$row < $rows} {incr row} {
+    set members [lrange $centres [expr {$row * $count / $rows}] [expr {($row + 1) * $count / $rows - 1}]]
+    foreach centre [lsort -real -index 1 {*}[expr {$row % 2 ? "-decreasing" : ""}] $members] {
+      set rest [dict get $groups [lindex $centre 0]]
+      while { [llength $rest] } {
+        set best 0
+        set best_distance ""
+        set position 0
+        foreach flop $rest {
+          set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+          if { $best_distance == "" || $distance < $best_distance } {
+            set best $position
+            set best_distance $distance
+          }
+          incr position
+        }
+        set flop [lindex $rest $best]
+        set rest [lreplace $rest $best $best]
+        lappend ordered $flop
+        lassign $flop - x y
+      }
+    }
+  }
+  return $ordered
+}
+
 # Read the synchronizer first stages from the sign-off configuration
 set config_file [file join [file dirname [file dirname [file normalize [info script]]]] signoff rance_egr.toml]
 if { [catch { open $config_file } config] } {
@@ -123,8 +182,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if { [$scan_input getNet] != "NULL" } {
+  if { !$restitch && [$scan_input getNet] != "NULL" } {
     utl::error FLW 926 "$name already has a scan input connected."
+  }
+  if { $restitch && [$scan_input getNet] == "NULL" } {
+    utl::error FLW 942 "$name has no scan input to order again."
   }
   set clock_net [[$inst findITerm CLK] getNet]
   if { $clock_net == "NULL" } {
@@ -147,7 +209,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  lappend flops [list $name $x $y $clock $edge $sync]
+  lappend flops [list $name $x $y $clock $edge $sync [$clock_net getName]]
 }
 if { [llength $plain] } {
   utl::error FLW 928 "[llength $plain] flops have no scan input, for example [lindex $plain 0]."
@@ -188,8 +250,25 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 
 # Cut the core flops into horizontal bands of equal count
+# After the tree the chains keep their flops, so that lengths, ends and pins
+# stay as stitched.
 # Bands go to the core chains in the order of their pin heights, so each chain
 # starts and ends on the west edge near its own pins.
+if { $restitch } {
+  foreach flop $flops {
+    set by_name([string map {\\ {}} [lindex $flop 0]]) $flop
+  }
+  set order_file [open $::env(RESULTS_DIR)/scan_chains.order]
+  while { [gets $order_file line] >= 0 } {
+    lassign $line index position name
+    if { ![info exists by_name($name)] } {
+      utl::error FLW 943 "Chain $index names $name, which is not a scan flop."
+    }
+    lappend members($index) $by_name($name)
+    lappend old_chain($index) $by_name($name)
+  }
+  close $order_file
+}
 set core_flops [lsort -real -index 2 $core_flops]
 set by_height {}
 for {set index 0} {$index < $fabric_chain} {incr index} {
@@ -197,19 +276,25 @@ for {set index 0} {$index < $fabric_chain} {incr index} {
 }
 set band 0
 set count [llength $core_flops]
-foreach entry [lsort -real -index 1 $by_height] {
+foreach entry [expr {$restitch ? {} : [lsort -real -index 1 $by_height]}] {
   set index [lindex $entry 0]
   set first [expr {$band * $count / $fabric_chain}]
   set last [expr {($band + 1) * $count / $fabric_chain - 1}]
   set members($index) [lrange $core_flops $first $last]
   incr band
 }
-set members($fabric_chain) $fabric_flops
+if { !$restitch } {
+  set members($fabric_chain) $fabric_flops
+}
 
 # Order each chain
 for {set index 0} {$index < $chain_count} {incr index} {
   set from_south [expr {$pin_y(scan_in,$index) <= $pin_y(scan_out,$index)}]
-  set ordered [scan_snake $members($index) $row_pitch $from_south]
+  if { $restitch } {
+    set ordered [scan_leaf_order $members($index) $arrival_rows]
+  } else {
+    set ordered [scan_snake $members($index) $row_pitch $from_south]
+  }
 
   # Put falling-edge flops first
   set early [lsearch -all -inline -index 4 $ordered fall]
@@ -281,7 +366,39 @@ if { $stitched != [llength $flops] } {
 # Find the tie behind each scan output
 # The output may stand behind buffers that synthesis or port buffering added.
 # The last of them keeps its place and takes the chain instead of the tie.
-for {set index 0} {$index < $chain_count} {incr index} {
+# Chains ordered again keep the input net and the buffer at the output, and
+# every scan input is taken off before the new links are made.
+if { $restitch } {
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set input_net($index) [[[$block findInst [lindex $old_chain($index) 0 0]] findITerm SI] getNet]
+    set last_output [[[$block findInst [lindex $old_chain($index) end 0]] findITerm QN] getNet]
+    set output_sink($index) "NULL"
+    foreach iterm [$last_output getITerms] {
+      if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        set net [[[$iterm getInst] findITerm Y] getNet]
+        while { $net != "NULL" && [llength [$net getBTerms]] == 0 } {
+          set next "NULL"
+          foreach load [$net getITerms] {
+            if { [$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]] } {
+              set next [[[$load getInst] findITerm Y] getNet]
+            }
+          }
+          set net $next
+        }
+        if { $net != "NULL" && [[lindex [$net getBTerms] 0] getName] == "scan_out\[$index\]" } {
+          set output_sink($index) $iterm
+        }
+      }
+    }
+    if { $output_sink($index) == "NULL" } {
+      utl::error FLW 944 "No buffer leads from the end of chain $index to scan_out\[$index\]."
+    }
+  }
+  foreach flop $flops {
+    [[$block findInst [lindex $flop 0]] findITerm SI] disconnect
+  }
+}
+for {set index 0} {!$restitch && $index < $chain_count} {incr index} {
   set net [[$block findBTerm "scan_out\[$index\]"] getNet]
   set sink "NULL"
   set tie "NULL"
@@ -319,7 +436,9 @@ set wire 0.0
 for {set index 0} {$index < $chain_count} {incr index} {
   set bterm [$block findBTerm "scan_in\[$index\]"]
   set net [$bterm getNet]
-  if { $net == "NULL" } {
+  if { $restitch } {
+    set net $input_net($index)
+  } elseif { $net == "NULL" } {
     set net [odb::dbNet_create $block "scan_in\[$index\]"]
     $bterm connect $net
   }
@@ -340,6 +459,12 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
   }
   set wire [expr {$wire + $previous_x + abs($pin_y(scan_out,$index) - $previous_y)}]
+
+  if { $restitch } {
+    $output_sink($index) disconnect
+    $output_sink($index) connect $net
+    continue
+  }
 
   # Replace the tie by the last flop
   # A port that the tie drives directly gets a buffer of its own, like the
@@ -370,9 +495,24 @@ if { $buffered } {
   global_connect
 }
 
+# Remove scan nets left without a load by the new order
+set removed 0
+if { $restitch } {
+  foreach flop $flops {
+    set net [[[$block findInst [lindex $flop 0]] findITerm QN] getNet]
+    if { $net != "NULL" && [string match *_scan [$net getName]] && [llength [$net getITerms]] == 1
+         && [llength [$net getBTerms]] == 0 } {
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+}
+
 # Record the chains for the shift simulation
 if { [info exists ::env(SCAN_CHAINS_FILE)] } {
   set chains_file $::env(SCAN_CHAINS_FILE)
+} elseif { $restitch } {
+  set chains_file $::env(RESULTS_DIR)/scan_chains_cts.txt
 } else {
   set chains_file $::env(RESULTS_DIR)/scan_chains.txt
 }

@@ -49,14 +49,14 @@ The back end takes the placed database through scan stitching, the clock tree, t
 
 | target | what it builds |
 |---|---|
-| `make cts` | scan chains stitched by location, detailed placement, clock tree and timing repair at both corners, `4_cts.odb` |
+| `make cts` | scan chains stitched by location, detailed placement, clock tree, scan chains ordered again by clock leaf, timing repair at both corners, `4_cts.odb` |
 | `make route` | global route (stops on any overflow), detailed route and fill, `5_route.odb` |
 | `make final` (or `make gds`) | `6_final.odb`, `6_final.gds` and the final reports |
 | `make handoff` | GDS, LEF abstract, Liberty and SPEF for SS and FF, netlist and SDC in `build/handoff/` |
 | `make signoff` | everything from the sources to GDS, then the sign-off run and the project checks below |
 | `make scan-sim` | the scan shift simulation of a netlist through all 16 chains |
 
-The clock tree is built for the registers alone. The cell-table and FIFO macros are then connected to the register leaf net nearest their clock pins, and each ring macro gets a buffer of its own fed from the tree net that arrives the specification's offset (35 ps at FF) ahead of the mean register arrival. Timing is repaired with the constraints read again, with scan enable left free so that the flow buffers it and repairs hold on the shift paths.
+The clock tree is built for the registers alone. Each macro then gets a clock buffer of its own, fed from the tree net that gives the mean register arrival (cell-table and FIFO macros) or arrives the specification's offset (35 ps at FF) ahead of it (ring macros). The scan chains are ordered again by clock leaf, keeping their flops and ends. Timing is repaired with the constraints read again, with scan enable left free so that the flow buffers it and repairs hold on the shift paths.
 
 `make signoff` runs every check below to the end and fails at the end if any of them failed.
 
