@@ -1167,7 +1167,7 @@ An early clock pays only where many inputs share it, so the cell-table and
 FIFO macros stay on the register tree, and hold repair buffers their 984
 inputs.
 
-Every macro has a clock buffer of its own (``BUFx4``) at its clock pins. Its
+Every macro has a clock buffer of its own (``BUFx12``) at its clock pins. Its
 input is taken from the tree net nearby whose arrival best gives the macro's
 target at FF, the mean register arrival for the cell-table and FIFO macros and
 35 ps ahead of it for the ring macros. Hung straight on a leaf net up to 73 um

@@ -149,7 +149,7 @@ dict for {inst_name iterms} $macro_pins {
   }
   set net [pick_macro_net $iterm $tree $driver_arrival $target {}]
   lassign [$iterm getAvgXY] - x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] macro_clkbuf_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] macro_clkbuf_$index]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block macro_clk_$index]

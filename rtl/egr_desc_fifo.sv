@@ -33,10 +33,11 @@ module egr_desc_fifo (
     end
   end
 
+  // Load the data register in every cycle
+  // The macro takes it only with in_valid, so no enable is needed, and
+  // desc_valid then drives one register in place of all 47.
   always_ff @(posedge clk) begin
-    if (transfer) begin
-      in_data <= desc_data;
-    end
+    in_data <= desc_data;
   end
 
   // Read the next entry when the head register will be free

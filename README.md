@@ -4,7 +4,7 @@ Rance-EGR is the egress cell read and reorder engine of a 51.2 Tb/s shared-buffe
 
 ![Placed block](runs/placed.png)
 
-The design is **not signed off**. The function checks of the sign-off command pass (bench, coverage, mutants), and the block has been placed on its designed floorplan with setup slack at the slow corner within 5% of the period. The clock tree and global routing have been run once (runs/clock_tree_1.rst); detailed routing, GDS and the whole sign-off run are the next work, and their scripts are in place (`make signoff`).
+The design is **not signed off**. The function checks of the sign-off command pass (bench, coverage, mutants), and the block has been placed on its designed floorplan. After the clock tree, hold is met at both corners with placement parasitics and global routing ends with no overflow (runs/clock_tree_2.rst). Detailed routing has been started once and has not finished, so there is no GDS and no whole sign-off run yet; their scripts are in place (`make signoff`).
 
 ## Targets and results
 
@@ -14,13 +14,15 @@ The design is **not signed off**. The function checks of the sign-off command pa
 | return beat to port bus, next in order | at most 7 cycles | 4 (worst over the twelve runs) | sign-off bench | met |
 | one port at 200G, packets of 129 to 192 bytes | line rate (0.791 words per cycle at 129 bytes) | 0.901 to 0.992 words per cycle | bench `test=port_rate` | met |
 | issue rate, maximum-length packets | stated, no limit | 0.805 | bench `test=max_length` | recorded |
-| synthesized cells | about 50,000 placed, ceiling 100,000 | 93,052 synthesized (16,956 flops) | synthesis of the current RTL, `PREFETCH_DEPTH` = 4 | over the plan, under the ceiling |
-| core clock 1.06 GHz at SS with OCV | worst slack 0 | -30.5 ps after placement resizing (TNS -3.5 ns), ideal clocks; path `u_reset_sync.reset_n` to the cell counters of `u_count_sync` | placement 10 | open, within the 5% aim at placement |
+| synthesized cells | about 50,000 placed, ceiling 100,000 | 93,024 synthesized (16,980 flops) | synthesis of the current RTL, `PREFETCH_DEPTH` = 4 (clock tree 3) | over the plan, under the ceiling |
+| core clock 1.06 GHz at SS with OCV | worst slack 0 | -115.7 ps (TNS -1.2 ns) after the clock tree and repair, placement parasitics; path into the enable of a retire word-entry clock gate | clock tree 3 | open |
 | fabric clock 250 MHz, scan shift 100 MHz | slack 0 | not run after the tree | | open |
-| hold 8 ps uncertainty at SS and FF | slack 0 | not run on the current floorplan | | open |
+| hold 8 ps uncertainty at SS and FF | slack 0 | +10.7 ps at SS, +8.5 ps at FF after 6,865 hold buffers, placement parasitics | clock tree 3 | met before routing |
 | outline about 4:1 from 52% utilization | fixed at RTL freeze | core 580.4 x 130.1 um (75,533 um2), die 582.6 x 132.3 um (77,072 um2), 4.4:1 | floorplan of the current netlist | set, not frozen |
-| global route | no overflow | 166 overflows (M6 126) after the clock tree and 30 congestion iterations | clock tree 1 | open |
-| clock skew and hold | | skew 159 ps at SS, 103 ps at FF; hold misses on scan links down to -146.5 ps at FF after 15,638 hold buffers | clock tree 1 | open |
+| global route | no overflow | 0 overflows after the clock tree (M6 at 39% of its capacity) | clock tree 2 | met |
+| detailed route | no violation | 49,460 violations after the first iteration; not finished | clock tree 2 | open |
+| clock skew | | 133 ps at SS, 102 ps at FF | clock tree 3 | recorded |
+| port registers within 30 ps of the mean register clock | every port register | 878 of 2,514 outside | clock tree 2 | open |
 | static IR drop | 3% per rail | estimate only: cells 2.5%, ring macros 1.5%, FIFO macros 6.2% | OpenROAD analysis on the 537 um floorplan | open |
 | SLVT share | at most 28% of cells | 7.2% of logic cells | synthesis | met so far |
 | signals M1 to M7, power M8 and M9 | | signals M2 to M7; grid on M8 and M9, with M7 straps carrying the rails up | flow settings, floorplan check | set |
@@ -50,7 +52,7 @@ The back end takes the placed database through scan stitching, the clock tree, t
 | target | what it builds |
 |---|---|
 | `make cts` | scan chains stitched by location, detailed placement, clock tree, scan chains ordered again by clock leaf, timing repair at both corners, `4_cts.odb` |
-| `make route` | global route (stops on any overflow), detailed route and fill, `5_route.odb` |
+| `make route` | global route (stops on any overflow, M6 adjusted to 0.10), detailed route and fill, `5_route.odb` |
 | `make final` (or `make gds`) | `6_final.odb`, `6_final.gds` and the final reports |
 | `make handoff` | GDS, LEF abstract, Liberty and SPEF for SS and FF, netlist and SDC in `build/handoff/` |
 | `make signoff` | everything from the sources to GDS, then the sign-off run and the project checks below |
@@ -90,11 +92,10 @@ Keep `build/` as a link to a folder outside the checkout if you want it elsewher
 
 The open items are listed in `signoff/pending` with their figures:
 
-- No routed database, GDS or whole sign-off run exists yet. The clock tree and repair have been tried on the current floorplan (see runs/), and detailed routing has not been started.
-- Global routing after the clock tree left 166 overflows (M6 126), against 16,611 on the earlier floorplan, so the flow stopped before detailed routing. Most of it lies where the broadcast turns into the channel of port 1.
-- The scan chains are ordered before the clock tree, so neighbours in a chain sit on branches up to 160 ps apart: 15,638 hold buffers went in and scan-link hold misses of up to -146.5 ps at FF remain. The chains need ordering by clock leaf after the tree.
-- After the clock tree, clock gates are clocked ahead of their gated flops, so an enable that comes from far away loses about 230 ps. The counter gates now take registered events; the word-entry gates of the retire units still have to be confirmed.
-- The ring macros' early clock missed its 35 ps target by up to 100 ps on a few macros in the trial tree, and the broadcast into the farthest ring macros had about 0 ps of slack after placement, so the offset is not yet paid for.
+- No routed database, GDS or whole sign-off run exists yet. Detailed routing of clock tree 2 took 42 GB at 8 threads and still had 38,748 violations part way through its second iteration when it was stopped.
+- The word-entry clock gates of the retire units are clocked ahead of the registers they gate, and their enables come through about eight levels of logic, so setup at SS misses by 115.7 ps after the tree (clock tree 3).
+- 878 of the 2,514 registers on port paths lie more than 30 ps from the mean register clock, which the sign-off clock check requires. Delaying the early return input registers costs the broadcast into the ring macros its slack.
+- The ring macros' early clock came out between -19 and +50 ps against its 35 ps target at FF, and the broadcast into the farthest ring macros had about 0 ps of slack after placement, so the offset is not yet paid for.
 - The IR drop has only been estimated with OpenROAD on the earlier floorplan: 2.5% at the cells, 1.5% at the ring macros and 6.2% at the descriptor FIFO macros.
 - M7 straps carry the cell rails up to the M8 and M9 grid, because pdngen cannot pass a rail stack through an M8 strap of the other net. The specification asks for power on M8 and M9.
 - The issue rate for maximum-length packets is 0.805, because sequence numbers are allocated in packet order.
