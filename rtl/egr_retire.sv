@@ -346,7 +346,10 @@ module egr_retire #(
       assign stale = cell_stale[held];
       assign keep = (valid || pending) && !(send && word_select[b] && current[e]) && !stale && !(cell_done && current[e]);
       assign load = load_index == 1'(e);
-      assign enable = (pending && keep) || (bypass && load);
+      // Open the gate for every read capture, kept or not
+      // A capture into an entry that is freed in the same cycle is never
+      // read, and leaving keep out takes the retire state off the enable.
+      assign enable = pending || (bypass && load);
 
       always_ff @(posedge clk) begin
         if (!reset_n) begin

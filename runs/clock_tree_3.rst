@@ -65,3 +65,10 @@ zero; the worst is the enable of a word-entry clock gate of a retire unit:
 The clock gate is clocked ahead of the registers it gates, while its enable
 comes from the retire unit's word registers through about eight levels of
 logic. This is the open item on clock-gate enables. The trial was not routed.
+
+After this run the enable of each word-entry clock gate was changed to
+``pending or (bypass and load)``: a ring read capture opens the gate whether
+or not the entry is kept, since an entry freed in the same cycle is never
+read. That takes the retire state (send, cursor and stale cells) off the
+enable. The bench, the unit testbenches and the four-state check pass on it;
+it has not been through the flow yet.

@@ -888,6 +888,14 @@
     drop_mask_queue.push_back(4'h5);
     wait_cycles(200);
     drain(2000);
+
+    // Drop a beat on every channel in one cycle, on each port
+    for (int p = 0; p < PORTS; p++) begin
+      drop_port_queue.push_back(p);
+      drop_mask_queue.push_back(4'hF);
+    end
+    wait_cycles(100);
+    drain(2000);
     check_counters();
     gen_zero_pct = 0;
     beat_error_pct = 1;

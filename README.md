@@ -93,11 +93,11 @@ Keep `build/` as a link to a folder outside the checkout if you want it elsewher
 The open items are listed in `signoff/pending` with their figures:
 
 - No routed database, GDS or whole sign-off run exists yet. Detailed routing of clock tree 2 took 42 GB at 8 threads and still had 38,748 violations part way through its second iteration when it was stopped.
-- The word-entry clock gates of the retire units are clocked ahead of the registers they gate, and their enables come through about eight levels of logic, so setup at SS misses by 115.7 ps after the tree (clock tree 3).
+- The word-entry clock gates of the retire units are clocked ahead of the registers they gate, and their enables came through about eight levels of logic, so setup at SS missed by 115.7 ps after the tree (clock tree 3). The enable no longer depends on the retire state; this has passed the bench but not yet the flow.
 - 878 of the 2,514 registers on port paths lie more than 30 ps from the mean register clock, which the sign-off clock check requires. Delaying the early return input registers costs the broadcast into the ring macros its slack.
 - The ring macros' early clock came out between -19 and +50 ps against its 35 ps target at FF, and the broadcast into the farthest ring macros had about 0 ps of slack after placement, so the offset is not yet paid for.
 - The IR drop has only been estimated with OpenROAD on the earlier floorplan: 2.5% at the cells, 1.5% at the ring macros and 6.2% at the descriptor FIFO macros.
 - M7 straps carry the cell rails up to the M8 and M9 grid, because pdngen cannot pass a rail stack through an M8 strap of the other net. The specification asks for power on M8 and M9.
 - The issue rate for maximum-length packets is 0.805, because sequence numbers are allocated in packet order.
 - With weights of 255, 255, 1 and 1, the two weight-1 ports can wait about 300 cycles between reads (seen in a cycle model of the arbiter, not in the bench).
-- One mutant survives, an inverted clock on one word entry; it loads the same value only while the entry is unused, which a proof on a copy of the retire unit showed.
+- One mutant survives, an inverted clock on one word entry. A proof on a copy of the retire unit showed that it loads the same value only while the entry is unused; that proof was made before the entry-gate enable changed and has not been repeated.
