@@ -168,3 +168,32 @@ iteration took 51 minutes and peaked at 40.8 GB of the machine's 47 GB:
 About three quarters of the violations (37,927) are on M2 and M3, where the cells'
 pins are reached, and only 2,733 on M6, so the widened M6 is not their main
 cause.
+
+The next iterations converged, each in about 50 to 70 minutes, with the
+memory held near 41 GB (peak 43.3 GB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - M2
+     - M3
+   * - 0
+     - 49,460
+     - 25,897
+     - 12,030
+   * - 1
+     - 9,594
+     -
+     -
+   * - 2
+     - 7,963
+     - 2,709
+     - 3,640
+
+The route was stopped early in iteration 3, the fourth, so that the
+machine's memory was free for the build of the changed RTL; this record has
+no routed database, GDS or sign-off run. Its RTL has since changed (clock
+tree 3 and later), so the next route starts from a new tree. Memory sets the
+thread count there: 8 threads came within 5 GB of the machine's 47 GB.

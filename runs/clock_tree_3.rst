@@ -72,3 +72,21 @@ or not the entry is kept, since an entry freed in the same cycle is never
 read. That takes the retire state (send, cursor and stale cells) off the
 enable. The bench, the unit testbenches and the four-state check pass on it;
 it has not been through the flow yet.
+
+Clock tree 4
+------------
+
+The same flow on the RTL of ``21d97cc`` (both changes), ``make cts`` at
+6 threads in a build of its own:
+
+.. code-block:: text
+
+   post_cts: slow setup WNS -6.3 ps, TNS -24.7 ps, hold WNS 10.8 ps
+   post_cts: fast setup WNS 232.1 ps, TNS 0.0 ps, hold WNS -22.6 ps
+   clock_report: slow clk: 16482 registers, insertion mean 632.9 ps (early 501.1 to late 688.3), skew 114.5 ps, clock pin slew mean 19.4 max 60.6 ps
+   [INFO RSZ-0032] Inserted 502 hold buffers.
+
+Setup at SS is within 6.3 ps after the tree. Hold repair stopped with
+-22.6 ps at FF (TNS -376 ps), on the scan input of a descriptor FIFO data
+register, after only 502 buffers; why it stopped was not read. It was not
+routed.

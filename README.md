@@ -15,12 +15,12 @@ The design is **not signed off**. The function checks of the sign-off command pa
 | one port at 200G, packets of 129 to 192 bytes | line rate (0.791 words per cycle at 129 bytes) | 0.901 to 0.992 words per cycle | bench `test=port_rate` | met |
 | issue rate, maximum-length packets | stated, no limit | 0.805 | bench `test=max_length` | recorded |
 | synthesized cells | about 50,000 placed, ceiling 100,000 | 93,024 synthesized (16,980 flops) | synthesis of the current RTL, `PREFETCH_DEPTH` = 4 (clock tree 3) | over the plan, under the ceiling |
-| core clock 1.06 GHz at SS with OCV | worst slack 0 | -115.7 ps (TNS -1.2 ns) after the clock tree and repair, placement parasitics; path into the enable of a retire word-entry clock gate | clock tree 3 | open |
+| core clock 1.06 GHz at SS with OCV | worst slack 0 | -6.3 ps (TNS -25 ps) after the clock tree and repair, placement parasitics | clock tree 4 | open |
 | fabric clock 250 MHz, scan shift 100 MHz | slack 0 | not run after the tree | | open |
-| hold 8 ps uncertainty at SS and FF | slack 0 | +10.7 ps at SS, +8.5 ps at FF after 6,865 hold buffers, placement parasitics | clock tree 3 | met before routing |
+| hold 8 ps uncertainty at SS and FF | slack 0 | +10.8 ps at SS, -22.6 ps at FF after 502 hold buffers (clock tree 4); +8.5 ps at FF after 6,865 in clock tree 3 | clock trees 3 and 4 | open |
 | outline about 4:1 from 52% utilization | fixed at RTL freeze | core 580.4 x 130.1 um (75,533 um2), die 582.6 x 132.3 um (77,072 um2), 4.4:1 | floorplan of the current netlist | set, not frozen |
 | global route | no overflow | 0 overflows after the clock tree (M6 at 39% of its capacity) | clock tree 2 | met |
-| detailed route | no violation | 49,460 violations after the first iteration; not finished | clock tree 2 | open |
+| detailed route | no violation | 7,963 violations after three iterations (49,460 after the first); stopped | clock tree 2 | open |
 | clock skew | | 133 ps at SS, 102 ps at FF | clock tree 3 | recorded |
 | port registers within 30 ps of the mean register clock | every port register | 878 of 2,514 outside | clock tree 2 | open |
 | static IR drop | 3% per rail | estimate only: cells 2.5%, ring macros 1.5%, FIFO macros 6.2% | OpenROAD analysis on the 537 um floorplan | open |
@@ -92,8 +92,8 @@ Keep `build/` as a link to a folder outside the checkout if you want it elsewher
 
 The open items are listed in `signoff/pending` with their figures:
 
-- No routed database, GDS or whole sign-off run exists yet. Detailed routing of clock tree 2 took 42 GB at 8 threads and still had 38,748 violations part way through its second iteration when it was stopped.
-- The word-entry clock gates of the retire units are clocked ahead of the registers they gate, and their enables came through about eight levels of logic, so setup at SS missed by 115.7 ps after the tree (clock tree 3). The enable no longer depends on the retire state; this has passed the bench but not yet the flow.
+- No routed database, GDS or whole sign-off run exists yet. Detailed routing of clock tree 2 took up to 43.3 GB at 8 threads and went from 49,460 violations after the first iteration to 7,963 after the third, where it was stopped.
+- The word-entry clock gates of the retire units are clocked ahead of the registers they gate, and their enables came through about eight levels of logic, so setup at SS missed by 115.7 ps after the tree (clock tree 3). The enable no longer depends on the retire state, and clock tree 4 then came within 6.3 ps at SS; its hold repair stopped at -22.6 ps at FF.
 - 878 of the 2,514 registers on port paths lie more than 30 ps from the mean register clock, which the sign-off clock check requires. Delaying the early return input registers costs the broadcast into the ring macros its slack.
 - The ring macros' early clock came out between -19 and +50 ps against its 35 ps target at FF, and the broadcast into the farthest ring macros had about 0 ps of slack after placement, so the offset is not yet paid for.
 - The IR drop has only been estimated with OpenROAD on the earlier floorplan: 2.5% at the cells, 1.5% at the ring macros and 6.2% at the descriptor FIFO macros.

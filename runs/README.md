@@ -16,7 +16,8 @@ Each row is one run that decided something. Timing is at the slow corner (SS, 0.
 | [placement 9](placement_2.rst#placement-9) | `bb719ae` (the landed RTL before the counter events were registered) | global placement, resized (3_4) | +27.3 | 0 | not run | not run | not run | core 580.4 x 130.1 um |
 | [placement 10](placement_2.rst#placement-10) | `8a8ac66` (count events registered) | global placement, resized (3_4) | -30.5 | -3,527 | not run | not run | not run | core 580.4 x 130.1 um |
 | [clock tree 1](clock_tree_1.rst) | `8a8ac66` | clock tree and repair at SS and FF (4_cts) | -228.8 (SS), +50.2 (FF) | -1,728 | -55.0 after 15,638 hold buffers; -146.5 at FF on scan inputs with the functional SDC | 166 after 30 iterations (M6 126), flow stopped | not run | skew 159 ps at SS |
-| [clock tree 2](clock_tree_2.rst) | `8a8ac66` | clock tree and repair (4_cts), global route, detailed route started | -80.5 (SS), +133.4 (FF), read with the SDC of `4d6ac28` | -10,426 | +8.3 after 7,771 hold buffers | 0 | not run; 49,460 detailed-route violations after the first iteration | skew 154 ps at SS |
+| [clock tree 2](clock_tree_2.rst) | `8a8ac66` | clock tree and repair (4_cts), global route, detailed route started | -80.5 (SS), +133.4 (FF), read with the SDC of `4d6ac28` | -10,426 | +8.3 after 7,771 hold buffers | 0 | not run; detailed route stopped with 7,963 violations after three iterations | skew 154 ps at SS |
 | [clock tree 3](clock_tree_3.rst) | descriptor FIFO data loaded every cycle | synthesis to clock tree and repair (4_cts) | -115.7 (SS), +219.2 (FF) | -1,193 | +8.5 after 6,865 hold buffers | not run | not run | 93,024 cells, skew 133 ps at SS |
+| [clock tree 4](clock_tree_3.rst#clock-tree-4) | `21d97cc` (word-entry gate enable) | synthesis to clock tree and repair (4_cts) | -6.3 (SS), +232.1 (FF) | -25 | -22.6 at FF after 502 hold buffers | not run | not run | skew 115 ps at SS |
 
 The layout picture `placed.png` is of placement 9 (placement 10 differs only in detail), made by `scripts/layout_picture.tcl` from its `3_4_place_resized.odb`. Magenta marks the rings and retire units (with their macros), yellow the descriptor FIFOs, walkers and prefetch entries, red the issue arbiter, cyan the return input registers and green the AHB registers, handshakes and link port.
