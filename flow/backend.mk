@@ -39,7 +39,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export GENERATE_ARTIFACTS_ON_FAILURE = 0
 
 # Detailed route and fill
-export DETAILED_ROUTE_END_ITERATION = 64
+# Routing stops after iteration 1, the second, for now. On the first full
+# route the count fell from 49,460 to 9,594 in two iterations and then only
+# to 7,963 in the third, at close to an hour an iteration, so the violations
+# are read from the report and their cause is fixed at placement before more
+# iterations are spent. Antennas are repaired after global routing. A repair
+# after a detailed route that still has shorts would route everything again.
+export DETAILED_ROUTE_END_ITERATION ?= 1
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
 # Final database and GDS
 # The register file stubs have no layout, so the merge must let them pass.

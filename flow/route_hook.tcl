@@ -9,9 +9,17 @@ source $::env(FLOW_CONSTRAINTS_TCL)
 # Estimate clock wires on M5 until the routes exist
 set_wire_rc -clock -layer M5
 
-# Give M6 more of its tracks
+# Give M6 all of its tracks
 # Over the ring stacks M6 is the only horizontal layer, and the broadcast
 # crosses a macro column on it where it turns into a port's channel. No cell
-# pin lies under a macro, so the stock reserve for pin access is not needed
-# there.
-set_global_routing_layer_adjustment M6 0.10
+# pin is on M6, and global routing already takes the tracks under the power
+# straps' vias off, so the stock reserve is not needed. With 10% kept back,
+# global routing of clock tree 4 still overflowed by one track a gcell along
+# the east macros of port 1 after 18 iterations.
+set_global_routing_layer_adjustment M6 0.0
+
+# Give M4 more of its tracks
+# With M6 at full capacity, 19 tracks still overflowed on M2, M4 and M6 at
+# the corners where the south and north bands meet those macros. M4 carries
+# no cell pin either, so it keeps back 15% in place of the stock 25%.
+set_global_routing_layer_adjustment M4 0.15
