@@ -1,6 +1,10 @@
 include = "signoff/rance_egr.limits.toml"
 design = "design.json"
 
+# The flat block holds about 112,000 cells after the tree, so every tool gets
+# three times its usual time.
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/rance_egr/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/rance_egr/base/6_final.odb"
