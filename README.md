@@ -2,9 +2,9 @@
 
 Rance-EGR is the egress cell read and reorder engine of a 51.2 Tb/s shared-buffer switch. It takes packet descriptors for four 200G egress ports, walks each packet's cell list, issues one 128-byte cell read per cycle to eight buffer banks, puts the returning beats back in order in a reorder ring per port and sends each packet on a 256-bit port bus. The block is one flat level, `rance_egr`, in ASAP7 at 1.06 GHz, with 24 SRAM macros of the new memory release (sixteen 64x256, four two-port 64x64 and four two-port 32x46).
 
-![Placed block](runs/placed.png)
+![Routed block](runs/routed.png)
 
-The design is **not signed off**. The function checks of the sign-off command pass (bench, coverage, mutants), and the block has been placed on its designed floorplan. After the clock tree, hold is met at both corners with placement parasitics and global routing ends with no overflow (runs/clock_tree_2.rst). Detailed routing has been started once and has not finished, so there is no GDS and no whole sign-off run yet; their scripts are in place (`make signoff`).
+The design is **not signed off**. The function checks of the sign-off command pass (bench, coverage, mutants), and the block has been placed on its designed floorplan. The current RTL has been routed once (route 1, in runs/route_1.rst, pictured above): global routing left 6 tracks of overflow at the corners of port 1's east macros and was routed on with it allowed, and two iterations of detailed routing left 14,457 violations, most of them under the return channel pins on the south edge. No GDS and no whole sign-off run exist yet; their scripts are in place (`make signoff`). The RTL is not frozen.
 
 ## Targets and results
 
@@ -15,12 +15,12 @@ The design is **not signed off**. The function checks of the sign-off command pa
 | one port at 200G, packets of 129 to 192 bytes | line rate (0.791 words per cycle at 129 bytes) | 0.901 to 0.992 words per cycle | bench `test=port_rate` | met |
 | issue rate, maximum-length packets | stated, no limit | 0.805 | bench `test=max_length` | recorded |
 | synthesized cells | about 50,000 placed, ceiling 100,000 | 93,024 synthesized (16,980 flops) | synthesis of the current RTL, `PREFETCH_DEPTH` = 4 (clock tree 3) | over the plan, under the ceiling |
-| core clock 1.06 GHz at SS with OCV | worst slack 0 | -6.3 ps (TNS -25 ps) after the clock tree and repair, placement parasitics | clock tree 4 | open |
+| core clock 1.06 GHz at SS with OCV | worst slack 0 | -6.3 ps (TNS -25 ps) after the clock tree on placement parasitics; -240.6 ps (TNS -15.0 ns) extracted from the unfinished route | clock tree 4, route 1 | open |
 | fabric clock 250 MHz, scan shift 100 MHz | slack 0 | not run after the tree | | open |
-| hold 8 ps uncertainty at SS and FF | slack 0 | +10.8 ps at SS, -22.6 ps at FF after 502 hold buffers (clock tree 4); +8.5 ps at FF after 6,865 in clock tree 3 | clock trees 3 and 4 | open |
+| hold 8 ps uncertainty at SS and FF | slack 0 | +10.8 ps at SS, -22.6 ps at FF after 502 hold buffers (clock tree 4); -28.3 ps at SS and -43.5 ps at FF extracted, without the repair after global routing | clock tree 4, route 1 | open |
 | outline about 4:1 from 52% utilization | fixed at RTL freeze | core 580.4 x 130.1 um (75,533 um2), die 582.6 x 132.3 um (77,072 um2), 4.4:1 | floorplan of the current netlist | set, not frozen |
-| global route | no overflow | 0 overflows after the clock tree (M6 at 39% of its capacity) | clock tree 2 | met |
-| detailed route | no violation | 7,963 violations after three iterations (49,460 after the first); stopped | clock tree 2 | open |
+| global route | no overflow | 6 tracks in 6 gcells after 15 iterations, with M6 at full capacity and M4 at 85% (clock tree 2 of the earlier RTL had none) | route 1 | open |
+| detailed route | no violation | 14,457 violations after two iterations (57,349 after the first), 47% of them in the south band | route 1 | open |
 | clock skew | | 133 ps at SS, 102 ps at FF | clock tree 3 | recorded |
 | port registers within 30 ps of the mean register clock | every port register | 878 of 2,514 outside | clock tree 2 | open |
 | static IR drop | 3% per rail | estimate only: cells 2.5%, ring macros 1.5%, FIFO macros 6.2% | OpenROAD analysis on the 537 um floorplan | open |
@@ -52,7 +52,7 @@ The back end takes the placed database through scan stitching, the clock tree, t
 | target | what it builds |
 |---|---|
 | `make cts` | scan chains stitched by location, detailed placement, clock tree, scan chains ordered again by clock leaf, timing repair at both corners, `4_cts.odb` |
-| `make route` | global route (stops on any overflow, M6 adjusted to 0.10), detailed route and fill, `5_route.odb` |
+| `make route` | global route (stops on any overflow, M6 and M4 given more tracks), detailed route of two iterations for now, fill cells, `5_route.odb` |
 | `make final` (or `make gds`) | `6_final.odb`, `6_final.gds` and the final reports |
 | `make handoff` | GDS, LEF abstract, Liberty and SPEF for SS and FF, netlist and SDC in `build/handoff/` |
 | `make signoff` | everything from the sources to GDS, then the sign-off run and the project checks below |
@@ -92,12 +92,12 @@ Keep `build/` as a link to a folder outside the checkout if you want it elsewher
 
 The open items are listed in `signoff/pending` with their figures:
 
-- No routed database, GDS or whole sign-off run exists yet. Detailed routing of clock tree 2 took up to 43.3 GB at 8 threads and went from 49,460 violations after the first iteration to 7,963 after the third, where it was stopped.
-- The word-entry clock gates of the retire units are clocked ahead of the registers they gate, and their enables came through about eight levels of logic, so setup at SS missed by 115.7 ps after the tree (clock tree 3). The enable no longer depends on the retire state, and clock tree 4 then came within 6.3 ps at SS; its hold repair stopped at -22.6 ps at FF.
-- 878 of the 2,514 registers on port paths lie more than 30 ps from the mean register clock, which the sign-off clock check requires. Delaying the early return input registers costs the broadcast into the ring macros its slack.
+- No GDS or whole sign-off run exists yet. Route 1 of the current RTL stopped, as set, after two detailed-routing iterations with 14,457 violations (46.0 GB peak at 12 threads). Its global route left 6 tracks of overflow where the bands meet port 1's east macros and was routed on with overflow allowed, by a short script of the run rather than the committed flow, which stops there. The repair after global routing was left out of that run. Standard cells fill up to 94% of the south edge under the return channel pins, against a 60% target, and that is where most violations are.
+- Setup at SS is -6.3 ps after clock tree 4 on placement parasitics, and its hold repair stopped at -22.6 ps at FF on port inputs into the descriptor FIFO input registers, whose clock comes 11 to 44 ps after the mean register clock. Neither has been read on extracted parasitics yet.
+- 907 of the 2,509 registers and clock gates on port paths lie more than 30 ps from the mean register clock at SS in clock tree 4, which the sign-off clock check requires. Delaying the early return input registers costs the broadcast into the ring macros its slack.
 - The ring macros' early clock came out between -19 and +50 ps against its 35 ps target at FF, and the broadcast into the farthest ring macros had about 0 ps of slack after placement, so the offset is not yet paid for.
 - The IR drop has only been estimated with OpenROAD on the earlier floorplan: 2.5% at the cells, 1.5% at the ring macros and 6.2% at the descriptor FIFO macros.
 - M7 straps carry the cell rails up to the M8 and M9 grid, because pdngen cannot pass a rail stack through an M8 strap of the other net. The specification asks for power on M8 and M9.
 - The issue rate for maximum-length packets is 0.805, because sequence numbers are allocated in packet order.
 - With weights of 255, 255, 1 and 1, the two weight-1 ports can wait about 300 cycles between reads (seen in a cycle model of the arbiter, not in the bench).
-- One mutant survives, an inverted clock on one word entry. A proof on a copy of the retire unit showed that it loads the same value only while the entry is unused; that proof was made before the entry-gate enable changed and has not been repeated.
+- One mutant survives, an inverted clock on one word entry, which loads the entry's word half a cycle early. A word entry is loaded only while it is not valid (a bypass load needs the other entry occupied and room, and a ring read is never a bypass in the same cycle), so the output stage never selects an entry in the cycle it is loaded. A SymbiYosys induction proof on a copy of the retire unit showed this for all four ports with the current gate enable, and the twelve bench runs gave the same port outputs in every cycle with the mutant applied. The proof and the trace comparison are not part of the repository. Scan shift with the mutant was not simulated.
