@@ -4,7 +4,7 @@ Rance-EGR is the egress cell read and reorder engine of a 51.2 Tb/s shared-buffe
 
 ![Routed block](runs/routed.png)
 
-The design is **not signed off**. The function checks of the sign-off command pass (bench, coverage, mutants), and the block has been placed on its designed floorplan. The current RTL has been routed once (route 1, in runs/route_1.rst, pictured above): global routing left 6 tracks of overflow at the corners of port 1's east macros and was routed on with it allowed, and two iterations of detailed routing left 14,457 violations, most of them under the return channel pins on the south edge. No GDS and no whole sign-off run exist yet; their scripts are in place (`make signoff`). The RTL is not frozen.
+The design is **not signed off**. The function checks of the sign-off command pass (bench, coverage, mutants), and the block has been placed on its designed floorplan. The current RTL has been routed once (route 1, in runs/route_1.rst, pictured above): global routing left 6 tracks of overflow at the corners of port 1's east macros and was routed on with it allowed, and two iterations of detailed routing left 14,457 violations, most of them under the return channel pins on the south edge. Its GDS was merged, but no whole sign-off run exists yet; the scripts are in place (`make signoff`). The RTL is not frozen.
 
 ## Targets and results
 
@@ -92,7 +92,7 @@ Keep `build/` as a link to a folder outside the checkout if you want it elsewher
 
 The open items are listed in `signoff/pending` with their figures:
 
-- No GDS or whole sign-off run exists yet. Route 1 of the current RTL stopped, as set, after two detailed-routing iterations with 14,457 violations (46.0 GB peak at 12 threads). Its global route left 6 tracks of overflow where the bands meet port 1's east macros and was routed on with overflow allowed, by a short script of the run rather than the committed flow, which stops there. The repair after global routing was left out of that run. Standard cells fill up to 94% of the south edge under the return channel pins, against a 60% target, and that is where most violations are.
+- No whole sign-off run exists yet. Route 1 of the current RTL stopped, as set, after two detailed-routing iterations with 14,457 violations (46.0 GB peak at 12 threads). Its global route left 6 tracks of overflow where the bands meet port 1's east macros and was routed on with overflow allowed, by a short script of the run rather than the committed flow, which stops there. The repair after global routing was left out of that run. Standard cells fill up to 94% of the south edge under the return channel pins, against a 60% target, and that is where most violations are.
 - Setup at SS is -6.3 ps after clock tree 4 on placement parasitics, and its hold repair stopped at -22.6 ps at FF on port inputs into the descriptor FIFO input registers, whose clock comes 11 to 44 ps after the mean register clock. Neither has been read on extracted parasitics yet.
 - 907 of the 2,509 registers and clock gates on port paths lie more than 30 ps from the mean register clock at SS in clock tree 4, which the sign-off clock check requires. Delaying the early return input registers costs the broadcast into the ring macros its slack.
 - The ring macros' early clock came out between -19 and +50 ps against its 35 ps target at FF, and the broadcast into the farthest ring macros had about 0 ps of slack after placement, so the offset is not yet paid for.
