@@ -14,6 +14,8 @@ UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
 CONTROL_WIDTH = 40.0
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+# The router reaches the cells' pins on M1, which the specification allows.
+WIRE_LAYERS = ["M1"] + SIGNAL_LAYERS
 RAIL_LAYERS = ["M1", "M2"]
 STRAP_LAYERS = ["M8", "M9"]
 # M7 straps only carry the rails up to M8, because a stack from a rail to M9
@@ -86,9 +88,12 @@ def area_of(selected):
     return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in selected) / dbu ** 2
 
 
+# Fill and decap cells of a routed database take space, not area
+physical = re.compile(r"(FILLER|DECAP)")
+placed_cells = [inst for inst in instances if not physical.match(inst.getMaster().getName())]
 core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
-starting = area_of(inst for inst in instances if not added.match(inst.getName())) / core_area if core_area else 0.0
-total = area_of(instances) / core_area if core_area else 0.0
+starting = area_of(inst for inst in placed_cells if not added.match(inst.getName())) / core_area if core_area else 0.0
+total = area_of(placed_cells) / core_area if core_area else 0.0
 report("utilization", abs(starting - UTILIZATION) <= UTILIZATION_TOLERANCE,
        f"{100 * starting:.1f}% at the start, {100 * total:.1f}% with added buffers, of {core_area:.0f} um2, "
        f"target {100 * UTILIZATION:.0f}% +/- {100 * UTILIZATION_TOLERANCE:.0f} points")
@@ -202,6 +207,21 @@ for inst in macros:
         wrong.append(f"{inst.getName()} read data at the bottom")
 report("macro orientations", len(rings) == 16 and len(columns) == 8 and not wrong, f"({len(macros)} macros) " + "; ".join(wrong[:6]))
 
+# Layers of a routed net, read segment by segment
+def wire_layers(wire):
+    layers = set()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    segments = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.RECT)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return layers
+        if opcode in segments:
+            layers.add(decoder.getLayer().getName())
+
+
 # Routing layers of the flow and of the layout
 problems = []
 if flow_setting("MIN_ROUTING_LAYER") != SIGNAL_LAYERS[0] or flow_setting("MAX_ROUTING_LAYER") != SIGNAL_LAYERS[-1]:
@@ -215,6 +235,7 @@ for bterm in block.getBTerms():
                 problems.append(f"supply pin {bterm.getName()} on {layer}")
             if not supply and layer not in SIGNAL_LAYERS:
                 problems.append(f"pin {bterm.getName()} on {layer}")
+
 # Macro grid straps may reach into the halo
 macro_boxes = [(x0 - halo - 0.5, y0 - halo - 0.5, x1 + halo + 0.5, y1 + halo + 0.5)
                for x0, y0, x1, y1 in (box_um(inst.getBBox()) for inst in macros)]
@@ -235,8 +256,8 @@ for net in block.getNets():
             elif not any(mx0 <= x0 and x1 <= mx1 and my0 <= y0 and y1 <= my1 for mx0, my0, mx1, my1 in macro_boxes):
                 problems.append(f"{net.getName()} strap on {layer} outside the macro grids")
     if not supply and net.getWire():
-        for layer in {shape.getTechLayer().getName() for shape in odb.getWireShapes(net.getWire()) if not shape.isVia()}:
-            if layer not in SIGNAL_LAYERS:
+        for layer in wire_layers(net.getWire()):
+            if layer not in WIRE_LAYERS:
                 problems.append(f"{net.getName()} routed on {layer}")
 if not set(STRAP_LAYERS) <= strap_layers:
     problems.append(f"no supply straps on {sorted(set(STRAP_LAYERS) - strap_layers)}")

@@ -22,6 +22,20 @@ else
   failures=$((failures + 1))
 fi
 
+# Expect a signal net routed on M8 to fail
+echo "test_check_floorplan: checking signal_on_m8.def, expecting a failure"
+if CHECK_DEF=$root/tests/cases/signal_on_m8.def openroad -python -exit -no_splash \
+  "$root/scripts/check_floorplan.py" > "$log" 2>&1; then
+  echo "test_check_floorplan: FAIL: the signal on M8 passed"
+  failures=$((failures + 1))
+elif grep -q 'routing layers: FAIL.*bufret0_data\[0\] routed on M8' "$log"; then
+  echo "test_check_floorplan: ok: bufret0_data[0] on M8 rejected"
+else
+  echo "test_check_floorplan: FAIL: the check failed for another reason"
+  tail -5 "$log"
+  failures=$((failures + 1))
+fi
+
 # Expect the placed database to pass
 echo "test_check_floorplan: checking ${placed:-<no database>}, expecting a pass"
 if [[ -z $placed || ! -f $placed ]]; then
