@@ -155,8 +155,9 @@ sign-off run.
 Outline and pins
 ================
 
-The core is about 130 by 537 um, derived in the Rance-EGR specification,
-section Floorplan, and fixed at RTL freeze. The request, return, link and
+The die is 582.552 by 132.300 um (77,072 um2) and the core 580.392 by
+130.140 um, derived in the Rance-EGR specification, section Floorplan, and
+fixed since RTL freeze. The request, return, link and
 write-progress pins are on the south edge, the port buses on the north edge
 above their quarters, and the descriptors, AHB, clocks, resets and scan pins
 on the west edge. The chip must place the block so that these edges face

@@ -1050,11 +1050,10 @@ fewest bumps (``make power-sources`` writes the feed points). How the 3% is
 shared with the chip grid is given in the Integration notes, section Power
 and IR drop.
 
-OpenROAD's own analysis on the 537 um floorplan, with the cells at 53.5 mW
-from a default activity and each macro's current on one node at its centre,
-gave a worst drop of 2.5% at the cells, 1.5% at the ring macros and 6.2% at
-the descriptor FIFO macros. These figures are estimates; the sign-off check
-has not run yet.
+The first sign-off run, on route 1 (see runs/), measured the figures below.
+Its worst drop is at the descriptor FIFO macros, which draw 6.4 mW each at
+the workload, their Liberty view's power and the release's 0.6 mW together. Macro power
+figures rest on typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1065,13 +1064,13 @@ has not run yet.
      - Measured
    * - total power at the workload
      - none
-     - from the sign-off run
+     - 214.3 mW (route 1)
    * - static IR drop, VDD
      - 3%
-     - from the sign-off run
+     - 6.04% (route 1, not met)
    * - static IR drop, VSS
      - 3%
-     - from the sign-off run
+     - 5.86% (route 1, not met)
 
 
 Timing

@@ -149,6 +149,115 @@ on global-route parasitics, which clock tree 2's flow ran and which inserted
 the violations lengthen the setup paths. The worst setup paths were not read
 in this session. The drop figures are the flow's own analysis at its default
 activity, not the workload's power, so they are estimates only.
-The whole sign-off run in both modes was not started: with routing this slow
-it could not finish within the working session, so the verdict of the first
-whole run is still to come and is the next step on this database.
+Whole sign-off run
+------------------
+
+``signoff run signoff/rance_egr.toml -j 8 --record`` (signoff 1.6d) then ran
+whole on this database and its GDS, in both modes at SS, TT and FF, in 1 hour
+19 minutes with a peak of 15.9 GB. The verdict is SIGNOFF FAIL:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rance_egr (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What failed
+   * - lock, size, design, structure, placement, coverage, bench, grid, equiv, crossings, rtl, parasitics, corners, power, gatesim, macros, mutants, exceptions, constrained, sdc, goals
+     - pass
+     -
+   * - slack
+     - fail, 28 of 36
+     - setup at SS -240.6 ps (505 of 38,630 endpoints, TNS -15.21 ns) and at TT -23.8 ps (1 endpoint); hold -28.3 ps at SS (1,216 endpoints), -33.1 ps at TT, -43.5 ps at FF (951 endpoints), the same in the shift mode; setup at FF met (+109.8 ps)
+   * - clocks
+     - fail, 13 of 16
+     - port register skew at SS, TT and FF: 164 of 2,497 port registers beyond 47.15 ps (5% of the period) from the mean at SS, worst ``u_ret_in.g_channel[1].port_valid[3]`` at +57.4 ps
+   * - electrical
+     - fail, 1 of 13
+     - slew over 320 ps on 935 pins at SS (worst 911.6 ps on a word register's scan input), capacitance over on 2 pins (54.4 fF against 46.1 fF)
+   * - ir
+     - fail, 0 of 2
+     - 6.04% on VDD and 5.86% on VSS at 214.3 mW of workload power, both at the descriptor FIFO macros
+   * - drc
+     - fail, 3 of 20
+     - 17 rules with markers that stock blocks do not have, on 166 of the 826 windows (M4.S.2 360, M6.S.1 100, M5.S.2 74, M4.S.1 70, M4.AUX.3 65 and others)
+   * - routing
+     - fail, 4 of 40
+     - the router's checker finds the markers of the unfinished route (Lef58EolKeepOut on M2 2,439, on M3 892, Lef58CutSpacingTable on V3 350 and others)
+   * - lvs
+     - fail, 6 of 7
+     - 709 shorts in the traced GDS, among them VDD to VSS
+
+The worst paths, from the command's reports (``timing/func/CORNER``):
+
+.. code-block:: text
+
+   setup SS  -240.6 ps  u_ret_in.g_channel[3].data[27] -> g_return[0].u_ring.g_beat[3].u_sram.u_macro/wd_in[27]
+   setup SS  -171.6 ps  u_ret_in.g_channel[2].seq[1] -> _165015_ (a flop left unnamed)
+   setup SS  -154.9 ps  u_ret_in.g_channel[3].data[27] -> g_return[1].u_ring.g_beat[3].u_sram.u_macro/wd_in[27]
+   setup TT   -23.8 ps  u_ret_in.g_channel[3].data[27] -> g_return[0].u_ring.g_beat[3].u_sram.u_macro
+   setup FF  +109.8 ps  met
+   hold SS    -28.3 ps  u_issue_arb.heavy[0] -> g_return[0].u_retire...g_entry[0].word_data[69]/SI
+   hold SS    -27.7 ps  g_return[2].u_ring.g_beat[1].u_sram.u_macro -> g_return[2].u_retire...word_data[101]
+   hold TT    -33.1 ps  g_issue[3].u_walker.alloc_entry[7] -> g_issue[2].u_prefetch.entry_cell[39]/SI
+   hold FF    -43.5 ps  g_return[1].u_retire.head_slot[4] -> g_return[1].u_retire.g_channel[1].arrived_bits[4]/D
+
+The worst setup path is the broadcast of return channel 3 (pins at x = 387
+to 413 um) to port 0's beat 3 macro, about 340 um west:
+
+.. code-block:: text
+
+    0.6360 ^ u_ret_in.g_channel[3].data[27]$_DFF_P_/CLK
+    0.7823 ^ u_ret_in.g_channel[3].data[27]$_DFF_P_/QN
+    1.0523 v place31491/Y (BUFx5_ASAP7_75t_L)
+    1.2688 v place31490/Y (BUFx5_ASAP7_75t_L)
+    1.4707 v place31489/Y (BUFx2_ASAP7_75t_L)
+    1.5929 v g_return[0].u_ring.g_beat[3].u_sram.u_macro/wd_in[27]
+    1.4075 ^ g_return[0].u_ring.g_beat[3].u_sram.u_macro/clk
+   -0.2406   slack (VIOLATED)
+
+The launching register's clock arrives at 636 ps and the macro's at 464 ps,
+172 ps ahead of it and 146 ps ahead of the mean register clock at SS (610
+ps), where the plan asks for about 50 ps. The early macro clock alone costs
+about 100 ps of this path. The same early clock is the likely cause of the
+hold misses from ring macros into the word registers at SS, which were not
+traced further. The rest is the length of the broadcast with detours around
+the route's violations.
+
+The project's own checks of ``make signoff`` ran on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make fourstate``
+     - pass, no control output unknown after reset (315 cycles)
+   * - ``make slvt-share``
+     - pass, SLVT 3,983 of 112,047 logic cells (3.6%, limit 28%)
+   * - ``make bench-figures``
+     - pass, return latency 6 cycles at worst (limit 7), issue rate 0.979 (at least 0.9)
+   * - ``make check-final``
+     - failed first: the check stopped in its layer test and counted fill cells as 90% utilization. With the check mended it passes (starting utilization 52.5%, pins, keep-outs, orientations, layers M1 to M7, 16 chains)
+   * - ``make scan-sim``
+     - pass, all 16 chains shift their recorded lengths (1,098 or 1,099 flops on the 15 clk chains, 498 on the hclk chain) in 331 s
+
+What these call for:
+
+- The ring macro clock must land at its planned offset in the routed
+  database. The post-tree step aims it with placement estimates, and the
+  routed result is about 100 ps earlier at SS.
+- Repair after global routing must run again (it was left out of this run),
+  for the 935 slew and the hold misses, and the port register clocks need
+  aiming like the macros: the gates of the port output stages and return
+  input registers are 40 to 60 ps off the mean after the tree.
+- The descriptor FIFO macros need a stronger connection to the grid. A FIFO
+  macro draws 6.4 mW at the workload (its Liberty view's power and the
+  release's 0.6 mW), about 9 mA through
+  a 6 by 16.8 um footprint, and takes it through four 0.12 um M5 straps of
+  each net, each joined to one M8 strap by a stack of six cuts.
+- The routing markers, DRC and LVS shorts come from the unfinished route and
+  go with a finished one.

@@ -4,33 +4,46 @@ Rance-EGR is the egress cell read and reorder engine of a 51.2 Tb/s shared-buffe
 
 ![Routed block](runs/routed.png)
 
-The design is **not signed off**. The function checks of the sign-off command pass (bench, coverage, mutants), and the block has been placed on its designed floorplan. The current RTL has been routed once (route 1, in runs/route_1.rst, pictured above): global routing left 6 tracks of overflow at the corners of port 1's east macros and was routed on with it allowed, and two iterations of detailed routing left 14,457 violations, most of them under the return channel pins on the south edge. Its GDS was merged, but no whole sign-off run exists yet; the scripts are in place (`make signoff`). The RTL is not frozen.
+The design is **not signed off**. The first whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) ran on route 1 of the current RTL, pictured above, and gave SIGNOFF FAIL: 21 checks pass (among them bench, coverage, mutants, equivalence, crossings, gate-level simulation, constraints and exceptions), and routing, DRC, LVS, slack, clocks, electrical and IR fail. Route 1 is unfinished: global routing left 6 tracks of overflow and was routed on with it allowed, and detailed routing stopped after two iterations with 14,457 violations, so its routing, DRC and LVS failures are those of the unfinished route. The run is recorded in runs/route_1.rst. The RTL is frozen at `21d97cc` (see RTL freeze below).
 
 ## Targets and results
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | sustained issue rate, uniform random bank workload | at least 0.9 cells per cycle | 0.979 | bench `test=workload` | met |
-| return beat to port bus, next in order | at most 7 cycles | 4 (worst over the twelve runs) | sign-off bench | met |
+| return beat to port bus, next in order | at most 7 cycles | 6, the worst over the twelve runs (`bench_max_return_latency`) | whole sign-off run, bench | met |
 | one port at 200G, packets of 129 to 192 bytes | line rate (0.791 words per cycle at 129 bytes) | 0.901 to 0.992 words per cycle | bench `test=port_rate` | met |
 | issue rate, maximum-length packets | stated, no limit | 0.805 | bench `test=max_length` | recorded |
 | synthesized cells | about 50,000 placed, ceiling 100,000 | 93,024 synthesized (16,980 flops) | synthesis of the current RTL, `PREFETCH_DEPTH` = 4 (clock tree 3) | over the plan, under the ceiling |
-| core clock 1.06 GHz at SS with OCV | worst slack 0 | -6.3 ps (TNS -25 ps) after the clock tree on placement parasitics; -240.6 ps (TNS -15.0 ns) extracted from the unfinished route | clock tree 4, route 1 | open |
-| fabric clock 250 MHz, scan shift 100 MHz | slack 0 | not run after the tree | | open |
-| hold 8 ps uncertainty at SS and FF | slack 0 | +10.8 ps at SS, -22.6 ps at FF after 502 hold buffers (clock tree 4); -28.3 ps at SS and -43.5 ps at FF extracted, without the repair after global routing | clock tree 4, route 1 | open |
-| outline about 4:1 from 52% utilization | fixed at RTL freeze | core 580.4 x 130.1 um (75,533 um2), die 582.6 x 132.3 um (77,072 um2), 4.4:1 | floorplan of the current netlist | set, not frozen |
+| core clock 1.06 GHz at SS with OCV | worst slack 0 | -240.6 ps (TNS -15.21 ns, 505 endpoints) at SS and -23.8 ps at TT, met at FF (+109.8 ps), extracted from the unfinished route; -6.3 ps after the clock tree on placement parasitics | whole sign-off run on route 1; clock tree 4 | open |
+| fabric clock 250 MHz, scan shift 100 MHz | slack 0 | setup met in both (`hclk` +1.19 ns at SS); hold in the shift mode as in the functional one | whole sign-off run on route 1 | setup met, hold open |
+| hold 8 ps uncertainty at SS and FF | slack 0 | -28.3 ps at SS (1,216 endpoints), -33.1 ps at TT, -43.5 ps at FF (951 endpoints), without the repair after global routing | whole sign-off run on route 1 | open |
+| slew and capacitance | Liberty's and the SDC's limits | 935 pins over 320 ps of slew at SS, 2 over capacitance | whole sign-off run on route 1 | open |
+| outline about 4:1 from 52% utilization | fixed at RTL freeze | core 580.392 x 130.140 um (75,532 um2), die 582.552 x 132.300 um (77,072 um2), 4.4:1 | floorplan of the frozen netlist | frozen |
 | global route | no overflow | 6 tracks in 6 gcells after 15 iterations, with M6 at full capacity and M4 at 85% (clock tree 2 of the earlier RTL had none) | route 1 | open |
 | detailed route | no violation | 14,457 violations after two iterations (57,349 after the first), 47% of them in the south band | route 1 | open |
 | clock skew | | 133 ps at SS, 102 ps at FF | clock tree 3 | recorded |
-| port registers within 30 ps of the mean register clock | every port register | 878 of 2,514 outside | clock tree 2 | open |
-| static IR drop | 3% per rail | estimate only: cells 2.5%, ring macros 1.5%, FIFO macros 6.2% | OpenROAD analysis on the 537 um floorplan | open |
-| SLVT share | at most 28% of cells | 7.2% of logic cells | synthesis | met so far |
+| port registers near the mean register clock | 5% of the period (47.15 ps) at every corner | 164 of 2,497 beyond it at SS, worst +57.4 ps (a return input register of channel 1); 17 at TT, 14 at FF | whole sign-off run on route 1 | open |
+| static IR drop | 3% per rail | 6.04% on VDD and 5.86% on VSS at the workload's 214.3 mW, at the descriptor FIFO macros | whole sign-off run on route 1 | open |
+| SLVT share | at most 28% of cells | 3.6% (3,983 of 112,047 logic cells) | `make slvt-share` on route 1 | met |
 | signals M1 to M7, power M8 and M9 | | signals M2 to M7; grid on M8 and M9, with M7 straps carrying the rails up | flow settings, floorplan check | set |
 | no withdrawn macro shape | | none in the netlist; the set-up rejects one | `tests/test_macro_kit.sh` | met |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` | met |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` | met |
 
 Figures from the runs are recorded in [runs/](runs/README.md), with a record of each run. The bench figures come from the sign-off bench check of the twelve runs.
+
+## RTL freeze
+
+The RTL is frozen at commit `21d97cc`, the RTL of route 1 and of the first whole sign-off run. From here on an RTL change needs a reason from a sign-off report, a review or a failing test, and its commit names it. The outline that 52% starting utilization of that netlist gave is fixed with it:
+
+| item | value |
+|---|---|
+| die | 582.552 x 132.300 um, 77,072 um2 |
+| core | 580.392 x 130.140 um (1.080 um margin on every side), 75,532 um2 |
+| aspect | 4.4 to 1 |
+
+The derivation is in the specification, section Floorplan.
 
 ## Building and testing
 
@@ -92,11 +105,11 @@ Keep `build/` as a link to a folder outside the checkout if you want it elsewher
 
 The open items are listed in `signoff/pending` with their figures:
 
-- No whole sign-off run exists yet. Route 1 of the current RTL stopped, as set, after two detailed-routing iterations with 14,457 violations (46.0 GB peak at 12 threads). Its global route left 6 tracks of overflow where the bands meet port 1's east macros and was routed on with overflow allowed, by a short script of the run rather than the committed flow, which stops there. The repair after global routing was left out of that run. Standard cells fill up to 94% of the south edge under the return channel pins, against a 60% target, and that is where most violations are.
-- Setup at SS is -6.3 ps after clock tree 4 on placement parasitics, and its hold repair stopped at -22.6 ps at FF on port inputs into the descriptor FIFO input registers, whose clock comes 11 to 44 ps after the mean register clock. Neither has been read on extracted parasitics yet.
-- 907 of the 2,509 registers and clock gates on port paths lie more than 30 ps from the mean register clock at SS in clock tree 4, which the sign-off clock check requires. Delaying the early return input registers costs the broadcast into the ring macros its slack.
-- The ring macros' early clock came out between -19 and +50 ps against its 35 ps target at FF, and the broadcast into the farthest ring macros had about 0 ps of slack after placement, so the offset is not yet paid for.
-- The IR drop has only been estimated with OpenROAD on the earlier floorplan: 2.5% at the cells, 1.5% at the ring macros and 6.2% at the descriptor FIFO macros.
+- Routing is unfinished. Route 1 of the frozen RTL left 6 tracks of global-route overflow where the bands meet port 1's east macros and was routed on with overflow allowed, by a short script of the run rather than the committed flow, which stops there. Two detailed-routing iterations left 14,457 violations (46.0 GB peak at 12 threads), most of them in the south band, where the return input registers, their port buffers and about 2,200 hold buffers fill up to 94% of the area under return channel pins packed 2 tracks apart. The repair after global routing was left out of that run. The sign-off routing, DRC and LVS failures (709 shorts) are those of this route.
+- Setup at SS is -240.6 ps on the broadcast from the return input registers to the farthest ring macros. In the routed database the ring macros' clock arrives about 146 ps ahead of the mean register clock at SS, where the plan asks for about 50 ps, and that costs about 100 ps of the path.
+- Hold misses by up to -43.5 ps at FF and -28.3 ps at SS, and 935 pins are over the slew limit, without the repair after global routing. Hold repair after the tree stopped at -22.6 ps at FF (RSZ-0064) on the descriptor FIFO input registers, whose clock comes 11 to 44 ps after the mean register clock.
+- 164 of the 2,497 port registers lie more than 47.15 ps (5% of the period) from the mean register clock at SS. The clock gates of the port output stages and the return input registers are 40 to 60 ps off the mean after the tree.
+- The static IR drop at the workload's power is 6.04% on VDD and 5.86% on VSS, at the descriptor FIFO macros, which draw about 9 mA each at the workload.
 - M7 straps carry the cell rails up to the M8 and M9 grid, because pdngen cannot pass a rail stack through an M8 strap of the other net. The specification asks for power on M8 and M9.
 - The issue rate for maximum-length packets is 0.805, because sequence numbers are allocated in packet order.
 - With weights of 255, 255, 1 and 1, the two weight-1 ports can wait about 300 cycles between reads (seen in a cycle model of the arbiter, not in the bench).
