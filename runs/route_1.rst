@@ -219,13 +219,18 @@ to 413 um) to port 0's beat 3 macro, about 340 um west:
     1.4075 ^ g_return[0].u_ring.g_beat[3].u_sram.u_macro/clk
    -0.2406   slack (VIOLATED)
 
-The launching register's clock arrives at 636 ps and the macro's at 464 ps,
-172 ps ahead of it and 146 ps ahead of the mean register clock at SS (610
-ps), where the plan asks for about 50 ps. The early macro clock alone costs
-about 100 ps of this path. The same early clock is the likely cause of the
-hold misses from ring macros into the word registers at SS, which were not
-traced further. The rest is the length of the broadcast with detours around
-the route's violations.
+In this path the launching register's clock arrives at 636 ps with the late
+derate and the macro's at 464 ps with the early derate, 172 ps apart. Of
+that, about 50 ps is the planned early macro clock (the final step's clock
+report puts this macro 47.9 ps ahead of the early register mean at SS, and
+the 16 ring macros at -11.9 to 102.6 ps, mean 50.7 ps), and much of the rest
+is the 5% derate on the 500 to 600 ps of clock path that the two do not
+share. The data path itself takes 957 ps from the register clock, more than
+a period: 340 um of broadcast on long wires between small buffers
+(BUFx5 and BUFx2 stages of up to 216 ps), routed around the violations and
+never repaired on global-route parasitics. The early macro clocks are also
+the likely cause of the hold misses from ring macros into the word
+registers at SS, which were not traced further.
 
 The project's own checks of ``make signoff`` ran on the same database:
 
@@ -247,9 +252,11 @@ The project's own checks of ``make signoff`` ran on the same database:
 
 What these call for:
 
-- The ring macro clock must land at its planned offset in the routed
-  database. The post-tree step aims it with placement estimates, and the
-  routed result is about 100 ps earlier at SS.
+- The broadcast needs repair on global-route parasitics and stronger
+  repeaters, and the ring macros' clocks need a narrower spread around
+  their offset (-11.9 to 102.6 ps at SS now). Even then the farthest ports
+  have little margin, because OCV takes about 60 ps of the period on the
+  unshared clock paths.
 - Repair after global routing must run again (it was left out of this run),
   for the 935 slew and the hold misses, and the port register clocks need
   aiming like the macros: the gates of the port output stages and return

@@ -106,7 +106,7 @@ Keep `build/` as a link to a folder outside the checkout if you want it elsewher
 The open items are listed in `signoff/pending` with their figures:
 
 - Routing is unfinished. Route 1 of the frozen RTL left 6 tracks of global-route overflow where the bands meet port 1's east macros and was routed on with overflow allowed, by a short script of the run rather than the committed flow, which stops there. Two detailed-routing iterations left 14,457 violations (46.0 GB peak at 12 threads), most of them in the south band, where the return input registers, their port buffers and about 2,200 hold buffers fill up to 94% of the area under return channel pins packed 2 tracks apart. The repair after global routing was left out of that run. The sign-off routing, DRC and LVS failures (709 shorts) are those of this route.
-- Setup at SS is -240.6 ps on the broadcast from the return input registers to the farthest ring macros. In the routed database the ring macros' clock arrives about 146 ps ahead of the mean register clock at SS, where the plan asks for about 50 ps, and that costs about 100 ps of the path.
+- Setup at SS is -240.6 ps on the broadcast from the return input registers to the farthest ring macros. The data path takes 957 ps on long wires between small buffers, never repaired on global-route parasitics, and the ring macros' early clocks spread from -11.9 to 102.6 ps at SS around their planned offset of about 50 ps.
 - Hold misses by up to -43.5 ps at FF and -28.3 ps at SS, and 935 pins are over the slew limit, without the repair after global routing. Hold repair after the tree stopped at -22.6 ps at FF (RSZ-0064) on the descriptor FIFO input registers, whose clock comes 11 to 44 ps after the mean register clock.
 - 164 of the 2,497 port registers lie more than 47.15 ps (5% of the period) from the mean register clock at SS. The clock gates of the port output stages and the return input registers are 40 to 60 ps off the mean after the tree.
 - The static IR drop at the workload's power is 6.04% on VDD and 5.86% on VSS, at the descriptor FIFO macros, which draw about 9 mA each at the workload.
