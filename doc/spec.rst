@@ -928,7 +928,8 @@ Columns and quarters
 From west to east the core holds a control column of about 40 um and then the
 quarters of ports 0 to 3, 135.1 um each (40 + 4 x 135.1 = 580.4 um).
 
-The control column holds the four descriptor FIFO macros along the west edge,
+The control column holds the four descriptor FIFO macros, stacked at the
+middle of the west edge between the two rows of bumps,
 the descriptor input registers, the walkers, the link port, the prefetch
 entries, the arbiter, the AHB slave and the handshakes. The arbiter's choice
 and its bank-busy update close in one cycle and read the candidates of all
@@ -1001,10 +1002,10 @@ Pins
      - 40 um
      - 0.48 um
    * - south
-     - ``bufret{c}``, across the middle half of the edge
-     - 1,064
-     - 270 um
-     - 0.25 um
+     - ``bufret{c}``, channel c in the middle of eighth c + 2 of the edge
+     - 266 per channel
+     - 64 um
+     - 0.24 um
    * - north
      - ``tx{p}``, above quarter p
      - 281 per port
@@ -1018,8 +1019,11 @@ Pins
      - 0.41 um
 
 Pins on the south and north edges are on M5, and pins on the west edge are
-on M4 and M6. The finest pitch, 0.25 um on the return channels, is over five M5
-tracks of 0.048 um.
+on M4 and M6. The return pins are placed one by one, five M5 tracks (0.24 um)
+apart, so that their input registers and port buffers spread along the south
+band. Packed as a group two tracks apart, each channel took 25 um, and the
+cells under it filled the band to 94% after hold repair. Each ``desc{p}``
+group lies beside its FIFO macro.
 
 
 Power
@@ -1028,14 +1032,20 @@ Power
 The core grid has cell rails on M1 and M2, M8 straps of 2.0 um every 12 um
 and M9 straps of 1.6 um every 5.4 um, each pitch holding one VDD and one VSS
 strap, with the block's supply pins on M9. The rails reach M8 through M7
-straps of 0.288 um every 10.8 um, which stop 1 um from every macro. A stack
+straps of 0.288 um every 5.4 um, which stop 1 um from every macro. The
+pitch is close to a twenty-fifth of a quarter, so the rows cut short between
+two macro columns meet at least two straps. At 10.8 um the rows beside the
+cell tables met one, 10 um from their far end, and dropped 3.6%. A stack
 from an M2 rail straight to M9 cannot pass an M8 strap of the other net, so
 without them every rail under an M8 strap would be left unfed (pdngen stops
 with PDN-0179). Signals use M2 to M7.
 
-Over each macro, M5 straps of 0.12 um join the macro's M4 straps, every 8 um
-on a 64x256 and every 1.5 um on a register file, and meet M8 through stacks
-of three cuts on a 64x256 and six on a register file. A stack over a 64x256
+Over each macro, M5 straps join the macro's M4 straps, 0.12 um wide every
+8 um on a 64x256 and 0.216 um wide every 0.75 um on a register file, and meet
+M8 through stacks of three cuts on a 64x256 and six rows of cuts on a register
+file (more rows would make M6 pads taller than M6.W.2 allows). A FIFO macro
+draws about 9 mA at the workload over 6 um, and with 0.12 um straps every
+1.5 um the FIFO macros dropped 6%. A stack over a 64x256
 blocks about five M6 tracks, so about 40 of the 731 M6 tracks and 20 of the
 519 M7 tracks over each ring macro are lost (see Channel width).
 
@@ -1172,6 +1182,16 @@ target at FF, the mean register arrival for the cell-table and FIFO macros and
 35 ps ahead of it for the ring macros. Hung straight on a leaf net up to 73 um
 away, a cell-table macro saw a clock slew of up to 253 ps at SS.
 
+Port registers must lie within 5% of the period (47 ps) of the mean
+register clock at every corner, because the port budgets count from that
+mean. Most of them sit behind clock gates (the return input registers of
+each channel and the output stage of each port), whose trees the tree
+builder balances only roughly. After the tree, each gate that clocks port
+registers is moved to the register tree net that brings its registers to
+their aim at SS: 20 ps early for input registers and 20 ps late for output
+registers, since a port's hold budget is 0 and its setup budget is a few
+hundred picoseconds.
+
 ``hclk`` enters on the west edge and has a small tree of its own in the
 control column. Clock-pin slew is held to 60 ps at the typical corner.
 
@@ -1187,13 +1207,13 @@ control column. Clock-pin slew is held to 60 ps at the typical corner.
      - from the CTS run
    * - ring macro clock ahead of the registers, SS
      - about 50 ps
-     - from the CTS run
+     - -11.9 to 102.6 ps, mean 50.7 ps (route 1)
    * - port register skew to the mean, every corner
-     - at most 30 ps
-     - from the sign-off run
+     - at most 47 ps
+     - 164 of 2,497 registers over at SS, worst 57.4 ps (route 1)
    * - broadcast slack at SS (estimate)
      - about 400 ps
-     - from the placement run
+     - -240.6 ps extracted (route 1, unfinished route)
    * - macro read path slack at SS (estimate)
      - positive
      - from the placement run

@@ -102,15 +102,18 @@ foreach inst $table_macros {
   place_fixed $inst $x $y MX
 }
 
-# Place the descriptor FIFOs along the west edge, port 0 at the north
-# Mirrored (MY), their pins face east into the control column.
+# Stack the descriptor FIFOs at the middle of the west edge, port 0 at the north
+# Mirrored (MY), their pins face east into the control column. Spread over
+# the whole edge, the two in the corners drew their supply through 25 um of
+# grid from the nearest bumps and dropped 6%.
 set fifo_master [[lindex $fifo_macros 0] getMaster]
 set fifo_width [expr {[$fifo_master getWidth] / double($dbu)}]
 set fifo_height [expr {[$fifo_master getHeight] / double($dbu)}]
-set fifo_slot [expr {$core_height / 4.0}]
+set fifo_slot [expr {$fifo_height + 2 * $halo}]
+set fifo_y0 [expr {$core_y0 + ($core_height - 4 * $fifo_slot) / 2.0}]
 foreach inst $fifo_macros {
   set port [hierarchy_index [$inst getName] $fifo_pattern]
-  set y [expr {$core_y1 - ($port + 1) * $fifo_slot + ($fifo_slot - $fifo_height) / 2.0}]
+  set y [expr {$fifo_y0 + (3 - $port) * $fifo_slot + $halo}]
   place_fixed $inst [expr {$core_x0 + $halo}] $y MY
 }
 
@@ -149,11 +152,31 @@ proc pin_group {region patterns} {
 # South edge: control column ports, then the return channels across the middle half
 set control_x1 [expr {$core_x0 + $control_width}]
 pin_group "bottom:$core_x0-$control_x1" {link_* wrprog_* bufreq_*}
+
+# Spread each return channel evenly over its eighth of the edge
+# Packed as a group, a channel's 266 pins took 25 um, and its input
+# registers, port buffers and hold buffers then filled the band under them
+# to 94%. Five M5 tracks apart they take 64 um of the 73 um.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_origin [expr {[lindex [$m5_grid getGridX] 0] / double($dbu)}]
+set m5_pitch [expr {([lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]) / double($dbu)}]
+set return_pitch [expr {5 * $m5_pitch}]
 for {set channel 0} {$channel < 4} {incr channel} {
-  set x0 [expr {$die_x1 / 4.0 + $channel * $die_x1 / 8.0}]
-  set x1 [expr {$x0 + $die_x1 / 8.0}]
-  pin_group "bottom:$x0-$x1" [list bufret${channel}_valid bufret${channel}_tag* \
-    bufret${channel}_error bufret${channel}_data*]
+  set names {}
+  foreach pattern [list bufret${channel}_valid bufret${channel}_tag* bufret${channel}_error bufret${channel}_data*] {
+    lappend names {*}[port_names $pattern]
+  }
+  set center [expr {$die_x1 / 4.0 + ($channel + 0.5) * $die_x1 / 8.0}]
+  set start [expr {$center - ([llength $names] - 1) * $return_pitch / 2.0}]
+  set start [expr {$m5_origin + round(($start - $m5_origin) / $m5_pitch) * $m5_pitch}]
+  set index 0
+  foreach name $names {
+    set x [expr {$start + $index * $return_pitch}]
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.084} \
+      -force_to_die_boundary
+    incr index
+  }
+  puts "floorplan: [llength $names] return pins of channel $channel from [format %.3f $start] um"
 }
 
 # North edge: each port bus above its quarter
@@ -167,8 +190,8 @@ for {set port 0} {$port < 4} {incr port} {
 # West edge: each descriptor port beside its FIFO, the rest between
 foreach inst $fifo_macros {
   set port [hierarchy_index [$inst getName] $fifo_pattern]
-  set y0 [expr {$core_y1 - ($port + 1) * $fifo_slot}]
-  set y1 [expr {$y0 + $fifo_slot * 0.6}]
+  set y0 [expr {$fifo_y0 + (3 - $port) * $fifo_slot}]
+  set y1 [expr {$y0 + $fifo_slot}]
   pin_group "left:$y0-$y1" [list desc${port}_valid desc${port}_ready desc${port}_data*]
 }
 set_io_pin_constraint -region "left:*" -pin_names [concat \

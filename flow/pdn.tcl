@@ -18,7 +18,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # cannot pass the M8 strap of the other net, which leaves the rails under it
 # unfed (PDN-0179). pdngen stops these straps at the macro grids' halos,
 # which are 1 um so that the first rail beyond a macro still meets them.
-add_pdn_stripe -grid core -layer M7 -width 0.288 -pitch 10.8 -offset 2.7
+# The pitch is 5.4 um, close to a twenty-fifth of a quarter, so every row cut short
+# between two macro columns meets two straps. At 10.8 um the rows beside
+# the cell tables met one, 10 um from their far end, and dropped 3.6%.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -pitch 5.4 -offset 2.7
 
 # Add the M8 and M9 mesh over the whole core
 add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 12.0 -offset 2.0
@@ -44,9 +47,11 @@ add_pdn_connect -grid ring_macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 3
 
 # Join the cell-table and FIFO macros the same way
 # Their stacks are held to six cuts, because full arrays leave M6 pads too
-# narrow for their length (M6.W.2).
+# narrow for their length (M6.W.2). A FIFO macro draws about 9 mA over 6 um,
+# so its straps are wide and close to give it more stacks. At 0.12 um every
+# 1.5 um the FIFOs dropped 6%.
 define_pdn_grid -name small_macros -voltage_domains CORE -macro \
   -cells {fakeregfile_64x64 fakeregfile_32x46} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid small_macros -layer M5 -width 0.12 -pitch 1.5 -offset 0.5
+add_pdn_stripe -grid small_macros -layer M5 -width 0.216 -pitch 0.75 -offset 0.3
 add_pdn_connect -grid small_macros -layers {M4 M5}
 add_pdn_connect -grid small_macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 6

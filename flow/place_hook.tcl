@@ -3,6 +3,41 @@
 # Connect the buffers that the step added to the supplies
 global_connect
 
+# Move flops out of the columns under the cell tables
+# Global placement holds the blockages as density only, and in one run it
+# left two walker flops in a column. Macros flank each column, so a flop in
+# it or in the halos beside it goes to the nearer band, above or below the
+# stack, and detailed placement legalizes it there.
+set block [ord::get_db_block]
+set halo_x [expr { round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron]) }]
+set halo_y [expr { round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron]) }]
+foreach blockage [$block getBlockages] {
+  if { [$blockage isSoft] || [$blockage getMaxDensity] != 0 } {
+    continue
+  }
+  set column [$blockage getBBox]
+  set x0 [expr { [$column xMin] - $halo_x }]
+  set x1 [expr { [$column xMax] + $halo_x }]
+  foreach inst [$block getInsts] {
+    if { ![string match *DFF* [[$inst getMaster] getName]] && ![string match SDF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    if { $x <= $x0 || $x >= $x1 || $y <= [$column yMin] || $y >= [$column yMax] } {
+      continue
+    }
+    if { $y - [$column yMin] < [$column yMax] - $y } {
+      set new_y [expr { [$column yMin] - $halo_y - [$box getDY] }]
+    } else {
+      set new_y [expr { [$column yMax] + $halo_y }]
+    }
+    $inst setLocation [$box xMin] $new_y
+    puts "place_hook: [$inst getName] moved out of the column at x [format %.3f [expr { [$column xMin] / 1000.0 }]] um"
+  }
+}
+
 # Name the report after the step that sources this hook
 # Only the resize step defines instance_count_before.
 set report_stage [expr {[info exists ::instance_count_before] ? "3_4_place_resized" : "3_3_place_gp"}]

@@ -85,18 +85,21 @@ foreach pin [sta::all_registers -clock_pins] {
     lappend register_pins [sta::get_full_name $pin]
   }
 }
-set total 0.0
-set count 0
-foreach pin $register_pins {
-  set time [clock_arrival $pin fast min]
-  if { $time != "" } {
-    set total [expr { $total + $time }]
-    incr count
+proc mean_arrival { pins corner side } {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set time [clock_arrival $pin $corner $side]
+    if { $time != "" } {
+      set total [expr { $total + $time }]
+      incr count
+    }
   }
+  return [expr { $count ? $total / $count : "" }]
 }
-set register_mean [expr { $total / $count }]
+set register_mean [mean_arrival $register_pins fast min]
 set ring_target [expr { $register_mean - $::env(RING_OFFSET_FF) }]
-puts "post_cts: mean register arrival at FF [format %.1f $register_mean] ps over $count pins,\
+puts "post_cts: mean register arrival at FF [format %.1f $register_mean] ps over [llength $register_pins] pins,\
   ring macro target [format %.1f $ring_target] ps"
 
 # Drive each macro from a buffer of its own
@@ -113,17 +116,22 @@ foreach entry $tree {
   lassign $entry net driver sinks
   dict set driver_arrival [$driver getId] [clock_arrival [pin_name $driver] fast max]
 }
-proc pick_macro_net { iterm tree driver_arrival target exclude } {
+# Pick the tree net within reach whose arrival at a pin comes nearest a target
+# The estimate adds a fixed delay and a wire term in the square of the
+# distance to the net's driver arrival, and the cost adds a little per um so
+# that the nearer of two nets wins.
+proc pick_tree_net { iterm tree arrivals target exclude reach base factor weight } {
   set best ""
   foreach entry $tree {
     lassign $entry net driver sinks
-    set arrival [dict get $driver_arrival [$driver getId]]
+    set arrival [dict get $arrivals [$driver getId]]
     set length [distance_um $iterm $driver]
-    if { $arrival == "" || $length > 120 || [$net getName] in $exclude } {
+    if { $arrival == "" || $length > $reach || [$net getName] in $exclude
+         || [string match macro_clk_* [$net getName]] } {
       continue
     }
-    set estimate [expr { $arrival + 15 + 0.00166 * $length * $length }]
-    set cost [expr { abs($estimate - $target) + 0.05 * $length }]
+    set estimate [expr { $arrival + $base + $factor * $length * $length }]
+    set cost [expr { abs($estimate - $target) + $weight * $length }]
     if { $best == "" || $cost < [lindex $best 1] } {
       set best [list $net $cost]
     }
@@ -147,7 +155,7 @@ dict for {inst_name iterms} $macro_pins {
   } else {
     set target $register_mean
   }
-  set net [pick_macro_net $iterm $tree $driver_arrival $target {}]
+  set net [pick_tree_net $iterm $tree $driver_arrival $target {} 120 15 0.00166 0.05]
   lassign [$iterm getAvgXY] - x y
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] macro_clkbuf_$index]
   $buffer setLocation $x $y
@@ -182,7 +190,8 @@ for { set round 0 } { $round < 4 } { incr round } {
       continue
     }
     dict set aims $iterm [expr { [dict get $aims $iterm] - $error }]
-    set better [pick_macro_net $iterm $tree $driver_arrival [dict get $aims $iterm] [list [$net getName]]]
+    set better [pick_tree_net $iterm $tree $driver_arrival [dict get $aims $iterm] [list [$net getName]] \
+      120 15 0.00166 0.05]
     $input disconnect
     $input connect $better
     incr moved
@@ -201,6 +210,9 @@ dict for {iterm input} $macro_buffers {
   set pin [pin_name $iterm]
   puts "post_cts: $pin from [[$input getNet] getName], FF late arrival [format %.1f [clock_arrival $pin fast max]] ps"
 }
+
+# Bring the port register clock gates to their aim
+source $::env(PORT_GATES_TCL)
 
 # Order the scan chains again by clock leaf
 # Chains ordered before the tree link flops on different branches, and each

@@ -4,7 +4,7 @@ Rance-EGR is the egress cell read and reorder engine of a 51.2 Tb/s shared-buffe
 
 ![Routed block](runs/routed.png)
 
-The design is **not signed off**. The first whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) ran on route 1 of the current RTL, pictured above, and gave SIGNOFF FAIL: 21 checks pass (among them bench, coverage, mutants, equivalence, crossings, gate-level simulation, constraints and exceptions), and routing, DRC, LVS, slack, clocks, electrical and IR fail. Route 1 is unfinished: global routing left 6 tracks of overflow and was routed on with it allowed, and detailed routing stopped after two iterations with 14,457 violations, so its routing, DRC and LVS failures are those of the unfinished route. The run is recorded in runs/route_1.rst. The RTL is frozen at `21d97cc` (see RTL freeze below).
+The design is **not signed off**. The first whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) ran on route 1 of the current RTL, pictured above, and gave SIGNOFF FAIL: 21 checks pass (among them bench, coverage, mutants, equivalence, crossings, gate-level simulation, constraints and exceptions), and routing, DRC, LVS, slack, clocks, electrical and IR fail. Route 1 is unfinished: global routing left 6 tracks of overflow and was routed on with it allowed, and detailed routing stopped after two iterations with 14,457 violations, so its routing, DRC and LVS failures are those of the unfinished route. The run is recorded in runs/route_1.rst. A second pass from the floorplan (route 2, runs/route_2.rst), with the return pins spread, the FIFO macros stacked at the middle of the west edge, a stronger grid and the port clock gates aimed, reached global routing without overflow; it has not been routed in detail. The RTL is frozen at `21d97cc` (see RTL freeze below).
 
 ## Targets and results
 
@@ -20,7 +20,7 @@ The design is **not signed off**. The first whole sign-off run (`signoff run sig
 | hold 8 ps uncertainty at SS and FF | slack 0 | -28.3 ps at SS (1,216 endpoints), -33.1 ps at TT, -43.5 ps at FF (951 endpoints), without the repair after global routing | whole sign-off run on route 1 | open |
 | slew and capacitance | Liberty's and the SDC's limits | 935 pins over 320 ps of slew at SS, 2 over capacitance | whole sign-off run on route 1 | open |
 | outline about 4:1 from 52% utilization | fixed at RTL freeze | core 580.392 x 130.140 um (75,532 um2), die 582.552 x 132.300 um (77,072 um2), 4.4:1 | floorplan of the frozen netlist | frozen |
-| global route | no overflow | 6 tracks in 6 gcells after 15 iterations, with M6 at full capacity and M4 at 85% (clock tree 2 of the earlier RTL had none) | route 1 | open |
+| global route | no overflow | 0 after 11 extra iterations (route 2, return pins spread); route 1 had 6 tracks in 6 gcells | route 2 | met in route 2, not yet routed in detail |
 | detailed route | no violation | 14,457 violations after two iterations (57,349 after the first), 47% of them in the south band | route 1 | open |
 | clock skew | | 133 ps at SS, 102 ps at FF | clock tree 3 | recorded |
 | port registers near the mean register clock | 5% of the period (47.15 ps) at every corner | 164 of 2,497 beyond it at SS, worst +57.4 ps (a return input register of channel 1); 17 at TT, 14 at FF | whole sign-off run on route 1 | open |
@@ -71,7 +71,7 @@ The back end takes the placed database through scan stitching, the clock tree, t
 | `make signoff` | everything from the sources to GDS, then the sign-off run and the project checks below |
 | `make scan-sim` | the scan shift simulation of a netlist through all 16 chains |
 
-The clock tree is built for the registers alone. Each macro then gets a clock buffer of its own, fed from the tree net that gives the mean register arrival (cell-table and FIFO macros) or arrives the specification's offset (35 ps at FF) ahead of it (ring macros). The scan chains are ordered again by clock leaf, keeping their flops and ends. Timing is repaired with the constraints read again, with scan enable left free so that the flow buffers it and repairs hold on the shift paths.
+The clock tree is built for the registers alone. Each macro then gets a clock buffer of its own, fed from the tree net that gives the mean register arrival (cell-table and FIFO macros) or arrives the specification's offset (35 ps at FF) ahead of it (ring macros). Each clock gate of port registers (the return input registers of a channel, the output stage of a port) is then hung on the tree net that brings its registers 20 ps ahead of the mean register clock for inputs and 20 ps after it for outputs, within the 47 ps that sign-off allows. The scan chains are ordered again by clock leaf, keeping their flops and ends. Timing is repaired with the constraints read again, with scan enable left free so that the flow buffers it and repairs hold on the shift paths.
 
 `make signoff` runs every check below to the end and fails at the end if any of them failed.
 
@@ -105,11 +105,11 @@ Keep `build/` as a link to a folder outside the checkout if you want it elsewher
 
 The open items are listed in `signoff/pending` with their figures:
 
-- Routing is unfinished. Route 1 of the frozen RTL left 6 tracks of global-route overflow where the bands meet port 1's east macros and was routed on with overflow allowed, by a short script of the run rather than the committed flow, which stops there. Two detailed-routing iterations left 14,457 violations (46.0 GB peak at 12 threads), most of them in the south band, where the return input registers, their port buffers and about 2,200 hold buffers fill up to 94% of the area under return channel pins packed 2 tracks apart. The repair after global routing was left out of that run. The sign-off routing, DRC and LVS failures (709 shorts) are those of this route.
+- Routing is unfinished. Route 1 of the frozen RTL left 6 tracks of global-route overflow where the bands meet port 1's east macros and was routed on with overflow allowed, by a short script of the run rather than the committed flow, which stops there. Two detailed-routing iterations left 14,457 violations (46.0 GB peak at 12 threads), most of them in the south band, where the return input registers, their port buffers and about 2,200 hold buffers fill up to 94% of the area under return channel pins packed 2 tracks apart. The repair after global routing was left out of that run. The sign-off routing, DRC and LVS failures (709 shorts) are those of this route. Route 2, with the return pins five tracks apart, has no global-route overflow and no south-band bin above 80%, but its detailed route has not been run.
 - Setup at SS is -240.6 ps on the broadcast from the return input registers to the farthest ring macros. The data path takes 957 ps on long wires between small buffers, never repaired on global-route parasitics, and the ring macros' early clocks spread from -11.9 to 102.6 ps at SS around their planned offset of about 50 ps.
 - Hold misses by up to -43.5 ps at FF and -28.3 ps at SS, and 935 pins are over the slew limit, without the repair after global routing. Hold repair after the tree stopped at -22.6 ps at FF (RSZ-0064) on the descriptor FIFO input registers, whose clock comes 11 to 44 ps after the mean register clock.
-- 164 of the 2,497 port registers lie more than 47.15 ps (5% of the period) from the mean register clock at SS. The clock gates of the port output stages and the return input registers are 40 to 60 ps off the mean after the tree.
-- The static IR drop at the workload's power is 6.04% on VDD and 5.86% on VSS, at the descriptor FIFO macros, which draw about 9 mA each at the workload.
+- 164 of the 2,497 port registers lie more than 47.15 ps (5% of the period) from the mean register clock at SS. Route 2 aims the clock gates of the port output stages and return input registers, but its descriptor input registers hang on leaves up to 71 ps late at SS, and 372 port registers were still beyond the limit after its tree. Hold repair stops (RSZ-0064) on the same registers' scan inputs.
+- The static IR drop at the workload's power is 6.04% on VDD and 5.86% on VSS, at the descriptor FIFO macros, which draw about 9 mA each at the workload. The grid of route 2 gave 2.86% in OpenROAD's own analysis on route 1's placement, close to the limit, and sign-off has not measured it.
 - M7 straps carry the cell rails up to the M8 and M9 grid, because pdngen cannot pass a rail stack through an M8 strap of the other net. The specification asks for power on M8 and M9.
 - The issue rate for maximum-length packets is 0.805, because sequence numbers are allocated in packet order.
 - With weights of 255, 255, 1 and 1, the two weight-1 ports can wait about 300 cycles between reads (seen in a cycle model of the arbiter, not in the bench).

@@ -20,6 +20,7 @@ Each row is one run that decided something. Timing is at the slow corner (SS, 0.
 | [clock tree 3](clock_tree_3.rst) | descriptor FIFO data loaded every cycle | synthesis to clock tree and repair (4_cts) | -115.7 (SS), +219.2 (FF) | -1,193 | +8.5 after 6,865 hold buffers | not run | not run | 93,024 cells, skew 133 ps at SS |
 | [clock tree 4](clock_tree_3.rst#clock-tree-4) | `21d97cc` (word-entry gate enable) | synthesis to clock tree and repair (4_cts) | -6.3 (SS), +232.1 (FF) | -25 | -22.6 at FF after 502 hold buffers | not run | not run | skew 115 ps at SS |
 | [route 1](route_1.rst) | `21d97cc` (frozen) | global route with 6 tracks of overflow allowed, detailed route of two iterations, final database and GDS, whole sign-off run (SIGNOFF FAIL) | -240.6 (SS), -23.8 (TT), +109.8 (FF), sign-off on extracted parasitics | -15,210 | -28.3 at SS, -43.5 at FF (no repair after global route) | 6 tracks in 6 gcells after 15 iterations | 14,457 router violations (57,349 after iteration 0); sign-off DRC 17 rules, LVS 709 shorts | die 582.552 x 132.300 um |
+| [route 2](route_2.rst) | `21d97cc` (frozen) | floorplan to global route with repair (return pins spread, FIFO macros stacked, new grid, port clock gates aimed) | -21.5 after the tree; -17.8 after repair on global-route parasitics | -141 after the tree | -60.7 at FF after the tree; -12.2 after repair on global-route parasitics (RSZ-0064) | 0 after 11 extra iterations | not run | die 582.552 x 132.300 um |
 
 The layout picture `routed.png` is of route 1, made by `scripts/layout_picture.tcl` from its `6_final.odb`, with the same colours. The layout picture `placed.png` is of placement 9 (placement 10 differs only in detail), made by `scripts/layout_picture.tcl` from its `3_4_place_resized.odb`. Magenta marks the rings and retire units (with their macros), yellow the descriptor FIFOs, walkers and prefetch entries, red the issue arbiter, cyan the return input registers and green the AHB registers, handshakes and link port.
 
