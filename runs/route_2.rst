@@ -123,7 +123,8 @@ route 1, both on placement parasitics:
      - 94%
      - 80%
 
-The south band is relieved: no 5 um bin there is above 80% after the tree,
+``route_2_cts.png`` shows this database. The south band is relieved: no
+5 um bin there is above 80% after the tree,
 where clock tree 4 had eight. The densest bins are now in the north band
 above port 2's channel (x = 365 to 395 um, up to 92%).
 

@@ -22,6 +22,6 @@ Each row is one run that decided something. Timing is at the slow corner (SS, 0.
 | [route 1](route_1.rst) | `21d97cc` (frozen) | global route with 6 tracks of overflow allowed, detailed route of two iterations, final database and GDS, whole sign-off run (SIGNOFF FAIL) | -240.6 (SS), -23.8 (TT), +109.8 (FF), sign-off on extracted parasitics | -15,210 | -28.3 at SS, -43.5 at FF (no repair after global route) | 6 tracks in 6 gcells after 15 iterations | 14,457 router violations (57,349 after iteration 0); sign-off DRC 17 rules, LVS 709 shorts | die 582.552 x 132.300 um |
 | [route 2](route_2.rst) | `21d97cc` (frozen) | floorplan to global route with repair (return pins spread, FIFO macros stacked, new grid, port clock gates aimed) | -21.5 after the tree; -17.8 after repair on global-route parasitics | -141 after the tree | -60.7 at FF after the tree; -12.2 after repair on global-route parasitics (RSZ-0064) | 0 after 11 extra iterations | not run | die 582.552 x 132.300 um |
 
-The layout picture `routed.png` is of route 1, made by `scripts/layout_picture.tcl` from its `6_final.odb`, with the same colours. The layout picture `placed.png` is of placement 9 (placement 10 differs only in detail), made by `scripts/layout_picture.tcl` from its `3_4_place_resized.odb`. Magenta marks the rings and retire units (with their macros), yellow the descriptor FIFOs, walkers and prefetch entries, red the issue arbiter, cyan the return input registers and green the AHB registers, handshakes and link port.
+The layout picture `route_2_cts.png` is of route 2 after its clock tree (`4_cts.odb`), with the descriptor FIFO macros stacked at the middle of the west edge and the return input registers (cyan) spread along the south edge. The layout picture `routed.png` is of route 1, made by `scripts/layout_picture.tcl` from its `6_final.odb`, with the same colours. The layout picture `placed.png` is of placement 9 (placement 10 differs only in detail), made by `scripts/layout_picture.tcl` from its `3_4_place_resized.odb`. Magenta marks the rings and retire units (with their macros), yellow the descriptor FIFOs, walkers and prefetch entries, red the issue arbiter, cyan the return input registers and green the AHB registers, handshakes and link port.
 
 `signoff.csv` holds the figures of the whole sign-off run on route 1, written by `signoff run --record`; a later run with `--record` compares its figures with it.
