@@ -6,18 +6,31 @@ global_connect
 # Move flops out of the columns under the cell tables
 # Global placement holds the blockages as density only, and in one run it
 # left two walker flops in a column. Macros flank each column, so a flop in
-# it or in the halos beside it goes to the nearer band, above or below the
-# stack, and detailed placement legalizes it there.
+# it or in the halos beside it goes just below or above the stack, whichever
+# is nearer, and detailed placement legalizes it in the band there.
 set block [ord::get_db_block]
-set halo_x [expr { round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron]) }]
-set halo_y [expr { round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron]) }]
 foreach blockage [$block getBlockages] {
   if { [$blockage isSoft] || [$blockage getMaxDensity] != 0 } {
     continue
   }
   set column [$blockage getBBox]
-  set x0 [expr { [$column xMin] - $halo_x }]
-  set x1 [expr { [$column xMax] + $halo_x }]
+  set x0 [[$block getCoreArea] xMin]
+  set x1 [[$block getCoreArea] xMax]
+  foreach macro [$block getInsts] {
+    if { ![[$macro getMaster] isBlock] } {
+      continue
+    }
+    set box [$macro getBBox]
+    if { [$box yMax] <= [$column yMin] || [$box yMin] >= [$column yMax] } {
+      continue
+    }
+    if { [$box xMax] <= [$column xMin] && [$box xMax] > $x0 } {
+      set x0 [$box xMax]
+    }
+    if { [$box xMin] >= [$column xMax] && [$box xMin] < $x1 } {
+      set x1 [$box xMin]
+    }
+  }
   foreach inst [$block getInsts] {
     if { ![string match *DFF* [[$inst getMaster] getName]] && ![string match SDF* [[$inst getMaster] getName]] } {
       continue
@@ -29,9 +42,9 @@ foreach blockage [$block getBlockages] {
       continue
     }
     if { $y - [$column yMin] < [$column yMax] - $y } {
-      set new_y [expr { [$column yMin] - $halo_y - [$box getDY] }]
+      set new_y [expr { [$column yMin] - [$box getDY] }]
     } else {
-      set new_y [expr { [$column yMax] + $halo_y }]
+      set new_y [$column yMax]
     }
     $inst setLocation [$box xMin] $new_y
     puts "place_hook: [$inst getName] moved out of the column at x [format %.3f [expr { [$column xMin] / 1000.0 }]] um"
