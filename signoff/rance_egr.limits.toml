@@ -103,3 +103,8 @@ min = 0.9
 [[goal]]
 figure = "bench_max_return_latency"
 max = 7
+
+# outline fixed at RTL freeze: die 582.552 x 132.300 um from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 77072
