@@ -7,13 +7,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set die [$block getDieArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set core_height [expr {$core_y1 - $core_y0}]
-set die_x1 [expr {[$die xMax] / double($dbu)}]
 
 # Plan sizes in um
 set control_width 40.0
@@ -129,72 +127,30 @@ for {set port 0} {$port < 4} {incr port} {
   puts "floorplan: no cells in x [format %.2f $column_x0] to [format %.2f $column_x1] over the stack"
 }
 
-# Pin sides
-# Ports go on M4 and M6 at the west edge and on M5 at the south and north
-# edges. Buses keep their bit order in one group.
-proc port_names {pattern} {
-  set names {}
-  foreach port [get_ports $pattern] {
-    lappend names [get_full_name $port]
+# Place every pin from the pin order file
+# The hand-off set carries the same file, so the layout and the integration
+# views agree by construction. scripts/pin_order.py writes it.
+set pin_order_file $::env(PROJECT_DIR)/flow/pin_order.csv
+set handle [open $pin_order_file]
+set lines [split [read $handle] "\n"]
+close $handle
+set placed 0
+foreach line $lines {
+  if { $line == "" || [string match "#*" $line] || [string match "side,*" $line] } {
+    continue
   }
-  return [lsort -dictionary $names]
-}
-
-proc pin_group {region patterns} {
-  set names {}
-  foreach pattern $patterns {
-    lappend names {*}[port_names $pattern]
+  lassign [split $line ","] side order name layer x y width height
+  if { [get_ports -quiet $name] == "" } {
+    utl::error FLW 904 "Pin $name of $pin_order_file is no port of the netlist."
   }
-  set_io_pin_constraint -region $region -group -order -pin_names $names
-  puts "floorplan: [llength $names] pins in $region"
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+    -force_to_die_boundary
+  incr placed
 }
 
-# South edge: control column ports, then the return channels across the middle half
-set control_x1 [expr {$core_x0 + $control_width}]
-pin_group "bottom:$core_x0-$control_x1" {link_* wrprog_* bufreq_*}
-
-# Spread each return channel evenly over its eighth of the edge
-# Packed as a group, a channel's 266 pins took 25 um, and its input
-# registers, port buffers and hold buffers then filled the band under them
-# to 94%. Five M5 tracks apart they take 64 um of the 73 um.
-set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
-set m5_origin [expr {[lindex [$m5_grid getGridX] 0] / double($dbu)}]
-set m5_pitch [expr {([lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]) / double($dbu)}]
-set return_pitch [expr {5 * $m5_pitch}]
-for {set channel 0} {$channel < 4} {incr channel} {
-  set names {}
-  foreach pattern [list bufret${channel}_valid bufret${channel}_tag* bufret${channel}_error bufret${channel}_data*] {
-    lappend names {*}[port_names $pattern]
-  }
-  set center [expr {$die_x1 / 4.0 + ($channel + 0.5) * $die_x1 / 8.0}]
-  set start [expr {$center - ([llength $names] - 1) * $return_pitch / 2.0}]
-  set start [expr {$m5_origin + round(($start - $m5_origin) / $m5_pitch) * $m5_pitch}]
-  set index 0
-  foreach name $names {
-    set x [expr {$start + $index * $return_pitch}]
-    place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.084} \
-      -force_to_die_boundary
-    incr index
-  }
-  puts "floorplan: [llength $names] return pins of channel $channel from [format %.3f $start] um"
+# Check that no port was left out
+set ports [llength [get_ports *]]
+if { $placed != $ports } {
+  utl::error FLW 905 "$pin_order_file places $placed pins, the netlist has $ports ports."
 }
-
-# North edge: each port bus above its quarter
-for {set port 0} {$port < 4} {incr port} {
-  set x0 [expr {$core_x0 + $control_width + $port * $quarter_width}]
-  set x1 [expr {$x0 + $quarter_width}]
-  pin_group "top:$x0-$x1" [list tx${port}_ready tx${port}_valid tx${port}_start \
-    tx${port}_end tx${port}_empty* tx${port}_error tx${port}_meta* tx${port}_data*]
-}
-
-# West edge: each descriptor port beside its FIFO, the rest between
-foreach inst $fifo_macros {
-  set port [hierarchy_index [$inst getName] $fifo_pattern]
-  set y0 [expr {$fifo_y0 + (3 - $port) * $fifo_slot}]
-  set y1 [expr {$y0 + $fifo_slot}]
-  pin_group "left:$y0-$y1" [list desc${port}_valid desc${port}_ready desc${port}_data*]
-}
-set_io_pin_constraint -region "left:*" -pin_names [concat \
-  [port_names ahb_*] [port_names scan_*] [port_names {clk hclk rst_n hresetn}]]
-
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+puts "floorplan: $placed pins placed from $pin_order_file"

@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) KIT_DIR=$(KIT_DIR) RTL_DIR=$(RTL_DIR) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: kit synth floorplan place ci-flow check-macros check-placed check-floorplan power-sources
+.PHONY: kit synth floorplan place ci-flow check-macros check-placed check-floorplan power-sources pin-order
 
 kit: $(KIT_DIR)/macros.mk
 
@@ -75,3 +75,12 @@ power-sources: floorplan
 	sed -i '\%^$(POWER_MARKER)$$%,$$d' $(SIGNOFF_CONFIG)
 	echo '$(POWER_MARKER)' >> $(SIGNOFF_CONFIG)
 	cat $(FLOW_WORK)/power_sources.toml >> $(SIGNOFF_CONFIG)
+
+# Write the pin order file from a database whose pins the floorplan placed
+# The core clock moves from the west edge to the middle of the south edge,
+# into the gap between the pins of return channels 1 and 2.
+PIN_ORDER_MOVES ?= clk:south:M5:291.276
+pin-order:
+	@if [ ! -f "$(PIN_ORDER_ODB)" ]; then echo "pin-order: FAIL: no database, name one with PIN_ORDER_ODB"; exit 1; fi
+	openroad -python -exit -no_splash scripts/pin_order.py $(PIN_ORDER_ODB) flow/pin_order.csv \
+		--source "$(PIN_ORDER_SOURCE)" $(addprefix --move ,$(PIN_ORDER_MOVES))

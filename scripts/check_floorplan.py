@@ -21,14 +21,15 @@ STRAP_LAYERS = ["M8", "M9"]
 # M7 straps only carry the rails up to M8, because a stack from a rail to M9
 # cannot pass an M8 strap of the other net.
 LINK_LAYERS = ["M7"]
+CLOCK_OFFSET = 5.0
 SCAN_CHAINS = 16
 CHAIN_BALANCE = 0.10
 
 PIN_EDGES = [
     ("link_", "south"), ("wrprog_", "south"), ("bufreq_", "south"), ("bufret", "south"),
     ("tx", "north"),
-    ("desc", "west"), ("ahb_", "west"), ("scan_", "west"), ("clk", "west"), ("hclk", "west"),
-    ("rst_n", "west"), ("hresetn", "west"),
+    ("clk", "south"),
+    ("desc", "west"), ("ahb_", "west"), ("scan_", "west"), ("hclk", "west"), ("rst_n", "west"), ("hresetn", "west"),
 ]
 
 results = []
@@ -167,12 +168,40 @@ for bterm in block.getBTerms():
         misplaced.append(f"{name} east of the control column")
     elif name.startswith("bufret") and not die_width / 4 <= x <= 3 * die_width / 4:
         misplaced.append(f"{name} outside the middle half")
+    elif name == "clk" and abs(x - die_width / 2) > CLOCK_OFFSET:
+        misplaced.append(f"clk {x - die_width / 2:+.3f} um from the middle of the edge")
     elif name.startswith("tx"):
         port = int(name[2])
         quarter_x0 = core_x0 + CONTROL_WIDTH + port * quarter_width
         if not quarter_x0 <= x <= quarter_x0 + quarter_width:
             misplaced.append(f"{name} outside quarter {port}")
 report("pin sides", pins > 0 and not misplaced, f"({pins} pins) " + "; ".join(misplaced[:8]))
+
+# Pins against the pin order file
+ordered = {}
+with open(os.path.join(ROOT, "flow", "pin_order.csv")) as pin_order:
+    for line in pin_order:
+        if line.startswith("#") or line.startswith("side,") or not line.strip():
+            continue
+        side, order, name, layer, x, y, width, height = line.strip().split(",")
+        ordered[name] = (layer, round(float(x) * dbu), round(float(y) * dbu))
+differing = []
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+    found = [(box.getTechLayer().getName(), (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+             for box in boxes]
+    expected = ordered.pop(bterm.getName(), None)
+    if expected is None:
+        differing.append(f"{bterm.getName()} not in the file")
+    elif found != [expected]:
+        place = ", ".join(f"{layer} ({x / dbu:.3f}, {y / dbu:.3f})" for layer, x, y in found) or "unplaced"
+        differing.append(f"{bterm.getName()} at {place}, expected {expected[0]} ({expected[1] / dbu:.3f}, "
+                         f"{expected[2] / dbu:.3f})")
+differing += [f"{name} not in the netlist" for name in ordered]
+report("pin order", pins > 0 and not differing, f"({len(differing)} of {pins} pins differ from flow/pin_order.csv) "
+       + "; ".join(differing[:5]))
 
 
 # Macro orientations: pins toward the channel, read data at the top

@@ -22,6 +22,14 @@ else
   failures=$((failures + 1))
 fi
 
+# Expect the same pin to differ from the pin order file
+if grep -q 'pin order: FAIL.*tx0_data\[0\] at M5 (60.000, 0.050), expected M5' "$log"; then
+  echo "test_check_floorplan: ok: tx0_data[0] away from its pin order position rejected"
+else
+  echo "test_check_floorplan: FAIL: the pin order check let tx0_data[0] pass"
+  failures=$((failures + 1))
+fi
+
 # Expect a signal net routed on M8 to fail
 echo "test_check_floorplan: checking signal_on_m8.def, expecting a failure"
 if CHECK_DEF=$root/tests/cases/signal_on_m8.def openroad -python -exit -no_splash \
