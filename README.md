@@ -113,4 +113,4 @@ The open items are listed in `signoff/pending` with their figures:
 - M7 straps carry the cell rails up to the M8 and M9 grid, because pdngen cannot pass a rail stack through an M8 strap of the other net. The specification asks for power on M8 and M9.
 - The issue rate for maximum-length packets is 0.805, because sequence numbers are allocated in packet order.
 - With weights of 255, 255, 1 and 1, the two weight-1 ports can wait about 300 cycles between reads (seen in a cycle model of the arbiter, not in the bench).
-- One mutant survives, an inverted clock on one word entry, which loads the entry's word half a cycle early. A word entry is loaded only while it is not valid (a bypass load needs the other entry occupied and room, and a ring read is never a bypass in the same cycle), so the output stage never selects an entry in the cycle it is loaded. A SymbiYosys induction proof on a copy of the retire unit showed this for all four ports with the current gate enable, and the twelve bench runs gave the same port outputs in every cycle with the mutant applied. The proof and the trace comparison are not part of the repository. Scan shift with the mutant was not simulated.
+- One mutant survives, an inverted clock on one word entry, which loads the entry's word half a cycle early. A word entry is loaded only while it is not valid (a bypass load needs the other entry occupied and room, and a ring read is never a bypass in the same cycle), so the output stage never selects an entry in the cycle it is loaded. `make proof-word-entry` proves this by k-induction (SymbiYosys, depth 4) on the unchanged retire unit for all four ports with `scan_en` at 0: an entry whose clock gate is open is never valid, and the output stage takes no word from it in that cycle. The target then checks that a copy whose gate also opens for the other entry's bypass load fails the proof. The clock gate cell passes the clock straight through in the proof, since only the word data hangs on it. The proof runs outside `make ci`. The twelve bench runs gave the same port outputs in every cycle with the mutant applied, but that trace comparison is not part of the repository. Scan shift with the mutant was not simulated.
