@@ -5,7 +5,7 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_OUT ?= build/signoff/rance_egr
 SLVT_LIMIT ?= 28
 
-.PHONY: cts route final gds handoff signoff clock-report slvt-share check-final bench-figures
+.PHONY: cts route final gds handoff handoff-trial signoff clock-report slvt-share check-final bench-figures
 
 cts: place
 	$(ORFS) cts
@@ -18,17 +18,39 @@ final: route
 
 gds: final
 
-# Views for the next level, one session a corner
-# With both corners loaded, the fast timing model would get the slow
-# clock-to-output delays.
-handoff: final
-	@mkdir -p $(HANDOFF_DIR)
+# Views for the next level from the existing final database
+# Each corner has a session of its own. With both loaded, the fast timing
+# model would get the slow clock-to-output delays. The target never runs the
+# flow, so a missing database stops it.
+HANDOFF_SOURCE ?= the final database of $(FLOW_BUILD)
+
+handoff: kit
+	@for file in $(FINAL_ODB) $(FLOW_RESULTS)/6_final.gds; do \
+		if [ ! -f $$file ]; then echo "handoff: FAIL: $$file is missing, build it with make final"; exit 1; fi; \
+	done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_slow \
-		CORNERS=slow HANDOFF_DIR=$(HANDOFF_DIR)
+		CORNERS=slow HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(FINAL_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_fast \
-		CORNERS=fast HANDOFF_DIR=$(HANDOFF_DIR)
+		CORNERS=fast HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(FINAL_ODB)
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/rance_egr.gds
-	@ls -l $(HANDOFF_DIR)
+	cp flow/pin_order.csv flow/tech_setup.sh signoff/rance_egr.limits.toml $(HANDOFF_DIR)/
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --database $(FINAL_ODB) --source "$(HANDOFF_SOURCE)"
+
+# Read the hand-off set as the next level would, one session a corner
+# The model trial places the abstract in a top of its own and times it with
+# the timing model, the flat trial times the netlist with its parasitics.
+TRIAL_DIR = $(abspath $(FLOW_BUILD))/handoff_trial
+
+handoff-trial:
+	@if [ ! -f $(HANDOFF_DIR)/README ]; then echo "handoff-trial: FAIL: no hand-off set in $(HANDOFF_DIR)"; exit 1; fi
+	@set -o pipefail; mkdir -p $(TRIAL_DIR); for corner in slow fast; do for flat in 0 1; do \
+		echo "handoff-trial: $$corner corner, flat $$flat"; \
+		HANDOFF_DIR=$(HANDOFF_DIR) TRIAL_DIR=$(TRIAL_DIR)/$$corner TRIAL_CORNER=$$corner TRIAL_FLAT=$$flat \
+			openroad -exit -no_splash -threads $(NUM_CORES) scripts/handoff_trial.tcl \
+			| tee $(TRIAL_DIR)/trial_$${corner}_$$flat.log | grep '^trial:' || exit 1; \
+	done; done
 
 # Clock tree figures on the final database
 clock-report:
