@@ -41,10 +41,12 @@ handoff: kit
 # Read the hand-off set as the next level would, one session a corner
 # The model trial places the abstract in a top of its own and times it with
 # the timing model, the flat trial times the netlist with its parasitics.
+# PYTHON_EXE is the Python that has the klayout module.
 TRIAL_DIR = $(abspath $(FLOW_BUILD))/handoff_trial
 
 handoff-trial:
 	@if [ ! -f $(HANDOFF_DIR)/README ]; then echo "handoff-trial: FAIL: no hand-off set in $(HANDOFF_DIR)"; exit 1; fi
+	$(PYTHON_EXE) scripts/gds_cells.py $(HANDOFF_DIR)/rance_egr.gds
 	@set -o pipefail; mkdir -p $(TRIAL_DIR); for corner in slow fast; do for flat in 0 1; do \
 		echo "handoff-trial: $$corner corner, flat $$flat"; \
 		HANDOFF_DIR=$(HANDOFF_DIR) TRIAL_DIR=$(TRIAL_DIR)/$$corner TRIAL_CORNER=$$corner TRIAL_FLAT=$$flat \

@@ -15,7 +15,7 @@ parser.add_argument("--source", default="", help="run that made the database")
 arguments = parser.parse_args()
 
 CONTENTS = [
-    (r"rance_egr\.gds$", "layout of the routed block, without the register-file macros"),
+    (r"rance_egr\.gds$", "layout of the routed block, with empty cells for the memory macros"),
     (r"rance_egr\.lef$", "abstract: outline, signal pins, supply pins on M9, obstructions"),
     (r"rance_egr_(slow|fast)\.lib$", "timing model at {corner}, functional mode with scan arcs"),
     (r"rance_egr_(slow|fast)\.spef$", "parasitics extracted from the routed block, {corner}"),
@@ -30,11 +30,11 @@ CORNERS = {"slow": "SS", "fast": "FF"}
 ESTIMATES = [
     "The timing models rest on the memory macros' typical-only views where a port path passes through a macro; "
     "the count of such paths is in each model's header.",
-    "Both SPEF files come from the one set of ASAP7 extraction rules, so they hold the same values.",
+    "Both SPEF files come from the one set of ASAP7 extraction rules, so they differ only in their date line.",
     "The port delays of each SDC are the port budgets moved by the mean register clock arrival of this database "
     "at that corner; they change with every new clock tree.",
-    "The GDS holds no layout of the register-file macros (fakeregfile_64x64, fakeregfile_32x46); "
-    "merge them from the memory release.",
+    "The kit has no layout of the memory macros, so the GDS holds empty cells for fakeram7_64x256, "
+    "fakeregfile_64x64 and fakeregfile_32x46; merge their layout from the memory release.",
 ]
 
 

@@ -182,8 +182,11 @@ if { $flat } {
     }
     set file_order [lmap item [lsort -integer -index 1 $file_order] {lindex $item 0}]
     set abstract_order [lmap item [lsort -integer -index 1 $abstract_order] {lindex $item 0}]
+    set common_file [lmap name $file_order {expr {$name in $abstract_order ? $name : [continue]}}]
+    set common_abstract [lmap name $abstract_order {expr {$name in $file_order ? $name : [continue]}}]
     puts "trial: $side edge order [expr {$abstract_order == $file_order ? "agrees" : "differs"}]\
-      ([llength $abstract_order] pins in the abstract, [llength $file_order] in the file)"
+      ([llength $abstract_order] pins in the abstract, [llength $file_order] in the file),\
+      order of the [llength $common_file] pins in both [expr {$common_abstract == $common_file ? "agrees" : "differs"}]"
   }
 
   # Report the insertion delay that the model gives

@@ -67,7 +67,9 @@ The back end takes the placed database through scan stitching, the clock tree, t
 | `make cts` | scan chains stitched by location, detailed placement, clock tree, scan chains ordered again by clock leaf, timing repair at both corners, `4_cts.odb` |
 | `make route` | global route (stops on any overflow, M6 and M4 given more tracks), detailed route of two iterations for now, fill cells, `5_route.odb` |
 | `make final` (or `make gds`) | `6_final.odb`, `6_final.gds` and the final reports |
-| `make handoff` | GDS, LEF abstract, Liberty and SPEF for SS and FF, netlist and SDC in `build/handoff/` |
+| `make handoff` | the hand-off set in `build/handoff/` from the existing `6_final.odb` and `6_final.gds`, without running the flow: GDS, LEF abstract, Liberty, SPEF and the SDC of both modes at SS and FF, netlist, pin order, set-up script, limits and a manifest (see the integration notes) |
+| `make handoff-trial` | reads the hand-off set as the next level would, the abstract and timing models in a top of their own and the netlist flat, at SS and FF |
+| `make pin-order` | writes `flow/pin_order.csv`, from which the floorplan places every pin, from a database named by `PIN_ORDER_ODB` |
 | `make signoff` | everything from the sources to GDS, then the sign-off run and the project checks below |
 | `make scan-sim` | the scan shift simulation of a netlist through all 16 chains |
 
