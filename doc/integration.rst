@@ -9,6 +9,10 @@ and checks few of them, so a neighbour that breaks one can make it send wrong
 data or stall a port. The ports themselves are given in the Interface
 specification.
 
+The block is not signed off. The views of the hand-off set come from
+route 1, the best routed database so far, and ``make handoff`` writes them
+again from each newer one.
+
 
 Shared buffer
 =============
@@ -105,20 +109,179 @@ whose next word carries ``start`` before an ``end`` has come.
 Clocks and resets
 =================
 
+.. list-table::
+   :header-rows: 1
+   :widths: 10 32 10 48
+
+   * - Clock
+     - Pin
+     - Period
+     - Mean register clock arrival at SS, TT and FF
+   * - ``clk``
+     - south edge, M5, x = 291.276 um
+     - 943 ps
+     - 610.3, 465.5 and 384.5 ps (route 1, sign-off run)
+   * - ``hclk``
+     - west edge, M4, y = 69.324 um
+     - 4.0 ns
+     - 243.6, 172.4 and 133.0 ps (route 1, sign-off run)
+
+The mean register clock arrival is the insertion delay that the chip sees.
+It is counted from the clock pin, driven as in the constraints by a
+``BUFx2_ASAP7_75t_R``, to the clock pins of the block's registers, averaged
+over the registers at each corner. Balance the chip's clock tree so that the
+registers facing the block are clocked at this arrival, because every port
+budget counts from it. The timing models give the spread as the early and
+late clock tree path of each clock pin, for ``clk`` 402.6 to 686.9 ps at SS
+and 260.6 to 473.0 ps at FF (route 1).
+
+Route 1 was built with ``clk`` on the west edge, at y = 122.124 um. The pin
+now lies at the middle of the south edge, so the arrival of ``clk`` will
+change with the next clock tree, and the views of the next route replace
+these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 22 56
+
+   * - Reset
+     - Active
+     - Shortest assertion
+     - Release
+   * - ``rst_n``
+     - low
+     - 72 ``clk`` cycles
+     - at any time, asynchronous to both clocks
+   * - ``hresetn``
+     - low
+     - 2 ``hclk`` cycles
+     - on an ``hclk`` edge, as AHB requires
+
 ``clk`` and ``hclk`` may come from unrelated sources. Both must run during
 their resets, because every flop of the block is reset synchronously.
 
-* ``rst_n`` may fall at any time. It must stay low for at least 72 ``clk``
-  cycles, the length derived in the Rance-EGR specification, section Reset
-  lengths.
+* ``rst_n`` may fall at any time. Its length of 72 ``clk`` cycles is
+  derived in the Rance-EGR specification, section Reset lengths.
 * Nothing is sent on the core side (``bufret{c}_valid``, ``wrprog_valid``,
   ``desc{p}_valid``) until three ``clk`` edges after ``rst_n`` rises. The
   buffer may still return beats of reads made before the reset while
   ``rst_n`` is low, and these are dropped.
-* ``hresetn`` must be deasserted on an ``hclk`` edge, as AHB requires, and
-  stay low for at least 2 ``hclk`` cycles.
 * The two resets may come in any order and may overlap.
 
+
+Port timing
+===========
+
+The port budgets of the Interface specification count from the mean
+register clock arrival. The hand-off constraints give them as plain delays
+at the block's pins, so that they name no register and need no
+script of the block's flow. An input delay is the budget plus the mean
+arrival, and an output delay the budget less the mean arrival. The minimum
+delays are the mean arrival for inputs and its negative for outputs. Because
+the arrival differs by corner, each corner has an SDC of its own, and the
+numbers change with every new clock tree. The table gives the maximum delays
+of the ``func`` mode for route 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 10 14 14 14
+
+   * - Ports
+     - Dir
+     - Clock
+     - Budget
+     - Delay at SS
+     - Delay at FF
+   * - ``bufreq_*``
+     - out
+     - ``clk``
+     - 425 ps
+     - -185.3 ps
+     - 40.5 ps
+   * - ``bufret{c}_*``
+     - in
+     - ``clk``
+     - 425 ps
+     - 1035.3 ps
+     - 809.5 ps
+   * - ``link_req_*``
+     - out
+     - ``clk``
+     - 470 ps
+     - -140.3 ps
+     - 85.5 ps
+   * - ``link_rsp_next``, ``wrprog_*``
+     - in
+     - ``clk``
+     - 470 ps
+     - 1080.3 ps
+     - 854.5 ps
+   * - ``desc{p}_valid``, ``desc{p}_data``
+     - in
+     - ``clk``
+     - 470 ps
+     - 1080.3 ps
+     - 854.5 ps
+   * - ``desc{p}_ready``
+     - out
+     - ``clk``
+     - 470 ps
+     - -140.3 ps
+     - 85.5 ps
+   * - ``tx{p}_*`` outputs
+     - out
+     - ``clk``
+     - 375 ps
+     - -235.3 ps
+     - -9.5 ps
+   * - ``tx{p}_ready``
+     - in
+     - ``clk``
+     - 375 ps
+     - 985.3 ps
+     - 759.5 ps
+   * - ``ahb_*`` inputs, ``hresetn``, ``scan_in[15]``
+     - in
+     - ``hclk``
+     - 2000 ps
+     - 2243.6 ps
+     - 2133.0 ps
+   * - ``ahb_*`` outputs, ``scan_out[15]``
+     - out
+     - ``hclk``
+     - 2000 ps
+     - 1756.4 ps
+     - 1867.0 ps
+   * - ``scan_in[14:0]``, ``scan_en``, ``rst_n``
+     - in
+     - ``clk``
+     - 471.5 ps
+     - 1081.8 ps
+     - 856.0 ps
+   * - ``scan_out[14:0]``
+     - out
+     - ``clk``
+     - 471.5 ps
+     - -138.8 ps
+     - 87.0 ps
+
+In the ``shift`` mode every port has 4.0 ns outside the block, moved to the
+pins the same way. ``rst_n`` keeps its bound of 943 ps to its synchronizer,
+and the crossings between ``clk`` and ``hclk`` keep their bounds of one core
+period.
+
+The timing models hold the functional and the scan arcs, since they were
+written with ``scan_en`` free, and they already contain the block's derates
+(5% on cells and nets, 10% on the memory macros). Keep the chip's derates on
+the block's instance as on any cell. A model has one delay table for each arc
+and no early and late clock, so it is optimistic against flat timing of the
+netlist with its SPEF. In the hand-off trial of route 1 the models were up to
+53.2 ps optimistic in setup (inputs at SS) and up to 46.1 ps in hold (outputs
+at SS, 24.5 ps at FF). Use the models for planning, and time the port paths
+flat with the netlist and SPEF of the set to sign the chip off. Flat timing
+of route 1 meets every setup budget but misses hold at FF on the return
+inputs (-11.2 ps) and the port bus outputs (-2.4 ps), part of the block's
+open hold item. The trial is recorded in the run record Hand-off trial.
 
 Scan
 ====
@@ -135,65 +298,248 @@ chain with the netlist. The scan ports have 40% of the shift period, 4.0 ns,
 outside the block.
 
 
-Power and IR drop
-=================
-
-The supply pins ``VDD`` and ``VSS`` are on M9, over straps on M8 and M9. The
-block's power is measured by its sign-off run with the activity of the
-workload run, and the macros are counted at 2.0 mW per 64x256, 1.2 mW per
-64x64 and 0.6 mW per 32x46.
-
-The static drop of 3% per rail is the whole budget from the chip's supply to
-the cell rails inside the block, and the drops of the two levels add. The
-block's own drop, from its M9 pins to its cell rails, is part of the 3%. The
-block takes the drop measured at its sign-off, and the chip grid takes the
-rest, so the chip grid must keep its own drop to the block's M9 pins within
-3% less the block's measured drop. The block's measured drop is from the
-sign-off run.
-
-
 Outline and pins
 ================
 
 The die is 582.552 by 132.300 um (77,072 um2) and the core 580.392 by
-130.140 um, derived in the Rance-EGR specification, section Floorplan, and
-fixed since RTL freeze. The request, return, link and
-write-progress pins are on the south edge, the port buses on the north edge
-above their quarters, and the descriptors, AHB, clocks, resets and scan pins
-on the west edge. The chip must place the block so that these edges face
-their neighbours, with no change to the outline.
+130.140 um, with the die's lower left corner at the origin. The outline is
+derived in the Rance-EGR specification, section Floorplan, and fixed since
+RTL freeze. Place the block so that its south edge faces the shared buffer,
+its north edge the MAC pipelines and its west edge the scheduler and the
+fabric, with no change to the outline and no rotation. The abstract
+obstructs the whole outline on M1 to M9, so nothing of the chip routes over
+the block.
 
-
-Hand-over
-=========
-
-The Makefile builds the hand-over set from a clean checkout of the
-repository with the installed tools.
+The pin order file ``pin_order.csv`` gives every signal pin's edge, layer,
+centre and size, in order along each edge. The floorplan places each pin
+from this file, so the layout and the file agree. Pins on the south and
+north edges are 0.024 by 0.084 um on M5, and pins on the west edge 0.084 by
+0.024 um on M4. The table gives the span of each interface from the file,
+which holds the pins of route 2's floorplan with ``clk`` moved.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 34 10 8 10 38
 
-   * - Item
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - ``bufreq_*``
+     - south
+     - M5
+     - 25
+     - x = 33.900 to 36.204
+   * - ``link_req_*``
+     - south
+     - M5
+     - 17
+     - x = 28.332 to 29.868
+   * - ``link_rsp_next``
+     - south
+     - M5
+     - 16
+     - x = 29.964 to 31.404
+   * - ``wrprog_*``
+     - south
+     - M5
+     - 25
+     - x = 31.500 to 33.804
+   * - ``bufret0_*``
+     - south
+     - M5
+     - 266
+     - x = 150.252 to 213.852
+   * - ``bufret1_*``
+     - south
+     - M5
+     - 266
+     - x = 223.068 to 286.668
+   * - ``bufret2_*``
+     - south
+     - M5
+     - 266
+     - x = 295.884 to 359.484
+   * - ``bufret3_*``
+     - south
+     - M5
+     - 266
+     - x = 368.700 to 432.300
+   * - ``clk``
+     - south
+     - M5
+     - 1
+     - x = 291.276
+   * - ``tx0_*``
+     - north
+     - M5
+     - 281
+     - x = 95.244 to 122.124
+   * - ``tx1_*``
+     - north
+     - M5
+     - 281
+     - x = 230.316 to 257.196
+   * - ``tx2_*``
+     - north
+     - M5
+     - 281
+     - x = 365.388 to 392.268
+   * - ``tx3_*``
+     - north
+     - M5
+     - 281
+     - x = 500.460 to 527.340
+   * - ``desc0_*``
+     - west
+     - M4
+     - 48
+     - y = 90.732 to 95.244
+   * - ``desc1_*``
+     - west
+     - M4
+     - 48
+     - y = 73.164 to 77.676
+   * - ``desc2_*``
+     - west
+     - M4
+     - 48
+     - y = 56.556 to 61.068
+   * - ``desc3_*``
+     - west
+     - M4
+     - 48
+     - y = 40.812 to 45.324
+   * - ``ahb_*``
+     - west
+     - M4
+     - 86
+     - y = 61.164 to 131.436
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - west
+     - M4
+     - 33
+     - y = 61.356 to 131.340
+   * - ``hclk``
+     - west
+     - M4
+     - 1
+     - y = 69.324
+   * - ``rst_n``
+     - west
+     - M4
+     - 1
+     - y = 64.044
+   * - ``hresetn``
+     - west
+     - M4
+     - 1
+     - y = 68.940
+
+The return channels are five M5 tracks (0.240 um) apart and the other
+groups two tracks. The west edge holds the descriptor groups beside their
+FIFO macros, port 0 at the north, and the other west pins interleaved among
+them.
+
+Power and IR drop
+=================
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide
+and running the height of the core (y = 1.071 to 131.229 um), one of each
+net in every 5.4 um. The abstract of route 1 has 107 ``VDD`` and 108 ``VSS``
+straps. Connect the chip's bumps to these straps from above.
+
+The block's sign-off feeds the grid from bumps of 16 um on rows 50 um apart,
+with VDD and VSS alternating every 25 um along a row, and the rows at y = 40
+and 90 um of the block. That phase leaves the block the fewest bumps. Place
+the block under the chip's bumps at this pitch, or have the block's drop
+measured again with the chip's bump positions. The block's power is measured
+by its sign-off run with the activity of the workload run, with the macros
+counted at 2.0 mW per 64x256, 1.2 mW per 64x64 and 0.6 mW per 32x46: 214.3 mW
+(route 1).
+
+The static drop of 3% per rail is the whole budget from the chip's supply to
+the cell rails inside the block, and the drops of the two levels add. The
+block's own drop, from its M9 pins to its cell rails, is the figure measured
+at its sign-off, and the chip grid must keep its own drop to the block's M9
+pins within 3% less that figure. Route 1 measured 6.04% on VDD and 5.86% on
+VSS, at the descriptor FIFO macros, which leaves the chip grid no share. The
+grid of route 2 gave 2.86% on VDD in OpenROAD's own analysis on route 1's
+placement, which sign-off has not yet measured, so the chip's share is open.
+
+Memories and the set-up script
+==============================
+
+The block holds 24 macros of the new memory release: sixteen
+``fakeram7_64x256``, four ``fakeregfile_64x64`` and four
+``fakeregfile_32x46``. Their timing views are typical only. The kit has no
+layout of any of the three shapes, so the block's GDS holds empty cells for
+them. Merge their layout from the memory release when you stream out the
+chip.
+
+The set-up script ``tech_setup.sh`` builds the macro list from the installed
+kit and removes ``fakeram7_256x256`` and ``fakeram_256x128``, which the
+release withdraws, so that a netlist that instantiates a withdrawn shape
+fails when it is read. Run it at the chip level too, as ``tech_setup.sh
+KIT_FOLDER``, with ``FLOW_HOME`` or ``PLATFORM_DIR`` pointing at the
+platform. It writes ``macros.mk`` and ``macros.tcl`` with the macro names and
+their LEF and Liberty files.
+
+Hand-off set
+============
+
+``make handoff`` writes the set into ``build/handoff/`` from the final
+database of the build (``6_final.odb`` and ``6_final.gds``). It never runs the
+flow and stops if either file is missing. Each corner is written in an
+OpenROAD session of its own, because with both corners loaded the fast model
+would get the slow clock-to-output delays. Name the run that made the
+database with ``HANDOFF_SOURCE``. On route 1 the target took 15 minutes at 4
+threads, most of it in the two extractions. ``make handoff-trial`` then reads
+the set as the chip would, in 5 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
      - Content
-   * - GDS
-     - the routed block
-   * - LEF
-     - the block's abstract, with pins and obstructions
-   * - Liberty
-     - the block's timing model at the sign-off corners
-   * - netlist
-     - the final netlist, with scan chains
-   * - SPEF
+   * - ``rance_egr.gds``
+     - the routed block, with empty cells for the memory macros
+   * - ``rance_egr.lef``
+     - the abstract: outline, signal pins, supply pins on M9 and
+       obstructions over the whole outline on M1 to M9
+   * - ``rance_egr_slow.lib``, ``rance_egr_fast.lib``
+     - timing models at SS and FF from the routed, extracted block, written
+       from the ``func`` constraints without port drivers
+   * - ``rance_egr.v``
+     - the final netlist with the scan chains, without physical-only cells
+   * - ``rance_egr_slow.spef``, ``rance_egr_fast.spef``
      - parasitics extracted from the routed block
-   * - constraints
-     - one SDC for each mode, ``func`` and ``shift``
-   * - pin order
-     - the edge, layer and order of every pin
-   * - memory set-up script
-     - builds the macro list from the installed kit and removes
-       ``fakeram7_256x256`` and ``fakeram_256x128``, so that a netlist that
-       instantiates a withdrawn shape fails when it is read. Use it at the
-       chip level too.
-   * - limits file
-     - the specification's targets, ``signoff/rance_egr.limits.toml``
+   * - ``rance_egr_func_slow.sdc``, ``rance_egr_func_fast.sdc``,
+       ``rance_egr_shift_slow.sdc``, ``rance_egr_shift_fast.sdc``
+     - constraints of each mode, with the port delays at the pins for each
+       corner (see Port timing)
+   * - ``pin_order.csv``
+     - the edge, layer, position and order of every signal pin
+   * - ``tech_setup.sh``
+     - the memory set-up script
+   * - ``rance_egr.limits.toml``
+     - the specification's limits for sign-off
+   * - ``README``
+     - the manifest: every file with its size and checksum, the commit, the
+       database and its checksum, and the estimates below
+
+The views are estimates in these respects:
+
+* The memory macros have typical views only. No port path of route 1 passes
+  through a macro, so the models' arcs do not rest on them, but the block's
+  internal timing does.
+* ASAP7 has one set of extraction rules, so the two SPEF files differ only
+  in their date line.
+* The port delays of the SDC files follow the clock tree of the database.
+* The timing models are optimistic against flat timing (see Port timing).
+* Route 1 is unfinished (14,457 routing violations, 709 shorts at sign-off)
+  and its pins predate the move of ``clk``, the spreading of the return pins
+  and the stacking of the descriptor groups, so its abstract differs from the
+  pin order file at those pins.

@@ -681,6 +681,42 @@ Both domains return to their reset values. The core side follows the rules of
 the core reset, and its first packet starts under the reset configuration.
 
 
+Pin edges
+=========
+
+Every pin lies on an edge of the die, at the position that the pin order
+file gives (Integration notes, section Pins). The edges face the neighbours
+of the block: the shared buffer along the south edge, the egress MAC
+pipelines along the north edge, and the scheduler and the fabric along the
+west edge. The east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Ports
+     - Edge
+     - Layer
+   * - ``bufreq_*``, ``link_*``, ``wrprog_*``
+     - south, under the control column
+     - M5
+   * - ``bufret{c}_*``
+     - south, channel c in the middle of eighth c + 2 of the edge
+     - M5
+   * - ``clk``
+     - south, at the middle of the edge between return channels 1 and 2
+     - M5
+   * - ``tx{p}_*``
+     - north, above quarter p
+     - M5
+   * - ``desc{p}_*``
+     - west, beside descriptor FIFO p, port 0 at the north
+     - M4
+   * - ``hclk``, ``rst_n``, ``hresetn``, ``ahb_*``, ``scan_*``
+     - west
+     - M4
+
+
 Unread inputs
 =============
 
