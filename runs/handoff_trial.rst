@@ -2,9 +2,9 @@ Hand-off trial
 ==============
 
 The hand-off set was written by ``make handoff`` at commit ``d0a47f1`` from
-route 1's ``6_final.odb`` and ``6_final.gds``, copied into a build of its own, and
-read back by ``make handoff-trial`` as the chip level would read it, with
-only the set and the installed ASAP7 platform. Route 1 is the best routed
+route 1's ``6_final.odb`` and ``6_final.gds``, copied into a build of its
+own, and read back by ``make handoff-trial`` as the chip level would read
+it, with only the set and the installed ASAP7 platform. Route 1 is the best routed
 database so far but is not signed off, and it was built with an older
 floorplan: ``clk`` on the west edge at y = 122.124 um, the return pins two
 M5 tracks apart and the descriptor groups spread along the west edge. The
