@@ -1,7 +1,7 @@
 Hand-off trial
 ==============
 
-The hand-off set was written by ``make handoff`` at commit ``d0a47f1`` from
+The hand-off set was written by ``make handoff`` at commit ``e865c30`` from
 route 1's ``6_final.odb`` and ``6_final.gds``, copied into a build of its
 own, and read back by ``make handoff-trial`` as the chip level would read
 it, with only the set and the installed ASAP7 platform. Route 1 is the best routed
