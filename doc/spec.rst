@@ -999,30 +999,37 @@ Pins
    * - south
      - ``bufreq_``, ``link_``, ``wrprog_``, under the control column
      - 83
-     - 40 um
-     - 0.48 um
+     - 8 um
+     - 0.096 um
    * - south
      - ``bufret{c}``, channel c in the middle of eighth c + 2 of the edge
      - 266 per channel
      - 64 um
      - 0.24 um
+   * - south
+     - ``clk``, at the middle of the edge between channels 1 and 2
+     - 1
+     -
+     -
    * - north
      - ``tx{p}``, above quarter p
      - 281 per port
-     - 124 um
-     - 0.44 um
+     - 27 um
+     - 0.096 um
    * - west
-     - ``desc{p}``, ``ahb_``, ``hresetn``, ``scan_``, ``clk``, ``hclk``,
-       ``rst_n``
-     - 315
-     - 130 um
-     - 0.41 um
+     - ``desc{p}``, ``ahb_``, ``hresetn``, ``scan_``, ``hclk``, ``rst_n``
+     - 314
+     - 91 um
+     - 0.29 um
 
 Pins on the south and north edges are on M5, and pins on the west edge are
-on M4 and M6. The return pins are placed one by one, five M5 tracks (0.24 um)
-apart, so that their input registers and port buffers spread along the south
-band. Packed as a group two tracks apart, each channel took 25 um, and the
-cells under it filled the band to 94% after hold repair. Each ``desc{p}``
+on M4. Every pin is placed from the pin order file (``flow/pin_order.csv``),
+which gives its side, layer and position and is handed over with the block.
+The return pins stand five M5 tracks (0.24 um) apart, so that their input
+registers and port buffers spread along the south band. Packed as a group two
+tracks apart, each channel took 25 um, and the cells under it filled the band
+to 94% after hold repair. The clock pin stands where the tree has the shortest
+way to both ends of the block (see Clock plan). Each ``desc{p}``
 group lies beside its FIFO macro.
 
 
@@ -1148,78 +1155,130 @@ Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
 Clock plan
 ----------
 
-``clk`` enters on the west edge. Its register tree feeds every flop and the
-cell-table and FIFO macros. The 16 ring macros take their clock ahead of the
-register tree by an offset of 35 ps, stated at FF with OCV. The offset pays
-for most of the macros' hold requirement, so that the 4,224 ring macro inputs
-(256 write data, 6 address, write enable and chip enable on each macro) need
-few hold buffers.
+``clk`` enters at the middle of the south edge, between the pins of return
+channels 1 and 2, and ``hclk`` enters on the west edge beside the AHB slave.
+The tree builder starts its H-tree at the pin, so from the middle no register
+is farther than about 290 um along the block and 130 um across it. With the
+pin on the west edge, as in routes 1 and 2, the tree ran 290 um from the pin
+to the middle of the block before its first branch, and it reached the
+control column at the west end last. On route 2's placement the move alone
+took the mean register clock from 643.7 to 568.5 ps at SS and from 334.8 to
+281.6 ps at FF (clock tree 5).
 
-The offset is derived at FF, where hold is checked. A ring macro input must
-stay stable for 50 ps after the macro clock (typical view, an estimate) plus
-8 ps of hold uncertainty, 58 ps in all. The shortest launching path is an LVT
-scan flop next to the macro, whose clock-to-output delay at FF is about 29 ps.
-An offset of 35 ps with OCV leaves that path a few picoseconds of hold slack.
-Inputs with less margin are buffered by hold repair.
+The distribution is built in three steps after placement.
 
-The offset is about 40% larger at SS, about 50 ps. It is paid by the
-broadcast into the macros, whose setup budget at SS is 943 - 30 - 50 - 50 -
-53 = 760 ps for the wire from the return input register to the farthest
-macro, about 300 um (macro setup 50 ps and flop clock-to-output 53 ps). The
-broadcast is estimated to leave about 400 ps of slack. The offset helps the
-macro read path, which at SS has 943 + 50 - 30 - 218 - 26 = 719 ps for about
-60 um from the macro's read pins to the word-position register (macro read
-218 ps and flop setup 26 ps). Both figures rest on the typical macro views and
-are estimates.
+1. The tree builder makes an H-tree of ``BUFx12`` cells for the free
+   registers, one below each clock gate for its registers, and one that feeds
+   the gates. Clock wires are estimated on M5. The gate wrapper's RVT
+   ``ICGx1`` is replaced by an LVT ``ICGx2``, because the ``ICGx1`` took
+   65 ps at SS with a 50 ps output slew in route 1.
+2. Each macro gets a ``BUFx12`` of its own at its clock pins. Its input taps
+   the tree net whose arrival gives the macro's target at FF: the mean
+   register clock for the cell-table and FIFO macros, and the ring macro
+   offset ahead of it for the ring macros.
+3. Every clock gate, and every leaf buffer that clocks port registers, is a
+   branch. Each branch is moved, through a ``BUFx12`` of its own, to the tree
+   net that brings the mean of its registers to its aim at SS. The aim is the
+   mean register clock, 30 ps ahead of it for branches that clock mostly
+   input port registers and 10 ps after it for output port registers.
 
-An early clock pays only where many inputs share it, so the cell-table and
-FIFO macros stay on the register tree, and hold repair buffers their 984
-inputs.
+Step 3 exists because the tree builder balances the gates' trees against the
+free tree only roughly. After route 2's tree the registers below one gate
+arrived within 10 ps of each other, but the gates' means lay from 60 ps early
+to 83 ps late, and the descriptor input registers at the west end came up to
+71 ps late. Such a spread costs hold buffers on every path between two
+branches and breaks the port window.
 
-Every macro has a clock buffer of its own (``BUFx12``) at its clock pins. Its
-input is taken from the tree net nearby whose arrival best gives the macro's
-target at FF, the mean register arrival for the cell-table and FIFO macros and
-35 ps ahead of it for the ring macros. Hung straight on a leaf net up to 73 um
-away, a cell-table macro saw a clock slew of up to 253 ps at SS.
+Budget
+~~~~~~
 
-Port registers must lie within 5% of the period (47 ps) of the mean
-register clock at every corner, because the port budgets count from that
-mean. Most of them sit behind clock gates (the return input registers of
-each channel and the output stage of each port), whose trees the tree
-builder balances only roughly. After the tree, each gate that clocks port
-registers is moved to the register tree net that brings its registers to
-their aim at SS: 20 ps early for input registers and 20 ps late for output
-registers, since a port's hold budget is 0 and its setup budget is a few
-hundred picoseconds.
-
-``hclk`` enters on the west edge and has a small tree of its own in the
-control column. Clock-pin slew is held to 60 ps at the typical corner.
+The budget is stated at SS unless a corner is named. The derates are 5% late
+and 5% early on every clock cell and wire, so a check between two registers
+loses 10% of the clock path that they don't share. Two registers at opposite
+ends of the block share only the pin and the first buffers, and at 570 ps of
+insertion they lose about 50 ps at SS and 30 ps at FF. A port shares nothing
+with its registers, because its budget counts from the reference register's
+clock, so an input port register at the mean clock needs about 30 ps of hold
+delay at FF even with a hold budget of 0. That is why input port registers
+aim 30 ps ahead of the mean. Output port registers aim only 10 ps after it,
+because their own clock-to-output delay covers most of the same OCV at the
+next level, and a later aim costs hold buffers on the paths into them. Two
+registers on one leaf lose about 2 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 40 18 42
 
    * - Figure
-     - Plan
-     - Measured
+     - Budget
+     - Reason
+   * - mean register clock (insertion)
+     - 600 ps, 350 ps at FF
+     - ten buffer levels and a gate from the middle of the south edge
+   * - registers below one branch
+     - 10 ps
+     - leaf clusters of at most 50 um
+   * - branch mean against its aim
+     - 8 ps
+     - step 3
+   * - port registers against their mean, every corner
+     - 47.15 ps
+     - 5% of the period, the sign-off window. With about as many input as
+       output port registers, their mean lies about 10 ps ahead of the
+       register mean, so the aims put them about 20 ps from it. With the
+       branch error of 8 ps that leaves 19 ps for the change of the tree
+       from corner to corner.
    * - ring macro clock ahead of the registers, FF
-     - 35 ps
-     - from the CTS run
+     - 35 ps, 15 to 55 ps allowed
+     - hold of the ring macro inputs (below)
    * - ring macro clock ahead of the registers, SS
-     - about 50 ps
-     - -11.9 to 102.6 ps, mean 50.7 ps (route 1)
-   * - port register skew to the mean, every corner
-     - at most 47 ps
-     - 164 of 2,497 registers over at SS, worst 57.4 ps (route 1)
-   * - broadcast slack at SS (estimate)
-     - about 400 ps
-     - -240.6 ps extracted (route 1, unfinished route)
-   * - macro read path slack at SS (estimate)
-     - positive
-     - from the placement run
-   * - arbiter loop slack at SS
-     - positive
-     - from the placement run
+     - about 50 ps, 25 to 80 ps allowed
+     - paid by the broadcast (see Broadcast budget)
+   * - clock pin slew, TT
+     - 60 ps
+     - sign-off
+
+Ring macro offset
+~~~~~~~~~~~~~~~~~
+
+The 16 ring macros take their clock ahead of the register tree by an offset
+of 35 ps, stated at FF with OCV. The offset pays for most of the macros' hold
+requirement, so that the 4,224 ring macro inputs (256 write data, 6 address,
+write enable and chip enable on each macro) need few hold buffers. A ring
+macro input must stay stable for 50 ps after the macro clock (typical view,
+an estimate) plus 8 ps of hold uncertainty, 58 ps in all. The shortest
+launching path is an LVT scan flop next to the macro, whose clock-to-output
+delay at FF is about 29 ps. An offset of 35 ps with OCV leaves that path a few
+picoseconds of hold slack, and inputs with less margin are buffered by hold
+repair. The offset is about 40% larger at SS, about 50 ps. The cell-table
+and FIFO macros stay on the register tree, and hold repair buffers their 984
+inputs, because an early clock pays only where many inputs share it.
+
+Broadcast budget
+~~~~~~~~~~~~~~~~
+
+The broadcast runs from the return input registers in the south band to the
+ring macros of all four ports and to the word-position registers at the
+north end of each channel. Its longest branch, from channel 3 to port 0's
+beat 3 macro, is about 340 um. At SS the macro's write pins leave the data
+path 943 - 30 - 50 - 50 - 35 = 778 ps: the period less the setup
+uncertainty, the macro setup of 50 ps (typical view), the ring macro offset
+of 50 ps and the OCV of 35 ps on the clock paths that the register and the
+macro don't share. The register's clock-to-output delay takes about 60 ps
+into a local buffer, which leaves about 720 ps for 340 um of wire. Repeated
+on M6 every 60 to 80 um by ``BUFx6f`` or larger, a stage takes about 35 ps,
+so the wire needs about 200 ps and the path should keep about 500 ps. Route
+1 showed what happens without that buffering. Its data path took 957 ps
+extracted on ``BUFx5`` and ``BUFx2`` stages of up to 216 ps, which no repair
+had seen on global-route parasitics, and the path read -148.9 ps on global
+route parasitics and -240.6 ps extracted. The flow therefore repairs setup on
+global-route parasitics with a margin of 40 ps (``flow/route_hook.tcl``).
+
+The macro read path, from the ring macro's read pins to the word-position
+register about 60 um away, has 943 + 50 - 30 - 218 - 26 = 719 ps at SS (macro
+read 218 ps and flop setup 26 ps, typical macro view). The ring macro offset
+helps it by the same amount that it costs the broadcast. Both figures rest on
+the typical macro views and are estimates.
 
 Threshold voltages
 ------------------

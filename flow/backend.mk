@@ -22,7 +22,7 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_hook.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export CLOCK_REPORT_TCL = $(PROJECT_DIR)/scripts/clock_report.tcl
 export RING_OFFSET_FF = 35
-export PORT_GATES_TCL = $(PROJECT_DIR)/flow/port_gates.tcl
+export CLOCK_BALANCE_TCL = $(PROJECT_DIR)/flow/clock_balance.tcl
 
 # Timing repair after the tree
 # The stock repair runs before the port budgets can follow the tree, so the

@@ -24,3 +24,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts_hook: [llength $::macro_clock_pins] macro clock pins taken off the tree"
+
+set block [ord::get_db_block]
+
+# Give every clock gate an LVT cell of twice the drive
+# The wrapper's RVT ICGx1 took 65 ps at SS with a 50 ps output slew in route
+# 1's tree, and each gated branch pays that with OCV against the free ones.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set swapped_gates 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "ICGx1_ASAP7_75t_R" } {
+    $inst swapMaster $gate_master
+    incr swapped_gates
+  }
+}
+puts "cts_hook: $swapped_gates clock gates given [$gate_master getName]"

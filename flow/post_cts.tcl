@@ -211,8 +211,8 @@ dict for {iterm input} $macro_buffers {
   puts "post_cts: $pin from [[$input getNet] getName], FF late arrival [format %.1f [clock_arrival $pin fast max]] ps"
 }
 
-# Bring the port register clock gates to their aim
-source $::env(PORT_GATES_TCL)
+# Balance the clock branches against the register tree
+source $::env(CLOCK_BALANCE_TCL)
 
 # Order the scan chains again by clock leaf
 # Chains ordered before the tree link flops on different branches, and each

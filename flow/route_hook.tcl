@@ -23,3 +23,11 @@ set_global_routing_layer_adjustment M6 0.0
 # the corners where the south and north bands meet those macros. M4 carries
 # no cell pin either, so it keeps back 15% in place of the stock 25%.
 set_global_routing_layer_adjustment M4 0.15
+
+# Repair setup with a margin on global-route parasitics
+# Route 1's worst path (return channel 3 to port 0's beat 3 macro) read
+# -148.9 ps on global-route parasitics and -240.6 ps extracted, 92 ps worse,
+# most of it on two stages that detoured around the crowded south band.
+# Spread return pins took that crowding away in route 2, so the repair after
+# global routing aims 40 ps above zero, not the whole 92 ps.
+set ::env(SETUP_SLACK_MARGIN) 40

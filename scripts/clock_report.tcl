@@ -85,6 +85,29 @@ foreach inst [[ord::get_db_block] getInsts] {
 report_line "[llength $register_pins] register clock pins, [llength $ring_pins] ring macro pins,\
   [llength $macro_pins] other macro pins"
 
+# Count the hold buffers
+# The repair names each buffer it inserts for hold "hold" and a number.
+set hold_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [regexp {^hold\d+$} [$inst getName]] } {
+    incr hold_buffers
+  }
+}
+report_line "$hold_buffers hold buffers"
+
+# Find the port registers
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_names [dict keys [find_port_registers [ord::get_db_block]]]
+set port_pins {}
+foreach name $port_names {
+  set pin [sta::find_pin [string map {\\ {}} $name]/CLK]
+  if { $pin == "" } {
+    error "clock_report: port register $name has no CLK pin"
+  }
+  lappend port_pins $pin
+}
+set port_window [expr { 0.05 * [sta::time_sta_ui [[sta::find_clock clk] period]] }]
+
 # Measure each corner
 set failures 0
 foreach corner {slow fast} {
@@ -120,6 +143,32 @@ foreach corner {slow fast} {
     incr failures
     continue
   }
+
+  # Port registers against their own mean
+  # Sign-off's window is 5% of the period around the port registers' mean.
+  set port_times {}
+  foreach pin $port_pins {
+    set max_arrival [pin_arrival $pin $corner max]
+    if { $max_arrival != "" && [lindex $max_arrival 1] == "clk" } {
+      dict set port_times [sta::get_full_name $pin] [lindex $max_arrival 0]
+    }
+  }
+  set port_mean [mean [dict values $port_times]]
+  set outside 0
+  set worst_pin ""
+  set worst 0.0
+  dict for {name time} $port_times {
+    set deviation [expr { $time - $port_mean }]
+    if { abs($deviation) > $port_window } {
+      incr outside
+    }
+    if { abs($deviation) > abs($worst) } {
+      set worst $deviation
+      set worst_pin $name
+    }
+  }
+  report_line [format "%s port registers: %d on clk, mean %.1f ps, %d beyond %.2f ps, worst %+.1f ps at %s" \
+    $corner [dict size $port_times] $port_mean $outside $port_window $worst $worst_pin]
 
   # Ring macro offset against the register tree
   # The offset is the mean early register arrival less the late macro

@@ -1,0 +1,310 @@
+# Clock branch balance
+
+# Each clock gate drives a tree of its own, and the tree builder balances
+# those trees against the register tree only roughly: after route 2's tree the
+# registers of one gate arrived together within 10 ps, but the gates' means
+# lay from 60 ps early to 83 ps late against the mean register clock at SS.
+# The free register tree has its own spread, and the descriptor input
+# registers at the west end arrived up to 71 ps late. Every gate, and every
+# leaf buffer that clocks port registers, is therefore hung on the register
+# tree net that brings its registers to their aim, within 8 ps at SS.
+# Branches of mostly input port registers aim 30 ps early, since a port
+# shares no clock path with its registers and its hold budget of 0 then
+# leaves them about 30 ps of OCV to cover at FF. Branches of mostly output
+# port registers aim 10 ps late, which keeps their hold at the next level and
+# costs the paths into them little. Other branches aim at the mean. Sign-off
+# holds port registers within 5% of the period (47 ps) of their own mean.
+
+# Find the registers on port paths
+source $::env(PROJECT_DIR)/scripts/port_registers.tcl
+set port_registers [find_port_registers $block]
+
+# Collect the register clock pins below a gate's output
+proc gate_registers { net } {
+  set found {}
+  set nets [list $net]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match BUFx* $master] } {
+        set next [[$inst findITerm Y] getNet]
+        if { $next != "NULL" } {
+          lappend nets $next
+        }
+      } elseif { ![string match ICG* $master] && ![[$inst getMaster] isBlock] } {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# Take out buffers left driving nothing
+proc remove_dead_buffers { net } {
+  while { $net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match BUFx* [[[$driver getInst] getMaster] getName]] } {
+      return
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Count the input and output port registers among clock pins
+proc port_sides { iterms port_registers } {
+  set inputs 0
+  set outputs 0
+  foreach iterm $iterms {
+    set name [[$iterm getInst] getName]
+    if { [dict exists $port_registers $name] } {
+      set sides [dict get $port_registers $name]
+      incr inputs [expr { "in" in $sides }]
+      incr outputs [expr { "out" in $sides }]
+    }
+  }
+  return [list $inputs $outputs]
+}
+
+# Find the branches on the core clock tree and their error at SS
+# A branch is a clock gate, or a leaf buffer of the free tree whose
+# registers include a port register.
+set register_mean_slow [mean_arrival $register_pins slow max]
+set tree [tree_nets [$block findNet [lindex $::macro_clock_pins 0 2]]]
+set slow_arrivals {}
+foreach entry $tree {
+  lassign $entry net driver sinks
+  dict set slow_arrivals [$driver getId] [clock_arrival [pin_name $driver] slow max]
+}
+set tree_net_names [lmap entry $tree { [lindex $entry 0] getName }]
+set branches {}
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  set input [[$inst findITerm CLK] getNet]
+  if { $output == "NULL" || $input == "NULL" || [$input getName] ni $tree_net_names } {
+    continue
+  }
+  set registers [gate_registers $output]
+  lassign [port_sides $registers $port_registers] inputs outputs
+  lappend branches [list [$inst findITerm CLK] $output $registers $inputs $outputs 16]
+}
+foreach entry $tree {
+  lassign $entry net driver sinks
+  set registers {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [$master isBlock] || [string match BUFx* [$master getName]] || [string match ICG* [$master getName]] } {
+      set leaf 0
+      break
+    }
+    lappend registers $iterm
+  }
+  if { !$leaf || [llength $registers] == 0 || ![string match BUFx* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  lassign [port_sides $registers $port_registers] inputs outputs
+  if { $inputs + $outputs > 0 } {
+    lappend branches [list [[$driver getInst] findITerm A] $net $registers $inputs $outputs 1]
+  }
+}
+set branch_state {}
+foreach branch $branches {
+  lassign $branch input_pin output registers inputs outputs least
+  set clock_pins [lmap iterm $registers { pin_name $iterm }]
+  set mean [mean_arrival $clock_pins slow max]
+  if { $mean == "" } {
+    continue
+  }
+  if { $inputs + $outputs < $least } {
+    set target 0
+  } else {
+    set target [expr { $inputs >= $outputs ? -30 : 10 }]
+  }
+  set error [expr { $mean - $register_mean_slow - $target }]
+  set inst [$input_pin getInst]
+  set original [$input_pin getNet]
+  puts "clock_balance: [$inst getName] clocks [llength $registers] registers ($inputs input,\
+    $outputs output), [format %+.1f [expr { $mean - $register_mean_slow }]] ps from the mean at SS"
+  dict set branch_state [$inst getId] [dict create inst $inst pin $input_pin pins $clock_pins \
+    target $target error $error start_error $error original $original best $original \
+    best_error [expr { abs($error) }] \
+    tried [list [$original getName] [$output getName]]]
+}
+
+# Move the branches to tree nets in rounds
+# Each round measures the tree and the branch inputs, then moves every branch
+# still more than 8 ps off, estimates the wires once and measures all
+# branches. No timing is read between moves, since every read after an edit
+# times the whole block again. A moved branch is driven by a buffer of its
+# own that stands at the driver of the tree net it taps, so the tap adds one
+# buffer input to that net. Hung straight on the net, the branch's wire
+# slowed every register below it and the errors grew from round to round.
+# A net takes at most one new tap a round, within 120 um of the branch. No
+# branch taps the net below another branch, which could close a loop. A
+# branch keeps the best net measured after four rounds.
+set branch_outputs [lmap branch $branches { [lindex $branch 1] getName }]
+set balance_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set balance_index 0
+proc place_at_driver { inst net } {
+  lassign [[$net getFirstOutput] getAvgXY] - x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+for { set round 0 } { $round < 4 } { incr round } {
+  set taken {}
+  foreach entry $tree {
+    lassign $entry net driver sinks
+    dict set slow_arrivals [$driver getId] [clock_arrival [pin_name $driver] slow max]
+  }
+  set aims {}
+  dict for {id state} $branch_state {
+    set error [dict get $state error]
+    if { abs($error) <= 8 } {
+      continue
+    }
+    set arrival [clock_arrival [pin_name [dict get $state pin]] slow max]
+    if { $arrival == "" } {
+      puts "clock_balance: no clock arrival at [pin_name [dict get $state pin]], branch left in place"
+      continue
+    }
+    dict set aims $id [expr { $arrival - $error }]
+  }
+  set moved 0
+  dict for {id aim} $aims {
+    set state [dict get $branch_state $id]
+    set clock_pin [dict get $state pin]
+    set net [pick_tree_net $clock_pin $tree $slow_arrivals $aim \
+      [concat [dict get $state tried] $taken $branch_outputs] 120 25 0.003 0.1]
+    if { $net == "" } {
+      continue
+    }
+    lappend taken [$net getName]
+    dict lappend state tried [$net getName]
+    if { ![dict exists $state buffer] } {
+      set buffer [odb::dbInst_create $block $balance_master balance_clkbuf_$balance_index]
+      set output [odb::dbNet_create $block balance_clk_$balance_index]
+      $output setSigType CLOCK
+      [$buffer findITerm Y] connect $output
+      $clock_pin disconnect
+      $clock_pin connect $output
+      dict set state buffer $buffer
+      incr balance_index
+    }
+    set buffer [dict get $state buffer]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    place_at_driver $buffer $net
+    dict set branch_state $id $state
+    incr moved
+  }
+  if { $moved == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+  set worst 0.0
+  dict for {id state} $branch_state {
+    set mean [mean_arrival [dict get $state pins] slow max]
+    if { $mean == "" } {
+      continue
+    }
+    set error [expr { $mean - $register_mean_slow - [dict get $state target] }]
+    dict set state error $error
+    if { abs($error) < [dict get $state best_error] } {
+      if { [dict exists $state buffer] } {
+        dict set state best [[[dict get $state buffer] findITerm A] getNet]
+      } else {
+        dict set state best [dict get $state original]
+      }
+      dict set state best_error [expr { abs($error) }]
+    }
+    dict set branch_state $id $state
+    set worst [expr { max($worst, abs($error)) }]
+  }
+  puts "clock_balance: round $round moved $moved branches, worst error [format %.1f $worst] ps"
+}
+
+# Keep the best net of each branch
+# A branch that kept its own net loses its buffer.
+set left_nets {}
+dict for {id state} $branch_state {
+  if { ![dict exists $state buffer] } {
+    continue
+  }
+  set buffer [dict get $state buffer]
+  set best [dict get $state best]
+  if { $best == [dict get $state original] } {
+    set output [[$buffer findITerm Y] getNet]
+    set clock_pin [dict get $state pin]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    dict unset state buffer
+    dict set branch_state $id $state
+    continue
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $best
+  place_at_driver $buffer $best
+  lappend left_nets [dict get $state original]
+}
+estimate_parasitics -placement
+
+# Return each branch that ends worse than it started to its own net
+# A best net was measured with the other branches where they stood in that
+# round, and some end worse once all have moved.
+set returned 0
+dict for {id state} $branch_state {
+  if { ![dict exists $state buffer] } {
+    continue
+  }
+  set mean [mean_arrival [dict get $state pins] slow max]
+  set start_error [dict get $state start_error]
+  if { $mean == "" || abs($mean - $register_mean_slow - [dict get $state target]) <= abs($start_error) } {
+    continue
+  }
+  set buffer [dict get $state buffer]
+  set output [[$buffer findITerm Y] getNet]
+  set clock_pin [dict get $state pin]
+  $clock_pin disconnect
+  $clock_pin connect [dict get $state original]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  dict unset state buffer
+  dict set state best [dict get $state original]
+  dict set branch_state $id $state
+  incr returned
+}
+if { $returned } {
+  puts "clock_balance: $returned branches returned to their own nets"
+  estimate_parasitics -placement
+}
+dict for {id state} $branch_state {
+  set mean [mean_arrival [dict get $state pins] slow max]
+  if { $mean != "" } {
+    puts "clock_balance: [[dict get $state inst] getName] on [[dict get $state best] getName], registers\
+      [format %+.1f [expr { $mean - $register_mean_slow }]] ps from the mean at SS"
+  }
+}
+
+# Remove the balancing buffers that drove only a moved branch
+foreach net $left_nets {
+  remove_dead_buffers $net
+}
+estimate_parasitics -placement

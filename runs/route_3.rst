@@ -1,0 +1,206 @@
+Route 3
+=======
+
+The third pass of the frozen RTL (``21d97cc``), aimed at the clock
+distribution. Route 2's tree was the cause of most of what stayed open after
+it: a skew of 151.7 ps at SS, 9,737 hold buffers, 372 port registers outside
+the sign-off window and hold repair stuck on the descriptor input registers.
+The tree trials ran on route 2's placement, and route 3 itself ran from the
+floorplan with the pin order file, each in a build of its own, at 4 to 6
+threads up to the tree and 8 for global routing.
+
+Where the skew came from
+------------------------
+
+A script read the late arrival at SS of every register clock pin of route 2's
+tree (mean 639.9 ps), grouped by the clock gate above it, and by position for the free
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Spread inside the group
+     - Group mean against all registers
+   * - each of 57 clock gates (16 to 384 registers)
+     - 0.3 to 10 ps, 45 ps below channel 3's gate
+     - -60 to +83 ps
+   * - free registers, x 0 to 50 um (control column, 1,813)
+     - 100 ps
+     - +46 ps
+   * - free registers, x 350 to 400 um (1,204)
+     - 20 ps
+     - -31 ps
+
+The registers below one gate arrive together, so the skew lies between the
+gates and along the free tree. The free registers passed 14 or 15 buffers
+(8 or 9 tree levels, balancing buffers at the root and the wire from the
+pin), and the tree's root wire ran from the west pin to the middle of the
+block and back to the control column, which therefore came last.
+
+Clock tree 5: the pin at the middle
+-----------------------------------
+
+The clock pin was moved to the middle of the south edge on route 2's placed
+database, and the tree was built with the same scripts as on the west pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` pin
+     - Mean register clock SS / FF
+     - Early to late at SS
+     - Setup SS after repair
+     - Hold FF after repair
+     - Hold buffers
+   * - west edge, as route 2
+     - 643.7 / 389.7 ps
+     - 514.1 to 730.9 ps
+     - -35.6 ps
+     - -11.2 ps (RSZ-0064)
+     - 7,747
+   * - middle of the south edge
+     - 568.5 / 329.5 ps
+     - 454.2 to 667.7 ps
+     - -102.2 ps
+     - -45.4 ps (RSZ-0064)
+     - 9,581
+
+The pin at the middle takes 75 ps of insertion off at SS, but the skew stayed
+at about 150 ps and hold got worse. Hold repair started at -155 ps on the
+descriptor input registers of port 1, whose leaf came 131 ps after the
+reference register at FF behind a long-wire buffer (``BUFx16f``) and a leaf
+of 77 ps. The move is kept for its insertion, and the skew is taken on
+separately below.
+
+``-balance_levels``, which gives gated and free branches equal buffer
+levels, was tried once on the same placement: the gates' means then lay from
+-55 to +98 ps, wider than without it, and it was dropped.
+
+Balancing the branches
+----------------------
+
+Route 2 moved only the gates of port registers, one at a time with an
+estimate and a full timing update for each, about 5 minutes a gate. The
+step now treats every clock gate, and every leaf buffer of the free tree that
+clocks a port register, as a branch (138 on route 3), and moves all of them
+in rounds with one estimate and one measurement a round.
+
+Hung straight on the chosen tree net, the branches did not converge: the
+worst error after four rounds went from 85 to 124 ps with the gates alone
+and from 162 to 181 ps with the leaves. A branch's wire of up to 100 um can
+double the load of a leaf net and so shifts every register below it,
+including other branches. Each moved branch now has a ``BUFx12`` of its own
+at the driver of the net it taps, so a tap adds one buffer input. The first
+run of that also closed a clock loop: two leaves tapped each other's output
+nets, and two leaf inputs had no clock arrival. No branch now taps a net
+below another branch.
+
+Two rules were added after route 3's tree (below): a branch that ends further
+from its aim than it started goes back to its own net, and the aims became
+30 ps early for input port registers and 10 ps late for output port
+registers, in place of 20 ps each way.
+
+The far west end
+----------------
+
+The control column's leaves stayed 44 to 80 ps late after balancing. The
+tree builder's H-tree divides the region by geometry, so the control column,
+1,800 registers in a 40 um strip at the west edge, hangs on level-6 buffers
+at x = 80 um, and their leaves sit 92 um away at x = 12 to 16 um. The chain
+to one of them at SS:
+
+.. code-block:: text
+
+   delaybuf_38_clk         (284.6, 16.5)  A  88.3   Y 143.1
+   delaybuf_40_clk         (260.7, 49.7)  A 180.2   Y 209.9
+   clkbuf_0_clk_regs       (260.7, 66.4)  A 235.8   Y 266.2
+   clkbuf_1_0_2_clk_regs   (163.9, 44.8)  A 343.6   Y 378.0
+   clkbuf_5_0_0_clk_regs   (112.4, 40.8)  A 474.4   Y 508.3
+   clkbuf_6_0__f_clk_regs  ( 82.8, 32.9)  A 513.4   Y 548.4
+   clkbuf_leaf_1_clk_regs  ( 16.1,  7.8)  A 605.8   Y 664.4
+
+The last wire takes 58 ps and the loaded leaf another 58 ps. No tree net
+that arrives earlier lies within 120 um of those leaves, so the branch step
+can't pull them in. Setting the tree builder's buffer distance to 60 um,
+tried once on route 3's placement, gave the same spread (leaves up to +80 ps)
+and was dropped.
+
+After the tree
+--------------
+
+Route 3's floorplan placed every pin from the pin order file, and placement
+ended at +5.8 ps of setup slack after resizing. The tree was built three
+times on that placement, with the figures of the project's clock report on
+placement parasitics after the repair of the tree step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Setup SS
+     - Hold FF
+     - Hold buffers
+     - Port registers beyond 47.15 ps, SS / FF
+     - Mean register clock SS, early to late
+     - Ring macro offset FF / SS
+   * - port aims 20 ps each way, taps within 120 um
+     - -1.1 ps
+     - -28.5 ps (RSZ-0064)
+     - 6,716
+     - 111 / 25, worst -80.8 ps
+     - 587.2 ps, 448.1 to 665.2 ps
+     - 23.1 to 48.1 / 42.0 to 88.5 ps
+   * - input aim 30 ps early, output 10 ps late, worse branches returned
+     - -1.4 ps
+     - +8.9 ps, converged
+     - 5,114
+     - 153 / 42, worst -97.7 ps
+     - 586.7 ps, 428.7 to 665.0 ps
+     - 22.8 to 46.6 / 41.4 to 88.1 ps
+   * - as the second, taps within 170 um
+     - -1.3 ps
+     - -22.0 ps (RSZ-0064)
+     - 5,368
+     - 96 / 51, worst +93.0 ps
+     - 586.1 ps, 431.2 to 669.6 ps
+     - 22.6 to 46.8 / 39.5 to 87.3 ps
+
+The second tree is the committed one (``flow/clock_balance.tcl``), because
+its hold repair converged, with 5,114 hold buffers against route 2's 9,737.
+Of route 2's 372 port registers outside the window after its tree, 153 are
+left at SS and 42 at FF. The longer taps of the third tree did not bring the
+control column in (its leaves ended at +76 to +85 ps) and hold repair
+stalled again, so the reach stays at 120 um.
+
+The port registers still outside the window are of two kinds. The control
+column's leaves end 44 to 85 ps late (descriptor input registers, walker
+cut-through bases), because no early net lies near them (above). A few
+branches end far early (down to -97.7 ps at SS), because a tap that measured
+best in its round moved again with the taps of other branches in later
+rounds. Both are open. The plan for the first is a tree of its own for the
+control column, fed from a tap at the level-3 buffer, in place of the
+geometric H-tree's level-6 buffers at x = 80 um.
+
+Where the hold buffers went, for the first tree (a script followed each hold
+buffer chain back to where it starts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain starts at
+     - Hold buffers
+   * - an input port or its port buffer (return data 1,890 at the ports alone)
+     - 4,260
+   * - retire units (word entries, positions, output stage)
+     - 1,475
+   * - counters, descriptor FIFOs, walkers, link port and the rest
+     - 981
+
+Input ports take about two thirds, three to four for each bit. A port's
+budget counts from the reference register's clock and shares no clock path
+with the capturing register, so each input carries the full OCV of both
+insertions, about 30 ps at FF, besides its register's lateness. Moving the
+input aim from 20 to 30 ps early and the output aim from 20 to 10 ps late,
+and returning the branches that ended worse, took the count from 6,716 to
+5,114.

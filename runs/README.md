@@ -2,26 +2,30 @@
 
 Each row is one run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, on placement parasitics; hold is the worse of SS and FF. DRC is the detailed router's own violation count where a route was made.
 
-| run | RTL | stage reached | WNS (ps) | TNS (ps) | hold | overflow | DRC | area |
-|---|---|---|---|---|---|---|---|---|
-| [first synthesis](first_synthesis.rst) | `cdc0758` and later | synthesis | | | not run | | not run | 72,044 cells, 34,815 um2 with macros (Liberty) |
-| [placement 1](placement_1.rst) | early full RTL | global placement, resized (3_4), trial global route | -113.9 | -573.6 | not run | congested: 11,317 overflowed regions reported | not run | core 490 x 130 um |
-| [placement 2](placement_1.rst#placement-2) | `601eea2` | global placement, resized (3_4) | -178.4 | -3,639 | not run | not run | not run | core 537 x 130 um |
-| [placement 3](placement_1.rst#placement-3) | `b7333bd` (retire paths shortened) | global placement, resized (3_4) | -68.8 | -10,362 | not run | not run | not run | 55% utilization after resizing |
-| [placement 4](placement_2.rst#placement-4-global-route-of-placement-3) | `c5eae30` | trial global route (no clock tree) | -78.9 | -1,313 | not run | 16,611 (M6 11,112) | not run | core 537 x 130 um |
-| [placement 5](placement_2.rst#placement-5-current-rtl-on-the-old-outline) | second word entries, head shared with the walker | global placement, resized (3_4) | -55.1 | -118.7 | not run | not run | not run | 93,052 cells |
-| [placement 6](placement_2.rst#placements-6-to-8-outline) | as 5, columns under the cell tables blocked | global placement (3_3) | -243.9 | -20,373 | not run | not run | not run | core 549.6 x 137.4 um |
-| [placement 7](placement_2.rst#placements-6-to-8-outline) | head copy for the walker | global placement, resized (3_4) | -2,176.7 | -2,758,507 | not run | not run | not run | core 549.6 x 137.4 um |
-| [placement 8](placement_2.rst#placements-6-to-8-outline) | head copy for the walker | resized (3_4), trial global route | -5.5 | -5.5 | not run | 269 (no clock tree) | not run | core 580.4 x 130.1 um, 53.4% after resizing |
-| [placement 9](placement_2.rst#placement-9) | `bb719ae` (the landed RTL before the counter events were registered) | global placement, resized (3_4) | +27.3 | 0 | not run | not run | not run | core 580.4 x 130.1 um |
-| [placement 10](placement_2.rst#placement-10) | `8a8ac66` (count events registered) | global placement, resized (3_4) | -30.5 | -3,527 | not run | not run | not run | core 580.4 x 130.1 um |
-| [clock tree 1](clock_tree_1.rst) | `8a8ac66` | clock tree and repair at SS and FF (4_cts) | -228.8 (SS), +50.2 (FF) | -1,728 | -55.0 after 15,638 hold buffers; -146.5 at FF on scan inputs with the functional SDC | 166 after 30 iterations (M6 126), flow stopped | not run | skew 159 ps at SS |
-| [clock tree 2](clock_tree_2.rst) | `8a8ac66` | clock tree and repair (4_cts), global route, detailed route started | -80.5 (SS), +133.4 (FF), read with the SDC of `4d6ac28` | -10,426 | +8.3 after 7,771 hold buffers | 0 | not run; detailed route stopped with 7,963 violations after three iterations | skew 154 ps at SS |
-| [clock tree 3](clock_tree_3.rst) | descriptor FIFO data loaded every cycle | synthesis to clock tree and repair (4_cts) | -115.7 (SS), +219.2 (FF) | -1,193 | +8.5 after 6,865 hold buffers | not run | not run | 93,024 cells, skew 133 ps at SS |
-| [clock tree 4](clock_tree_3.rst#clock-tree-4) | `21d97cc` (word-entry gate enable) | synthesis to clock tree and repair (4_cts) | -6.3 (SS), +232.1 (FF) | -25 | -22.6 at FF after 502 hold buffers | not run | not run | skew 115 ps at SS |
-| [route 1](route_1.rst) | `21d97cc` (frozen) | global route with 6 tracks of overflow allowed, detailed route of two iterations, final database and GDS, whole sign-off run (SIGNOFF FAIL) | -240.6 (SS), -23.8 (TT), +109.8 (FF), sign-off on extracted parasitics | -15,210 | -28.3 at SS, -43.5 at FF (no repair after global route) | 6 tracks in 6 gcells after 15 iterations | 14,457 router violations (57,349 after iteration 0); sign-off DRC 17 rules, LVS 709 shorts | die 582.552 x 132.300 um |
-| [route 2](route_2.rst) | `21d97cc` (frozen) | floorplan to global route with repair (return pins spread, FIFO macros stacked, new grid, port clock gates aimed) | -21.5 after the tree; -17.8 after repair on global-route parasitics | -141 after the tree | -60.7 at FF after the tree; -12.2 after repair on global-route parasitics (RSZ-0064) | 0 after 11 extra iterations | not run | die 582.552 x 132.300 um |
+| run | RTL | stage reached | WNS (ps) | TNS (ps) | hold | hold buffers | overflow | DRC | area |
+|---|---|---|---|---|---|---|---|---|---|
+| [first synthesis](first_synthesis.rst) | `cdc0758` and later | synthesis | | | not run | | not run |  | 72,044 cells, 34,815 um2 with macros (Liberty) |
+| [placement 1](placement_1.rst) | early full RTL | global placement, resized (3_4), trial global route | -113.9 | -573.6 | not run |  | congested: 11,317 overflowed regions reported | not run | core 490 x 130 um |
+| [placement 2](placement_1.rst#placement-2) | `601eea2` | global placement, resized (3_4) | -178.4 | -3,639 | not run |  | not run | not run | core 537 x 130 um |
+| [placement 3](placement_1.rst#placement-3) | `b7333bd` (retire paths shortened) | global placement, resized (3_4) | -68.8 | -10,362 | not run |  | not run | not run | 55% utilization after resizing |
+| [placement 4](placement_2.rst#placement-4-global-route-of-placement-3) | `c5eae30` | trial global route (no clock tree) | -78.9 | -1,313 | not run |  | 16,611 (M6 11,112) | not run | core 537 x 130 um |
+| [placement 5](placement_2.rst#placement-5-current-rtl-on-the-old-outline) | second word entries, head shared with the walker | global placement, resized (3_4) | -55.1 | -118.7 | not run |  | not run | not run | 93,052 cells |
+| [placement 6](placement_2.rst#placements-6-to-8-outline) | as 5, columns under the cell tables blocked | global placement (3_3) | -243.9 | -20,373 | not run |  | not run | not run | core 549.6 x 137.4 um |
+| [placement 7](placement_2.rst#placements-6-to-8-outline) | head copy for the walker | global placement, resized (3_4) | -2,176.7 | -2,758,507 | not run |  | not run | not run | core 549.6 x 137.4 um |
+| [placement 8](placement_2.rst#placements-6-to-8-outline) | head copy for the walker | resized (3_4), trial global route | -5.5 | -5.5 | not run |  | 269 (no clock tree) | not run | core 580.4 x 130.1 um, 53.4% after resizing |
+| [placement 9](placement_2.rst#placement-9) | `bb719ae` (the landed RTL before the counter events were registered) | global placement, resized (3_4) | +27.3 | 0 | not run |  | not run | not run | core 580.4 x 130.1 um |
+| [placement 10](placement_2.rst#placement-10) | `8a8ac66` (count events registered) | global placement, resized (3_4) | -30.5 | -3,527 | not run |  | not run | not run | core 580.4 x 130.1 um |
+| [clock tree 1](clock_tree_1.rst) | `8a8ac66` | clock tree and repair at SS and FF (4_cts) | -228.8 (SS), +50.2 (FF) | -1,728 | -55.0; -146.5 at FF on scan inputs with the functional SDC | 15,638 | 166 after 30 iterations (M6 126), flow stopped | not run | skew 159 ps at SS |
+| [clock tree 2](clock_tree_2.rst) | `8a8ac66` | clock tree and repair (4_cts), global route, detailed route started | -80.5 (SS), +133.4 (FF), read with the SDC of `4d6ac28` | -10,426 | +8.3 | 7,771 | 0 | not run; detailed route stopped with 7,963 violations after three iterations | skew 154 ps at SS |
+| [clock tree 3](clock_tree_3.rst) | descriptor FIFO data loaded every cycle | synthesis to clock tree and repair (4_cts) | -115.7 (SS), +219.2 (FF) | -1,193 | +8.5 | 6,865 | not run | not run | 93,024 cells, skew 133 ps at SS |
+| [clock tree 4](clock_tree_3.rst#clock-tree-4) | `21d97cc` (word-entry gate enable) | synthesis to clock tree and repair (4_cts) | -6.3 (SS), +232.1 (FF) | -25 | -22.6 at FF | 502 | not run | not run | skew 115 ps at SS |
+| [route 1](route_1.rst) | `21d97cc` (frozen) | global route with 6 tracks of overflow allowed, detailed route of two iterations, final database and GDS, whole sign-off run (SIGNOFF FAIL) | -240.6 (SS), -23.8 (TT), +109.8 (FF), sign-off on extracted parasitics | -15,210 | -28.3 at SS, -43.5 at FF (no repair after global route) | 6,181 in `6_final.v` | 6 tracks in 6 gcells after 15 iterations | 14,457 router violations (57,349 after iteration 0); sign-off DRC 17 rules, LVS 709 shorts | die 582.552 x 132.300 um |
+| [route 2](route_2.rst) | `21d97cc` (frozen) | floorplan to global route with repair (return pins spread, FIFO macros stacked, new grid, port clock gates aimed) | -21.5 after the tree; -17.8 after repair on global-route parasitics | -141 after the tree | -60.7 at FF after the tree; -12.2 after repair on global-route parasitics (RSZ-0064) | 9,737 after the tree | 0 after 11 extra iterations | not run | die 582.552 x 132.300 um |
+| [clock tree 5](route_3.rst#clock-tree-5-the-pin-at-the-middle) | `21d97cc` (frozen) | clock tree and repair (4_cts) on route 2's placement, `clk` moved to the middle of the south edge; the same with `clk` on the west edge for comparison | -102.2 (middle), -35.6 (west) | -4,408 (middle) | -45.4 at FF (middle), -11.2 (west), RSZ-0064 in both | 9,581 (middle), 7,747 (west) | not run | not run | mean register clock 568.5 ps at SS (middle), 643.7 ps (west) |
+| [route 3](route_3.rst) | `21d97cc` (frozen) | floorplan from the pin order file, placement, clock tree with the branch balance, repair (4_cts), global route with repair | +5.8 after placement; -1.1 after the tree | -2.1 after the tree | -28.5 at FF after the tree (RSZ-0064) | 6,716 after the tree | see the record | not run | port registers beyond 47.15 ps: 111 at SS, 25 at FF after the tree |
 
 The layout picture `route_2_cts.png` is of route 2 after its clock tree (`4_cts.odb`), with the descriptor FIFO macros stacked at the middle of the west edge and the return input registers (cyan) spread along the south edge. The layout picture `routed.png` is of route 1, made by `scripts/layout_picture.tcl` from its `6_final.odb`, with the same colours. The layout picture `placed.png` is of placement 9 (placement 10 differs only in detail), made by `scripts/layout_picture.tcl` from its `3_4_place_resized.odb`. Magenta marks the rings and retire units (with their macros), yellow the descriptor FIFOs, walkers and prefetch entries, red the issue arbiter, cyan the return input registers and green the AHB registers, handshakes and link port.
+
+The record [handoff_trial.rst](handoff_trial.rst) reads route 1's hand-off set as the next level would; it is not a run of the flow.
 
 `signoff.csv` holds the figures of the whole sign-off run on route 1, written by `signoff run --record`; a later run with `--record` compares its figures with it.
