@@ -1039,7 +1039,12 @@ Power
 The core grid has cell rails on M1 and M2, M8 straps of 2.0 um every 12 um
 and M9 straps of 1.6 um every 5.4 um, each pitch holding one VDD and one VSS
 strap, with the block's supply pins on M9. The rails reach M8 through M7
-straps of 0.288 um every 5.4 um, which stop 1 um from every macro. The
+straps of 0.288 um every 5.4 um, which stop 1 um from every macro. These
+straps are part of the rail connection, not of the grid: M2 rails and M8
+straps both run horizontally, so a rail can reach M8 only through a vertical
+strap below it. The requirement of power on M8 and M9 is read as the grid's
+straps on M8 and M9, with these stitching straps as sparse as the IR limit
+allows. The
 pitch is close to a twenty-fifth of a quarter, so the rows cut short between
 two macro columns meet at least two straps. At 10.8 um the rows beside the
 cell tables met one, 10 um from their far end, and dropped 3.6%. A stack
@@ -1165,7 +1170,7 @@ control column at the west end last. On route 2's placement the move alone
 took the mean register clock from 643.7 to 568.5 ps at SS and from 334.8 to
 281.6 ps at FF (clock tree 5).
 
-The distribution is built in three steps after placement.
+The distribution is built in four steps after placement.
 
 1. The tree builder makes an H-tree of ``BUFx12`` cells for the free
    registers, one below each clock gate for its registers, and one that feeds
@@ -1176,13 +1181,19 @@ The distribution is built in three steps after placement.
    the tree net whose arrival gives the macro's target at FF: the mean
    register clock for the cell-table and FIFO macros, and the ring macro
    offset ahead of it for the ring macros.
-3. Every clock gate, and every leaf buffer that clocks port registers, is a
-   branch. Each branch is moved, through a ``BUFx12`` of its own, to the tree
+3. The free leaves of the control column are hung on four spine buffers,
+   one for each quarter of the column height, fed from one root buffer. The
+   H-tree divides the block by geometry and served the column's 1,800
+   registers from buffers 80 um east of it, 44 to 85 ps late.
+4. Every clock gate, every leaf buffer that clocks port registers, and the
+   spine are branches. Each branch is moved, through a ``BUFx12`` of its own, to the tree
    net that brings the mean of its registers to its aim at SS. The aim is the
    mean register clock, 30 ps ahead of it for branches that clock mostly
-   input port registers and 10 ps after it for output port registers.
+   input port registers and 10 ps after it for output port registers. A
+   gate or the spine aims that way only if port registers are at least half
+   of its registers.
 
-Step 3 exists because the tree builder balances the gates' trees against the
+Step 4 exists because the tree builder balances the gates' trees against the
 free tree only roughly. After route 2's tree the registers below one gate
 arrived within 10 ps of each other, but the gates' means lay from 60 ps early
 to 83 ps late, and the descriptor input registers at the west end came up to
@@ -1220,7 +1231,7 @@ registers on one leaf lose about 2 ps.
      - leaf clusters of at most 50 um
    * - branch mean against its aim
      - 8 ps
-     - step 3
+     - step 4
    * - port registers against their mean, every corner
      - 47.15 ps
      - 5% of the period, the sign-off window. With about as many input as
@@ -1237,6 +1248,46 @@ registers on one leaf lose about 2 ps.
    * - clock pin slew, TT
      - 60 ps
      - sign-off
+
+Measured after the tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the project's clock report (``4_cts_clock.rpt``)
+of route 3 after the tree and its repair, on placement parasitics. TT is not
+loaded in the flow, so the sign-off run gives the TT figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Budget
+     - SS
+     - FF
+   * - mean register clock
+     - 600 / 350 ps
+     - 583.9 ps
+     - 338.2 ps
+   * - skew of the late arrivals
+     -
+     - 101.8 ps
+     - 66.9 ps
+   * - port registers beyond 47.15 ps of their mean
+     - 0
+     - 53 of 2,496, worst -58.1 ps
+     - 0, worst -32.3 ps
+   * - ring macro clock ahead of the registers
+     - 25 to 80 / 15 to 55 ps
+     - 38.6 to 85.2 ps
+     - 21.4 to 46.3 ps
+   * - clock pin slew
+     - 60 ps at TT
+     - at most 51.7 ps
+     - at most 42.0 ps
+   * - hold buffers
+     -
+     - 4,562 in all
+     -
 
 Ring macro offset
 ~~~~~~~~~~~~~~~~~

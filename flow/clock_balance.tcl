@@ -8,11 +8,13 @@
 # registers at the west end arrived up to 71 ps late. Every gate, and every
 # leaf buffer that clocks port registers, is therefore hung on the register
 # tree net that brings its registers to their aim, within 8 ps at SS.
-# Branches of mostly input port registers aim 30 ps early, since a port
-# shares no clock path with its registers and its hold budget of 0 then
-# leaves them about 30 ps of OCV to cover at FF. Branches of mostly output
-# port registers aim 10 ps late, which keeps their hold at the next level and
-# costs the paths into them little. Other branches aim at the mean. Sign-off
+# Port branches aim 30 ps early when they clock more input than output port
+# registers, since a port shares no clock path with its registers and its
+# hold budget of 0 then leaves them about 30 ps of OCV to cover at FF, and
+# 10 ps late otherwise, which keeps output hold at the next level and costs
+# the paths into them little. A leaf is a port branch if it clocks any port
+# register, a gate or the control column's spine only if port registers are
+# at least half of its registers. Other branches aim at the mean. Sign-off
 # holds port registers within 5% of the period (47 ps) of their own mean.
 
 # Find the registers on port paths
@@ -87,6 +89,7 @@ foreach entry $tree {
 }
 set tree_net_names [lmap entry $tree { [lindex $entry 0] getName }]
 set branches {}
+set left_nets {}
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {
     continue
@@ -98,8 +101,9 @@ foreach inst [$block getInsts] {
   }
   set registers [gate_registers $output]
   lassign [port_sides $registers $port_registers] inputs outputs
-  lappend branches [list [$inst findITerm CLK] $output $registers $inputs $outputs 16]
+  lappend branches [list [$inst findITerm CLK] $output $registers $inputs $outputs 0.5]
 }
+set leaves {}
 foreach entry $tree {
   lassign $entry net driver sinks
   set registers {}
@@ -115,23 +119,110 @@ foreach entry $tree {
     }
     lappend registers $iterm
   }
-  if { !$leaf || [llength $registers] == 0 || ![string match BUFx* [[[$driver getInst] getMaster] getName]] } {
-    continue
+  if { $leaf && [llength $registers] && [string match BUFx* [[[$driver getInst] getMaster] getName]] } {
+    lappend leaves [list [$driver getInst] $net $registers]
   }
+}
+
+# Give the control column a spine of its own
+# The H-tree divides the block by geometry, so the control column, 1,800
+# registers in a 40 um strip at the west edge, hung on level-6 buffers at
+# x = 80 um with 92 um of wire to each leaf, and its leaves came 44 to 85 ps
+# late. No earlier tree net lies within reach of them. The free leaves in the
+# column are therefore hung on a spine buffer for each quarter of the column
+# height, fed from one root buffer, and the spine is balanced as one branch.
+set column_x1 [expr { [[$block getCoreArea] xMin] + round(45 * $::dbu) }]
+set spine_registers {}
+set spine_leaves {}
+set free_leaves {}
+foreach leaf $leaves {
+  lassign $leaf inst net registers
+  lassign [[$inst findITerm Y] getAvgXY] - x y
+  if { $x < $column_x1 } {
+    lappend spine_leaves $leaf
+    lappend spine_registers {*}$registers
+  } else {
+    lappend free_leaves $leaf
+  }
+}
+set spine_outputs {}
+if { [llength $spine_leaves] } {
+  set spine_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set root [odb::dbInst_create $block $root_master spine_clkbuf_root]
+  set root_net [odb::dbNet_create $block spine_clk_root]
+  $root_net setSigType CLOCK
+  [$root findITerm Y] connect $root_net
+  [$root findITerm A] connect [[[lindex $spine_leaves 0 0] findITerm A] getNet]
+  set core_height [expr { [[$block getCoreArea] dy] }]
+  set core_y0 [[$block getCoreArea] yMin]
+  set sum_x 0
+  set sum_y 0
+  set bands 0
+  for { set band 0 } { $band < 4 } { incr band } {
+    set band_leaves {}
+    foreach leaf $spine_leaves {
+      lassign [[[lindex $leaf 0] findITerm Y] getAvgXY] - x y
+      if { min(3, int(($y - $core_y0) * 4 / $core_height)) == $band } {
+        lappend band_leaves $leaf
+      }
+    }
+    if { ![llength $band_leaves] } {
+      continue
+    }
+    set band_x 0
+    set band_y 0
+    foreach leaf $band_leaves {
+      lassign [[lindex $leaf 0] getLocation] x y
+      incr band_x $x
+      incr band_y $y
+    }
+    set band_x [expr { $band_x / [llength $band_leaves] }]
+    set band_y [expr { $band_y / [llength $band_leaves] }]
+    set spine [odb::dbInst_create $block $spine_master spine_clkbuf_$band]
+    set spine_net [odb::dbNet_create $block spine_clk_$band]
+    $spine_net setSigType CLOCK
+    [$spine findITerm Y] connect $spine_net
+    [$spine findITerm A] connect $root_net
+    $spine setLocation $band_x $band_y
+    $spine setPlacementStatus PLACED
+    incr sum_x $band_x
+    incr sum_y $band_y
+    incr bands
+    foreach leaf $band_leaves {
+      lassign $leaf inst net registers
+      set input [$inst findITerm A]
+      lappend left_nets [$input getNet]
+      $input disconnect
+      $input connect $spine_net
+      lappend spine_outputs [$net getName]
+    }
+    puts "clock_balance: spine buffer $band drives [llength $band_leaves] column leaves"
+  }
+  $root setLocation [expr { $sum_x / $bands }] [expr { $sum_y / $bands }]
+  $root setPlacementStatus PLACED
+  estimate_parasitics -placement
+  lassign [port_sides $spine_registers $port_registers] inputs outputs
+  lappend branches [list [$root findITerm A] $root_net $spine_registers $inputs $outputs 0.5]
+}
+
+# Take the other leaves of port registers as branches
+foreach leaf $free_leaves {
+  lassign $leaf inst net registers
   lassign [port_sides $registers $port_registers] inputs outputs
   if { $inputs + $outputs > 0 } {
-    lappend branches [list [[$driver getInst] findITerm A] $net $registers $inputs $outputs 1]
+    lappend branches [list [$inst findITerm A] $net $registers $inputs $outputs 0]
   }
 }
 set branch_state {}
 foreach branch $branches {
-  lassign $branch input_pin output registers inputs outputs least
+  lassign $branch input_pin output registers inputs outputs share
   set clock_pins [lmap iterm $registers { pin_name $iterm }]
   set mean [mean_arrival $clock_pins slow max]
   if { $mean == "" } {
     continue
   }
-  if { $inputs + $outputs < $least } {
+  if { $inputs + $outputs == 0 || $inputs + $outputs < $share * [llength $registers] } {
     set target 0
   } else {
     set target [expr { $inputs >= $outputs ? -30 : 10 }]
@@ -158,7 +249,7 @@ foreach branch $branches {
 # A net takes at most one new tap a round, within 120 um of the branch. No
 # branch taps the net below another branch, which could close a loop. A
 # branch keeps the best net measured after four rounds.
-set branch_outputs [lmap branch $branches { [lindex $branch 1] getName }]
+set branch_outputs [concat [lmap branch $branches { [lindex $branch 1] getName }] $spine_outputs]
 set balance_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set balance_index 0
 proc place_at_driver { inst net } {
@@ -241,7 +332,6 @@ for { set round 0 } { $round < 4 } { incr round } {
 
 # Keep the best net of each branch
 # A branch that kept its own net loses its buffer.
-set left_nets {}
 dict for {id state} $branch_state {
   if { ![dict exists $state buffer] } {
     continue

@@ -96,10 +96,10 @@ run of that also closed a clock loop: two leaves tapped each other's output
 nets, and two leaf inputs had no clock arrival. No branch now taps a net
 below another branch.
 
-Two rules were added after route 3's tree (below): a branch that ends further
-from its aim than it started goes back to its own net, and the aims became
-30 ps early for input port registers and 10 ps late for output port
-registers, in place of 20 ps each way.
+After route 3's first tree (below) a branch that ends further from its aim
+than it started goes back to its own net, the aims became 30 ps early for
+input port registers and 10 ps late for output port registers, in place of
+20 ps each way, and the control column got a spine of its own.
 
 The far west end
 ----------------
@@ -122,15 +122,16 @@ to one of them at SS:
 
 The last wire takes 58 ps and the loaded leaf another 58 ps. No tree net
 that arrives earlier lies within 120 um of those leaves, so the branch step
-can't pull them in. Setting the tree builder's buffer distance to 60 um,
-tried once on route 3's placement, gave the same spread (leaves up to +80 ps)
-and was dropped.
+can't pull them in, and taps within 170 um didn't either (below). Setting the
+tree builder's buffer distance to 60 um, tried once on route 3's placement,
+gave the same spread (leaves up to +80 ps) and was dropped. The column now
+has a spine of its own (below).
 
 After the tree
 --------------
 
 Route 3's floorplan placed every pin from the pin order file, and placement
-ended at +5.8 ps of setup slack after resizing. The tree was built three
+ended at +5.8 ps of setup slack after resizing. The tree was built six
 times on that placement, with the figures of the project's clock report on
 placement parasitics after the repair of the tree step.
 
@@ -158,6 +159,13 @@ placement parasitics after the repair of the tree step.
      - 153 / 42, worst -97.7 ps
      - 586.7 ps, 428.7 to 665.0 ps
      - 22.8 to 46.6 / 41.4 to 88.1 ps
+   * - as the second, input aim 45 ps early
+     - +0.3 ps
+     - +8.6 ps, converged
+     - 5,585
+     - 286 / 54, worst -101.9 ps
+     - not read
+     - not read
    * - as the second, taps within 170 um
      - -1.3 ps
      - -22.0 ps (RSZ-0064)
@@ -165,22 +173,46 @@ placement parasitics after the repair of the tree step.
      - 96 / 51, worst +93.0 ps
      - 586.1 ps, 431.2 to 669.6 ps
      - 22.6 to 46.8 / 39.5 to 87.3 ps
+   * - as the second, with the control column's spine, input aim 45 ps early
+     - +0.7 ps
+     - +8.6 ps, converged
+     - 5,260
+     - 198 / 0, worst -62.6 ps
+     - 583.1 ps, 451.0 to 621.0 ps
+     - 21.2 to 46.2 / 35.0 to 77.6 ps
+   * - as the second, with the control column's spine
+     - -0.6 ps
+     - +4.8 ps, converged
+     - 4,562
+     - 53 / 0, worst -58.1 ps
+     - 583.9 ps, 460.8 to 625.7 ps
+     - 21.4 to 46.3 / 38.6 to 85.2 ps
 
-The second tree is the committed one (``flow/clock_balance.tcl``), because
-its hold repair converged, with 5,114 hold buffers against route 2's 9,737.
-Of route 2's 372 port registers outside the window after its tree, 153 are
-left at SS and 42 at FF. The longer taps of the third tree did not bring the
-control column in (its leaves ended at +76 to +85 ps) and hold repair
-stalled again, so the reach stays at 120 um.
+The last tree is the committed one (``flow/clock_balance.tcl``). Its hold
+repair converged with 4,562 hold buffers, against route 2's 9,737, the skew
+of the late arrivals fell from 180.9 to 101.8 ps at SS and from 124.2 to
+66.9 ps at FF, and no port register is outside the window at FF. An input aim
+of 45 ps early, which the window would allow against the port registers' own
+mean, added hold buffers elsewhere and pushed more input registers out of
+the window, so the aim stays at 30 ps. The longer taps of the third tree did
+not bring the control column in and hold repair stalled again, so the reach
+stays at 120 um.
 
-The port registers still outside the window are of two kinds. The control
-column's leaves end 44 to 85 ps late (descriptor input registers, walker
-cut-through bases), because no early net lies near them (above). A few
-branches end far early (down to -97.7 ps at SS), because a tap that measured
-best in its round moved again with the taps of other branches in later
-rounds. Both are open. The plan for the first is a tree of its own for the
-control column, fed from a tap at the level-3 buffer, in place of the
-geometric H-tree's level-6 buffers at x = 80 um.
+The spine answers the control column (above): its free leaves, 1,886
+registers, hang on four ``BUFx12`` spine buffers in the column, one for each
+quarter of its height, fed by one ``BUFx16f`` root that is balanced as one
+branch. It started 138.7 ps late on the tap it was given and ended 9 ps
+from the mean. A gate or the spine takes a port aim only where port
+registers are at least half of its registers, because the spine, with 287
+port registers among 1,886, would otherwise have moved the whole column
+45 ps early.
+
+Still open: 53 port registers at SS, all of them return input registers of
+channel 3. The placer spread that channel's 267 registers from x = 305 to
+525 um and up to y = 117 um, towards the macros that they feed, so the
+registers below its one gate arrive over 71 ps, and the 53 that sit in port
+2's channel and north band (x = 387 to 414 um, y = 83 to 117 um) come up to 58.1 ps early.
+The ring macro offset at SS reaches 85.2 ps against the 80 ps allowed.
 
 Where the hold buffers went, for the first tree (a script followed each hold
 buffer chain back to where it starts):
@@ -203,4 +235,4 @@ with the capturing register, so each input carries the full OCV of both
 insertions, about 30 ps at FF, besides its register's lateness. Moving the
 input aim from 20 to 30 ps early and the output aim from 20 to 10 ps late,
 and returning the branches that ended worse, took the count from 6,716 to
-5,114.
+5,114, and the spine to 4,562.

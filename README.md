@@ -4,7 +4,7 @@ Rance-EGR is the egress cell read and reorder engine of a 51.2 Tb/s shared-buffe
 
 ![Routed block](runs/routed.png)
 
-The design is **not signed off**. The first whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) ran on route 1 of the current RTL, pictured above, and gave SIGNOFF FAIL: 21 checks pass (among them bench, coverage, mutants, equivalence, crossings, gate-level simulation, constraints and exceptions), and routing, DRC, LVS, slack, clocks, electrical and IR fail. Route 1 is unfinished: global routing left 6 tracks of overflow and was routed on with it allowed, and detailed routing stopped after two iterations with 14,457 violations, so its routing, DRC and LVS failures are those of the unfinished route. The run is recorded in runs/route_1.rst. A second pass from the floorplan (route 2, runs/route_2.rst), with the return pins spread, the FIFO macros stacked at the middle of the west edge, a stronger grid and the port clock gates aimed, reached global routing without overflow; it has not been routed in detail. The RTL is frozen at `21d97cc` (see RTL freeze below).
+The design is **not signed off**. The first whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) ran on route 1 of the current RTL, pictured above, and gave SIGNOFF FAIL: 21 checks pass (among them bench, coverage, mutants, equivalence, crossings, gate-level simulation, constraints and exceptions), and routing, DRC, LVS, slack, clocks, electrical and IR fail. Route 1 is unfinished: global routing left 6 tracks of overflow and was routed on with it allowed, and detailed routing stopped after two iterations with 14,457 violations, so its routing, DRC and LVS failures are those of the unfinished route. The run is recorded in runs/route_1.rst. A second pass from the floorplan (route 2, runs/route_2.rst), with the return pins spread, the FIFO macros stacked at the middle of the west edge, a stronger grid and the port clock gates aimed, reached global routing without overflow. A third pass (route 3, runs/route_3.rst) moved the clock pin to the middle of the south edge, places every pin from the pin order file and balances every clock gate and port leaf against the register tree: after its tree, hold repair converges with 4,562 hold buffers (route 2: 9,737, stalled), and no port register is outside the sign-off window at FF. Neither route 2 nor route 3 has been routed in detail or signed off. The RTL is frozen at `21d97cc` (see RTL freeze below).
 
 ## Targets and results
 
@@ -17,16 +17,16 @@ The design is **not signed off**. The first whole sign-off run (`signoff run sig
 | synthesized cells | about 50,000 placed, ceiling 100,000 | 93,024 synthesized (16,980 flops) | synthesis of the current RTL, `PREFETCH_DEPTH` = 4 (clock tree 3) | over the plan, under the ceiling |
 | core clock 1.06 GHz at SS with OCV | worst slack 0 | -240.6 ps (TNS -15.21 ns, 505 endpoints) at SS and -23.8 ps at TT, met at FF (+109.8 ps), extracted from the unfinished route; -6.3 ps after the clock tree on placement parasitics | whole sign-off run on route 1; clock tree 4 | open |
 | fabric clock 250 MHz, scan shift 100 MHz | slack 0 | setup met in both (`hclk` +1.19 ns at SS); hold in the shift mode as in the functional one | whole sign-off run on route 1 | setup met, hold open |
-| hold 8 ps uncertainty at SS and FF | slack 0 | -28.3 ps at SS (1,216 endpoints), -33.1 ps at TT, -43.5 ps at FF (951 endpoints), without the repair after global routing | whole sign-off run on route 1 | open |
+| hold 8 ps uncertainty at SS and FF | slack 0 | -28.3 ps at SS (1,216 endpoints), -33.1 ps at TT, -43.5 ps at FF (951 endpoints), without the repair after global routing. After route 3's tree: +4.8 ps at FF, 4,562 hold buffers | whole sign-off run on route 1; route 3 | open |
 | slew and capacitance | Liberty's and the SDC's limits | 935 pins over 320 ps of slew at SS, 2 over capacitance | whole sign-off run on route 1 | open |
 | outline about 4:1 from 52% utilization | fixed at RTL freeze | core 580.392 x 130.140 um (75,532 um2), die 582.552 x 132.300 um (77,072 um2), 4.4:1 | floorplan of the frozen netlist | frozen |
 | global route | no overflow | 0 after 11 extra iterations (route 2, return pins spread); route 1 had 6 tracks in 6 gcells | route 2 | met in route 2, not yet routed in detail |
 | detailed route | no violation | 14,457 violations after two iterations (57,349 after the first), 47% of them in the south band | route 1 | open |
-| clock skew | | 133 ps at SS, 102 ps at FF | clock tree 3 | recorded |
-| port registers near the mean register clock | 5% of the period (47.15 ps) at every corner | 164 of 2,497 beyond it at SS, worst +57.4 ps (a return input register of channel 1); 17 at TT, 14 at FF | whole sign-off run on route 1 | open |
+| clock skew | | 101.8 ps at SS, 66.9 ps at FF (late arrivals); mean register clock 583.9 ps at SS, 338.2 ps at FF | route 3 after the tree, placement parasitics | recorded |
+| port registers near the mean register clock | 5% of the period (47.15 ps) at every corner | 164 of 2,497 beyond it at SS, worst +57.4 ps (a return input register of channel 1); 17 at TT, 14 at FF. After route 3's tree on placement parasitics: 53 at SS, 0 at FF | whole sign-off run on route 1; route 3 | open |
 | static IR drop | 3% per rail | 6.04% on VDD and 5.86% on VSS at the workload's 214.3 mW, at the descriptor FIFO macros | whole sign-off run on route 1 | open |
 | SLVT share | at most 28% of cells | 3.6% (3,983 of 112,047 logic cells) | `make slvt-share` on route 1 | met |
-| signals M1 to M7, power M8 and M9 | | signals M2 to M7; grid on M8 and M9, with M7 straps carrying the rails up | flow settings, floorplan check | set |
+| signals M1 to M7, power M8 and M9 | | signals M2 to M7; grid straps on M8 and M9, with sparse M7 stitching straps as part of the rail connection (specification, Power) | flow settings, floorplan check | set |
 | no withdrawn macro shape | | none in the netlist; the set-up rejects one | `tests/test_macro_kit.sh` | met |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` | met |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` | met |
@@ -73,7 +73,7 @@ The back end takes the placed database through scan stitching, the clock tree, t
 | `make signoff` | everything from the sources to GDS, then the sign-off run and the project checks below |
 | `make scan-sim` | the scan shift simulation of a netlist through all 16 chains |
 
-The clock enters at the middle of the south edge. The tree is built for the registers alone, with each clock gate given an LVT `ICGx2`. Each macro then gets a clock buffer of its own, fed from the tree net that gives the mean register arrival (cell-table and FIFO macros) or arrives the specification's offset (35 ps at FF) ahead of it (ring macros). Every clock gate, and every leaf buffer that clocks port registers, is then moved through a buffer of its own to the tree net that brings its registers to their aim at SS: the mean register clock, 30 ps ahead of it for input port registers and 10 ps after it for output port registers (`flow/clock_balance.tcl`). The scan chains are ordered again by clock leaf, keeping their flops and ends. Timing is repaired with the constraints read again, with scan enable left free so that the flow buffers it and repairs hold on the shift paths. After global routing, setup is repaired with a margin of 40 ps. The clock report (`scripts/clock_report.tcl`, written to `4_cts_clock.rpt`) gives the insertion, skew, clock pin slew, ring macro offset, port register spread and hold buffer count at SS and FF.
+The clock enters at the middle of the south edge. The tree is built for the registers alone, with each clock gate given an LVT `ICGx2`, and the free leaves of the control column at the west end are then hung on a spine of their own in the column. Each macro then gets a clock buffer of its own, fed from the tree net that gives the mean register arrival (cell-table and FIFO macros) or arrives the specification's offset (35 ps at FF) ahead of it (ring macros). Every clock gate, every leaf buffer that clocks port registers, and the spine are then moved through a buffer of its own to the tree net that brings its registers to their aim at SS: the mean register clock, 30 ps ahead of it for input port registers and 10 ps after it for output port registers (`flow/clock_balance.tcl`). The scan chains are ordered again by clock leaf, keeping their flops and ends. Timing is repaired with the constraints read again, with scan enable left free so that the flow buffers it and repairs hold on the shift paths. After global routing, setup is repaired with a margin of 40 ps. The clock report (`scripts/clock_report.tcl`, written to `4_cts_clock.rpt`) gives the insertion, skew, clock pin slew, ring macro offset, port register spread and hold buffer count at SS and FF.
 
 `make signoff` runs every check below to the end and fails at the end if any of them failed.
 
@@ -105,14 +105,16 @@ Keep `build/` as a link to a folder outside the checkout if you want it elsewher
 
 ## Open items
 
-The open items are listed in `signoff/pending` with their figures:
+The misses of the last sign-off run (route 1) are listed in `signoff/pending` with their figures, keyed by the check and item that they cover. The causes and the work on them:
 
-- Routing is unfinished. Route 1 of the frozen RTL left 6 tracks of global-route overflow where the bands meet port 1's east macros and was routed on with overflow allowed, by a short script of the run rather than the committed flow, which stops there. Two detailed-routing iterations left 14,457 violations (46.0 GB peak at 12 threads), most of them in the south band, where the return input registers, their port buffers and about 2,200 hold buffers fill up to 94% of the area under return channel pins packed 2 tracks apart. The repair after global routing was left out of that run. The sign-off routing, DRC and LVS failures (709 shorts) are those of this route. Route 2, with the return pins five tracks apart, has no global-route overflow and no south-band bin above 80%, but its detailed route has not been run.
-- Setup at SS is -240.6 ps on the broadcast from the return input registers to the farthest ring macros. The data path takes 957 ps on long wires between small buffers, never repaired on global-route parasitics, and the ring macros' early clocks spread from -11.9 to 102.6 ps at SS around their planned offset of about 50 ps.
-- Hold misses by up to -43.5 ps at FF and -28.3 ps at SS, and 935 pins are over the slew limit, without the repair after global routing. Hold repair after the tree stopped at -22.6 ps at FF (RSZ-0064) on the descriptor FIFO input registers, whose clock comes 11 to 44 ps after the mean register clock.
-- 164 of the 2,497 port registers lie more than 47.15 ps (5% of the period) from the mean register clock at SS. Route 2 aims the clock gates of the port output stages and return input registers, but its descriptor input registers hang on leaves up to 71 ps late at SS, and 372 port registers were still beyond the limit after its tree. Hold repair stops (RSZ-0064) on the same registers' scan inputs.
-- The static IR drop at the workload's power is 6.04% on VDD and 5.86% on VSS, at the descriptor FIFO macros, which draw about 9 mA each at the workload. The grid of route 2 gave 2.86% in OpenROAD's own analysis on route 1's placement, close to the limit, and sign-off has not measured it.
-- M7 straps carry the cell rails up to the M8 and M9 grid, because pdngen cannot pass a rail stack through an M8 strap of the other net. The specification asks for power on M8 and M9.
+- Routing is unfinished. Route 1 of the frozen RTL was routed on from 6 tracks of global-route overflow, by a short script of the run rather than the committed flow, which stops there. Two detailed-routing iterations left 14,457 violations (46.0 GB peak at 12 threads), most of them in the south band under return channel pins packed 2 tracks apart. The sign-off routing, DRC (17 rules) and LVS (709 shorts) failures are those of this route. Routes 2 and 3, with the return pins five tracks apart, have not been routed in detail. Detailed routing is still bounded to two iterations.
+- Setup at SS is -240.6 ps in route 1 on the broadcast from the return input registers to the farthest ring macros: 957 ps of data path on small buffers that no repair saw on global-route parasitics (-148.9 ps there). The flow now repairs after global routing with a margin of 40 ps. The broadcast has no planned repeaters yet, and the ring macro offset has not been chosen from measured write and read slacks.
+- Hold misses by up to -43.5 ps at FF in route 1, and 935 pins are over the slew limit, without the repair after global routing. In route 3 the hold repair after the tree converges (+4.8 ps at FF, 4,562 hold buffers); its repair after global routing is recorded in runs/route_3.rst. About two thirds of the hold buffers sit on input ports, whose budget counts from a reference register that shares no clock path with them.
+- Port registers: 164 of 2,497 lie beyond 47.15 ps of their mean at SS in route 1. After route 3's tree, 53 at SS and none at FF (see runs/route_3.rst).
+- The static IR drop at the workload's power is 6.04% on VDD and 5.86% on VSS in route 1, at the descriptor FIFO macros. The grid of routes 2 and 3 gave 2.86% in OpenROAD's own analysis on route 1's placement, close to the limit, and sign-off has not measured it.
+- The ring macro clocks lie 38.6 to 85.2 ps ahead of the register mean at SS after route 3's tree (21.4 to 46.3 ps at FF), against an allowed 25 to 80 ps at SS.
+- No scripted ECO stage exists yet for the last violations on the routed database.
+- The timing models of the hand-off set are up to 53 ps optimistic against flat timing, because a model keeps one table per arc and can't hold the early and late clocks of the OCV derates (runs/handoff_trial.rst). The integration notes ask for flat sign-off of the port paths.
 - The issue rate for maximum-length packets is 0.805, because sequence numbers are allocated in packet order.
 - With weights of 255, 255, 1 and 1, the two weight-1 ports can wait about 300 cycles between reads (seen in a cycle model of the arbiter, not in the bench).
 - One mutant survives, an inverted clock on one word entry, which loads the entry's word half a cycle early. A word entry is loaded only while it is not valid (a bypass load needs the other entry occupied and room, and a ring read is never a bypass in the same cycle), so the output stage never selects an entry in the cycle it is loaded. `make proof-word-entry` proves this by k-induction (SymbiYosys, depth 4) on the unchanged retire unit for all four ports with `scan_en` at 0: an entry whose clock gate is open is never valid, and the output stage takes no word from it in that cycle. The target then checks that a copy whose gate also opens for the other entry's bypass load fails the proof. The clock gate cell passes the clock straight through in the proof, since only the word data hangs on it. The proof runs outside `make ci`. The twelve bench runs gave the same port outputs in every cycle with the mutant applied, but that trace comparison is not part of the repository. Scan shift with the mutant was not simulated.
