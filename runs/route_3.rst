@@ -207,6 +207,12 @@ registers are at least half of its registers, because the spine, with 287
 port registers among 1,886, would otherwise have moved the whole column
 45 ps early.
 
+Splitting channel 3's gate was tried once (a copy of the gate for the 72
+registers farther from it): insertion fell to 541.8 ps at SS and only 11
+port registers stayed outside the window at SS, but hold buffers rose to
+7,953, the skew to 133.9 ps and the clock pin slew to 128.3 ps, above the
+60 ps allowed at TT, so it was not taken.
+
 Still open: 53 port registers at SS, all of them return input registers of
 channel 3. The placer spread that channel's 267 registers from x = 305 to
 525 um and up to y = 117 um, towards the macros that they feed, so the
@@ -236,3 +242,63 @@ insertions, about 30 ps at FF, besides its register's lateness. Moving the
 input aim from 20 to 30 ps early and the output aim from 20 to 10 ps late,
 and returning the branches that ended worse, took the count from 6,716 to
 5,114, and the spine to 4,562.
+
+Global route
+------------
+
+Global routing ran on the first tree of route 3 (port aims 20 ps each way)
+while the later trees were tried, with the committed step: 0 overflow after
+30 extra iterations (42 minutes), then repair on global-route parasitics
+with the setup margin of 40 ps and the hold margin of 10 ps. The whole step
+took 2 hours 5 minutes at 8 threads and 4.5 GB.
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 912 endpoints with setup violations.
+       final | ... |   40.028 |    -2293.9 | ... | g_return\[3\].u_ring.g_beat\[3\].u_sram.u_macro/
+   [INFO RSZ-0046] Found 1605 endpoints with hold violations.
+       final |       0 |      31 |            0 |    +0.5% |   0.365 |   0.000 | u_link_port.progress_count[4]$_DFFE_PP_/D
+   Took 3379 seconds: repair_timing -setup_margin 40 -hold_margin 10 -repair_tns 100 -verbose
+
+Setup repair reached its margin, and hold repair then converged to +0.4 ps
+with 2,698 more hold buffers (9,414 in all). Read back from ``5_1_grt.odb``
+on global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - setup WNS, TNS
+     - -80.1 ps, -541.6 ps
+     - +208.7 ps
+   * - hold WNS
+     - +8.2 ps
+     - +0.6 ps
+   * - worst slew
+     - 773 ps against 320 ps, on buffers of the broadcast
+     -
+
+The hold buffers added after routing undid the setup repair of the
+broadcast. The worst path runs from return channel 3 to port 0's beat 3
+macro again:
+
+.. code-block:: text
+
+   u_ret_in.g_channel[3].data[8]$_DFF_P_/QN (SDFHx1)   fanout 4, 23.9 fF, slew 300.0   189.8  800.9
+   _098714_/Y (INVx4)                                  49.3 fF                        108.9  909.8
+   place30941/Y (BUFx2)                                slew in 700                    355.0 1264.8
+   place30940/Y (BUFx10)                                                               50.7 1315.5
+   g_return[0].u_ring.g_beat[3].u_sram.u_macro/wd_in[8]                               41.2 1356.7
+   clock network delay of the macro 395.0, of the register 611.1; slack -80.1
+
+A ``BUFx2`` left by placement drives the long branch and takes 355 ps, and
+the scan flop drives four loads itself. The read side of the same macros
+has 584.5 ps of slack (from ``rd_out`` to the word-position registers of
+port 2), so the ring macro offset could move slack from the read to the
+write side, but not 80 ps of it without the macros' hold, and the cause is
+the buffering. This is the next work on the broadcast: planned repeaters
+from each return input register (a ``BUFx6f`` or larger next to the flop
+and one stage for each port's branch) in place of the placement's buffers,
+and the offset chosen from both sides once those are in.
