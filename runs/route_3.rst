@@ -246,8 +246,8 @@ and returning the branches that ended worse, took the count from 6,716 to
 Global route
 ------------
 
-Global routing ran on the first tree of route 3 (port aims 20 ps each way)
-while the later trees were tried, with the committed step: 0 overflow after
+Global routing ran first on the first tree of route 3 (port aims 20 ps each
+way) while the later trees were tried, with the committed step: 0 overflow after
 30 extra iterations (42 minutes), then repair on global-route parasitics
 with the setup margin of 40 ps and the hold margin of 10 ps. The whole step
 took 2 hours 5 minutes at 8 threads and 4.5 GB.
@@ -302,3 +302,52 @@ the buffering. This is the next work on the broadcast: planned repeaters
 from each return input register (a ``BUFx6f`` or larger next to the flop
 and one stage for each port's branch) in place of the placement's buffers,
 and the offset chosen from both sides once those are in.
+
+Global route of the committed tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same step on the committed tree took 1 hour 25 minutes: 0 overflow
+after 17 extra iterations, setup repair to -34.5 ps (short of its margin),
+and hold repair converged to its margin of 10 ps with 1,293 more hold
+buffers, 5,855 in all (the first tree: 9,414).
+
+.. code-block:: text
+
+       final |       0 |     226 |            0 |    +0.2% |  10.004 |   0.000 | u_count_sync.snapshot_packet_count[123]$_DFF_P_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (global-route parasitics)
+     - SS
+     - FF
+   * - setup WNS, TNS
+     - -138.9 ps, -6,460.7 ps
+     - +173.6 ps
+   * - hold WNS
+     - +10.2 ps
+     - +2.7 ps
+   * - worst write into a ring macro
+     - -38.9 ps (port 3, beat 1)
+     -
+   * - worst slew
+     - 880 ps against 320 ps, on a placement buffer
+     -
+
+The worst setup path now runs between branches, from a return input
+register of channel 1 (clock 635.6 ps) to a word register whose clock comes
+at 520.6 ps, with no common clock path, through a ``BUFx5`` of 305.5 ps on a
+long wire:
+
+.. code-block:: text
+
+   u_ret_in.g_channel[1].seq[0]$_DFF_P_/QN      74.2   709.8
+   place37525/Y (BUFx6f)   fanout 13, 66.5 fF   33.7   743.5
+   place37521/Y (BUFx5)    fanout 11           305.5  1049.0
+   ... seven gates of the cursor logic ...             1548.2
+   _165491_/D, clock 520.6 ps, setup 24.2 ps, slack -138.9
+
+The committed tree trades hold for setup between branches that the balance
+step moved apart, 115 ps here, and the placement's buffers on long wires
+are the rest. Both are the next work, together with the broadcast's
+repeaters, before a detailed route is spent on this database.

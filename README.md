@@ -109,7 +109,7 @@ The misses of the last sign-off run (route 1) are listed in `signoff/pending` wi
 
 - Routing is unfinished. Route 1 of the frozen RTL was routed on from 6 tracks of global-route overflow, by a short script of the run rather than the committed flow, which stops there. Two detailed-routing iterations left 14,457 violations (46.0 GB peak at 12 threads), most of them in the south band under return channel pins packed 2 tracks apart. The sign-off routing, DRC (17 rules) and LVS (709 shorts) failures are those of this route. Routes 2 and 3, with the return pins five tracks apart, have not been routed in detail. Detailed routing is still bounded to two iterations.
 - Setup at SS is -240.6 ps in route 1 on the broadcast from the return input registers to the farthest ring macros: 957 ps of data path on small buffers that no repair saw on global-route parasitics (-148.9 ps there). The flow now repairs after global routing with a margin of 40 ps. In route 3 (its first tree) that repair reached its margin, but the hold buffers added after it brought the same path back to -80.1 ps on global-route parasitics, through a `BUFx2` of 355 ps that placement left on the long branch, while the read side of the same macros keeps 584.5 ps. The broadcast needs planned repeaters, and the ring macro offset is still to be chosen from both sides.
-- Hold misses by up to -43.5 ps at FF in route 1, and 935 pins are over the slew limit, without the repair after global routing. In route 3 the hold repair after the tree converges (+4.8 ps at FF, 4,562 hold buffers); after global routing it converged too (+0.6 ps at FF on global-route parasitics, 9,414 hold buffers with the first tree). About two thirds of the hold buffers sit on input ports, whose budget counts from a reference register that shares no clock path with them.
+- Hold misses by up to -43.5 ps at FF in route 1, and 935 pins are over the slew limit, without the repair after global routing. In route 3 the hold repair after the tree converges (+4.8 ps at FF, 4,562 hold buffers); after global routing it converged too (+2.7 ps at FF on global-route parasitics, 5,855 hold buffers in all). Setup after global routing is -138.9 ps at SS on the committed tree, on a path between two branches whose clocks lie 115 ps apart, through a placement buffer of 305 ps on a long wire (runs/route_3.rst). About two thirds of the hold buffers sit on input ports, whose budget counts from a reference register that shares no clock path with them.
 - Port registers: 164 of 2,497 lie beyond 47.15 ps of their mean at SS in route 1. After route 3's tree, 53 at SS and none at FF (see runs/route_3.rst).
 - The static IR drop at the workload's power is 6.04% on VDD and 5.86% on VSS in route 1, at the descriptor FIFO macros. The grid of routes 2 and 3 gave 2.86% in OpenROAD's own analysis on route 1's placement, close to the limit, and sign-off has not measured it.
 - The ring macro clocks lie 38.6 to 85.2 ps ahead of the register mean at SS after route 3's tree (21.4 to 46.3 ps at FF), against an allowed 25 to 80 ps at SS.
