@@ -527,6 +527,60 @@ keep the list as it was. Global routing alone (a script of the run, without
 the step's repairs) reached 0 overflow after 15 extra iterations in 16
 minutes (the committed tree: 17 and 21 minutes), and read -100.0 ps of setup
 at SS, -15.8 ps of hold at FF and 379 slew violations on global-route
-parasitics before any repair. The global-route step with its repairs and the
-detailed route of clock tree 6 have not run. The count of cells named ``hold`` differs from the repair's
+parasitics before any repair. The global-route step with its repairs ran
+next (below). The count of cells named ``hold`` differs from the repair's
 own count with the delay cells, and the cause was not traced.
+
+Global route of clock tree 6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's global-route step (``do-5_1_grt``, 8 threads, 69 min 45 s) on
+clock tree 6, with the stock repairs and the second repair of
+``flow/route_post_hook.tcl``. Global routing reached 0 overflow after 15
+extra iterations (18 min 27 s, 2,033,736 um of wire, M6 at 41.1% and M7 at
+7.5% of their tracks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (global-route parasitics)
+     - Committed tree (route 3)
+     - Clock tree 6
+   * - slew violations found by the stock repair
+     - not recorded
+     - 231, 326 buffers
+   * - hold endpoints before the stock hold repair
+     - not recorded
+     - 1,112, worst -48.2 ps (a retire head register of port 3)
+   * - setup at SS after the stock step
+     - -138.9 ps
+     - -2.5 ps (TNS -2.5 ps)
+   * - hold at SS, FF after the stock step
+     - +10.2 ps, +2.7 ps
+     - +9.4 ps, +7.5 ps
+   * - after the second repair: setup at SS
+     - +40.0 ps
+     - -2.5 ps (TNS -2.5 ps)
+   * - after the second repair: hold at SS, FF
+     - +10.2 ps, +5.4 ps
+     - +10.0 ps, +10.0 ps
+   * - after the second repair: slew, capacitance violations
+     - 0, 0
+     - 0, 0
+   * - cells named ``hold`` in ``5_1_grt.odb``
+     - 5,876
+     - 3,736
+   * - of them in the lowest 10 um of the core
+     - 2,495
+     - 1,048 (357 at x = 200 to 300 um)
+
+The stock hold repair inserted 1,025 hold buffers (RSZ-0032) and the second
+repair 6 more. The one setup miss is the enable of return channel 3's clock
+gate (``u_ret_in.g_channel[3].u_gate.u_icg/ENA``) from the input port
+``bufret3_valid``: the port's budget counts from the mean register clock
+(632.2 ps) with 425 ps of external delay, while the gate's own clock arrives
+at 278.0 ps, so the gate sees the enable 354 ps later than a register would.
+The data path itself is the input buffer and 17.9 ps of wire (72 ps from
+the port), and the gate's setup is 63.8 ps with 59.9 ps of slew on the
+enable. Neither repair found a move (RSZ-0062). It is the same endpoint as
+route 2's -17.8 ps.
