@@ -1253,41 +1253,48 @@ Measured after the tree
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from the project's clock report (``4_cts_clock.rpt``)
-of route 3 after the tree and its repair, on placement parasitics. TT is not
-loaded in the flow, so the sign-off run gives the TT figures.
+after the tree and its repair on placement parasitics: route 3's committed
+tree, and clock tree 6, the same step on the same placement with the ``HB``
+delay cells free for hold repair, as the flow now runs it. TT is not loaded
+in the flow, so the sign-off run gives the TT figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 16 25 25
 
    * - Figure
      - Budget
-     - SS
-     - FF
+     - Route 3, SS / FF
+     - Clock tree 6, SS / FF
    * - mean register clock
      - 600 / 350 ps
-     - 583.9 ps
-     - 338.2 ps
+     - 583.9 / 338.2 ps
+     - 592.5 / 341.8 ps
    * - skew of the late arrivals
      -
-     - 101.8 ps
-     - 66.9 ps
+     - 101.8 / 66.9 ps
+     - 99.0 / 79.0 ps
    * - port registers beyond 47.15 ps of their mean
      - 0
-     - 53 of 2,496, worst -58.1 ps
-     - 0, worst -32.3 ps
+     - 53 of 2,496, worst -58.1 ps / 0
+     - 13 of 2,496, worst -48.4 ps / 0
    * - ring macro clock ahead of the registers
      - 25 to 80 / 15 to 55 ps
-     - 38.6 to 85.2 ps
-     - 21.4 to 46.3 ps
+     - 38.6 to 85.2 / 21.4 to 46.3 ps
+     - 30.4 to 85.2 / 15.5 to 47.7 ps
    * - clock pin slew
      - 60 ps at TT
-     - at most 51.7 ps
-     - at most 42.0 ps
+     - at most 51.7 / 42.0 ps
+     - at most 51.7 / 42.0 ps
    * - hold buffers
      -
-     - 4,562 in all
-     -
+     - 4,562
+     - 2,709 (3,736 after global route)
+
+In clock tree 6 the 13 port registers outside the window at SS are return
+input registers of channel 3, and the one ring macro beyond 80 ps at SS is
+port 3's beat 3 macro (85.2 ps); port 3's four ring macros lie 64.1 to
+85.2 ps ahead, the other twelve 30.4 to 68.2 ps.
 
 Ring macro offset
 ~~~~~~~~~~~~~~~~~
