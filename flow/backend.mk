@@ -47,6 +47,9 @@ export GENERATE_ARTIFACTS_ON_FAILURE = 0
 # the step needs the machine to itself. Antennas are repaired after global
 # routing.
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
+# The router saves its database after each iteration (flow/route_detail_hook.tcl),
+# and flow/route_resume.tcl goes on from the last one.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_detail_hook.tcl
 
 # Repair the routed database on extracted parasitics before fill
 # Repaired nets carry no extracted parasitics until the stage extracts again,

@@ -5,7 +5,7 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_OUT ?= build/signoff/rance_egr
 SLVT_LIMIT ?= 28
 
-.PHONY: cts route final gds handoff handoff-trial signoff clock-report slvt-share check-final bench-figures
+.PHONY: cts route route-resume final gds handoff handoff-trial signoff clock-report slvt-share check-final bench-figures
 
 # Free the HB delay cells from the clock tree on
 # They fall under the *xp* pattern of the synthesis and placement list. On
@@ -22,6 +22,11 @@ cts: place
 
 route: cts
 	$(ORFS_BACKEND) route
+
+# Go on with a detailed route that ended before the router did, from the last
+# database that the router saved (flow/route_resume.tcl). Then make route.
+route-resume: kit
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
 
 final: route
 	$(ORFS_BACKEND) finish
