@@ -1,6 +1,7 @@
 # Routed database ECO
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 # Read the constraints with the tree in place
 # The step gets an SDC that OpenSTA wrote back without the derates.
@@ -22,65 +23,6 @@ if { ![design_is_routed] } {
 
 # Extract and read parasitics for each corner
 define_process_corner -ext_model_index 0 X
-proc extract_corners { name } {
-  set start [clock seconds]
-  if { [catch { extract_parasitics -ext_model_file $::env(RCX_RULES) } message] } {
-    error "eco: extraction failed: $message"
-  }
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  if { ![file exists $spef] } {
-    error "eco: no parasitics written to $spef"
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  puts "eco: extracted $spef in [expr { [clock seconds] - $start }] s"
-}
-
-# Print slack and limit figures
-proc report_figures { label } {
-  set slow [sta::find_scene slow]
-  set fast [sta::find_scene fast]
-  set figures [dict create \
-    setup_wns [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
-    setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
-    hold_slow [sta::time_sta_ui [sta::worst_slack_scene $slow min]] \
-    hold_fast [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
-    slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count]]
-  puts [format "eco: %s: setup WNS %.1f ps, TNS %.1f ps at slow, hold WNS %.1f ps at slow, %.1f ps at fast,\
-    %d max-slew and %d max-capacitance violations" $label \
-    [dict get $figures setup_wns] [dict get $figures setup_tns] [dict get $figures hold_slow] \
-    [dict get $figures hold_fast] [dict get $figures slew] [dict get $figures capacitance]]
-  return $figures
-}
-
-# Record masters, places and net pins
-proc instance_states { block } {
-  set states [dict create]
-  foreach inst [$block getInsts] {
-    dict set states [$inst getName] \
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $states
-}
-
-proc net_pins { block } {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
 extract_corners 5_3_eco_before
 set before [report_figures before]
 
@@ -104,6 +46,13 @@ set states_before [instance_states $block]
 set pins_before [net_pins $block]
 global_route -start_incremental
 
+# Give clock gates whose enable misses setup their SLVT cell
+set swapped_gates [swap_gate_thresholds $block $::env(SETUP_SLACK_MARGIN)]
+puts "eco: [llength $swapped_gates] clock gates swapped to SLVT"
+foreach gate $swapped_gates {
+  puts "eco:   $gate"
+}
+
 # Repair slew and capacitance, then setup and hold
 # Setup repair is bounded as after the tree, so that hold repair is reached.
 repair_design_helper
@@ -121,6 +70,14 @@ dict for {name state} $states_repaired {
     lappend resized $name
   }
 }
+set threshold_swapped {}
+foreach name $resized {
+  set old_master [[ord::get_db] findMaster [lindex [dict get $states_before $name] 0]]
+  set new_master [[ord::get_db] findMaster [lindex [dict get $states_repaired $name] 0]]
+  if { [same_footprint $old_master $new_master] } {
+    lappend threshold_swapped $name
+  }
+}
 set removed {}
 dict for {name state} $states_before {
   if { ![dict exists $states_repaired $name] } {
@@ -134,15 +91,19 @@ foreach {kind names} [list added $added resized $resized removed $removed] {
   }
 }
 close $changes
-puts "eco: repair added [llength $added], resized [llength $resized] and removed [llength $removed]\
-  instances in [expr { [clock seconds] - $start }] s"
+puts "eco: repair added [llength $added], resized [llength $resized] ([llength $threshold_swapped] of them\
+  on the same footprint) and removed [llength $removed] instances in [expr { [clock seconds] - $start }] s"
 
 # Legalize the new and resized cells alone
-# Every other placed cell is locked, so the legalizer moves none of them.
+# Every other placed cell is locked, so the legalizer moves none of them. A
+# cell that changed only its threshold voltage stays where it is.
 set start [clock seconds]
 set movable [dict create]
 foreach name [concat $added $resized] {
   dict set movable $name 1
+}
+foreach name $threshold_swapped {
+  dict unset movable $name
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -163,7 +124,7 @@ puts "eco: legalized [dict size $movable] cells among [llength $locked] locked i
 
 # Remove the wires of changed nets
 # A net is changed when its pins differ or one of its cells moved or got
-# another master.
+# another master of another footprint.
 set states_after [instance_states $block]
 set pins_after [net_pins $block]
 set changed_nets [dict create]
@@ -173,8 +134,16 @@ dict for {name pins} $pins_after {
   }
 }
 dict for {name state} $states_after {
-  if { [dict exists $states_before $name] && [dict get $states_before $name] == $state } {
-    continue
+  if { [dict exists $states_before $name] } {
+    set state_before [dict get $states_before $name]
+    if { $state_before == $state } {
+      continue
+    }
+    if { [lrange $state_before 1 end] == [lrange $state 1 end]
+         && [same_footprint [[ord::get_db] findMaster [lindex $state_before 0]] \
+               [[ord::get_db] findMaster [lindex $state 0]]] } {
+      continue
+    }
   }
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
@@ -223,17 +192,6 @@ if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
 }
 set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log] $route_args]
-
-# Copy the router's messages to a log of their own
-# DRT-1231 names the pin whose access failed, and only the log carries it.
-proc route_in_detail { arguments log_file tee_command label } {
-  set start [clock seconds]
-  $tee_command $log_file
-  set result [catch { detailed_route {*}$arguments } message]
-  utl::teeFileEnd
-  puts "eco: $label in [expr { [clock seconds] - $start }] s"
-  return [list $result $message]
-}
 
 set route_log $::env(LOG_DIR)/5_3_eco_route.log
 lassign [route_in_detail $route_args $route_log utl::teeFileBegin "detailed route"] result message
