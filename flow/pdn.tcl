@@ -31,7 +31,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.4 -offset 1.0
 # Cut pitches of 0.078 on V6 and V7 and 0.114 on V8 keep pdngen's arrays
 # within the kit's via spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 1
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
