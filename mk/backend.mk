@@ -5,7 +5,7 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_OUT ?= build/signoff/rance_egr
 SLVT_LIMIT ?= 28
 
-.PHONY: cts route route-resume final gds handoff handoff-trial signoff clock-report slvt-share check-final bench-figures
+.PHONY: cts route route-resume final gds handoff handoff-trial signoff clock-report ring-slack slvt-share check-final bench-figures
 
 # Free the HB delay cells from the clock tree on
 # They fall under the *xp* pattern of the synthesis and placement list. On
@@ -74,6 +74,17 @@ clock-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
 		CLOCK_REPORT_ODB=$(FINAL_ODB) CLOCK_REPORT_SDC=$(FLOW_RESULTS)/6_final.sdc \
 		CLOCK_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef
+
+# Write and read slack of the ring macros on the final database
+# RING_REPORT_ODB and RING_REPORT_SDC name an earlier stage's files; without
+# RING_REPORT_SPEF the wires are estimated from the placement.
+RING_REPORT_ODB ?= 6_final.odb
+RING_REPORT_SDC ?= 6_final.sdc
+RING_REPORT_SPEF ?= $(if $(filter 6_final.odb,$(RING_REPORT_ODB)),$(FLOW_RESULTS)/6_final.spef)
+ring-slack:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ring_slack_report.tcl RUN_LOG_NAME_STEM=ring_slack \
+		RING_REPORT_ODB=$(RING_REPORT_ODB) RING_REPORT_SDC=$(RING_REPORT_SDC) \
+		$(if $(RING_REPORT_SPEF),RING_REPORT_SPEF=$(RING_REPORT_SPEF))
 
 slvt-share:
 	SLVT_ARGS="$(FINAL_ODB) --limit $(SLVT_LIMIT)" openroad -python -exit -no_splash scripts/slvt_share.py
