@@ -1052,6 +1052,19 @@ from an M2 rail straight to M9 cannot pass an M8 strap of the other net, so
 without them every rail under an M8 strap would be left unfed (pdngen stops
 with PDN-0179). Signals use M2 to M7.
 
+Each stack from a rail to a stitching strap is one cut wide
+(``-max_columns 1``). pdngen otherwise fills the crossing with four cuts
+side by side, and their pads on M3 to M6 are 0.26 to 0.29 um wide, one every
+0.54 um under each strap. In clock tree 6's detailed route they blocked
+about 8 of the 150 M3 tracks under each strap of a 5.4 um pitch, and every
+M3 violation between a signal and the grid lay within 0.15 um of a strap
+(runs/, clock tree 6, detailed route). A one-cut stack leaves pads of 0.03
+to 0.05 um on M3 to M5. It carries about 12 uA at the workload (214.3 mW
+at 0.7 V shared over the 25,800 stacks of a net), and its five cuts in
+series (V2 to V6, 66 ohm in the flow's RC settings) drop about 0.8 mV,
+0.11% of the supply; the sign-off IR check has not yet measured the grid
+with one-cut stacks.
+
 Over each macro, M5 straps join the macro's M4 straps, 0.12 um wide every
 8 um on a 64x256 and 0.216 um wide every 0.75 um on a register file, and meet
 M8 through stacks of three cuts on a 64x256 and six rows of cuts on a register
@@ -1337,6 +1350,17 @@ register about 60 um away, has 943 + 50 - 30 - 218 - 26 = 719 ps at SS (macro
 read 218 ps and flop setup 26 ps, typical macro view). The ring macro offset
 helps it by the same amount that it costs the broadcast. Both figures rest on
 the typical macro views and are estimates.
+
+Measured on clock tree 6's global routes with wires estimated from the
+placement (``scripts/ring_slack_report.tcl``, runs/), the read side keeps
+429.2 to 721.3 ps at SS and the write side 52.4 to 120.7 ps, with the macro
+clocks 30 to 85 ps ahead of the registers. The offset that makes the worse
+side largest would put the macro clocks 188 ps after the registers, but the
+write side's hold bounds it: its worst hold slack at FF is 37.0 ps at the
+present 35 ps lead. The ring macro offset is therefore to come down to about
+0 at FF, the macros on the mean register clock, which gives the broadcast
+about 50 ps at SS; the figures are to be confirmed on extracted parasitics
+before the change.
 
 Threshold voltages
 ------------------

@@ -584,3 +584,94 @@ The data path itself is the input buffer and 17.9 ps of wire (72 ps from
 the port), and the gate's setup is 63.8 ps with 59.9 ps of slew on the
 enable. Neither repair found a move (RSZ-0062). It is the same endpoint as
 route 2's -17.8 ps.
+
+Detailed route of clock tree 6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's detailed-route step (``do-5_2_route``, 10 threads, no iteration
+bound) on clock tree 6's ``5_1_grt.odb``, with the router saving its
+database after each iteration (``flow/route_detail_hook.tcl``). It was
+stopped during iteration 3, so that the session could end between runs;
+``drt_iter2.odb`` holds the route after iteration 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Route 3 (8 threads)
+     - Clock tree 6 (10 threads)
+   * - 0
+     - 77,621 violations, 65 min
+     - 73,488 violations, 48 min
+   * - 1
+     - 24,855, 80 min
+     - 22,364, 62 min
+   * - 2
+     - 22,175, 67 min
+     - 20,120, 57 min
+   * - peak memory
+     - 45.2 GB
+     - 46.2 GB of 47 GB
+
+After iteration 2 the router's own count by layer was M2 5,290, M3 8,768
+(5,012 shorts), M4 4,737, V3 449 and V4 311, the rest on M5 to M7. The
+shorts on M3 barely fell from iteration 1 (5,241), which the router's
+search and repair does for violations against fixed shapes, not for
+congestion.
+
+The router keeps no markers in its saved databases, so the rules were
+checked again on ``drt_iter2.odb`` with the router's own checker
+(``drt::check_drc_cmd``) in one strip of the core, x = 250 to 280 um at
+full height: 4,290 violations (the checker counts more kinds than the
+router's iteration summary). 991 of them are shorts (692) and spacing
+violations (299) on M3 between a signal and ``VDD`` or ``VSS``, and every
+one lies within 0.15 um of the centre of an M7 stitching strap, while the
+signal-to-signal M3 violations spread evenly across the strap pitch. The
+grid stitches each M2 rail to each M7 strap of its net with a stack of
+``1 x 4``-cut vias (``VIA23_1_4_78_78`` to ``via6_7_288_36``), whose pads on
+M3 to M6 are 0.26 to 0.29 um wide. Under each strap there is such a pad
+every 0.54 um, so about 8 M3 tracks under each of the two straps of every
+5.4 um pitch (about 11% of M3) are blocked for vertical runs, and the cells
+below them lose their M3 access. The checker needed 37 GB for the whole
+core and was stopped; the strip took 123 s.
+
+The stitching stacks need a single cut column (``add_pdn_connect
+-max_columns 1`` on the M2 to M7 connection), which narrows their pads to
+one via. At 12 uA per stack (the workload's 214.3 mW at 0.7 V shared over
+the 25,800 stacks of a net), five single cuts in series (V2 to V6, 66 ohm in
+the flow's RC settings) drop 0.8 mV, 0.11% of the supply; sign-off's IR
+check has to confirm it. The M2 and M4
+end-of-line keep-out violations (about 1,100 in the strip) are between
+signals and are the kit's usual ones. Both need a new floorplan and
+placement, which this run did not have.
+
+``make route-resume``'s script was tried on a copy of this build with
+``drt_iter2.odb`` (6 threads). It read the saved routes, redid pin access
+and track assignment, and started the router's iteration 0, which reached
+10% after 4 min 41 s with 23.6 GB, the pace and memory of a fresh route. It
+was stopped there, so whether the resumed route keeps the saved progress is
+not known.
+
+Ring macro write and read slack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/ring_slack_report.tcl`` on clock tree 6's ``5_1_grt.odb`` with
+wires estimated from the placement (``make`` target ``run``, 2 threads)
+gives the worst setup slack at SS into each ring macro (write) and out of
+it (read), and the worst hold slack at FF on both sides:
+
+.. code-block:: text
+
+   worst write setup 52.4 ps, worst read setup 429.2 ps, offset change -188.4 ps
+
+Write setup lies at 52.4 to 120.7 ps over the 16 macros, read setup at
+429.2 to 721.3 ps, write hold at FF at 37.0 to 117.8 ps and read hold at
+85.2 to 137.1 ps. The read side needs none of the 30 to 85 ps by which the
+macro clocks lead the registers at SS. Half the difference would move the
+macro clocks 188 ps later, but write hold at FF bounds the move: at the
+present 35 ps lead at FF the worst write hold is 37.0 ps, so the lead can
+go to about 0 at FF (the macros on the mean register clock) before hold
+repair has to add buffers on the ring inputs. That gives the broadcast
+about 50 ps more at SS. The figures are on placement estimates, and route
+1 lost 92 ps on the broadcast from global route to extraction, so the
+choice is to be confirmed on extracted parasitics.

@@ -27,6 +27,8 @@ Each row is one run that decided something. Timing is at the slow corner (SS, 0.
 | [route 3, detailed route](route_3.rst#detailed-route) | `21d97cc` (frozen) | detailed route of the second repair's database at 8 threads, stopped after iteration 2 | +40.0 on global-route parasitics before the route | 0 before | +5.4 at FF before | 5,876 (2,495 in the lowest 10 um of the core) | 0 | 77,621, 24,855 and 22,175 router violations after iterations 0, 1 and 2 (M3 9,310); 45.2 GB peak | not finished |
 | [clock tree 6](route_3.rst#clock-tree-6-the-hb-delay-cells) | `21d97cc` (frozen) | clock tree and repair (4_cts) on route 3's placement with the HB delay cells free | +0.2 at the end of repair | | +10.0 at FF, converged | 2,709 (committed tree 4,562); 1,023 in the lowest 10 um (1,996) | 0 after 15 extra iterations (global route alone, no repair) | not run | skew 99.0 ps at SS; port registers beyond 47.15 ps: 13 at SS, 0 at FF |
 | [clock tree 6, global route](route_3.rst#global-route-of-clock-tree-6) | `21d97cc` (frozen) | the flow's global-route step with its repairs and the second repair on clock tree 6 (`5_1_grt.odb`) | -2.5 on global-route parasitics, on return channel 3's clock-gate enable | -2.5 | +10.0 at SS and FF | 3,736 (1,048 in the lowest 10 um of the core) | 0 after 15 extra iterations | not run | 0 slew and capacitance violations |
+| [clock tree 6, detailed route](route_3.rst#detailed-route-of-clock-tree-6) | `21d97cc` (frozen) | detailed route of clock tree 6's global-route database at 10 threads, the database saved after each iteration, stopped during iteration 3 | -2.5 on global-route parasitics before the route | -2.5 before | +10.0 at SS and FF before | 3,736 | 0 | 73,488, 22,364 and 20,120 router violations after iterations 0, 1 and 2 (M3 shorts 5,012); in the strip x = 250 to 280 um, 991 M3 violations against the M2 to M7 stitching via stacks; 46.2 GB peak | not finished |
+| [ring macro slack](route_3.rst#ring-macro-write-and-read-slack) | `21d97cc` (frozen) | write and read slack of the 16 ring macros on clock tree 6's global-route database, placement estimates (`scripts/ring_slack_report.tcl`) | write setup 52.4 worst, read setup 429.2 worst | | write hold at FF 37.0 worst | | | | the read side needs none of the macro clocks' lead |
 | [ECO stage trial](eco_stage.rst) | `21d97cc` (frozen) | the ECO stage on route 1's routed database, up to its incremental global route, which did not end | -240.6 extracted before the round; none after | -15,043 before | -43.5 at FF before | 5,370 new `hold` cells (hold repair reported 2,433) | route 1's guides | not run | 5,848 cells added, 718 resized |
 
 The layout pictures `route_3_grt.png` and `route_3_holds.png` are of the database that route 3's detailed route started from (`5_1_grt.odb` after the second repair), the second with only the hold buffers marked (green, `PICTURE_GROUPS='{hold*}'`). The layout picture `route_3_cts.png` is of route 3 after its committed tree (`4_cts.odb`), with `clk` at the middle of the south edge. The layout picture `route_2_cts.png` is of route 2 after its clock tree (`4_cts.odb`), with the descriptor FIFO macros stacked at the middle of the west edge and the return input registers (cyan) spread along the south edge. The layout picture `routed.png` is of route 1, made by `scripts/layout_picture.tcl` from its `6_final.odb`, with the same colours. The layout picture `placed.png` is of placement 9 (placement 10 differs only in detail), made by `scripts/layout_picture.tcl` from its `3_4_place_resized.odb`. Magenta marks the rings and retire units (with their macros), yellow the descriptor FIFOs, walkers and prefetch entries, red the issue arbiter, cyan the return input registers and green the AHB registers, handshakes and link port.
