@@ -1357,7 +1357,9 @@ placement (``scripts/ring_slack_report.tcl``, runs/), the read side keeps
 clocks 30 to 85 ps ahead of the registers. The offset that makes the worse
 side largest would put the macro clocks 188 ps after the registers, but the
 write side's hold bounds it: its worst hold slack at FF is 37.0 ps at the
-present 35 ps lead. The ring macro offset is therefore to come down to about
+present 35 ps lead (35.6 ps with wires estimated from the global routes,
+where write setup is 39.6 ps after repair to its 40 ps margin and read setup
+423.6 ps). The ring macro offset is therefore to come down to about
 0 at FF, the macros on the mean register clock, which gives the broadcast
 about 50 ps at SS; the figures are to be confirmed on extracted parasitics
 before the change.

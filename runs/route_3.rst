@@ -675,3 +675,17 @@ repair has to add buffers on the ring inputs. That gives the broadcast
 about 50 ps more at SS. The figures are on placement estimates, and route
 1 lost 92 ps on the broadcast from global route to extraction, so the
 choice is to be confirmed on extracted parasitics.
+
+The same report with wires estimated from the global routes (a script of
+the run that runs ``estimate_parasitics -global_routing`` before the report
+script) gives:
+
+.. code-block:: text
+
+   worst write setup 39.6 ps, worst read setup 423.6 ps, offset change -192.0 ps
+
+Write setup lies at 39.6 to 79.4 ps, most macros near the 40 ps margin to
+which the global-route step repaired setup, read setup at 423.6 to 729.4 ps,
+write hold at FF at 35.6 to 124.4 ps and read hold at 74.2 to 123.2 ps. The
+write side's figures are thus those of a repaired path; the read side keeps
+about 400 ps that the offset does not need to give it.
