@@ -1052,18 +1052,39 @@ from an M2 rail straight to M9 cannot pass an M8 strap of the other net, so
 without them every rail under an M8 strap would be left unfed (pdngen stops
 with PDN-0179). Signals use M2 to M7.
 
-Each stack from a rail to a stitching strap is one cut wide
-(``-max_columns 1``). pdngen otherwise fills the crossing with four cuts
+Each stack from a rail to a stitching strap is two cuts wide
+(``-max_columns 2``). pdngen otherwise fills the crossing with four cuts
 side by side, and their pads on M3 to M6 are 0.26 to 0.29 um wide, one every
 0.54 um under each strap. In clock tree 6's detailed route they blocked
 about 8 of the 150 M3 tracks under each strap of a 5.4 um pitch, and every
 M3 violation between a signal and the grid lay within 0.15 um of a strap
-(runs/, clock tree 6, detailed route). A one-cut stack leaves pads of 0.03
-to 0.05 um on M3 to M5. It carries about 12 uA at the workload (214.3 mW
-at 0.7 V shared over the 25,800 stacks of a net), and its five cuts in
-series (V2 to V6, 66 ohm in the flow's RC settings) drop about 0.8 mV,
-0.11% of the supply; the sign-off IR check has not yet measured the grid
-with one-cut stacks.
+(runs/, clock tree 6, detailed route). A two-cut stack leaves pads of about
+0.12 um on M3 to M5 (0.03 to 0.05 um with one cut). A stack carries about
+12 uA at the workload (214.3 mW at 0.7 V shared over the 25,800 stacks of a
+net). OpenROAD's grid analysis on clock tree 6's placement (SS, 200 mW at an
+activity of 0.2, sources on the M9 straps, M8 and M9 given M7's sheet
+resistance) compared the three:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cuts side by side in a rail stack
+     - VDD drop
+     - VSS drop
+   * - four (routes 2 and 3)
+     - 1.14%
+     - 1.10%
+   * - two (taken)
+     - 1.34%
+     - 1.23%
+   * - one
+     - 1.72%
+     - 1.48%
+
+Two cuts keep most of the four's margin and free about half of the blocked
+M3 tracks. The comparison is relative; the sign-off IR check on the routed
+database has not yet measured the grid with two-cut stacks.
 
 Over each macro, M5 straps join the macro's M4 straps, 0.12 um wide every
 8 um on a 64x256 and 0.216 um wide every 0.75 um on a register file, and meet

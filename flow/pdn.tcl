@@ -29,9 +29,14 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.4 -offset 1.0
 
 # Connect the rails up to M9
 # Cut pitches of 0.078 on V6 and V7 and 0.114 on V8 keep pdngen's arrays
-# within the kit's via spacing rules.
+# within the kit's via spacing rules. The stacks from the rails to the M7
+# straps are held to two cuts side by side. With the four that fill the
+# crossing, their pads blocked about 8 M3 tracks under each strap, and
+# clock tree 6's M3 shorts with the grid lay there. On clock tree 6's
+# placement OpenROAD's analysis gave 1.14% on VDD with four cuts, 1.34% with
+# two and 1.72% with one (specification, Power).
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 1
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -635,12 +635,15 @@ every 0.54 um, so about 8 M3 tracks under each of the two straps of every
 below them lose their M3 access. The checker needed 37 GB for the whole
 core and was stopped; the strip took 123 s.
 
-The stitching stacks need a single cut column (``add_pdn_connect
--max_columns 1`` on the M2 to M7 connection), which narrows their pads to
-one via. At 12 uA per stack (the workload's 214.3 mW at 0.7 V shared over
-the 25,800 stacks of a net), five single cuts in series (V2 to V6, 66 ohm in
-the flow's RC settings) drop 0.8 mV, 0.11% of the supply; sign-off's IR
-check has to confirm it. The M2 and M4
+The stitching stacks need fewer cuts side by side (``add_pdn_connect
+-max_columns`` on the M2 to M7 connection), which narrows their pads: to
+about 0.12 um with two cuts, 0.03 to 0.05 um with one (both seen in a
+floorplan of the frozen netlist). OpenROAD's grid analysis on clock tree 6's
+placement (a script of the run: ``pdngen`` rebuilt the grid with each
+variant, SS, 200 mW at an activity of 0.2, sources on the M9 straps, M8 and
+M9 given M7's sheet resistance, which the kit's LEF lacks) gave 1.14% on
+VDD and 1.10% on VSS with four cuts, 1.34% and 1.23% with two, and 1.72%
+and 1.48% with one. The floorplan takes two. The M2 and M4
 end-of-line keep-out violations (about 1,100 in the strip) are between
 signals and are the kit's usual ones. Both need a new floorplan and
 placement, which this run did not have.

@@ -4,7 +4,7 @@ Rance-EGR is the egress cell read and reorder engine of a 51.2 Tb/s shared-buffe
 
 ![Routed block](runs/routed.png)
 
-The design is **not signed off**. The first whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) ran on route 1 of the current RTL, pictured above, and gave SIGNOFF FAIL: 21 checks pass (among them bench, coverage, mutants, equivalence, crossings, gate-level simulation, constraints and exceptions), and routing, DRC, LVS, slack, clocks, electrical and IR fail. Route 1 is unfinished: global routing left 6 tracks of overflow and was routed on with it allowed, and detailed routing stopped after two iterations with 14,457 violations, so its routing, DRC and LVS failures are those of the unfinished route. The run is recorded in runs/route_1.rst. A second pass from the floorplan (route 2, runs/route_2.rst), with the return pins spread, the FIFO macros stacked at the middle of the west edge, a stronger grid and the port clock gates aimed, reached global routing without overflow. A third pass (route 3, runs/route_3.rst) moved the clock pin to the middle of the south edge, places every pin from the pin order file and balances every clock gate and port leaf against the register tree: after its tree, hold repair converges with 4,562 hold buffers (route 2: 9,737, stalled), and no port register is outside the sign-off window at FF. A second repair on route 3's final global routes took setup at SS from -138.9 to +40.0 ps on global-route parasitics with no slew violation left. Its detailed route was stopped after three iterations with 22,175 violations. Clock tree 6, route 3's placement with the `HB` delay cells free for hold repair, reached global routing with setup at -2.5 ps at SS (one clock-gate enable), hold at +10.0 ps and 3,736 hold buffers, and its detailed route was stopped after three iterations with 20,120 violations; the shorts that stayed on M3 lie at the grid's stitching via stacks, which the floorplan now makes one cut wide. So no route after route 1 is finished or has had a sign-off run. The RTL is frozen at `21d97cc` (see RTL freeze below).
+The design is **not signed off**. The first whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) ran on route 1 of the current RTL, pictured above, and gave SIGNOFF FAIL: 21 checks pass (among them bench, coverage, mutants, equivalence, crossings, gate-level simulation, constraints and exceptions), and routing, DRC, LVS, slack, clocks, electrical and IR fail. Route 1 is unfinished: global routing left 6 tracks of overflow and was routed on with it allowed, and detailed routing stopped after two iterations with 14,457 violations, so its routing, DRC and LVS failures are those of the unfinished route. The run is recorded in runs/route_1.rst. A second pass from the floorplan (route 2, runs/route_2.rst), with the return pins spread, the FIFO macros stacked at the middle of the west edge, a stronger grid and the port clock gates aimed, reached global routing without overflow. A third pass (route 3, runs/route_3.rst) moved the clock pin to the middle of the south edge, places every pin from the pin order file and balances every clock gate and port leaf against the register tree: after its tree, hold repair converges with 4,562 hold buffers (route 2: 9,737, stalled), and no port register is outside the sign-off window at FF. A second repair on route 3's final global routes took setup at SS from -138.9 to +40.0 ps on global-route parasitics with no slew violation left. Its detailed route was stopped after three iterations with 22,175 violations. Clock tree 6, route 3's placement with the `HB` delay cells free for hold repair, reached global routing with setup at -2.5 ps at SS (one clock-gate enable), hold at +10.0 ps and 3,736 hold buffers, and its detailed route was stopped after three iterations with 20,120 violations; the shorts that stayed on M3 lie at the grid's stitching via stacks, which the floorplan now makes two cuts wide in place of four. So no route after route 1 is finished or has had a sign-off run. The RTL is frozen at `21d97cc` (see RTL freeze below).
 
 ## Targets and results
 
@@ -108,7 +108,7 @@ Keep `build/` as a link to a folder outside the checkout if you want it elsewher
 
 The misses of the last sign-off run (route 1) are listed in `signoff/pending` with their figures, keyed by the check and item that they cover. The causes and the work on them:
 
-- Routing is unfinished. Route 1 of the frozen RTL was routed on from 6 tracks of global-route overflow, by a short script of the run rather than the committed flow, which stops there. Two detailed-routing iterations left 14,457 violations (46.0 GB peak at 12 threads), most of them in the south band under return channel pins packed 2 tracks apart. The sign-off routing, DRC (17 rules) and LVS (709 shorts) failures are those of this route. Route 3 (77,621, 24,855 and 22,175 violations after iterations 0 to 2) and clock tree 6 (73,488, 22,364 and 20,120, runs/route_3.rst) were both stopped unfinished; in both about 5,000 shorts on M3 stayed from one iteration to the next. Checked again in one strip of clock tree 6's route, every M3 violation between a signal and the grid lies within 0.15 um of an M7 stitching strap: the grid stitched each M2 rail to each strap with four cuts side by side, whose 0.27 um pads on M3 to M6 blocked about 8 M3 tracks under each strap. The floorplan now gives those stacks one cut (`flow/pdn.tcl`), which has not yet been placed or routed. The router now saves its database after each iteration, and `make route-resume` goes on from the last one. Tried on clock tree 6's database after iteration 2 and stopped for want of time, its first iteration went at the pace of a fresh route (10% after 4 min 41 s at 6 threads), so whether it keeps the saved progress is not yet known. Detailed routing needs about 46 GB at 8 to 10 threads, so nothing else heavy can run beside it.
+- Routing is unfinished. Route 1 of the frozen RTL was routed on from 6 tracks of global-route overflow, by a short script of the run rather than the committed flow, which stops there. Two detailed-routing iterations left 14,457 violations (46.0 GB peak at 12 threads), most of them in the south band under return channel pins packed 2 tracks apart. The sign-off routing, DRC (17 rules) and LVS (709 shorts) failures are those of this route. Route 3 (77,621, 24,855 and 22,175 violations after iterations 0 to 2) and clock tree 6 (73,488, 22,364 and 20,120, runs/route_3.rst) were both stopped unfinished; in both about 5,000 shorts on M3 stayed from one iteration to the next. Checked again in one strip of clock tree 6's route, every M3 violation between a signal and the grid lies within 0.15 um of an M7 stitching strap: the grid stitched each M2 rail to each strap with four cuts side by side, whose 0.27 um pads on M3 to M6 blocked about 8 M3 tracks under each strap. The floorplan now gives those stacks two cuts (`flow/pdn.tcl`), which raised OpenROAD's own IR figure on clock tree 6's placement from 1.14% to 1.34% (one cut: 1.72%) and has not yet been placed, routed or measured by sign-off. The router now saves its database after each iteration, and `make route-resume` goes on from the last one. Tried on clock tree 6's database after iteration 2 and stopped for want of time, its first iteration went at the pace of a fresh route (10% after 4 min 41 s at 6 threads), so whether it keeps the saved progress is not yet known. Detailed routing needs about 46 GB at 8 to 10 threads, so nothing else heavy can run beside it.
 - Setup at SS is -240.6 ps in route 1 on the broadcast from the return input registers to the farthest ring macros: 957 ps of data path on small buffers that no repair saw on global-route parasitics (-148.9 ps there). The flow now repairs after global routing with a margin of 40 ps. In route 3 (its first tree) that repair reached its margin, but the hold buffers added after it brought the same path back to -80.1 ps on global-route parasitics, through a `BUFx2` of 355 ps that placement left on the long branch, while the read side of the same macros keeps 584.5 ps. The broadcast needs planned repeaters. On clock tree 6's global routes (placement estimates, `scripts/ring_slack_report.tcl`) the ring macros' read side keeps at least 429.2 ps at SS and the write side at least 52.4 ps, so the ring macro offset is to come down from 35 ps at FF to about 0, which write hold at FF (37.0 ps at the present offset) allows; the change has not been built.
 - Hold misses by up to -43.5 ps at FF in route 1, and 935 pins are over the slew limit, without the repair after global routing. In route 3 the hold repair after the tree converges (+4.8 ps at FF, 4,562 hold buffers); after global routing it converged too (+2.7 ps at FF on global-route parasitics, 5,855 hold buffers in all). Setup after the stock global-route step was -138.9 ps at SS on the committed tree, on a path between two branches whose clocks lie 115 ps apart, through a placement buffer on a long net that the step had routed again on M2 and M3; the second repair on the final routes brought it to +40.0 ps (runs/route_3.rst). How much of that survives extraction is not known until a route finishes. About two thirds of the hold buffers sit on input ports, whose budget counts from a reference register that shares no clock path with them. With the `HB` delay cells free, route 3's tree needs 2,709 hold cells in place of 4,562, and half as many in the lowest 10 um of the core (clock tree 6); that tree has not been routed.
 - Port registers: 164 of 2,497 lie beyond 47.15 ps of their mean at SS in route 1. After route 3's tree, 53 at SS and none at FF, and 13 at SS (return input registers of channel 3) with the `HB` delay cells free (see runs/route_3.rst).
