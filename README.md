@@ -15,13 +15,13 @@ The design is **not signed off**. The first whole sign-off run (`signoff run sig
 | one port at 200G, packets of 129 to 192 bytes | line rate (0.791 words per cycle at 129 bytes) | 0.901 to 0.992 words per cycle | bench `test=port_rate` | met |
 | issue rate, maximum-length packets | stated, no limit | 0.805 | bench `test=max_length` | recorded |
 | synthesized cells | about 50,000 placed, ceiling 100,000 | 93,024 synthesized (16,980 flops) | synthesis of the current RTL, `PREFETCH_DEPTH` = 4 (clock tree 3) | over the plan, under the ceiling |
-| core clock 1.06 GHz at SS with OCV | worst slack 0 | -240.6 ps (TNS -15.21 ns, 505 endpoints) at SS and -23.8 ps at TT, met at FF (+109.8 ps), extracted from the unfinished route; -6.3 ps after the clock tree on placement parasitics; +40.0 ps on route 3's global-route parasitics after its second repair | whole sign-off run on route 1; clock tree 4; route 3, second repair | open |
+| core clock 1.06 GHz at SS with OCV | worst slack 0 | -240.6 ps (TNS -15.21 ns, 505 endpoints) at SS and -23.8 ps at TT, met at FF (+109.8 ps), extracted from the unfinished route; -6.3 ps after the clock tree on placement parasitics; +40.0 ps on route 3's global-route parasitics after its second repair; -2.5 ps on clock tree 6's (one clock-gate enable, TNS -2.5 ps) | whole sign-off run on route 1; clock tree 4; route 3, second repair; clock tree 6, global route | open |
 | fabric clock 250 MHz, scan shift 100 MHz | slack 0 | setup met in both (`hclk` +1.19 ns at SS); hold in the shift mode as in the functional one | whole sign-off run on route 1 | setup met, hold open |
-| hold 8 ps uncertainty at SS and FF | slack 0 | -28.3 ps at SS (1,216 endpoints), -33.1 ps at TT, -43.5 ps at FF (951 endpoints), without the repair after global routing. Route 3 after its second global-route repair: +5.4 ps at FF on global-route parasitics, 5,876 hold buffers | whole sign-off run on route 1; route 3, second repair | open |
+| hold 8 ps uncertainty at SS and FF | slack 0 | -28.3 ps at SS (1,216 endpoints), -33.1 ps at TT, -43.5 ps at FF (951 endpoints), without the repair after global routing. Route 3 after its second global-route repair: +5.4 ps at FF on global-route parasitics, 5,876 hold buffers; clock tree 6: +10.0 ps at SS and FF, 3,736 hold buffers | whole sign-off run on route 1; route 3, second repair; clock tree 6, global route | open |
 | slew and capacitance | Liberty's and the SDC's limits | 935 pins over 320 ps of slew at SS, 2 over capacitance; none on route 3's global routes after the second repair | whole sign-off run on route 1; route 3, second repair | open |
 | outline about 4:1 from 52% utilization | fixed at RTL freeze | core 580.392 x 130.140 um (75,532 um2), die 582.552 x 132.300 um (77,072 um2), 4.4:1 | floorplan of the frozen netlist | frozen |
-| global route | no overflow | 0 after 17 extra iterations (route 3); route 1 had 6 tracks in 6 gcells | route 3 | met in routes 2 and 3 |
-| detailed route | no violation | 22,175 violations after three iterations (77,621 and 24,855 after the first two), stopped; route 1: 14,457 after two | route 3, detailed route; route 1 | open |
+| global route | no overflow | 0 after 15 extra iterations (clock tree 6), 17 (route 3); route 1 had 6 tracks in 6 gcells | clock tree 6; route 3 | met in routes 2 and 3 and clock tree 6 |
+| detailed route | no violation | 20,120 violations after three iterations (73,488 and 22,364 after the first two), stopped, about 5,000 of them M3 shorts at the grid's stitching via stacks; route 3: 22,175; route 1: 14,457 after two | clock tree 6, detailed route; route 3; route 1 | open |
 | clock skew | | 101.8 ps at SS, 66.9 ps at FF (late arrivals); mean register clock 583.9 ps at SS, 338.2 ps at FF | route 3 after the tree, placement parasitics | recorded |
 | port registers near the mean register clock | 5% of the period (47.15 ps) at every corner | 164 of 2,497 beyond it at SS, worst +57.4 ps (a return input register of channel 1); 17 at TT, 14 at FF. After route 3's tree on placement parasitics: 53 at SS, 0 at FF | whole sign-off run on route 1; route 3 | open |
 | static IR drop | 3% per rail | 6.04% on VDD and 5.86% on VSS at the workload's 214.3 mW, at the descriptor FIFO macros | whole sign-off run on route 1 | open |
