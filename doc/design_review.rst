@@ -97,7 +97,7 @@ covers it.
        the macro hold stays 50 ps, so short macro inputs missed hold by 4 to
        13 ps. A FIFO macro written from the pins was a port register 50 ps
        off the mean.
-     - The offset is stated at FF with OCV (35 ps) and applies to the ring
+     - The offset is stated at FF with OCV (20 ps) and applies to the ring
        macros only. Other macros stay on the register tree with hold repair,
        and the descriptor inputs are registered before the FIFO. Macro timing
        figures are marked as estimates.

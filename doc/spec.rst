@@ -1047,7 +1047,9 @@ straps on M8 and M9, with these stitching straps as sparse as the IR limit
 allows. The
 pitch is close to a twenty-fifth of a quarter, so the rows cut short between
 two macro columns meet at least two straps. At 10.8 um the rows beside the
-cell tables met one, 10 um from their far end, and dropped 3.6%. A stack
+cell tables met one, 10 um from their far end, and dropped 3.6% on an
+earlier grid. With the present grid and two-cut stacks, 10.8 um gave 2.81%
+on VDD and 2.48% on VSS in the analysis below, too near the limit. A stack
 from an M2 rail straight to M9 cannot pass an M8 strap of the other net, so
 without them every rail under an M8 strap would be left unfed (pdngen stops
 with PDN-0179). Signals use M2 to M7.
@@ -1274,10 +1276,10 @@ registers on one leaf lose about 2 ps.
        branch error of 8 ps that leaves 19 ps for the change of the tree
        from corner to corner.
    * - ring macro clock ahead of the registers, FF
-     - 35 ps, 15 to 55 ps allowed
+     - 20 ps, 0 to 40 ps allowed
      - hold of the ring macro inputs (below)
    * - ring macro clock ahead of the registers, SS
-     - about 50 ps, 25 to 80 ps allowed
+     - about 28 ps, 0 to 80 ps allowed
      - paid by the broadcast (see Broadcast budget)
    * - clock pin slew, TT
      - 60 ps
@@ -1334,17 +1336,30 @@ Ring macro offset
 ~~~~~~~~~~~~~~~~~
 
 The 16 ring macros take their clock ahead of the register tree by an offset
-of 35 ps, stated at FF with OCV. The offset pays for most of the macros' hold
+of 20 ps, stated at FF with OCV. The offset pays for much of the macros' hold
 requirement, so that the 4,224 ring macro inputs (256 write data, 6 address,
 write enable and chip enable on each macro) need few hold buffers. A ring
 macro input must stay stable for 50 ps after the macro clock (typical view,
-an estimate) plus 8 ps of hold uncertainty, 58 ps in all. The shortest
-launching path is an LVT scan flop next to the macro, whose clock-to-output
-delay at FF is about 29 ps. An offset of 35 ps with OCV leaves that path a few
-picoseconds of hold slack, and inputs with less margin are buffered by hold
-repair. The offset is about 40% larger at SS, about 50 ps. The cell-table
+an estimate) plus 8 ps of hold uncertainty, 58 ps in all. The offset is about
+40% larger at SS, about 28 ps, and the broadcast pays for it. The cell-table
 and FIFO macros stay on the register tree, and hold repair buffers their 984
 inputs, because an early clock pays only where many inputs share it.
+
+The offset was first set at 35 ps, from the shortest launching path, an LVT
+scan flop next to the macro with a clock-to-output delay of about 29 ps at FF.
+Measured on clock tree 6's global routes with wires estimated from the
+placement (``scripts/ring_slack_report.tcl``, runs/), the macros came out
+30 to 85 ps ahead of the registers at SS, and the read side kept 429.2 to
+721.3 ps at SS while the write side kept 52.4 to 120.7 ps. The worst write
+hold at FF was 37.0 ps (35.6 ps with wires estimated from the global
+routes, where write setup was 39.6 ps after repair to its 40 ps margin and
+read setup 423.6 ps). The offset that would make the worse of the two setup
+sides largest puts the macro clocks 188 ps after the registers, so write
+hold sets the bound. At 20 ps the worst write hold at FF comes to about
+20 ps, which covers the 10 ps hold repair margin and the 8 ps to which the
+tree places a macro clock, so the ring inputs still need no hold buffers,
+and the broadcast gains about 20 ps at SS. These figures rest on placement
+and global-route estimates and the typical macro views.
 
 Broadcast budget
 ~~~~~~~~~~~~~~~~
@@ -1353,13 +1368,13 @@ The broadcast runs from the return input registers in the south band to the
 ring macros of all four ports and to the word-position registers at the
 north end of each channel. Its longest branch, from channel 3 to port 0's
 beat 3 macro, is about 340 um. At SS the macro's write pins leave the data
-path 943 - 30 - 50 - 50 - 35 = 778 ps: the period less the setup
+path 943 - 30 - 50 - 28 - 35 = 800 ps: the period less the setup
 uncertainty, the macro setup of 50 ps (typical view), the ring macro offset
-of 50 ps and the OCV of 35 ps on the clock paths that the register and the
+of 28 ps and the OCV of 35 ps on the clock paths that the register and the
 macro don't share. The register's clock-to-output delay takes about 60 ps
-into a local buffer, which leaves about 720 ps for 340 um of wire. Repeated
+into a local buffer, which leaves about 740 ps for 340 um of wire. Repeated
 on M6 every 60 to 80 um by ``BUFx6f`` or larger, a stage takes about 35 ps,
-so the wire needs about 200 ps and the path should keep about 500 ps. Route
+so the wire needs about 200 ps and the path should keep about 540 ps. Route
 1 showed what happens without that buffering. Its data path took 957 ps
 extracted on ``BUFx5`` and ``BUFx2`` stages of up to 216 ps, which no repair
 had seen on global-route parasitics, and the path read -148.9 ps on global
@@ -1367,23 +1382,10 @@ route parasitics and -240.6 ps extracted. The flow therefore repairs setup on
 global-route parasitics with a margin of 40 ps (``flow/route_hook.tcl``).
 
 The macro read path, from the ring macro's read pins to the word-position
-register about 60 um away, has 943 + 50 - 30 - 218 - 26 = 719 ps at SS (macro
+register about 60 um away, has 943 + 28 - 30 - 218 - 26 = 697 ps at SS (macro
 read 218 ps and flop setup 26 ps, typical macro view). The ring macro offset
 helps it by the same amount that it costs the broadcast. Both figures rest on
 the typical macro views and are estimates.
-
-Measured on clock tree 6's global routes with wires estimated from the
-placement (``scripts/ring_slack_report.tcl``, runs/), the read side keeps
-429.2 to 721.3 ps at SS and the write side 52.4 to 120.7 ps, with the macro
-clocks 30 to 85 ps ahead of the registers. The offset that makes the worse
-side largest would put the macro clocks 188 ps after the registers, but the
-write side's hold bounds it: its worst hold slack at FF is 37.0 ps at the
-present 35 ps lead (35.6 ps with wires estimated from the global routes,
-where write setup is 39.6 ps after repair to its 40 ps margin and read setup
-423.6 ps). The ring macro offset is therefore to come down to about
-0 at FF, the macros on the mean register clock, which gives the broadcast
-about 50 ps at SS; the figures are to be confirmed on extracted parasitics
-before the change.
 
 Threshold voltages
 ------------------

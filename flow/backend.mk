@@ -21,7 +21,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_hook.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export CLOCK_REPORT_TCL = $(PROJECT_DIR)/scripts/clock_report.tcl
-export RING_OFFSET_FF = 35
+export RING_OFFSET_FF = 20
 export CLOCK_BALANCE_TCL = $(PROJECT_DIR)/flow/clock_balance.tcl
 
 # Timing repair after the tree

@@ -74,7 +74,7 @@ The back end takes the placed database through scan stitching, the clock tree, t
 | `make signoff` | everything from the sources to GDS, then the sign-off run and the project checks below |
 | `make scan-sim` | the scan shift simulation of a netlist through all 16 chains |
 
-The clock enters at the middle of the south edge. The tree is built for the registers alone, with each clock gate given an LVT `ICGx2`, and the free leaves of the control column at the west end are then hung on a spine of their own in the column. Each macro then gets a clock buffer of its own, fed from the tree net that gives the mean register arrival (cell-table and FIFO macros) or arrives the specification's offset (35 ps at FF) ahead of it (ring macros). Every clock gate, every leaf buffer that clocks port registers, and the spine are then moved through a buffer of its own to the tree net that brings its registers to their aim at SS: the mean register clock, 30 ps ahead of it for input port registers and 10 ps after it for output port registers (`flow/clock_balance.tcl`). The scan chains are ordered again by clock leaf, keeping their flops and ends. From the tree on, the `HB` delay cells are free for repair, while synthesis and placement keep them barred. Timing is repaired with the constraints read again, with scan enable left free so that the flow buffers it and repairs hold on the shift paths. After global routing, setup is repaired with a margin of 40 ps, and once more on the final global routes (`flow/route_post_hook.tcl`), because the step routes the nets that its repair changed again afterwards and long ones can land on M2 and M3. The clock report (`scripts/clock_report.tcl`, written to `4_cts_clock.rpt`) gives the insertion, skew, clock pin slew, ring macro offset, port register spread and hold buffer count at SS and FF.
+The clock enters at the middle of the south edge. The tree is built for the registers alone, with each clock gate given an LVT `ICGx2`, and the free leaves of the control column at the west end are then hung on a spine of their own in the column. Each macro then gets a clock buffer of its own, fed from the tree net that gives the mean register arrival (cell-table and FIFO macros) or arrives the specification's offset (20 ps at FF) ahead of it (ring macros). Every clock gate, every leaf buffer that clocks port registers, and the spine are then moved through a buffer of its own to the tree net that brings its registers to their aim at SS: the mean register clock, 30 ps ahead of it for input port registers and 10 ps after it for output port registers (`flow/clock_balance.tcl`). The scan chains are ordered again by clock leaf, keeping their flops and ends. From the tree on, the `HB` delay cells are free for repair, while synthesis and placement keep them barred. Timing is repaired with the constraints read again, with scan enable left free so that the flow buffers it and repairs hold on the shift paths. After global routing, setup is repaired with a margin of 40 ps, and once more on the final global routes (`flow/route_post_hook.tcl`), because the step routes the nets that its repair changed again afterwards and long ones can land on M2 and M3. The clock report (`scripts/clock_report.tcl`, written to `4_cts_clock.rpt`) gives the insertion, skew, clock pin slew, ring macro offset, port register spread and hold buffer count at SS and FF.
 
 `make signoff` runs every check below to the end and fails at the end if any of them failed.
 
@@ -109,7 +109,7 @@ Keep `build/` as a link to a folder outside the checkout if you want it elsewher
 The misses of the last sign-off run (route 1) are listed in `signoff/pending` with their figures, keyed by the check and item that they cover. The causes and the work on them:
 
 - Routing is unfinished. Route 1 of the frozen RTL was routed on from 6 tracks of global-route overflow, by a short script of the run rather than the committed flow, which stops there. Two detailed-routing iterations left 14,457 violations (46.0 GB peak at 12 threads), most of them in the south band under return channel pins packed 2 tracks apart. The sign-off routing, DRC (17 rules) and LVS (709 shorts) failures are those of this route. Route 3 (77,621, 24,855 and 22,175 violations after iterations 0 to 2) and clock tree 6 (73,488, 22,364 and 20,120, runs/route_3.rst) were both stopped unfinished; in both about 5,000 shorts on M3 stayed from one iteration to the next. Checked again in one strip of clock tree 6's route, every M3 violation between a signal and the grid lies within 0.15 um of an M7 stitching strap: the grid stitched each M2 rail to each strap with four cuts side by side, whose 0.27 um pads on M3 to M6 blocked about 8 M3 tracks under each strap. The floorplan now gives those stacks two cuts (`flow/pdn.tcl`), which raised OpenROAD's own IR figure on clock tree 6's placement from 1.14% to 1.34% (one cut: 1.72%) and has not yet been placed, routed or measured by sign-off. The router now saves its database after each iteration, and `make route-resume` goes on from the last one. Tried on clock tree 6's database after iteration 2 and stopped for want of time, its first iteration went at the pace of a fresh route (10% after 4 min 41 s at 6 threads), so whether it keeps the saved progress is not yet known. Detailed routing needs about 46 GB at 8 to 10 threads, so nothing else heavy can run beside it.
-- Setup at SS is -240.6 ps in route 1 on the broadcast from the return input registers to the farthest ring macros: 957 ps of data path on small buffers that no repair saw on global-route parasitics (-148.9 ps there). The flow now repairs after global routing with a margin of 40 ps. In route 3 (its first tree) that repair reached its margin, but the hold buffers added after it brought the same path back to -80.1 ps on global-route parasitics, through a `BUFx2` of 355 ps that placement left on the long branch, while the read side of the same macros keeps 584.5 ps. The broadcast needs planned repeaters. On clock tree 6's global routes (placement estimates, `scripts/ring_slack_report.tcl`) the ring macros' read side keeps at least 429.2 ps at SS and the write side at least 52.4 ps, so the ring macro offset is to come down from 35 ps at FF to about 0, which write hold at FF (37.0 ps at the present offset) allows; the change has not been built.
+- Setup at SS is -240.6 ps in route 1 on the broadcast from the return input registers to the farthest ring macros: 957 ps of data path on small buffers that no repair saw on global-route parasitics (-148.9 ps there). The flow now repairs after global routing with a margin of 40 ps. In route 3 (its first tree) that repair reached its margin, but the hold buffers added after it brought the same path back to -80.1 ps on global-route parasitics, through a `BUFx2` of 355 ps that placement left on the long branch, while the read side of the same macros keeps 584.5 ps. The broadcast needs planned repeaters. On clock tree 6's global routes (placement estimates, `scripts/ring_slack_report.tcl`) the ring macros' read side keeps at least 429.2 ps at SS and the write side at least 52.4 ps, so the ring macro offset comes down from 35 ps at FF to 20 ps, as far as write hold at FF (37.0 ps at 35 ps) allows without hold buffers on the ring inputs.
 - Hold misses by up to -43.5 ps at FF in route 1, and 935 pins are over the slew limit, without the repair after global routing. In route 3 the hold repair after the tree converges (+4.8 ps at FF, 4,562 hold buffers); after global routing it converged too (+2.7 ps at FF on global-route parasitics, 5,855 hold buffers in all). Setup after the stock global-route step was -138.9 ps at SS on the committed tree, on a path between two branches whose clocks lie 115 ps apart, through a placement buffer on a long net that the step had routed again on M2 and M3; the second repair on the final routes brought it to +40.0 ps (runs/route_3.rst). How much of that survives extraction is not known until a route finishes. About two thirds of the hold buffers sit on input ports, whose budget counts from a reference register that shares no clock path with them. With the `HB` delay cells free, route 3's tree needs 2,709 hold cells in place of 4,562, and half as many in the lowest 10 um of the core (clock tree 6); that tree has not been routed.
 - Port registers: 164 of 2,497 lie beyond 47.15 ps of their mean at SS in route 1. After route 3's tree, 53 at SS and none at FF, and 13 at SS (return input registers of channel 3) with the `HB` delay cells free (see runs/route_3.rst).
 - The static IR drop at the workload's power is 6.04% on VDD and 5.86% on VSS in route 1, at the descriptor FIFO macros. The grid of routes 2 and 3 gave 2.86% in OpenROAD's own analysis on route 1's placement, close to the limit, and sign-off has not measured it.
