@@ -211,6 +211,76 @@ dict for {iterm input} $macro_buffers {
   puts "post_cts: $pin from [[$input getNet] getName], FF late arrival [format %.1f [clock_arrival $pin fast max]] ps"
 }
 
+# Move far registers to the nearest leaf of their own tree
+# The tree builder can leave a register far from the other sinks of its net.
+# In route 4 two registers hung 97 um from their drivers, one of them straight
+# on an upper net of a clock gate's tree, with clock pin slews of 78.8 and
+# 97.8 ps at SS. A register more than 40 um from its driver moves to the
+# nearest net below the same gate or root that drives registers and no
+# buffers, when that net's driver is at least 20 um nearer.
+proc tree_root { net } {
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return $net
+    }
+    set inst [$driver getInst]
+    if { ![string match BUFx* [[$inst getMaster] getName]] } {
+      return $net
+    }
+    set input [[$inst findITerm A] getNet]
+    if { $input == "NULL" } {
+      return $net
+    }
+    set net $input
+  }
+}
+proc drives_buffers { net } {
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getIoType] == "INPUT"
+         && [string match BUFx* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+set far_registers {}
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [[$iterm getNet] getFirstOutput]
+  if { ![[[$iterm getInst] getMaster] isBlock] && $driver != "NULL"
+       && [distance_um $iterm $driver] > 40.0 } {
+    lappend far_registers $iterm
+  }
+}
+foreach iterm $far_registers {
+  set net [$iterm getNet]
+  set distance [distance_um $iterm [$net getFirstOutput]]
+  set best ""
+  set best_distance [expr { $distance - 20.0 }]
+  foreach entry [tree_nets [tree_root $net]] {
+    lassign $entry leaf driver sinks
+    if { $sinks == 0 || $leaf == $net || [string match macro_clk_* [$leaf getName]]
+         || [drives_buffers $leaf] } {
+      continue
+    }
+    set leaf_distance [distance_um $iterm $driver]
+    if { $leaf_distance < $best_distance } {
+      set best $leaf
+      set best_distance $leaf_distance
+    }
+  }
+  if { $best == "" } {
+    puts "post_cts: [pin_name $iterm] stays [format %.1f $distance] um from its driver"
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  puts "post_cts: [pin_name $iterm] moved from [$net getName] ([format %.1f $distance] um)\
+    to [$best getName] ([format %.1f $best_distance] um)"
+}
+estimate_parasitics -placement
+
 # Balance the clock branches against the register tree
 source $::env(CLOCK_BALANCE_TCL)
 
