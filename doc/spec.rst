@@ -1206,7 +1206,7 @@ control column at the west end last. On route 2's placement the move alone
 took the mean register clock from 643.7 to 568.5 ps at SS and from 334.8 to
 281.6 ps at FF (clock tree 5).
 
-The distribution is built in four steps after placement.
+The distribution is built in five steps after placement.
 
 1. The tree builder makes an H-tree of ``BUFx12`` cells for the free
    registers, one below each clock gate for its registers, and one that feeds
@@ -1217,11 +1217,16 @@ The distribution is built in four steps after placement.
    the tree net whose arrival gives the macro's target at FF: the mean
    register clock for the cell-table and FIFO macros, and the ring macro
    offset ahead of it for the ring macros.
-3. The free leaves of the control column are hung on four spine buffers,
+3. A register more than 40 um from the driver of its clock net moves to the
+   nearest net below the same gate or root that drives registers only, when
+   that net's driver is at least 20 um nearer. The tree builder left two
+   registers of route 4 97 um from their drivers, with clock pin slews of
+   78.8 and 97.8 ps at SS.
+4. The free leaves of the control column are hung on four spine buffers,
    one for each quarter of the column height, fed from one root buffer. The
    H-tree divides the block by geometry and served the column's 1,800
    registers from buffers 80 um east of it, 44 to 85 ps late.
-4. Every clock gate, every leaf buffer that clocks port registers, and the
+5. Every clock gate, every leaf buffer that clocks port registers, and the
    spine are branches. Each branch is moved, through a ``BUFx12`` of its own, to the tree
    net that brings the mean of its registers to its aim at SS. The aim is the
    mean register clock, 30 ps ahead of it for branches that clock mostly
@@ -1229,7 +1234,7 @@ The distribution is built in four steps after placement.
    gate or the spine aims that way only if port registers are at least half
    of its registers.
 
-Step 4 exists because the tree builder balances the gates' trees against the
+Step 5 exists because the tree builder balances the gates' trees against the
 free tree only roughly. After route 2's tree the registers below one gate
 arrived within 10 ps of each other, but the gates' means lay from 60 ps early
 to 83 ps late, and the descriptor input registers at the west end came up to
@@ -1267,7 +1272,7 @@ registers on one leaf lose about 2 ps.
      - leaf clusters of at most 50 um
    * - branch mean against its aim
      - 8 ps
-     - step 4
+     - step 5
    * - port registers against their mean, every corner
      - 47.15 ps
      - 5% of the period, the sign-off window. With about as many input as
