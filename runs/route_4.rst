@@ -1,0 +1,194 @@
+Route 4
+=======
+
+The fourth pass of the frozen RTL (``21d97cc``), from the floorplan with the
+rail stacks held to two cuts and the ring macro offset at 20 ps at FF
+(commit ``aa1648f``). Clock tree 6's detailed route had kept about 5,000
+M3 shorts against the four-cut stacks under the M7 stitching straps, so the
+pass asks whether the router converges once those pads are narrower. It
+ran in a build of its own at 8 threads up to global routing and 10 for the
+detailed route.
+
+Placement
+---------
+
+Synthesis gave the same netlist as route 3. Placement took 23 min 19 s to
+the resized database (``3_4``). Global routing's resource table shows the
+narrower stacks: M3 has 2,347,569 track units before derating against
+2,206,120 for route 3's grid (+6.4%), and M5 2,176,651 against 2,087,124.
+The routability-driven placement saw those resources and did not repeat
+route 3's placement. Setup at SS after resizing was -25.0 ps (TNS -83.8 ps)
+against route 3's +5.8 ps.
+
+Clock tree
+----------
+
+The committed tree scripts ran as for clock tree 6 (``make cts``, 24 min
+27 s), with the ring macros aimed 20 ps ahead of the mean register clock at
+FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (placement parasitics, ``4_cts_clock.rpt``)
+     - Clock tree 6
+     - Route 4
+   * - mean register clock SS / FF
+     - 592.5 / 341.8 ps
+     - 582.6 / 337.4 ps
+   * - skew SS / FF
+     - 99.0 / 79.0 ps
+     - 127.2 / 89.0 ps
+   * - clock pin slew at SS, max
+     - 51.7 ps
+     - 97.5 ps
+   * - ring macros ahead of the registers at FF
+     - mean 34.2 ps (15.5 to 47.7)
+     - mean 20.8 ps (7.6 to 36.5)
+   * - ring macros ahead of the registers at SS
+     - mean 54.9 ps (30.4 to 85.2)
+     - mean 29.9 ps (13.7 to 69.4)
+   * - port registers beyond 47.15 ps at SS, FF
+     - 13, 0
+     - 22, 1 (worst +64.4 ps at SS, a retire head register of port 0)
+   * - setup at SS after repair
+     - +0.5 ps
+     - -0.6 ps (TNS -1.1 ps)
+   * - hold at SS, FF after repair
+     - +13.4, +9.0 ps
+     - +1.6, +3.0 ps, no stall (RSZ-0064 not reported)
+   * - hold buffers
+     - 2,709
+     - 3,504
+
+The lead of the ring macros came down as set. The skew and the clock pin
+slew grew. The slowest clock pins were two registers that the tree builder
+had hung 97 um from their drivers: return channel 3's input register
+``data[218]`` straight on an upper net of its gate's tree (97.8 ps at SS) and
+a control register on a leaf whose other sinks lie 90 um away (78.8 ps).
+The post-tree hook now moves every register more than 40 um from its driver
+to the nearest leaf of its own tree (commit ``4325b56``). On this
+``4_cts.odb`` that moved seven registers, and the slowest of the nine far
+clock pins came down to 50.9 ps at SS. Route 4 itself was built before that
+step.
+
+Global route
+------------
+
+The flow's global-route step (``do-5_1_grt``, 8 threads, 67 min 46 s) with
+its repairs and the second repair of ``flow/route_post_hook.tcl``. Global
+routing reached 0 overflow after 10 extra iterations (11 min 49 s,
+2,011,997 um of wire, M6 at 40.8% and M7 at 6.5% of their tracks), against
+15 for clock tree 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (global-route parasitics)
+     - Clock tree 6
+     - Route 4
+   * - slew violations found by the stock repair
+     - 231, 326 buffers
+     - 209, 300 buffers
+   * - setup endpoints before the repair at a 40 ps margin
+     - 958, worst -66.4 ps
+     - 1,498, worst -108.2 ps (port 3's beat 1 ring macro write data)
+   * - hold endpoints before the stock hold repair
+     - 1,112, worst -48.2 ps
+     - 983, worst -39.8 ps (return channel 1's input registers)
+   * - setup at SS after the stock step
+     - -2.5 ps
+     - -30.3 ps (TNS -55.8 ps)
+   * - hold at SS, FF after the stock step
+     - +9.4, +7.5 ps
+     - +15.3, -10.2 ps
+   * - after the second repair: setup at SS
+     - -2.5 ps
+     - +24.8 ps (TNS 0)
+   * - after the second repair: hold at SS, FF
+     - +10.0, +10.0 ps
+     - +15.3, -10.2 ps
+   * - after the second repair: slew, capacitance violations
+     - 0, 0
+     - 0, 0
+   * - cells named ``hold`` in ``5_1_grt.odb``
+     - 3,736
+     - 4,535
+   * - of them in the lowest 10 um of the core
+     - 1,048
+     - 1,490 (793 at x = 200 to 300 um)
+
+The hold miss at FF is one endpoint, port 3's descriptor input register
+``g_issue[3].u_desc_fifo.in_valid``. Both hold repairs stopped on it with
+RSZ-0064 and left it at -10.2 ps. The repairs after global routing keep a
+setup margin of 40 ps, which bounds the delay that hold repair may add. The
+ECO stage repairs with margins of 10 ps.
+
+The ring macro slacks on the same database, with wires estimated from the
+global routes (``scripts/ring_slack_report.tcl`` run by a script of the run
+after ``estimate_parasitics -global_routing``):
+
+.. code-block:: text
+
+   worst write setup 34.6 ps, worst read setup 520.5 ps
+   write setup at SS  34.6 to  85.0 ps over the 16 macros
+   read setup at SS  520.5 to 706.2 ps
+   write hold at FF   11.1 to 114.6 ps
+   read hold at FF    95.9 to 141.0 ps
+
+Write hold at FF came down from 35.6 ps (clock tree 6) to 11.1 ps, as the
+smaller offset intended, and stays above the 10 ps repair margin. Write
+setup ends where the repair at a 40 ps margin leaves it (39.6 ps on clock
+tree 6, 34.6 ps here), so the final figure does not show the gain of the
+smaller offset. The repair started from -108.2 ps here against -66.4 ps on
+clock tree 6, on a different placement.
+
+Detailed route
+--------------
+
+The flow's detailed-route step (``do-5_2_route``, 10 threads) on route 4's
+``5_1_grt.odb``, the router saving its database after each iteration. It
+was stopped early in iteration 2, so that the session could end between
+runs; ``drt_iter1.odb`` holds the route after iteration 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Clock tree 6 (four-cut stacks)
+     - Route 4 (two-cut stacks)
+   * - 0
+     - 73,488 violations, 48 min
+     - 63,672 violations, 46 min
+   * - 1
+     - 22,364, 62 min
+     - 16,236, 59 min
+   * - M3 shorts after iteration 1
+     - 5,241
+     - 1,664
+   * - M3 spacing after iteration 1
+     - 2,531
+     - 848
+   * - peak memory
+     - 46.2 GB of 47 GB
+     - 45.7 GB
+
+The router's count after iteration 1:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16236.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    400      0    304      0     78      0     17      0
+   EOL                  0    737      0    329      0    421      0     81      0     38      0      1
+   Metal Spacing       17    309      0    848      0    466      0    153      0    487      0      2
+   Recheck              8    489      0    349      0     41      0      0      0      0      0      0
+   Short                0    998     44   1664     11    820      9     77      2    141      1      3
+   eolKeepOut           0   2982      0   1100      0   2184      0    423      0    198      0      3
+
+The narrower stacks took two thirds of the M3 shorts and spacing
+violations away, and iteration 1 ended 27% below clock tree 6's. The
+end-of-line keep-out rules on M2 and M4 (2,982 and 2,184) and the M2 and M4
+shorts are now most of what is left. Each iteration still took about an hour with
+the whole core in play, so at this pace a finished route does not fit in a
+session, and the demand on M2 to M4 is the next thing to lower.
