@@ -192,3 +192,14 @@ end-of-line keep-out rules on M2 and M4 (2,982 and 2,184) and the M2 and M4
 shorts are now most of what is left. Each iteration still took about an hour with
 the whole core in play, so at this pace a finished route does not fit in a
 session, and the demand on M2 to M4 is the next thing to lower.
+
+The router's checker (``drt::check_drc_cmd``) on the same strip as for
+clock tree 6 (x = 250 to 280 um, full height) of ``drt_iter1.odb`` found
+4,461 violations, 97 s at 4 threads. Those between a signal and ``VDD`` or
+``VSS`` came down from 1,399 (clock tree 6 after iteration 2) to 795, and
+M3 shorts from 765 to 352. The rest grew, so the strip still holds 27% of
+the core's count in 5% of its width. By height, 3,060 of the 4,461 lie in
+the lowest 20 um of the core (the south band, with the return input
+registers and 793 of the hold cells in x = 200 to 300 um) and 847 between
+y = 110 and 130 um (the north band, with the word-position registers), and
+only 554 over the macro stacks between them.

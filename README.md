@@ -4,7 +4,7 @@ Rance-EGR is the egress cell read and reorder engine of a 51.2 Tb/s shared-buffe
 
 ![Routed block](runs/routed.png)
 
-The design is **not signed off**. The first whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) ran on route 1 of the current RTL, pictured above, and gave SIGNOFF FAIL: 21 checks pass (among them bench, coverage, mutants, equivalence, crossings, gate-level simulation, constraints and exceptions), and routing, DRC, LVS, slack, clocks, electrical and IR fail. Route 1 is unfinished: global routing left 6 tracks of overflow and was routed on with it allowed, and detailed routing stopped after two iterations with 14,457 violations, so its routing, DRC and LVS failures are those of the unfinished route. The run is recorded in runs/route_1.rst. A second pass from the floorplan (route 2, runs/route_2.rst), with the return pins spread, the FIFO macros stacked at the middle of the west edge, a stronger grid and the port clock gates aimed, reached global routing without overflow. A third pass (route 3, runs/route_3.rst) moved the clock pin to the middle of the south edge, places every pin from the pin order file and balances every clock gate and port leaf against the register tree: after its tree, hold repair converges with 4,562 hold buffers (route 2: 9,737, stalled), and no port register is outside the sign-off window at FF. A second repair on route 3's final global routes took setup at SS from -138.9 to +40.0 ps on global-route parasitics with no slew violation left. Its detailed route was stopped after three iterations with 22,175 violations. Clock tree 6, route 3's placement with the `HB` delay cells free for hold repair, reached global routing with setup at -2.5 ps at SS (one clock-gate enable), hold at +10.0 ps and 3,736 hold buffers, and its detailed route was stopped after three iterations with 20,120 violations; the shorts that stayed on M3 lie at the grid's stitching via stacks, which the floorplan now makes two cuts wide in place of four. So no route after route 1 is finished or has had a sign-off run. The RTL is frozen at `21d97cc` (see RTL freeze below).
+The design is **not signed off**. The first whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) ran on route 1 of the current RTL, pictured above, and gave SIGNOFF FAIL: 21 checks pass (among them bench, coverage, mutants, equivalence, crossings, gate-level simulation, constraints and exceptions), and routing, DRC, LVS, slack, clocks, electrical and IR fail. Route 1 is unfinished: global routing left 6 tracks of overflow and was routed on with it allowed, and detailed routing stopped after two iterations with 14,457 violations, so its routing, DRC and LVS failures are those of the unfinished route. The run is recorded in runs/route_1.rst. A second pass from the floorplan (route 2, runs/route_2.rst), with the return pins spread, the FIFO macros stacked at the middle of the west edge, a stronger grid and the port clock gates aimed, reached global routing without overflow. A third pass (route 3, runs/route_3.rst) moved the clock pin to the middle of the south edge, places every pin from the pin order file and balances every clock gate and port leaf against the register tree: after its tree, hold repair converges with 4,562 hold buffers (route 2: 9,737, stalled), and no port register is outside the sign-off window at FF. A second repair on route 3's final global routes took setup at SS from -138.9 to +40.0 ps on global-route parasitics with no slew violation left. Its detailed route was stopped after three iterations with 22,175 violations. Clock tree 6, route 3's placement with the `HB` delay cells free for hold repair, reached global routing with setup at -2.5 ps at SS (one clock-gate enable), hold at +10.0 ps and 3,736 hold buffers, and its detailed route was stopped after three iterations with 20,120 violations; the shorts that stayed on M3 lay at the grid's stitching via stacks. Route 4 (runs/route_4.rst) ran from the floorplan with those stacks two cuts wide and the ring macro offset at 20 ps at FF: its global route had no overflow, setup at +24.8 ps at SS and one descriptor input register 10.2 ps short of hold at FF, and its detailed route ended iteration 1 with 16,236 violations (clock tree 6: 22,364), M3 shorts down from 5,241 to 1,664, before it was stopped. So no route after route 1 is finished or has had a sign-off run. The RTL is frozen at `21d97cc` (see RTL freeze below).
 
 ## Targets and results
 
@@ -15,15 +15,15 @@ The design is **not signed off**. The first whole sign-off run (`signoff run sig
 | one port at 200G, packets of 129 to 192 bytes | line rate (0.791 words per cycle at 129 bytes) | 0.901 to 0.992 words per cycle | bench `test=port_rate` | met |
 | issue rate, maximum-length packets | stated, no limit | 0.805 | bench `test=max_length` | recorded |
 | synthesized cells | about 50,000 placed, ceiling 100,000 | 93,024 synthesized (16,980 flops) | synthesis of the current RTL, `PREFETCH_DEPTH` = 4 (clock tree 3) | over the plan, under the ceiling |
-| core clock 1.06 GHz at SS with OCV | worst slack 0 | -240.6 ps (TNS -15.21 ns, 505 endpoints) at SS and -23.8 ps at TT, met at FF (+109.8 ps), extracted from the unfinished route; -6.3 ps after the clock tree on placement parasitics; +40.0 ps on route 3's global-route parasitics after its second repair; -2.5 ps on clock tree 6's (one clock-gate enable, TNS -2.5 ps) | whole sign-off run on route 1; clock tree 4; route 3, second repair; clock tree 6, global route | open |
+| core clock 1.06 GHz at SS with OCV | worst slack 0 | -240.6 ps (TNS -15.21 ns, 505 endpoints) at SS and -23.8 ps at TT, met at FF (+109.8 ps), extracted from the unfinished route; -6.3 ps after the clock tree on placement parasitics; +40.0 ps on route 3's global-route parasitics after its second repair; -2.5 ps on clock tree 6's (one clock-gate enable, TNS -2.5 ps); +24.8 ps on route 4's | whole sign-off run on route 1; clock tree 4; route 3, second repair; clock tree 6 and route 4, global route | open |
 | fabric clock 250 MHz, scan shift 100 MHz | slack 0 | setup met in both (`hclk` +1.19 ns at SS); hold in the shift mode as in the functional one | whole sign-off run on route 1 | setup met, hold open |
-| hold 8 ps uncertainty at SS and FF | slack 0 | -28.3 ps at SS (1,216 endpoints), -33.1 ps at TT, -43.5 ps at FF (951 endpoints), without the repair after global routing. Route 3 after its second global-route repair: +5.4 ps at FF on global-route parasitics, 5,876 hold buffers; clock tree 6: +10.0 ps at SS and FF, 3,736 hold buffers | whole sign-off run on route 1; route 3, second repair; clock tree 6, global route | open |
+| hold 8 ps uncertainty at SS and FF | slack 0 | -28.3 ps at SS (1,216 endpoints), -33.1 ps at TT, -43.5 ps at FF (951 endpoints), without the repair after global routing. Route 3 after its second global-route repair: +5.4 ps at FF on global-route parasitics, 5,876 hold buffers; clock tree 6: +10.0 ps at SS and FF, 3,736 hold buffers; route 4: +15.3 ps at SS, -10.2 ps at FF on one descriptor input register (RSZ-0064), 4,535 hold buffers | whole sign-off run on route 1; route 3, second repair; clock tree 6 and route 4, global route | open |
 | slew and capacitance | Liberty's and the SDC's limits | 935 pins over 320 ps of slew at SS, 2 over capacitance; none on route 3's global routes after the second repair | whole sign-off run on route 1; route 3, second repair | open |
 | outline about 4:1 from 52% utilization | fixed at RTL freeze | core 580.392 x 130.140 um (75,532 um2), die 582.552 x 132.300 um (77,072 um2), 4.4:1 | floorplan of the frozen netlist | frozen |
-| global route | no overflow | 0 after 15 extra iterations (clock tree 6), 17 (route 3); route 1 had 6 tracks in 6 gcells | clock tree 6; route 3 | met in routes 2 and 3 and clock tree 6 |
-| detailed route | no violation | 20,120 violations after three iterations (73,488 and 22,364 after the first two), stopped, about 5,000 of them M3 shorts at the grid's stitching via stacks; route 3: 22,175; route 1: 14,457 after two | clock tree 6, detailed route; route 3; route 1 | open |
+| global route | no overflow | 0 after 10 extra iterations (route 4), 15 (clock tree 6), 17 (route 3); route 1 had 6 tracks in 6 gcells | route 4; clock tree 6; route 3 | met in routes 2 to 4 and clock tree 6 |
+| detailed route | no violation | 16,236 violations after two iterations (63,672 after the first), stopped, 1,664 of them M3 shorts; clock tree 6: 20,120 after three (22,364 after two, 5,241 M3 shorts at the four-cut stitching stacks); route 1: 14,457 after two | route 4, detailed route; clock tree 6; route 1 | open |
 | clock skew | | 101.8 ps at SS, 66.9 ps at FF (late arrivals); mean register clock 583.9 ps at SS, 338.2 ps at FF | route 3 after the tree, placement parasitics | recorded |
-| port registers near the mean register clock | 5% of the period (47.15 ps) at every corner | 164 of 2,497 beyond it at SS, worst +57.4 ps (a return input register of channel 1); 17 at TT, 14 at FF. After route 3's tree on placement parasitics: 53 at SS, 0 at FF | whole sign-off run on route 1; route 3 | open |
+| port registers near the mean register clock | 5% of the period (47.15 ps) at every corner | 164 of 2,497 beyond it at SS, worst +57.4 ps (a return input register of channel 1); 17 at TT, 14 at FF. After the tree on placement parasitics: route 3 53 at SS, 0 at FF; clock tree 6 13 and 0; route 4 22 and 1 | whole sign-off run on route 1; route 3; clock tree 6; route 4 | open |
 | static IR drop | 3% per rail | 6.04% on VDD and 5.86% on VSS at the workload's 214.3 mW, at the descriptor FIFO macros | whole sign-off run on route 1 | open |
 | SLVT share | at most 28% of cells | 3.6% (3,983 of 112,047 logic cells) | `make slvt-share` on route 1 | met |
 | signals M1 to M7, power M8 and M9 | | signals M2 to M7; grid straps on M8 and M9, with sparse M7 stitching straps as part of the rail connection (specification, Power) | flow settings, floorplan check | set |
