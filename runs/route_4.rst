@@ -203,3 +203,31 @@ the lowest 20 um of the core (the south band, with the return input
 registers and 793 of the hold cells in x = 200 to 300 um) and 847 between
 y = 110 and 130 um (the north band, with the word-position registers), and
 only 554 over the macro stacks between them.
+
+Global-route trials of the layer reserve
+----------------------------------------
+
+Global routing keeps 25% of M2, M3, M5 and M7 back, 15% of M4 and none of
+M6. Route 4's global route used 38.4% of M2, 37.1% of M3 and 40.7% of M4
+but only 6.5% of M7. Two trials on route 4's ``4_cts.odb`` (a script of the
+run: pin access, then global routing alone with 30 extra iterations at
+most, 4 threads each) kept more of the lower layers back, to push wiring
+up from the layers where the violations lie:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reserve
+     - Result
+   * - M2 0.5, M3 0.4, M4 0.15, M5 0.25, M6 0, M7 0.25
+     - overflow left after 28 extra iterations, stopped
+   * - M2 0.65, M3 0.5, M4 0.15, M5 0.15, M6 0, M7 0.15
+     - overflow left after 28 extra iterations, stopped
+   * - as built (M2 0.25, M3 0.25)
+     - 0 overflow after 10 extra iterations
+
+Both trials were stopped after about 40 minutes with their last iterations
+taking over two minutes each, so their final overflow was not read. The
+wiring on M2 and M3 is mostly local to the dense bands and cannot move up,
+so the demand there has to come down at placement (the south band's cell
+density and its hold cells) instead.
