@@ -1085,7 +1085,8 @@ resistance) compared the three:
      - 1.48%
 
 Two cuts keep most of the four's margin and free about half of the blocked
-M3 tracks. The comparison is relative; the sign-off IR check on the routed
+M3 tracks. In route 4's detailed route, the first with two-cut stacks, the
+M3 shorts after iteration 1 came down from 5,241 to 1,664 (runs/, route 4). The comparison is relative; the sign-off IR check on the routed
 database has not yet measured the grid with two-cut stacks.
 
 Over each macro, M5 straps join the macro's M4 straps, 0.12 um wide every

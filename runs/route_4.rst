@@ -228,6 +228,6 @@ up from the layers where the violations lie:
 
 Both trials were stopped after about 40 minutes with their last iterations
 taking over two minutes each, so their final overflow was not read. The
-wiring on M2 and M3 is mostly local to the dense bands and cannot move up,
-so the demand there has to come down at placement (the south band's cell
-density and its hold cells) instead.
+trials suggest that the wiring on M2 and M3 in the dense bands is mostly
+local and cannot move up, so the demand there has to come down at placement
+(the south band's cell density and its hold cells) instead.

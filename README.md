@@ -108,12 +108,12 @@ Keep `build/` as a link to a folder outside the checkout if you want it elsewher
 
 The misses of the last sign-off run (route 1) are listed in `signoff/pending` with their figures, keyed by the check and item that they cover. The causes and the work on them:
 
-- Routing is unfinished. Route 1 of the frozen RTL was routed on from 6 tracks of global-route overflow, by a short script of the run rather than the committed flow, which stops there. Two detailed-routing iterations left 14,457 violations (46.0 GB peak at 12 threads), most of them in the south band under return channel pins packed 2 tracks apart. The sign-off routing, DRC (17 rules) and LVS (709 shorts) failures are those of this route. Route 3 (77,621, 24,855 and 22,175 violations after iterations 0 to 2) and clock tree 6 (73,488, 22,364 and 20,120, runs/route_3.rst) were both stopped unfinished; in both about 5,000 shorts on M3 stayed from one iteration to the next. Checked again in one strip of clock tree 6's route, every M3 violation between a signal and the grid lies within 0.15 um of an M7 stitching strap: the grid stitched each M2 rail to each strap with four cuts side by side, whose 0.27 um pads on M3 to M6 blocked about 8 M3 tracks under each strap. The floorplan now gives those stacks two cuts (`flow/pdn.tcl`), which raised OpenROAD's own IR figure on clock tree 6's placement from 1.14% to 1.34% (one cut: 1.72%) and has not yet been placed, routed or measured by sign-off. The router now saves its database after each iteration, and `make route-resume` goes on from the last one. Tried on clock tree 6's database after iteration 2 and stopped for want of time, its first iteration went at the pace of a fresh route (10% after 4 min 41 s at 6 threads), so whether it keeps the saved progress is not yet known. Detailed routing needs about 46 GB at 8 to 10 threads, so nothing else heavy can run beside it.
+- Routing is unfinished. Route 1 of the frozen RTL was routed on from 6 tracks of global-route overflow, by a short script of the run rather than the committed flow, which stops there. Two detailed-routing iterations left 14,457 violations (46.0 GB peak at 12 threads), most of them in the south band under return channel pins packed 2 tracks apart. The sign-off routing, DRC (17 rules) and LVS (709 shorts) failures are those of this route. Route 3 (77,621, 24,855 and 22,175 violations after iterations 0 to 2) and clock tree 6 (73,488, 22,364 and 20,120, runs/route_3.rst) were both stopped unfinished; in both about 5,000 shorts on M3 stayed from one iteration to the next. Checked again in one strip of clock tree 6's route, every M3 violation between a signal and the grid lies within 0.15 um of an M7 stitching strap: the grid stitched each M2 rail to each strap with four cuts side by side, whose 0.27 um pads on M3 to M6 blocked about 8 M3 tracks under each strap. The floorplan now gives those stacks two cuts (`flow/pdn.tcl`), which raised OpenROAD's own IR figure on clock tree 6's placement from 1.14% to 1.34% (one cut: 1.72%) and has not yet been measured by sign-off. Route 4 (runs/route_4.rst), placed and routed with them, ended its detailed route's iteration 1 with 16,236 violations and 1,664 M3 shorts (clock tree 6: 22,364 and 5,241). What is left lies mostly in the south and north bands, led by the end-of-line keep-outs on M2 and M4, and global routing that kept more of M2 and M3 back did not reach zero overflow, so the bands' demand has to come down at placement. The router now saves its database after each iteration, and `make route-resume` goes on from the last one. Tried on clock tree 6's database after iteration 2 and stopped for want of time, its first iteration went at the pace of a fresh route (10% after 4 min 41 s at 6 threads), so whether it keeps the saved progress is not yet known. Each iteration takes about an hour with the whole core in play, so a finished route needs most of a session started from a global-route database made beforehand. Detailed routing needs about 46 GB at 8 to 10 threads, so nothing else heavy can run beside it.
 - Setup at SS is -240.6 ps in route 1 on the broadcast from the return input registers to the farthest ring macros: 957 ps of data path on small buffers that no repair saw on global-route parasitics (-148.9 ps there). The flow now repairs after global routing with a margin of 40 ps. In route 3 (its first tree) that repair reached its margin, but the hold buffers added after it brought the same path back to -80.1 ps on global-route parasitics, through a `BUFx2` of 355 ps that placement left on the long branch, while the read side of the same macros keeps 584.5 ps. The broadcast needs planned repeaters. On clock tree 6's global routes (placement estimates, `scripts/ring_slack_report.tcl`) the ring macros' read side keeps at least 429.2 ps at SS and the write side at least 52.4 ps, so the ring macro offset comes down from 35 ps at FF to 20 ps, as far as write hold at FF (37.0 ps at 35 ps) allows without hold buffers on the ring inputs.
 - Hold misses by up to -43.5 ps at FF in route 1, and 935 pins are over the slew limit, without the repair after global routing. In route 3 the hold repair after the tree converges (+4.8 ps at FF, 4,562 hold buffers); after global routing it converged too (+2.7 ps at FF on global-route parasitics, 5,855 hold buffers in all). Setup after the stock global-route step was -138.9 ps at SS on the committed tree, on a path between two branches whose clocks lie 115 ps apart, through a placement buffer on a long net that the step had routed again on M2 and M3; the second repair on the final routes brought it to +40.0 ps (runs/route_3.rst). How much of that survives extraction is not known until a route finishes. About two thirds of the hold buffers sit on input ports, whose budget counts from a reference register that shares no clock path with them. With the `HB` delay cells free, route 3's tree needs 2,709 hold cells in place of 4,562, and half as many in the lowest 10 um of the core (clock tree 6); that tree has not been routed.
-- Port registers: 164 of 2,497 lie beyond 47.15 ps of their mean at SS in route 1. After route 3's tree, 53 at SS and none at FF, and 13 at SS (return input registers of channel 3) with the `HB` delay cells free (see runs/route_3.rst).
+- Port registers: 164 of 2,497 lie beyond 47.15 ps of their mean at SS in route 1. After route 3's tree, 53 at SS and none at FF, and 13 at SS (return input registers of channel 3) with the `HB` delay cells free (see runs/route_3.rst). Route 4's tree, on a new placement, left 22 at SS and 1 at FF, a skew of 127.2 ps at SS and two registers 97 um from their clock drivers (clock pin slew up to 97.8 ps at SS). The post-tree hook now moves such registers to the nearest leaf of their own tree, tried on route 4's tree but not yet in a built one.
 - The static IR drop at the workload's power is 6.04% on VDD and 5.86% on VSS in route 1, at the descriptor FIFO macros. The grid of routes 2 and 3 gave 2.86% in OpenROAD's own analysis on route 1's placement, close to the limit, and sign-off has not measured it.
-- The ring macro clocks lie 38.6 to 85.2 ps ahead of the register mean at SS after route 3's tree (21.4 to 46.3 ps at FF), against an allowed 25 to 80 ps at SS.
+- The ring macro clocks lay 38.6 to 85.2 ps ahead of the register mean at SS after route 3's tree (21.4 to 46.3 ps at FF). With the offset at 20 ps, route 4's lie 13.7 to 69.4 ps ahead at SS and 7.6 to 36.5 ps at FF, within the allowed 0 to 80 ps at SS.
 - The ECO stage (`flow/eco.tcl`, run by the fill step before fill cells) extracts the routed database, gives a clock gate whose enable misses setup its SLVT cell (the repair may not change clock gates), repairs slew, capacitance, setup and hold with margins of 10 ps, legalizes only the changed cells, routes their nets again and extracts once more; cells that only change threshold voltage keep their place and wires. The one setup miss of clock tree 6's global routes, -2.5 ps at return channel 3's gate enable, is such a case (runs/route_3.rst). It has run only on route 1's database, up to its incremental global route, which did not end on route 1's overflowed guides (runs/route_3.rst). It has not yet completed on any database. While repair runs, the nets that it changes carry no extracted parasitics (EST-0027), so its own end figures are optimistic until the second extraction.
 - The only hand-off set built so far comes from route 1's final database, whose pins predate the pin order file, because no later route has finished. The design is not signed off, and release 1.0 waits for a whole `make signoff` run.
 - The timing models of the hand-off set are up to 53 ps optimistic against flat timing, because a model keeps one table per arc and can't hold the early and late clocks of the OCV derates (runs/handoff_trial.rst). The integration notes ask for flat sign-off of the port paths.
