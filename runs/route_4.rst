@@ -12,12 +12,12 @@ detailed route.
 Placement
 ---------
 
-Synthesis gave the same netlist as route 3. Placement took 23 min 19 s to
-the resized database (``3_4``). Global routing's resource table shows the
+Synthesis gave the same netlist as route 3, and synthesis and placement to
+the resized database (``3_4``) took 23 min 19 s. Global routing's resource table shows the
 narrower stacks: M3 has 2,347,569 track units before derating against
 2,206,120 for route 3's grid (+6.4%), and M5 2,176,651 against 2,087,124.
-The routability-driven placement saw those resources and did not repeat
-route 3's placement. Setup at SS after resizing was -25.0 ps (TNS -83.8 ps)
+Placement did not repeat route 3's, which is expected because its
+routability mode reads those resources. Setup at SS after resizing was -25.0 ps (TNS -83.8 ps)
 against route 3's +5.8 ps.
 
 Clock tree
@@ -67,9 +67,10 @@ had hung 97 um from their drivers: return channel 3's input register
 ``data[218]`` straight on an upper net of its gate's tree (97.8 ps at SS) and
 a control register on a leaf whose other sinks lie 90 um away (78.8 ps).
 The post-tree hook now moves every register more than 40 um from its driver
-to the nearest leaf of its own tree (commit ``4325b56``). On this
-``4_cts.odb`` that moved seven registers, and the slowest of the nine far
-clock pins came down to 50.9 ps at SS. Route 4 itself was built before that
+to the nearest leaf of its own tree that is at least 20 um nearer (commit
+``4325b56``). Run on this ``4_cts.odb`` by a script of the run, the step
+moved seven of the nine such registers, and the two that stayed had the
+slowest clock pin slew left among them, 50.9 ps at SS. Route 4 itself was built before that
 step.
 
 Global route
@@ -120,9 +121,10 @@ routing reached 0 overflow after 10 extra iterations (11 min 49 s,
 
 The hold miss at FF is one endpoint, port 3's descriptor input register
 ``g_issue[3].u_desc_fifo.in_valid``. Both hold repairs stopped on it with
-RSZ-0064 and left it at -10.2 ps. The repairs after global routing keep a
-setup margin of 40 ps, which bounds the delay that hold repair may add. The
-ECO stage repairs with margins of 10 ps.
+RSZ-0064 and left it at -10.2 ps. The likely bound is the setup margin of
+40 ps that the repairs after global routing keep, which limits the delay
+that hold repair may add; the path itself was not read. The ECO stage
+repairs with margins of 10 ps.
 
 The ring macro slacks on the same database, with wires estimated from the
 global routes (``scripts/ring_slack_report.tcl`` run by a script of the run
@@ -190,7 +192,7 @@ The narrower stacks took two thirds of the M3 shorts and spacing
 violations away, and iteration 1 ended 27% below clock tree 6's. The
 end-of-line keep-out rules on M2 and M4 (2,982 and 2,184) and the M2 and M4
 shorts are now most of what is left. Each iteration still took about an hour with
-the whole core in play, so at this pace a finished route does not fit in a
+the whole core in play, so at this pace a finished route needs most of a
 session, and the demand on M2 to M4 is the next thing to lower.
 
 The router's checker (``drt::check_drc_cmd``) on the same strip as for
