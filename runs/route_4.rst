@@ -121,10 +121,17 @@ routing reached 0 overflow after 10 extra iterations (11 min 49 s,
 
 The hold miss at FF is one endpoint, port 3's descriptor input register
 ``g_issue[3].u_desc_fifo.in_valid``. Both hold repairs stopped on it with
-RSZ-0064 and left it at -10.2 ps. The likely bound is the setup margin of
-40 ps that the repairs after global routing keep, which limits the delay
-that hold repair may add; the path itself was not read. The ECO stage
-repairs with margins of 10 ps.
+RSZ-0064 and left it at -10.2 ps. Read on the same database at FF, the
+path runs from ``desc3_valid`` through one hold buffer (``HB4xp67``,
+47.4 ps), the input buffer and an ``AND3x1`` to the register, 84.9 ps after
+the port's reference clock (300.3 ps). The register's own clock arrives at
+381.7 ps, 81 ps after that reference and 44 ps after the mean register
+clock at FF (337.4 ps), through the control column's spine, whose second
+buffer drives 46 leaves with a 61.5 ps slew. Its setup slack at SS is
+118.0 ps, so the setup margin of 40 ps did not stop the repair, and why
+hold repair added no second buffer was not found. The cause of the miss is
+the spine's lateness at FF, which the branch balance, aimed at SS, does not
+see.
 
 The ring macro slacks on the same database, with wires estimated from the
 global routes (``scripts/ring_slack_report.tcl`` run by a script of the run
