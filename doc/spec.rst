@@ -1223,10 +1223,12 @@ The distribution is built in five steps after placement.
    that net's driver is at least 20 um nearer. The tree builder left two
    registers of route 4 97 um from their drivers, with clock pin slews of
    78.8 and 97.8 ps at SS.
-4. The free leaves of the control column are hung on four spine buffers,
-   one for each quarter of the column height, fed from one root buffer. The
+4. The free leaves of the control column are hung on spine buffers of at
+   most 12 leaves each, grouped by height and fed from one root buffer. The
    H-tree divides the block by geometry and served the column's 1,800
-   registers from buffers 80 um east of it, 44 to 85 ps late.
+   registers from buffers 80 um east of it, 44 to 85 ps late. With one spine
+   buffer for each quarter of the column height, one of them drove 46 leaves
+   at 61.5 ps of slew in route 4.
 5. Every clock gate, every leaf buffer that clocks port registers, and the
    spine are branches. Each branch is moved, through a ``BUFx12`` of its own, to the tree
    net that brings the mean of its registers to its aim at SS. The aim is the

@@ -42,10 +42,10 @@ export GENERATE_ARTIFACTS_ON_FAILURE = 0
 
 # Detailed route and fill
 # Routing runs to the router's own end, so that the ECO stage starts from a
-# finished route. Route 3 took 65 and 80 minutes for its first two iterations
-# at 8 threads (77,621 and then 24,855 violations) with a peak of 45 GB, so
-# the step needs the machine to itself. Antennas are repaired after global
-# routing.
+# finished route. Route 4 took 48 and 61 minutes for its first two iterations
+# at 10 threads (63,672 and then 16,236 violations). Its workers peaked at
+# 40.7 GB even with the allocator that make route sets, so nothing large can
+# run beside the step. Antennas are repaired after global routing.
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 # The router saves its database after each iteration (flow/route_detail_hook.tcl),
 # and flow/route_resume.tcl goes on from the last one.

@@ -129,8 +129,12 @@ foreach entry $tree {
 # registers in a 40 um strip at the west edge, hung on level-6 buffers at
 # x = 80 um with 92 um of wire to each leaf, and its leaves came 44 to 85 ps
 # late. No earlier tree net lies within reach of them. The free leaves in the
-# column are therefore hung on a spine buffer for each quarter of the column
-# height, fed from one root buffer, and the spine is balanced as one branch.
+# column are therefore hung on spine buffers fed from one root buffer, and
+# the spine is balanced as one branch. A spine buffer takes at most 12
+# leaves, taken in order of height. With one buffer for each quarter of the
+# column, route 4's second buffer drove 46 leaves at 61.5 ps of slew, and a
+# descriptor input register below it came 44 ps after the mean register
+# clock at FF.
 set column_x1 [expr { [[$block getCoreArea] xMin] + round(45 * $::dbu) }]
 set spine_registers {}
 set spine_leaves {}
@@ -139,7 +143,7 @@ foreach leaf $leaves {
   lassign $leaf inst net registers
   lassign [[$inst findITerm Y] getAvgXY] - x y
   if { $x < $column_x1 } {
-    lappend spine_leaves $leaf
+    lappend spine_leaves [list $y $leaf]
     lappend spine_registers {*}$registers
   } else {
     lappend free_leaves $leaf
@@ -153,43 +157,34 @@ if { [llength $spine_leaves] } {
   set root_net [odb::dbNet_create $block spine_clk_root]
   $root_net setSigType CLOCK
   [$root findITerm Y] connect $root_net
-  [$root findITerm A] connect [[[lindex $spine_leaves 0 0] findITerm A] getNet]
-  set core_height [expr { [[$block getCoreArea] dy] }]
-  set core_y0 [[$block getCoreArea] yMin]
+  [$root findITerm A] connect [[[lindex $spine_leaves 0 1 0] findITerm A] getNet]
+  set spine_leaves [lmap entry [lsort -integer -index 0 $spine_leaves] { lindex $entry 1 }]
+  set count [llength $spine_leaves]
+  set groups [expr { ($count + 11) / 12 }]
   set sum_x 0
   set sum_y 0
-  set bands 0
-  for { set band 0 } { $band < 4 } { incr band } {
-    set band_leaves {}
-    foreach leaf $spine_leaves {
-      lassign [[[lindex $leaf 0] findITerm Y] getAvgXY] - x y
-      if { min(3, int(($y - $core_y0) * 4 / $core_height)) == $band } {
-        lappend band_leaves $leaf
-      }
-    }
-    if { ![llength $band_leaves] } {
-      continue
-    }
-    set band_x 0
-    set band_y 0
-    foreach leaf $band_leaves {
+  for { set group 0 } { $group < $groups } { incr group } {
+    set group_leaves [lrange $spine_leaves [expr { $group * $count / $groups }] \
+      [expr { ($group + 1) * $count / $groups - 1 }]]
+    set group_x 0
+    set group_y 0
+    foreach leaf $group_leaves {
       lassign [[lindex $leaf 0] getLocation] x y
-      incr band_x $x
-      incr band_y $y
+      incr group_x $x
+      incr group_y $y
     }
-    set band_x [expr { $band_x / [llength $band_leaves] }]
-    set band_y [expr { $band_y / [llength $band_leaves] }]
-    set spine [odb::dbInst_create $block $spine_master spine_clkbuf_$band]
-    set spine_net [odb::dbNet_create $block spine_clk_$band]
+    set group_x [expr { $group_x / [llength $group_leaves] }]
+    set group_y [expr { $group_y / [llength $group_leaves] }]
+    set spine [odb::dbInst_create $block $spine_master spine_clkbuf_$group]
+    set spine_net [odb::dbNet_create $block spine_clk_$group]
     $spine_net setSigType CLOCK
     [$spine findITerm Y] connect $spine_net
     [$spine findITerm A] connect $root_net
-    $spine setLocation $band_x $band_y
+    $spine setLocation $group_x $group_y
     $spine setPlacementStatus PLACED
-    incr sum_x $band_x
-    incr sum_y $band_y
-    incr bands
-    foreach leaf $band_leaves {
+    incr sum_x $group_x
+    incr sum_y $group_y
+    foreach leaf $group_leaves {
       lassign $leaf inst net registers
       set input [$inst findITerm A]
       lappend left_nets [$input getNet]
@@ -197,9 +192,9 @@ if { [llength $spine_leaves] } {
       $input connect $spine_net
       lappend spine_outputs [$net getName]
     }
-    puts "clock_balance: spine buffer $band drives [llength $band_leaves] column leaves"
+    puts "clock_balance: spine buffer $group drives [llength $group_leaves] column leaves"
   }
-  $root setLocation [expr { $sum_x / $bands }] [expr { $sum_y / $bands }]
+  $root setLocation [expr { $sum_x / $groups }] [expr { $sum_y / $groups }]
   $root setPlacementStatus PLACED
   estimate_parasitics -placement
   lassign [port_sides $spine_registers $port_registers] inputs outputs

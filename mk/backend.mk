@@ -20,13 +20,23 @@ ORFS_BACKEND = $(ORFS) DONT_USE_CELLS='$(BACKEND_DONT_USE)'
 cts: place
 	$(ORFS_BACKEND) cts
 
+# Route with the jemalloc allocator
+# With glibc's allocator the detailed router kept what its workers had freed.
+# Route 4 held 40.2 GB after its first iteration at 10 threads and peaked at
+# 45.7 GB of the machine's 47 GB. With jemalloc the same iteration ended
+# holding 4.6 GB, so only the workers' own peaks remain.
+JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_ALLOCATOR = test -f $(JEMALLOC) || { echo "route: FAIL: $(JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
+
 route: cts
-	$(ORFS_BACKEND) route
+	@$(ROUTE_ALLOCATOR)
+	LD_PRELOAD=$(JEMALLOC) $(ORFS_BACKEND) route
 
 # Go on with a detailed route that ended before the router did, from the last
 # database that the router saved (flow/route_resume.tcl). Then make route.
 route-resume: kit
-	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
+	@$(ROUTE_ALLOCATOR)
+	LD_PRELOAD=$(JEMALLOC) $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
 
 final: route
 	$(ORFS_BACKEND) finish

@@ -213,6 +213,33 @@ registers and 793 of the hold cells in x = 200 to 300 um) and 847 between
 y = 110 and 130 um (the north band, with the word-position registers), and
 only 554 over the macro stacks between them.
 
+Detailed route with the jemalloc allocator
+------------------------------------------
+
+The same step on the same ``5_1_grt.odb`` at 10 threads, started again with
+``LD_PRELOAD`` naming the jemalloc library of the Debian package
+``libjemalloc2``. The router repeated its counts exactly and its memory
+changed as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - glibc allocator
+     - jemalloc
+   * - 0
+     - 63,672 violations, 46 min, 40.2 GB held after it, peak 42.9 GB
+     - 63,672 violations, 48 min, 4.6 GB held after it, peak 40.1 GB
+   * - 1
+     - 16,236, 59 min, 41.8 GB held, peak 45.7 GB
+     - 16,236, 61 min, 4.9 GB held, peak 40.7 GB
+
+With glibc's allocator the router kept the memory that its workers had
+freed. With jemalloc the memory in use rose and fell with each batch of
+workers (from about 7 to 32 GB at one-minute samples of ``free``), so the
+peak is the workers' own. ``make route`` now runs with the library
+preloaded and stops when it is missing.
+
 Global-route trials of the layer reserve
 ----------------------------------------
 
@@ -240,3 +267,74 @@ taking over two minutes each, so their final overflow was not read. The
 trials suggest that the wiring on M2 and M3 in the dense bands is mostly
 local and cannot move up, so the demand there has to come down at placement
 (the south band's cell density and its hold cells) instead.
+
+Clock tree 7
+------------
+
+Route 4's placement (``3_place.odb``) with the committed tree scripts of
+this record's end: the far-register step of commit ``4325b56`` and the
+control column's spine split into buffers of at most 12 leaves in place of
+one for each quarter of the column height. It ran in a build of its own at
+4 threads beside route 4's detailed route (``make cts``, 25 min 12 s, then
+the flow's global-route step, 75 min).
+
+The far-register step moved seven registers, among them the two that had
+hung 97 um from their drivers, and left two retire registers of port 3 at
+64.8 and 48.4 um. The spine came out as twelve buffers of 11 or 12 leaves
+each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route 4
+     - Clock tree 7
+   * - clock pin slew at SS, max (``4_cts_clock.rpt``)
+     - 97.5 ps
+     - 49.0 ps
+   * - clock pin slew at FF, max
+     - 82.6 ps
+     - 39.4 ps
+   * - skew at SS, FF
+     - 127.2, 89.0 ps
+     - 127.2, 89.0 ps
+   * - port registers beyond 47.15 ps at SS, FF
+     - 22, 1
+     - 20, 1
+   * - hold buffers after the tree
+     - 3,504
+     - 3,593
+   * - global route overflow
+     - 0 after 10 extra iterations
+     - 0 after 13 extra iterations
+   * - after the second repair: setup at SS
+     - +24.8 ps
+     - +40.1 ps
+   * - after the second repair: hold at SS, FF
+     - +15.3, -10.2 ps
+     - +12.4, +7.0 ps
+   * - cells named ``hold`` in ``5_1_grt.odb``
+     - 4,535
+     - 4,428
+   * - of them in the lowest 10 um at x = 200 to 300 um
+     - 793
+     - 627
+
+The clock pins that the tree builder had left far from their drivers are
+gone, and the global route ends with no negative slack at either corner.
+The skew did not change, because its late end is not in the column. The
+latest registers at SS hang on level-6 buffers of the register tree that
+stand in port 2's channel at y = 80 to 92 um, while their leaves sit in the
+south band at y = 10 to 46 um, and those leaves are 74 to 117 ps late at
+SS. They clock no port register, so the branch balance does not move them.
+
+Port 3's descriptor input register ``in_valid`` still misses hold at FF on
+the tree's own placement estimates, by 28.4 ps, and hold repair at global
+routing left 7.0 ps where it aims at 10 ps (RSZ-0064). Read on
+``4_cts.odb`` (a script of the run, placement parasitics), its clock
+arrives at 431.5 ps at FF through the spine root, a spine buffer and a
+leaf, against the port's reference of 333.4 ps, while at SS the same
+register is 16 ps ahead of the mean. The spine root taps a net of the macro
+tree that reaches it through 92 ps of mostly wire delay at FF. Wire delay
+does not shrink at FF as cell delay does, so a branch balanced at SS alone
+on such a net comes late at FF.
