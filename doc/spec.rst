@@ -1231,18 +1231,22 @@ The distribution is built in five steps after placement.
    at 61.5 ps of slew in route 4.
 5. Every clock gate, every leaf buffer that clocks port registers, and the
    spine are branches. Each branch is moved, through a ``BUFx12`` of its own, to the tree
-   net that brings the mean of its registers to its aim at SS. The aim is the
+   net that brings the mean of its registers nearest its aim. The aim is the
    mean register clock, 30 ps ahead of it for branches that clock mostly
-   input port registers and 10 ps after it for output port registers. A
-   gate or the spine aims that way only if port registers are at least half
-   of its registers.
+   input port registers and 10 ps after it for output port registers, at SS.
+   A gate or the spine aims that way only if port registers are at least
+   half of its registers. The error of a branch is the mean of its error at
+   SS and its error at FF scaled to SS by the ratio of the mean register
+   clocks, because wire delay does not shrink at FF as cell delay does.
 
 Step 5 exists because the tree builder balances the gates' trees against the
 free tree only roughly. After route 2's tree the registers below one gate
 arrived within 10 ps of each other, but the gates' means lay from 60 ps early
 to 83 ps late, and the descriptor input registers at the west end came up to
 71 ps late. Such a spread costs hold buffers on every path between two
-branches and breaks the port window.
+branches and breaks the port window. Balanced at SS alone, the branches of
+route 4's placement needed 3,593 hold buffers after the tree (clock tree 7),
+and with the error taken at both corners 2,902 (clock tree 8).
 
 Budget
 ~~~~~~

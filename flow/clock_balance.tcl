@@ -7,7 +7,7 @@
 # The free register tree has its own spread, and the descriptor input
 # registers at the west end arrived up to 71 ps late. Every gate, and every
 # leaf buffer that clocks port registers, is therefore hung on the register
-# tree net that brings its registers to their aim, within 8 ps at SS.
+# tree net that brings its registers to their aim, within 8 ps.
 # Port branches aim 30 ps early when they clock more input than output port
 # registers, since a port shares no clock path with its registers and its
 # hold budget of 0 then leaves them about 30 ps of OCV to cover at FF, and
@@ -77,10 +77,40 @@ proc port_sides { iterms port_registers } {
   return [list $inputs $outputs]
 }
 
-# Find the branches on the core clock tree and their error at SS
+# Find the branches on the core clock tree and their error
 # A branch is a clock gate, or a leaf buffer of the free tree whose
 # registers include a port register.
-set register_mean_slow [mean_arrival $register_pins slow max]
+set ::register_mean_slow [mean_arrival $register_pins slow max]
+set ::register_mean_fast [mean_arrival $register_pins fast max]
+set ::corner_ratio [expr { $::register_mean_slow / $::register_mean_fast }]
+
+# Error of a branch against its aim, in ps at SS
+# The error is the mean of the SS error and the FF error scaled to SS by the
+# ratio of the mean register clocks. Aimed at SS alone, route 4's spine hung
+# on a tree net behind a long wire, whose delay does not shrink at FF as cell
+# delay does, and a descriptor input register below it came 44 ps after the
+# mean at FF.
+proc branch_error { pins target } {
+  set slow [mean_arrival $pins slow max]
+  set fast [mean_arrival $pins fast max]
+  if { $slow == "" || $fast == "" } {
+    return ""
+  }
+  set slow_error [expr { $slow - $::register_mean_slow - $target }]
+  set fast_error [expr { ($fast - $::register_mean_fast) * $::corner_ratio - $target }]
+  return [expr { ($slow_error + $fast_error) / 2 }]
+}
+
+# Offsets of a branch from the mean register clock at SS and FF, for the log
+proc branch_offsets { pins } {
+  set slow [mean_arrival $pins slow max]
+  set fast [mean_arrival $pins fast max]
+  if { $slow == "" || $fast == "" } {
+    return ""
+  }
+  return [format "%+.1f ps at SS and %+.1f ps at FF" [expr { $slow - $::register_mean_slow }] \
+    [expr { $fast - $::register_mean_fast }]]
+}
 set tree [tree_nets [$block findNet [lindex $::macro_clock_pins 0 2]]]
 set slow_arrivals {}
 foreach entry $tree {
@@ -213,20 +243,19 @@ set branch_state {}
 foreach branch $branches {
   lassign $branch input_pin output registers inputs outputs share
   set clock_pins [lmap iterm $registers { pin_name $iterm }]
-  set mean [mean_arrival $clock_pins slow max]
-  if { $mean == "" } {
-    continue
-  }
   if { $inputs + $outputs == 0 || $inputs + $outputs < $share * [llength $registers] } {
     set target 0
   } else {
     set target [expr { $inputs >= $outputs ? -30 : 10 }]
   }
-  set error [expr { $mean - $register_mean_slow - $target }]
+  set error [branch_error $clock_pins $target]
+  if { $error == "" } {
+    continue
+  }
   set inst [$input_pin getInst]
   set original [$input_pin getNet]
   puts "clock_balance: [$inst getName] clocks [llength $registers] registers ($inputs input,\
-    $outputs output), [format %+.1f [expr { $mean - $register_mean_slow }]] ps from the mean at SS"
+    $outputs output), [branch_offsets $clock_pins] from the mean"
   dict set branch_state [$inst getId] [dict create inst $inst pin $input_pin pins $clock_pins \
     target $target error $error start_error $error original $original best $original \
     best_error [expr { abs($error) }] \
@@ -305,11 +334,10 @@ for { set round 0 } { $round < 4 } { incr round } {
   estimate_parasitics -placement
   set worst 0.0
   dict for {id state} $branch_state {
-    set mean [mean_arrival [dict get $state pins] slow max]
-    if { $mean == "" } {
+    set error [branch_error [dict get $state pins] [dict get $state target]]
+    if { $error == "" } {
       continue
     }
-    set error [expr { $mean - $register_mean_slow - [dict get $state target] }]
     dict set state error $error
     if { abs($error) < [dict get $state best_error] } {
       if { [dict exists $state buffer] } {
@@ -359,9 +387,8 @@ dict for {id state} $branch_state {
   if { ![dict exists $state buffer] } {
     continue
   }
-  set mean [mean_arrival [dict get $state pins] slow max]
-  set start_error [dict get $state start_error]
-  if { $mean == "" || abs($mean - $register_mean_slow - [dict get $state target]) <= abs($start_error) } {
+  set error [branch_error [dict get $state pins] [dict get $state target]]
+  if { $error == "" || abs($error) <= abs([dict get $state start_error]) } {
     continue
   }
   set buffer [dict get $state buffer]
@@ -381,10 +408,10 @@ if { $returned } {
   estimate_parasitics -placement
 }
 dict for {id state} $branch_state {
-  set mean [mean_arrival [dict get $state pins] slow max]
-  if { $mean != "" } {
+  set offsets [branch_offsets [dict get $state pins]]
+  if { $offsets != "" } {
     puts "clock_balance: [[dict get $state inst] getName] on [[dict get $state best] getName], registers\
-      [format %+.1f [expr { $mean - $register_mean_slow }]] ps from the mean at SS"
+      $offsets from the mean"
   }
 }
 

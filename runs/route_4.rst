@@ -338,3 +338,42 @@ register is 16 ps ahead of the mean. The spine root taps a net of the macro
 tree that reaches it through 92 ps of mostly wire delay at FF. Wire delay
 does not shrink at FF as cell delay does, so a branch balanced at SS alone
 on such a net comes late at FF.
+
+Clock tree 8
+------------
+
+Clock tree 7's scripts with the branch balance aimed at both corners: the
+error of a branch is the mean of its error at SS and its error at FF scaled
+to SS by the ratio of the mean register clocks (``flow/clock_balance.tcl``).
+Route 4's placement again, in a build of its own at 4 threads (``make cts``,
+21 min 53 s).
+
+.. code-block:: text
+
+   clock_balance: spine_clkbuf_root clocks 1874 registers (252 input, 34 output), +95.1 ps at SS and +56.9 ps at FF from the mean
+   clock_balance: spine_clkbuf_root on clknet_leaf_2_clk, registers -4.4 ps at SS and +7.4 ps at FF from the mean
+   post_cts: slow setup WNS -1.5 ps, TNS -1.5 ps, hold WNS 10.3 ps
+   post_cts: fast setup WNS 205.4 ps, TNS 0.0 ps, hold WNS 6.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``4_cts_clock.rpt``)
+     - Clock tree 7
+     - Clock tree 8
+   * - hold buffers after the tree
+     - 3,593
+     - 2,902
+   * - skew at SS, FF
+     - 127.2, 89.0 ps
+     - 129.3, 90.2 ps
+   * - port registers beyond 47.15 ps at SS, FF
+     - 20, 1
+     - 20, 1
+   * - ring macros ahead of the registers at FF
+     - mean 21.4 ps (8.4 to 37.0)
+     - mean 21.3 ps (9.1 to 37.3)
+
+Over the 90 branches the largest error left was 60.1 ps at SS and 34.5 ps at
+FF. Hold repair needed 19% fewer buffers than after clock tree 7's tree,
+with the skew and the port window as before.
