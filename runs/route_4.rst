@@ -374,6 +374,6 @@ Route 4's placement again, in a build of its own at 4 threads (``make cts``,
      - mean 21.4 ps (8.4 to 37.0)
      - mean 21.3 ps (9.1 to 37.3)
 
-Over the 90 branches the largest error left was 60.1 ps at SS and 34.5 ps at
-FF. Hold repair needed 19% fewer buffers than after clock tree 7's tree,
+Over the 90 branches the largest offset from the mean register clock left
+was 60.1 ps at SS and 34.5 ps at FF, aims included. Hold repair needed 19% fewer buffers than after clock tree 7's tree,
 with the skew and the port window as before.
