@@ -951,6 +951,19 @@ register placed there takes its 256 read-data bits sideways across the east
 macro column on M6, the only free horizontal layer over the stack. The first
 global route, on the earlier outline, overflowed in exactly those columns.
 
+The bands below and above the stack hold at most 70% of their sites in
+global placement. Left to itself, the placer drew the return input
+registers, the arrival bits of all four ports and their tag decode to the
+middle of the south band, 47 to 66% of the area in 20 by 10 um bins, and
+the word-position registers to the north end of each channel, up to 78%,
+while each band as a whole held about 25%. Two thirds of route 4's detailed
+routing violations lay in those spots. The limit is a partial placement
+blockage over each band. Global placement fills 30% of its sites with dummy
+cells, so at a target density of about 0.63 a band bin takes at most 44% of
+cells. The blockages are lifted before detailed placement. On route 4's
+netlist the limit brought the densest band bins to 47% and the worst setup
+slack after resizing from -25.0 to +22.4 ps (route 5).
+
 Macro orientation
 -----------------
 

@@ -1,14 +1,15 @@
 # Detailed placement set-up
 
-# Lift the blockages under the cell tables
-# They kept the retire logic out of those columns through global placement
-# and resizing. Resizing still drops repeaters on long nets across a column,
-# and the detailed placer can't move them the 20 um or more to a free row,
-# so the few repeaters are legalized in the column itself.
+# Lift the placement blockages
+# The blockages under the cell tables kept the retire logic out of those
+# columns through global placement and resizing. Resizing still drops
+# repeaters on long nets across a column, and the detailed placer can't move
+# them the 20 um or more to a free row, so the few repeaters are legalized in
+# the column itself. The band limits act on global placement only.
 set block [ord::get_db_block]
 set lifted 0
 foreach blockage [$block getBlockages] {
-  if { ![$blockage isSoft] && [$blockage getMaxDensity] == 0 } {
+  if { ![$blockage isSoft] } {
     odb::dbBlockage_destroy $blockage
     incr lifted
   }

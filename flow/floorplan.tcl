@@ -127,6 +127,20 @@ for {set port 0} {$port < 4} {incr port} {
   puts "floorplan: no cells in x [format %.2f $column_x0] to [format %.2f $column_x1] over the stack"
 }
 
+# Hold the bands below and above the stack to 70% of their sites
+# Route 4's detailed route left two thirds of its violations in the bands:
+# the return input registers with the arrival bits of all four ports and
+# their tag decode at the middle of the south band (47 to 66% of the area in
+# 20 by 10 um bins), and the word-position registers at the north end of each
+# channel (up to 78%), while each band as a whole held about 25%. Global
+# placement fills 30% of the sites of such a blockage with dummy cells, so
+# at its target density of about 0.63 the bands take at most 44% of cells.
+set band_density 70
+foreach {y0 y1} [list $core_y0 $stack_y0 $stack_y1 $core_y1] {
+  create_blockage -region [list $core_x0 $y0 $core_x1 $y1] -max_density $band_density
+  puts "floorplan: cells at most $band_density% of the sites in y [format %.2f $y0] to [format %.2f $y1]"
+}
+
 # Place every pin from the pin order file
 # The hand-off set carries the same file, so the layout and the integration
 # views agree by construction. scripts/pin_order.py writes it.
