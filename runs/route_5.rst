@@ -1,0 +1,120 @@
+Route 5
+=======
+
+The fifth pass of the frozen RTL (``21d97cc``), from the floorplan, with the
+bands below and above the macro stack held to 70% of their sites in global
+placement (commit ``1d38a27``) and the clock tree scripts of clock tree 8
+(spine buffers of at most 12 leaves, far registers moved, branches balanced
+on the mean of their SS and FF errors). Two thirds of route 4's detailed
+routing violations had lain in the middle of the south band and above the
+channels in the north band, where the placer had packed cells to 47 to 78%
+of the area while each band as a whole held about 25%. The pass ran in a
+build of its own at 4 threads, beside route 4's detailed route, from route
+4's synthesized netlist.
+
+Placement
+---------
+
+The floorplan gives each band a partial placement blockage at 70%, and the
+detailed placement hook lifts them with the cell-table columns:
+
+.. code-block:: text
+
+   floorplan: cells at most 70% of the sites in y 1.08 to 19.35
+   floorplan: cells at most 70% of the sites in y 112.95 to 131.22
+   [INFO GPL-0009] Dummy instances:                415620
+   detail_place_hook: 6 placement blockages lifted
+
+Global placement fills the blocked sites with one dummy instance per run of
+free sites, 415,620 in place of route 4's 7,248, and took 16 min 37 s
+against 15 min 35 s. Cell area in 20 by 10 um bins of ``3_5_place_dp.odb``
+(a script of the run, percent of the bin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Route 4, densest bin
+     - Route 5, densest bin
+   * - south, x = 200 to 280 um
+     - 66
+     - 40
+   * - north, x = 220 to 280 um (port 1's channel)
+     - 78
+     - 45
+   * - north, x = 340 to 400 um (port 2's channel)
+     - 71
+     - 46
+   * - whole bands
+     - 78
+     - 47
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route 4
+     - Route 5
+   * - setup at SS after global placement (``3_3``)
+     - -118.0 ps (TNS -208.3 ps)
+     - +22.4 ps (TNS 0)
+   * - setup at SS after resizing (``3_4``)
+     - -25.0 ps (TNS -83.8 ps)
+     - +22.4 ps (TNS 0)
+   * - half-perimeter wire length at the end of global placement
+     - 1.358e9 dbu
+     - 1.413e9 dbu (+4%)
+
+The bands came out at 47% at most, as the limit intends, and setup at
+placement improved by 47 ps over route 4 (route 3: +5.8 ps).
+
+Clock tree
+----------
+
+``make cts`` (17 min 50 s at 4 threads), the scripts of clock tree 8.
+
+.. code-block:: text
+
+   clock_balance: spine_clkbuf_root on clknet_leaf_2_clk, registers -7.9 ps at SS and +10.8 ps at FF from the mean
+   post_cts: slow setup WNS -11.2 ps, TNS -11.5 ps, hold WNS 9.9 ps
+   post_cts: fast setup WNS 192.0 ps, TNS 0.0 ps, hold WNS 2.1 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``4_cts_clock.rpt``)
+     - Route 4
+     - Clock tree 8 (route 4's placement)
+     - Route 5
+   * - mean register clock at SS
+     - 582.6 ps
+     - 583.8 ps
+     - 548.3 ps
+   * - skew at SS
+     - 127.2 ps
+     - 129.3 ps
+     - 139.4 ps
+   * - clock pin slew at SS, max
+     - 97.5 ps
+     - 49.0 ps
+     - 36.7 ps
+   * - port registers beyond 47.15 ps at SS, FF
+     - 22, 1
+     - 20, 1
+     - 0, 0
+   * - ring macros ahead of the registers at FF
+     - mean 20.8 ps (7.6 to 36.5)
+     - mean 21.3 ps (9.1 to 37.3)
+     - mean 25.3 ps (13.2 to 39.1)
+   * - hold buffers after the tree
+     - 3,504
+     - 2,902
+     - 2,680
+
+Every port register lies within the sign-off window at both corners, for
+the first time since route 1 (164 beyond it at SS). Hold repair after the
+tree needed 2,680 buffers, 28% of route 2's 9,737 and the fewest of any
+tree of the frozen RTL whose hold repair reached its margin (clock tree 6:
+2,709). Setup at SS ended at -11.2 ps after the repair, which is
+bounded after the tree so that hold repair is reached. The global-route
+step repairs setup again with a 40 ps margin.
