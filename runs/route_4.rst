@@ -377,3 +377,34 @@ Route 4's placement again, in a build of its own at 4 threads (``make cts``,
 Over the 90 branches the largest offset from the mean register clock left
 was 60.1 ps at SS and 34.5 ps at FF, aims included. Hold repair needed 19% fewer buffers than after clock tree 7's tree,
 with the skew and the port window as before.
+
+The flow's global-route step then ran on it (4 threads, 67 min 52 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (global-route parasitics)
+     - Clock tree 7
+     - Clock tree 8
+   * - overflow
+     - 0 after 13 extra iterations
+     - 0 after 13 extra iterations
+   * - after the second repair: setup at SS
+     - +40.1 ps
+     - +34.1 ps
+   * - after the second repair: hold at SS, FF
+     - +12.4, +7.0 ps
+     - +10.2, -4.8 ps
+   * - slew violations left
+     - 0
+     - 2
+   * - cells named ``hold`` in ``5_1_grt.odb``
+     - 4,428
+     - 3,915
+
+The hold miss at FF is a write-progress input register,
+``u_link_port.progress_count[17]`` (-4.75 ps, and ``[16]`` at -1.29 ps),
+where both hold repairs stopped with RSZ-0064. Clock tree 7's repair had
+stalled on the same register at -8.5 ps before it ended at +7.0 ps. Why
+the repair stops on input port paths whose setup has hundreds of ps to
+spare, here and on the descriptor input register of route 4, was not found.
