@@ -118,3 +118,73 @@ tree of the frozen RTL whose hold repair reached its margin (clock tree 6:
 2,709). Setup at SS ended at -11.2 ps after the repair, which is
 bounded after the tree so that hold repair is reached. The global-route
 step repairs setup again with a 40 ps margin.
+
+Global route
+------------
+
+The flow's global-route step with its repairs and the second repair
+(``do-5_1_grt``, 4 threads, 54 min 34 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (global-route parasitics)
+     - Route 4
+     - Route 5
+   * - overflow
+     - 0 after 10 extra iterations
+     - 0 after 14 extra iterations
+   * - wire length
+     - 2,011,997 um
+     - 2,057,928 um
+   * - usage of M2, M3, M4, M6
+     - 38.4, 37.1, 40.7, 40.8%
+     - 37.2, 37.7, 41.3, 42.5%
+   * - setup endpoints before the repair at a 40 ps margin
+     - 1,498
+     - 808
+   * - hold endpoints before the stock hold repair
+     - 983
+     - 323
+   * - after the stock step: setup at SS, hold at SS and FF
+     - -30.3, +15.3, -10.2 ps
+     - +3.9, +18.5, -0.3 ps
+   * - after the second repair: setup at SS
+     - +24.8 ps
+     - +40.0 ps
+   * - after the second repair: hold at SS, FF
+     - +15.3, -10.2 ps (RSZ-0064)
+     - +18.5, +10.0 ps
+   * - slew violations left
+     - 0
+     - 12
+   * - cells named ``hold`` in ``5_1_grt.odb``
+     - 4,535
+     - 2,945
+   * - of them in the lowest 10 um at x = 200 to 300 um
+     - 793
+     - 369
+   * - of them at y = 120 to 130 um, x = 200 to 300 um
+     - 640
+     - 60
+
+Hold repair reached its 10 ps margin at both corners without a stall, and
+setup its 40 ps margin. The second repair left 12 pins over the slew limit
+on the final global routes, which the ECO stage repairs on extracted
+parasitics. The bands kept their lower cell count through the repairs: the
+100 by 10 um strip at the south edge under the return pins holds 2,963
+cells against route 4's 4,037.
+
+The ring macro slacks on the same database, wires estimated from the global
+routes (``scripts/ring_slack_report.tcl`` run by a script of the run):
+
+.. code-block:: text
+
+   worst write setup 41.2 ps, worst read setup 570.4 ps
+   write setup at SS  41.2 to 117.1 ps over the 16 macros
+   read setup at SS  570.4 to 697.0 ps
+   write hold at FF   19.7 to 126.7 ps
+   read hold at FF    94.2 to 142.8 ps
+
+Write hold at FF rose from 11.1 ps (route 4) to 19.7 ps with the ring
+macros 25.3 ps ahead at FF on average.
