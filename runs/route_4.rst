@@ -218,8 +218,8 @@ Detailed route with the jemalloc allocator
 
 The same step on the same ``5_1_grt.odb`` at 10 threads, started again with
 ``LD_PRELOAD`` naming the jemalloc library of the Debian package
-``libjemalloc2``. The router repeated its counts exactly and its memory
-changed as follows:
+``libjemalloc2``. The router repeated the first run's counts exactly, and
+its memory changed as follows:
 
 .. list-table::
    :header-rows: 1
@@ -239,6 +239,74 @@ freed. With jemalloc the memory in use rose and fell with each batch of
 workers (from about 7 to 32 GB at one-minute samples of ``free``), so the
 peak is the workers' own. ``make route`` now runs with the library
 preloaded and stops when it is missing.
+
+The route then went on past the point where the earlier runs had been
+stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Time
+   * - 2
+     - 14,114
+     - 41 min
+   * - 3
+     - 3,024
+     - 21 min
+   * - 4
+     - 1,657
+     - 9 min
+   * - 5
+     - 1,136
+     - 6 min
+   * - 6
+     - 892
+     - 5 min
+   * - 7
+     - 678
+     - 6 min
+   * - 8
+     - 560
+     - 8 min
+   * - 9
+     - 492
+     - 13 min
+   * - 10
+     - 324
+     - 16 min
+   * - 11
+     - 224
+     - 17 min
+   * - 12
+     - 185
+     - 18 min
+   * - 13
+     - 171
+     - 17 min
+   * - 14
+     - 150
+     - 29 min
+
+From iteration 3 on the count fell quickly, and what was left gathered in
+one place. The router's report after iteration 10 puts 303 of its 324
+violations in the south band at x = 260 to 280 um, shorts and end-of-line
+keep-outs on M2 to M4 among port 0's arrival bits and head-slot registers
+and the buffer trees of the tag decode (one ``BUFx10`` there drives 80
+loads, read from ``drt_iter12.odb`` by a script of the run). Those
+iterations used about 1.3 of the 10 threads (20 min of CPU time in 17 min),
+because the work left sat in a few neighbouring tiles. The step was stopped
+early in iteration 15 so that the session could end between runs;
+``drt_iter14.odb`` holds its route. The same spot is the densest bin of
+route 4's placement (66%), and route 5 holds it to 34%.
+
+A resumed route from ``drt_iter12.odb`` (``flow/route_resume.tcl``, 3
+threads, in a build of its own) was started beside it to see whether the
+router keeps the saved routes. It reached its iteration 0 after 22 minutes
+of pin access and track assignment and printed no progress in the 6
+minutes after that, when the kernel ended it for memory, so the question
+stays open.
 
 Global-route trials of the layer reserve
 ----------------------------------------

@@ -188,3 +188,24 @@ routes (``scripts/ring_slack_report.tcl`` run by a script of the run):
 
 Write hold at FF rose from 11.1 ps (route 4) to 19.7 ps with the ring
 macros 25.3 ps ahead at FF on average.
+
+Detailed route
+--------------
+
+The flow's detailed-route step on ``5_1_grt.odb`` at 8 threads with the
+jemalloc allocator, started late in the session beside route 4's and
+stopped after iteration 0 so that the session could end between runs
+(``drt_iter0.odb`` saved):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 63339.
+   [INFO DRT-0267] cpu time = 08:12:54, elapsed time = 01:04:14, memory = 4650.86 (MB), peak = 40103.43 (MB)
+
+Route 4 ended iteration 0 with 63,672 violations, and the two runs kept
+level at every tenth of it (42,020 against 42,368 at 80%). Iteration 0
+routes each tile without ripping up its neighbours, so its count does not
+tell the placements apart. Route 4's counts parted from a steady fall only
+from iteration 3 on, where its remaining violations gathered at the south
+band's densest spot, so route 5 has to be routed to its end to be judged.
+The workers peaked at 40.1 GB at 8 threads, about as at 10.

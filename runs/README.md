@@ -34,9 +34,10 @@ Each row is one run that decided something. Timing is at the slow corner (SS, 0.
 | [route 4, global route](route_4.rst#global-route) | `21d97cc` (frozen) | the flow's global-route step with its repairs and the second repair (`5_1_grt.odb`) | +24.8 on global-route parasitics | 0 | +15.3 at SS; -10.2 at FF on one descriptor input register (RSZ-0064) | 4,535 (1,490 in the lowest 10 um of the core) | 0 after 10 extra iterations | not run | ring write setup 34.6 ps, read setup 520.5 ps, write hold at FF 11.1 ps |
 | [route 4, detailed route](route_4.rst#detailed-route) | `21d97cc` (frozen) | detailed route of route 4's global-route database at 10 threads, the database saved after each iteration, stopped in iteration 2 | +24.8 on global-route parasitics before the route | 0 before | -10.2 at FF before | 4,535 | 0 | 63,672 and 16,236 router violations after iterations 0 and 1 (M3 shorts 1,664, clock tree 6: 5,241); 45.7 GB peak | not finished |
 | [layer reserve trials](route_4.rst#global-route-trials-of-the-layer-reserve) | `21d97cc` (frozen) | global routing alone on route 4's tree with more of M2 and M3 held back (0.5 and 0.4, 0.65 and 0.5) | | | | | overflow left in both after 28 extra iterations, stopped | not run | |
+| [route 4, detailed route with jemalloc](route_4.rst#detailed-route-with-the-jemalloc-allocator) | `21d97cc` (frozen) | detailed route of route 4's global-route database again at 10 threads with the jemalloc allocator, stopped after iteration 14 | +24.8 on global-route parasitics before the route | 0 before | -10.2 at FF before | 4,535 | 0 | 63,672, 16,236, 14,114, 3,024 after iterations 0 to 3, 150 after iteration 14, 303 of 324 after iteration 10 in the south band at x = 260 to 280 um | 4.6 GB held after an iteration (glibc: 40.2 GB), workers peak 40.7 GB |
 | [clock tree 7](route_4.rst#clock-tree-7) | `21d97cc` (frozen) | clock tree on route 4's placement with the far-register step and the spine split, repair (4_cts), the flow's global-route step with its repairs | +40.1 on global-route parasitics after the second repair | 0 | +12.4 at SS, +7.0 at FF (RSZ-0064 under the 10 ps margin) | 3,593 after the tree, 4,428 after global routing (627 in the lowest 10 um at x = 200 to 300 um) | 0 after 13 extra iterations | not run | skew 127.2 ps at SS; clock pin slew 49.0 ps at SS; port registers beyond the window 20 at SS, 1 at FF |
 | [clock tree 8](route_4.rst#clock-tree-8) | `21d97cc` (frozen) | clock tree 7 with the branch balance on the mean of the SS and FF errors, repair (4_cts), the flow's global-route step with its repairs | -1.5 at the end of repair; +34.1 on global-route parasitics after the second repair | -1.5; 0 | +10.3 at SS, +6.2 at FF after the tree; +10.2 at SS, -4.8 at FF after global routing (RSZ-0064, a write-progress input register) | 2,902 after the tree, 3,915 after global routing | 0 after 13 extra iterations | not run | skew 129.3 ps at SS; port registers beyond the window 20 at SS, 1 at FF |
-| [route 5](route_5.rst) | `21d97cc` (frozen) | floorplan with the bands held to 70% of their sites in global placement, placement, clock tree of clock tree 8's scripts, repair (4_cts) | +22.4 after placement; -11.2 after the tree | 0 after placement; -11.5 after the tree | +9.9 at SS, +2.1 at FF after the tree | 2,680 after the tree | not run | not run | densest band bins 47% (route 4: 78%); skew 139.4 ps at SS; no port register beyond the window at SS or FF |
+| [route 5](route_5.rst) | `21d97cc` (frozen) | floorplan with the bands held to 70% of their sites in global placement, placement, clock tree of clock tree 8's scripts, repair (4_cts), the flow's global-route step with its repairs, detailed route at 8 threads stopped after iteration 0 | +22.4 after placement; -11.2 after the tree; +40.0 on global-route parasitics after the second repair | 0 after placement; -11.5 after the tree; 0 | +9.9 at SS, +2.1 at FF after the tree; +18.5 at SS, +10.0 at FF after global routing | 2,680 after the tree, 2,945 after global routing (369 in the lowest 10 um at x = 200 to 300 um) | 0 after 14 extra iterations | 63,339 router violations after iteration 0 (route 4: 63,672) | densest band bins 47% (route 4: 78%); skew 139.4 ps at SS; no port register beyond the window at SS or FF |
 
 The layout pictures `route_3_grt.png` and `route_3_holds.png` are of the database that route 3's detailed route started from (`5_1_grt.odb` after the second repair), the second with only the hold buffers marked (green, `PICTURE_GROUPS='{hold*}'`). The layout picture `route_3_cts.png` is of route 3 after its committed tree (`4_cts.odb`), with `clk` at the middle of the south edge. The layout picture `route_2_cts.png` is of route 2 after its clock tree (`4_cts.odb`), with the descriptor FIFO macros stacked at the middle of the west edge and the return input registers (cyan) spread along the south edge. The layout picture `routed.png` is of route 1, made by `scripts/layout_picture.tcl` from its `6_final.odb`, with the same colours. The layout picture `placed.png` is of placement 9 (placement 10 differs only in detail), made by `scripts/layout_picture.tcl` from its `3_4_place_resized.odb`. Magenta marks the rings and retire units (with their macros), yellow the descriptor FIFOs, walkers and prefetch entries, red the issue arbiter, cyan the return input registers and green the AHB registers, handshakes and link port.
 
