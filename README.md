@@ -21,7 +21,7 @@ The design is **not signed off**. The first whole sign-off run (`signoff run sig
 | slew and capacitance | Liberty's and the SDC's limits | 935 pins over 320 ps of slew at SS, 2 over capacitance; none on route 3's global routes after the second repair | whole sign-off run on route 1; route 3, second repair | open |
 | outline about 4:1 from 52% utilization | fixed at RTL freeze | core 580.392 x 130.140 um (75,532 um2), die 582.552 x 132.300 um (77,072 um2), 4.4:1 | floorplan of the frozen netlist | frozen |
 | global route | no overflow | 0 after 14 extra iterations (route 5), 10 (route 4), 15 (clock tree 6), 17 (route 3); route 1 had 6 tracks in 6 gcells | route 5; route 4; clock tree 6; route 3 | met in routes 2 to 5 and clock trees 6 to 8 |
-| detailed route | no violation | 150 violations after 15 iterations, stopped, nearly all in the middle of the south band (16,236 after two, 3,024 after four); route 5, with the bands held to 70% at placement, was stopped after iteration 0 (63,339, route 4: 63,672); clock tree 6: 20,120 after three (22,364 after two, 5,241 M3 shorts at the four-cut stitching stacks); route 1: 14,457 after two | route 4, detailed route; clock tree 6; route 1 | open |
+| detailed route | no violation | route 4: 150 violations after 15 iterations, stopped, nearly all in the middle of the south band (16,236 after two, 3,024 after four); route 5, with the bands held to 70% at placement, was stopped after iteration 0 (63,339, route 4: 63,672); clock tree 6: 20,120 after three (22,364 after two, 5,241 M3 shorts at the four-cut stitching stacks); route 1: 14,457 after two | route 4, detailed route with jemalloc; route 5; clock tree 6; route 1 | open |
 | clock skew | | 101.8 ps at SS, 66.9 ps at FF (late arrivals); mean register clock 583.9 ps at SS, 338.2 ps at FF | route 3 after the tree, placement parasitics | recorded |
 | port registers near the mean register clock | 5% of the period (47.15 ps) at every corner | 164 of 2,497 beyond it at SS, worst +57.4 ps (a return input register of channel 1); 17 at TT, 14 at FF. After the tree on placement parasitics: route 3 53 at SS, 0 at FF; clock tree 6 13 and 0; route 4 22 and 1; route 5 0 and 0 | whole sign-off run on route 1; route 3; clock tree 6; route 4; route 5 | open |
 | static IR drop | 3% per rail | 6.04% on VDD and 5.86% on VSS at the workload's 214.3 mW, at the descriptor FIFO macros | whole sign-off run on route 1 | open |
@@ -111,7 +111,7 @@ The misses of the last sign-off run (route 1) are listed in `signoff/pending` wi
 - Routing is unfinished. Route 1 of the frozen RTL was routed on from 6 tracks of global-route overflow, by a short script of the run rather than the committed flow, which stops there. Two detailed-routing iterations left 14,457 violations (46.0 GB peak at 12 threads), most of them in the south band under return channel pins packed 2 tracks apart. The sign-off routing, DRC (17 rules) and LVS (709 shorts) failures are those of this route. Route 3 (77,621, 24,855 and 22,175 violations after iterations 0 to 2) and clock tree 6 (73,488, 22,364 and 20,120, runs/route_3.rst) were both stopped unfinished; in both about 5,000 shorts on M3 stayed from one iteration to the next. Checked again in one strip of clock tree 6's route, every M3 violation between a signal and the grid lies within 0.15 um of an M7 stitching strap: the grid stitched each M2 rail to each strap with four cuts side by side, whose 0.27 um pads on M3 to M6 blocked about 8 M3 tracks under each strap. The floorplan now gives those stacks two cuts (`flow/pdn.tcl`), which raised OpenROAD's own IR figure on clock tree 6's placement from 1.14% to 1.34% (one cut: 1.72%) and has not yet been measured by sign-off. Route 4 (runs/route_4.rst), placed and routed with them, ended its detailed route's iteration 1 with 16,236 violations and 1,664 M3 shorts (clock tree 6: 22,364 and 5,241). Run again with the jemalloc allocator, route 4's detailed route came down to 3,024 violations after iteration 3 and 150 after iteration 14, and what was left gathered in the south band at x = 260 to 280 um, among port 0's arrival bits and the buffer trees of the tag decode, the densest bin of its placement (66%). Iterations there took 13 to 18 minutes on about one thread, and the route was stopped unfinished. Route 5 holds both bands to 70% of their sites in global placement, which brought that bin to 34%, and is the database to route next: its global route has no overflow and meets setup and hold with their margins. The router saves its database after each iteration, and `make route-resume` goes on from the last one, but two trials of it (clock tree 6, and route 4's iteration 12 at 3 threads, ended by the kernel for memory) did not show whether the router keeps the saved routes, so a route still has to run within one session. `make route` runs the router with the jemalloc allocator, with which it held under 5 GB between iterations in place of 40 GB, while its workers still peak at about 40 GB (40.7 GB at 10 threads for route 4, 40.1 GB at 8 for route 5), so nothing large can run beside it.
 - Setup at SS is -240.6 ps in route 1 on the broadcast from the return input registers to the farthest ring macros: 957 ps of data path on small buffers that no repair saw on global-route parasitics (-148.9 ps there). The flow now repairs after global routing with a margin of 40 ps. In route 3 (its first tree) that repair reached its margin, but the hold buffers added after it brought the same path back to -80.1 ps on global-route parasitics, through a `BUFx2` of 355 ps that placement left on the long branch, while the read side of the same macros keeps 584.5 ps. The broadcast needs planned repeaters. On clock tree 6's global routes (placement estimates, `scripts/ring_slack_report.tcl`) the ring macros' read side keeps at least 429.2 ps at SS and the write side at least 52.4 ps, so the ring macro offset comes down from 35 ps at FF to 20 ps, as far as write hold at FF (37.0 ps at 35 ps) allows without hold buffers on the ring inputs.
 - Hold misses by up to -43.5 ps at FF in route 1, and 935 pins are over the slew limit, without the repair after global routing. In route 3 the hold repair after the tree converges (+4.8 ps at FF, 4,562 hold buffers); after global routing it converged too (+2.7 ps at FF on global-route parasitics, 5,855 hold buffers in all). Setup after the stock global-route step was -138.9 ps at SS on the committed tree, on a path between two branches whose clocks lie 115 ps apart, through a placement buffer on a long net that the step had routed again on M2 and M3; the second repair on the final routes brought it to +40.0 ps (runs/route_3.rst). How much of that survives extraction is not known until a route finishes. About two thirds of the hold buffers sit on input ports, whose budget counts from a reference register that shares no clock path with them. With the `HB` delay cells free, route 3's tree needs 2,709 hold cells in place of 4,562, and half as many in the lowest 10 um of the core (clock tree 6); that tree has not been routed.
-- Port registers: 164 of 2,497 lie beyond 47.15 ps of their mean at SS in route 1. After route 3's tree, 53 at SS and none at FF, and 13 at SS (return input registers of channel 3) with the `HB` delay cells free (see runs/route_3.rst). Route 4's tree, on a new placement, left 22 at SS and 1 at FF, a skew of 127.2 ps at SS and two registers 97 um from their clock drivers (clock pin slew up to 97.8 ps at SS). The post-tree hook now moves such registers to the nearest leaf of their own tree, the control column's spine has at most 12 leaves to a buffer, and the branch balance takes the mean of the SS and FF errors. With them, route 5's tree left no port register outside the window at SS or FF, with a worst clock pin slew of 36.7 ps at SS and 2,680 hold buffers (runs/route_5.rst). The skew stays near 130 ps at SS, set by level-6 buffers of the register tree that stand in a channel 70 um from their leaves in the south band; they clock no port register, so the balance leaves them.
+- Port registers: 164 of 2,497 lie beyond 47.15 ps of their mean at SS in route 1. After route 3's tree, 53 at SS and none at FF, and 13 at SS (return input registers of channel 3) with the `HB` delay cells free (see runs/route_3.rst). Route 4's tree, on a new placement, left 22 at SS and 1 at FF, a skew of 127.2 ps at SS and two registers 97 um from their clock drivers (clock pin slew up to 97.8 ps at SS). The post-tree hook now moves such registers to the nearest leaf of their own tree, the control column's spine has at most 12 leaves to a buffer, and the branch balance takes the mean of the SS and FF errors. With them, route 5's tree left no port register outside the window at SS or FF, with a worst clock pin slew of 36.7 ps at SS and 2,680 hold buffers (runs/route_5.rst). The skew stays at 127 to 139 ps at SS, set by level-6 buffers of the register tree that stand in a channel 70 um from their leaves in the south band; they clock no port register, so the balance leaves them.
 - The static IR drop at the workload's power is 6.04% on VDD and 5.86% on VSS in route 1, at the descriptor FIFO macros. The grid of routes 2 and 3 gave 2.86% in OpenROAD's own analysis on route 1's placement, close to the limit, and sign-off has not measured it.
 - The ring macro clocks lay 38.6 to 85.2 ps ahead of the register mean at SS after route 3's tree (21.4 to 46.3 ps at FF). With the offset at 20 ps, route 4's lie 13.7 to 69.4 ps ahead at SS and 7.6 to 36.5 ps at FF, within the allowed 0 to 80 ps at SS.
 - The ECO stage (`flow/eco.tcl`, run by the fill step before fill cells) extracts the routed database, gives a clock gate whose enable misses setup its SLVT cell (the repair may not change clock gates), repairs slew, capacitance, setup and hold with margins of 10 ps, legalizes only the changed cells, routes their nets again and extracts once more; cells that only change threshold voltage keep their place and wires. The one setup miss of clock tree 6's global routes, -2.5 ps at return channel 3's gate enable, is such a case (runs/route_3.rst). It has run only on route 1's database, up to its incremental global route, which did not end on route 1's overflowed guides (runs/route_3.rst). It has not yet completed on any database. While repair runs, the nets that it changes carry no extracted parasitics (EST-0027), so its own end figures are optimistic until the second extraction.
