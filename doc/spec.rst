@@ -1406,6 +1406,16 @@ had seen on global-route parasitics, and the path read -148.9 ps on global
 route parasitics and -240.6 ps extracted. The flow therefore repairs setup on
 global-route parasitics with a margin of 40 ps (``flow/route_hook.tcl``).
 
+The margin does not cover long routes. Route 4's worst broadcast path read
++73.0 ps on its global routes and -104.5 ps extracted. The platform's layer
+values give 12 to 26% less capacitance per micron on M3 to M7 than the
+extraction of the block (``make layer-rc`` fits them), but with the fitted
+values the same path still reads +37.6 ps. Most of the rest is the
+resistance of the vias that the detailed route adds on a long net (135 to
+174 vias over 170 to 220 um on that path, about 15 ohm each), which a global
+route doesn't see. A broadcast branch must therefore be repeated before its
+wire is long enough for that resistance to matter, as planned above.
+
 The macro read path, from the ring macro's read pins to the word-position
 register about 60 um away, has 943 + 28 - 30 - 218 - 26 = 697 ps at SS (macro
 read 218 ps and flop setup 26 ps, typical macro view). The ring macro offset

@@ -5,7 +5,7 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_OUT ?= build/signoff/rance_egr
 SLVT_LIMIT ?= 28
 
-.PHONY: cts route route-resume final gds handoff handoff-trial signoff clock-report ring-slack slvt-share check-final bench-figures
+.PHONY: cts route route-resume final gds handoff handoff-trial signoff clock-report ring-slack layer-rc slvt-share check-final bench-figures
 
 # Free the HB delay cells from the clock tree on
 # They fall under the *xp* pattern of the synthesis and placement list. On
@@ -95,6 +95,17 @@ ring-slack:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ring_slack_report.tcl RUN_LOG_NAME_STEM=ring_slack \
 		RING_REPORT_ODB=$(RING_REPORT_ODB) RING_REPORT_SDC=$(RING_REPORT_SDC) \
 		$(if $(RING_REPORT_SPEF),RING_REPORT_SPEF=$(RING_REPORT_SPEF))
+
+# Fit the layer RC of the parasitic estimates to an extracted route
+# The fit is written to build/layer_rc.tcl for comparison with the platform's
+# values and is not read by the flow. LAYER_RC_RUN names the route in it. The
+# SPEF is the one that the ECO stage extracts before it repairs.
+LAYER_RC_ODB ?= $(FLOW_RESULTS)/5_2_route.odb
+LAYER_RC_SPEF ?= $(FLOW_RESULTS)/5_3_eco_before.spef
+layer-rc:
+	@if [ -z "$(LAYER_RC_RUN)" ]; then echo "layer-rc: FAIL: name the route in LAYER_RC_RUN"; exit 1; fi
+	openroad -python -exit -no_splash scripts/fit_layer_rc.py $(LAYER_RC_ODB) $(LAYER_RC_SPEF) \
+		--output $(abspath $(FLOW_BUILD))/layer_rc.tcl --run "$(LAYER_RC_RUN)"
 
 slvt-share:
 	SLVT_ARGS="$(FINAL_ODB) --limit $(SLVT_LIMIT)" openroad -python -exit -no_splash scripts/slvt_share.py
