@@ -54,3 +54,46 @@ was stopped to free memory for route 3's detailed route. Detailed routing,
 the second extraction and the retry after DRT-1231 have therefore not run,
 and there are no figures after the round. The stage has to be run on a
 finished route of the current flow.
+
+Second trial: route 4
+---------------------
+
+The second trial ran the stage on route 4's database after iteration 14 of
+its detailed route (150 router violations, no global-route overflow), copied
+to ``5_2_route.odb`` in route 4's build, at 4 threads beside route 5's
+detailed route. It is the first extraction of a route since route 1.
+
+.. code-block:: text
+
+   eco: before: setup WNS -104.5 ps, TNS -2808.7 ps at slow, hold WNS 1.8 ps at slow, -22.2 ps at fast, 657 max-slew and 0 max-capacitance violations
+   eco: 14 clock gates swapped to SLVT
+   eco: repair added 935, resized 201 (171 of them on the same footprint) and removed 0 instances in 423 s
+   eco: legalized 965 cells among 110375 locked in 4 s
+   eco: 1911 nets changed, 976 wires removed
+   eco: incremental global route in 142 s
+
+Route 4 read +24.8 ps of setup on its own global routes after the second
+repair, so extraction took about 129 ps from it. The cause is recorded in
+layer_rc.rst. Repair found 330 slew violations (280 buffers), 169 setup
+endpoints, which it brought to +10.0 ps with 221 resized cells and 2
+buffers, and 590 hold endpoints, which 121 hold buffers (RSZ-0032) brought
+to +5.6 ps, short of the 10 ps margin (RSZ-0064). All of these figures rest
+on the repaired nets' estimates (EST-0027). Unlike on route 1, the
+incremental global route ended, in about 2 minutes.
+
+The detailed route did not end. Its pin access took 18 min 40 s, track
+assignment then laid out 528,906 vertical and 397,184 horizontal wires,
+which is every net of the block and not the 1,911 changed ones, and
+iteration 0 started over the whole die. Both attempts were ended by the
+kernel for memory beside route 5's detailed route, in iteration 0, at 14.5
+and 26.0 GB of the stage's own peak. Track assignment over every net and a
+peak like a full route's show that the installed router runs its first
+passes over the whole block even on a routed database. Iteration 0 reported
+no progress before it was ended, so how much of the saved routing it keeps
+was not seen. At that cost the stage's detailed route takes about as long
+as a full one (4 to 5 hours for this block), and so does ``make
+route-resume``. The stage has therefore still not completed, and route 5 was
+taken to its final database without it. To fit in a session the stage has to route only the
+changed nets, for example with every other net held as a special net for
+the router's run, or the repair has to move before detailed routing, with
+estimates that agree with extraction.
