@@ -113,7 +113,7 @@ Final database and sign-off run
 
 Fill cells were placed and the final step wrote ``6_final.odb``, its netlist
 and DEF, and ran OpenRCX extraction (116,603 nets) and the grid analysis.
-The layout picture ``routed.png`` was made from this ``6_final.odb``, and
+The layout picture ``route_1_routed.png`` was made from this ``6_final.odb``, and
 the GDS merge then wrote ``6_final.gds`` (204 MB) of this unfinished route.
 From the final step's log, with the extracted parasitics read for each
 corner (these include the shorts and opens of an unfinished route):

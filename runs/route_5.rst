@@ -209,3 +209,160 @@ tell the placements apart. Route 4's counts parted from a steady fall only
 from iteration 3 on, where its remaining violations gathered at the south
 band's densest spot, so route 5 has to be routed to its end to be judged.
 The workers peaked at 40.1 GB at 8 threads, about as at 10.
+
+Detailed route to the end
+-------------------------
+
+The step was run again from ``5_1_grt.odb`` in the next session at 10
+threads with the jemalloc allocator, with nothing else large beside it for
+its first three iterations. Its iteration 0 repeated the count of the first
+run exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Route 5 violations
+     - Wall time
+     - Route 4 violations
+   * - 0
+     - 63,339
+     - 57 min
+     - 63,672
+   * - 1
+     - 14,452
+     - 59 min
+     - 16,236
+   * - 2
+     - 11,977
+     - 39 min
+     - 14,114
+   * - 3
+     - 1,749
+     - 22 min
+     - 3,024
+   * - 4
+     - 629
+     - 9 min
+     - 1,657
+   * - 6
+     - 259
+     - 6 min
+     - 892
+   * - 9
+     - 54
+     - 7 min
+     - 492
+   * - 13
+     - 8
+     - 14 min
+     - 171
+   * - 14 to 27
+     - 8
+     - 8 s to 2.6 min each
+     - 150 after 14, then stopped
+
+Iterations 4 to 12 took 2 to 9 minutes each, where route 4's took
+13 to 29 at the south band's dense spot, so holding the bands to 70% at
+placement removed route 4's slow tail. The workers peaked at 40.8 GB in
+iterations 1 to 3 and the step held under 5 GB between iterations.
+
+The last 8 violations stayed from iteration 13 to 27, the same rule at the
+same spot of each of the eight ring macro columns:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: inst:g_return\[0\].u_ring.g_beat\[3\].u_sram.u_macro net:g_return\[0\].u_ring.g_beat\[1\].u_sram.read_data\[0\]
+   	bbox = (128.5680, 66.1200) - (128.6040, 66.1680) on Layer M4
+
+In each column the route of the lower macro's ``read_data[0]`` pin comes
+within M4 spacing of the upper macro's obstruction at y = 66.12 um, where
+the two macros of a column meet. The router can't move either, so these
+are a floorplan matter (the gap or pin side between stacked ring macros)
+and not a matter of more iterations. The step was ended from outside in
+its post-processing after iteration 27, when it had started to skip
+iterations, and the database that the router saved after iteration 27
+(``drt_snapshots/drt_iter28.odb``, 8 violations) was copied to
+``5_2_route.odb``. The router's own end of run, which writes the database
+from the same routes, did not run.
+
+The ECO stage was left out of the fill step (``PRE_FILLCELL_TCL`` empty on
+the command line), because its detailed route runs the router's passes over
+the whole block and would take as long again (eco_stage.rst). Fill, final
+database and GDS then ran with the committed scripts.
+
+Final database and sign-off
+---------------------------
+
+The final step's own report, on its OpenRCX extraction:
+
+.. code-block:: text
+
+   final_report: slow: setup WNS -143.5 ps, TNS -2809.4 ps, hold WNS -3.5 ps, TNS -3.5 ps
+   final_report: fast: setup WNS 200.3 ps, TNS 0.0 ps, hold WNS -12.1 ps, TNS -80.3 ps
+
+``signoff run signoff/rance_egr.toml -j 12`` on ``6_final.odb`` and
+``6_final.gds`` took 61 minutes:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 720 s
+           fail pending/shorts: nothing fails under the pending row rance_egr:lvs:shorts: remove the row
+   FAIL  electrical   6 of 14 items passed, 1091 s
+           fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1], scan_in[5]
+           fail slew/func/SS: 423 pins over; worst place32628/A 0.459 ns (at most 0.32), _097231_/B 0.4579 ns (at most 0.32)
+   FAIL  slack        29 of 37 items passed, 1098 s
+           fail setup/func/SS: -0.14348 ns (at least 0), u_ret_in.g_channel[1].data[206]$_DFF_P_/QN to g_return[0].u_ring.g_beat[1].u_sram.u_macro/wd_in[206]; 105 of 38630 endpoints miss, by 2.809 ns in all
+           fail hold/func/SS: -0.027022 ns (at least 0), scan_in[0] to g_return[0].u_retire.g_position[0].g_entry[1].word_data[89]$_DFF_P_/SI; 3 of 38629 endpoints miss, by 0.06334 ns in all
+           fail hold/func/FF: -0.012122 ns (at least 0), u_ret_in.g_channel[0].error$_DFF_P_/QN to g_return[0].u_retire.g_position[0].g_entry[0].flag$_DFFE_PP_/D; 63 of 38629 endpoints miss, by 0.09247 ns in all
+   FAIL  drc          3 of 4 items passed, 1738 s
+           fail pending/*: nothing fails under the pending row rance_egr:drc: remove the row
+   FAIL  ir           2 of 4 items passed, 1772 s
+   OPEN  routing      5 of 6 items passed, 3158 s
+           fail rules/Metal_Spacing/M4: 8 in .../routing/violations.txt
+   OPEN  clocks       15 of 16 items passed, 3657 s
+           fail port_skew/func/SS/clk: 0.061862 ns (at most 0.04715), g_return[0].u_retire.out_fields[268]$_SDFFE_PN0P_/CLK at 0.4582, mean 0.5201; 12 of 2499 port registers over
+   SIGNOFF FAIL rance_egr (not signed off): 21 passed; failed: ir, drc, lvs, slack, electrical, record; open: routing, clocks
+
+LVS, DRC and IR failed only on route 1's pending rows, under which nothing
+failed any more, so all three met their limits: no short or open, no DRC
+class beyond a stock block's, and 2.72% of IR drop on VDD and 2.68% on VSS.
+Setup at TT and capacitance passed as well. The record check failed because
+``runs/signoff.csv`` holds route 1's figures (setup -240.6 ps, cell area
+15,427 um2, against -143.5 ps and 15,109 um2). ``signoff/pending`` now lists
+route 5's misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global-route estimate
+     - Extracted (sign-off)
+   * - setup at SS
+     - +40.0 ps
+     - -143.5 ps (105 endpoints)
+   * - hold at SS, FF
+     - +18.5, +10.0 ps
+     - -27.0 ps (unbuffered scan inputs), -12.1 ps (63 endpoints)
+   * - slew violations at SS
+     - 12
+     - 423
+   * - port registers beyond 47.15 ps at SS
+     - 0 (after the tree, placement estimates)
+     - 12
+
+The worst setup paths are the broadcast again: from the return input
+registers through ``BUFx5``, ``INVx4`` and ``BUFx2`` stages into the ring
+macros' write data (30 of the 105 endpoints, by kind in a script of the run
+on the final database), and from the sequence registers into the word
+entries' clock-gate enables, arrival bits and ring addresses. The worst
+path's ``INVx4`` stage takes 264 ps and the ``BUFx2`` after it 204 ps. The
+three scan inputs reach their first flops through no buffer, since the scan
+stitch connects each chain straight to its port. The sign-off check found
+a buffer behind the other 13. The project's own checks on the final database:
+``make slvt-share`` passed (3.9%), and ``make check-final`` failed on its
+keep-outs, with 6 return input registers of channel 3 in a cell-table
+column after detailed placement (the same on ``3_place.odb``, not on
+``3_4_place_resized.odb``). ``make scan-sim``, ``make fourstate`` and
+``make bench-figures`` were not run on this database.

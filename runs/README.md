@@ -37,9 +37,12 @@ Each row is one run that decided something. Timing is at the slow corner (SS, 0.
 | [route 4, detailed route with jemalloc](route_4.rst#detailed-route-with-the-jemalloc-allocator) | `21d97cc` (frozen) | detailed route of route 4's global-route database again at 10 threads with the jemalloc allocator, stopped after iteration 14 | +24.8 on global-route parasitics before the route | 0 before | -10.2 at FF before | 4,535 | 0 | 63,672, 16,236, 14,114, 3,024 after iterations 0 to 3, 150 after iteration 14, 303 of 324 after iteration 10 in the south band at x = 260 to 280 um | 4.6 GB held after an iteration (glibc: 40.2 GB), workers peak 40.7 GB |
 | [clock tree 7](route_4.rst#clock-tree-7) | `21d97cc` (frozen) | clock tree on route 4's placement with the far-register step and the spine split, repair (4_cts), the flow's global-route step with its repairs | +40.1 on global-route parasitics after the second repair | 0 | +12.4 at SS, +7.0 at FF (RSZ-0064 under the 10 ps margin) | 3,593 after the tree, 4,428 after global routing (627 in the lowest 10 um at x = 200 to 300 um) | 0 after 13 extra iterations | not run | skew 127.2 ps at SS; clock pin slew 49.0 ps at SS; port registers beyond the window 20 at SS, 1 at FF |
 | [clock tree 8](route_4.rst#clock-tree-8) | `21d97cc` (frozen) | clock tree 7 with the branch balance on the mean of the SS and FF errors, repair (4_cts), the flow's global-route step with its repairs | -1.5 at the end of repair; +34.1 on global-route parasitics after the second repair | -1.5; 0 | +10.3 at SS, +6.2 at FF after the tree; +10.2 at SS, -4.8 at FF after global routing (RSZ-0064, a write-progress input register) | 2,902 after the tree, 3,915 after global routing | 0 after 13 extra iterations | not run | skew 129.3 ps at SS; port registers beyond the window 20 at SS, 1 at FF |
-| [route 5](route_5.rst) | `21d97cc` (frozen) | floorplan with the bands held to 70% of their sites in global placement, placement, clock tree of clock tree 8's scripts, repair (4_cts), the flow's global-route step with its repairs, detailed route at 8 threads stopped after iteration 0 | +22.4 after placement; -11.2 after the tree; +40.0 on global-route parasitics after the second repair | 0 after placement; -11.5 after the tree; 0 | +9.9 at SS, +2.1 at FF after the tree; +18.5 at SS, +10.0 at FF after global routing | 2,680 after the tree, 2,945 after global routing (369 in the lowest 10 um at x = 200 to 300 um) | 0 after 14 extra iterations | 63,339 router violations after iteration 0 (route 4: 63,672) | densest band bins 47% (route 4: 78%); skew 139.4 ps at SS; no port register beyond the window at SS or FF |
+| [route 5](route_5.rst) | `21d97cc` (frozen) | floorplan with the bands held to 70% of their sites in global placement, placement, clock tree of clock tree 8's scripts, repair (4_cts), the flow's global-route step with its repairs, detailed route at 10 threads to 8 violations (database after iteration 27), fill without the ECO stage, final database, GDS, sign-off run | +22.4 after placement; -11.2 after the tree; +40.0 on global-route parasitics after the second repair; -143.5 extracted (final report) | 0 after placement; -11.5 after the tree; 0; -2,809.4 extracted | +9.9 at SS, +2.1 at FF after the tree; +18.5 at SS, +10.0 at FF after global routing; -3.5 at SS, -12.1 at FF extracted | 2,680 after the tree, 2,945 after global routing (369 in the lowest 10 um at x = 200 to 300 um) | 0 after 14 extra iterations | 8 router violations, one M4 spacing at each ring macro column's seam (iteration 13 on; route 4: 150 after 14) | densest band bins 47% (route 4: 78%); skew 139.4 ps at SS; no port register beyond the window at SS or FF after the tree |
+| [ECO stage, second trial](eco_stage.rst#second-trial-route-4) | `21d97cc` (frozen) | the ECO stage on route 4's database after iteration 14 (150 router violations), 4 threads: extraction, repair, legalization and incremental global route; its detailed route ended by the kernel for memory twice in iteration 0 | -104.5 extracted before repair; +10.0 on the repair's own estimates | -2,808.7 before repair | -22.2 at FF before repair; +5.6 after (RSZ-0064) | 121 added by the stage | not run | not reached | 935 cells added, 201 resized; 1,911 nets changed |
+| [fitted layer RC, placement and tree](layer_rc.rst#fitted-rc-at-placement-and-in-the-tree) | `21d97cc` (frozen) | route 5's floorplan with the layer RC fitted to route 4's extraction from global placement on, to the tree (4_cts) | +40.0 after placement; +1.3 after the tree | 0 | +22.5 at SS, +8.3 at FF after the tree | 3,405 after the tree | not run | not run | skew 100.7 ps at SS; 256 port registers beyond the window at SS, 0 at FF |
+| [fitted layer RC, global route](layer_rc.rst#fitted-rc-at-global-route) | `21d97cc` (frozen) | route 5's tree, the flow's global-route step with the fitted layer RC read ahead of its repairs | +37.0 after the stock step's routes; -162.0 after the second repair and its routes (3 endpoints) | -272.7 | +24.0 at SS, +10.0 at FF | not counted | 0 after 14 extra iterations | not run | 15 slew violations left |
 
-The layout pictures `route_3_grt.png` and `route_3_holds.png` are of the database that route 3's detailed route started from (`5_1_grt.odb` after the second repair), the second with only the hold buffers marked (green, `PICTURE_GROUPS='{hold*}'`). The layout picture `route_3_cts.png` is of route 3 after its committed tree (`4_cts.odb`), with `clk` at the middle of the south edge. The layout picture `route_2_cts.png` is of route 2 after its clock tree (`4_cts.odb`), with the descriptor FIFO macros stacked at the middle of the west edge and the return input registers (cyan) spread along the south edge. The layout picture `routed.png` is of route 1, made by `scripts/layout_picture.tcl` from its `6_final.odb`, with the same colours. The layout picture `placed.png` is of placement 9 (placement 10 differs only in detail), made by `scripts/layout_picture.tcl` from its `3_4_place_resized.odb`. Magenta marks the rings and retire units (with their macros), yellow the descriptor FIFOs, walkers and prefetch entries, red the issue arbiter, cyan the return input registers and green the AHB registers, handshakes and link port.
+The layout pictures `route_3_grt.png` and `route_3_holds.png` are of the database that route 3's detailed route started from (`5_1_grt.odb` after the second repair), the second with only the hold buffers marked (green, `PICTURE_GROUPS='{hold*}'`). The layout picture `route_3_cts.png` is of route 3 after its committed tree (`4_cts.odb`), with `clk` at the middle of the south edge. The layout picture `route_2_cts.png` is of route 2 after its clock tree (`4_cts.odb`), with the descriptor FIFO macros stacked at the middle of the west edge and the return input registers (cyan) spread along the south edge. The layout picture `routed.png` is of route 5, made by `scripts/layout_picture.tcl` from its `6_final.odb`, with the same colours, and `route_1_routed.png` of route 1 in the same way. The layout picture `placed.png` is of placement 9 (placement 10 differs only in detail), made by `scripts/layout_picture.tcl` from its `3_4_place_resized.odb`. Magenta marks the rings and retire units (with their macros), yellow the descriptor FIFOs, walkers and prefetch entries, red the issue arbiter, cyan the return input registers and green the AHB registers, handshakes and link port.
 
 The record [handoff_trial.rst](handoff_trial.rst) reads route 1's hand-off set as the next level would; it is not a run of the flow.
 
