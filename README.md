@@ -65,8 +65,8 @@ The back end takes the placed database through scan stitching, the clock tree, t
 | target | what it builds |
 |---|---|
 | `make cts` | scan chains stitched by location, detailed placement, clock tree, scan chains ordered again by clock leaf, timing repair at both corners, `4_cts.odb` |
-| `make route` | global route (stops on any overflow, M6 and M4 given more tracks) with a second repair on its final routes, detailed route to the router's end with the database saved after each iteration, the ECO stage on extracted parasitics (`flow/eco.tcl`), fill cells, `5_route.odb` |
-| `make route-resume` | goes on with a detailed route that ended before the router did (a session's end), from the database that the router saved after its last iteration (`flow/route_detail_hook.tcl`, `flow/route_resume.tcl`); `make route` then finishes the step |
+| `make route` | global route (stops on any overflow, M6 and M4 given more tracks) with a second repair on its final routes, detailed route to the router's end with the database saved after each iteration, the ECO stage on extracted parasitics (`flow/eco.tcl`, not yet completed on any route), fill cells, `5_route.odb` |
+| `make route-resume` | goes on with a detailed route that ended before the router did (a session's end), from the database that the router saved after its last iteration (`flow/route_detail_hook.tcl`, `flow/route_resume.tcl`); `make route` then finishes the step. The installed router repeats its passes over every net of a saved database, so this takes about as long as the route itself |
 | `make final` (or `make gds`) | `6_final.odb`, `6_final.gds` and the final reports |
 | `make handoff` | the hand-off set in `build/handoff/` from the existing `6_final.odb` and `6_final.gds`, without running the flow: GDS, LEF abstract, Liberty, SPEF and the SDC of both modes at SS and FF, netlist, pin order, set-up script, limits and a manifest (see the integration notes) |
 | `make handoff-trial` | reads the hand-off set as the next level would, the abstract and timing models in a top of their own and the netlist flat, at SS and FF |
