@@ -907,7 +907,11 @@ Core height and width
 
 Each port's four ring macros stand in a stack two high, so the macros need
 2 x 46.8 um = 93.6 um. Halos of 2 um below, between and above the macros add
-6 um. A south band and a north band of 15 um each hold the return input
+6 um. The two rows of a stack stand 0.27 um (one cell row) apart: turned as
+the floorplan turns them, a south macro's ``rd_out[0]`` pin lies 0.048 um
+below its top edge, and where the rows abutted, the detailed route of route 5
+left that pin's M4 wire within spacing of the obstruction of the macro above
+it, once in each of the eight columns. A south band and a north band of 15 um each hold the return input
 registers and broadcast, and the output stages. The total is 93.6 + 6 + 30 =
 129.6 um, which is rounded up to 482 whole rows of 0.27 um, 130.14 um.
 
@@ -1385,6 +1389,27 @@ hold sets the bound. At 20 ps the worst write hold at FF comes to about
 tree places a macro clock, so the ring inputs still need no hold buffers,
 and the broadcast gains about 20 ps at SS. These figures rest on placement
 and global-route estimates and the typical macro views.
+
+Route 5 showed, extracted, that an offset set at FF does not hold at SS. The
+broadcast launches from the return input data registers, which take their
+clock behind their channel's clock gate and three buffer levels, 524 ps at
+SS on the worst path, while the ring macro that it writes took its clock
+from a leaf of the ungated tree through a chain of lightly loaded delay
+buffers at 394 ps: 130 ps ahead, not the 28 ps planned. Per ring macro
+(``make ring-slack`` on route 5's final database), the write setup at SS was
+-143.5 to +117.8 ps, the read setup 564.5 to 696.7 ps, the write hold at FF
+21.9 to 129.0 ps and the read hold at FF 87.0 to 140.5 ps. The two branches
+scale differently from FF to SS, so the offset set at FF leaves the write
+side short at SS while the read side has about 560 ps to spare. The tree
+takes the offset from the mean clock of the return input data registers
+(``RING_OFFSET_REFERENCE``); on route 6's placement that mean lay within
+1 ps of the mean of all registers at FF (282.4 and 281.8 ps), so the
+reference alone does not close the gap. On a routed database the ECO stage
+therefore takes a ring macro's clock later, by up to six delay cells ahead
+of its clock buffer, where its write side misses setup on extracted
+parasitics, while its write data pins keep 20 ps of hold at FF and its read
+side the setup margin. The address, write enable and chip enable pins that
+lose hold by it are left to hold repair (8 pins a macro).
 
 Broadcast budget
 ~~~~~~~~~~~~~~~~

@@ -22,6 +22,9 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_hook.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export CLOCK_REPORT_TCL = $(PROJECT_DIR)/scripts/clock_report.tcl
 export RING_OFFSET_FF = 20
+# The offset is taken from the mean clock of the broadcast's launching
+# registers, the return input data registers.
+export RING_OFFSET_REFERENCE = u_ret_in.g_channel*.data*/CLK
 export CLOCK_BALANCE_TCL = $(PROJECT_DIR)/flow/clock_balance.tcl
 
 # Timing repair after the tree
@@ -53,10 +56,23 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_detail_hook.tcl
 
 # Repair the routed database on extracted parasitics before fill
 # Repaired nets carry no extracted parasitics until the stage extracts again,
-# so both margins are kept at 10 ps.
+# so both margins are kept at 10 ps. The changed nets are routed in a session
+# of their own with every other net held fixed (flow/eco_route.tcl).
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/eco.tcl
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 10
+# Input ports that drive a cell other than a buffer get this port buffer.
+export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
+# A ring macro whose write side misses setup takes its clock later by up to
+# six delay cells ahead of its clock buffer, while its write data pins keep
+# 20 ps of hold at FF (the hold margin and 10 ps for the change that the next
+# extraction brings).
+export ECO_RING_DELAY_CELL = HB4xp67_ASAP7_75t_L
+export ECO_RING_DELAY_STAGES = 6
+export ECO_RING_HOLD_MARGIN = 20
+# The changed nets are routed with the other nets held fixed, so violations
+# that only a fixed net could clear stay after a few iterations.
+export ECO_ROUTE_END_ITERATION = 20
 
 # Final database and GDS
 # The register file stubs have no layout, so the merge must let them pass.

@@ -62,9 +62,11 @@ export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/constraints_hook.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_hook.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_hook.tcl
 
-# Blockages lifted and scan chains stitched by location before detailed placement
+# Blockages lifted and scan chains stitched by location before detailed
+# placement, and flops kept out of the cell-table columns after it
 export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_hook.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_post_hook.tcl
 
 # Clock tree, repair, routing and the final database
 include $(PROJECT_DIR)/flow/backend.mk

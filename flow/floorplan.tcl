@@ -77,8 +77,13 @@ puts "floorplan: quarter [format %.2f $quarter_width] um, channel [format %.2f $
 # Beats 0 and 1 sit on the south row, 2 and 3 on the north row, even beats in
 # the west column. The west column is turned R180 and the east column
 # mirrored (MX), so every pin edge faces the channel with read data at the top.
-set stack_y0 [expr {$core_y0 + ($core_height - 2 * $ring_height) / 2.0}]
-set stack_y1 [expr {$stack_y0 + 2 * $ring_height}]
+# Turned so, a south macro's rd_out[0] lies 0.048 um below its top edge, and
+# route 5's detailed route left one M4 spacing violation between that pin's
+# wire and the obstruction of the macro above it in each of the 8 columns,
+# where the two macros abutted. The rows stand one cell row apart.
+set seam_gap 0.270
+set stack_y0 [expr {$core_y0 + ($core_height - 2 * $ring_height - $seam_gap) / 2.0}]
+set stack_y1 [expr {$stack_y0 + 2 * $ring_height + $seam_gap}]
 foreach inst $ring_macros {
   set port [hierarchy_index [$inst getName] $port_pattern]
   set beat [hierarchy_index [$inst getName] $beat_pattern]
@@ -86,7 +91,7 @@ foreach inst $ring_macros {
   set column [expr {$beat % 2}]
   set row [expr {$beat / 2}]
   set x [expr {$quarter_x0 + $halo + $column * ($ring_width + $channel_width)}]
-  set y [expr {$stack_y0 + $row * $ring_height}]
+  set y [expr {$stack_y0 + $row * ($ring_height + $seam_gap)}]
   place_fixed $inst $x $y [expr {$column == 0 ? "R180" : "MX"}]
 }
 

@@ -98,8 +98,28 @@ proc mean_arrival { pins corner side } {
   return [expr { $count ? $total / $count : "" }]
 }
 set register_mean [mean_arrival $register_pins fast min]
-set ring_target [expr { $register_mean - $::env(RING_OFFSET_FF) }]
+
+# Set the ring macros' offset against the registers that launch the broadcast
+# The offset pays for the hold of the broadcast into the macros, so it is
+# taken from the mean clock of the registers whose names match
+# RING_OFFSET_REFERENCE, the return input data registers. On route 6's
+# placement their mean lay within 1 ps of the mean of all registers at FF.
+# Route 5's extracted clocks put the macros 130 ps ahead of those registers
+# at SS, since the two branches scale differently from FF to SS; the ECO
+# stage takes a macro's clock later where its write side misses setup.
+set broadcast_pins {}
+foreach pin $register_pins {
+  if { [string match $::env(RING_OFFSET_REFERENCE) [string map {\\ {}} $pin]] } {
+    lappend broadcast_pins $pin
+  }
+}
+if { [llength $broadcast_pins] == 0 } {
+  utl::error FLW 971 "No register clock pin matches RING_OFFSET_REFERENCE $::env(RING_OFFSET_REFERENCE)."
+}
+set broadcast_mean [mean_arrival $broadcast_pins fast min]
+set ring_target [expr { $broadcast_mean - $::env(RING_OFFSET_FF) }]
 puts "post_cts: mean register arrival at FF [format %.1f $register_mean] ps over [llength $register_pins] pins,\
+  [format %.1f $broadcast_mean] ps over the [llength $broadcast_pins] broadcast registers,\
   ring macro target [format %.1f $ring_target] ps"
 
 # Drive each macro from a buffer of its own

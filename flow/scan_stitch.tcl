@@ -438,9 +438,26 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set net [$bterm getNet]
   if { $restitch } {
     set net $input_net($index)
-  } elseif { $net == "NULL" } {
-    set net [odb::dbNet_create $block "scan_in\[$index\]"]
-    $bterm connect $net
+  } else {
+    # Give the input its port buffer
+    # The port net then carries only the buffer's input, as on every other
+    # input port. Route 5 had scan_in[0], [1] and [5] wired straight to their
+    # first flops, which the sign-off port-buffer check failed.
+    if { $net == "NULL" } {
+      set net [odb::dbNet_create $block "scan_in\[$index\]"]
+      $bterm connect $net
+    }
+    if { [llength [$net getITerms]] != 0 } {
+      utl::error FLW 945 "scan_in\[$index\] already has loads, so it can't be stitched."
+    }
+    set buffer [odb::dbInst_create $block $port_buffer scan_in_buffer$index]
+    set core [$block getCoreArea]
+    $buffer setLocation [$core xMin] [expr { round($pin_y(scan_in,$index) * $dbu) }]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block scan_in_buffered$index]
+    [$buffer findITerm Y] connect $net
+    incr buffered
   }
   set previous_x 0.0
   set previous_y $pin_y(scan_in,$index)
