@@ -1,7 +1,12 @@
 # Routed database ECO
 
+# Extraction, port buffers, ring macro clock delays, repair, legalization of
+# the changed cells, incremental global route, detailed route of the changed
+# nets alone (flow/eco_route.tcl) and a second extraction, before fill.
+
 set block [ord::get_db_block]
-source [file join [file dirname [info script]] eco_procs.tcl]
+set ::eco_dir [file dirname [file normalize [info script]]]
+source [file join $::eco_dir eco_procs.tcl]
 
 # Read the constraints with the tree in place
 # The step gets an SDC that OpenSTA wrote back without the derates.
@@ -24,6 +29,14 @@ if { ![design_is_routed] } {
 # Extract and read parasitics for each corner
 define_process_corner -ext_model_index 0 X
 extract_corners 5_3_eco_before
+
+# Read the constraints again on the extracted clock
+# The port budgets stand at the mean register clock that the constraints
+# measure when they are read, which must be the extracted one, as in
+# sign-off. Read before extraction, the budgets put route 5's worst hold at SS
+# at -3.5 ps, where sign-off read -27.0 ps on a scan input.
+source $::env(FLOW_CONSTRAINTS_TCL)
+set_propagated_clock [all_clocks]
 set before [report_figures before]
 
 # Stop when nothing violates
@@ -45,6 +58,18 @@ set start [clock seconds]
 set states_before [instance_states $block]
 set pins_before [net_pins $block]
 global_route -start_incremental
+
+# Give each input port its port buffer
+# The scan stitch of route 5 and earlier wired some scan inputs straight to
+# their first flops.
+set ports [buffer_input_ports $block $::env(ECO_PORT_BUFFER)]
+puts "eco: [llength $ports] input ports given a port buffer: [join $ports {, }]"
+
+# Take the ring macros' clocks later where their write side misses setup
+foreach line [delay_ring_clocks $block $::env(SETUP_SLACK_MARGIN) $::env(ECO_RING_HOLD_MARGIN) \
+                $::env(ECO_RING_DELAY_CELL) $::env(ECO_RING_DELAY_STAGES)] {
+  puts "eco: $line"
+}
 
 # Give clock gates whose enable misses setup their SLVT cell
 set swapped_gates [swap_gate_thresholds $block $::env(SETUP_SLACK_MARGIN)]
@@ -152,6 +177,14 @@ dict for {name state} $states_after {
     }
   }
 }
+# A net whose wire an edit removed and whose pins came back as they were is
+# routed again too.
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] == "NULL"
+       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    dict set changed_nets [$net getName] 1
+  }
+}
 set destroyed 0
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]
@@ -174,7 +207,9 @@ global_route -end_incremental -allow_congestion -congestion_iterations 3 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 puts "eco: incremental global route in [expr { [clock seconds] - $start }] s"
 
-# Route in detail with the route step's arguments
+# Route the changed nets in detail in a session of their own
+# The router there holds every other net as fixed special wires
+# (flow/eco_route.tcl), and this session builds the wires that it wrote.
 set route_args ""
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -182,53 +217,41 @@ append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-append route_args " -verbose 1"
-if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
-  set route_args $::env(DETAILED_ROUTE_ARGS)
-} else {
-  lappend route_args -drc_report_iter_step 5
+lappend route_args -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+set ::env(ECO_DEF) $::env(RESULTS_DIR)/5_3_eco_unrouted.def
+set ::env(ECO_GUIDES) $::env(RESULTS_DIR)/5_3_eco.guide
+set ::env(ECO_NETS) $::env(RESULTS_DIR)/5_3_eco_nets.txt
+set ::env(ECO_WIRES) $::env(RESULTS_DIR)/5_3_eco_wires.txt
+set ::env(ECO_ROUTE_ARGS) $route_args
+set start [clock seconds]
+write_def $::env(ECO_DEF)
+write_guides $::env(ECO_GUIDES)
+set handle [open $::env(ECO_NETS) w]
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    puts $handle $name
+  }
 }
-set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log] $route_args]
-
+close $handle
+file delete -force $::env(ECO_WIRES)
 set route_log $::env(LOG_DIR)/5_3_eco_route.log
-lassign [route_in_detail $route_args $route_log utl::teeFileBegin "detailed route"] result message
-
-# Retry once after a pin without access
-# The router can stop on nets the repair never touched. Their wires are
-# removed as well and the route runs once more.
-if { $result != 0 } {
-  set log [open $route_log]
-  set matches [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-  close $log
-  set pin_nets [dict create]
-  foreach {match pin} $matches {
-    if { [string match PIN/* $pin] } {
-      set term [$block findBTerm [string range $pin 4 end]]
-    } else {
-      set term [$block findITerm $pin]
-    }
-    if { $term != "NULL" && [$term getNet] != "NULL" } {
-      dict set pin_nets [[$term getNet] getName] 1
-    }
-  }
-  if { [dict size $pin_nets] == 0 } {
-    error "eco: detailed route failed: $message"
-  }
-  foreach name [dict keys $pin_nets] {
-    set net [$block findNet $name]
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: DRT-1231 on [dict size $pin_nets] nets ([join [dict keys $pin_nets] {, }]), wires removed, routing again"
-  lassign [route_in_detail $route_args $route_log utl::teeFileAppendBegin "second detailed route"] result message
-  if { $result != 0 } {
-    error "eco: detailed route failed again: $message"
+if { [catch { exec openroad -exit -no_splash -threads $::env(NUM_CORES) \
+                [file join $::eco_dir eco_route.tcl] >& $route_log } message] } {
+  error "eco: the detailed route of the changed nets failed (log $route_log): $message"
+}
+set routed [read_wires $block $::env(ECO_WIRES)]
+puts "eco: detailed route of $routed changed nets in [expr { [clock seconds] - $start }] s"
+set handle [open $route_log]
+foreach line [split [read $handle] "\n"] {
+  if { [string match "eco_route:*" $line] || [string match "*DRT-0199*" $line] } {
+    puts $line
   }
 }
+close $handle
 
 # Check the routing
 if { ![design_is_routed] } {
@@ -236,5 +259,7 @@ if { ![design_is_routed] } {
 }
 
 extract_corners 5_3_eco_after
+source $::env(FLOW_CONSTRAINTS_TCL)
+set_propagated_clock [all_clocks]
 report_figures after
 global_connect

@@ -127,13 +127,458 @@ proc swap_gate_thresholds { block margin } {
   return $swapped
 }
 
-# Copy the router's messages to a log of their own
-# DRT-1231 names the pin whose access failed, and only the log carries it.
-proc route_in_detail { arguments log_file tee_command label } {
-  set start [clock seconds]
-  $tee_command $log_file
-  set result [catch { detailed_route {*}$arguments } message]
-  utl::teeFileEnd
-  puts "eco: $label in [expr { [clock seconds] - $start }] s"
-  return [list $result $message]
+# The offsets of a patch in a wire
+# The decoder's getRect has no Tcl binding that returns its values. A patch
+# is stored as its opcode with the first offset and three operands after it.
+proc wire_rect { wire id } {
+  return [list [$wire getData $id] [$wire getData [expr { $id + 1 }]] \
+            [$wire getData [expr { $id + 2 }]] [$wire getData [expr { $id + 3 }]]]
+}
+
+# Turn a net's wires into special wires of the same shapes
+# The wire is decoded path by path: a segment between two points becomes a
+# rectangle of the layer's width (or its rule's), extended at each end by half
+# the width or by the point's own extension; a via stands at its point; a
+# patch is a rectangle at its point. The net is then special, so that the
+# detailed router holds its shapes fixed. Returns the number of shapes.
+proc hold_as_special { net } {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer "NULL"
+  set width 0
+  set have_point 0
+  set virtual 0
+  set shapes 0
+  set points [dict create]
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $::odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    switch -- $op \
+      $::odb::dbWireDecoder_PATH - \
+      $::odb::dbWireDecoder_SHORT - \
+      $::odb::dbWireDecoder_VWIRE - \
+      $::odb::dbWireDecoder_JUNCTION {
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set virtual [expr { $op == $::odb::dbWireDecoder_VWIRE }]
+        set have_point 0
+        if { $op != $::odb::dbWireDecoder_PATH } {
+          set junction [$decoder getJunctionValue]
+          if { ![dict exists $points $junction] } {
+            error "eco: net [$net getName] branches from an unknown point $junction"
+          }
+          lassign [dict get $points $junction] px py
+          set pext -1
+          set have_point 1
+        }
+      } \
+      $::odb::dbWireDecoder_POINT - \
+      $::odb::dbWireDecoder_POINT_EXT {
+        if { $op == $::odb::dbWireDecoder_POINT } {
+          lassign [$decoder getPoint] x y
+          set ext -1
+        } else {
+          lassign [$decoder getPoint_ext] x y ext
+        }
+        dict set points [$decoder getJunctionId] [list $x $y]
+        if { $have_point && !$virtual } {
+          set half [expr { $width / 2 }]
+          set e0 [expr { $pext < 0 ? $half : $pext }]
+          set e1 [expr { $ext < 0 ? $half : $ext }]
+          if { $px == $x } {
+            if { $py <= $y } {
+              set box [list [expr { $x - $half }] [expr { $py - $e0 }] [expr { $x + $half }] [expr { $y + $e1 }]]
+            } else {
+              set box [list [expr { $x - $half }] [expr { $y - $e1 }] [expr { $x + $half }] [expr { $py + $e0 }]]
+            }
+          } elseif { $py == $y } {
+            if { $px <= $x } {
+              set box [list [expr { $px - $e0 }] [expr { $y - $half }] [expr { $x + $e1 }] [expr { $y + $half }]]
+            } else {
+              set box [list [expr { $x - $e1 }] [expr { $y - $half }] [expr { $px + $e0 }] [expr { $y + $half }]]
+            }
+          } else {
+            error "eco: net [$net getName] has a diagonal segment ($px, $py) to ($x, $y)"
+          }
+          odb::dbSBox_create $swire $layer {*}$box NONE
+          incr shapes
+        }
+        set px $x
+        set py $y
+        set pext $ext
+        set have_point 1
+      } \
+      $::odb::dbWireDecoder_VIA - \
+      $::odb::dbWireDecoder_TECH_VIA {
+        if { $op == $::odb::dbWireDecoder_VIA } {
+          set via [$decoder getVia]
+        } else {
+          set via [$decoder getTechVia]
+        }
+        dict set points [$decoder getJunctionId] [list $px $py]
+        if { !$virtual } {
+          odb::dbSBox_create $swire $via $px $py NONE
+          incr shapes
+        }
+        if { [[$via getBottomLayer] getName] == [$layer getName] } {
+          set layer [$via getTopLayer]
+        } else {
+          set layer [$via getBottomLayer]
+        }
+        set width [$layer getWidth]
+        set pext -1
+      } \
+      $::odb::dbWireDecoder_RECT {
+        lassign [wire_rect $wire [$decoder getJunctionId]] x0 y0 x1 y1
+        odb::dbSBox_create $swire $layer [expr { $px + $x0 }] [expr { $py + $y0 }] \
+          [expr { $px + $x1 }] [expr { $py + $y1 }] NONE
+        incr shapes
+      } \
+      $::odb::dbWireDecoder_RULE {
+        set width [[$decoder getRule] getWidth]
+      } \
+      $::odb::dbWireDecoder_ITERM - \
+      $::odb::dbWireDecoder_BTERM {
+      } \
+      default {
+        error "eco: net [$net getName] has wire opcode $op, which hold_as_special can't read"
+      }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  return $shapes
+}
+
+# Write a net's wire as text, one opcode a line
+proc write_wire { handle net } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  puts $handle "net [$net getName]"
+  while { 1 } {
+    set op [$decoder next]
+    set id [$decoder getJunctionId]
+    switch -- $op \
+      $::odb::dbWireDecoder_PATH {
+        puts $handle "path [[$decoder getLayer] getName] [$decoder getWireType]"
+      } \
+      $::odb::dbWireDecoder_JUNCTION {
+        puts $handle "junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]"
+      } \
+      $::odb::dbWireDecoder_SHORT {
+        puts $handle "short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]"
+      } \
+      $::odb::dbWireDecoder_VWIRE {
+        puts $handle "vwire [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]"
+      } \
+      $::odb::dbWireDecoder_POINT {
+        puts $handle "point $id [$decoder getPoint]"
+      } \
+      $::odb::dbWireDecoder_POINT_EXT {
+        puts $handle "point $id [$decoder getPoint_ext]"
+      } \
+      $::odb::dbWireDecoder_VIA {
+        puts $handle "via $id [[$decoder getVia] getName]"
+      } \
+      $::odb::dbWireDecoder_TECH_VIA {
+        puts $handle "tech_via $id [[$decoder getTechVia] getName]"
+      } \
+      $::odb::dbWireDecoder_RECT {
+        puts $handle "rect [wire_rect [$net getWire] $id]"
+      } \
+      $::odb::dbWireDecoder_RULE {
+        puts $handle "rule [[[$decoder getRule] getNonDefaultRule] getName]"
+      } \
+      $::odb::dbWireDecoder_ITERM {
+        set iterm [$decoder getITerm]
+        puts $handle "iterm [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]"
+      } \
+      $::odb::dbWireDecoder_BTERM {
+        puts $handle "bterm [list [[$decoder getBTerm] getName]]"
+      } \
+      $::odb::dbWireDecoder_END_DECODE {
+        puts $handle "end"
+        return
+      } \
+      default {
+        error "eco: net [$net getName] has wire opcode $op, which write_wire can't read"
+      }
+  }
+}
+
+# Build the wires that write_wire wrote, in this session's block
+# A rule (a non-default rule's layer rule) follows the path that it belongs
+# to, so each path is begun when the next line shows whether a rule follows.
+# Returns the number of nets.
+proc read_wires { block file_name } {
+  set tech [[$block getDataBase] getTech]
+  set handle [open $file_name]
+  set count 0
+  set encoder [odb::dbWireEncoder]
+  set in_net 0
+  set pending {}
+  while { [gets $handle line] >= 0 } {
+    set kind [lindex $line 0]
+    if { $kind == "net" } {
+      set name [string range $line 4 end]
+      set net [$block findNet $name]
+      if { $net == "NULL" } {
+        error "eco: $file_name names net $name, which the block does not have"
+      }
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $encoder begin [odb::dbWire_create $net]
+      set ids [dict create]
+      set in_net 1
+      incr count
+      continue
+    }
+    if { !$in_net } {
+      error "eco: $file_name has '$line' outside a net"
+    }
+    if { [llength $pending] } {
+      set rule_args {}
+      if { $kind == "rule" } {
+        set rule [$tech findNonDefaultRule [lindex $line 1]]
+        if { $rule == "NULL" } {
+          set rule [$block findNonDefaultRule [lindex $line 1]]
+        }
+        if { $rule == "NULL" } {
+          error "eco: no non-default rule [lindex $line 1]"
+        }
+        set rule_args [list [$rule getLayerRule [$tech findLayer [lindex $pending 2]]]]
+      }
+      lassign $pending path_kind junction layer type
+      switch -- $path_kind {
+        path { $encoder newPath [$tech findLayer $layer] $type {*}$rule_args }
+        junction { $encoder newPath [dict get $ids $junction] $type {*}$rule_args }
+        short { $encoder newPathShort [dict get $ids $junction] [$tech findLayer $layer] $type {*}$rule_args }
+        vwire { $encoder newPathVirtualWire [dict get $ids $junction] [$tech findLayer $layer] $type {*}$rule_args }
+      }
+      set pending {}
+      if { $kind == "rule" } {
+        continue
+      }
+    }
+    switch -- $kind {
+      path {
+        lassign $line - layer type
+        set pending [list path - $layer $type]
+      }
+      junction - short - vwire {
+        lassign $line - junction layer type
+        set pending [list $kind $junction $layer $type]
+      }
+      point {
+        lassign $line - id x y ext
+        if { $ext == "" } {
+          dict set ids $id [$encoder addPoint $x $y]
+        } else {
+          dict set ids $id [$encoder addPoint $x $y $ext]
+        }
+      }
+      via - tech_via {
+        lassign $line - id name
+        if { $kind == "via" } {
+          set via [$block findVia $name]
+          set add addVia
+        } else {
+          set via [$tech findVia $name]
+          set add addTechVia
+        }
+        if { $via == "NULL" } {
+          error "eco: no via $name in the block or the technology"
+        }
+        dict set ids $id [$encoder $add $via]
+      }
+      rect {
+        lassign $line - x0 y0 x1 y1
+        $encoder addRect $x0 $y0 $x1 $y1
+      }
+      rule {
+        error "eco: $file_name has a rule that follows no path: '$line'"
+      }
+      iterm {
+        lassign [lrange $line 1 end] inst_name mterm_name
+        set inst [$block findInst $inst_name]
+        if { $inst == "NULL" } {
+          error "eco: no instance $inst_name"
+        }
+        $encoder addITerm [$inst findITerm $mterm_name]
+      }
+      bterm {
+        $encoder addBTerm [$block findBTerm [lindex $line 1]]
+      }
+      end {
+        $encoder end
+        set in_net 0
+      }
+      default {
+        error "eco: $file_name has '$line', which read_wires can't read"
+      }
+    }
+  }
+  close $handle
+  if { $in_net } {
+    error "eco: $file_name ends inside a net"
+  }
+  return $count
+}
+
+# Worst slack of the paths that the arguments select, in ps
+proc eco_worst_slack { args } {
+  set worst ""
+  foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+    set slack [sta::time_sta_ui [$end slack]]
+    if { $worst == "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  if { $worst == "" } {
+    error "eco: no constrained path for find_timing_paths $args"
+  }
+  return $worst
+}
+
+# Give each input port that drives no buffer its port buffer
+# The buffer stands at the port, takes over every load of the port's net, and
+# is legalized with the other changed cells. Returns the names of the ports.
+proc buffer_input_ports { block buffer_cell } {
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if { $master == "NULL" } {
+    error "eco: no cell $buffer_cell"
+  }
+  set buffered {}
+  set core [$block getCoreArea]
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] != "INPUT" || [$bterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    set net [$bterm getNet]
+    if { $net == "NULL" || [llength [$net getITerms]] == 0 } {
+      continue
+    }
+    set bare 1
+    foreach iterm [$net getITerms] {
+      if { [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
+        set bare 0
+      }
+    }
+    if { !$bare } {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2)) }]
+    set y [expr { max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2)) }]
+    set index [llength $buffered]
+    set buffer [odb::dbInst_create $block $master eco_port_buffer$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block eco_port_net$index]
+    # The net is routed again, and a wire must not outlive the pins it reached
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    lappend buffered [$bterm getName]
+  }
+  return $buffered
+}
+
+# Take a ring macro's clock later where its write side misses setup
+# The broadcast launches from the return input registers behind their
+# channel clock gates, about 130 ps after the leaves from which the ring
+# macros take their clock at SS (route 5, extracted), while the macros' read
+# side keeps more than 500 ps. Each stage is a buffer inserted ahead of the
+# macro's clock buffer, so that buffer still drives the clock pin's slew. A
+# stage is kept while the write setup misses the margin, the write data pins
+# keep the hold margin at the fast corner, and the read side keeps the setup
+# margin. The few address and enable pins whose hold it breaks are left to
+# the hold repair. Returns one line for each macro that changed.
+proc delay_ring_clocks { block setup_margin hold_margin buffer_cell max_stages } {
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if { $master == "NULL" } {
+    error "eco: no cell $buffer_cell"
+  }
+  set lines {}
+  set macro_index 0
+  foreach cell [get_cells -filter "ref_name == fakeram7_64x256" *] {
+    incr macro_index
+    set name [get_full_name $cell]
+    set clock_pin [get_pins $name/clk]
+    set data_pins [get_pins $name/wd_in*]
+    set inputs {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if { [get_full_name $pin] != "$name/clk" } {
+        lappend inputs $pin
+      }
+    }
+    set write_setup [eco_worst_slack -to $inputs -path_delay max -scenes slow]
+    if { $write_setup >= $setup_margin } {
+      continue
+    }
+    set data_hold [eco_worst_slack -to $data_pins -path_delay min -scenes fast]
+    set read_setup [eco_worst_slack -from $clock_pin -path_delay max -scenes slow]
+    set first [list $write_setup $data_hold $read_setup]
+    # The clock buffer that drives the macro
+    set clock_net [[sta::sta_to_db_inst $cell] findITerm clk]
+    set clock_net [$clock_net getNet]
+    set driver "NULL"
+    foreach iterm [$clock_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      error "eco: the clock of $name is not driven by a buffer"
+    }
+    set load [$driver findITerm A]
+    set location [$driver getLocation]
+    set stages 0
+    while { $stages < $max_stages && $write_setup < $setup_margin } {
+      set input_net [$load getNet]
+      if { [$input_net getWire] != "NULL" } {
+        odb::dbWire_destroy [$input_net getWire]
+      }
+      set buffer_name "eco_ring_delay_${macro_index}_$stages"
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      set output_net [odb::dbNet_create $block ${buffer_name}_net]
+      $output_net setSigType CLOCK
+      $load disconnect
+      $load connect $output_net
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm Y] connect $output_net
+      set new_setup [eco_worst_slack -to $inputs -path_delay max -scenes slow]
+      set new_hold [eco_worst_slack -to $data_pins -path_delay min -scenes fast]
+      set new_read [eco_worst_slack -from $clock_pin -path_delay max -scenes slow]
+      if { $new_hold < $hold_margin || $new_read < $setup_margin || $new_setup <= $write_setup } {
+        # Undo the stage
+        $load disconnect
+        $load connect $input_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output_net
+        break
+      }
+      set write_setup $new_setup
+      set data_hold $new_hold
+      set read_setup $new_read
+      incr stages
+    }
+    if { $stages } {
+      lappend lines [format "%s: %d stages, write setup %.1f to %.1f ps, write data hold at FF %.1f to %.1f ps, read setup %.1f to %.1f ps" \
+        $name $stages [lindex $first 0] $write_setup [lindex $first 1] $data_hold [lindex $first 2] $read_setup]
+    }
+  }
+  return $lines
 }

@@ -97,3 +97,40 @@ taken to its final database without it. To fit in a session the stage has to rou
 changed nets, for example with every other net held as a special net for
 the router's run, or the repair has to move before detailed routing, with
 estimates that agree with extraction.
+
+Routing only the changed nets
+-----------------------------
+
+The stage now routes the changed nets in an OpenROAD session of its own
+(``flow/eco_route.tcl``). It writes the repaired block as DEF with those nets
+unrouted, the global routes as guides and the list of the nets; the session
+reads the DEF, turns the wires of every other routed net into special wires
+of the same shapes (``hold_as_special`` in ``flow/eco_procs.tcl``), so that
+the router holds them fixed, routes, and writes the changed nets' wires as
+text, which the stage builds back into its block (``write_wire`` and
+``read_wires``).
+
+A trial of the procedure on route 5's ``5_2_route.odb`` (a script of the
+run): the wires of 283 nets (every 400th routed signal net) were written as
+text and removed, the block written as DEF, the routing session run at 10
+threads with its guides from route 5's global route, and the new wires built
+into a fresh copy of the database. The first text of the 283 nets, built
+back and written again, was identical to it.
+
+.. code-block:: text
+
+   eco_route: 113189 nets held as special nets with 3240356 shapes in 140 s, 283 nets to route
+   [INFO DRT-0199]   Number of violations = 564.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 72.     (iteration 1)
+   [INFO DRT-0199]   Number of violations = 54.     (iteration 2)
+   [INFO DRT-0199]   Number of violations = 21.     (iterations 3 and 4)
+   eco_route: detailed route in 1874 s
+
+The route took 31 minutes, of which pin access over the whole block took
+about 10 and each of the first two iterations about 10; the router peaked
+at 31.3 GB, so its workers cost as much memory as in a full route even with
+few nets. The held nets added no violation: the 8 seam violations of route 5
+lie between fixed shapes and were not counted, and the final report held 4
+minimum-cut violations on one rerouted net that the router had taken up to
+M9 and the pad layer, since the session set no layer range. The stage now
+passes the flow's routing layers (M2 to M7) to the router.
