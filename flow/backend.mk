@@ -67,9 +67,13 @@ export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 # six delay cells ahead of its clock buffer, while its write data pins keep
 # 20 ps of hold at FF (the hold margin and 10 ps for the change that the next
 # extraction brings).
+# Each stage delays the clock by at least 43 ps at SS and at most 36 ps at
+# FF (route 5: 43 to 57 and 17 to 36 ps a stage).
 export ECO_RING_DELAY_CELL = HB4xp67_ASAP7_75t_L
 export ECO_RING_DELAY_STAGES = 6
 export ECO_RING_HOLD_MARGIN = 20
+export ECO_RING_STAGE_SETUP = 43
+export ECO_RING_STAGE_HOLD = 36
 # The changed nets are routed with the other nets held fixed, so violations
 # that only a fixed net could clear stay after a few iterations.
 export ECO_ROUTE_END_ITERATION = 20

@@ -26,6 +26,17 @@ if { ![design_is_routed] } {
   error "eco: the routed database has unrouted nets"
 }
 
+# Record cells and net pins before any change
+set states_before [instance_states $block]
+set pins_before [net_pins $block]
+
+# Give each input port that drives no buffer its port buffer
+# The scan stitch of route 5 and earlier wired some scan inputs straight to
+# their first flops. The buffers go in before parasitics are read: an edit
+# made straight in the database under read parasitics corrupted the session.
+set ports [buffer_input_ports $block $::env(ECO_PORT_BUFFER)]
+puts "eco: [llength $ports] input ports given a port buffer: [join $ports {, }]"
+
 # Extract and read parasitics for each corner
 define_process_corner -ext_model_index 0 X
 extract_corners 5_3_eco_before
@@ -47,6 +58,24 @@ if { [dict get $before setup_wns] >= 0 && [dict get $before hold_slow] >= 0
   return
 }
 
+# Hold the routed wires aside while the block is repaired
+# Repairs that buffered routed nets under parasitics read from the SPEF left
+# wires that later crashed any reader (dbNet::getSignalWireCount in the setup
+# repair, write_def, dbWire::destroy). The wires of every net are written as
+# text and removed; after the repair the unchanged nets get them back.
+set held_wires $::env(RESULTS_DIR)/5_3_eco_held_wires.txt
+set handle [open $held_wires w]
+set held 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    write_wire $handle $net
+    odb::dbWire_destroy [$net getWire]
+    incr held
+  }
+}
+close $handle
+puts "eco: wires of $held nets held aside in $held_wires"
+
 # Give the router the route hook's layer capacities
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M4 0.15
@@ -55,19 +84,12 @@ set_global_routing_layer_adjustment M4 0.15
 # It starts ahead of the repair, so every net the repair touches is routed
 # again at its end.
 set start [clock seconds]
-set states_before [instance_states $block]
-set pins_before [net_pins $block]
 global_route -start_incremental
-
-# Give each input port its port buffer
-# The scan stitch of route 5 and earlier wired some scan inputs straight to
-# their first flops.
-set ports [buffer_input_ports $block $::env(ECO_PORT_BUFFER)]
-puts "eco: [llength $ports] input ports given a port buffer: [join $ports {, }]"
 
 # Take the ring macros' clocks later where their write side misses setup
 foreach line [delay_ring_clocks $block $::env(SETUP_SLACK_MARGIN) $::env(ECO_RING_HOLD_MARGIN) \
-                $::env(ECO_RING_DELAY_CELL) $::env(ECO_RING_DELAY_STAGES)] {
+                $::env(ECO_RING_DELAY_CELL) $::env(ECO_RING_DELAY_STAGES) \
+                $::env(ECO_RING_STAGE_SETUP) $::env(ECO_RING_STAGE_HOLD)] {
   puts "eco: $line"
 }
 
@@ -147,7 +169,7 @@ if { $result != 0 } {
 puts "eco: legalized [dict size $movable] cells among [llength $locked] locked in\
   [expr { [clock seconds] - $start }] s"
 
-# Remove the wires of changed nets
+# Find the changed nets and give the others their wires back
 # A net is changed when its pins differ or one of its cells moved or got
 # another master of another footprint.
 set states_after [instance_states $block]
@@ -177,23 +199,8 @@ dict for {name state} $states_after {
     }
   }
 }
-# A net whose wire an edit removed and whose pins came back as they were is
-# routed again too.
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] == "NULL"
-       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-    dict set changed_nets [$net getName] 1
-  }
-}
-set destroyed 0
-foreach name [dict keys $changed_nets] {
-  set net [$block findNet $name]
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "eco: [dict size $changed_nets] nets changed, $destroyed wires removed"
+set restored [read_wires $block $held_wires $changed_nets]
+puts "eco: [dict size $changed_nets] nets changed, wires of $restored unchanged nets restored"
 
 # Route the changed nets globally
 # Route 1's guides still hold overflow, and the incremental route stops on

@@ -312,8 +312,9 @@ proc write_wire { handle net } {
 # Build the wires that write_wire wrote, in this session's block
 # A rule (a non-default rule's layer rule) follows the path that it belongs
 # to, so each path is begun when the next line shows whether a rule follows.
-# Returns the number of nets.
-proc read_wires { block file_name } {
+# Nets named in the dict skip, and nets that the block no longer has when
+# skip is given, are passed over. Returns the number of nets built.
+proc read_wires { block file_name { skip "" } } {
   set tech [[$block getDataBase] getTech]
   set handle [open $file_name]
   set count 0
@@ -325,6 +326,11 @@ proc read_wires { block file_name } {
     if { $kind == "net" } {
       set name [string range $line 4 end]
       set net [$block findNet $name]
+      if { $skip != "" && ($net == "NULL" || [dict exists $skip $name]) } {
+        while { [gets $handle line] >= 0 && $line != "end" } {
+        }
+        continue
+      }
       if { $net == "NULL" } {
         error "eco: $file_name names net $name, which the block does not have"
       }
@@ -498,17 +504,17 @@ proc buffer_input_ports { block buffer_cell } {
 # The broadcast launches from the return input registers behind their
 # channel clock gates, about 130 ps after the leaves from which the ring
 # macros take their clock at SS (route 5, extracted), while the macros' read
-# side keeps more than 500 ps. Each stage is a buffer inserted ahead of the
-# macro's clock buffer, so that buffer still drives the clock pin's slew. A
-# stage is kept while the write setup misses the margin, the write data pins
-# keep the hold margin at the fast corner, and the read side keeps the setup
-# margin. The few address and enable pins whose hold it breaks are left to
-# the hold repair. Returns one line for each macro that changed.
-proc delay_ring_clocks { block setup_margin hold_margin buffer_cell max_stages } {
-  set master [[ord::get_db] findMaster $buffer_cell]
-  if { $master == "NULL" } {
-    error "eco: no cell $buffer_cell"
-  }
+# side keeps more than 500 ps. Each stage is a delay cell inserted ahead of
+# the macro's clock buffer, so that buffer still drives the clock pin's slew.
+# The number of stages is chosen before any is inserted, from the stage delay
+# that route 5's trials measured (at least stage_setup ps at SS, at most
+# stage_hold ps at FF): enough to bring the write setup to the margin, as far
+# as the write data pins keep the hold margin at FF. Stages are inserted by
+# the resizer, which keeps the parasitics read from the SPEF consistent; an
+# edit of a net straight in the database under read parasitics corrupted the
+# session. The few address and enable pins whose hold the stages break are
+# left to the hold repair. Returns one line for each macro that changed.
+proc delay_ring_clocks { block setup_margin hold_margin buffer_cell max_stages stage_setup stage_hold } {
   set lines {}
   set macro_index 0
   foreach cell [get_cells -filter "ref_name == fakeram7_64x256" *] {
@@ -528,12 +534,19 @@ proc delay_ring_clocks { block setup_margin hold_margin buffer_cell max_stages }
     }
     set data_hold [eco_worst_slack -to $data_pins -path_delay min -scenes fast]
     set read_setup [eco_worst_slack -from $clock_pin -path_delay max -scenes slow]
-    set first [list $write_setup $data_hold $read_setup]
+    set wanted [expr { int(ceil(($setup_margin - $write_setup) / double($stage_setup))) }]
+    set allowed [expr { int(floor(($data_hold - $hold_margin) / double($stage_hold))) }]
+    set read_allowed [expr { int(floor(($read_setup - $setup_margin) / double($stage_setup))) }]
+    set stages [expr { min($wanted, $allowed, $read_allowed, $max_stages) }]
+    if { $stages <= 0 } {
+      lappend lines [format "%s: no stage, write setup %.1f ps, write data hold at FF %.1f ps" \
+        $name $write_setup $data_hold]
+      continue
+    }
     # The clock buffer that drives the macro
-    set clock_net [[sta::sta_to_db_inst $cell] findITerm clk]
-    set clock_net [$clock_net getNet]
+    set clock_iterm [[sta::sta_to_db_inst $cell] findITerm clk]
     set driver "NULL"
-    foreach iterm [$clock_net getITerms] {
+    foreach iterm [[$clock_iterm getNet] getITerms] {
       if { [$iterm isOutputSignal] } {
         set driver [$iterm getInst]
       }
@@ -541,44 +554,19 @@ proc delay_ring_clocks { block setup_margin hold_margin buffer_cell max_stages }
     if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
       error "eco: the clock of $name is not driven by a buffer"
     }
-    set load [$driver findITerm A]
-    set location [$driver getLocation]
-    set stages 0
-    while { $stages < $max_stages && $write_setup < $setup_margin } {
-      set input_net [$load getNet]
-      if { [$input_net getWire] != "NULL" } {
-        odb::dbWire_destroy [$input_net getWire]
-      }
-      set buffer_name "eco_ring_delay_${macro_index}_$stages"
-      set buffer [odb::dbInst_create $block $master $buffer_name]
-      $buffer setLocation {*}$location
-      $buffer setPlacementStatus PLACED
-      set output_net [odb::dbNet_create $block ${buffer_name}_net]
-      $output_net setSigType CLOCK
-      $load disconnect
-      $load connect $output_net
-      [$buffer findITerm A] connect $input_net
-      [$buffer findITerm Y] connect $output_net
-      set new_setup [eco_worst_slack -to $inputs -path_delay max -scenes slow]
-      set new_hold [eco_worst_slack -to $data_pins -path_delay min -scenes fast]
-      set new_read [eco_worst_slack -from $clock_pin -path_delay max -scenes slow]
-      if { $new_hold < $hold_margin || $new_read < $setup_margin || $new_setup <= $write_setup } {
-        # Undo the stage
-        $load disconnect
-        $load connect $input_net
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output_net
-        break
-      }
-      set write_setup $new_setup
-      set data_hold $new_hold
-      set read_setup $new_read
-      incr stages
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$driver getLocation] x y
+    for { set stage 0 } { $stage < $stages } { incr stage } {
+      insert_buffer -load_pins [get_pins [$driver getName]/A] -buffer_cell $buffer_cell \
+        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name eco_ring_delay_${macro_index}_$stage -net_name eco_ring_delay_${macro_index}_${stage}_net
     }
-    if { $stages } {
-      lappend lines [format "%s: %d stages, write setup %.1f to %.1f ps, write data hold at FF %.1f to %.1f ps, read setup %.1f to %.1f ps" \
-        $name $stages [lindex $first 0] $write_setup [lindex $first 1] $data_hold [lindex $first 2] $read_setup]
-    }
+    set new_setup [eco_worst_slack -to $inputs -path_delay max -scenes slow]
+    set new_hold [eco_worst_slack -to $data_pins -path_delay min -scenes fast]
+    set new_read [eco_worst_slack -from $clock_pin -path_delay max -scenes slow]
+    lappend lines [format "%s: %d stages, write setup %.1f to %.1f ps, write data hold at FF %.1f to %.1f ps, read setup %.1f to %.1f ps" \
+      $name $stages $write_setup $new_setup $data_hold $new_hold $read_setup $new_read]
   }
   return $lines
 }
+

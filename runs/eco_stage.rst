@@ -134,3 +134,89 @@ lie between fixed shapes and were not counted, and the final report held 4
 minimum-cut violations on one rerouted net that the router had taken up to
 M9 and the pad layer, since the session set no layer range. The stage now
 passes the flow's routing layers (M2 to M7) to the router.
+
+Third trial: route 5
+--------------------
+
+The stage on route 5's routed database (after iteration 27, 8 router
+violations), copied to a build of its own, at 8 threads, with the fill,
+final database and GDS steps after it (a script of the run).
+
+Extraction agreed with route 5's sign-off run. Read before extraction, the
+port budgets had put the worst hold at SS at -3.5 ps; read again on the
+extracted clock they give -26.6 ps on ``scan_in[0]``, as sign-off did, so
+the stage now reads the constraints again after each extraction.
+
+.. code-block:: text
+
+   eco: before: setup WNS -143.5 ps, TNS -2809.4 ps at slow, hold WNS -26.6 ps at slow, -12.1 ps at fast, 448 max-slew and 0 max-capacitance violations
+   eco: 3 input ports given a port buffer: scan_in[0], scan_in[1], scan_in[5]
+
+The ring macro clock delays, measured stage by stage with delay cells
+inserted straight in the database (an earlier form of the step), gave on
+the extracted parasitics:
+
+.. code-block:: text
+
+   eco: g_return[0].u_ring.g_beat[1].u_sram.u_macro: 3 stages, write setup -143.5 to 21.5 ps, write data hold at FF 127.7 to 21.0 ps, read setup 696.7 to 499.5 ps
+   eco: g_return[0].u_ring.g_beat[2].u_sram.u_macro: 2 stages, write setup -42.3 to 58.6 ps, write data hold at FF 179.1 to 121.3 ps, read setup 595.2 to 474.3 ps
+   eco: g_return[0].u_ring.g_beat[3].u_sram.u_macro: 2 stages, write setup -54.6 to 57.0 ps, write data hold at FF 116.3 to 44.6 ps, read setup 564.5 to 431.5 ps
+   eco: g_return[1].u_ring.g_beat[1].u_sram.u_macro: 1 stages, write setup -9.4 to 48.0 ps, write data hold at FF 73.6 to 39.0 ps, read setup 676.6 to 610.2 ps
+   eco: g_return[2].u_ring.g_beat[0].u_sram.u_macro: 1 stages, write setup -28.4 to 14.5 ps, write data hold at FF 76.3 to 59.5 ps, read setup 624.4 to 572.9 ps
+   eco: g_return[3].u_ring.g_beat[1].u_sram.u_macro: 1 stages, write setup -28.1 to 17.1 ps, write data hold at FF 184.6 to 164.9 ps, read setup 695.7 to 641.8 ps
+
+An ``HB4xp67`` stage ahead of the macro's clock buffer delays its clock by
+43 to 57 ps at SS and 17 to 36 ps at FF. Port 0's beat 1 macro, the worst
+on route 5 (-143.5 ps), met its write setup with three stages while its
+write data kept 21.0 ps of hold at FF and its read side 499.5 ps of setup.
+Port 0's beat 0 macro (-83.4 ps) got no stage: the first already took its
+write data under the hold margin (39.9 ps at FF before). The read side,
+564 to 697 ps before, kept at least 430 ps.
+
+Runs of the stage on route 5 then ended as follows, each 10 to 20 minutes
+in (runs 2 to 7 with a segmentation fault):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Ring macro stages and port buffers
+     - End
+   * - 1
+     - stages by the resizer's ``insert_buffer``, a rejected stage to be
+       removed in the database
+     - a script error in the removal (the inserted cell had another name)
+   * - 2
+     - stages and port buffers made in the database, a rejected stage
+       removed there
+     - ``dbNet::getSignalWireCount`` from ``designIsRouted`` at the start of
+       the setup repair, after the slew repair (167 buffers)
+   * - 3
+     - as 2, the wires of the edited nets removed first
+     - ``write_def`` of the repaired block, after the incremental global
+       route
+   * - 4
+     - as 3, the edits before the incremental global route starts
+     - ``dbNet::getSignalWireCount`` at the start of the incremental global
+       route
+   * - 5
+     - stages by ``insert_buffer`` in a number chosen beforehand (none
+       removed), port buffers in the database before extraction
+     - as run 2
+   * - 6
+     - as 5, the wires of nets whose pins a repair changed removed after
+       each repair
+     - ``dbWire::destroy`` when the changed nets' wires were removed, after
+       legalization
+   * - 7
+     - as 5, every wire written as text and removed before the repairs and
+       given back to the unchanged nets after them
+     - ``dbWire::destroy``, on a net that had no wire when the repairs began
+
+The same edits, without the repairs after them, ran clean in short sessions
+on estimated and on extracted parasitics (scripts of the run), and route
+4's trial, which repaired without these edits, read every wire afterwards.
+In run 7 a net that had no wire when the repairs began held a wire handle
+that could not be destroyed after them, so a repair that follows the edits
+corrupts the block. The cause has not been found. An eighth run, without the
+ring macro stages, tests whether they are the trigger.

@@ -4,7 +4,7 @@ Rance-EGR is the egress cell read and reorder engine of a 51.2 Tb/s shared-buffe
 
 ![Routed block](runs/routed.png)
 
-The design is **not signed off**. The latest whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) ran on route 5 of the frozen RTL, pictured above, and gave SIGNOFF FAIL. LVS, DRC and the IR drop met their limits for the first time (they failed only on route 1's pending rows, which no longer applied), as did bench, coverage, mutants, equivalence, crossings, gate-level simulation and the other checks. What remains is setup, hold, slew, three unbuffered scan inputs, 12 port registers outside the clock window at SS, 8 routing violations, and the record check, since runs/signoff.csv still holds route 1's figures. Each of these is now a row of `signoff/pending`. Route 5 (runs/route_5.rst) is the first route since route 1 that detailed routing took to its end. It left 8 violations, one M4 spacing at the seam of each ring macro column, which the router could not clear, and it was taken to GDS without the ECO stage, whose detailed route repeats the router's passes over the whole block with the installed OpenROAD (runs/eco_stage.rst). Extracted, setup at SS is -143.5 ps on the broadcast from the return input registers to the ring macros, against +40.0 ps on global-route parasitics, because the detailed routes of its long nets carry far more vias than a global route models (runs/layer_rc.rst). Hold misses by 27.0 ps at SS on scan inputs that have no port buffer and by 12.1 ps at FF, 423 pins are over the slew limit at SS, and the IR drop is 2.72% on VDD and 2.68% on VSS. Routes 1 to 4 and clock trees 6 to 8 are recorded in runs/. The RTL is frozen at `21d97cc` (see RTL freeze below).
+The design is **not signed off**. The latest whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) ran on route 5 of the frozen RTL, pictured above, and gave SIGNOFF FAIL. LVS, DRC and the IR drop met their limits for the first time (they failed only on route 1's pending rows, which no longer applied), as did bench, coverage, mutants, equivalence, crossings, gate-level simulation and the other checks. What remains is setup, hold, slew, three unbuffered scan inputs, 12 port registers outside the clock window at SS, 8 routing violations, and the record check, since runs/signoff.csv still holds route 1's figures. Each of these is now a row of `signoff/pending`. Route 5 (runs/route_5.rst) is the first route since route 1 that detailed routing took to its end. It left 8 violations, one M4 spacing at the seam of each ring macro column, which the router could not clear, and it was taken to GDS without the ECO stage, whose detailed route repeats the router's passes over the whole block with the installed OpenROAD (runs/eco_stage.rst). Extracted, setup at SS is -143.5 ps on the broadcast from the return input registers to the ring macros, against +40.0 ps on global-route parasitics, because the detailed routes of its long nets carry far more vias than a global route models (runs/layer_rc.rst). Hold misses by 27.0 ps at SS on scan inputs that have no port buffer and by 12.1 ps at FF, 423 pins are over the slew limit at SS, and the IR drop is 2.72% on VDD and 2.68% on VSS. Routes 1 to 4 and clock trees 6 to 8 are recorded in runs/. The RTL is frozen at `21d97cc` (see RTL freeze below). Since that run, the ECO stage routes only its changed nets, in a session that holds every other net fixed, and takes the ring macros' clocks later where the broadcast misses setup; its run on route 5 is recorded in runs/eco_stage.rst and has not yet given a final database. The floorplan now parts the stacked ring macros (the 8 routing violations), the scan stitch buffers every scan input, and a placement hook keeps flops out of the cell-table columns; route 6 took these to global route and was stopped there, its clock tree worse than route 5's (runs/route_6.rst).
 
 ## Targets and results
 
@@ -65,7 +65,7 @@ The back end takes the placed database through scan stitching, the clock tree, t
 | target | what it builds |
 |---|---|
 | `make cts` | scan chains stitched by location, detailed placement, clock tree, scan chains ordered again by clock leaf, timing repair at both corners, `4_cts.odb` |
-| `make route` | global route (stops on any overflow, M6 and M4 given more tracks) with a second repair on its final routes, detailed route to the router's end with the database saved after each iteration, the ECO stage on extracted parasitics (`flow/eco.tcl`, not yet completed on any route), fill cells, `5_route.odb` |
+| `make route` | global route (stops on any overflow, M6 and M4 given more tracks) with a second repair on its final routes, detailed route to the router's end with the database saved after each iteration, the ECO stage on extracted parasitics (`flow/eco.tcl`: port buffers, later clocks for ring macros whose write side misses setup, repair, and a detailed route of the changed nets alone in a session that holds every other net fixed, `flow/eco_route.tcl`; not yet completed on any route), fill cells, `5_route.odb` |
 | `make route-resume` | goes on with a detailed route that ended before the router did (a session's end), from the database that the router saved after its last iteration (`flow/route_detail_hook.tcl`, `flow/route_resume.tcl`); `make route` then finishes the step. The installed router repeats its passes over every net of a saved database, so this takes about as long as the route itself |
 | `make final` (or `make gds`) | `6_final.odb`, `6_final.gds` and the final reports |
 | `make handoff` | the hand-off set in `build/handoff/` from the existing `6_final.odb` and `6_final.gds`, without running the flow: GDS, LEF abstract, Liberty, SPEF and the SDC of both modes at SS and FF, netlist, pin order, set-up script, limits and a manifest (see the integration notes) |
@@ -109,10 +109,11 @@ Keep `build/` as a link to a folder outside the checkout if you want it elsewher
 The misses of the last sign-off run (route 5) are listed in `signoff/pending` with their figures, keyed by the check and item that they cover. The causes and the work on them:
 
 - Setup at SS is -143.5 ps on route 5, extracted, on the broadcast from the return input registers to the ring macros (105 endpoints, among them the sequence fan-out into the word-entry clock-gate enables and arrival bits). The same database read +40.0 ps on global-route parasitics. Timing repair builds the broadcast from `INVx4`, `BUFx5` and `BUFx2` stages on nets of 170 to 220 um, and their detailed routes carry 135 to 174 vias, whose resistance the global-route estimate leaves out (runs/layer_rc.rst, measured on route 4, which lost 129 ps the same way). Layer RC fitted to the extraction closes about a quarter of the difference and, tried in the flow, ended global routing worse, so it is not used. The broadcast needs the repeaters that the specification plans (Broadcast budget), placed by the flow instead of by repair.
-- Hold misses by 27.0 ps at SS and 10.3 ps at TT on three scan inputs (`scan_in[0]`, `[1]` and `[5]`), which the scan stitch connects to their first flops with no port buffer. The sign-off electrical check lists the same three ports. Hold also misses by 12.1 ps at FF on 63 endpoints (44 of the 54 in the final database's own report are port bus data registers, `tx_data`), and 423 pins are over the slew limit at SS. These were left to the ECO stage.
-- The ECO stage (`flow/eco.tcl`) has not completed on any database. On route 4 its extraction, repair (setup from -104.5 to +10.0 ps and hold at FF from -22.2 to +5.6 ps on its own estimates), legalization and incremental global route ran in about 15 minutes, but its detailed route laid out tracks for every net of the block and needed a full route's memory, so it was ended twice (runs/eco_stage.rst). The installed router repeats its passes over every net of a routed database, so the stage must route only the changed nets to fit in a session, and `make route-resume` can't shorten a detailed route either. Route 5 went to GDS without the stage.
-- Route 5 left 8 detailed-routing violations, one M4 spacing at the seam of each ring macro column, where the route of the lower macro's `read_data[0]` pin comes within spacing of the upper macro's obstruction at y = 66.14 um. Iterations 13 to 27 didn't clear them, so the gap or the pin side between stacked ring macros has to change in the floorplan. Route 5's detailed route took about 4 h 20 min at 10 threads with a 40.8 GB peak. Holding the bands to 70% at placement removed route 4's slow tail (iterations 4 to 12 took 2 to 9 minutes each, against 13 to 29).
-- `make check-final` fails on route 5. Detailed placement, after the cell-table columns' blockages are lifted, moved 6 return input registers of channel 3 into a column (`3_place.odb`; `3_4_place_resized.odb` passes, as did route 4's placement). The CI check runs before the blockages are lifted, so it doesn't see this.
+- Hold misses by 27.0 ps at SS and 10.3 ps at TT on three scan inputs (`scan_in[0]`, `[1]` and `[5]`), which route 5's scan stitch connected to their first flops with no port buffer. The sign-off electrical check lists the same three ports. The stitch now gives every scan input a `BUFx2` (route 6, not routed), and the ECO stage buffers any input port that drives no buffer. Hold also misses by 12.1 ps at FF on 63 endpoints (44 of the 54 in the final database's own report are port bus data registers, `tx_data`), and 423 pins are over the slew limit at SS. These are left to the ECO stage.
+- The ECO stage (`flow/eco.tcl`) has not completed on any database (runs/eco_stage.rst). The installed router repeats its passes over every net of a routed database, so the stage now routes the changed nets in a session of their own, with every other net held as special wires (`flow/eco_route.tcl`); on 283 nets of route 5 that took 31 minutes and added no violation on the held nets. On route 5 the stage's later ring macro clocks brought port 0's beat 1 macro from -143.5 to +21.5 ps of write setup with three delay cells, its write data keeping 21.0 ps of hold at FF; port 0's beat 0 macro (-83.4 ps) can take no stage without breaking its write data's hold. Sessions that edited routed nets under parasitics read from the SPEF crashed in the repairs that followed; the stage now holds every wire aside as text while it repairs. `make route-resume` still repeats the router's passes over every net.
+- Route 5 left 8 detailed-routing violations, one M4 spacing at the seam of each ring macro column, where the route of the lower macro's `read_data[0]` pin comes within spacing of the upper macro's obstruction at y = 66.14 um. Iterations 13 to 27 didn't clear them. The floorplan now stands the two rows of a stack 0.27 um apart (route 6, not yet routed in detail). Route 5's detailed route took about 4 h 20 min at 10 threads with a 40.8 GB peak. Holding the bands to 70% at placement removed route 4's slow tail (iterations 4 to 12 took 2 to 9 minutes each, against 13 to 29).
+- `make check-final` fails on route 5. Detailed placement, after the cell-table columns' blockages are lifted, moved 6 return input registers of channel 3 into a column (`3_place.odb`; `3_4_place_resized.odb` passes, as did route 4's placement). The CI check runs before the blockages are lifted, so it doesn't see this. A hook after detailed placement now moves such flops back and legalizes them with the columns blocked (20 on route 6's placement, none left).
+- Route 6 (runs/route_6.rst) took the new floorplan, stitch and placement hook to global route: its tree left 30 port registers beyond the window at SS (route 5: 0), and its global-route repairs started from twice route 5's setup and hold endpoints, so it was stopped in its hold repair. The clock tree needs another pass before a route with the new floorplan is worth its detailed route.
 - Port registers: 12 of 2,499 lie beyond 47.15 ps of the mean register clock at SS in route 5's sign-off run (none at TT or FF; route 1: 164), worst 61.9 ps early on port 0's retire output registers. The skew stays at 127 to 139 ps at SS, set by level-6 buffers of the register tree that stand in a channel 70 um from their south-band leaves; they clock no port register, so the branch balance leaves them.
 - The IR drop of 2.72% on VDD and 2.68% on VSS (route 5, sign-off) leaves about 0.3% of the 3% limit, and the requirements share that limit with the top level.
 - The ring macro clocks lay 38.6 to 85.2 ps ahead of the register mean at SS after route 3's tree (21.4 to 46.3 ps at FF). With the offset at 20 ps, route 4's lie 13.7 to 69.4 ps ahead at SS and 7.6 to 36.5 ps at FF, within the allowed 0 to 80 ps at SS.
