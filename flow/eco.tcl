@@ -32,8 +32,7 @@ set pins_before [net_pins $block]
 
 # Give each input port that drives no buffer its port buffer
 # The scan stitch of route 5 and earlier wired some scan inputs straight to
-# their first flops. The buffers go in before parasitics are read: an edit
-# made straight in the database under read parasitics corrupted the session.
+# their first flops. The buffers go in before parasitics are read.
 set ports [buffer_input_ports $block $::env(ECO_PORT_BUFFER)]
 puts "eco: [llength $ports] input ports given a port buffer: [join $ports {, }]"
 
@@ -59,10 +58,11 @@ if { [dict get $before setup_wns] >= 0 && [dict get $before hold_slow] >= 0
 }
 
 # Hold the routed wires aside while the block is repaired
-# Repairs that buffered routed nets under parasitics read from the SPEF left
-# wires that later crashed any reader (dbNet::getSignalWireCount in the setup
-# repair, write_def, dbWire::destroy). The wires of every net are written as
-# text and removed; after the repair the unchanged nets get them back.
+# The wires of every net are written as text and removed; after the repair
+# the unchanged nets get them back, and the changed ones are routed in a
+# session of their own. On route 5, runs of the stage with the port buffers
+# and ring macro stages crashed on reading a wire after the repairs, with and
+# without this step (runs/eco_stage.rst); the cause is open.
 set held_wires $::env(RESULTS_DIR)/5_3_eco_held_wires.txt
 set handle [open $held_wires w]
 set held 0

@@ -510,9 +510,7 @@ proc buffer_input_ports { block buffer_cell } {
 # that route 5's trials measured (at least stage_setup ps at SS, at most
 # stage_hold ps at FF): enough to bring the write setup to the margin, as far
 # as the write data pins keep the hold margin at FF. Stages are inserted by
-# the resizer, which keeps the parasitics read from the SPEF consistent; an
-# edit of a net straight in the database under read parasitics corrupted the
-# session. The few address and enable pins whose hold the stages break are
+# the resizer. The few address and enable pins whose hold the stages break are
 # left to the hold repair. Returns one line for each macro that changed.
 proc delay_ring_clocks { block setup_margin hold_margin buffer_cell max_stages stage_setup stage_hold } {
   set lines {}

@@ -218,5 +218,14 @@ on estimated and on extracted parasitics (scripts of the run), and route
 4's trial, which repaired without these edits, read every wire afterwards.
 In run 7 a net that had no wire when the repairs began held a wire handle
 that could not be destroyed after them, so a repair that follows the edits
-corrupts the block. The cause has not been found. An eighth run, without the
-ring macro stages, tests whether they are the trigger.
+corrupts the block. An eighth run, as 7 without the ring macro stages,
+crashed at the same point (after 613 added and 165 resized cells), so the
+stages are not the trigger. Short sessions on the same database that
+removed every wire, with and without the port buffers, and then repaired
+slew and setup on placement estimates (no extraction, no incremental global
+route) left no net with a wire (scripts of the run). The cause has not been
+found; what runs 2 to 8 share beyond those sessions is the extraction, the
+constraints read again after it, the incremental global route around the
+repairs and the port buffers. A ninth run without the port buffers was
+started at the end of the session and is not recorded here. The stage has
+still not given a routed database, and route 5's sign-off figures stand.
