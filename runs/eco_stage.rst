@@ -174,7 +174,7 @@ write data under the hold margin (39.9 ps at FF before). The read side,
 564 to 697 ps before, kept at least 430 ps.
 
 Runs of the stage on route 5 then ended as follows, each 10 to 20 minutes
-in (runs 2 to 7 with a segmentation fault):
+in (runs 2 to 9 with a segmentation fault):
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +212,12 @@ in (runs 2 to 7 with a segmentation fault):
      - as 5, every wire written as text and removed before the repairs and
        given back to the unchanged nets after them
      - ``dbWire::destroy``, on a net that had no wire when the repairs began
+   * - 8
+     - as 7 without the ring macro stages
+     - ``dbWire::destroy``, as run 7
+   * - 9
+     - as 7 without the port buffers
+     - at the start of the setup repair, after the slew repair
 
 The same edits, without the repairs after them, ran clean in short sessions
 on estimated and on extracted parasitics (scripts of the run), and route
@@ -224,8 +230,12 @@ stages are not the trigger. Short sessions on the same database that
 removed every wire, with and without the port buffers, and then repaired
 slew and setup on placement estimates (no extraction, no incremental global
 route) left no net with a wire (scripts of the run). The cause has not been
-found; what runs 2 to 8 share beyond those sessions is the extraction, the
-constraints read again after it, the incremental global route around the
-repairs and the port buffers. A ninth run without the port buffers was
-started at the end of the session and is not recorded here. The stage has
-still not given a routed database, and route 5's sign-off figures stand.
+found. A ninth run, as 7 without the port buffers, crashed at the start of
+the setup repair after the slew repair (167 buffers), so the port buffers
+are not the trigger either. What runs 2 to 9 share beyond the short
+sessions is the extraction, the constraints read again after it and the
+incremental global route around the repairs; route 4's trial had the first
+and the last but read the constraints only once. A tenth run without that
+second reading was started at the end of the session and is not recorded
+here. The stage has still not given a routed database, and route 5's
+sign-off figures stand.
