@@ -174,7 +174,7 @@ write data under the hold margin (39.9 ps at FF before). The read side,
 564 to 697 ps before, kept at least 430 ps.
 
 Runs of the stage on route 5 then ended as follows, each 10 to 20 minutes
-in (runs 2 to 9 with a segmentation fault):
+in (runs 2 to 10 with a segmentation fault):
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +218,9 @@ in (runs 2 to 9 with a segmentation fault):
    * - 9
      - as 7 without the port buffers
      - at the start of the setup repair, after the slew repair
+   * - 10
+     - as 7 without reading the constraints again after extraction
+     - as run 9
 
 The same edits, without the repairs after them, ran clean in short sessions
 on estimated and on extracted parasitics (scripts of the run), and route
@@ -235,7 +238,10 @@ the setup repair after the slew repair (167 buffers), so the port buffers
 are not the trigger either. What runs 2 to 9 share beyond the short
 sessions is the extraction, the constraints read again after it and the
 incremental global route around the repairs; route 4's trial had the first
-and the last but read the constraints only once. A tenth run without that
-second reading was started at the end of the session and is not recorded
-here. The stage has still not given a routed database, and route 5's
-sign-off figures stand.
+and the last but read the constraints only once. A tenth run, as 7 without
+that second reading, crashed at the start of the setup repair like run 9.
+What is left in common is route 5's database (the router's snapshot after
+iteration 27; route 4's trial ran on its snapshot after iteration 14), the
+extraction and the incremental global route around the slew repair, which
+added 167 buffers in 296 nets in every run. The stage has still not given a
+routed database, and route 5's sign-off figures stand.

@@ -41,7 +41,7 @@ Each row is one run that decided something. Timing is at the slow corner (SS, 0.
 | [ECO stage, second trial](eco_stage.rst#second-trial-route-4) | `21d97cc` (frozen) | the ECO stage on route 4's database after iteration 14 (150 router violations), 4 threads: extraction, repair, legalization and incremental global route; its detailed route ended by the kernel for memory twice in iteration 0 | -104.5 extracted before repair; +10.0 on the repair's own estimates | -2,808.7 before repair | -22.2 at FF before repair; +5.6 after (RSZ-0064) | 121 added by the stage | not run | not reached | 935 cells added, 201 resized; 1,911 nets changed |
 | [fitted layer RC, placement and tree](layer_rc.rst#fitted-rc-at-placement-and-in-the-tree) | `21d97cc` (frozen) | route 5's floorplan with the layer RC fitted to route 4's extraction from global placement on, to the tree (4_cts) | +40.0 after placement; +1.3 after the tree | 0 | +22.5 at SS, +8.3 at FF after the tree | 3,405 after the tree | not run | not run | skew 100.7 ps at SS; 256 port registers beyond the window at SS, 0 at FF |
 | [fitted layer RC, global route](layer_rc.rst#fitted-rc-at-global-route) | `21d97cc` (frozen) | route 5's tree, the flow's global-route step with the fitted layer RC read ahead of its repairs | +37.0 after the stock step's routes; -162.0 after the second repair and its routes (3 endpoints) | -272.7 | +24.0 at SS, +10.0 at FF | not counted | 0 after 14 extra iterations | not run | 15 slew violations left |
-| [ECO stage, third trial](eco_stage.rst#third-trial-route-5) | `21d97cc` (frozen) | the ECO stage on route 5's database after iteration 27, 8 threads: extraction, port buffers, later ring macro clocks, repair; eight runs ended in a segmentation fault in or after the repairs, also with every wire held aside, without the ring macro stages or without the port buffers | -143.5 extracted before; port 0's beat 1 ring macro -143.5 to +21.5 write setup with three delay cells (write data hold at FF 127.7 to 21.0) | -2,809.4 before | -26.6 at SS (scan input), -12.1 at FF before | not reached | not run | not reached | 3 scan inputs buffered, 6 ring macros given 1 to 3 delay cells |
+| [ECO stage, third trial](eco_stage.rst#third-trial-route-5) | `21d97cc` (frozen) | the ECO stage on route 5's database after iteration 27, 8 threads: extraction, port buffers, later ring macro clocks, repair; nine runs ended in a segmentation fault in or after the repairs, also with every wire held aside, without the ring macro stages, without the port buffers or without the second reading of the constraints | -143.5 extracted before; port 0's beat 1 ring macro -143.5 to +21.5 write setup with three delay cells (write data hold at FF 127.7 to 21.0) | -2,809.4 before | -26.6 at SS (scan input), -12.1 at FF before | not reached | not run | not reached | 3 scan inputs buffered, 6 ring macros given 1 to 3 delay cells |
 | [changed-net route](eco_stage.rst#routing-only-the-changed-nets) | `21d97cc` (frozen) | 283 nets of route 5 removed and routed again with every other net held as special wires, 10 threads | | | | | route 5's guides | 564 after iteration 0, 21 after 4, 4 at the end (a net taken to the pad layer with no layer range given); none on the held nets | 31 min, 31.3 GB peak; text round trip exact |
 | [route 6](route_6.rst) | `21d97cc` (frozen) | floorplan with the ring macro rows 0.27 um apart, scan inputs buffered in the stitch, flops kept out of the cell-table columns after detailed placement, placement, clock tree with the ring offset taken from the broadcast registers, repair (4_cts), the flow's global-route step stopped in its hold repair | +44.3 after placement; -2.5 after the tree; setup repair on global-route parasitics ended with RSZ-0062 (1,695 endpoints at its 40 ps margin) | 0 after placement; -2.6 after the tree | +13.1 at SS, +9.5 at FF after the tree; hold repair after global routing stalled at -16.9 (719 endpoints) | 2,714 after the tree | 0 | not run | skew 170.7 ps at SS; 30 port registers beyond the window at SS, 14 at FF after the tree (route 5: 0, 0); 20 flops legalized outside the columns |
 
