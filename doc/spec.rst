@@ -1409,7 +1409,11 @@ therefore takes a ring macro's clock later, by up to six delay cells ahead
 of its clock buffer, where its write side misses setup on extracted
 parasitics, while its write data pins keep 20 ps of hold at FF and its read
 side the setup margin. The address, write enable and chip enable pins that
-lose hold by it are left to hold repair (8 pins a macro).
+lose hold by it are left to hold repair (8 pins a macro). On route 5's
+extracted parasitics three such cells brought port 0's beat 1 macro from
+-143.5 to +21.5 ps of write setup, its write data keeping 21.0 ps of hold at
+FF; port 0's beat 0 macro (-83.4 ps) can take none within its write data's
+hold. The stage has not yet completed on a routed database.
 
 Broadcast budget
 ~~~~~~~~~~~~~~~~
