@@ -240,8 +240,14 @@ sessions is the extraction, the constraints read again after it and the
 incremental global route around the repairs; route 4's trial had the first
 and the last but read the constraints only once. A tenth run, as 7 without
 that second reading, crashed at the start of the setup repair like run 9.
-What is left in common is route 5's database (the router's snapshot after
-iteration 27; route 4's trial ran on its snapshot after iteration 14), the
-extraction and the incremental global route around the slew repair, which
-added 167 buffers in 296 nets in every run. The stage has still not given a
-routed database, and route 5's sign-off figures stand.
+An eleventh run with the stage as it stood for route 4's trial, on the same
+database, ran clean through extraction, slew, setup and hold repair (560
+cells added, 165 resized), legalization, the removal of 636 wires and the
+incremental global route, and was stopped before its detailed route, which
+still covers every net. So neither route 5's database nor the repairs alone
+are the trigger; every crashed run had the ring macro step, which times each
+macro's inputs with ``find_timing_paths`` on the read parasitics (run 8 made
+no insertion, only those queries). A twelfth run, the current stage without
+the ring macro step, was started at the end of the session and is not
+recorded here. The stage has still not given a routed database, and route
+5's sign-off figures stand.
