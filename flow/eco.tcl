@@ -87,10 +87,17 @@ set start [clock seconds]
 global_route -start_incremental
 
 # Take the ring macros' clocks later where their write side misses setup
-foreach line [delay_ring_clocks $block $::env(SETUP_SLACK_MARGIN) $::env(ECO_RING_HOLD_MARGIN) \
-                $::env(ECO_RING_DELAY_CELL) $::env(ECO_RING_DELAY_STAGES) \
-                $::env(ECO_RING_STAGE_SETUP) $::env(ECO_RING_STAGE_HOLD)] {
-  puts "eco: $line"
+# Off while ECO_RING_DELAY_STAGES is 0: on route 5 every run with this step,
+# even with no stage inserted, crashed in or after the repairs that follow
+# it, and without it the stage repaired cleanly (runs/eco_stage.rst).
+if { $::env(ECO_RING_DELAY_STAGES) > 0 } {
+  foreach line [delay_ring_clocks $block $::env(SETUP_SLACK_MARGIN) $::env(ECO_RING_HOLD_MARGIN) \
+                  $::env(ECO_RING_DELAY_CELL) $::env(ECO_RING_DELAY_STAGES) \
+                  $::env(ECO_RING_STAGE_SETUP) $::env(ECO_RING_STAGE_HOLD)] {
+    puts "eco: $line"
+  }
+} else {
+  puts "eco: ring macro clock delays off (ECO_RING_DELAY_STAGES = 0)"
 }
 
 # Give clock gates whose enable misses setup their SLVT cell

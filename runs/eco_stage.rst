@@ -247,7 +247,11 @@ incremental global route, and was stopped before its detailed route, which
 still covers every net. So neither route 5's database nor the repairs alone
 are the trigger; every crashed run had the ring macro step, which times each
 macro's inputs with ``find_timing_paths`` on the read parasitics (run 8 made
-no insertion, only those queries). A twelfth run, the current stage without
-the ring macro step, was started at the end of the session and is not
-recorded here. The stage has still not given a routed database, and route
+no insertion, only those queries). A twelfth run, the stage without the ring macro
+step, went through the repairs (613 cells added, 165 resized), legalized 653
+cells, gave 112,786 unchanged nets their wires back and left 1,299 changed
+nets to the detailed route of their own, which was still running at the end
+of the session. The step is therefore off in the flow
+(``ECO_RING_DELAY_STAGES = 0``) until its fault is found; the broadcast's
+setup at SS then stays with repair. The stage has still not given a routed database, and route
 5's sign-off figures stand.
