@@ -1413,7 +1413,9 @@ lose hold by it are left to hold repair (8 pins a macro). On route 5's
 extracted parasitics three such cells brought port 0's beat 1 macro from
 -143.5 to +21.5 ps of write setup, its write data keeping 21.0 ps of hold at
 FF; port 0's beat 0 macro (-83.4 ps) can take none within its write data's
-hold. The stage has not yet completed on a routed database.
+hold. The step is off in the flow until a fault is found: every run of the
+stage that had it crashed in the repairs after it. The stage has not yet
+completed on a routed database.
 
 Broadcast budget
 ~~~~~~~~~~~~~~~~
