@@ -249,9 +249,13 @@ are the trigger; every crashed run had the ring macro step, which times each
 macro's inputs with ``find_timing_paths`` on the read parasitics (run 8 made
 no insertion, only those queries). A twelfth run, the stage without the ring macro
 step, went through the repairs (613 cells added, 165 resized), legalized 653
-cells, gave 112,786 unchanged nets their wires back and left 1,299 changed
-nets to the detailed route of their own, which was still running at the end
-of the session. The step is therefore off in the flow
+cells and gave 112,786 unchanged nets their wires back, leaving 1,299
+changed nets to the detailed route of their own. That route refused to
+start: 298 nets outside the change were unrouted in the DEF (among them
+``bufret1_tag[7]``, ``_008923_``, ``_009018_``), nets that had wires in
+``5_2_route.odb`` and in the held text, so the restore or a step after it
+lost their wires; the incremental global route after the restore reported
+0 s, against 38 s in run 11. Not yet traced. The step is therefore off in the flow
 (``ECO_RING_DELAY_STAGES = 0``) until its fault is found; the broadcast's
 setup at SS then stays with repair. The stage has still not given a routed database, and route
 5's sign-off figures stand.

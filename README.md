@@ -110,7 +110,7 @@ The misses of the last sign-off run (route 5) are listed in `signoff/pending` wi
 
 - Setup at SS is -143.5 ps on route 5, extracted, on the broadcast from the return input registers to the ring macros (105 endpoints, among them the sequence fan-out into the word-entry clock-gate enables and arrival bits). The same database read +40.0 ps on global-route parasitics. Timing repair builds the broadcast from `INVx4`, `BUFx5` and `BUFx2` stages on nets of 170 to 220 um, and their detailed routes carry 135 to 174 vias, whose resistance the global-route estimate leaves out (runs/layer_rc.rst, measured on route 4, which lost 129 ps the same way). Layer RC fitted to the extraction closes about a quarter of the difference and, tried in the flow, ended global routing worse, so it is not used. The broadcast needs the repeaters that the specification plans (Broadcast budget), placed by the flow instead of by repair.
 - Hold misses by 27.0 ps at SS and 10.3 ps at TT on three scan inputs (`scan_in[0]`, `[1]` and `[5]`), which route 5's scan stitch connected to their first flops with no port buffer. The sign-off electrical check lists the same three ports. The stitch now gives every scan input a `BUFx2` (route 6, not routed), and the ECO stage buffers any input port that drives no buffer. Hold also misses by 12.1 ps at FF on 63 endpoints (44 of the 54 in the final database's own report are port bus data registers, `tx_data`), and 423 pins are over the slew limit at SS. These are left to the ECO stage.
-- The ECO stage (`flow/eco.tcl`) has not completed on any database (runs/eco_stage.rst). The installed router repeats its passes over every net of a routed database, so the stage now routes the changed nets in a session of their own, with every other net held as special wires (`flow/eco_route.tcl`); on 283 nets of route 5 that took 31 minutes and added no violation on the held nets. On route 5 the stage's later ring macro clocks brought port 0's beat 1 macro from -143.5 to +21.5 ps of write setup with three delay cells, its write data keeping 21.0 ps of hold at FF; port 0's beat 0 macro (-83.4 ps) can take no stage without breaking its write data's hold. Every run of the stage on route 5 since these edits crashed in or after its repairs (nine runs, runs/eco_stage.rst), also with every wire held aside as text during the repairs, without the ring macro stages, without the port buffers or without reading the constraints again, while the stage as of route 4's trial repaired the same database cleanly. Every crashed run had the ring macro step (its timing queries, with or without insertions); the cause within it has not been found, so the step is off (`ECO_RING_DELAY_STAGES = 0`). Without it the stage went through its repairs and gave the unchanged nets their wires back (run 12); its detailed route of the 1,299 changed nets was still running at the end of the session, so the stage has still not given a routed database. `make route-resume` still repeats the router's passes over every net.
+- The ECO stage (`flow/eco.tcl`) has not completed on any database (runs/eco_stage.rst). The installed router repeats its passes over every net of a routed database, so the stage now routes the changed nets in a session of their own, with every other net held as special wires (`flow/eco_route.tcl`); on 283 nets of route 5 that took 31 minutes and added no violation on the held nets. On route 5 the stage's later ring macro clocks brought port 0's beat 1 macro from -143.5 to +21.5 ps of write setup with three delay cells, its write data keeping 21.0 ps of hold at FF; port 0's beat 0 macro (-83.4 ps) can take no stage without breaking its write data's hold. Every run of the stage on route 5 since these edits crashed in or after its repairs (nine runs, runs/eco_stage.rst), also with every wire held aside as text during the repairs, without the ring macro stages, without the port buffers or without reading the constraints again, while the stage as of route 4's trial repaired the same database cleanly. Every crashed run had the ring macro step (its timing queries, with or without insertions); the cause within it has not been found, so the step is off (`ECO_RING_DELAY_STAGES = 0`). Without it the stage went through its repairs and gave the unchanged nets their wires back (run 12); its route of the 1,299 changed nets then refused to start, since 298 unchanged nets had lost their wires on the way (not yet traced), so the stage has still not given a routed database. `make route-resume` still repeats the router's passes over every net.
 - Route 5 left 8 detailed-routing violations, one M4 spacing at the seam of each ring macro column, where the route of the lower macro's `read_data[0]` pin comes within spacing of the upper macro's obstruction at y = 66.14 um. Iterations 13 to 27 didn't clear them. The floorplan now stands the two rows of a stack 0.27 um apart (route 6, not yet routed in detail). Route 5's detailed route took about 4 h 20 min at 10 threads with a 40.8 GB peak. Holding the bands to 70% at placement removed route 4's slow tail (iterations 4 to 12 took 2 to 9 minutes each, against 13 to 29).
 - `make check-final` fails on route 5. Detailed placement, after the cell-table columns' blockages are lifted, moved 6 return input registers of channel 3 into a column (`3_place.odb`; `3_4_place_resized.odb` passes, as did route 4's placement). The CI check runs before the blockages are lifted, so it doesn't see this. A hook after detailed placement now moves such flops back and legalizes them with the columns blocked (20 on route 6's placement, none left).
 - Route 6 (runs/route_6.rst) took the new floorplan, stitch and placement hook to global route: its tree left 30 port registers beyond the window at SS (route 5: 0), and its global-route repairs started from twice route 5's setup and hold endpoints, so it was stopped in its hold repair. The clock tree needs another pass before a route with the new floorplan is worth its detailed route.
