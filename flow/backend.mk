@@ -64,20 +64,22 @@ export ECO_HOLD_MARGIN = 10
 # Input ports that drive a cell other than a buffer get this port buffer.
 export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 # A ring macro whose write side misses setup takes its clock later by up to
-# ECO_RING_DELAY_STAGES delay cells ahead of its clock buffer, while its write
-# data pins keep 20 ps of hold at FF (the hold margin and 10 ps for the change
-# that the next extraction brings). The step is off (0 stages): every run of
-# the stage on route 5 that had it crashed after it (runs/eco_stage.rst).
-# Each stage delays the clock by at least 43 ps at SS and at most 36 ps at
-# FF (route 5: 43 to 57 and 17 to 36 ps a stage).
+# ECO_RING_DELAY_STAGES delay cells after its clock buffer, while its write
+# data pins keep 20 ps of hold (the hold margin and 10 ps for the change that
+# the next extraction brings). The stages are chosen in a session of their
+# own (flow/eco_ring.tcl); 0 turns the step off. Each stage delays the clock
+# by at least 43 ps at SS and at most 36 ps at FF (route 5: 43 to 57 and 17
+# to 36 ps a stage).
 export ECO_RING_DELAY_CELL = HB4xp67_ASAP7_75t_L
-export ECO_RING_DELAY_STAGES = 0
+export ECO_RING_DELAY_STAGES = 6
 export ECO_RING_HOLD_MARGIN = 20
 export ECO_RING_STAGE_SETUP = 43
 export ECO_RING_STAGE_HOLD = 36
 # The changed nets are routed with the other nets held fixed, so violations
 # that only a fixed net could clear stay after a few iterations.
 export ECO_ROUTE_END_ITERATION = 20
+# Layers of the guide of a changed net that the global router left unrouted
+export ECO_GUIDE_LAYERS = M1 M2 M3 M4 M5
 
 # Final database and GDS
 # The register file stubs have no layout, so the merge must let them pass.

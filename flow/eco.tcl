@@ -1,6 +1,6 @@
 # Routed database ECO
 
-# Extraction, port buffers, ring macro clock delays, repair, legalization of
+# Ring macro clock stages, port buffers, extraction, repair, legalization of
 # the changed cells, incremental global route, detailed route of the changed
 # nets alone (flow/eco_route.tcl) and a second extraction, before fill.
 
@@ -30,6 +30,38 @@ if { ![design_is_routed] } {
 set states_before [instance_states $block]
 set pins_before [net_pins $block]
 
+# Take the ring macros' clocks later where their write side misses setup
+# The stages are chosen on the extracted block in a session of their own
+# (flow/eco_ring.tcl) and inserted here before the extraction. Every route 5
+# run that timed the macros and inserted stages in this session, after its
+# extraction, crashed later in it (runs/eco_stage.rst).
+if { $::env(ECO_RING_DELAY_STAGES) > 0 } {
+  set start [clock seconds]
+  set ::env(ECO_RING_FILE) $::env(RESULTS_DIR)/5_3_eco_ring.txt
+  file delete -force $::env(ECO_RING_FILE)
+  set ring_log $::env(LOG_DIR)/5_3_eco_ring.log
+  if { [catch { exec openroad -exit -no_splash -threads $::env(NUM_CORES) \
+                  [file join $::eco_dir eco_ring.tcl] >& $ring_log } message] } {
+    error "eco: the ring macro stage count failed (log $ring_log): $message"
+  }
+  set handle [open $::env(ECO_RING_FILE)]
+  set ring_entries [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach entry $ring_entries {
+    lassign $entry name stages write_setup data_hold read_setup
+    if { $stages > 0 } {
+      set made [insert_ring_stages $block $name $stages $::env(ECO_RING_DELAY_CELL)]
+    } else {
+      set made {}
+    }
+    puts [format "eco: %s: %d stages (%s), write setup %.1f ps, write data hold %.1f ps, read setup %.1f ps before" \
+            $name $stages [join $made {, }] $write_setup $data_hold $read_setup]
+  }
+  puts "eco: ring macro stages chosen and inserted in [expr { [clock seconds] - $start }] s"
+} else {
+  puts "eco: ring macro clock delays off (ECO_RING_DELAY_STAGES = 0)"
+}
+
 # Give each input port that drives no buffer its port buffer
 # The scan stitch of route 5 and earlier wired some scan inputs straight to
 # their first flops. The buffers go in before parasitics are read.
@@ -58,11 +90,10 @@ if { [dict get $before setup_wns] >= 0 && [dict get $before hold_slow] >= 0
 }
 
 # Hold the routed wires aside while the block is repaired
-# The wires of every net are written as text and removed; after the repair
-# the unchanged nets get them back, and the changed ones are routed in a
-# session of their own. On route 5, runs of the stage with the port buffers
-# and ring macro stages crashed on reading a wire after the repairs, with and
-# without this step (runs/eco_stage.rst); the cause is open.
+# The wires of every net are written as text and removed, so that neither
+# the repair nor the global router meets a wire. After the global route the
+# unchanged nets get them back, and the changed ones are routed in a session
+# of their own.
 set held_wires $::env(RESULTS_DIR)/5_3_eco_held_wires.txt
 set handle [open $held_wires w]
 set held 0
@@ -85,20 +116,6 @@ set_global_routing_layer_adjustment M4 0.15
 # again at its end.
 set start [clock seconds]
 global_route -start_incremental
-
-# Take the ring macros' clocks later where their write side misses setup
-# Off while ECO_RING_DELAY_STAGES is 0: on route 5 every run with this step,
-# even with no stage inserted, crashed in or after the repairs that follow
-# it, and without it the stage repaired cleanly (runs/eco_stage.rst).
-if { $::env(ECO_RING_DELAY_STAGES) > 0 } {
-  foreach line [delay_ring_clocks $block $::env(SETUP_SLACK_MARGIN) $::env(ECO_RING_HOLD_MARGIN) \
-                  $::env(ECO_RING_DELAY_CELL) $::env(ECO_RING_DELAY_STAGES) \
-                  $::env(ECO_RING_STAGE_SETUP) $::env(ECO_RING_STAGE_HOLD)] {
-    puts "eco: $line"
-  }
-} else {
-  puts "eco: ring macro clock delays off (ECO_RING_DELAY_STAGES = 0)"
-}
 
 # Give clock gates whose enable misses setup their SLVT cell
 set swapped_gates [swap_gate_thresholds $block $::env(SETUP_SLACK_MARGIN)]
@@ -176,7 +193,7 @@ if { $result != 0 } {
 puts "eco: legalized [dict size $movable] cells among [llength $locked] locked in\
   [expr { [clock seconds] - $start }] s"
 
-# Find the changed nets and give the others their wires back
+# Find the changed nets
 # A net is changed when its pins differ or one of its cells moved or got
 # another master of another footprint.
 set states_after [instance_states $block]
@@ -206,8 +223,7 @@ dict for {name state} $states_after {
     }
   }
 }
-set restored [read_wires $block $held_wires $changed_nets]
-puts "eco: [dict size $changed_nets] nets changed, wires of $restored unchanged nets restored"
+puts "eco: [dict size $changed_nets] nets changed"
 
 # Route the changed nets globally
 # Route 1's guides still hold overflow, and the incremental route stops on
@@ -221,6 +237,27 @@ global_route -end_incremental -allow_congestion -congestion_iterations 3 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 puts "eco: incremental global route in [expr { [clock seconds] - $start }] s"
 
+# Give the unchanged nets their wires back
+# Only after the incremental global route: at its end the global router
+# destroys the wire of every net that the repair touched, even one that the
+# repair left as it was. Restored before it, 298 unchanged nets of route 5
+# lost their wires there (run 12 in runs/eco_stage.rst).
+set restored [read_wires $block $held_wires $changed_nets]
+puts "eco: wires of $restored unchanged nets restored"
+set bare 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] == "NULL" && ![dict exists $changed_nets [$net getName]]
+       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    if { $bare < 10 } {
+      puts "eco:   unchanged net [$net getName] has no wire"
+    }
+    incr bare
+  }
+}
+if { $bare > 0 } {
+  error "eco: $bare unchanged nets have no wire after the restore"
+}
+
 # Route the changed nets in detail in a session of their own
 # The router there holds every other net as fixed special wires
 # (flow/eco_route.tcl), and this session builds the wires that it wrote.
@@ -231,9 +268,7 @@ append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-lappend route_args -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 \
+lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt
 set ::env(ECO_DEF) $::env(RESULTS_DIR)/5_3_eco_unrouted.def
 set ::env(ECO_GUIDES) $::env(RESULTS_DIR)/5_3_eco.guide
@@ -243,6 +278,8 @@ set ::env(ECO_ROUTE_ARGS) $route_args
 set start [clock seconds]
 write_def $::env(ECO_DEF)
 write_guides $::env(ECO_GUIDES)
+set guided [add_pin_guides $block $::env(ECO_GUIDES) [dict keys $changed_nets] $::env(ECO_GUIDE_LAYERS)]
+puts "eco: [llength $guided] changed nets without a global route guided over their pins: [join $guided {, }]"
 set handle [open $::env(ECO_NETS) w]
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]

@@ -1,6 +1,10 @@
 # Procedures of the routed database ECO (flow/eco.tcl)
 
 # Extract, write and read parasitics for each corner
+# On a read SPEF the resizer times the nets that a repair changes on wire
+# load models (EST-0027). Placement estimates made before the SPEF is read
+# give no source for them either: the slew repair then stopped on an
+# inconsistent parasitics state (EST-0104, route 5's run 13c).
 proc extract_corners { name } {
   set start [clock seconds]
   if { [catch { extract_parasitics -ext_model_file $::env(RCX_RULES) } message] } {
@@ -435,17 +439,87 @@ proc read_wires { block file_name { skip "" } } {
   return $count
 }
 
-# Worst slack of the paths that the arguments select, in ps
-proc eco_worst_slack { args } {
+# Guide changed nets that the global router left without a route
+# The incremental route holds no route for a net made before it started and
+# not touched by a repair after it, such as a port buffer's output net whose
+# buffer got no hold buffer (route 5's run 13). Such a net gets one guide box
+# on each of the given layers: the box of its pins, widened by two global
+# route cells. Returns the names of the nets guided.
+proc add_pin_guides { block guide_file names layers } {
+  set handle [open $guide_file]
+  set guided_before [dict create]
+  set previous ""
+  while { [gets $handle line] >= 0 } {
+    if { $line == "(" } {
+      dict set guided_before $previous 1
+    }
+    set previous $line
+  }
+  close $handle
+  set grid [$block getGCellGrid]
+  if { $grid == "NULL" } {
+    error "eco: the block has no global route grid"
+  }
+  set grid_x [$grid getGridX]
+  set widen [expr { 2 * ([lindex $grid_x 1] - [lindex $grid_x 0]) }]
+  set die [$block getDieArea]
+  set guided {}
+  set handle [open $guide_file a]
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net == "NULL" || [dict exists $guided_before $name]
+         || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    set x0 [$die xMax]
+    set y0 [$die yMax]
+    set x1 [$die xMin]
+    set y1 [$die yMin]
+    foreach box $boxes {
+      set x0 [expr { min($x0, [$box xMin]) }]
+      set y0 [expr { min($y0, [$box yMin]) }]
+      set x1 [expr { max($x1, [$box xMax]) }]
+      set y1 [expr { max($y1, [$box yMax]) }]
+    }
+    set x0 [expr { max([$die xMin], $x0 - $widen) }]
+    set y0 [expr { max([$die yMin], $y0 - $widen) }]
+    set x1 [expr { min([$die xMax], $x1 + $widen) }]
+    set y1 [expr { min([$die yMax], $y1 + $widen) }]
+    puts $handle $name
+    puts $handle "("
+    foreach layer $layers {
+      puts $handle "$x0 $y0 $x1 $y1 $layer"
+    }
+    puts $handle ")"
+    lappend guided $name
+  }
+  close $handle
+  return $guided
+}
+
+# Worst slack of a list of pins, in ps
+# The property is slack_max or slack_min, the worst over the corners. Pins
+# that no check constrains are passed over.
+proc worst_pin_slack { pins property } {
   set worst ""
-  foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
-    set slack [sta::time_sta_ui [$end slack]]
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if { ![string is double -strict $slack] } {
+      continue
+    }
     if { $worst == "" || $slack < $worst } {
       set worst $slack
     }
   }
   if { $worst == "" } {
-    error "eco: no constrained path for find_timing_paths $args"
+    error "eco: no constrained pin among [llength $pins] for $property"
   }
   return $worst
 }
@@ -500,71 +574,104 @@ proc buffer_input_ports { block buffer_cell } {
   return $buffered
 }
 
-# Take a ring macro's clock later where its write side misses setup
+# Choose the clock stages of the ring macros whose write side misses setup
 # The broadcast launches from the return input registers behind their
 # channel clock gates, about 130 ps after the leaves from which the ring
 # macros take their clock at SS (route 5, extracted), while the macros' read
-# side keeps more than 500 ps. Each stage is a delay cell inserted ahead of
-# the macro's clock buffer, so that buffer still drives the clock pin's slew.
-# The number of stages is chosen before any is inserted, from the stage delay
-# that route 5's trials measured (at least stage_setup ps at SS, at most
-# stage_hold ps at FF): enough to bring the write setup to the margin, as far
-# as the write data pins keep the hold margin at FF. Stages are inserted by
-# the resizer. The few address and enable pins whose hold the stages break are
-# left to the hold repair. Returns one line for each macro that changed.
-proc delay_ring_clocks { block setup_margin hold_margin buffer_cell max_stages stage_setup stage_hold } {
-  set lines {}
-  set macro_index 0
+# side keeps more than 500 ps. The number of stages comes from the stage
+# delay that route 5's trials measured (at least stage_setup ps at SS, at
+# most stage_hold ps at FF): enough to bring the write setup to the margin,
+# as far as the write data pins keep the hold margin (their worst hold over
+# the corners) and the read side the setup margin. The few address and
+# enable pins whose hold the stages break are left to the hold repair.
+# Returns a list of {macro stages write_setup data_hold read_setup}, one for
+# each macro that misses the margin, with 0 stages where none fits; the
+# macro is named as in the database.
+proc ring_stage_counts { setup_margin hold_margin max_stages stage_setup stage_hold } {
+  set entries {}
   foreach cell [get_cells -filter "ref_name == fakeram7_64x256" *] {
-    incr macro_index
     set name [get_full_name $cell]
-    set clock_pin [get_pins $name/clk]
-    set data_pins [get_pins $name/wd_in*]
     set inputs {}
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
       if { [get_full_name $pin] != "$name/clk" } {
         lappend inputs $pin
       }
     }
-    set write_setup [eco_worst_slack -to $inputs -path_delay max -scenes slow]
+    set write_setup [worst_pin_slack $inputs slack_max]
     if { $write_setup >= $setup_margin } {
       continue
     }
-    set data_hold [eco_worst_slack -to $data_pins -path_delay min -scenes fast]
-    set read_setup [eco_worst_slack -from $clock_pin -path_delay max -scenes slow]
+    set data_hold [worst_pin_slack [get_pins $name/wd_in*] slack_min]
+    set read_setup [worst_pin_slack [get_pins $name/rd_out*] slack_max]
     set wanted [expr { int(ceil(($setup_margin - $write_setup) / double($stage_setup))) }]
     set allowed [expr { int(floor(($data_hold - $hold_margin) / double($stage_hold))) }]
     set read_allowed [expr { int(floor(($read_setup - $setup_margin) / double($stage_setup))) }]
-    set stages [expr { min($wanted, $allowed, $read_allowed, $max_stages) }]
-    if { $stages <= 0 } {
-      lappend lines [format "%s: no stage, write setup %.1f ps, write data hold at FF %.1f ps" \
-        $name $write_setup $data_hold]
-      continue
-    }
-    # The clock buffer that drives the macro
-    set clock_iterm [[sta::sta_to_db_inst $cell] findITerm clk]
-    set driver "NULL"
-    foreach iterm [[$clock_iterm getNet] getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
-      error "eco: the clock of $name is not driven by a buffer"
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    lassign [$driver getLocation] x y
-    for { set stage 0 } { $stage < $stages } { incr stage } {
-      insert_buffer -load_pins [get_pins [$driver getName]/A] -buffer_cell $buffer_cell \
-        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-        -buffer_name eco_ring_delay_${macro_index}_$stage -net_name eco_ring_delay_${macro_index}_${stage}_net
-    }
-    set new_setup [eco_worst_slack -to $inputs -path_delay max -scenes slow]
-    set new_hold [eco_worst_slack -to $data_pins -path_delay min -scenes fast]
-    set new_read [eco_worst_slack -from $clock_pin -path_delay max -scenes slow]
-    lappend lines [format "%s: %d stages, write setup %.1f to %.1f ps, write data hold at FF %.1f to %.1f ps, read setup %.1f to %.1f ps" \
-      $name $stages $write_setup $new_setup $data_hold $new_hold $read_setup $new_read]
+    set stages [expr { max(0, min($wanted, $allowed, $read_allowed, $max_stages)) }]
+    lappend entries [list [[sta::sta_to_db_inst $cell] getName] $stages $write_setup $data_hold $read_setup]
   }
-  return $lines
+  return $entries
+}
+
+# Delay a ring macro's clock by a chain of delay cells
+# The macro's clock buffer keeps its input on the tree net, so that net and
+# its wires stay as routed. Its output now drives the chain, and a buffer of
+# its own cell at the end of the chain drives the macro's clock pins, so that
+# the pins keep the slew of a strong driver. The cells stand at the clock
+# buffer and are legalized with the other changed cells; the net that the
+# clock buffer drove loses its wire and is routed again. Returns the names
+# of the cells made.
+proc insert_ring_stages { block macro_name stages delay_cell } {
+  set macro [$block findInst $macro_name]
+  if { $macro == "NULL" } {
+    error "eco: no ring macro $macro_name"
+  }
+  set clock_net [[$macro findITerm clk] getNet]
+  set driver "NULL"
+  foreach iterm [$clock_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+    error "eco: the clock of $macro_name is not driven by a buffer"
+  }
+  set delay_master [[ord::get_db] findMaster $delay_cell]
+  if { $delay_master == "NULL" } {
+    error "eco: no cell $delay_cell"
+  }
+  lassign [$driver getLocation] x y
+  set loads {}
+  foreach iterm [$clock_net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [$clock_net getWire] != "NULL" } {
+    odb::dbWire_destroy [$clock_net getWire]
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set base [$driver getName]
+  set made {}
+  set net $clock_net
+  for { set stage 0 } { $stage <= $stages } { incr stage } {
+    if { $stage < $stages } {
+      set cell [odb::dbInst_create $block $delay_master ${base}_delay$stage]
+    } else {
+      set cell [odb::dbInst_create $block [$driver getMaster] ${base}_end]
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block [$cell getName]_net]
+    $net setSigType CLOCK
+    [$cell findITerm Y] connect $net
+    lappend made [$cell getName]
+  }
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  return $made
 }
 

@@ -12,11 +12,12 @@
 #
 # Inputs (environment): ECO_DEF, ECO_GUIDES, ECO_NETS, ECO_WIRES,
 # ECO_ROUTE_ARGS (the detailed router's arguments, a Tcl list), TECH_LEF,
-# SC_LEF, ADDITIONAL_LEFS.
+# SC_LEF, ADDITIONAL_LEFS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER.
 
 source [file join [file dirname [info script]] eco_procs.tcl]
 
-foreach variable {ECO_DEF ECO_GUIDES ECO_NETS ECO_WIRES ECO_ROUTE_ARGS TECH_LEF SC_LEF} {
+foreach variable {ECO_DEF ECO_GUIDES ECO_NETS ECO_WIRES ECO_ROUTE_ARGS TECH_LEF SC_LEF
+                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if { ![info exists ::env($variable)] } {
     error "eco_route: $variable is not set"
   }
@@ -83,16 +84,20 @@ puts "eco_route: $held nets held as special nets with $shapes shapes in [expr { 
 
 # Read the global routes and route the changed nets
 read_guides $::env(ECO_GUIDES)
-set missing 0
+set missing {}
 dict for {name value} $changed {
   set net [$block findNet $name]
   if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0 } {
-    incr missing
+    lappend missing $name
   }
 }
-if { $missing } {
-  error "eco_route: $missing changed nets have no global route in $::env(ECO_GUIDES)"
+if { [llength $missing] } {
+  error "eco_route: [llength $missing] changed nets have no global route in $::env(ECO_GUIDES),\
+    such as [lrange $missing 0 4]"
 }
+# The signal layers, as in the flow's route; without them the router took a
+# net of the 283-net trial up to M9 and the pad layer (runs/eco_stage.rst)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set start [clock seconds]
 detailed_route {*}$::env(ECO_ROUTE_ARGS)
 puts "eco_route: detailed route in [expr { [clock seconds] - $start }] s"
