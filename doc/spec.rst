@@ -1405,17 +1405,17 @@ takes the offset from the mean clock of the return input data registers
 (``RING_OFFSET_REFERENCE``); on route 6's placement that mean lay within
 1 ps of the mean of all registers at FF (282.4 and 281.8 ps), so the
 reference alone does not close the gap. On a routed database the ECO stage
-therefore takes a ring macro's clock later, by up to six delay cells ahead
-of its clock buffer, where its write side misses setup on extracted
-parasitics, while its write data pins keep 20 ps of hold at FF and its read
-side the setup margin. The address, write enable and chip enable pins that
-lose hold by it are left to hold repair (8 pins a macro). On route 5's
-extracted parasitics three such cells brought port 0's beat 1 macro from
--143.5 to +21.5 ps of write setup, its write data keeping 21.0 ps of hold at
-FF; port 0's beat 0 macro (-83.4 ps) can take none within its write data's
-hold. The step is off in the flow until a fault is found: every run of the
-stage that had it crashed in the repairs after it. The stage has not yet
-completed on a routed database.
+therefore takes a ring macro's clock later, by up to six delay cells after
+its clock buffer, where its write side misses setup on extracted
+parasitics, while its write data pins keep 20 ps of hold and its read side
+the setup margin. A buffer of the clock buffer's own cell ends the chain and
+drives the macro's clock pin, so the pin keeps the slew of a strong driver,
+and the clock buffer's input stays on its routed tree net. The address,
+write enable and chip enable pins that lose hold by it are left to hold
+repair. The stages are counted on the extracted database in an OpenROAD
+session of their own and inserted before the stage's extraction (run 16 of
+the ECO stage on route 5). Port 0's beat 0 macro (-83.4 ps) can take none
+within its write data's hold.
 
 Broadcast budget
 ~~~~~~~~~~~~~~~~

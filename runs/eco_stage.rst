@@ -259,3 +259,68 @@ lost their wires; the incremental global route after the restore reported
 (``ECO_RING_DELAY_STAGES = 0``) until its fault is found; the broadcast's
 setup at SS then stays with repair. The stage has still not given a routed database, and route
 5's sign-off figures stand.
+
+Fourth trial: route 5
+---------------------
+
+The same copy of route 5's routed database, at 8 threads (runs 13 to 16;
+runs 14 and 15 at 4 threads in a second copy, stopped after the restore of
+the wires).
+
+Run 12's lost wires came from the global router. At the end of an
+incremental route it destroys the wire of every net that a repair touched,
+also of a net that the repair left as it was, and it reroutes only the nets
+whose pins moved. Restored before that, 298 unchanged nets lost their wires
+again. The stage now gives the held wires back after the incremental route
+and fails if an unchanged net then has none. In run 13 every unchanged net
+had its wire, and the changed-net route refused to start for another reason:
+``eco_port_net2``, the output net of a port buffer that no repair touched,
+had no global route, since the buffers go in before the incremental route
+starts. Connecting the buffer's pins again after the start (run 13b) did not
+mark the net. Such a net now gets a guide box over its pins on M1 to M5
+(``add_pin_guides``). Placement estimates made before the SPEF is read, so
+that the repaired nets are not timed on wire load models, stopped the slew
+repair on an inconsistent parasitics state (EST-0104, run 13c), so that
+change was taken out. Run 13d's router session refused
+``-bottom_routing_layer`` (DRT-0509), so the layers are now set by
+``set_routing_layers``.
+
+The ring macro step still crashed with this order. Run 14, with the step as
+it stood (``find_timing_paths`` and ``insert_buffer`` after the extraction),
+ended in a segmentation fault in ``dbTable<_dbWire>::create`` while the
+wires were restored. Run 15 timed the macros on pin slack properties instead
+and crashed at the same place already in the slew repair. The step now
+counts the stages in an OpenROAD session of its own (``flow/eco_ring.tcl``),
+which extracts the unchanged database, and the stage inserts them in its
+block before its own extraction, the way it inserts the port buffers. A
+stage chain hangs after the macro's clock buffer, whose input stays on the
+routed tree net, and ends in a buffer of the clock buffer's own cell that
+drives the macro's clock pin. Run 16 went through the count, the repairs,
+the legalization and the restore without a fault:
+
+.. code-block:: text
+
+   eco_ring: g_return\[0\].u_ring.g_beat\[0\].u_sram.u_macro: 0 stages, write setup -83.4 ps, write data hold 39.3 ps, read setup 644.8 ps
+   eco_ring: g_return\[0\].u_ring.g_beat\[1\].u_sram.u_macro: 2 stages, write setup -143.5 ps, write data hold 127.7 ps, read setup 656.3 ps
+   eco_ring: g_return\[0\].u_ring.g_beat\[2\].u_sram.u_macro: 2 stages, write setup -42.3 ps, write data hold 179.1 ps, read setup 567.6 ps
+   eco_ring: g_return\[0\].u_ring.g_beat\[3\].u_sram.u_macro: 2 stages, write setup -54.6 ps, write data hold 116.3 ps, read setup 564.5 ps
+   eco_ring: g_return\[1\].u_ring.g_beat\[1\].u_sram.u_macro: 1 stages, write setup -9.4 ps, write data hold 73.6 ps, read setup 644.7 ps
+   eco_ring: g_return\[2\].u_ring.g_beat\[0\].u_sram.u_macro: 1 stages, write setup -28.4 ps, write data hold 76.3 ps, read setup 624.4 ps
+   eco_ring: g_return\[3\].u_ring.g_beat\[1\].u_sram.u_macro: 1 stages, write setup -29.3 ps, write data hold 185.2 ps, read setup 660.3 ps
+   eco: before: setup WNS -84.2 ps, TNS -1679.0 ps at slow, hold WNS -50.1 ps at slow, -24.4 ps at fast, 448 max-slew and 0 max-capacitance violations
+   eco: repair added 629, resized 120 (89 of them on the same footprint) and removed 0 instances in 153 s
+   eco: legalized 660 cells among 109014 locked in 4 s
+   eco: 1305 nets changed
+   eco: wires of 112796 unchanged nets restored
+   eco: 2 changed nets without a global route guided over their pins: macro_clkbuf_6_end_net, eco_port_net2
+
+With the stages in, the worst setup at SS before repair is port 0's beat 0
+macro (-84.2 ps), which takes no stage within its write data's hold, and the
+total falls from -2,811.6 to -1,679.0 ps. The hold figure at SS (-50.1 ps
+on a word register's scan input, against -26.6 ps without the port buffers)
+is read with the port buffers' nets unrouted, which the extraction leaves
+without parasitics; the path was not traced further. Slew repair added 167 buffers, setup repair reached
++10.0 ps on its own estimates (EST-0027, wire load models on the repaired
+nets) and hold repair stopped at -0.4 ps under its 10 ps margin (RSZ-0064)
+with 132 hold buffers.
+
