@@ -879,6 +879,11 @@ arrival at SS, latest first, and each row is crossed along the band. A link
 inside a leaf then sees no skew, and a link between leaves mostly meets a
 capture clock no later than its launch clock. Ordered by location alone, 11,209
 of the 16,964 links joined flops on different leaves; ordered by leaf, 2,368.
+The first flop of a chain is a port register of its scan input, so it is
+taken from the westmost leaf within 10 ps of the chain's mean clock and not
+from the latest leaf. On route 6's tree the first flops of chains 0, 1 and 8
+lay about 50 ps after the port registers' mean at SS, beyond the sign-off
+window.
 The order after the tree is recorded in ``scan_chains_cts.txt`` and
 ``scan_chains_cts.order``, which the shift simulation reads.
 
@@ -1255,6 +1260,14 @@ The distribution is built in five steps after placement.
    half of its registers. The error of a branch is the mean of its error at
    SS and its error at FF scaled to SS by the ratio of the mean register
    clocks, because wire delay does not shrink at FF as cell delay does.
+   The branches furthest off choose first. A branch whose nets in reach all
+   come too early takes one through up to four more ``BUFx12`` stages of
+   about 20 ps each at SS. A stage is charged the branch budget of 8 ps in
+   the choice, so only a branch that can't meet its aim otherwise takes one.
+   On route 6's placement the balance could bring three port leaves at the
+   north end of port 3's channel only to the gate tree's leaf, which took
+   two of them 87 and 92 ps early, or to a register net behind a long-wire
+   buffer, which left the third 79 ps late (runs/, clock tree 9).
 
 Step 5 exists because the tree builder balances the gates' trees against the
 free tree only roughly. After route 2's tree the registers below one gate

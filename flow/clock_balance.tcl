@@ -258,7 +258,7 @@ foreach branch $branches {
     $outputs output), [branch_offsets $clock_pins] from the mean"
   dict set branch_state [$inst getId] [dict create inst $inst pin $input_pin pins $clock_pins \
     target $target error $error start_error $error original $original best $original \
-    best_error [expr { abs($error) }] \
+    best_error [expr { abs($error) }] stages {} best_stages 0 \
     tried [list [$original getName] [$output getName]]]
 }
 
@@ -272,7 +272,11 @@ foreach branch $branches {
 # slowed every register below it and the errors grew from round to round.
 # A net takes at most one new tap a round, within 120 um of the branch. No
 # branch taps the net below another branch, which could close a loop. A
-# branch keeps the best net measured after four rounds.
+# branch keeps the best net measured after four rounds. The branches furthest
+# off choose first, because they have the fewest nets to choose from. In the
+# order of the list, two clock gates of port 3's retire unit took the gate
+# tree's leaf that two port leaves needed in clock tree 9's first trial, and
+# the leaves ended 74 and 83 ps late at SS.
 set branch_outputs [concat [lmap branch $branches { [lindex $branch 1] getName }] $spine_outputs]
 set balance_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set balance_index 0
@@ -280,6 +284,49 @@ proc place_at_driver { inst net } {
   lassign [[$net getFirstOutput] getAvgXY] - x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+
+# Put delay buffers between a branch's balance buffer and the branch
+# A branch whose nets within reach all come too early takes the early net
+# through up to four BUFx12 stages beside its balance buffer, estimated at
+# 20 ps each at SS. On route 6's placement the balance could bring three port
+# leaves at the north end of port 3's channel only to the gate tree's leaf,
+# which took two of them 87 and 92 ps ahead of the mean register clock at SS,
+# or to a register net behind a long-wire buffer, which left the third 79 ps
+# late. A
+# stage costs the branch budget of 8 ps in the choice, so that only a branch
+# that can't meet its aim otherwise takes one, since each adds clock path
+# that no other branch shares.
+set ::delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::delay_index 0
+proc set_delay_stages { state count } {
+  set block [ord::get_db_block]
+  set pin [dict get $state pin]
+  set buffer [dict get $state buffer]
+  $pin disconnect
+  foreach stage [dict get $state stages] {
+    set output [[$stage findITerm Y] getNet]
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+  }
+  lassign [$buffer getLocation] x y
+  set net [[$buffer findITerm Y] getNet]
+  set stages {}
+  for { set index 0 } { $index < $count } { incr index } {
+    set stage [odb::dbInst_create $block $::delay_master balance_delay_$::delay_index]
+    set output [odb::dbNet_create $block balance_delay_clk_$::delay_index]
+    incr ::delay_index
+    $output setSigType CLOCK
+    [$stage findITerm A] connect $net
+    [$stage findITerm Y] connect $output
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    lappend stages $stage
+    set net $output
+  }
+  $pin connect $net
+  dict set state stages $stages
+  return $state
 }
 for { set round 0 } { $round < 4 } { incr round } {
   set taken {}
@@ -301,16 +348,19 @@ for { set round 0 } { $round < 4 } { incr round } {
     dict set aims $id [expr { $arrival - $error }]
   }
   set moved 0
-  dict for {id aim} $aims {
+  set order [lmap {id aim} $aims { list $id [expr { abs([dict get $branch_state $id error]) }] }]
+  foreach entry [lsort -real -decreasing -index 1 $order] {
+    set id [lindex $entry 0]
+    set aim [dict get $aims $id]
     set state [dict get $branch_state $id]
     set clock_pin [dict get $state pin]
-    set net [pick_tree_net $clock_pin $tree $slow_arrivals $aim \
-      [concat [dict get $state tried] $taken $branch_outputs] 120 25 0.003 0.1]
+    lassign [pick_tree_net $clock_pin $tree $slow_arrivals $aim \
+      [concat [dict get $state tried] $taken $branch_outputs] 120 25 0.003 0.1 20 4 8] net stages
     if { $net == "" } {
       continue
     }
     lappend taken [$net getName]
-    dict lappend state tried [$net getName]
+    dict lappend state tried [$net getName]:$stages
     if { ![dict exists $state buffer] } {
       set buffer [odb::dbInst_create $block $balance_master balance_clkbuf_$balance_index]
       set output [odb::dbNet_create $block balance_clk_$balance_index]
@@ -325,6 +375,7 @@ for { set round 0 } { $round < 4 } { incr round } {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $net
     place_at_driver $buffer $net
+    set state [set_delay_stages $state $stages]
     dict set branch_state $id $state
     incr moved
   }
@@ -342,8 +393,10 @@ for { set round 0 } { $round < 4 } { incr round } {
     if { abs($error) < [dict get $state best_error] } {
       if { [dict exists $state buffer] } {
         dict set state best [[[dict get $state buffer] findITerm A] getNet]
+        dict set state best_stages [llength [dict get $state stages]]
       } else {
         dict set state best [dict get $state original]
+        dict set state best_stages 0
       }
       dict set state best_error [expr { abs($error) }]
     }
@@ -362,6 +415,7 @@ dict for {id state} $branch_state {
   set buffer [dict get $state buffer]
   set best [dict get $state best]
   if { $best == [dict get $state original] } {
+    set state [set_delay_stages $state 0]
     set output [[$buffer findITerm Y] getNet]
     set clock_pin [dict get $state pin]
     $clock_pin disconnect
@@ -375,6 +429,8 @@ dict for {id state} $branch_state {
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $best
   place_at_driver $buffer $best
+  set state [set_delay_stages $state [dict get $state best_stages]]
+  dict set branch_state $id $state
   lappend left_nets [dict get $state original]
 }
 estimate_parasitics -placement
@@ -391,6 +447,7 @@ dict for {id state} $branch_state {
   if { $error == "" || abs($error) <= abs([dict get $state start_error]) } {
     continue
   }
+  set state [set_delay_stages $state 0]
   set buffer [dict get $state buffer]
   set output [[$buffer findITerm Y] getNet]
   set clock_pin [dict get $state pin]
@@ -400,6 +457,7 @@ dict for {id state} $branch_state {
   odb::dbNet_destroy $output
   dict unset state buffer
   dict set state best [dict get $state original]
+  dict set state best_stages 0
   dict set branch_state $id $state
   incr returned
 }
@@ -409,8 +467,10 @@ if { $returned } {
 }
 dict for {id state} $branch_state {
   set offsets [branch_offsets [dict get $state pins]]
+  set stages [llength [dict get $state stages]]
+  set through [expr { $stages ? " through $stages delay buffers" : "" }]
   if { $offsets != "" } {
-    puts "clock_balance: [[dict get $state inst] getName] on [[dict get $state best] getName], registers\
+    puts "clock_balance: [[dict get $state inst] getName] on [[dict get $state best] getName]$through, registers\
       $offsets from the mean"
   }
 }

@@ -139,8 +139,13 @@ foreach entry $tree {
 # Pick the tree net within reach whose arrival at a pin comes nearest a target
 # The estimate adds a fixed delay and a wire term in the square of the
 # distance to the net's driver arrival, and the cost adds a little per um so
-# that the nearer of two nets wins.
-proc pick_tree_net { iterm tree arrivals target exclude reach base factor weight } {
+# that the nearer of two nets wins. With a stage delay, a net may also be
+# taken through up to max_stages delay buffers, each estimated at that delay
+# and costing stage_cost more. The result is the net and the number of
+# stages; an exclude entry of net:stages leaves out that net with that number
+# of stages only.
+proc pick_tree_net { iterm tree arrivals target exclude reach base factor weight
+                     { stage_delay 0 } { max_stages 0 } { stage_cost 0 } } {
   set best ""
   foreach entry $tree {
     lassign $entry net driver sinks
@@ -150,13 +155,18 @@ proc pick_tree_net { iterm tree arrivals target exclude reach base factor weight
          || [string match macro_clk_* [$net getName]] } {
       continue
     }
-    set estimate [expr { $arrival + $base + $factor * $length * $length }]
-    set cost [expr { abs($estimate - $target) + $weight * $length }]
-    if { $best == "" || $cost < [lindex $best 1] } {
-      set best [list $net $cost]
+    for { set stages 0 } { $stages <= $max_stages } { incr stages } {
+      if { "[$net getName]:$stages" in $exclude } {
+        continue
+      }
+      set estimate [expr { $arrival + $base + $factor * $length * $length + $stages * $stage_delay }]
+      set cost [expr { abs($estimate - $target) + $weight * $length + $stages * $stage_cost }]
+      if { $best == "" || $cost < [lindex $best 1] } {
+        set best [list $net $cost $stages]
+      }
     }
   }
-  return [lindex $best 0]
+  return [list [lindex $best 0] [lindex $best 2]]
 }
 set macro_pins [dict create]
 foreach entry $::macro_clock_pins {
@@ -175,7 +185,7 @@ dict for {inst_name iterms} $macro_pins {
   } else {
     set target $register_mean
   }
-  set net [pick_tree_net $iterm $tree $driver_arrival $target {} 120 15 0.00166 0.05]
+  set net [lindex [pick_tree_net $iterm $tree $driver_arrival $target {} 120 15 0.00166 0.05] 0]
   lassign [$iterm getAvgXY] - x y
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] macro_clkbuf_$index]
   $buffer setLocation $x $y
@@ -210,8 +220,8 @@ for { set round 0 } { $round < 4 } { incr round } {
       continue
     }
     dict set aims $iterm [expr { [dict get $aims $iterm] - $error }]
-    set better [pick_tree_net $iterm $tree $driver_arrival [dict get $aims $iterm] [list [$net getName]] \
-      120 15 0.00166 0.05]
+    set better [lindex [pick_tree_net $iterm $tree $driver_arrival [dict get $aims $iterm] [list [$net getName]] \
+      120 15 0.00166 0.05] 0]
     $input disconnect
     $input connect $better
     incr moved

@@ -117,6 +117,48 @@ proc scan_leaf_order {flops rows} {
   set ordered {}
   set x 0.0
   set y 0.0
+
+  # Start on a leaf near the chain's mean clock
+  # The scan input makes the first flop a port register, which sign-off holds
+  # within 47.15 ps of the port registers' mean clock. Taken from the latest
+  # leaf, the first flops of route 6's chains 0, 1 and 8 came about 50 ps after
+  # that mean at SS. The westmost leaf within 10 ps of the chain's mean gives
+  # the first flop, so that the scan input's path stays short; without one,
+  # the leaf nearest the mean does. Started from the leaf nearest the mean
+  # wherever it stood, chain 1 of clock tree 9's first trial ran from the
+  # west pins to port 3 and missed setup by 37 ps at SS.
+  set total 0.0
+  foreach centre $centres {
+    set total [expr {$total + [lindex $centre 3] * [llength [dict get $groups [lindex $centre 0]]]}]
+  }
+  set mean [expr {$total / [llength $flops]}]
+  set near {}
+  set by_offset {}
+  foreach centre $centres {
+    set offset [expr {abs([lindex $centre 3] - $mean)}]
+    if { $offset <= 10.0 } {
+      lappend near [list [lindex $centre 0] [lindex $centre 1]]
+    }
+    lappend by_offset [list [lindex $centre 0] $offset]
+  }
+  foreach entry [concat [lsort -real -index 1 $near] [lsort -real -index 1 $by_offset]] {
+    set rest [dict get $groups [lindex $entry 0]]
+    set candidates [lsearch -all -exact -index 5 $rest 0]
+    if { [llength $candidates] == 0 } {
+      continue
+    }
+    set position [lindex $candidates 0]
+    foreach candidate $candidates {
+      if { [lindex $rest $candidate 1] < [lindex $rest $position 1] } {
+        set position $candidate
+      }
+    }
+    set flop [lindex $rest $position]
+    dict set groups [lindex $entry 0] [lreplace $rest $position $position]
+    lappend ordered $flop
+    lassign $flop - x y
+    break
+  }
   for {set row 0} {$row < $rows} {incr row} {
     set members [lrange $centres [expr {$row * $count / $rows}] [expr {($row + 1) * $count / $rows - 1}]]
     foreach centre [lsort -real -index 1 {*}[expr {$row % 2 ? "-decreasing" : ""}] $members] {

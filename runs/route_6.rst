@@ -106,3 +106,124 @@ there to free the cores for the ECO stage on route 5. Route 6 is therefore
 no better base than route 5: its tree leaves 30 port registers outside the
 window and its global route more setup and hold to repair. Its floorplan,
 stitch and placement hook stay in the flow; the tree needs another pass.
+
+Clock tree 9
+------------
+
+Route 6's placement (``3_place.odb``) with the clock scripts changed, the
+clock tree step alone (``do-4_1_cts do-4_cts``, 4 threads, 22 min 53 s) in a
+build of its own.
+
+Of route 6's 30 port registers beyond the window at SS, 27 hang on three
+leaves at the north end of port 3's channel (read on its
+``4_1_cts_tree.odb``), whose branch lines read:
+
+.. code-block:: text
+
+   clock_balance: clkbuf_leaf_276_clk_regs clocks 11 registers (10 input, 8 output), +52.9 ps at SS and +42.9 ps at FF from the mean
+   clock_balance: clkbuf_leaf_280_clk_regs clocks 7 registers (3 input, 2 output), +74.1 ps at SS and +60.0 ps at FF from the mean
+   clock_balance: clkbuf_leaf_277_clk_regs clocks 14 registers (14 input, 14 output), +74.5 ps at SS and +60.4 ps at FF from the mean
+   clock_balance: clkbuf_leaf_276_clk_regs on clknet_leaf_9_clk, registers -86.7 ps at SS and -48.6 ps at FF from the mean
+   clock_balance: clkbuf_leaf_280_clk_regs on clknet_leaf_9_clk, registers -92.2 ps at SS and -52.0 ps at FF from the mean
+   clock_balance: clkbuf_leaf_277_clk_regs on net40142, registers +79.1 ps at SS and +53.7 ps at FF from the mean
+
+The balance finds them 53 to 75 ps late. Read on the same database (a
+script of the run), the gate tree's leaf that feeds
+port 3's output and skid gates (``clknet_leaf_9_clk``, 402 ps at SS at its
+driver) stands 15 to 25 um from them, and a balance buffer on it takes a
+leaf about 90 ps ahead of the mean. The register net that ``clkbuf_leaf_277``
+ended on, ``net40142``, stands behind a long-wire buffer of the tree
+builder's clock net repair (``wire40143``, 565 ps at SS), and the register
+tree's nets above it (445 to 514 ps at SS) stand 170 to 190 um away, beyond
+the balance's reach of 120 um. The balance can only choose between nets, so
+it kept the early net for two leaves and a late one for the third. These
+ends set route 6's skew at SS: its latest register is ``out_fields[261]`` on
+``clkbuf_leaf_277`` (637.4 ps), and its earliest late arrival, 466.7 ps,
+lies about where ``clkbuf_leaf_280``'s registers stood (558.5 - 92.2 ps).
+
+The other three port registers beyond the window at SS were the first flops
+of scan chains 0, 1 and 8, which their scan inputs make port registers. The
+order after the tree takes each chain's first flop from its latest leaf, and
+the balance, which runs before it, can't see them.
+
+The scripts now let a branch take an early net through up to four
+``BUFx12`` delay stages, let the branches furthest off choose first, and
+take each chain's first flop from the westmost leaf within 10 ps of the
+chain's mean clock (``flow/clock_balance.tcl``, ``flow/post_cts.tcl``,
+``flow/scan_stitch.tcl``). A first trial charged a stage 1 ps in the
+choice, kept the list's order and took the first flop from the leaf
+nearest the mean wherever it stood. There 36 branches took stages; two
+clock gates of port 3's retire unit ended on the gate tree's leaf, and
+``clkbuf_leaf_280`` and ``clkbuf_leaf_277`` on later nets, 74 and 83 ps late
+(17 port registers beyond the window at SS and at FF, 3,071 hold buffers);
+and chain 1 ran from the west pins to port 3 and missed setup by 37 ps at
+SS (setup WNS -39.1 ps after the repair). The second trial, as committed,
+gave:
+
+.. code-block:: text
+
+   clock_balance: clkbuf_leaf_276_clk_regs on clknet_leaf_9_clk through 3 delay buffers, registers -21.3 ps at SS and -8.8 ps at FF from the mean
+   clock_balance: clkbuf_leaf_280_clk_regs on clknet_leaf_9_clk through 3 delay buffers, registers -26.8 ps at SS and -12.2 ps at FF from the mean
+   clock_balance: clkbuf_leaf_277_clk_regs on delaynet_1_clk through 1 delay buffers, registers -23.4 ps at SS and -14.3 ps at FF from the mean
+   post_cts: slow setup WNS -1.1 ps, TNS -2.4 ps, hold WNS 9.0 ps
+   post_cts: fast setup WNS 213.3 ps, TNS 0.0 ps, hold WNS 8.4 ps
+
+Twenty branches took stages (12 one, 3 two, 5 three), and the branches
+ended from -40.0 to +20.3 ps from the mean at SS. The TT figures come from
+the clock report run alone on each ``4_cts.odb`` with ``CORNERS=typical``
+and the kit's TT views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``4_cts_clock.rpt``, placement parasitics)
+     - Route 5
+     - Route 6
+     - Clock tree 9
+   * - mean register clock at SS
+     - 548.3 ps
+     - 558.5 ps
+     - 559.5 ps
+   * - skew at SS, TT, FF
+     - 139.4, not read, 107.4 ps
+     - 170.7, 128.3, 105.3 ps
+     - 111.1, 95.9, 87.0 ps
+   * - clock pin slew at SS, max
+     - 36.7 ps
+     - 32.5 ps
+     - 32.5 ps
+   * - port registers beyond 47.15 ps at SS, TT, FF
+     - 0, not read, 0
+     - 30, 27, 14
+     - 0, 0, 0
+   * - worst port register at SS
+     - +40.4 ps
+     - +88.3 ps
+     - -36.4 ps, ``u_ret_in.g_channel[3].data[162]``
+   * - ring macros ahead of the registers at SS (mean, range)
+     - 37.5 ps (11.4 to 67.6)
+     - 29.7 ps (0.4 to 49.3)
+     - 29.1 ps (-2.2 to 49.4)
+   * - ring macros ahead of the registers at FF (mean, range)
+     - 25.3 ps (13.2 to 39.1)
+     - 18.4 ps (-0.3 to 31.4)
+     - 19.6 ps (-0.4 to 33.3)
+   * - hold buffers after the tree
+     - 2,680
+     - 2,714
+     - 2,713
+
+The same scripts with the scan chains' first flops taken as before (a third
+run in a build of its own) gave the same branches, 0 port registers beyond
+the window at SS, TT and FF and 2,700 hold buffers, but the first flop of
+chain 8, ``g_issue[3].u_prefetch.entry_valid[2]``, came +44.7 ps from the
+port registers' mean at SS (+36.7 ps at TT), 2.5 ps inside the window.
+The committed rule puts the worst port register at -36.4 ps for 13 more
+hold buffers.
+
+Every port register lies within the window at all three corners, the skew
+fell by 59.6 ps at SS, and hold repair needed as many buffers as on route
+6's tree. The macro step is unchanged: port 1's beat 2 ring macro comes
+2.2 ps after the registers at SS and 0.4 ps after them at FF, just outside
+the 0 to 80 and 0 to 40 ps allowed (route 6's tree: -0.3 ps at FF). The tree
+was not routed.

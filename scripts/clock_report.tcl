@@ -109,8 +109,10 @@ foreach name $port_names {
 set port_window [expr { 0.05 * [sta::time_sta_ui [[sta::find_clock clk] period]] }]
 
 # Measure each corner
+# The flow loads SS and FF. TT is measured in a run of its own with
+# CORNERS=typical and TYPICAL_LIB_FILES naming the TT views.
 set failures 0
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   set early {}
   set late {}
   set slews {}
