@@ -293,10 +293,9 @@ proc place_at_driver { inst net } {
 # leaves at the north end of port 3's channel only to the gate tree's leaf,
 # which took two of them 87 and 92 ps ahead of the mean register clock at SS,
 # or to a register net behind a long-wire buffer, which left the third 79 ps
-# late. A
-# stage costs the branch budget of 8 ps in the choice, so that only a branch
-# that can't meet its aim otherwise takes one, since each adds clock path
-# that no other branch shares.
+# late. A stage costs the branch budget of 8 ps in the choice, so that only a
+# branch that can't meet its aim otherwise takes one, since each adds clock
+# path that no other branch shares.
 set ::delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set ::delay_index 0
 proc set_delay_stages { state count } {
