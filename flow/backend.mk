@@ -80,6 +80,10 @@ export ECO_RING_STAGE_HOLD = 36
 export ECO_ROUTE_END_ITERATION = 20
 # Layers of the guide of a changed net that the global router left unrouted
 export ECO_GUIDE_LAYERS = M1 M2 M3 M4 M5
+# Nets with wires on these layers within this distance (um) of a new or
+# moved cell are routed again with the changed nets.
+export ECO_ZONE_LAYERS = M1 M2 M3
+export ECO_ZONE_MARGIN = 0.3
 
 # Final database and GDS
 # The register file stubs have no layout, so the merge must let them pass.

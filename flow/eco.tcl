@@ -193,6 +193,17 @@ if { $result != 0 } {
 puts "eco: legalized [dict size $movable] cells among [llength $locked] locked in\
   [expr { [clock seconds] - $start }] s"
 
+# Mark the zones around the new and moved cells
+set margin [expr { round($::env(ECO_ZONE_MARGIN) * [$block getDbUnitsPerMicron]) }]
+set ::env(ECO_ZONES) $::env(RESULTS_DIR)/5_3_eco_zones.txt
+set handle [open $::env(ECO_ZONES) w]
+foreach name [dict keys $movable] {
+  set box [[$block findInst $name] getBBox]
+  puts $handle "[expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }]\
+    [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]"
+}
+close $handle
+
 # Find the changed nets
 # A net is changed when its pins differ or one of its cells moved or got
 # another master of another footprint.
@@ -277,7 +288,10 @@ set ::env(ECO_WIRES) $::env(RESULTS_DIR)/5_3_eco_wires.txt
 set ::env(ECO_ROUTE_ARGS) $route_args
 set start [clock seconds]
 write_def $::env(ECO_DEF)
-write_guides $::env(ECO_GUIDES)
+write_guides $::env(RESULTS_DIR)/5_3_eco_global.guide
+set kept [merge_guides $block $::env(RESULTS_DIR)/5_3_eco_global.guide $::env(RESULTS_DIR)/route.guide \
+  $::env(ECO_GUIDES) $changed_nets]
+puts "eco: guides of $kept unchanged nets taken from the detailed route's guides"
 set guided [add_pin_guides $block $::env(ECO_GUIDES) [dict keys $changed_nets] $::env(ECO_GUIDE_LAYERS)]
 puts "eco: [llength $guided] changed nets without a global route guided over their pins: [join $guided {, }]"
 set handle [open $::env(ECO_NETS) w]

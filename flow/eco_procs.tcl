@@ -139,22 +139,21 @@ proc wire_rect { wire id } {
             [$wire getData [expr { $id + 2 }]] [$wire getData [expr { $id + 3 }]]]
 }
 
-# Turn a net's wires into special wires of the same shapes
+# Decode a net's wire into its shapes
 # The wire is decoded path by path: a segment between two points becomes a
 # rectangle of the layer's width (or its rule's), extended at each end by half
 # the width or by the point's own extension; a via stands at its point; a
-# patch is a rectangle at its point. The net is then special, so that the
-# detailed router holds its shapes fixed. Returns the number of shapes.
-proc hold_as_special { net } {
+# patch is a rectangle at its point. Returns a list of {box layer x0 y0 x1 y1}
+# and {via via x y}.
+proc wire_shapes { net } {
   set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set layer "NULL"
   set width 0
   set have_point 0
   set virtual 0
-  set shapes 0
+  set shapes {}
   set points [dict create]
   while { 1 } {
     set op [$decoder next]
@@ -195,21 +194,19 @@ proc hold_as_special { net } {
           set e1 [expr { $ext < 0 ? $half : $ext }]
           if { $px == $x } {
             if { $py <= $y } {
-              set box [list [expr { $x - $half }] [expr { $py - $e0 }] [expr { $x + $half }] [expr { $y + $e1 }]]
+              lappend shapes [list box $layer [expr { $x - $half }] [expr { $py - $e0 }] [expr { $x + $half }] [expr { $y + $e1 }]]
             } else {
-              set box [list [expr { $x - $half }] [expr { $y - $e1 }] [expr { $x + $half }] [expr { $py + $e0 }]]
+              lappend shapes [list box $layer [expr { $x - $half }] [expr { $y - $e1 }] [expr { $x + $half }] [expr { $py + $e0 }]]
             }
           } elseif { $py == $y } {
             if { $px <= $x } {
-              set box [list [expr { $px - $e0 }] [expr { $y - $half }] [expr { $x + $e1 }] [expr { $y + $half }]]
+              lappend shapes [list box $layer [expr { $px - $e0 }] [expr { $y - $half }] [expr { $x + $e1 }] [expr { $y + $half }]]
             } else {
-              set box [list [expr { $x - $e1 }] [expr { $y - $half }] [expr { $px + $e0 }] [expr { $y + $half }]]
+              lappend shapes [list box $layer [expr { $x - $e1 }] [expr { $y - $half }] [expr { $px + $e0 }] [expr { $y + $half }]]
             }
           } else {
             error "eco: net [$net getName] has a diagonal segment ($px, $py) to ($x, $y)"
           }
-          odb::dbSBox_create $swire $layer {*}$box NONE
-          incr shapes
         }
         set px $x
         set py $y
@@ -225,8 +222,7 @@ proc hold_as_special { net } {
         }
         dict set points [$decoder getJunctionId] [list $px $py]
         if { !$virtual } {
-          odb::dbSBox_create $swire $via $px $py NONE
-          incr shapes
+          lappend shapes [list via $via $px $py]
         }
         if { [[$via getBottomLayer] getName] == [$layer getName] } {
           set layer [$via getTopLayer]
@@ -238,9 +234,8 @@ proc hold_as_special { net } {
       } \
       $::odb::dbWireDecoder_RECT {
         lassign [wire_rect $wire [$decoder getJunctionId]] x0 y0 x1 y1
-        odb::dbSBox_create $swire $layer [expr { $px + $x0 }] [expr { $py + $y0 }] \
-          [expr { $px + $x1 }] [expr { $py + $y1 }] NONE
-        incr shapes
+        lappend shapes [list box $layer [expr { $px + $x0 }] [expr { $py + $y0 }] \
+                          [expr { $px + $x1 }] [expr { $py + $y1 }]]
       } \
       $::odb::dbWireDecoder_RULE {
         set width [[$decoder getRule] getWidth]
@@ -249,12 +244,55 @@ proc hold_as_special { net } {
       $::odb::dbWireDecoder_BTERM {
       } \
       default {
-        error "eco: net [$net getName] has wire opcode $op, which hold_as_special can't read"
+        error "eco: net [$net getName] has wire opcode $op, which wire_shapes can't read"
       }
   }
-  odb::dbWire_destroy $wire
-  $net setSpecial
   return $shapes
+}
+
+# Turn a net's wires into special wires of the same shapes
+# The net is then special, so that the detailed router holds its shapes
+# fixed. Returns the number of shapes.
+proc hold_as_special { net shapes } {
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    odb::dbSBox_create $swire {*}[lrange $shape 1 end] NONE
+  }
+  odb::dbWire_destroy [$net getWire]
+  $net setSpecial
+  return [llength $shapes]
+}
+
+# Tell whether a wire's shapes reach into a zone on the given layers
+# The zones are indexed by their column of bin_width dbu. A via counts with
+# its lower layer.
+proc shapes_in_zones { shapes zones bin_width layers } {
+  foreach shape $shapes {
+    if { [lindex $shape 0] == "box" } {
+      lassign $shape - layer x0 y0 x1 y1
+      set layer_name [$layer getName]
+    } else {
+      lassign $shape - via x0 y0
+      set x1 $x0
+      set y1 $y0
+      set layer_name [[$via getBottomLayer] getName]
+    }
+    if { $layer_name ni $layers } {
+      continue
+    }
+    for { set bin [expr { $x0 / $bin_width }] } { $bin <= $x1 / $bin_width } { incr bin } {
+      if { ![dict exists $zones $bin] } {
+        continue
+      }
+      foreach zone [dict get $zones $bin] {
+        lassign $zone zx0 zy0 zx1 zy1
+        if { $x0 < $zx1 && $x1 > $zx0 && $y0 < $zy1 && $y1 > $zy0 } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 
 # Write a net's wire as text, one opcode a line
@@ -437,6 +475,37 @@ proc read_wires { block file_name { skip "" } } {
     error "eco: $file_name ends inside a net"
   }
   return $count
+}
+
+# Write the guides of the changed route
+# The changed nets take the incremental global route's guides, every other
+# net the guides that its detailed route was made from. The global router's
+# guides of an unchanged net come from the database and need not cover its
+# pins: routed again near the changed cells, 1,002 such nets of route 5's
+# run 17 failed DRT-0218. Returns the number of nets taken from the old
+# guides.
+proc merge_guides { block new_file old_file out_file changed } {
+  set out [open $out_file w]
+  set kept 0
+  foreach {file_name take_changed} [list $new_file 1 $old_file 0] {
+    set handle [open $file_name]
+    set copy 0
+    while { [gets $handle line] >= 0 } {
+      if { $line != "(" && $line != ")" && [llength $line] == 1 } {
+        set name $line
+        set copy [expr { [dict exists $changed $name] == $take_changed && [$block findNet $name] != "NULL" }]
+        if { $copy && !$take_changed } {
+          incr kept
+        }
+      }
+      if { $copy } {
+        puts $out $line
+      }
+    }
+    close $handle
+  }
+  close $out
+  return $kept
 }
 
 # Guide changed nets that the global router left without a route
