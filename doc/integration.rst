@@ -9,9 +9,10 @@ and checks few of them, so a neighbour that breaks one can make it send wrong
 data or stall a port. The ports themselves are given in the Interface
 specification.
 
-The block is not signed off. The views of the hand-off set come from
-route 1, the best routed database so far, and ``make handoff`` writes them
-again from each newer one.
+The block is not signed off. The views of the hand-off set come from the
+final database of route 5, the best routed database so far, which was built
+without the ECO stage and failed its sign-off run. ``make handoff`` writes
+them again from each newer database.
 
 
 Shared buffer
@@ -120,11 +121,11 @@ Clocks and resets
    * - ``clk``
      - south edge, M5, x = 291.276 um
      - 943 ps
-     - 610.3, 465.5 and 384.5 ps (route 1, sign-off run)
+     - 520.1, 383.8 and 308.0 ps (route 5, sign-off run)
    * - ``hclk``
      - west edge, M4, y = 69.324 um
      - 4.0 ns
-     - 243.6, 172.4 and 133.0 ps (route 1, sign-off run)
+     - 242.5, 172.3 and 133.2 ps (route 5, sign-off run)
 
 The mean register clock arrival is the insertion delay that the chip sees.
 It is counted from the clock pin, driven as in the constraints by a
@@ -132,13 +133,12 @@ It is counted from the clock pin, driven as in the constraints by a
 over the registers at each corner. Balance the chip's clock tree so that the
 registers facing the block are clocked at this arrival, because every port
 budget counts from it. The timing models give the spread as the early and
-late clock tree path of each clock pin, for ``clk`` 402.6 to 686.9 ps at SS
-and 260.6 to 473.0 ps at FF (route 1).
+late clock tree path of each clock pin, for ``clk`` 296.4 to 529.4 ps at SS
+and 191.6 to 373.9 ps at FF (route 5, hand-off trial).
 
-Route 1 was built with ``clk`` on the west edge, at y = 122.124 um. The pin
-now lies at the middle of the south edge, so the arrival of ``clk`` will
-change with the next clock tree, and the views of the next route replace
-these figures.
+The clock tree of route 5 was built from the pins in the table. The figures
+change with every new clock tree, and the views of the next route replace
+them.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +180,7 @@ arrival, and an output delay the budget less the mean arrival. The minimum
 delays are the mean arrival for inputs and its negative for outputs. Because
 the arrival differs by corner, each corner has an SDC of its own, and the
 numbers change with every new clock tree. The table gives the maximum delays
-of the ``func`` mode for route 1.
+of the ``func`` mode in route 5's hand-off set.
 
 .. list-table::
    :header-rows: 1
@@ -196,74 +196,74 @@ of the ``func`` mode for route 1.
      - out
      - ``clk``
      - 425 ps
-     - -185.3 ps
-     - 40.5 ps
+     - -95.1 ps
+     - 117.0 ps
    * - ``bufret{c}_*``
      - in
      - ``clk``
      - 425 ps
-     - 1035.3 ps
-     - 809.5 ps
+     - 945.1 ps
+     - 733.0 ps
    * - ``link_req_*``
      - out
      - ``clk``
      - 470 ps
-     - -140.3 ps
-     - 85.5 ps
+     - -50.1 ps
+     - 162.0 ps
    * - ``link_rsp_next``, ``wrprog_*``
      - in
      - ``clk``
      - 470 ps
-     - 1080.3 ps
-     - 854.5 ps
+     - 990.1 ps
+     - 778.0 ps
    * - ``desc{p}_valid``, ``desc{p}_data``
      - in
      - ``clk``
      - 470 ps
-     - 1080.3 ps
-     - 854.5 ps
+     - 990.1 ps
+     - 778.0 ps
    * - ``desc{p}_ready``
      - out
      - ``clk``
      - 470 ps
-     - -140.3 ps
-     - 85.5 ps
+     - -50.1 ps
+     - 162.0 ps
    * - ``tx{p}_*`` outputs
      - out
      - ``clk``
      - 375 ps
-     - -235.3 ps
-     - -9.5 ps
+     - -145.1 ps
+     - 67.0 ps
    * - ``tx{p}_ready``
      - in
      - ``clk``
      - 375 ps
-     - 985.3 ps
-     - 759.5 ps
+     - 895.1 ps
+     - 683.0 ps
    * - ``ahb_*`` inputs, ``hresetn``, ``scan_in[15]``
      - in
      - ``hclk``
      - 2000 ps
-     - 2243.6 ps
-     - 2133.0 ps
+     - 2242.5 ps
+     - 2133.2 ps
    * - ``ahb_*`` outputs, ``scan_out[15]``
      - out
      - ``hclk``
      - 2000 ps
-     - 1756.4 ps
-     - 1867.0 ps
+     - 1757.5 ps
+     - 1866.8 ps
    * - ``scan_in[14:0]``, ``scan_en``, ``rst_n``
      - in
      - ``clk``
      - 471.5 ps
-     - 1081.8 ps
-     - 856.0 ps
+     - 991.6 ps
+     - 779.5 ps
    * - ``scan_out[14:0]``
      - out
      - ``clk``
      - 471.5 ps
-     - -138.8 ps
-     - 87.0 ps
+     - -48.6 ps
+     - 163.5 ps
 
 In the ``shift`` mode every port has 4.0 ns outside the block, moved to the
 pins the same way. ``rst_n`` keeps its bound of 943 ps to its synchronizer,
@@ -275,13 +275,17 @@ written with ``scan_en`` free, and they already contain the block's derates
 (5% on cells and nets, 10% on the memory macros). Keep the chip's derates on
 the block's instance as on any cell. A model has one delay table for each arc
 and no early and late clock, so it is optimistic against flat timing of the
-netlist with its SPEF. In the hand-off trial of route 1 the models were up to
-53.2 ps optimistic in setup (inputs at SS) and up to 46.1 ps in hold (outputs
-at SS, 24.5 ps at FF). Use the models for planning, and time the port paths
-flat with the netlist and SPEF of the set to sign the chip off. Flat timing
-of route 1 meets every setup budget but misses hold at FF on the return
-inputs (-11.2 ps) and the port bus outputs (-2.4 ps), part of the block's
-open hold item. The trial is recorded in the run record Hand-off trial.
+netlist with its SPEF. In the hand-off trial of route 5 the models were up to
+46.5 ps optimistic in setup (inputs at SS, 32.2 ps on the data interfaces)
+and up to 33.5 ps in hold (outputs at SS, 23.8 ps at FF). Use the models for
+planning, and time the port paths flat with the netlist and SPEF of the set
+to sign the chip off. Flat timing of route 5 meets every setup and hold
+budget at SS and FF. The smallest margins are 70.7 ps of setup on the
+descriptor inputs at SS and 14.0 ps of hold on the port bus outputs at FF.
+The trial times no scan port. In route 5's sign-off run, ``scan_in[0]``,
+``scan_in[1]`` and ``scan_in[5]`` reach their first scan flops with no
+buffer and miss hold by 27.0 ps at SS and 10.3 ps at TT. The trial is
+recorded in the run record Hand-off trial, section Route 5's set.
 
 Scan
 ====
@@ -315,7 +319,9 @@ centre and size, in order along each edge. The floorplan places each pin
 from this file, so the layout and the file agree. Pins on the south and
 north edges are 0.024 by 0.084 um on M5, and pins on the west edge 0.084 by
 0.024 um on M4. The table gives the span of each interface from the file,
-which holds the pins of route 2's floorplan with ``clk`` moved.
+which holds the pins of route 2's floorplan with ``clk`` moved. The abstract
+of route 5 holds all 2,586 signal pins on the edges and layers that the file
+gives and in its order along each edge (route 5, hand-off trial).
 
 .. list-table::
    :header-rows: 1
@@ -447,8 +453,9 @@ Power and IR drop
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide
 and running the height of the core (y = 1.071 to 131.229 um), one of each
-net in every 5.4 um. The abstract of route 1 has 107 ``VDD`` and 108 ``VSS``
-straps. Connect the chip's bumps to these straps from above.
+net in every 5.4 um. The abstract of route 5 has 107 ``VDD`` and 108 ``VSS``
+straps (route 5, hand-off trial). Connect the chip's bumps to these straps
+from above.
 
 The block's sign-off feeds the grid from bumps of 16 um on rows 50 um apart,
 with VDD and VSS alternating every 25 um along a row, and the rows at y = 40
@@ -456,17 +463,16 @@ and 90 um of the block. That phase leaves the block the fewest bumps. Place
 the block under the chip's bumps at this pitch, or have the block's drop
 measured again with the chip's bump positions. The block's power is measured
 by its sign-off run with the activity of the workload run, with the macros
-counted at 2.0 mW per 64x256, 1.2 mW per 64x64 and 0.6 mW per 32x46: 214.3 mW
-(route 1).
+counted at 2.0 mW per 64x256, 1.2 mW per 64x64 and 0.6 mW per 32x46. The
+sign-off run of route 5 gave 214.5 mW.
 
 The static drop of 3% per rail is the whole budget from the chip's supply to
 the cell rails inside the block, and the drops of the two levels add. The
 block's own drop, from its M9 pins to its cell rails, is the figure measured
 at its sign-off, and the chip grid must keep its own drop to the block's M9
-pins within 3% less that figure. Route 1 measured 6.04% on VDD and 5.86% on
-VSS, at the descriptor FIFO macros, which leaves the chip grid no share. The
-grid of route 2 gave 2.86% on VDD in OpenROAD's own analysis on route 1's
-placement, which sign-off has not yet measured, so the chip's share is open.
+pins within 3% less that figure. Route 5's sign-off run measured 2.72% on
+VDD and 2.68% on VSS, worst at the descriptor FIFO macros, which leaves the
+chip grid 0.28% on VDD and 0.32% on VSS.
 
 Memories and the set-up script
 ==============================
@@ -495,8 +501,8 @@ flow and stops if either file is missing. Each corner is written in an
 OpenROAD session of its own, because with both corners loaded the fast model
 would get the slow clock-to-output delays. Name the run that made the
 database with ``HANDOFF_SOURCE``. On route 1 the target took 15 minutes at 4
-threads, most of it in the two extractions. ``make handoff-trial`` then reads
-the set as the chip would, in 5 minutes.
+threads, most of it in the two extractions, and ``make handoff-trial`` then
+read the set as the chip would in 5 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -528,18 +534,23 @@ the set as the chip would, in 5 minutes.
      - the specification's limits for sign-off
    * - ``README``
      - the manifest: every file with its size and checksum, the commit, the
-       database and its checksum, and the estimates below
+       database and its checksum, the mean register clock arrival at each
+       corner, and the estimates below
 
 The views are estimates in these respects:
 
-* The memory macros have typical views only. No port path of route 1 passes
+* The memory macros have typical views only. No port path of route 5 passes
   through a macro, so the models' arcs do not rest on them, but the block's
   internal timing does.
 * ASAP7 has one set of extraction rules, so the two SPEF files differ only
   in their date line.
 * The port delays of the SDC files follow the clock tree of the database.
 * The timing models are optimistic against flat timing (see Port timing).
-* Route 1 is unfinished (14,457 routing violations, 709 shorts at sign-off)
-  and its pins predate the move of ``clk``, the spreading of the return pins
-  and the stacking of the descriptor groups, so its abstract differs from the
-  pin order file at those pins.
+* Route 5 is not signed off. Its detailed route left 8 M4 spacing
+  violations, one at the seam of each ring macro column, and the database was
+  finished without the ECO stage. Inside the block its sign-off run misses
+  setup at SS by 143.5 ps (105 endpoints) and hold at FF by 12.1 ps (63
+  endpoints), and 423 pins are over the slew limit at SS. Of the 2,499 port
+  registers, 12 are clocked more than 47.15 ps from the mean register clock
+  at SS and none at TT or FF. The run record Route 5, section Final
+  database and sign-off, gives the details.

@@ -324,3 +324,51 @@ without parasitics; the path was not traced further. Slew repair added 167 buffe
 nets) and hold repair stopped at -0.4 ps under its 10 ps margin (RSZ-0064)
 with 132 hold buffers.
 
+Run 16's route of the 1,305 changed nets, at 8 threads, held 112,796 nets
+as special wires and did not converge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 8
+     - 16
+     - 17
+     - 20
+   * - Router violations
+     - 7,916
+     - 2,520
+     - 1,819
+     - 965
+     - 430
+     - 304
+     - 966
+     - 413
+
+Iteration 0 took 21 minutes and found 7,916 violations, against 564 on the
+283 nets of the earlier trial: shorts (1,559 on M6, 1,087 on M2, 782 on
+M3), end-of-line keep-outs and spacing. The whole route took 97 minutes and
+peaked at 32.3 GB. The session then stopped on a Tcl parse error
+(STA-0341, incomplete command at end of file) before it wrote the wires,
+because ``flow/eco_route.tcl`` was edited while the session was still
+reading it, so the stage ended without a database and without figures after
+the route. The violations were not located. The 283 trial nets kept their
+cells where they stood, while most of the changed nets here end on cells
+that the stage added or moved among locked neighbours, whose pins can lie
+under wires that the router may not move. The stage therefore now also
+routes every net with a wire on M1 to M3 within 0.3 um of a new or moved cell
+(run 17), so that the router can clear those pins.
+
+Run 17 released 6,318 such nets, 7,623 nets to route in all, and its router
+stopped before its first iteration: 1,002 of the released nets failed
+DRT-0218 (guide not connected to the design), their pins not covered by the
+guides that the global router wrote for them, which it had taken from the
+database. The stage now gives every unchanged net the guides from which its
+detailed route was made (``route.guide``) and takes the incremental global
+route's guides for the changed nets alone (run 18, started as this record
+was written; its figures are not in it).
+

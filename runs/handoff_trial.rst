@@ -202,3 +202,107 @@ Not checked
 - The Rance-EGR specification still says that ``clk`` enters on the west
   edge (sections Clock plan and Pins). Its tree has not been built from the
   new pin.
+
+Route 5's set
+-------------
+
+The set was written again by ``make handoff`` (3 threads) from route 5's
+``6_final.odb`` and ``6_final.gds``, the final database without the ECO stage,
+whose sign-off run gave SIGNOFF FAIL, and read back by ``make handoff-trial``
+in the same way. The outline, the obstructions on M1 to M9, the 108 VSS and
+107 VDD shapes on M9 and the GDS (231 cells placed, the 3 memory macros
+without layout) came out as for route 1. Route 5 took its pins from the pin
+order file, and the abstract agrees with it:
+
+.. code-block:: text
+
+   trial: pins as in the pin order file: 2586 of 2586, differing 0
+   trial: south edge order agrees (1148 pins in the abstract, 1148 in the file), order of the 1148 pins in both agrees
+   trial: north edge order agrees (1124 pins in the abstract, 1124 in the file), order of the 1124 pins in both agrees
+   trial: west edge order agrees (314 pins in the abstract, 314 in the file), order of the 314 pins in both agrees
+   trial: clk insertion in the model, rise: early 296.41931 ps, late 529.38184 ps
+
+Port timing, model / flat, in ps (the table was written from the trial's
+logs by a script of the run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``bufreq_*``
+     - 425 ps
+     - 210.7 / 218.7
+     - 118.6 / 97.3
+     - 351.7 / 361.6
+     - 59.8 / 42.4
+   * - ``bufret*``
+     - 425 ps
+     - 132.0 / 109.9
+     - 94.9 / 65.5
+     - 296.4 / 284.9
+     - 30.7 / 18.9
+   * - ``link_req_valid``
+     - 470 ps
+     - 227.5 / 241.3
+     - 93.1 / 61.5
+     - 321.7 / 333.8
+     - 56.7 / 34.1
+   * - ``link_rsp_next*``
+     - 470 ps
+     - 103.2 / 75.0
+     - 141.6 / 112.3
+     - 291.0 / 268.1
+     - 50.4 / 38.2
+   * - ``wrprog_*``
+     - 470 ps
+     - 111.0 / 82.6
+     - 152.6 / 121.5
+     - 293.3 / 270.7
+     - 53.2 / 40.1
+   * - ``desc*_valid``
+     - 470 ps
+     - 102.9 / 70.7
+     - 160.5 / 134.6
+     - 301.9 / 277.4
+     - 52.7 / 39.9
+   * - ``desc*_ready``
+     - 470 ps
+     - 262.3 / 274.8
+     - 84.9 / 51.4
+     - 335.8 / 347.3
+     - 52.3 / 28.5
+   * - ``tx*_valid``
+     - 375 ps
+     - 193.8 / 201.4
+     - 79.9 / 55.5
+     - 373.0 / 383.7
+     - 32.6 / 14.0
+   * - ``tx*_ready``
+     - 375 ps
+     - 109.3 / 87.4
+     - 115.5 / 84.1
+     - 312.7 / 290.4
+     - 47.9 / 34.3
+   * - ``ahb_hsel``
+     - 2000 ps
+     - 1245.7 / 1199.2
+     - 72.1 / 57.2
+     - 1574.5 / 1547.2
+     - 29.3 / 23.2
+   * - ``ahb_hreadyout``
+     - 2000 ps
+     - 1757.9 / 1767.8
+     - 106.6 / 87.8
+     - 1866.1 / 1873.2
+     - 50.0 / 38.3
+
+Every interface meets its setup and hold budgets at both corners, in the
+model and flat. The models again read better than flat timing, by up to
+46.5 ps of setup at SS on an input (``ahb_hsel``, 32.2 ps on the data
+interfaces) and up to 33.5 ps of hold at SS (``desc*_ready``), for the
+reason given above. The design behind this set is not signed off.

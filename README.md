@@ -4,7 +4,7 @@ Rance-EGR is the egress cell read and reorder engine of a 51.2 Tb/s shared-buffe
 
 ![Routed block](runs/routed.png)
 
-The design is **not signed off**. The latest whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) ran on route 5 of the frozen RTL, pictured above, and gave SIGNOFF FAIL. LVS, DRC and the IR drop met their limits for the first time (they failed only on route 1's pending rows, which no longer applied), as did bench, coverage, mutants, equivalence, crossings, gate-level simulation and the other checks. What remains is setup, hold, slew, three unbuffered scan inputs, 12 port registers outside the clock window at SS, 8 routing violations, and the record check, since runs/signoff.csv still holds route 1's figures. Each of these is now a row of `signoff/pending`. Route 5 (runs/route_5.rst) is the first route since route 1 that detailed routing took to its end. It left 8 violations, one M4 spacing at the seam of each ring macro column, which the router could not clear, and it was taken to GDS without the ECO stage, whose detailed route repeats the router's passes over the whole block with the installed OpenROAD (runs/eco_stage.rst). Extracted, setup at SS is -143.5 ps on the broadcast from the return input registers to the ring macros, against +40.0 ps on global-route parasitics, because the detailed routes of its long nets carry far more vias than a global route models (runs/layer_rc.rst). Hold misses by 27.0 ps at SS on scan inputs that have no port buffer and by 12.1 ps at FF, 423 pins are over the slew limit at SS, and the IR drop is 2.72% on VDD and 2.68% on VSS. Routes 1 to 4 and clock trees 6 to 8 are recorded in runs/. The RTL is frozen at `21d97cc` (see RTL freeze below). Since that run, the ECO stage routes only its changed nets, in a session that holds every other net fixed, and takes the ring macros' clocks later where the broadcast misses setup; its run on route 5 is recorded in runs/eco_stage.rst and has not yet given a final database. The floorplan now parts the stacked ring macros (the 8 routing violations), the scan stitch buffers every scan input, and a placement hook keeps flops out of the cell-table columns; route 6 took these to global route and was stopped there, its clock tree worse than route 5's (runs/route_6.rst).
+The design is **not signed off**. The latest whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) ran on route 5 of the frozen RTL, pictured above, and gave SIGNOFF FAIL. LVS, DRC and the IR drop met their limits for the first time (they failed only on route 1's pending rows, which no longer applied), as did bench, coverage, mutants, equivalence, crossings, gate-level simulation and the other checks. What remains is setup, hold, slew, three unbuffered scan inputs, 12 port registers outside the clock window at SS, 8 routing violations, and the record check, since runs/signoff.csv still holds route 1's figures. Each of these is now a row of `signoff/pending`. Route 5 (runs/route_5.rst) is the first route since route 1 that detailed routing took to its end. It left 8 violations, one M4 spacing at the seam of each ring macro column, which the router could not clear, and it was taken to GDS without the ECO stage, whose detailed route repeats the router's passes over the whole block with the installed OpenROAD (runs/eco_stage.rst). Extracted, setup at SS is -143.5 ps on the broadcast from the return input registers to the ring macros, against +40.0 ps on global-route parasitics, because the detailed routes of its long nets carry far more vias than a global route models (runs/layer_rc.rst). Hold misses by 27.0 ps at SS on scan inputs that have no port buffer and by 12.1 ps at FF, 423 pins are over the slew limit at SS, and the IR drop is 2.72% on VDD and 2.68% on VSS. Routes 1 to 4 and clock trees 6 to 8 are recorded in runs/. The RTL is frozen at `21d97cc` (see RTL freeze below). Since that run, the ECO stage routes only its changed nets, in a session that holds every other net fixed, and takes the ring macros' clocks later where the broadcast misses setup; its run on route 5 is recorded in runs/eco_stage.rst and has not yet given a final database. The floorplan now parts the stacked ring macros (the 8 routing violations), the scan stitch buffers every scan input, and a placement hook keeps flops out of the cell-table columns; route 6 took these to global route and was stopped there, its clock tree worse than route 5's. Clock tree 9 on route 6's placement then put every port register inside the clock window at SS, TT and FF, with less skew than route 5's tree (runs/route_6.rst); it has not been routed.
 
 ## Targets and results
 
@@ -65,7 +65,7 @@ The back end takes the placed database through scan stitching, the clock tree, t
 | target | what it builds |
 |---|---|
 | `make cts` | scan chains stitched by location, detailed placement, clock tree, scan chains ordered again by clock leaf, timing repair at both corners, `4_cts.odb` |
-| `make route` | global route (stops on any overflow, M6 and M4 given more tracks) with a second repair on its final routes, detailed route to the router's end with the database saved after each iteration, the ECO stage on extracted parasitics (`flow/eco.tcl`: port buffers, later clocks for ring macros whose write side misses setup (off, see the open items), repair, and a detailed route of the changed nets alone in a session that holds every other net fixed, `flow/eco_route.tcl`; not yet completed on any route), fill cells, `5_route.odb` |
+| `make route` | global route (stops on any overflow, M6 and M4 given more tracks) with a second repair on its final routes, detailed route to the router's end with the database saved after each iteration, the ECO stage on extracted parasitics (`flow/eco.tcl`: later clocks for ring macros whose write side misses setup, counted in a session of their own (`flow/eco_ring.tcl`), port buffers, repair, and a detailed route of the changed nets and of the nets near the changed cells in a session that holds every other net fixed, `flow/eco_route.tcl`; not yet completed on any route), fill cells, `5_route.odb` |
 | `make route-resume` | goes on with a detailed route that ended before the router did (a session's end), from the database that the router saved after its last iteration (`flow/route_detail_hook.tcl`, `flow/route_resume.tcl`); `make route` then finishes the step. The installed router repeats its passes over every net of a saved database, so this takes about as long as the route itself |
 | `make final` (or `make gds`) | `6_final.odb`, `6_final.gds` and the final reports |
 | `make handoff` | the hand-off set in `build/handoff/` from the existing `6_final.odb` and `6_final.gds`, without running the flow: GDS, LEF abstract, Liberty, SPEF and the SDC of both modes at SS and FF, netlist, pin order, set-up script, limits and a manifest (see the integration notes) |
@@ -110,15 +110,15 @@ The misses of the last sign-off run (route 5) are listed in `signoff/pending` wi
 
 - Setup at SS is -143.5 ps on route 5, extracted, on the broadcast from the return input registers to the ring macros (105 endpoints, among them the sequence fan-out into the word-entry clock-gate enables and arrival bits). The same database read +40.0 ps on global-route parasitics. Timing repair builds the broadcast from `INVx4`, `BUFx5` and `BUFx2` stages on nets of 170 to 220 um, and their detailed routes carry 135 to 174 vias, whose resistance the global-route estimate leaves out (runs/layer_rc.rst, measured on route 4, which lost 129 ps the same way). Layer RC fitted to the extraction closes about a quarter of the difference and, tried in the flow, ended global routing worse, so it is not used. The broadcast needs the repeaters that the specification plans (Broadcast budget), placed by the flow instead of by repair.
 - Hold misses by 27.0 ps at SS and 10.3 ps at TT on three scan inputs (`scan_in[0]`, `[1]` and `[5]`), which route 5's scan stitch connected to their first flops with no port buffer. The sign-off electrical check lists the same three ports. The stitch now gives every scan input a `BUFx2` (route 6, not routed), and the ECO stage buffers any input port that drives no buffer. Hold also misses by 12.1 ps at FF on 63 endpoints (44 of the 54 in the final database's own report are port bus data registers, `tx_data`), and 423 pins are over the slew limit at SS. These are left to the ECO stage.
-- The ECO stage (`flow/eco.tcl`) has not completed on any database (runs/eco_stage.rst). The installed router repeats its passes over every net of a routed database, so the stage now routes the changed nets in a session of their own, with every other net held as special wires (`flow/eco_route.tcl`); on 283 nets of route 5 that took 31 minutes and added no violation on the held nets. On route 5 the stage's later ring macro clocks brought port 0's beat 1 macro from -143.5 to +21.5 ps of write setup with three delay cells, its write data keeping 21.0 ps of hold at FF; port 0's beat 0 macro (-83.4 ps) can take no stage without breaking its write data's hold. Every run of the stage on route 5 since these edits crashed in or after its repairs (nine runs, runs/eco_stage.rst), also with every wire held aside as text during the repairs, without the ring macro stages, without the port buffers or without reading the constraints again, while the stage as of route 4's trial repaired the same database cleanly. Every crashed run had the ring macro step (its timing queries, with or without insertions); the cause within it has not been found, so the step is off (`ECO_RING_DELAY_STAGES = 0`). Without it the stage went through its repairs and gave the unchanged nets their wires back (run 12); its route of the 1,299 changed nets then refused to start, since 298 unchanged nets had lost their wires on the way (not yet traced), so the stage has still not given a routed database. `make route-resume` still repeats the router's passes over every net.
+- The ECO stage (`flow/eco.tcl`) has not completed on any database (runs/eco_stage.rst). The installed router repeats its passes over every net of a routed database, so the stage routes the changed nets in a session of their own, with every other net held as special wires (`flow/eco_route.tcl`). Runs 13 to 16 on route 5 found and removed the faults that stopped the earlier runs: the global router destroys the wire of every net that a repair touched at the end of its incremental route, so the held wires now come back after it; a net that the global router never saw gets a guide over its pins; and the ring macro stages are now counted in a session of their own and inserted before the extraction, which ran without the crashes that every earlier run with the step had. With the stages in (2 on port 0's beats 1 to 3, 1 on three other macros), setup at SS before repair went from -143.5 to -84.2 ps (TNS -2,811.6 to -1,679.0 ps); port 0's beat 0 macro can take no stage within its write data's hold. Run 16's route of its 1,305 changed nets, with every other net held fixed, fell from 7,916 violations to 304 in 16 iterations and ended at 413 after 20, in 97 minutes; the session then stopped on a parse error because its script was edited while it ran, so it wrote no wires and no figures after the route. The stage now also routes the nets whose wires pass within 0.3 um of a new or moved cell on M1 to M3 (run 17, 7,623 nets, not finished when this was written). `make route-resume` still repeats the router's passes over every net.
 - Route 5 left 8 detailed-routing violations, one M4 spacing at the seam of each ring macro column, where the route of the lower macro's `read_data[0]` pin comes within spacing of the upper macro's obstruction at y = 66.14 um. Iterations 13 to 27 didn't clear them. The floorplan now stands the two rows of a stack 0.27 um apart (route 6, not yet routed in detail). Route 5's detailed route took about 4 h 20 min at 10 threads with a 40.8 GB peak. Holding the bands to 70% at placement removed route 4's slow tail (iterations 4 to 12 took 2 to 9 minutes each, against 13 to 29).
 - `make check-final` fails on route 5. Detailed placement, after the cell-table columns' blockages are lifted, moved 6 return input registers of channel 3 into a column (`3_place.odb`; `3_4_place_resized.odb` passes, as did route 4's placement). The CI check runs before the blockages are lifted, so it doesn't see this. A hook after detailed placement now moves such flops back and legalizes them with the columns blocked (20 on route 6's placement, none left).
-- Route 6 (runs/route_6.rst) took the new floorplan, stitch and placement hook to global route: its tree left 30 port registers beyond the window at SS (route 5: 0), and its global-route repairs started from twice route 5's setup and hold endpoints, so it was stopped in its hold repair. The clock tree needs another pass before a route with the new floorplan is worth its detailed route.
+- Route 6 (runs/route_6.rst) took the new floorplan, stitch and placement hook to global route: its tree left 30 port registers beyond the window at SS (route 5: 0), and its global-route repairs started from twice route 5's setup and hold endpoints, so it was stopped in its hold repair. Clock tree 9 on the same placement (runs/route_6.rst) lets the branch balance take an early tree net through delay buffers, lets the branches furthest from their aim choose first, and starts each scan chain near the chain's mean clock. It left no port register beyond the window at SS, TT or FF, with skew 111.1 ps at SS and 2,713 hold buffers after the tree (placement parasitics). It has not been routed.
 - Port registers: 12 of 2,499 lie beyond 47.15 ps of the mean register clock at SS in route 5's sign-off run (none at TT or FF; route 1: 164), worst 61.9 ps early on port 0's retire output registers. The skew stays at 127 to 139 ps at SS, set by level-6 buffers of the register tree that stand in a channel 70 um from their south-band leaves; they clock no port register, so the branch balance leaves them.
 - The IR drop of 2.72% on VDD and 2.68% on VSS (route 5, sign-off) leaves about 0.3% of the 3% limit, and the requirements share that limit with the top level.
 - The ring macro clocks lay 38.6 to 85.2 ps ahead of the register mean at SS after route 3's tree (21.4 to 46.3 ps at FF). With the offset at 20 ps, route 4's lie 13.7 to 69.4 ps ahead at SS and 7.6 to 36.5 ps at FF, within the allowed 0 to 80 ps at SS.
-- The only hand-off set comes from route 1's final database, whose pins predate the pin order file. Route 5's final database has not been handed off, because it misses setup and hold. The design is not signed off, and release 1.0 waits for a whole `make signoff` run.
-- The timing models of the hand-off set are up to 53 ps optimistic against flat timing, because a model keeps one table per arc and can't hold the early and late clocks of the OCV derates (runs/handoff_trial.rst). The integration notes ask for flat sign-off of the port paths.
+- The hand-off set (`make handoff`) now comes from route 5's final database, the best route so far, without the ECO stage. Read back by `make handoff-trial` (runs/handoff_trial.rst), its abstract holds all 2,586 pins as the pin order file gives them, and every interface meets its setup and hold budgets at SS and FF in the timing model and flat. The design behind it is not signed off (it misses setup and hold inside the block), and release 1.0 waits for a whole `make signoff` run.
+- The timing models of the hand-off set are up to 46.5 ps optimistic against flat timing in route 5's trial (53.2 ps in route 1's), because a model keeps one table per arc and can't hold the early and late clocks of the OCV derates (runs/handoff_trial.rst). The integration notes ask for flat sign-off of the port paths.
 - The issue rate for maximum-length packets is 0.805, because sequence numbers are allocated in packet order.
 - With weights of 255, 255, 1 and 1, the two weight-1 ports can wait about 300 cycles between reads (seen in a cycle model of the arbiter, not in the bench).
 - One mutant survives, an inverted clock on one word entry, which loads the entry's word half a cycle early. A word entry is loaded only while it is not valid (a bypass load needs the other entry occupied and room, and a ring read is never a bypass in the same cycle), so the output stage never selects an entry in the cycle it is loaded. `make proof-word-entry` proves this by k-induction (SymbiYosys, depth 4) on the unchanged retire unit for all four ports with `scan_en` at 0: an entry whose clock gate is open is never valid, and the output stage takes no word from it in that cycle. The target then checks that a copy whose gate also opens for the other entry's bypass load fails the proof. The clock gate cell passes the clock straight through in the proof, since only the word data hangs on it. The proof runs outside `make ci`. The twelve bench runs gave the same port outputs in every cycle with the mutant applied, but that trace comparison is not part of the repository. Scan shift with the mutant was not simulated.

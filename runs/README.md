@@ -43,6 +43,7 @@ Each row is one run that decided something. Timing is at the slow corner (SS, 0.
 | [fitted layer RC, global route](layer_rc.rst#fitted-rc-at-global-route) | `21d97cc` (frozen) | route 5's tree, the flow's global-route step with the fitted layer RC read ahead of its repairs | +37.0 after the stock step's routes; -162.0 after the second repair and its routes (3 endpoints) | -272.7 | +24.0 at SS, +10.0 at FF | not counted | 0 after 14 extra iterations | not run | 15 slew violations left |
 | [ECO stage, third trial](eco_stage.rst#third-trial-route-5) | `21d97cc` (frozen) | the ECO stage on route 5's database after iteration 27, 8 threads: extraction, port buffers, later ring macro clocks, repair; nine runs ended in a segmentation fault in or after the repairs, also with every wire held aside, without the ring macro stages, without the port buffers or without the second reading of the constraints | -143.5 extracted before; port 0's beat 1 ring macro -143.5 to +21.5 write setup with three delay cells (write data hold at FF 127.7 to 21.0) | -2,809.4 before | -26.6 at SS (scan input), -12.1 at FF before | not reached | not run | not reached | 3 scan inputs buffered, 6 ring macros given 1 to 3 delay cells |
 | [changed-net route](eco_stage.rst#routing-only-the-changed-nets) | `21d97cc` (frozen) | 283 nets of route 5 removed and routed again with every other net held as special wires, 10 threads | | | | | route 5's guides | 564 after iteration 0, 21 after 4, 4 at the end (a net taken to the pad layer with no layer range given); none on the held nets | 31 min, 31.3 GB peak; text round trip exact |
+| [ECO stage, fourth trial](eco_stage.rst#fourth-trial-route-5) | `21d97cc` (frozen) | the ECO stage on route 5's database after iteration 27, 8 threads: ring macro stages counted in a session of their own (runs 16 to 18), port buffers, extraction, repair, legalization, incremental global route, restore of the unchanged nets' wires, route of the changed nets with every other net held fixed (run 16); run 17 released the nets near the changed cells and stopped on their guides (DRT-0218) | -84.2 extracted before repair with the ring stages (-143.5 without); +10.0 on the repair's own estimates | -1,679.0 before repair (-2,811.6 without the stages) | -50.1 at SS, -24.4 at FF before repair; -0.4 on the repair's estimates (RSZ-0064) | 132 (RSZ-0032) | incremental route of the changed nets | run 16: 7,916 after iteration 0, 304 after 16, 413 after 20 (97 min, 32.3 GB); no wires written (script edited during the run) | 629 cells added, 120 resized; 1,305 nets changed |
 | [route 6](route_6.rst) | `21d97cc` (frozen) | floorplan with the ring macro rows 0.27 um apart, scan inputs buffered in the stitch, flops kept out of the cell-table columns after detailed placement, placement, clock tree with the ring offset taken from the broadcast registers, repair (4_cts), the flow's global-route step stopped in its hold repair | +44.3 after placement; -2.5 after the tree; setup repair on global-route parasitics ended with RSZ-0062 (1,695 endpoints at its 40 ps margin) | 0 after placement; -2.6 after the tree | +13.1 at SS, +9.5 at FF after the tree; hold repair after global routing stalled at -16.9 (719 endpoints) | 2,714 after the tree | 0 | not run | skew 170.7 ps at SS; 30 port registers beyond the window at SS, 14 at FF after the tree (route 5: 0, 0); 20 flops legalized outside the columns |
 | [clock tree 9](route_6.rst#clock-tree-9) | `21d97cc` (frozen) | clock tree and repair (4_cts) on route 6's placement, with delay stages behind the balance buffers, the branches furthest off choosing first and each scan chain's first flop taken near the chain's mean clock | -1.1 after the tree | -2.4 | +9.0 at SS, +8.4 at FF after the tree | 2,713 after the tree | not run | not run | skew 111.1 ps at SS, 95.9 at TT, 87.0 at FF; no port register beyond the window at SS, TT or FF (route 6: 30, 27, 14) |
 
