@@ -269,6 +269,18 @@ if { $bare > 0 } {
   error "eco: $bare unchanged nets have no wire after the restore"
 }
 
+# Release the nets that pass close to the new and moved cells
+# They are routed with the changed nets and guided over their pins, since
+# their guides in the database and in route.guide failed DRT-0218 in runs
+# 17 and 18.
+set start [clock seconds]
+set released [dict create]
+foreach name [release_zone_nets $block $::env(ECO_ZONES) $::env(ECO_ZONE_LAYERS) $changed_nets] {
+  dict set released $name 1
+  dict set changed_nets $name 1
+}
+puts "eco: [dict size $released] nets near the new and moved cells released in [expr { [clock seconds] - $start }] s"
+
 # Route the changed nets in detail in a session of their own
 # The router there holds every other net as fixed special wires
 # (flow/eco_route.tcl), and this session builds the wires that it wrote.
@@ -290,10 +302,11 @@ set start [clock seconds]
 write_def $::env(ECO_DEF)
 write_guides $::env(RESULTS_DIR)/5_3_eco_global.guide
 set kept [merge_guides $block $::env(RESULTS_DIR)/5_3_eco_global.guide $::env(RESULTS_DIR)/route.guide \
-  $::env(ECO_GUIDES) $changed_nets]
+  $::env(ECO_GUIDES) $changed_nets $released]
 puts "eco: guides of $kept unchanged nets taken from the detailed route's guides"
 set guided [add_pin_guides $block $::env(ECO_GUIDES) [dict keys $changed_nets] $::env(ECO_GUIDE_LAYERS)]
-puts "eco: [llength $guided] changed nets without a global route guided over their pins: [join $guided {, }]"
+puts "eco: [llength $guided] nets without a global route guided over their pins, such as\
+  [join [lrange $guided 0 9] {, }]"
 set handle [open $::env(ECO_NETS) w]
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]

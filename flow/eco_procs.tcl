@@ -295,6 +295,38 @@ proc shapes_in_zones { shapes zones bin_width layers } {
   return 0
 }
 
+# Release the routed nets that pass close to the new and moved cells
+# A net with a wire on the given layers inside a zone loses its wire, so that
+# it is routed again with the changed nets and the router can clear the
+# changed cells' pins. Held fixed, such wires left route 5's run 16 with 413
+# violations after 20 iterations. Returns the names of the nets released.
+proc release_zone_nets { block zone_file layers changed } {
+  set bin_width 20000
+  set zones [dict create]
+  set handle [open $zone_file]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    if { $line == "" } {
+      continue
+    }
+    lassign $line x0 y0 x1 y1
+    for { set bin [expr { $x0 / $bin_width }] } { $bin <= $x1 / $bin_width } { incr bin } {
+      dict lappend zones $bin [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $handle
+  set released {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" || [dict exists $changed [$net getName]] } {
+      continue
+    }
+    if { [shapes_in_zones [wire_shapes $net] $zones $bin_width $layers] } {
+      odb::dbWire_destroy [$net getWire]
+      lappend released [$net getName]
+    }
+  }
+  return $released
+}
+
 # Write a net's wire as text, one opcode a line
 proc write_wire { handle net } {
   set decoder [odb::dbWireDecoder]
@@ -482,9 +514,9 @@ proc read_wires { block file_name { skip "" } } {
 # net the guides that its detailed route was made from. The global router's
 # guides of an unchanged net come from the database and need not cover its
 # pins: routed again near the changed cells, 1,002 such nets of route 5's
-# run 17 failed DRT-0218. Returns the number of nets taken from the old
-# guides.
-proc merge_guides { block new_file old_file out_file changed } {
+# run 17 failed DRT-0218. Nets in skip take neither. Returns the number of
+# nets taken from the old guides.
+proc merge_guides { block new_file old_file out_file changed skip } {
   set out [open $out_file w]
   set kept 0
   foreach {file_name take_changed} [list $new_file 1 $old_file 0] {
@@ -493,7 +525,8 @@ proc merge_guides { block new_file old_file out_file changed } {
     while { [gets $handle line] >= 0 } {
       if { $line != "(" && $line != ")" && [llength $line] == 1 } {
         set name $line
-        set copy [expr { [dict exists $changed $name] == $take_changed && [$block findNet $name] != "NULL" }]
+        set copy [expr { [dict exists $changed $name] == $take_changed && ![dict exists $skip $name]
+                         && [$block findNet $name] != "NULL" }]
         if { $copy && !$take_changed } {
           incr kept
         }

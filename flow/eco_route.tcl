@@ -6,21 +6,18 @@
 # runs its passes over every net of a routed block, which for this block costs
 # as much as a whole route (4 hours or more). Here every other routed net is
 # held as a special net, its wires turned into special wires, so that the
-# router sees them as fixed shapes and routes only the changed nets and the
-# nets whose wires pass close to the changed cells. The session starts from
-# the DEF, not from the database. The wires of the nets it routes are written
+# router sees them as fixed shapes and routes only the changed nets. The
+# session starts from the DEF, not from the database. The wires of the nets it routes are written
 # to a text file that the stage reads back into its block.
 #
 # Inputs (environment): ECO_DEF, ECO_GUIDES, ECO_NETS, ECO_WIRES,
-# ECO_ZONES (boxes around the changed cells, one "x0 y0 x1 y1" a line, in
-# dbu), ECO_ZONE_LAYERS, ECO_ROUTE_ARGS (the detailed router's arguments, a
-# Tcl list), TECH_LEF, SC_LEF, ADDITIONAL_LEFS, MIN_ROUTING_LAYER,
-# MAX_ROUTING_LAYER.
+# ECO_ROUTE_ARGS (the detailed router's arguments, a Tcl list), TECH_LEF,
+# SC_LEF, ADDITIONAL_LEFS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER.
 
 source [file join [file dirname [info script]] eco_procs.tcl]
 
-foreach variable {ECO_DEF ECO_GUIDES ECO_NETS ECO_WIRES ECO_ZONES ECO_ZONE_LAYERS ECO_ROUTE_ARGS
-                  TECH_LEF SC_LEF MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach variable {ECO_DEF ECO_GUIDES ECO_NETS ECO_WIRES ECO_ROUTE_ARGS TECH_LEF SC_LEF
+                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if { ![info exists ::env($variable)] } {
     error "eco_route: $variable is not set"
   }
@@ -63,30 +60,10 @@ if { [dict size $changed] == 0 } {
 # Read the global routes
 read_guides $::env(ECO_GUIDES)
 
-# Read the zones around the changed cells
-# A routed net with a wire on the zone layers inside a zone is routed again
-# with the changed nets, so that the router can clear the changed cells' pins.
-# Held fixed, such wires left route 5's run 16 with 430 violations after
-# eight iterations.
-set bin_width 20000
-set zones [dict create]
-set handle [open $::env(ECO_ZONES)]
-foreach line [split [string trim [read $handle]] "\n"] {
-  if { $line == "" } {
-    continue
-  }
-  lassign $line x0 y0 x1 y1
-  for { set bin [expr { $x0 / $bin_width }] } { $bin <= $x1 / $bin_width } { incr bin } {
-    dict lappend zones $bin [list $x0 $y0 $x1 $y1]
-  }
-}
-close $handle
-
 # Hold every other routed net as a special net
 set start [clock seconds]
 set held 0
 set shapes 0
-set released 0
 set unrouted {}
 foreach net [$block getNets] {
   if { [$net isSpecial] || [dict exists $changed [$net getName]] } {
@@ -99,22 +76,14 @@ foreach net [$block getNets] {
     }
     continue
   }
-  set net_shapes [wire_shapes $net]
-  if { [llength [$net getGuides]] > 0
-       && [shapes_in_zones $net_shapes $zones $bin_width $::env(ECO_ZONE_LAYERS)] } {
-    odb::dbWire_destroy [$net getWire]
-    dict set changed [$net getName] 1
-    incr released
-    continue
-  }
-  incr shapes [hold_as_special $net $net_shapes]
+  incr shapes [hold_as_special $net [wire_shapes $net]]
   incr held
 }
 if { [llength $unrouted] } {
   error "eco_route: [llength $unrouted] nets outside the change are unrouted, such as [lrange $unrouted 0 4]"
 }
-puts "eco_route: $held nets held as special nets with $shapes shapes and $released nets near the changed\
-  cells released in [expr { [clock seconds] - $start }] s, [dict size $changed] nets to route"
+puts "eco_route: $held nets held as special nets with $shapes shapes in [expr { [clock seconds] - $start }] s,\
+  [dict size $changed] nets to route"
 
 # Route the changed nets
 set missing {}
