@@ -369,6 +369,16 @@ DRT-0218 (guide not connected to the design), their pins not covered by the
 guides that the global router wrote for them, which it had taken from the
 database. The stage now gives every unchanged net the guides from which its
 detailed route was made (``route.guide``) and takes the incremental global
-route's guides for the changed nets alone (run 18, started as this record
-was written; its figures are not in it).
+route's guides for the changed nets alone. Run 18 did so (7,616 nets to
+route, 6,311 of them released) and stopped in the same way, with DRT-0218 on
+``ahb_haddr[0]`` and more than 1,000 other nets. Its guide for
+``ahb_haddr[0]`` has an M4 box from x = 0 to 3.42 um and y = 70.68 to
+71.25 um, and the port's M4 shape lies at x = 0 to 0.084 um and y = 71.136 to
+71.160 um, inside that box, so why the router counts the pin as uncovered
+(DRT-0216) was not found. A released net now loses its wire in the repairing
+session, before the DEF is written, and takes a guide box over its pins on M1
+to M5 instead of either set of guides. Checked on run 18's DEF, 6,318 nets
+were released in 108 s and 6,320 nets guided over their pins. Run 19, the
+stage in that form, was started as this record was written, and its figures
+are not in it.
 
