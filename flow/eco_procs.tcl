@@ -315,14 +315,24 @@ proc release_zone_nets { block zone_file layers changed } {
   }
   close $handle
   set released {}
+  set undecoded {}
   foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getWire] == "NULL" || [dict exists $changed [$net getName]] } {
       continue
     }
-    if { [shapes_in_zones [wire_shapes $net] $zones $bin_width $layers] } {
+    # Keep a net whose restored wire does not decode, such as net41843 of run 19
+    if { [catch { wire_shapes $net } shapes] } {
+      lappend undecoded [$net getName]
+      continue
+    }
+    if { [shapes_in_zones $shapes $zones $bin_width $layers] } {
       odb::dbWire_destroy [$net getWire]
       lappend released [$net getName]
     }
+  }
+  if { [llength $undecoded] } {
+    puts "eco: [llength $undecoded] restored wires did not decode and were kept, such as\
+      [join [lrange $undecoded 0 4] {, }]"
   }
   return $released
 }
