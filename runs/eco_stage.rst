@@ -379,6 +379,10 @@ route, 6,311 of them released) and stopped in the same way, with DRT-0218 on
 session, before the DEF is written, and takes a guide box over its pins on M1
 to M5 instead of either set of guides. Checked on run 18's DEF, 6,318 nets
 were released in 108 s and 6,320 nets guided over their pins. Run 19, the
-stage in that form, was started as this record was written, and its figures
-are not in it.
+stage in that form, stopped in the release on net ``net41843``: its wire as
+restored from the held text decoded into a diagonal segment, from (233181,
+125739) to (234153, 125775), which the same net's wire read from DEF in run
+18's routing session did not. That was not traced. Such a net now keeps its
+wire, and the log counts them. Run 19b was started as this record was
+written, and its figures are not in it.
 

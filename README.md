@@ -110,7 +110,7 @@ The misses of the last sign-off run (route 5) are listed in `signoff/pending` wi
 
 - Setup at SS is -143.5 ps on route 5, extracted, on the broadcast from the return input registers to the ring macros (105 endpoints, among them the sequence fan-out into the word-entry clock-gate enables and arrival bits). The same database read +40.0 ps on global-route parasitics. Timing repair builds the broadcast from `INVx4`, `BUFx5` and `BUFx2` stages on nets of 170 to 220 um, and their detailed routes carry 135 to 174 vias, whose resistance the global-route estimate leaves out (runs/layer_rc.rst, measured on route 4, which lost 129 ps the same way). Layer RC fitted to the extraction closes about a quarter of the difference and, tried in the flow, ended global routing worse, so it is not used. The broadcast needs the repeaters that the specification plans (Broadcast budget), placed by the flow instead of by repair.
 - Hold misses by 27.0 ps at SS and 10.3 ps at TT on three scan inputs (`scan_in[0]`, `[1]` and `[5]`), which route 5's scan stitch connected to their first flops with no port buffer. The sign-off electrical check lists the same three ports. The stitch now gives every scan input a `BUFx2` (route 6, not routed), and the ECO stage buffers any input port that drives no buffer. Hold also misses by 12.1 ps at FF on 63 endpoints (44 of the 54 in the final database's own report are port bus data registers, `tx_data`), and 423 pins are over the slew limit at SS. These are left to the ECO stage.
-- The ECO stage (`flow/eco.tcl`) has not completed on any database (runs/eco_stage.rst). The installed router repeats its passes over every net of a routed database, so the stage routes the changed nets in a session of their own, with every other net held as special wires (`flow/eco_route.tcl`). Runs 13 to 16 on route 5 found and removed the faults that stopped the earlier runs: the global router destroys the wire of every net that a repair touched at the end of its incremental route, so the held wires now come back after it; a net that the global router never saw gets a guide over its pins; and the ring macro stages are now counted in a session of their own and inserted before the extraction, which ran without the crashes that every earlier run with the step had. With the stages in (2 on port 0's beats 1 to 3, 1 on three other macros), setup at SS before repair went from -143.5 to -84.2 ps (TNS -2,811.6 to -1,679.0 ps); port 0's beat 0 macro can take no stage within its write data's hold. Run 16's route of its 1,305 changed nets, with every other net held fixed, fell from 7,916 violations to 304 in 16 iterations and ended at 413 after 20, in 97 minutes; the session then stopped on a parse error because its script was edited while it ran, so it wrote no wires and no figures after the route. The stage now also routes the nets whose wires pass within 0.3 um of a new or moved cell on M1 to M3. Runs 17 and 18 released about 6,300 such nets and stopped before routing on their guides (DRT-0218, with the database's guides and with route.guide); a released net is now guided over its pins instead (run 19, not finished when this was written). `make route-resume` still repeats the router's passes over every net.
+- The ECO stage (`flow/eco.tcl`) has not completed on any database (runs/eco_stage.rst). The installed router repeats its passes over every net of a routed database, so the stage routes the changed nets in a session of their own, with every other net held as special wires (`flow/eco_route.tcl`). Runs 13 to 16 on route 5 found and removed the faults that stopped the earlier runs: the global router destroys the wire of every net that a repair touched at the end of its incremental route, so the held wires now come back after it; a net that the global router never saw gets a guide over its pins; and the ring macro stages are now counted in a session of their own and inserted before the extraction, which ran without the crashes that every earlier run with the step had. With the stages in (2 on port 0's beats 1 to 3, 1 on three other macros), setup at SS before repair went from -143.5 to -84.2 ps (TNS -2,811.6 to -1,679.0 ps); port 0's beat 0 macro can take no stage within its write data's hold. Run 16's route of its 1,305 changed nets, with every other net held fixed, fell from 7,916 violations to 304 in 16 iterations and ended at 413 after 20, in 97 minutes; the session then stopped on a parse error because its script was edited while it ran, so it wrote no wires and no figures after the route. The stage now also routes the nets whose wires pass within 0.3 um of a new or moved cell on M1 to M3. Runs 17 and 18 released about 6,300 such nets and stopped before routing on their guides (DRT-0218, with the database's guides and with route.guide); a released net is now guided over its pins instead. Run 19 then stopped on a restored wire that did not decode (such a net now keeps its wire), and run 19b had not finished when this was written. `make route-resume` still repeats the router's passes over every net.
 - Route 5 left 8 detailed-routing violations, one M4 spacing at the seam of each ring macro column, where the route of the lower macro's `read_data[0]` pin comes within spacing of the upper macro's obstruction at y = 66.14 um. Iterations 13 to 27 didn't clear them. The floorplan now stands the two rows of a stack 0.27 um apart (route 6, not yet routed in detail). Route 5's detailed route took about 4 h 20 min at 10 threads with a 40.8 GB peak. Holding the bands to 70% at placement removed route 4's slow tail (iterations 4 to 12 took 2 to 9 minutes each, against 13 to 29).
 - `make check-final` fails on route 5. Detailed placement, after the cell-table columns' blockages are lifted, moved 6 return input registers of channel 3 into a column (`3_place.odb`; `3_4_place_resized.odb` passes, as did route 4's placement). The CI check runs before the blockages are lifted, so it doesn't see this. A hook after detailed placement now moves such flops back and legalizes them with the columns blocked (20 on route 6's placement, none left).
 - Route 6 (runs/route_6.rst) took the new floorplan, stitch and placement hook to global route: its tree left 30 port registers beyond the window at SS (route 5: 0), and its global-route repairs started from twice route 5's setup and hold endpoints, so it was stopped in its hold repair. Clock tree 9 on the same placement (runs/route_6.rst) lets the branch balance take an early tree net through delay buffers, lets the branches furthest from their aim choose first, and starts each scan chain near the chain's mean clock. It left no port register beyond the window at SS, TT or FF, with skew 111.1 ps at SS and 2,713 hold buffers after the tree (placement parasitics). It has not been routed.
