@@ -227,3 +227,47 @@ fell by 59.6 ps at SS, and hold repair needed as many buffers as on route
 2.2 ps after the registers at SS and 0.4 ps after them at FF, just outside
 the 0 to 80 and 0 to 40 ps allowed (route 6's tree: -0.3 ps at FF). The tree
 was not routed.
+
+Global route of clock tree 9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's global-route step on clock tree 9's ``4_cts.odb`` (6 threads):
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report: ... Total overflow 0 (usage M2 37.29%, M3 37.23%, M4 41.23%, M6 41.79%)
+   [INFO RSZ-0038] Inserted 174 buffers in 121 nets.
+   [INFO RSZ-0094] Found 1549 endpoints with setup violations.
+       final |       0 |    1279 |       99 |      1 |    25 |    +0.0% |   29.792 |    -2307.1 |        0.0 |     75 | g_return\[1\].u_retire.tx_data\[171\]$_DFF_P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 837 endpoints with hold violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route step
+     - Route 5
+     - Route 6
+     - Clock tree 9
+   * - overflow
+     - 0
+     - 0
+     - 0
+   * - setup endpoints at the start of repair
+     - 808
+     - 1,695
+     - 1,549
+   * - hold endpoints at the start of repair
+     - 323
+     - 719
+     - 837
+
+The global route had no overflow. Setup repair brought the worst slack to
++29.8 ps, 75 endpoints short of its 40 ps margin, with 1,279 resized cells
+and 99 buffers. Hold repair started from 837 endpoints, more than on route
+6's tree, so the tree's better port registers and skew did not cut the
+repairs after global routing back to route 5's level. Why route 6's
+placement starts both repairs from about twice route 5's endpoints was not
+found. The hold repair had not ended when this record was written, and its
+result is not in it.
+

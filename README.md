@@ -113,7 +113,7 @@ The misses of the last sign-off run (route 5) are listed in `signoff/pending` wi
 - The ECO stage (`flow/eco.tcl`) has not completed on any database (runs/eco_stage.rst). The installed router repeats its passes over every net of a routed database, so the stage routes the changed nets in a session of their own, with every other net held as special wires (`flow/eco_route.tcl`). Runs 13 to 16 on route 5 found and removed the faults that stopped the earlier runs: the global router destroys the wire of every net that a repair touched at the end of its incremental route, so the held wires now come back after it; a net that the global router never saw gets a guide over its pins; and the ring macro stages are now counted in a session of their own and inserted before the extraction, which ran without the crashes that every earlier run with the step had. With the stages in (2 on port 0's beats 1 to 3, 1 on three other macros), setup at SS before repair went from -143.5 to -84.2 ps (TNS -2,811.6 to -1,679.0 ps); port 0's beat 0 macro can take no stage within its write data's hold. Run 16's route of its 1,305 changed nets, with every other net held fixed, fell from 7,916 violations to 304 in 16 iterations and ended at 413 after 20, in 97 minutes; the session then stopped on a parse error because its script was edited while it ran, so it wrote no wires and no figures after the route. The stage now also routes the nets whose wires pass within 0.3 um of a new or moved cell on M1 to M3. Runs 17 and 18 released about 6,300 such nets and stopped before routing on their guides (DRT-0218, with the database's guides and with route.guide); a released net is now guided over its pins instead. Run 19 then stopped on a restored wire that did not decode (such a net now keeps its wire), and run 19b had not finished when this was written. `make route-resume` still repeats the router's passes over every net.
 - Route 5 left 8 detailed-routing violations, one M4 spacing at the seam of each ring macro column, where the route of the lower macro's `read_data[0]` pin comes within spacing of the upper macro's obstruction at y = 66.14 um. Iterations 13 to 27 didn't clear them. The floorplan now stands the two rows of a stack 0.27 um apart (route 6, not yet routed in detail). Route 5's detailed route took about 4 h 20 min at 10 threads with a 40.8 GB peak. Holding the bands to 70% at placement removed route 4's slow tail (iterations 4 to 12 took 2 to 9 minutes each, against 13 to 29).
 - `make check-final` fails on route 5. Detailed placement, after the cell-table columns' blockages are lifted, moved 6 return input registers of channel 3 into a column (`3_place.odb`; `3_4_place_resized.odb` passes, as did route 4's placement). The CI check runs before the blockages are lifted, so it doesn't see this. A hook after detailed placement now moves such flops back and legalizes them with the columns blocked (20 on route 6's placement, none left).
-- Route 6 (runs/route_6.rst) took the new floorplan, stitch and placement hook to global route: its tree left 30 port registers beyond the window at SS (route 5: 0), and its global-route repairs started from twice route 5's setup and hold endpoints, so it was stopped in its hold repair. Clock tree 9 on the same placement (runs/route_6.rst) lets the branch balance take an early tree net through delay buffers, lets the branches furthest from their aim choose first, and starts each scan chain near the chain's mean clock. It left no port register beyond the window at SS, TT or FF, with skew 111.1 ps at SS and 2,713 hold buffers after the tree (placement parasitics). It has not been routed.
+- Route 6 (runs/route_6.rst) took the new floorplan, stitch and placement hook to global route: its tree left 30 port registers beyond the window at SS (route 5: 0), and its global-route repairs started from twice route 5's setup and hold endpoints, so it was stopped in its hold repair. Clock tree 9 on the same placement (runs/route_6.rst) lets the branch balance take an early tree net through delay buffers, lets the branches furthest from their aim choose first, and starts each scan chain near the chain's mean clock. It left no port register beyond the window at SS, TT or FF, with skew 111.1 ps at SS and 2,713 hold buffers after the tree (placement parasitics). Its global route had no overflow, but its repairs started from 1,549 setup and 837 hold endpoints (route 5: 808 and 323), about as many as route 6's, so the cause of the larger repair load lies outside the tree and was not found. It has not been routed in detail.
 - Port registers: 12 of 2,499 lie beyond 47.15 ps of the mean register clock at SS in route 5's sign-off run (none at TT or FF; route 1: 164), worst 61.9 ps early on port 0's retire output registers. The skew stays at 127 to 139 ps at SS, set by level-6 buffers of the register tree that stand in a channel 70 um from their south-band leaves; they clock no port register, so the branch balance leaves them.
 - The IR drop of 2.72% on VDD and 2.68% on VSS (route 5, sign-off) leaves about 0.3% of the 3% limit, and the requirements share that limit with the top level.
 - The ring macro clocks lay 38.6 to 85.2 ps ahead of the register mean at SS after route 3's tree (21.4 to 46.3 ps at FF). With the offset at 20 ps, route 4's lie 13.7 to 69.4 ps ahead at SS and 7.6 to 36.5 ps at FF, within the allowed 0 to 80 ps at SS.
