@@ -268,6 +268,8 @@ and 99 buffers. Hold repair started from 837 endpoints, more than on route
 6's tree, so the tree's better port registers and skew did not cut the
 repairs after global routing back to route 5's level. Why route 6's
 placement starts both repairs from about twice route 5's endpoints was not
-found. The hold repair had not ended when this record was written, and its
-result is not in it.
+found. The hold repair was stopped from outside after iteration 370, at
+-5.0 ps (TNS -211.0 ps) with 196 hold buffers, on the descriptor FIFO's input
+data registers (``g_issue[0].u_desc_fifo.in_data[8]``), so whether it stalls
+as on route 6 was not seen.
 
