@@ -279,7 +279,8 @@ round-robin in context order (contexts 0 and 1 of port 0, then those of port
 whose next link read is already allowed when its response arrives sends that
 read in the next cycle, ahead of this order, so that one chain is walked at
 one cell per five cycles. Such a read also counts as the last link read for
-the round-robin order.
+the round-robin order. After core reset the order starts at context 0 of port
+0. Which of its contexts a walker gives a packet is free.
 
 
 Write progress
@@ -567,8 +568,8 @@ Return latency
 ==============
 
 A beat is next in order when, in the cycle in which it is on the ``bufret``
-pins, every earlier word of its port has already been transferred on the port
-bus or is on the ``bufret`` pins in that same cycle. Its latency is the number
+pins, every earlier word of its port has been transferred on the port bus in
+that cycle or an earlier one, or is on the ``bufret`` pins in that same cycle. Its latency is the number
 of cycles from that cycle to the cycle in which its word is transferred on the
 port bus (``tx{p}_valid`` and ``tx{p}_ready`` both 1). It is measured only
 where ``tx{p}_ready`` of its port is 1 in every cycle of that interval. Beats
