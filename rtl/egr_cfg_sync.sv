@@ -49,9 +49,12 @@ module egr_cfg_sync (
   end
 
   // Bring the request to clk
+  // The core reset sets the request and acknowledge to 1, the state after a capture, so the core takes nothing
+  // until the hclk side has lowered its request and loaded the registers again after the reset. A held copy from
+  // before the reset would miss a write made during it.
   egr_sync #(
     .WIDTH       (1),
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_request_sync (
     .clk      (clk),
     .reset_n  (reset_n),
@@ -64,7 +67,7 @@ module egr_cfg_sync (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      acknowledge <= 1'b0;
+      acknowledge <= 1'b1;
     end else begin
       acknowledge <= request_synced;
     end

@@ -43,7 +43,7 @@ scheme = "synchroniser"
 from = ["u_cfg_sync.request"]
 to = ["u_cfg_sync.u_request_sync.stage1"]
 gated_by = ["u_reset_sync.stage2"]
-reason = "configuration request, a single hclk flop, synchronised to clk by two flops that are cleared by the core reset"
+reason = "configuration request, a single hclk flop, synchronised to clk by two flops that the core reset sets to 1"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -56,7 +56,7 @@ reason = "configuration acknowledge, a single clk flop, synchronised to hclk by 
 scheme = "qualified"
 from = ["u_cfg_sync.held"]
 to = ["u_cfg_sync.port_enable", "u_cfg_sync.port_weight"]
-reason = "held configuration, loaded only as the request rises and unchanged while request or acknowledge is up; the core copy loads it under capture = u_request_sync.stage2 and not acknowledge"
+reason = "held configuration, loaded only as the request rises and unchanged while request or acknowledge is up; the core copy loads it under capture = u_request_sync.stage2 and not acknowledge, which the core reset holds at 0 until the request has been seen low after the reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -511,6 +511,93 @@
     for (int p = 0; p < PORTS; p++) share[p] = effective[p] / total;
   endfunction
 
+  // Sixteen hclk cycles, the limit of the configuration rules, in whole clk cycles
+  function automatic int config_limit_cycles();
+    return int'($floor(16.0 * 4.0 / clk_period));
+  endfunction
+
+  // Cycle of the first link or buffer read of a packet, -1 before it
+  function automatic int first_read(egr_packet pkt);
+    int first;
+    first = pkt.read_cycle[0];
+    if (pkt.cells > 1 && pkt.link_read_cycle[0] >= 0 && (first < 0 || pkt.link_read_cycle[0] < first))
+      first = pkt.link_read_cycle[0];
+    return first;
+  endfunction
+
+  // PORT_ENABLE written with port 3 cleared 10 to 80 cycles into a core reset of 300 cycles
+  // Every port is offered a packet from the first cycle after the reset. Port 3 must start none, and every other
+  // port must start its packet within 16 hclk cycles of the end of the reset.
+  task automatic enable_written_in_reset();
+    egr_packet first [PORTS];
+    int id;
+    int write_at;
+    $display("[%0d] PORT_ENABLE written inside a core reset of 300 cycles", cyc);
+    for (int p = 0; p < PORTS; p++) begin
+      auto_gen[p] = 1;
+      gen_len_max[p] = 600;
+      gen_ct_pct[p] = 0;
+    end
+    wait_cycles(300);
+    core_reset_assert();
+    auto_gen[3] = 0;
+    port_must_idle[3] = 1;
+    for (int p = 0; p < PORTS; p++) first[p] = new_packet(p, rng.range(1, 400), 0, -1);
+    write_at = rst_fall_cycle + rng.range(10, 70);
+    while (cyc < write_at) wait_cycles(1);
+    id = ahb_push_write(ADDR_ENABLE, 32'h0000_0007);
+    ahb_wait(id);
+    $display("[%0d] PORT_ENABLE = 0x7 in force in the registers %0d cycles into the core reset", cyc, cyc - rst_fall_cycle);
+    core_reset_release(300);
+    wait_core_run();
+    wait_cycles(config_limit_cycles() + 100);
+    for (int p = 0; p < PORTS; p++) auto_gen[p] = 0;
+    for (int p = 0; p < 3; p++) begin
+      int start;
+      start = first_read(first[p]);
+      $display("[%0d] port %0d started its first packet %0d cycles after the core reset", cyc, p, start - run_start_cycle);
+      if (start < 0 || start - run_start_cycle > config_limit_cycles())
+        fail($sformatf("port %0d started its first packet %0d cycles after the core reset, limit %0d", p,
+                       start < 0 ? -1 : start - run_start_cycle, config_limit_cycles()));
+    end
+    for (int p = 0; p < 3; p++) wait_port_idle(p, 2000);
+    port_must_idle[3] = 0;
+    set_enable(4'hF);
+    drain(2000);
+  endtask
+
+  // PORT_ENABLE written with port 1 cleared 0 to 2 hclk cycles before rst_n falls, with port 1 offered a packet
+  // from the first cycle after the reset
+  // The reset meets the transfer that carries the write at a different offset each time. A write that lands on the
+  // load of the held copy is the hard case, and only a reset within about one hclk cycle of it catches the stale copy
+  // before the core acknowledges it, so two runs in three use the shortest delay.
+  task automatic enable_written_before_reset();
+    $display("[%0d] PORT_ENABLE written just before core resets", cyc);
+    for (int i = 0; i < 18; i++) begin
+      egr_packet pkt;
+      for (int p = 0; p < PORTS; p++) begin
+        auto_gen[p] = 1;
+        gen_len_max[p] = 600;
+        gen_ct_pct[p] = 0;
+      end
+      wait_cycles(rng.range(10, 40));
+      ahb_write(ADDR_ENABLE, 32'h0000_000D);
+      repeat ((i % 3 == 2) ? 1 : 0) @(posedge hclk);
+      wait_cycles(rng.range(0, 1));
+      core_reset_assert();
+      auto_gen[1] = 0;
+      port_must_idle[1] = 1;
+      pkt = new_packet(1, rng.range(1, 400), 0, -1);
+      core_reset_release(CORE_RESET_CYCLES);
+      wait_core_run();
+      wait_cycles(config_limit_cycles() + 40);
+      port_must_idle[1] = 0;
+      set_enable(4'hF);
+    end
+    for (int p = 0; p < PORTS; p++) auto_gen[p] = 0;
+    drain(3000);
+  endtask
+
   // Core reset alone: programmed configuration, reads in flight, half-stored cut-through packet
   task automatic test_core_reset();
     egr_packet pkt;
@@ -659,6 +746,10 @@
     for (int p = 0; p < PORTS; p++) port_must_idle[p] = 0;
     fabric_reset_release(1);
     drain(2000);
+
+    // Writes that meet a core reset are in force after it
+    enable_written_in_reset();
+    enable_written_before_reset();
     check_counters();
   endtask
 

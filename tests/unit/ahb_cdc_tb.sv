@@ -39,10 +39,18 @@ module ahb_cdc_tb;
     end
   end
 
+  // Stop hclk low after its next falling edge while hclk_stop is 1
+  logic hclk_stop = 1'b0;
+
   initial begin
     hclk = 1'b0;
     #1.37;
-    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+    forever begin
+      #(HCLK_PERIOD / 2.0);
+      if (hclk || !hclk_stop) begin
+        hclk = ~hclk;
+      end
+    end
   end
 
   // Design under test, wired as in the top level
@@ -251,6 +259,60 @@ module ahb_cdc_tb;
       copy_updates++;
     end
     copy_last = copy_now;
+  end
+
+  // Check the age of the counter copy in every hclk cycle
+  // A read returns the copy at its address phase, so a copy at most 16 hclk cycles old counts every event
+  // 16 hclk cycles before the read and none after it. The check rests for 16 hclk cycles after a reset or a
+  // stop of either clock, and while the core clock is slowed, because the history is kept in clk cycles.
+  localparam int AGE_LIMIT = int'(16.0 * HCLK_PERIOD / CLK_PERIOD);
+  real age_check_from = 0.0;
+  int  age_max = 0;
+
+  always @(negedge clk) begin
+    if (!reset_n_at_edge || slow_core || hclk_stop) begin
+      age_check_from = $realtime + 16.0 * HCLK_PERIOD;
+    end
+  end
+
+  always @(negedge hclk) begin
+    logic [383:0] copy_now;
+    int           age;
+    copy_now = copy_vector();
+    if (!hresetn_at_edge) begin
+      age_check_from = $realtime + 16.0 * HCLK_PERIOD;
+    end else if ($realtime >= age_check_from) begin
+      age = -1;
+      for (int back = 0; back <= AGE_LIMIT && back < history_index; back++) begin
+        if (count_history[9'(history_index - 1 - back)] == copy_now) begin
+          age = back;
+          break;
+        end
+      end
+      if (age < 0) begin
+        fail($sformatf("counter copy more than %0d clk cycles (16 hclk cycles) old", AGE_LIMIT));
+      end else if (age > age_max) begin
+        age_max = age;
+      end
+    end
+  end
+
+  // Check the first configuration that the core takes after a core reset
+  // It must be the registers as they stand then, so a write made before the end of the reset is in it.
+  logic taken_since_reset = 1'b1;
+  int   taken_after_reset = 0;
+
+  always @(negedge clk) begin
+    if (!reset_n_at_edge) begin
+      taken_since_reset = 1'b0;
+    end else if (cfg_valid && !taken_since_reset) begin
+      taken_since_reset = 1'b1;
+      taken_after_reset++;
+      if ({port_weight, port_enable} != {reg_port_weight, reg_port_enable}) begin
+        fail($sformatf("core took configuration %09h after a core reset, registers hold %09h", {port_weight, port_enable},
+                       {reg_port_weight, reg_port_enable}));
+      end
+    end
   end
 
   // Check every new core configuration against recent register values
@@ -634,7 +696,7 @@ module ahb_cdc_tb;
     ahb_sequence(list);
     @(posedge hclk);
     start = $realtime;
-    wait_core_config(start, slow_core ? 200.0 : 80.0, "program");
+    wait_core_config(start, slow_core ? 200.0 : 16.0 * HCLK_PERIOD, "program");
     if (measure_latency) begin
       config_latency_min = ($realtime - start < config_latency_min) ? $realtime - start : config_latency_min;
       config_latency_max = ($realtime - start > config_latency_max) ? $realtime - start : config_latency_max;
@@ -957,7 +1019,7 @@ module ahb_cdc_tb;
         repeat (offset) @(negedge clk);
         core_reset(CORE_RESET_CYCLES);
         start = $realtime;
-        wait_core_config(start, 80.0, "core reset");
+        wait_core_config(start, 16.0 * HCLK_PERIOD, "core reset");
         if (offset % 8 == 7) begin
           check_counters_exact("core reset");
         end
@@ -986,6 +1048,95 @@ module ahb_cdc_tb;
       end
     end
     phase_done("both resets together");
+
+    // Write PORT_ENABLE and WEIGHT inside a core reset of 300 cycles, or as it ends
+    traffic = 1;
+    for (int round = 0; round < 12; round++) begin
+      logic [3:0]  enable;
+      logic [31:0] weight;
+      int          write_at;
+      program_config(1'b0);
+      enable = shadow_enable ^ 4'(1 << (round % 4));
+      weight = $urandom();
+      write_at = (round < 8) ? $urandom_range(10, 80) : $urandom_range(290, 306);
+      fork
+        core_reset(300);
+        begin
+          @(negedge reset_n);
+          repeat (write_at - 2) @(negedge clk);
+          list.delete();
+          list.push_back(make_transfer(1'b1, 12'h000, {28'd0, enable}));
+          list.push_back(make_transfer(1'b1, 12'h004, weight));
+          @(negedge hclk);
+          ahb_sequence(list);
+          @(posedge hclk);
+        end
+      join
+      start = $realtime;
+      wait_core_config(start, 16.0 * HCLK_PERIOD, "write inside a core reset");
+    end
+    phase_done("write inside a core reset");
+
+    // Write PORT_ENABLE 0 to 2 hclk cycles before rst_n falls, at every offset of a transfer
+    for (int offset = 0; offset < 6; offset++) begin
+      for (int delay = 0; delay < 3; delay++) begin
+        logic [3:0] enable;
+        program_config(1'b0);
+        enable = shadow_enable ^ 4'(1 << ((offset + delay) % 4));
+        @(posedge u_cfg_sync.request);
+        @(negedge hclk);
+        repeat (offset) @(negedge hclk);
+        list.delete();
+        list.push_back(make_transfer(1'b1, 12'h000, {28'd0, enable}));
+        ahb_sequence(list);
+        @(posedge hclk);
+        repeat (delay) @(posedge hclk);
+        core_reset(CORE_RESET_CYCLES);
+        start = $realtime;
+        wait_core_config(start, 16.0 * HCLK_PERIOD, "write before a core reset");
+      end
+    end
+    phase_done("write just before a core reset");
+
+    // Stop hclk, at every offset of a transfer, with a write just made
+    // The core keeps its configuration and the counter copy stays, and a core reset while hclk is stopped must
+    // leave the core waiting for hclk, because the held copy may predate the write.
+    for (int offset = 0; offset < 6; offset++) begin
+      for (int reset = 0; reset < 2; reset++) begin
+        logic [35:0]  core_before;
+        logic [383:0] copy_before;
+        program_config(1'b0);
+        @(posedge u_cfg_sync.request);
+        @(negedge hclk);
+        repeat (offset) @(negedge hclk);
+        list.delete();
+        list.push_back(make_transfer(1'b1, 12'h004, $urandom()));
+        ahb_sequence(list);
+        @(posedge hclk);
+        hclk_stop = 1'b1;
+        repeat (8) @(negedge clk);
+        core_before = {port_weight, port_enable};
+        copy_before = copy_vector();
+        if (reset == 1) begin
+          core_reset(CORE_RESET_CYCLES);
+        end
+        repeat (150) @(negedge clk);
+        if (reset == 0 && {port_weight, port_enable} != core_before) begin
+          fail("core configuration moved while hclk was stopped");
+        end
+        if (reset == 1 && cfg_valid) begin
+          fail("core took a configuration after a core reset while hclk was stopped");
+        end
+        if (copy_vector() != copy_before) begin
+          fail("counter copy moved while hclk was stopped");
+        end
+        hclk_stop = 1'b0;
+        @(posedge hclk);
+        start = $realtime;
+        wait_core_config(start, 16.0 * HCLK_PERIOD, "hclk restarted");
+      end
+    end
+    phase_done("hclk stopped");
 
     // Reset hclk inside an AHB transfer
     traffic = 0;
@@ -1034,7 +1185,9 @@ module ahb_cdc_tb;
 
     // Report
     check_counters_exact("final");
-    $display("ahb_cdc_tb: %0d core configuration updates, %0d counter copy updates", core_updates, copy_updates);
+    $display("ahb_cdc_tb: %0d core configuration updates, %0d counter copy updates, %0d first configurations after a core reset",
+             core_updates, copy_updates, taken_after_reset);
+    $display("ahb_cdc_tb: oldest counter copy       %0d clk = %4.1f hclk", age_max, real'(age_max) * CLK_PERIOD / HCLK_PERIOD);
     $display("ahb_cdc_tb: request to acknowledge    %5.2f .. %5.2f ns = %4.1f .. %4.1f clk", to_core_min, to_core_max, to_core_min / CLK_PERIOD, to_core_max / CLK_PERIOD);
     $display("ahb_cdc_tb: acknowledge to release    %5.2f .. %5.2f ns = %4.1f .. %4.1f hclk", to_fabric_min, to_fabric_max, to_fabric_min / HCLK_PERIOD, to_fabric_max / HCLK_PERIOD);
     $display("ahb_cdc_tb: release to acknowledge low %5.2f .. %5.2f ns = %4.1f .. %4.1f clk", release_min, release_max, release_min / CLK_PERIOD, release_max / CLK_PERIOD);
