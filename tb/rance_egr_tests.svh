@@ -875,6 +875,43 @@
     check_counters();
   endtask
 
+  // Read every counter in mid-traffic
+  // A read must count every event seen at the pins 16 hclk cycles before its address phase and none after it,
+  // so its value is one of the counts of that window. The address phase ended one hclk cycle before ahb_wait returns.
+  task automatic check_counter_age();
+    for (int p = 0; p < PORTS; p++)
+      for (int kind = 0; kind < 4; kind++) begin
+        int id;
+        int address_cycle;
+        id = ahb_push_read(12'h100 + 12'(16 * p + 4 * kind), CHECK_VALUE);
+        ahb_wait(id);
+        address_cycle = cyc - 4;
+        if (!model.counter_in_window(address_cycle, p, kind, ahb_result[id], config_limit_cycles()))
+          fail($sformatf("AHB counter of port %0d kind %0d read 0x%08h, not a count of the %0d cycles before its address phase",
+                         p, kind, ahb_result[id], config_limit_cycles()));
+      end
+    $display("[%0d] registers: counters read against the counts of the last 16 hclk cycles", cyc);
+  endtask
+
+  // Packets of port p that start after cycle from, given the packets accepted and not done then
+  // Packets accepted after from and already done are found from the packet counter.
+  function automatic int late_starts(int p, int from, egr_packet waiting [$], int done_before);
+    int count;
+    int done_since;
+    count = 0;
+    done_since = int'(model.counter_value(p, PKT_COUNT)) - done_before;
+    foreach (waiting[i]) begin
+      if (first_read(waiting[i]) >= from) count++;
+      if (waiting[i].complete) done_since--;
+    end
+    foreach (model.port[p].packets[i]) begin
+      egr_packet pkt;
+      pkt = model.port[p].packets[i];
+      if (pkt.accept_cycle >= from && first_read(pkt) >= 0) count++;
+    end
+    return count + done_since;
+  endfunction
+
   // Register map, access errors, counters, shares, port disable
   task automatic test_registers();
     int id;
@@ -969,7 +1006,9 @@
     sample_counters();
     drop_port_queue.push_back(3);
     drop_mask_queue.push_back(4'hF);
-    wait_cycles(400);
+    wait_cycles(100);
+    check_counter_age();
+    wait_cycles(300);
     auto_gen[2] = 0;
     wait_port_idle(2, 1500);
     wait_cycles(20);
@@ -1040,7 +1079,22 @@
     gen_depth = 2;
     wait_cycles(300);
     ahb_write(ADDR_ENABLE, 32'h0000_000D);
-    wait_cycles(CONFIG_WAIT + 300);
+
+    // Count the packets that port 1 starts once the write is in force, at most the two its walker holds
+    begin
+      egr_packet waiting [$];
+      int in_force;
+      int done_before;
+      int late;
+      wait_cycles(config_limit_cycles());
+      in_force = cyc;
+      done_before = int'(model.counter_value(1, PKT_COUNT));
+      waiting = model.port[1].packets;
+      wait_cycles(CONFIG_WAIT + 300 - config_limit_cycles());
+      late = late_starts(1, in_force, waiting, done_before);
+      $display("[%0d] registers: port 1 started %0d packets after the disable was in force", cyc, late);
+      if (late > 2) fail($sformatf("port 1 started %0d packets after the disable was in force, at most 2 allowed", late));
+    end
     port_must_idle[1] = 1;
     begin
       egr_port_model pm;
