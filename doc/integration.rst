@@ -159,6 +159,10 @@ them.
 
 ``clk`` and ``hclk`` may come from unrelated sources. Both must run during
 their resets, because every flop of the block is reset synchronously.
+``hclk`` may stop while ``clk`` runs. The core keeps the configuration of the
+last transfer and the counter registers keep their last snapshot. Rules
+counted in ``hclk`` cycles count its edges, so after a core reset the walkers
+start no packet until ``hclk`` runs again.
 
 * ``rst_n`` may fall at any time. Its length of 72 ``clk`` cycles is
   derived in the Rance-EGR specification, section Reset lengths.
@@ -167,6 +171,9 @@ their resets, because every flop of the block is reset synchronously.
   buffer may still return beats of reads made before the reset while
   ``rst_n`` is low, and these are dropped.
 * The two resets may come in any order and may overlap.
+* You can write the configuration registers while ``rst_n`` is low. The
+  walkers start no packet after the reset until the registers as they stand
+  then are in force.
 
 
 Port timing

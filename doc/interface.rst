@@ -94,6 +94,11 @@ Clocks, resets and scan
 The scan chains are stitched in the layout, so ``scan_in`` is not read and
 ``scan_out`` is 0 in the RTL.
 
+``hclk`` may stop while ``clk`` runs. The core keeps the configuration of the
+last transfer and the counter registers keep their last snapshot. Rules
+counted in ``hclk`` cycles count its edges, so after a core reset the walkers
+start no packet until ``hclk`` runs again.
+
 
 Descriptors
 ===========
@@ -529,14 +534,18 @@ Register map
 A disabled port starts no new packet. Weights set the shares of the issue
 arbiter, which are defined in the Rance-EGR specification, section Prefetch
 and arbitration. A write is in force in the core within 16 ``hclk`` cycles of
-its data phase.
+its data phase. From then on a port that it disables makes no first link or
+buffer read of a packet, except of at most two packets that its walker had
+already taken.
 
 Counters
 --------
 
-The counters run in the core and are copied to the registers by snapshot. A
-counter register holds a core count at most 16 ``hclk`` cycles old. Every
-counter wraps.
+The counters run in the core and are copied to the registers by snapshot.
+Except in the first 16 ``hclk`` cycles after a reset of either domain, a
+counter register read over AHB counts every event seen at the pins since the
+last core reset and at least 16 ``hclk`` cycles before its address phase, and
+none after it. Every counter wraps.
 
 .. list-table::
    :header-rows: 1
@@ -651,11 +660,12 @@ its end word. After the reset the sequence numbers, the write-progress count
 and the cut-through base restart at 0, and the counters at 0.
 
 Inputs sent in the cycle after the third ``clk`` edge after ``rst_n`` rises
-are taken. ``desc{p}_ready`` rises at the third or fourth edge. The walkers
-start the first packet once the first configuration transfer has arrived,
-within 16 ``hclk`` cycles of the end of the reset, with the configuration
-programmed before the reset. The AHB slave works normally through a core
-reset, and its registers keep their values.
+are taken. ``desc{p}_ready`` rises at the third or fourth edge. The AHB slave
+works normally through a core reset, and its registers keep their values.
+The first configuration transfer after the reset loads the registers once the
+reset has ended, so it carries every write made before or during the reset.
+The walkers start the first packet once that transfer has arrived, within 16
+``hclk`` cycles of the end of the reset, and start no packet before it.
 
 The minimum length of ``rst_n`` is 72 ``clk`` cycles, derived in the
 Rance-EGR specification, section Reset lengths.
@@ -663,10 +673,10 @@ Rance-EGR specification, section Reset lengths.
 Fabric reset
 ------------
 
-While ``hresetn`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and no
-address phase is taken. A write whose data phase meets the reset does not
-take effect. The first address phase in the first cycle after ``hresetn``
-rises is taken.
+From the first ``hclk`` edge at which ``hresetn`` is low until it rises,
+``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and no address phase is taken. A
+write whose data phase meets the reset does not take effect. The first
+address phase in the first cycle after ``hresetn`` rises is taken.
 
 The reset returns ``PORT_ENABLE`` and ``WEIGHT`` to their reset values. The
 core goes on sending, and within 16 ``hclk`` cycles after ``hresetn`` rises it
@@ -678,7 +688,8 @@ Both resets together
 --------------------
 
 Both domains return to their reset values. The core side follows the rules of
-the core reset, and its first packet starts under the reset configuration.
+the core reset, so its first packet starts under the reset configuration
+unless the registers were written after ``hresetn`` rose.
 
 
 Pin edges

@@ -718,22 +718,29 @@ Reset of the core alone
 ``rst_n`` is an asynchronous input, and its assertion and release both pass
 the two synchronizer flops. All flops use synchronous reset, because the
 kit's scan flops have no asynchronous reset, so ``clk`` must run during the
-reset. The core reset clears the core state, sets the counters to 0,
+reset. The core reset clears the core state, sets the counters to 0, and
 returns the core copy of the configuration to its reset values with
-``cfg_valid`` at 0, and drops both acknowledges of the handshakes. The
-counter snapshot register has no reset, so a core reset never changes it while
-the ``hclk`` side may be copying it.
+``cfg_valid`` at 0.
 
 The ``hclk`` side is not reset. The AHB registers keep their values and AHB
-accesses go on with no wait states. The configuration handshake finishes or
-restarts by itself. If the reset cuts a transfer, the ``hclk`` side is either
-waiting with its request up, and the core captures the held data once it
-leaves reset, or it is waiting for the acknowledge to fall, which the reset
-has already done, and it loads and sends the registers again. In both cases
-the core captures whole held data, never a mix, and holds the programmed
-configuration within 16 ``hclk`` cycles of the end of the reset. The walkers
-start no packet before that. The counter registers keep the last snapshot
-until the first snapshot after the reset, which shows the restarted counts.
+accesses go on with no wait states, so you can write the configuration during
+the reset. The core reset sets the configuration acknowledge and its request
+synchronizer to 1, the state after a capture. The ``hclk`` side sees the
+acknowledge and lowers its request, and the core lowers the acknowledge only
+once it has seen the request low after the reset. The ``hclk`` side then loads
+the held register from the AHB registers and raises the request. The first
+capture after the reset therefore carries every write made before or during
+the reset, never held data from before it, and is in force within 16 ``hclk``
+cycles of the end of the reset (about four are needed). The walkers start no
+packet before that. If ``hclk`` is stopped, its request can still be up when
+the reset ends, and the core takes nothing until ``hclk`` runs again.
+
+The acknowledge of the snapshot handshake resets to 0, because the core takes
+the snapshot data itself at the capture. A request held up through the
+reset brings a snapshot of the restarted counts. The counter snapshot register
+has no reset, so a core reset never changes it while the ``hclk`` side may be
+copying it. The counter registers keep the last snapshot until the first
+snapshot after the reset.
 
 The port behaviour during and after the reset is given in the Interface
 specification, section Resets.
@@ -761,7 +768,8 @@ transfer carries the reset values. The synchronizer of the acknowledge on the
 core's acknowledge is seen low, and no transfer starts out of step.
 
 Both resets together return every register of both domains to its reset
-value. The first transfer after both are released carries the reset values.
+value. The first transfer after both are released carries the reset values,
+unless the registers were written after ``hresetn`` rose.
 
 Reset lengths
 -------------
@@ -789,8 +797,13 @@ and lowers both handshake requests. The core sees a request fall within three
 ``clk`` edges and lowers its acknowledge at the fourth, 3.8 ns later and
 before the second ``hclk`` edge of the reset. With two cycles the ``hclk``
 side therefore leaves reset with both acknowledges already low, and its first
-transfers start at once. A shorter reset would only delay them, because the
-acknowledge synchronizers reset to 1.
+transfers start at once, unless the core is in reset too. A shorter reset
+would only delay them, because the acknowledge synchronizers reset to 1.
+
+The handshakes set no bound of their own on either length. During a core
+reset of 72 cycles the ``hclk`` side sees the configuration acknowledge within
+four ``hclk`` cycles and lowers its request, so the first transfer after the
+reset is not delayed.
 
 
 Protocol models

@@ -781,6 +781,8 @@ module ahb_cdc_tb;
   real         start;
   real         count_latency_min = 1.0e9;
   real         count_latency_max = 0.0;
+  real         reset_latency_min = 1.0e9;
+  real         reset_latency_max = 0.0;
   int          phase_errors;
 
   task automatic phase_done(input string name);
@@ -1020,6 +1022,8 @@ module ahb_cdc_tb;
         core_reset(CORE_RESET_CYCLES);
         start = $realtime;
         wait_core_config(start, 16.0 * HCLK_PERIOD, "core reset");
+        reset_latency_min = ($realtime - start < reset_latency_min) ? $realtime - start : reset_latency_min;
+        reset_latency_max = ($realtime - start > reset_latency_max) ? $realtime - start : reset_latency_max;
         if (offset % 8 == 7) begin
           check_counters_exact("core reset");
         end
@@ -1194,6 +1198,7 @@ module ahb_cdc_tb;
     $display("ahb_cdc_tb: acknowledge low to request %5.2f .. %5.2f ns = %4.1f .. %4.1f hclk", restart_min, restart_max, restart_min / HCLK_PERIOD, restart_max / HCLK_PERIOD);
     $display("ahb_cdc_tb: handshake round trip      %5.2f .. %5.2f ns = %4.1f .. %4.1f hclk", round_trip_min, round_trip_max, round_trip_min / HCLK_PERIOD, round_trip_max / HCLK_PERIOD);
     $display("ahb_cdc_tb: write to core copy        %5.2f .. %5.2f ns = %4.1f .. %4.1f hclk", config_latency_min, config_latency_max, config_latency_min / HCLK_PERIOD, config_latency_max / HCLK_PERIOD);
+    $display("ahb_cdc_tb: core reset end to copy    %5.2f .. %5.2f ns = %4.1f .. %4.1f hclk", reset_latency_min, reset_latency_max, reset_latency_min / HCLK_PERIOD, reset_latency_max / HCLK_PERIOD);
     $display("ahb_cdc_tb: event to counter copy     %5.2f .. %5.2f ns = %4.1f .. %4.1f hclk", count_latency_min, count_latency_max, count_latency_min / HCLK_PERIOD, count_latency_max / HCLK_PERIOD);
     if (errors == 0) begin
       $display("UNIT PASS");
