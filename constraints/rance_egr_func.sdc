@@ -85,6 +85,13 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric_outside -max 2000 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[15]}]
 
+# Give scan enable an arrival on hclk too
+# The case analysis above stops its paths in this mode. The repairs after
+# placement lift it and time its hold, which then reaches the hclk flops and
+# gates on their own clock and not through the crossing bounds below.
+set_input_delay {*}$fabric_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
+
 # AHB-Lite and its reset, at half the fabric period
 set_input_delay {*}$fabric_outside -max 2000 [get_ports {ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_haddr* ahb_hwdata* ahb_hready hresetn}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_haddr* ahb_hwdata* ahb_hready hresetn}]

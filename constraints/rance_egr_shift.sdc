@@ -12,10 +12,6 @@ if { [info exists ::clock_tree_built] && $::clock_tree_built } {
   set_propagated_clock [all_clocks]
 }
 
-# Scan enable is held high for the whole shift, so every scan flop takes its
-# scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_inputs]
@@ -42,7 +38,7 @@ set outside [at_mean_arrival clk]
 set fabric_outside [at_mean_arrival hclk]
 
 # Core clock ports
-set core_inputs [get_ports {bufret* tx*_ready desc*_valid desc*_data* link_rsp_next* wrprog_* scan_en}]
+set core_inputs [get_ports {bufret* tx*_ready desc*_valid desc*_data* link_rsp_next* wrprog_*}]
 set core_outputs [get_ports {bufreq_* tx*_valid tx*_data* tx*_start tx*_end tx*_empty* tx*_error tx*_meta* desc*_ready link_req_valid link_req_cell*}]
 set_input_delay {*}$outside -max 4000 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
@@ -74,6 +70,16 @@ set_input_delay {*}$fabric_outside -max 4000 [get_ports {scan_in[15]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric_outside -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[15]}]
+
+# Scan enable
+# It is not held by case analysis, so its own setup and hold are timed at
+# every scan flop and clock gate test enable. It gets an arrival on each
+# clock, so that the chain 15 flops and the hclk gates see it on their own
+# clock and not only through the clock crossing bounds below.
+set_input_delay {*}$outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 
 # Core reset
 # OpenSTA times no path from a port without an arrival, so rst_n gets the

@@ -8,8 +8,14 @@ source $::env(FUNC_SDC_FILE)
 # Leave scan enable free for the repairs
 # Held at 0, its 17,000 pins would carry no slew, so nothing would buffer the
 # net, and the shift paths from one scan flop to the next would get no hold
-# repair. Its own paths are not timed here: it never changes in functional
-# operation, and the shift mode of sign-off times it at 100 MHz. Sign-off
-# still holds it in each mode.
+# repair.
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+
+# Time scan enable's setup as the shift mode does
+# It never changes in functional operation, so its setup against the core
+# period has no meaning. Its shift budget of 4.0 ns on each clock and a bound
+# of one 10 ns shift period give the repairs the setup check of the shift mode
+# instead. Its hold is the same check in both modes and stays as read.
+set_input_delay {*}$outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max 4000 -add_delay [get_ports scan_en]
+set_max_delay 10000 -from [get_ports scan_en]
