@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) KIT_DIR=$(KIT_DIR) RTL_DIR=$(RTL_DIR) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: kit synth floorplan place ci-flow check-macros check-placed check-floorplan power-sources pin-order
+.PHONY: kit synth floorplan place ci-flow check-macros check-placed scan-enable-trial check-scan-enable check-floorplan power-sources pin-order
 
 kit: $(KIT_DIR)/macros.mk
 
@@ -32,6 +32,16 @@ CHECK_MACROS = KIT_DIR=$(KIT_DIR) NETLIST=$(FLOW_RESULTS)/1_2_yosys.v TOP=rance_
 # Check constraints, macros and supplies on the placed database, in each mode
 CHECK_PLACED = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl \
 	CHECK_ODB=$(FLOW_RESULTS)/$(PLACE_STEP).odb
+
+# Repair scan enable on the placed database as the steps after the tree will,
+# and check that it is timed on both clocks in the shift mode
+SCAN_ENABLE_ODB ?= $(FLOW_WORK)/scan_enable/repaired.odb
+SCAN_ENABLE_SDC ?= $(CURDIR)/constraints/rance_egr_shift.sdc
+SCAN_ENABLE_LOG ?= check_scan_enable
+SCAN_ENABLE_TRIAL = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_enable_trial.tcl RUN_LOG_NAME_STEM=scan_enable_trial \
+	CHECK_ODB=$(FLOW_RESULTS)/$(PLACE_STEP).odb SCAN_ENABLE_ODB=$(SCAN_ENABLE_ODB)
+CHECK_SCAN_ENABLE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_scan_enable.tcl RUN_LOG_NAME_STEM=$(SCAN_ENABLE_LOG) \
+	CHECK_ODB=$(SCAN_ENABLE_ODB) CHECK_SDC=$(SCAN_ENABLE_SDC)
 
 # Check the floorplan and scan targets on the placed database
 CHECK_FLOORPLAN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py \
@@ -55,6 +65,12 @@ check-placed:
 	$(CHECK_PLACED) RUN_LOG_NAME_STEM=check_placed_func CHECK_SDC=$(CURDIR)/constraints/rance_egr_func.sdc
 	$(CHECK_PLACED) RUN_LOG_NAME_STEM=check_placed_shift CHECK_SDC=$(CURDIR)/constraints/rance_egr_shift.sdc
 
+scan-enable-trial:
+	$(SCAN_ENABLE_TRIAL)
+
+check-scan-enable:
+	$(CHECK_SCAN_ENABLE)
+
 check-floorplan:
 	$(CHECK_FLOORPLAN)
 
@@ -62,6 +78,9 @@ ci-flow: place
 	$(CHECK_MACROS)
 	$(CHECK_PLACED) RUN_LOG_NAME_STEM=check_placed_func CHECK_SDC=$(CURDIR)/constraints/rance_egr_func.sdc
 	$(CHECK_PLACED) RUN_LOG_NAME_STEM=check_placed_shift CHECK_SDC=$(CURDIR)/constraints/rance_egr_shift.sdc
+	$(SCAN_ENABLE_TRIAL)
+	$(CHECK_SCAN_ENABLE)
+	tests/test_check_scan_enable.sh
 	$(CHECK_FLOORPLAN)
 	tests/test_macro_kit.sh
 	tests/test_check_floorplan.sh $(FLOW_RESULTS)/$(PLACE_STEP).odb

@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# Scan enable check test
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+shift_sdc=$root/constraints/rance_egr_shift.sdc
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+failures=0
+
+# Run the check with other constraints or on another database
+run_case() {
+  make -C "$root" --no-print-directory check-scan-enable ${2:+SCAN_ENABLE_ODB="$2"} \
+    SCAN_ENABLE_SDC="$work/$1.sdc" SCAN_ENABLE_LOG="test_check_scan_enable_$1" > "$work/$1.log" 2>&1
+}
+
+# Expect a failure with the given line in the log
+expect_failure() {
+  local name=$1 pattern=$2 what=$3 database=${4:-}
+  echo "test_check_scan_enable: checking $name, expecting a failure"
+  if run_case "$name" "$database"; then
+    echo "test_check_scan_enable: FAIL: $name passed"
+    failures=$((failures + 1))
+  elif grep -q -E "$pattern" "$work/$name.log"; then
+    grep 'check_scan_enable: \(setup\|hold\)' "$work/$name.log"
+    echo "test_check_scan_enable: ok: $what"
+  else
+    echo "test_check_scan_enable: FAIL: $name failed for another reason"
+    tail -5 "$work/$name.log"
+    failures=$((failures + 1))
+  fi
+}
+
+# Hold scan enable at 1 by case analysis
+if ! grep -q '^set_input_delay .* \[get_ports scan_en\]$' "$shift_sdc"; then
+  echo "test_check_scan_enable: FAIL: no scan_en input delay in $shift_sdc to build the cases from"
+  exit 1
+fi
+sed '/^# Drivers and loads$/i set_case_analysis 1 [get_ports scan_en]\n' "$shift_sdc" > "$work/held.sdc"
+expect_failure held 'setup to clk flops: FAIL \(0 of [0-9]+ pins timed\) no setup path from scan_en on clk' \
+  "scan_en held at 1 rejected"
+
+# Give scan enable an arrival on clk alone
+sed '/-add_delay \[get_ports scan_en\]$/d' "$shift_sdc" > "$work/core_clock_only.sdc"
+expect_failure core_clock_only 'hold to hclk flops: FAIL \(0 of [0-9]+ pins timed\)' \
+  "scan_en without an hclk arrival rejected"
+
+# Cut scan enable's setup in the repairs instead of bounding it
+flow_constraints=$root/flow/flow_constraints.tcl
+if ! grep -q '^set_max_delay 10000 -from \[get_ports scan_en\]$' "$flow_constraints"; then
+  echo "test_check_scan_enable: FAIL: no scan_en bound in $flow_constraints to build the case from"
+  exit 1
+fi
+sed -e '/-max 4000.* \[get_ports scan_en\]$/d' \
+  -e 's/^set_max_delay 10000 -from \[get_ports scan_en\]$/set_false_path -setup -from [get_ports scan_en]/' \
+  "$flow_constraints" > "$work/setup_cut.tcl"
+cp "$shift_sdc" "$work/setup_cut.sdc"
+echo "test_check_scan_enable: repairing with scan_en's setup cut"
+if ! make -C "$root" --no-print-directory scan-enable-trial FLOW_CONSTRAINTS_TCL="$work/setup_cut.tcl" \
+    SCAN_ENABLE_ODB="$work/setup_cut.odb" > "$work/setup_cut_trial.log" 2>&1; then
+  echo "test_check_scan_enable: FAIL: the repair trial did not run"
+  tail -5 "$work/setup_cut_trial.log"
+  failures=$((failures + 1))
+else
+  expect_failure setup_cut 'setup to clk flops: FAIL \([0-9]+ of [0-9]+ pins timed\) worst slack -' \
+    "scan_en repaired with its setup cut rejected" "$work/setup_cut.odb"
+fi
+
+if ((failures)); then
+  echo "test_check_scan_enable: FAIL ($failures)"
+  exit 1
+fi
+echo "test_check_scan_enable: PASS"
