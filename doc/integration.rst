@@ -268,7 +268,9 @@ of the ``func`` mode in route 5's hand-off set.
 In the ``shift`` mode every port has 4.0 ns outside the block, moved to the
 pins the same way. ``rst_n`` keeps its bound of 943 ps to its synchronizer,
 and the crossings between ``clk`` and ``hclk`` keep their bounds of one core
-period.
+period. ``scan_en`` has a delay on each clock in both modes. The ``func``
+constraints hold it at 0, and the ``shift`` constraints time its setup and
+hold at every scan flop and clock gate.
 
 The timing models hold the functional and the scan arcs, since they were
 written with ``scan_en`` free, and they already contain the block's derates
@@ -293,7 +295,9 @@ Scan
 The block has two modes. In ``func`` the clocks run at their own periods and
 ``scan_en`` is 0. In ``shift`` both clocks run at 10 ns (100 MHz) and
 ``scan_en`` is 1, which also opens every clock gate through its test enable.
-Capture uses the functional clocks with ``scan_en`` at 0.
+Capture uses the functional clocks with ``scan_en`` at 0. Drive ``scan_en``
+within its 4.0 ns budget of both clocks, since its setup and hold are signed
+off against ``clk`` and ``hclk`` in the ``shift`` mode.
 
 There are 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chain 15
 holds only the ``hclk`` flops. Chains 0 to 14 hold the ``clk`` flops and are

@@ -74,10 +74,10 @@ Clocks, resets and scan
    * - ``scan_en``
      - in
      - 1
-     - none
+     - ``clk``, ``hclk``
      - 4.0 ns in ``shift``
-     - 0 in ``func``, 1 in ``shift``. Scan enable of every scan flop and test
-       enable of every clock gate.
+     - 1 while the chains shift, 0 in functional operation and capture. Scan
+       enable of every scan flop and test enable of every clock gate.
    * - ``scan_in[15:0]``
      - in
      - 16
@@ -93,6 +93,10 @@ Clocks, resets and scan
 
 The scan chains are stitched in the layout, so ``scan_in`` is not read and
 ``scan_out`` is 0 in the RTL.
+
+``scan_en`` must meet its budget against both clocks, because it reaches the
+flops of chains 0 to 14 and the clock gates on ``clk``, and chain 15 and the
+counter copy gate on ``hclk``.
 
 
 Descriptors

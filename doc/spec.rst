@@ -894,8 +894,31 @@ chain's length, inversion and data against the stitch record. Its self-test
 (``make scan-sim-test``) shows it failing on a wrong length and on two
 swapped links.
 
-In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is held at 1.
-Scan ports have 40% of the shift period, 4.0 ns, outside the block.
+In the ``shift`` mode both clocks run at 10 ns, and scan ports have 40% of
+the shift period, 4.0 ns, outside the block. ``scan_en`` is not held by case
+analysis in this mode, so its setup and hold are timed at the SE pin of every
+scan flop and the test enable of every clock gate. It has an arrival on each
+clock, so the ``hclk`` flops and gate are timed on ``hclk`` and not through
+the bounds of the clock crossing. The ``func`` mode holds ``scan_en`` at 0,
+because it never changes in functional operation.
+
+The repairs after the clock tree read the ``func`` constraints with
+``scan_en`` free. They give its setup the shift mode's check, its 4.0 ns
+budget and a bound of one 10 ns period, because its setup against the core
+period has no meaning. Its hold is the same check in both modes. Buffered for
+slew and load alone, as ``repair_design`` does, the net gets 1,560 buffers,
+mostly in long chains, and misses the shift setup by 181 ps at the retire
+flops of return channel 3 on placement estimates.
+
+The scan enable check (``make scan-enable-trial check-scan-enable``, run by
+``make ci-flow``) starts from the placed database, where ``scan_en`` is still
+one net of 17,038 pins. The trial buffers it and repairs setup with the
+constraints of the repairs, as the steps after the tree will, with ideal
+clocks. The check then reads the result with the ``shift`` constraints. It
+fails unless every SE pin and test enable has a setup and a hold check from
+``scan_en`` on its own clock, with no slack below 0, and it prints the worst
+slacks. Its self-test shows it failing with ``scan_en`` held at 1, with no
+``hclk`` arrival, and with the setup of ``scan_en`` cut in the repairs.
 
 
 Floorplan
@@ -1212,7 +1235,7 @@ arrival, which is why no macro is a port register.
    * - ``scan_*`` in ``shift``
      - 4.0 ns
      - 5.97 ns
-     - 40% of the 10 ns shift period
+     - 40% of the 10 ns shift period, ``scan_en`` against both clocks
 
 Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
 
