@@ -41,36 +41,32 @@ if { [catch { source $::env(CHECK_SDC) } sdc_error] } {
   report_check "constraints read" 1 "every query matched"
 }
 
-# Look for unconstrained endpoints in the functional mode
-# In shift mode OpenSTA stops the clock at every gate whose test enable is
-# held at 1, so the registers behind them show as unclocked there. Scan
-# inputs left open until the chains are stitched are counted apart.
-if { [string match *func* [file tail $::env(CHECK_SDC)]] } {
-  set stitched 0
-  foreach inst [$block getInsts] {
-    set scan_input [$inst findITerm SI]
-    if { $scan_input != "NULL" && [$scan_input getNet] != "NULL" } {
-      incr stitched
-    }
+# Look for unconstrained endpoints
+# Scan inputs left open until the chains are stitched are counted apart.
+set stitched 0
+foreach inst [$block getInsts] {
+  set scan_input [$inst findITerm SI]
+  if { $scan_input != "NULL" && [$scan_input getNet] != "NULL" } {
+    incr stitched
   }
-  set open_scan_inputs 0
-  set problems {}
-  foreach problem [sta::check_timing_cmd 0 0 0 1 1 0 0] {
-    set objects {}
-    foreach object [lrange $problem 1 end] {
-      if { !$stitched && [string match */SI $object] } {
-        incr open_scan_inputs
-      } else {
-        lappend objects $object
-      }
-    }
-    if { [llength $objects] } {
-      lappend problems "[lindex $problem 0] [lrange $objects 0 4]"
-    }
-  }
-  report_check "constrained endpoints" [expr {![llength $problems]}] \
-    "($open_scan_inputs open scan inputs not yet stitched) [join $problems {; }]"
 }
+set open_scan_inputs 0
+set problems {}
+foreach problem [sta::check_timing_cmd 0 0 0 1 1 0 0] {
+  set objects {}
+  foreach object [lrange $problem 1 end] {
+    if { !$stitched && [string match */SI $object] } {
+      incr open_scan_inputs
+    } else {
+      lappend objects $object
+    }
+  }
+  if { [llength $objects] } {
+    lappend problems "[lindex $problem 0] [lrange $objects 0 4]"
+  }
+}
+report_check "constrained endpoints" [expr {![llength $problems]}] \
+  "($open_scan_inputs open scan inputs not yet stitched) [join $problems {; }]"
 
 # Check the macros
 set die [$block getDieArea]
