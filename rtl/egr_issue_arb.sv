@@ -25,8 +25,6 @@ module egr_issue_arb #(
   logic [7:0]      recent;
   logic [7:0]      previous;
   logic [1:0]      last_port;
-  logic [1:0]      earlier_port;
-  logic [1:0]      borrow_port;
 
   // Credit per port, and credit > 0 held in a flop of its own for the choice
   logic [3:0][8:0] credit;
@@ -44,13 +42,10 @@ module egr_issue_arb #(
   logic [3:0][7:0]  oldest_bank;
 
   // Port choice
-  logic [3:0][1:0] level;
   logic [3:0][1:0] position;
-  logic [3:0][1:0] queue;
   logic [3:0][3:0] beaten_by;
   logic [3:0]      win;
   logic            chosen;
-  logic            chosen_credit;
   logic [7:0]      chosen_bank;
   logic [15:0]     chosen_cell;
   logic [5:0]      chosen_seq;
@@ -112,19 +107,16 @@ module egr_issue_arb #(
     // Remove the issued candidate, moving the younger ones down
     assign shift[p] = {PREFETCH_DEPTH{win[p]}} & (older_eligible | eligible);
 
-    // Order the ports from registers, heavy with credit first, then credit, then none.
-    // Ports with credit rotate from the port of the read before the last one, so a port can take every other read.
-    // Ports without credit rotate from the last one served without credit. Starting them at the port of the read
-    // before the last would give every read a heavy port leaves over to one port.
-    assign level[p] = {favoured[p], has_credit[p]};
-    assign position[p] = 2'(p) - earlier_port;
-    assign queue[p] = 2'(p) - borrow_port - 2'd1;
+    // Rank the ports from registers, heavy with credit first, then by credit, then from the port after the last read.
+    // Taking the largest credit first spends every credit of a round while no port holds more than the others
+    // together plus one, so no port is left alone with credit at the end of a round.
+    assign position[p] = 2'(p) - last_port - 2'd1;
 
     for (genvar q = 0; q < 4; q++) begin : g_rival
       if (q == p) begin : g_self
         assign beaten_by[p][q] = 1'b0;
       end else begin : g_other
-        assign beaten_by[p][q] = (level[q] > level[p]) | ((level[q] == level[p]) & (has_credit[p] ? (position[q] < position[p]) : (queue[q] < queue[p])));
+        assign beaten_by[p][q] = (favoured[q] != favoured[p]) ? favoured[q] : (credit[q] != credit[p]) ? ($signed(credit[q]) > $signed(credit[p])) : (position[q] < position[p]);
       end
     end
 
@@ -177,7 +169,6 @@ module egr_issue_arb #(
   end
 
   assign chosen = |contend;
-  assign chosen_credit = |(win & has_credit);
 
   // Refill once no active port other than a heavy one keeps credit, or when a winner reaches the floor.
   // A heavy port can take only every other read, so letting it hold the round open would run the other credits down
@@ -211,23 +202,17 @@ module egr_issue_arb #(
     end
   end
 
-  // Register the read request and the ports of the last two reads
+  // Register the read request and the port of the last read
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       bufreq_valid <= 1'b0;
       issue_port <= 4'd0;
-      last_port <= 2'd0;
-      earlier_port <= 2'd0;
-      borrow_port <= 2'd3;
+      last_port <= 2'd3;
     end else begin
       bufreq_valid <= chosen;
       issue_port <= win;
       if (chosen) begin
         last_port <= chosen_port;
-        earlier_port <= last_port;
-      end
-      if (chosen & ~chosen_credit) begin
-        borrow_port <= chosen_port;
       end
     end
   end

@@ -78,9 +78,7 @@ module issue_tb #(
   logic [5:0]  model_seq [4][$];
   int          credit [4];
   bit          heavy [4];
-  int          last_port = 0;
-  int          earlier_port = 0;
-  int          borrow_port = 3;
+  int          last_port = 3;
   logic [7:0]  bank_history [3];
   int          port_history = -1;
   bit          expect_valid = 1'b0;
@@ -95,6 +93,7 @@ module issue_tb #(
   int     errors = 0;
   int     push_percent [4] = '{100, 100, 100, 100};
   int     bank_span = 8;
+  bit     own_banks = 1'b0;
   int     next_seq [4];
   longint issued [4];
   longint last_read [4];
@@ -119,9 +118,10 @@ module issue_tb #(
     bit  active [4];
     int  oldest [4];
     int  winner;
-    int  level;
+    int  favoured;
     int  rank;
-    int  best_level;
+    int  best_favoured;
+    int  best_credit;
     int  best_rank;
     int  weight;
     int  total;
@@ -144,17 +144,18 @@ module issue_tb #(
       end
     end
 
-    // Take a heavy port with credit first, then ports with credit from the port of the read before the last one,
-    // then ports without credit from the one after the last read taken without credit
+    // Take a heavy port with credit first, then the largest credit, then the first port after the last read
     winner = -1;
-    best_level = -1;
+    best_favoured = -1;
+    best_credit = 0;
     best_rank = 100;
     for (int p = 0; p < 4; p++) begin
       if (contend[p]) begin
-        level = (credit[p] > 0) ? (heavy[p] ? 2 : 1) : 0;
-        rank = (level > 0) ? (p - earlier_port + 4) % 4 : (p - borrow_port + 3) % 4;
-        if (level > best_level || (level == best_level && rank < best_rank)) begin
-          best_level = level;
+        favoured = (heavy[p] && credit[p] > 0) ? 1 : 0;
+        rank = (p - last_port + 3) % 4;
+        if (favoured > best_favoured || (favoured == best_favoured && (credit[p] > best_credit || (credit[p] == best_credit && rank < best_rank)))) begin
+          best_favoured = favoured;
+          best_credit = credit[p];
           best_rank = rank;
           winner = p;
         end
@@ -163,11 +164,7 @@ module issue_tb #(
 
     expect_valid = (winner >= 0);
     if (winner >= 0) begin
-      if (credit[winner] <= 0) begin
-        borrow_port = winner;
-      end
       credit[winner]--;
-      earlier_port = last_port;
       last_port = winner;
       expect_cell = model_cell[winner][oldest[winner]];
       expect_tag = {2'(winner), model_seq[winner][oldest[winner]]};
@@ -245,8 +242,8 @@ module issue_tb #(
         if (counting) begin
           issued[port]++;
           issued_total++;
-          if (int'(cycle - last_read[port]) > longest_wait[port]) begin
-            longest_wait[port] = int'(cycle - last_read[port]);
+          if (int'(cycle - last_read[port]) - 1 > longest_wait[port]) begin
+            longest_wait[port] = int'(cycle - last_read[port]) - 1;
           end
         end
         last_read[port] = cycle;
@@ -291,12 +288,12 @@ module issue_tb #(
     // Offer new candidates
     for (int p = 0; p < 4; p++) begin
       push_want[p] <= ($urandom_range(0, 99) < push_percent[p]);
-      push_cell[p] <= {13'($urandom), 3'($urandom_range(0, bank_span - 1))};
+      push_cell[p] <= {13'($urandom), own_banks ? 3'(2 * p + next_seq[p] % 2) : 3'($urandom_range(0, bank_span - 1))};
       push_seq[p] <= 6'(next_seq[p]);
     end
   end
 
-  // Shares of the backlogged ports in proportion to their weights, a port owed more than half being held to half,
+  // Shares of the backlogged ports in proportion to their weights, a port owed half or more being held to half,
   // which is returned. The round is the reads of one credit round, with the held port counted as the others together.
   function automatic int weight_shares(input logic [3:0][7:0] weights, input logic [3:0] backlogged, output real shares [4],
                                        output int round);
@@ -315,7 +312,7 @@ module issue_tb #(
       shares[p] = real'(weight[p]) / real'(total);
     end
     for (int p = 0; p < 4; p++) begin
-      if (2 * weight[p] > total) begin
+      if (2 * weight[p] >= total) begin
         held = p;
         round = 2 * (total - weight[p]);
         for (int q = 0; q < 4; q++) begin
@@ -326,7 +323,8 @@ module issue_tb #(
     return held;
   endfunction
 
-  // Measure the shares and the longest wait of the backlogged ports over a window
+  // Measure the shares, the lowest credit and the longest wait of the backlogged ports over a window.
+  // A wait is the number of cycles without a read of the port between two of its reads.
   task automatic measure(input string name, input logic [3:0][7:0] weights, input int cycles,
                          input logic [3:0] backlogged = 4'b1111, input int settle = 2000);
     real share;
@@ -443,6 +441,17 @@ module issue_tb #(
 
     $display("issue_tb: two ports backlogged");
     measure("ports 0 and 1, weights 7 1", {8'd1, 8'd1, 8'd1, 8'd7}, 20000, 4'b0011);
+
+    $display("issue_tb: two banks of its own per port");
+    own_banks = 1'b1;
+    measure("own banks, weights 1 10 10 10", {8'd10, 8'd10, 8'd10, 8'd1}, 20000);
+    measure("own banks, weights 255 255 1 1", {8'd1, 8'd1, 8'd255, 8'd255}, 20000);
+    own_banks = 1'b0;
+
+    $display("issue_tb: one small weight against equal large ones");
+    measure("weights 1 10 10 10", {8'd10, 8'd10, 8'd10, 8'd1}, 20000);
+    measure("weights 1 8 8 8", {8'd8, 8'd8, 8'd8, 8'd1}, 20000);
+    measure("weights 1 255 255 255", {8'd255, 8'd255, 8'd255, 8'd1}, 20000);
 
     $display("issue_tb: sparse traffic on two banks");
     port_weight = {8'd2, 8'd1, 8'd3, 8'd1};
