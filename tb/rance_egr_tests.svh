@@ -433,56 +433,86 @@
     check_counters();
   endtask
 
-  // A weight bit stuck at 0 or 1 moves some share of the register run's sets by 0.068 or more, while a
-  // correct arbiter stays within 0.01
-  localparam real SHARE_TOLERANCE = 0.02;
+  // Share limits of the specification, for ports in proportion to their weights and for a set with a port held
+  // to half. A weight bit stuck at 0 or 1 moves some share of the register run's sets by 0.068 or more.
+  localparam real SHARE_TOLERANCE = 0.01;
+  localparam real HELD_TOLERANCE = 0.025;
+  localparam int WAIT_ROUNDS = 8;
+  localparam int WAIT_SLACK = 16;
 
-  // Weighted shares with every port offering single-word cells in its own two banks
-  // Beats return at once, because a port that falls behind reads single-word cells back from the ring at one
-  // in three cycles and could not take its share. Two ports with credit alternate, and the pair that ends one
-  // credit round starts the next, so the reads repeat every two rounds and the window holds whole pairs of them.
-  task automatic share_test(logic [31:0] weights, bit write, string label, int floor_pct = 0);
+  // Weighted shares with every port offering single-word cells in its own two banks, each beat returned 2 to
+  // longest_delay cycles after its request. The window holds whole pairs of credit rounds.
+  task automatic share_test(logic [31:0] weights, bit write, string label, int longest_delay = 3);
     int total;
     int round;
     int window;
+    int wait_limit;
+    int held;
+    real tolerance;
     real weight [PORTS];
     real expect_share [PORTS];
+    int last_read [PORTS];
+    int longest_wait [PORTS];
     if (write) set_weight(weights);
-    round = 0;
+    total = 0;
     for (int p = 0; p < PORTS; p++) begin
       int w;
       w = int'(weights[8*p +: 8]);
       weight[p] = (w == 0) ? 1.0 : real'(w);
-      round += (w == 0) ? 1 : w;
+      total += (w == 0) ? 1 : w;
     end
-    window = 2 * round * ((900 + 2 * round - 1) / (2 * round));
-    share_expectation(weight, expect_share);
+    window = 2 * total * ((900 + 2 * total - 1) / (2 * total));
+    held = share_expectation(weight, expect_share);
+
+    // Count a round as in the specification, with a port held to half counting as the others together
+    round = (held < 0) ? total : 2 * (total - int'(weight[held]));
+    wait_limit = WAIT_ROUNDS * round + WAIT_SLACK;
+    tolerance = (held < 0) ? SHARE_TOLERANCE : HELD_TOLERANCE;
     for (int p = 0; p < PORTS; p++) begin
       gen_bank[p] = 2 * p;
       gen_len_min[p] = 1;
       gen_len_max[p] = 32;
       gen_ct_pct[p] = 0;
       delay_min[p] = 2;
-      delay_max[p] = 3;
+      delay_max[p] = longest_delay;
       auto_gen[p] = 1;
     end
     gen_depth = 4;
     wait_cycles(300);
+
+    // Count the reads of each port and the cycles without a read of it between two of its reads
     measure(cyc, cyc + window);
-    wait_cycles(window);
+    for (int p = 0; p < PORTS; p++) begin
+      last_read[p] = cyc;
+      longest_wait[p] = 0;
+    end
+    for (int t = 0; t < window; t++) begin
+      wait_cycles(1);
+      if (bufreq_valid === 1'b1) begin
+        int p;
+        p = int'(bufreq_tag[7:6]);
+        if (cyc - last_read[p] - 1 > longest_wait[p]) longest_wait[p] = cyc - last_read[p] - 1;
+        last_read[p] = cyc;
+      end
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (cyc - last_read[p] > longest_wait[p]) longest_wait[p] = cyc - last_read[p];
+
+    // Check against the shares and the longest wait of the specification
     total = measure_issues;
     for (int p = 0; p < PORTS; p++) begin
       real seen;
       seen = real'(measure_port[p]) / real'(total);
-      $display("[%0d] %s: port %0d share %0.3f, expected %0.3f", cyc, label, p, seen, expect_share[p]);
-      if (floor_pct > 0) begin
-        if (seen * 100.0 < expect_share[p] * real'(floor_pct))
-          fail($sformatf("%s: port %0d share %0.3f, below %0d%% of the expected %0.3f", label, p, seen, floor_pct,
-                         expect_share[p]));
-      end else if (seen < expect_share[p] - SHARE_TOLERANCE || seen > expect_share[p] + SHARE_TOLERANCE)
-        fail($sformatf("%s: port %0d share %0.3f, expected %0.3f", label, p, seen, expect_share[p]));
+      $display("[%0d] %s, returns 2 to %0d: port %0d share %0.3f, expected %0.3f, longest wait %0d", cyc, label,
+               longest_delay, p, seen, expect_share[p], longest_wait[p]);
+      if (seen < expect_share[p] - tolerance || seen > expect_share[p] + tolerance)
+        fail($sformatf("%s, returns 2 to %0d: port %0d share %0.3f, expected %0.3f within %0.3f", label,
+                       longest_delay, p, seen, expect_share[p], tolerance));
+      if (longest_wait[p] > wait_limit)
+        fail($sformatf("%s, returns 2 to %0d: port %0d waited %0d cycles, limit %0d", label, longest_delay, p,
+                       longest_wait[p], wait_limit));
     end
-    $display("[%0d] %s: %0d reads in %0d cycles", cyc, label, total, window);
+    $display("[%0d] %s, returns 2 to %0d: %0d reads in %0d cycles", cyc, label, longest_delay, total, window);
     drain(2000);
     for (int p = 0; p < PORTS; p++) begin
       gen_bank[p] = -1;
@@ -491,8 +521,8 @@
     gen_depth = 3;
   endtask
 
-  // Expected shares of the weighted round-robin for backlogged ports
-  function automatic void share_expectation(real weight [PORTS], output real share [PORTS]);
+  // Expected shares of the weighted round-robin for backlogged ports, returning the port held to half or -1
+  function automatic int share_expectation(real weight [PORTS], output real share [PORTS]);
     real total;
     real effective [PORTS];
     total = 0.0;
@@ -500,15 +530,16 @@
       effective[p] = (weight[p] == 0.0) ? 1.0 : weight[p];
       total += effective[p];
     end
-    // Shares follow the weights, but a port never gets more than every other read
+    // Shares follow the weights, but a port whose weight is at least that of the others together is held to half
     for (int p = 0; p < PORTS; p++) begin
-      if (effective[p] > total - effective[p]) begin
+      if (effective[p] >= total - effective[p]) begin
         for (int q = 0; q < PORTS; q++)
           share[q] = (q == p) ? 0.5 : 0.5 * effective[q] / (total - effective[p]);
-        return;
+        return p;
       end
     end
     for (int p = 0; p < PORTS; p++) share[p] = effective[p] / total;
+    return -1;
   endfunction
 
   // Core reset alone: programmed configuration, reads in flight, half-stored cut-through packet
@@ -927,15 +958,24 @@
     share_test(32'hC0C0_C0C0, 1, "weights 192,192,192,192");
 
     // One weight of 2 among weights of 1
-    // The port of weight 2 keeps its last credit while it waits out the cycle after its read, so another port takes
-    // that read ahead of credit and is still at 0 after the next refill. Between the two sets every other port
-    // borrows in this way, and a port at 0 that still ranks as having credit would take every other read.
     share_test(32'h0101_0102, 1, "weights 2,1,1,1");
     share_test(32'h0201_0101, 1, "weights 1,1,1,2");
 
+    // One small weight against equal large ones, and two large weights with two small ones
+    share_test(32'h0A0A_0A01, 1, "weights 1,10,10,10");
+    share_test(32'h0101_FFFF, 1, "weights 255,255,1,1");
+
     // One weight above the other three together, so the heavy port is held to every other read
-    share_test(32'h0101_0701, 1, "weights 1,7,1,1", 80);
-    share_test(32'h0101_0107, 1, "weights 7,1,1,1", 80);
+    share_test(32'h0101_0701, 1, "weights 1,7,1,1");
+    share_test(32'h0101_0107, 1, "weights 7,1,1,1");
+
+    // Returns spread over the whole delay range of the buffer
+    share_test(32'h0A0A_0A01, 1, "weights 1,10,10,10", R_MAX);
+    share_test(32'h0808_0801, 1, "weights 1,8,8,8", R_MAX);
+    share_test(32'hFFFF_FF01, 1, "weights 1,255,255,255", R_MAX);
+    share_test(32'h0101_FFFF, 1, "weights 255,255,1,1", R_MAX);
+    share_test(32'h0102_0304, 1, "weights 4,3,2,1", R_MAX);
+    share_test(32'h0101_0107, 1, "weights 7,1,1,1", R_MAX);
     set_weight(32'h0101_0101);
 
     // Port disable at a packet boundary, then the descriptor FIFO fills
