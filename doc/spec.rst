@@ -332,46 +332,62 @@ eligible candidate.
 
 The port is chosen by weighted round-robin on credits. Each port holds a
 signed credit, which is 0 after core reset and never falls below -256. In a
-cycle with contenders the ports are taken in three groups, in this order:
+cycle with contenders the arbiter ranks them by these keys, in this order:
 
-#. a heavy port with a credit above 0
-#. the other ports with a credit above 0
-#. the ports without credit.
+#. a heavy port with a credit above 0 before any other
+#. the larger credit, where a debt ranks below 0
+#. cyclic port order, starting at the port after that of the most recent read
+   (port 0 after core reset).
 
-In the first two groups the contenders are taken in cyclic port order,
-starting at the port of the read before the most recent one (port 0 until two
-reads have been issued after core reset), so a port with credit can take every
-other read. In the third group the order starts at the port after the last one
-that was served without credit (port 0 after core reset). Reads taken ahead of
-credit are then spread over the ports instead of going to one port. The
-winner loses one credit, even when this takes its credit below 0.
+The first contender in this order wins and loses one credit, even when this
+takes its credit below 0. Because no port is chosen in two consecutive cycles,
+taking the largest credit first spends every credit of a round while no port
+holds more than the others together plus one. No port is then left alone with
+credit at the end of a round. A port takes a read ahead of its credit only when
+no port with credit is eligible, because their candidates wait for busy banks or
+they were chosen in the previous cycle, and such a read goes to the contender
+with the least debt.
 
-A port is heavy when its weight is at least the sum of the weights of the
-other ports with a candidate in their prefetch entries. Because no port is
-chosen in two consecutive cycles, a heavy port can take at most every other
-read, and its remaining credit would only push the other ports below 0.
+A port with a candidate in its prefetch entries is heavy when its weight is at
+least the sum of the weights of the other ports with one, in the cycle of the
+refill. A port without a candidate is not heavy. A heavy port can take at most
+every other read, so its remaining credit would only push the other ports
+below 0.
 
 The credits are refilled at the end of a cycle when no port with a candidate
 in its prefetch entries, other than a heavy port, still has a credit above 0,
 or when the winner's credit has reached -256. At a refill every port adds its
 weight to its credit, where a weight of 0 acts as 1, and a port whose credit is
-still above 0 is set to its weight instead, so an idle port never saves more
-than its weight. The heavy ports are decided again at every refill, from the
-same weights. The choice in the next cycle uses the refilled credits. A weight
+still above 0 is set to its weight instead. A debt is therefore repaid from the
+next refills, and only an idle or heavy port loses credit, so an idle port
+never saves more than its weight. The heavy ports are decided again at every
+refill. The choice in the next cycle uses the refilled credits. A weight
 written over AHB takes effect at the next refill.
 
-While no weight exceeds the sum of the other three, backlogged ports receive
-reads in proportion to their weights. A larger weight is held to about half of
-the reads, and the other ports share the remaining half in proportion to their
+While every weight is below the sum of the others, backlogged ports receive
+reads in proportion to their weights. A heavy port is held to about half of the
+reads, and the other ports share the remaining half in proportion to their
 weights. With only some ports backlogged, the same rules apply to the weights
 of those ports. A heavy port misses its turn when all its candidates wait for
 busy banks, so it falls a little short of half (about 0.01 at
 ``PREFETCH_DEPTH`` = 4 and 0.05 at depth 2). No backlogged port is starved.
 
+Reads that only a port without credit can take are charged to it. A port of
+small weight repays them at its weight per round, so when the other ports are
+blocked more often than that, its share rises above its weight and its credit
+falls to -256. With candidate banks drawn from all eight this happens at
+``PREFETCH_DEPTH`` = 2, where the three large ports of weights 1, 255, 255, 255
+are all blocked in about 2.6% of the cycles and port 0 gets 0.026 of the reads
+against 0.0013 (``issue_depth2``). At depth 4 it happens when two ports hold
+nearly all the weight, as in 255, 255, 1, 1, since a large port is then the
+only one with credit in every cycle after the other's read. Cells on banks of
+their own per port are never blocked in this way.
+
 The arbiter unit testbench (``issue_tb``) measures the shares with backlogged
 ports over 20,000 cycles and checks them against the limits below. A round is
 the sum of the weights of the backlogged ports, in which a port held to half
-counts as the other ports together.
+counts as the other ports together. A wait is counted in cycles without a read
+of the port between two of its reads.
 
 .. list-table::
    :header-rows: 1
@@ -383,91 +399,142 @@ counts as the other ports together.
      - within 0.01
    * - Share, one port held to half
      - within 0.025 (0.07 at ``PREFETCH_DEPTH`` = 2)
-   * - Longest wait of a backlogged port between reads
+   * - Longest wait of a backlogged port
      - 8 rounds + 16 cycles
    * - Lowest credit of any port
      - not below -4 rounds
 
 The table gives the shares of the ``issue_depth4`` unit test
-(``PREFETCH_DEPTH`` = 4, candidate banks drawn at random from all eight).
+(``PREFETCH_DEPTH`` = 4, candidate banks drawn at random from all eight unless
+the row says two banks per port, which are banks 2p and 2p+1 in turn).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 27 27 20
+   :widths: 24 22 26 14 14
 
    * - Weights, ports 0 to 3
      - Expected shares
      - Measured shares
      - Longest wait (cycles)
+     - Lowest credit
    * - 1, 1, 1, 1
      - 0.25 each
      - 0.2500, 0.2500, 0.2500, 0.2500
      - 9
+     - -1
    * - 0, 0, 0, 0
      - 0.25 each
      - 0.2500, 0.2500, 0.2500, 0.2500
-     - 10
+     - 8
+     - -2
    * - 4, 3, 2, 1
      - 0.4, 0.3, 0.2, 0.1
-     - 0.4000, 0.3000, 0.2000, 0.1001
-     - 32
+     - 0.4000, 0.3000, 0.2000, 0.1000
+     - 26
+     - -2
    * - 1, 2, 3, 4
      - 0.1, 0.2, 0.3, 0.4
-     - 0.0999, 0.1999, 0.3001, 0.4000
-     - 37
+     - 0.1000, 0.2000, 0.3000, 0.4001
+     - 23
+     - -3
    * - 2, 1, 1, 1
      - 0.4, 0.2, 0.2, 0.2
      - 0.4000, 0.2000, 0.2000, 0.2000
-     - 14
+     - 11
+     - -2
+   * - 0, 2, 1, 0
+     - 0.2, 0.4, 0.2, 0.2
+     - 0.2000, 0.4000, 0.2000, 0.2000
+     - 10
+     - -2
    * - 3, 3, 1, 1
      - 0.375, 0.375, 0.125, 0.125
      - 0.3750, 0.3750, 0.1250, 0.1250
-     - 28
+     - 19
+     - -2
    * - 7, 1, 1, 1
      - 0.5, 0.167, 0.167, 0.167
-     - 0.4924, 0.1692, 0.1692, 0.1692
-     - 19
+     - 0.4915, 0.1695, 0.1695, 0.1695
+     - 17
+     - -2
    * - 1, 7, 1, 1
      - 0.167, 0.5, 0.167, 0.167
-     - 0.1692, 0.4923, 0.1693, 0.1693
-     - 16
+     - 0.1691, 0.4926, 0.1691, 0.1691
+     - 13
+     - -3
    * - 1, 1, 1, 7
      - 0.167, 0.167, 0.167, 0.5
-     - 0.1694, 0.1694, 0.1694, 0.4919
-     - 19
+     - 0.1696, 0.1696, 0.1697, 0.4911
+     - 27
+     - -5
    * - 255, 1, 1, 1
      - 0.5, 0.167, 0.167, 0.167
-     - 0.4929, 0.1690, 0.1691, 0.1690
-     - 27
+     - 0.4933, 0.1689, 0.1689, 0.1689
+     - 11
+     - -2
    * - 15, 1, 7, 3
      - 0.5, 0.045, 0.318, 0.136
-     - 0.4910, 0.0463, 0.3239, 0.1389
-     - 90
+     - 0.4919, 0.0462, 0.3234, 0.1386
+     - 59
+     - -2
+   * - 1, 10, 10, 10
+     - 0.032, 0.323, 0.323, 0.323
+     - 0.0323, 0.3226, 0.3226, 0.3226
+     - 67
+     - -1
+   * - 1, 8, 8, 8
+     - 0.04, 0.32, 0.32, 0.32
+     - 0.0400, 0.3200, 0.3200, 0.3200
+     - 63
+     - -1
+   * - 1, 255, 255, 255
+     - 0.0013, 0.333, 0.333, 0.333
+     - 0.0011, 0.3330, 0.3330, 0.3330
+     - 2,766
+     - -3
+   * - 1, 10, 10, 10 on two banks per port
+     - 0.032, 0.323, 0.323, 0.323
+     - 0.0323, 0.3226, 0.3226, 0.3226
+     - 30
+     - 0
+   * - 255, 255, 1, 1 on two banks per port
+     - 0.498, 0.498, 0.002, 0.002
+     - 0.4980, 0.4980, 0.0019, 0.0019
+     - 511
+     - 0
    * - 7, 1, 1, 1, written over 1, 1, 1, 7 while backlogged
      - 0.5, 0.167, 0.167, 0.167
-     - 0.4927, 0.1691, 0.1691, 0.1691
-     - 18
+     - 0.4923, 0.1693, 0.1692, 0.1692
+     - 15
+     - -3
    * - 1, 2, 3, 4, written over 7, 1, 1, 1 while backlogged
      - 0.1, 0.2, 0.3, 0.4
-     - 0.1002, 0.2000, 0.2999, 0.3999
-     - 45
+     - 0.1001, 0.1999, 0.3000, 0.4000
+     - 23
+     - -2
    * - 7, 1 with ports 2 and 3 idle
      - 0.5, 0.5
      - 0.5075, 0.4925
-     - 17
+     - 16
+     - -1
 
-In the top-level testbench, with every port reading single-word cells from two
-banks of its own, weights 7, 1, 1, 1 and 1, 7, 1, 1 give 0.500 to the heavy
-port and 0.167 to each of the others.
-
-Single-word packets read back from the ring leave at up to 0.67 cells per
-cycle (see Reorder and retire), above the half of the reads that one port can
-take.
+In the top-level testbench (``test=registers``) every port reads single-word
+store-and-forward cells from two banks of its own. With each beat returned 2
+to 3 cycles after its request, every weight set of the run, among them
+1, 10, 10, 10, 255, 255, 1, 1, 7, 1, 1, 1 and 1, 7, 1, 1, gets exactly its
+shares. With returns of 2 to 64 cycles, 1, 10, 10, 10, 1, 8, 8, 8,
+1, 255, 255, 255 and 4, 3, 2, 1 get their shares within 0.001, and 7, 1, 1, 1
+gives 0.480 to the heavy port. Weights 255, 255, 1, 1 miss at these returns, with
+0.475 and 0.471 to the ports of weight 255 against 0.498 and 0.027 to each
+port of weight 1. A port that needs every other read falls behind in the
+retire unit at long returns (see Reorder and retire), and the ports of weight 1
+take the reads it leaves.
 
 The oldest eligible candidate of the chosen port is issued through the
-registered ``bufreq_valid``, ``bufreq_cell`` and ``bufreq_tag``. The round-robin
-order for the next cycle is computed from registers, and the choice and the
-busy update close in one cycle.
+registered ``bufreq_valid``, ``bufreq_cell`` and ``bufreq_tag``. The rank of the
+ports is computed from the credit registers and the port of the last read,
+beside the bank eligibility, and the choice and the busy update must close in
+one cycle.
 
 A port needs only one cell in four, so the rule against choosing a port twice
 in a row costs no issue rate. It keeps the return bursts of one port short,
