@@ -1114,49 +1114,154 @@
     check_counters();
   endtask
 
-  // Port 0 alone, back-to-back stored packets of one length at a time
-  task automatic test_port_rate();
-    int lengths [6];
-    int warmup;
-    int span;
-    lengths = '{129, 144, 160, 161, 176, 192};
-    warmup = 8;
-    span = 40;
-    bring_up();
-    delay_min[0] = 2;
-    delay_max[0] = 6;
-    foreach (lengths[i]) begin
-      int length;
-      int start;
-      real cycles_per_packet;
-      real line_ns;
-      real words_per_cycle;
-      length = lengths[i];
-      gen_len_min[0] = length;
-      gen_len_max[0] = length;
-      end_cycles[0].delete();
-      end_record[0] = 1;
-      auto_gen[0] = 1;
-      start = cyc;
-      while (end_cycles[0].size() <= warmup + span && cyc - start < 2000) wait_cycles(1);
-      auto_gen[0] = 0;
-      end_record[0] = 0;
-      wait_port_idle(0, 2000);
-      if (end_cycles[0].size() <= warmup + span) begin
-        fail($sformatf("port 0 sent only %0d packets of %0d bytes in 2000 cycles", end_cycles[0].size(), length));
+  // Port 0 alone at each return delay, one packet class at a time
+  // A case counts from the packet with the shortest lag (cycles from the read of its last cell to its end word)
+  // among the 16 after the first PORT_RATE_WARM cells, so that start-up is left out. It ends at the packet of the
+  // shortest lag not below that one, at least PORT_RATE_SPAN cells later. Reorder delay at the two ends then never
+  // raises the figure.
+  localparam int PORT_RATE_WARM = 96;
+  localparam int PORT_RATE_SPAN = 320;
+
+  bit port_rate_watch;
+  int port_rate_read [$];
+  int port_rate_end [$];
+  int port_rate_words [$];
+  int port_rate_length [$];
+
+  // Record the reads and the packets of port 0 from the pins
+  task automatic port_rate_monitor();
+    int words;
+    words = 0;
+    forever begin
+      @(negedge clk);
+      #0.1;
+      if (!port_rate_watch) begin
+        words = 0;
         continue;
       end
+      if (bufreq_valid === 1'b1 && bufreq_tag[7:6] == 2'd0) port_rate_read.push_back(cyc);
+      if (tx_valid[0] === 1'b1 && tx_ready[0] === 1'b1) begin
+        words++;
+        if (tx_end[0] === 1'b1) begin
+          port_rate_end.push_back(cyc);
+          port_rate_words.push_back(words);
+          port_rate_length.push_back(32 * words - int'(tx_empty[0]));
+          words = 0;
+        end
+      end
+    end
+  endtask
 
-      // Compare the steady spacing of end words with the line time of one packet and its preamble and gap
-      cycles_per_packet = real'(end_cycles[0][warmup + span] - end_cycles[0][warmup]) / real'(span);
-      words_per_cycle = real'(words_of(length)) / cycles_per_packet;
-      line_ns = real'(length + 20) * 8.0 / 200.0;
-      $display("[%0d] port_rate: %0d bytes, %0.2f cycles (%0.2f ns) per packet, line rate needs %0.2f ns", cyc, length,
-               cycles_per_packet, cycles_per_packet * clk_period, line_ns);
-      $display("FIGURE port_rate_%0d %0.4f", length, words_per_cycle);
-      if (cycles_per_packet * clk_period > line_ns)
-        fail($sformatf("port 0 below 200G with %0d-byte packets: %0.3f words per cycle, line rate needs %0.3f", length,
-                       words_per_cycle, real'(words_of(length)) * clk_period / line_ns));
+  task automatic port_rate_case(string label, int length_min, int length_max, int delay_low, int delay_high,
+                                real issue_words, bit line_check);
+    int cells [$];
+    int total;
+    int start;
+    int first;
+    int last;
+    int words;
+    int cycles;
+    real line_ns;
+    real rate;
+    gen_len_min[0] = length_min;
+    gen_len_max[0] = length_max;
+    gen_bank[0] = (length_max <= 128) ? 0 : -1;
+    delay_min[0] = delay_low;
+    delay_max[0] = delay_high;
+    port_rate_read.delete();
+    port_rate_end.delete();
+    port_rate_words.delete();
+    port_rate_length.delete();
+    port_rate_watch = 1;
+    auto_gen[0] = 1;
+
+    // Run until enough cells have been sent past the warm-up
+    start = cyc;
+    total = 0;
+    while (total < PORT_RATE_WARM + PORT_RATE_SPAN + PORT_RATE_SPAN / 2 && cyc - start < 6000) begin
+      wait_cycles(1);
+      while (cells.size() < port_rate_words.size()) begin
+        total += (port_rate_words[cells.size()] + 3) / 4;
+        cells.push_back(total);
+      end
+    end
+    auto_gen[0] = 0;
+    wait_port_idle(0, 2000);
+    port_rate_watch = 0;
+
+    // Choose the first and last packet of the window
+    first = -1;
+    foreach (cells[k]) if (first < 0 && cells[k] >= PORT_RATE_WARM) first = k;
+    last = -1;
+    if (first >= 0) begin
+      int first_lag;
+      int best_lag;
+      first_lag = port_rate_end[first] - port_rate_read[cells[first] - 1];
+      for (int k = first + 1; k < first + 16 && k < cells.size(); k++) begin
+        if (port_rate_end[k] - port_rate_read[cells[k] - 1] < first_lag) begin
+          first = k;
+          first_lag = port_rate_end[k] - port_rate_read[cells[k] - 1];
+        end
+      end
+      for (int k = first + 1; k < cells.size(); k++) begin
+        int lag;
+        lag = port_rate_end[k] - port_rate_read[cells[k] - 1];
+        if (cells[k] - cells[first] >= PORT_RATE_SPAN && lag >= first_lag && (last < 0 || lag < best_lag)) begin
+          last = k;
+          best_lag = lag;
+        end
+      end
+    end
+    if (first < 0) begin
+      fail($sformatf("port_rate %s: only %0d packets sent", label, cells.size()));
+      return;
+    end
+
+    // Fall back to the plain span when the lag never comes back, and fail the case
+    if (last < 0) begin
+      fail($sformatf("port_rate %s: no packet after the span left as late as the first", label));
+      for (int k = first + 1; k < cells.size() && last < 0; k++)
+        if (cells[k] - cells[first] >= PORT_RATE_SPAN) last = k;
+      if (last < 0) return;
+    end
+
+    // Compare with the issue rate and with 200G
+    words = 0;
+    line_ns = 0.0;
+    for (int k = first + 1; k <= last; k++) begin
+      words += port_rate_words[k];
+      line_ns += real'(port_rate_length[k] + 20) * 8.0 / 200.0;
+    end
+    cycles = port_rate_end[last] - port_rate_end[first];
+    rate = real'(words) / real'(cycles);
+    $display("[%0d] port_rate %s: %0d words of %0d packets in %0d cycles (%0.1f ns), %0.4f words per cycle, issue rate %0.2f, 200G needs %0.1f ns",
+             cyc, label, words, last - first, cycles, real'(cycles) * clk_period, rate, issue_words, line_ns);
+    $display("FIGURE port_rate_%s %0.4f", label, rate);
+    if (rate < issue_words)
+      fail($sformatf("port 0 below its issue rate with %s: %0.4f words per cycle, expected %0.2f", label, rate, issue_words));
+    if (line_check && real'(cycles) * clk_period > line_ns)
+      fail($sformatf("port 0 below 200G with %s: %0.1f ns for packets that need %0.1f ns", label, real'(cycles) * clk_period,
+                     line_ns));
+  endtask
+
+  task automatic test_port_rate();
+    int delay_low [3];
+    int delay_high [3];
+    string delay_label [3];
+    delay_low = '{2, 2, 30};
+    delay_high = '{64, 2, 30};
+    delay_label = '{"2to64", "2", "30"};
+    bring_up();
+    fork
+      port_rate_monitor();
+    join_none
+    foreach (delay_low[i]) begin
+      port_rate_case({"1to32_", delay_label[i]}, 1, 32, delay_low[i], delay_high[i], 0.5, 0);
+      port_rate_case({"33to64_", delay_label[i]}, 33, 64, delay_low[i], delay_high[i], 1.0, 1);
+      port_rate_case({"65to96_", delay_label[i]}, 65, 96, delay_low[i], delay_high[i], 1.0, 1);
+      port_rate_case({"97to128_", delay_label[i]}, 97, 128, delay_low[i], delay_high[i], 1.0, 1);
+      port_rate_case({"65_", delay_label[i]}, 65, 65, delay_low[i], delay_high[i], 1.0, 1);
+      port_rate_case({"129to192_", delay_label[i]}, 129, 192, delay_low[i], delay_high[i], 1.0, 1);
     end
     drain(2000);
     check_counters();

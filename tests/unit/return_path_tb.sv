@@ -196,6 +196,21 @@ module return_path_tb;
   int          stream_reads;
   int          stream_misses;
 
+  // Port 0 alone with one read per two cycles, one packet class and return delay per phase
+  localparam int RATE_FIRST = STREAM_FIRST + 2 * STREAM_LENGTHS;
+  localparam int RATE_CLASSES = 6;
+  localparam int RATE_DELAYS = 4;
+  localparam int RATE_CELLS = 480;
+  localparam int RATE_WARM = 96;
+  localparam int RATE_SPAN = 320;
+  int          rate_class_min [RATE_CLASSES] = '{1, 33, 65, 97, 65, 129};
+  int          rate_class_max [RATE_CLASSES] = '{32, 64, 96, 128, 65, 192};
+  int          rate_delay_min [RATE_DELAYS] = '{2, 2, 2, 30};
+  int          rate_delay_max [RATE_DELAYS] = '{64, 6, 2, 30};
+  int          cell_issue_cycle [4][MAX_CELLS];
+  int          cell_length [4][MAX_CELLS];
+  int          rate_misses;
+
   // Free-running clock
   initial begin
     clk = 1'b0;
@@ -254,6 +269,7 @@ module return_path_tb;
       cell_pins_cycle[port][n] = -1;
       cell_sent_cycle[port][n] = -1;
       cell_late[port][n] = 1'b0;
+      cell_length[port][n] = length;
       for (int b = 0; b < 4; b++) begin
         cell_beat_error[port][n][b] = ($urandom_range(99) < error_percent);
       end
@@ -496,6 +512,7 @@ module return_path_tb;
         for (int b = 0; b < 4; b++) begin
           schedule(p, n, b, cycle + 1 + (whole ? delay : $urandom_range(delay_max, delay_min)));
         end
+        cell_issue_cycle[p][n] = cycle;
         last_issue_port = p;
         issued_now = 1'b1;
         return;
@@ -652,6 +669,98 @@ module return_path_tb;
     end
     if (!stream_from_ring() && stream_reads != 0) begin
       fail($sformatf("stream of %0d-byte packets from the broadcast made %0d ring reads", stream_bytes(), stream_reads));
+    end
+  endtask
+
+  function automatic int rate_class();
+    return (phase - RATE_FIRST) % RATE_CLASSES;
+  endfunction
+
+  function automatic int rate_delay();
+    return (phase - RATE_FIRST) / RATE_CLASSES;
+  endfunction
+
+  // Fill port 0 with packets of the phase's class and let the issue run at its full rate
+  task automatic rate_event();
+    if (phase_time == 0) begin
+      while (cell_count[0] < RATE_CELLS) begin
+        add_packet(0, $urandom_range(rate_class_max[rate_class()], rate_class_min[rate_class()]), 15'($urandom));
+      end
+      delay_min = rate_delay_min[rate_delay()];
+      delay_max = rate_delay_max[rate_delay()];
+      alloc_enable[0] = 1'b1;
+      issue_enable = 1'b1;
+    end
+    phase_length = 10;
+  endtask
+
+  // Measure the port between the end cells of two packets
+  // The first is the one with the shortest lag (cycles from its read to its last word) among the 16 after the
+  // first RATE_WARM cells, which leaves start-up out. The last is the one of the shortest lag not below it, at
+  // least RATE_SPAN cells later, so that reorder delay at the two ends never raises the figure.
+  task automatic check_rate();
+    int first;
+    int last;
+    int first_lag;
+    int best_lag;
+    int words;
+    int cycles;
+    real line_ns;
+    real rate;
+    real issue_words;
+    string label;
+    label = $sformatf("%0d to %0d bytes, returns after %0d to %0d cycles", rate_class_min[rate_class()],
+                      rate_class_max[rate_class()], delay_min, delay_max);
+    first = -1;
+    first_lag = 0;
+    for (int n = RATE_WARM; n < RATE_WARM + 16; n++) begin
+      if (cell_last[0][n] && (first < 0 || cell_sent_cycle[0][n] - cell_issue_cycle[0][n] < first_lag)) begin
+        first = n;
+        first_lag = cell_sent_cycle[0][n] - cell_issue_cycle[0][n];
+      end
+    end
+    last = -1;
+    best_lag = 0;
+    for (int n = first + RATE_SPAN; first >= 0 && n < cell_count[0]; n++) begin
+      int lag;
+      lag = cell_sent_cycle[0][n] - cell_issue_cycle[0][n];
+      if (cell_last[0][n] && lag >= first_lag && (last < 0 || lag < best_lag)) begin
+        last = n;
+        best_lag = lag;
+      end
+    end
+    if (first < 0) begin
+      rate_misses++;
+      fail($sformatf("rate of %s: no packet ends after the warm-up", label));
+      return;
+    end
+    if (last < 0) begin
+      rate_misses++;
+      fail($sformatf("rate of %s: no packet after the span left as late as the first, plain span used", label));
+      for (int n = first + RATE_SPAN; n < cell_count[0] && last < 0; n++) begin
+        if (cell_last[0][n]) begin
+          last = n;
+        end
+      end
+      if (last < 0) begin
+        return;
+      end
+    end
+    words = cell_base[0][last] + cell_words[0][last] - cell_base[0][first] - cell_words[0][first];
+    cycles = cell_sent_cycle[0][last] - cell_sent_cycle[0][first];
+    line_ns = 0.0;
+    for (int n = first + 1; n <= last; n++) begin
+      if (cell_last[0][n]) begin
+        line_ns += real'(cell_length[0][n] + 20) * 8.0 / 200.0;
+      end
+    end
+    rate = real'(words) / real'(cycles);
+    issue_words = rate_class_max[rate_class()] <= 32 ? 0.5 : 1.0;
+    $display("  port 0, %s: %0d words in %0d cycles, %.4f words per cycle against %.1f, %.1f ns at 0.943 ns against %.1f ns at 200G",
+      label, words, cycles, rate, issue_words, real'(cycles) * 0.943, line_ns);
+    if (rate < issue_words || (rate_class_min[rate_class()] > 32 && real'(cycles) * 0.943 > line_ns)) begin
+      rate_misses++;
+      fail($sformatf("port 0 below its issue rate or 200G with %s", label));
     end
   endtask
 
@@ -824,7 +933,13 @@ module return_path_tb;
         end
         phase_length = 10;
       end
-      default: stream_event();
+      default: begin
+        if (phase >= RATE_FIRST) begin
+          rate_event();
+        end else begin
+          stream_event();
+        end
+      end
     endcase
   endtask
 
@@ -926,7 +1041,7 @@ module return_path_tb;
 
   initial begin
     int seed;
-    string names [STREAM_FIRST + 2 * STREAM_LENGTHS];
+    string names [RATE_FIRST + RATE_CLASSES * RATE_DELAYS];
     names[1] = "idle port, whole cell and single beats";
     names[2] = "whole cell followed by 2 and by 4 same-port cells";
     names[3] = "short end cells with late unused beats, then 64 more cells";
@@ -938,6 +1053,11 @@ module return_path_tb;
       names[STREAM_FIRST + 2 * i] = $sformatf("back-to-back %0d-byte packets on port 0 from the ring", stream_length[i]);
       names[STREAM_FIRST + 2 * i + 1] = $sformatf("back-to-back %0d-byte packets on port 0 from the broadcast", stream_length[i]);
     end
+    for (int i = 0; i < RATE_CLASSES * RATE_DELAYS; i++) begin
+      names[RATE_FIRST + i] = $sformatf("port 0 alone, packets of %0d to %0d bytes, returns after %0d to %0d cycles",
+        rate_class_min[i % RATE_CLASSES], rate_class_max[i % RATE_CLASSES], rate_delay_min[i / RATE_CLASSES],
+        rate_delay_max[i / RATE_CLASSES]);
+    end
     scan_en = 1'b0;
     hold_valid = '0;
     clear_phase(0);
@@ -947,7 +1067,7 @@ module return_path_tb;
     void'($urandom(seed));
     $display("return path unit test, seed %0d", seed);
 
-    for (int number = 1; number < STREAM_FIRST + 2 * STREAM_LENGTHS; number++) begin
+    for (int number = 1; number < RATE_FIRST + RATE_CLASSES * RATE_DELAYS; number++) begin
       int waited;
       $display("phase %0d: %s", number, names[number]);
       clear_phase(number);
@@ -960,13 +1080,16 @@ module return_path_tb;
       end while (phase_busy() && waited < TIMEOUT);
       repeat (4) @(posedge clk);
       check_phase();
-      if (number >= STREAM_FIRST) begin
+      if (number >= RATE_FIRST) begin
+        check_rate();
+      end else if (number >= STREAM_FIRST) begin
         check_stream();
       end
     end
 
     $display("issue rate with all ports backlogged %0d/%0d cycles", issue_total, issue_cycles);
     $display("streams below rate %0d of %0d", stream_misses, 2 * STREAM_LENGTHS);
+    $display("lone-port cases below rate %0d of %0d", rate_misses, RATE_CLASSES * RATE_DELAYS);
     $display("FIGURE return_latency %0d (%0d next-in-order beats measured, %0d words checked)", max_latency, in_order_beats, total_words);
     if (failures == 0 && in_order_beats > 0) begin
       $display("UNIT PASS");
