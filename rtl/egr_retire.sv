@@ -210,6 +210,8 @@ module egr_retire #(
     logic [3:0]         cell_arrived;
     logic [3:0]         cell_error;
     logic [ENTRIES-1:0] occupied;
+    logic [ENTRIES-1:0] leaving;
+    logic [ENTRIES-1:0] staying;
     logic [ENTRIES-1:0] current;
     logic [ENTRIES-1:0] entry_ready;
     logic [ENTRIES-1:0][1:0]   distance;
@@ -288,13 +290,15 @@ module egr_retire #(
 
     // Choose the free entry and the cell it waits for
     // The search starts after the cell of an occupied entry and skips a cell known to end before word b.
+    // An entry whose word is sent in this cycle takes its next load in the same cycle. Its ring read then
+    // has a cycle to spare before the word is due, so a write to the macro in that cycle costs no gap.
     if (ENTRIES == 2) begin : g_pair
-      assign room = !(occupied[0] && occupied[1]);
-      assign load_index = occupied[0];
+      assign room = !(staying[0] && staying[1]);
+      assign load_index = staying[0];
       assign first_open = !(occupied[0] || occupied[1]);
-      assign first_distance = occupied[0] ? distance[0] + 2'd1 : distance[1] + 2'd1;
+      assign first_distance = (staying[0] || (leaving[0] && !staying[1])) ? distance[0] + 2'd1 : distance[1] + 2'd1;
     end else begin : g_single
-      assign room = !occupied[0];
+      assign room = !staying[0];
       assign load_index = 1'b0;
       assign first_open = !occupied[0];
       assign first_distance = distance[0] + 2'd1;
@@ -388,6 +392,8 @@ module egr_retire #(
       end
 
       assign occupied[e] = valid || pending;
+      assign leaving[e] = valid && send && word_select[b] && current[e];
+      assign staying[e] = occupied[e] && !leaving[e];
       assign current[e] = held == 2'd0;
       assign entry_ready[e] = valid && (held == 2'd0);
       assign distance[e] = held;
