@@ -292,11 +292,13 @@ module egr_retire #(
     // The search starts after the cell of an occupied entry and skips a cell known to end before word b.
     // An entry whose word is sent in this cycle takes its next load in the same cycle. Its ring read then
     // has a cycle to spare before the word is due, so a write to the macro in that cycle costs no gap.
+    // With both entries occupied only the entry of the cursor cell can leave, so the entry and the search
+    // start are chosen without the send, which reaches only the read enable.
     if (ENTRIES == 2) begin : g_pair
       assign room = !(staying[0] && staying[1]);
-      assign load_index = staying[0];
+      assign load_index = occupied[0] && (!occupied[1] || current[1]);
       assign first_open = !(occupied[0] || occupied[1]);
-      assign first_distance = (staying[0] || (leaving[0] && !staying[1])) ? distance[0] + 2'd1 : distance[1] + 2'd1;
+      assign first_distance = (load_index ? distance[0] : distance[1]) + 2'd1;
     end else begin : g_single
       assign room = !staying[0];
       assign load_index = 1'b0;
