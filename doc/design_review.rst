@@ -219,5 +219,6 @@ assertion and run on the design before any change.
        seven cycles.
      - Positions 0 and 1 have a second entry, loaded by the broadcast or by
        read-ahead while the first still waits to be sent.
-     - ``test=port_rate`` (``FIGURE port_rate_129`` and others),
+     - ``test=port_rate`` (``FIGURE port_rate_129to192_2`` and the other
+       lone-port cases),
        tests/unit/return_path_tb.sv (stream rates for 1 to 9,000 bytes)

@@ -589,9 +589,10 @@ Where requests meet
      - Outcome
    * - A return beat and a read of the ring meet on one ring macro in one
        cycle
-     - The write wins and the read waits a cycle. Only the latency of the
-       word being read changes. A beat that is next in order never takes this
-       path.
+     - The write wins and the read waits a cycle, which delays the word being
+       read. A beat that is next in order never takes this path. What this
+       costs a port's rate is given in the Rance-EGR specification, section
+       Reorder and retire.
    * - Beats of one port arrive on several channels in one cycle
      - All are taken. Channel c writes only macro c of the port, so up to
        four beats of one port, of one cell or of different cells, are written

@@ -516,22 +516,26 @@ positions 0 to 3 at the north end of its channel. Positions 0 and 1 have two
 256-bit entries each, and positions 2 and 3 one, so a port holds six words
 ready. Every entry has an error bit, a valid bit and the distance of its cell
 from the cursor (0, 1 or 2). The entries of position b hold word b of the
-next cells that have a word b, in cell order. A free entry waits for the first
-cell after the cell of the position's other entry (or for cell r when the
-position is empty, if word b of r has not left) that the cell table does not
-show to end before word b. A cell whose table entry has not been read yet is
-taken to have a word b.
+next cells that have a word b, in cell order. An entry is free when it holds
+no word and waits for none, and also in the cycle in which its word goes to
+the output stage. A free entry waits for the first cell that the cell table
+does not show to end before word b, counted from the cell after the last one
+that the position keeps (the cell of its other entry, or its own cell when
+its word is leaving), or from cell r when the position is empty and word b of
+r has not left. A cell whose table entry has not been read yet is taken to
+have a word b.
 
 The second entry is needed because a packet's words restart at position 0.
 Back-to-back 129-byte packets have five words each, at positions 0, 1, 2, 3
-and 0, so position 0 sends in cycles 0, 4 and 5. A single entry freed in
-cycle 5 is read from the macro in cycle 5, captured in cycle 6 and sent in
-cycle 7, so five words took seven cycles (6.6 ns), while the 200G line needs
-5.96 ns for such a packet with its 20 bytes of preamble and gap. Packets of
-161 to 192 bytes meet the same limit at positions 0 and 1. With the second
-entry the word of the cell after next is read while the first entry still
-waits to be sent. Positions 2 and 3 send at most once in three cycles, which
-one entry sustains.
+and 0, so position 0 sends in cycles 0, 4 and 5. A single entry whose word
+leaves in cycle 4 is read from the macro in cycle 4, captured in cycle 5 and
+sent in cycle 6, a cycle late for every packet. Packets of 161 to 192 bytes
+meet the same limit at positions 0 and 1. With the second entry the word of
+the cell after next is read while the first entry still waits to be sent.
+Positions 2 and 3 send at most once in three cycles. Their single entry is
+read again in the cycle its word leaves, and its next word is due three
+cycles later at the earliest, so one write of the port to the macro in that
+cycle delays the read without delaying the word.
 
 An entry waits for its cell only while that cell is allocated, between the
 head and the tail. Otherwise it waits for nothing and takes neither a
@@ -543,7 +547,7 @@ position would load that stale word as a word of the new cell.
 One free entry of position b is loaded per cycle, in one of two ways.
 
 * From the broadcast, when channel b carries beat b of the cell that the
-  entry waits for, and the entry was free before the edge.
+  entry waits for and the entry is free.
 * Otherwise from macro b at that cell's address, when the arrival bit of the
   beat is set, the entry is free and no read of the position is pending. The
   read is made only in a cycle in which channel b writes no beat of port p,
@@ -565,23 +569,85 @@ table shows to end before its word is cleared the same way. The clear wins
 over a broadcast load or a read capture at the same edge.
 
 With ``tx{p}_ready`` high and the beats already in the ring, a port sends one
-word every cycle with no gap between packets for every packet length of 33
-bytes and more, and single-word packets at 0.67 cells per cycle from the ring
-and 0.5 from the broadcast. The arbiter gives a port at most one cell in two
-cycles, so no length is held below its issue rate by the retire unit. The
-return-path unit testbench (tests/unit/return_path_tb.sv) measures these
-rates, and the top-level run ``test=port_rate`` checks one port at 200G line
-rate with packets of 129 to 192 bytes.
+word every cycle with no gap between packets at every packet length, and
+single-word packets from the broadcast at 0.5 cells per cycle.
+
+A port alone gets at most one read in two cycles, its issue rate. That is 0.5
+words per cycle with one-word cells and, with longer cells, at least the one
+word per cycle that the port bus carries. The top-level run
+``test=port_rate`` sends stored packets on port 0 alone with ``tx0_ready``
+high and measures the words per cycle on ``tx0``. A case is measured from the
+packet with the shortest lag (cycles from the read of its last cell to its
+end word) among the 16 packets after the first 96 cells, to the packet with
+the shortest lag not below that one at least 320 cells later. Start-up and
+the reorder delay at the two ends therefore never raise the figure. The run
+fails a case below its issue rate, and from 33 bytes a case below 200G line
+rate, (L + 20) x 8 / 200 ns per packet of L bytes. The return-path unit
+testbench (tests/unit/return_path_tb.sv) measures the same cases, and also
+returns of 2 to 6 cycles, with one read in two cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 21 21
+
+   * - Packets (bytes)
+     - Issue rate
+     - Returns of 2 to 64 cycles, random
+     - Returns of 2 cycles
+     - Returns of 30 cycles
+   * - 1 to 32
+     - 0.5
+     - 0.5000
+     - 0.5000
+     - 0.5000
+   * - 33 to 64
+     - 1.0
+     - 0.8224
+     - 1.0000
+     - 1.0000
+   * - 65 to 96
+     - 1.0
+     - 0.9412
+     - 1.0000
+     - 1.0000
+   * - 65
+     - 1.0
+     - 0.9332
+     - 1.0000
+     - 1.0000
+   * - 97 to 128
+     - 1.0
+     - 0.9854
+     - 1.0000
+     - 1.0000
+   * - 129 to 192
+     - 1.0
+     - 0.9376
+     - 1.0000
+     - 1.0000
+
+Every case from 33 bytes holds 200G line rate. One-word cells hold the issue
+rate at every return delay, and so does every length at a constant delay.
+With returns that vary from beat to beat, cells of two words or more fall
+short of the issue rate, and ``test=port_rate`` fails those five cases (at
+returns of 2 to 6 cycles the unit test measures 0.90 to 0.98 for four of
+them). The cause is the single port of the ring macro. A word whose beat arrives before its entry is
+free costs its macro a write and a read, and the read waits for every write
+of a beat of the port to that macro. With two-word cells at one word per
+cycle, macros 0 and 1 each need a write and a read in every cycle, so every
+read that waits costs the port a cycle. Longer cells leave the macros cycles
+to spare, but the single entry of position 2 or 3 has one cycle of margin, so
+two writes in a row to its macro still leave a gap on the bus.
 
 The output stage is a two-entry skid buffer, so ``tx{p}_ready`` goes only into
 a register.
 
 Slots are freed in sequence order. The head pointer (7 bits) advances past
-slot s once all four beats of s have arrived and all its words have left. The
-decision is registered a cycle ahead from the next head, the arrival bits and
-this cycle's beats, and a one-hot copy of the head slot gives the 64-bit mask
-that clears the slot's bits, so the free path starts at flops. The
-arrival and error bits of the slot are cleared when it is freed. Because the
+slot s once all four beats of s have arrived and all its words have passed
+to the output stage. The decision is registered a cycle ahead from the next
+head, the arrival bits and this cycle's beats, and a one-hot copy of the head
+slot gives the 64-bit mask that clears the slot's bits, so the free path
+starts at flops. The arrival and error bits of the slot are cleared when it is freed. Because the
 buffer returns all four beats of every read, beats past a packet's end also
 arrive before their slot is reused. A beat whose slot is not allocated is
 dropped and counted.
@@ -613,7 +679,7 @@ The remaining cycle of margin is for one repeater register in the broadcast,
 which is not planned because the broadcast has an estimated slack of about
 400 ps (see Timing). Two repeaters would break the bound. The testbench prints
 the largest latency that it measures as ``FIGURE return_latency``. Over the
-ten runs of the sign-off bench check the largest is 6, and 3 for a single
+twelve runs of the sign-off bench check the largest is 6, and 3 for a single
 beat.
 
 
@@ -656,6 +722,12 @@ walkers, the shared link port and the 64-cell window.
      - ``test=max_length``
      - stated, no goal
      - 0.805
+
+One port alone holds 200G at every length from 64 bytes (see Reorder and
+retire for the measured rates). The four ports hold it together only while
+their packets need at most one read per cycle in all, 4N reads for packets of
+N cells in (L + 20) x 8 / 200 ns, which excludes for example 64 to 74 and 129
+to 168 bytes.
 
 Packets of the maximum length, 16,383 bytes or 128 cells, are the slow case.
 Sequence numbers are allocated in packet order, so the second context can
