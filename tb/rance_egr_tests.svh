@@ -1115,10 +1115,10 @@
   endtask
 
   // Port 0 alone at each return delay, one packet class at a time
-  // A case counts from the packet with the shortest lag (cycles from the read of its last cell to its end word)
-  // among the 16 after the first PORT_RATE_WARM cells, so that start-up is left out. It ends at the packet of the
-  // shortest lag not below that one, at least PORT_RATE_SPAN cells later. Reorder delay at the two ends then never
-  // raises the figure.
+  // A case runs between two end words, the first of one of the 16 packets after the first PORT_RATE_WARM cells, so
+  // that start-up is left out, and the last at least PORT_RATE_SPAN cells later. Of these pairs the one is taken
+  // whose lags (cycles from the read of the packet's last cell to its end word) differ least, the last lag never
+  // below the first. Reorder delay at the two ends then never raises the figure.
   localparam int PORT_RATE_WARM = 96;
   localparam int PORT_RATE_SPAN = 320;
 
@@ -1191,24 +1191,24 @@
 
     // Choose the first and last packet of the window
     first = -1;
-    foreach (cells[k]) if (first < 0 && cells[k] >= PORT_RATE_WARM) first = k;
     last = -1;
+    foreach (cells[k]) if (first < 0 && cells[k] >= PORT_RATE_WARM) first = k;
     if (first >= 0) begin
-      int first_lag;
-      int best_lag;
-      first_lag = port_rate_end[first] - port_rate_read[cells[first] - 1];
-      for (int k = first + 1; k < first + 16 && k < cells.size(); k++) begin
-        if (port_rate_end[k] - port_rate_read[cells[k] - 1] < first_lag) begin
-          first = k;
-          first_lag = port_rate_end[k] - port_rate_read[cells[k] - 1];
-        end
-      end
-      for (int k = first + 1; k < cells.size(); k++) begin
-        int lag;
-        lag = port_rate_end[k] - port_rate_read[cells[k] - 1];
-        if (cells[k] - cells[first] >= PORT_RATE_SPAN && lag >= first_lag && (last < 0 || lag < best_lag)) begin
-          last = k;
-          best_lag = lag;
+      int start_from;
+      int best_gap;
+      start_from = first;
+      best_gap = -1;
+      for (int i = start_from; i < start_from + 16 && i < cells.size(); i++) begin
+        int first_lag;
+        first_lag = port_rate_end[i] - port_rate_read[cells[i] - 1];
+        for (int k = i + 1; k < cells.size(); k++) begin
+          int gap;
+          gap = port_rate_end[k] - port_rate_read[cells[k] - 1] - first_lag;
+          if (cells[k] - cells[i] >= PORT_RATE_SPAN && gap >= 0 && (best_gap < 0 || gap < best_gap)) begin
+            first = i;
+            last = k;
+            best_gap = gap;
+          end
         end
       end
     end

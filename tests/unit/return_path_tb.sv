@@ -695,14 +695,15 @@ module return_path_tb;
   endtask
 
   // Measure the port between the end cells of two packets
-  // The first is the one with the shortest lag (cycles from its read to its last word) among the 16 after the
-  // first RATE_WARM cells, which leaves start-up out. The last is the one of the shortest lag not below it, at
-  // least RATE_SPAN cells later, so that reorder delay at the two ends never raises the figure.
+  // The first is one of the 16 cells after the first RATE_WARM, which leaves start-up out, and the last at least
+  // RATE_SPAN cells later. Of these pairs the one is taken whose lags (cycles from the read of the cell to its last
+  // word) differ least, the last never below the first, so that reorder delay at the two ends never raises the
+  // figure.
   task automatic check_rate();
     int first;
     int last;
     int first_lag;
-    int best_lag;
+    int best_gap;
     int words;
     int cycles;
     real line_ns;
@@ -712,31 +713,29 @@ module return_path_tb;
     label = $sformatf("%0d to %0d bytes, returns after %0d to %0d cycles", rate_class_min[rate_class()],
                       rate_class_max[rate_class()], delay_min, delay_max);
     first = -1;
-    first_lag = 0;
-    for (int n = RATE_WARM; n < RATE_WARM + 16; n++) begin
-      if (cell_last[0][n] && (first < 0 || cell_sent_cycle[0][n] - cell_issue_cycle[0][n] < first_lag)) begin
-        first = n;
-        first_lag = cell_sent_cycle[0][n] - cell_issue_cycle[0][n];
-      end
-    end
     last = -1;
-    best_lag = 0;
-    for (int n = first + RATE_SPAN; first >= 0 && n < cell_count[0]; n++) begin
-      int lag;
-      lag = cell_sent_cycle[0][n] - cell_issue_cycle[0][n];
-      if (cell_last[0][n] && lag >= first_lag && (last < 0 || lag < best_lag)) begin
-        last = n;
-        best_lag = lag;
+    best_gap = -1;
+    for (int i = RATE_WARM; i < RATE_WARM + 16; i++) begin
+      if (cell_last[0][i]) begin
+        first_lag = cell_sent_cycle[0][i] - cell_issue_cycle[0][i];
+        for (int n = i + RATE_SPAN; n < cell_count[0]; n++) begin
+          int gap;
+          gap = cell_sent_cycle[0][n] - cell_issue_cycle[0][n] - first_lag;
+          if (cell_last[0][n] && gap >= 0 && (best_gap < 0 || gap < best_gap)) begin
+            first = i;
+            last = n;
+            best_gap = gap;
+          end
+        end
       end
-    end
-    if (first < 0) begin
-      rate_misses++;
-      fail($sformatf("rate of %s: no packet ends after the warm-up", label));
-      return;
     end
     if (last < 0) begin
       rate_misses++;
       fail($sformatf("rate of %s: no packet after the span left as late as the first, plain span used", label));
+      first = RATE_WARM;
+      while (first < cell_count[0] && !cell_last[0][first]) begin
+        first++;
+      end
       for (int n = first + RATE_SPAN; n < cell_count[0] && last < 0; n++) begin
         if (cell_last[0][n]) begin
           last = n;
@@ -746,6 +745,8 @@ module return_path_tb;
         return;
       end
     end
+
+    // Compare with the issue rate and with 200G
     words = cell_base[0][last] + cell_words[0][last] - cell_base[0][first] - cell_words[0][first];
     cycles = cell_sent_cycle[0][last] - cell_sent_cycle[0][first];
     line_ns = 0.0;
