@@ -576,15 +576,16 @@ A port alone gets at most one read in two cycles, its issue rate. That is 0.5
 words per cycle with one-word cells and, with longer cells, at least the one
 word per cycle that the port bus carries. The top-level run
 ``test=port_rate`` sends stored packets on port 0 alone with ``tx0_ready``
-high and measures the words per cycle on ``tx0``. A case is measured from the
-packet with the shortest lag (cycles from the read of its last cell to its
-end word) among the 16 packets after the first 96 cells, to the packet with
-the shortest lag not below that one at least 320 cells later. Start-up and
-the reorder delay at the two ends therefore never raise the figure. The run
-fails a case below its issue rate, and from 33 bytes a case below 200G line
-rate, (L + 20) x 8 / 200 ns per packet of L bytes. The return-path unit
-testbench (tests/unit/return_path_tb.sv) measures the same cases, and also
-returns of 2 to 6 cycles, with one read in two cycles.
+high and measures the words per cycle on ``tx0`` between two end words. The
+first belongs to one of the 16 packets after the first 96 cells, which leaves
+start-up out, and the last to a packet at least 320 cells later. Of these
+pairs the one is taken whose lags (cycles from the read of the packet's last
+cell to its end word) differ least, the last never below the first, so the
+reorder delay at the two ends never raises the figure. The run fails a case
+below its issue rate, and from 33 bytes a case below 200G line rate,
+(L + 20) x 8 / 200 ns per packet of L bytes. The return-path unit testbench
+(tests/unit/return_path_tb.sv) measures the same cases, and also returns of 2
+to 6 cycles, with one read in two cycles.
 
 .. list-table::
    :header-rows: 1
@@ -602,27 +603,27 @@ returns of 2 to 6 cycles, with one read in two cycles.
      - 0.5000
    * - 33 to 64
      - 1.0
-     - 0.8224
+     - 0.8246
      - 1.0000
      - 1.0000
    * - 65 to 96
      - 1.0
-     - 0.9412
+     - 0.9388
      - 1.0000
      - 1.0000
    * - 65
      - 1.0
-     - 0.9332
+     - 0.9314
      - 1.0000
      - 1.0000
    * - 97 to 128
      - 1.0
-     - 0.9854
+     - 0.9861
      - 1.0000
      - 1.0000
    * - 129 to 192
      - 1.0
-     - 0.9376
+     - 0.9365
      - 1.0000
      - 1.0000
 
@@ -631,9 +632,9 @@ rate at every return delay, and so does every length at a constant delay.
 With returns that vary from beat to beat, cells of two words or more fall
 short of the issue rate, and ``test=port_rate`` fails those five cases (at
 returns of 2 to 6 cycles the unit test measures 0.90 to 0.98 for four of
-them). The cause is the single port of the ring macro. A word whose beat arrives before its entry is
-free costs its macro a write and a read, and the read waits for every write
-of a beat of the port to that macro. With two-word cells at one word per
+them). The cause is the single port of the ring macro. A word whose beat
+arrives before its entry is free costs its macro a write and a read, and the
+read waits for every write of a beat of the port to that macro. With two-word cells at one word per
 cycle, macros 0 and 1 each need a write and a read in every cycle, so every
 read that waits costs the port a cycle. Longer cells leave the macros cycles
 to spare, but the single entry of position 2 or 3 has one cycle of margin, so
