@@ -581,11 +581,13 @@ first belongs to one of the 16 packets after the first 96 cells, which leaves
 start-up out, and the last to a packet at least 320 cells later. Of these
 pairs the one is taken whose lags (cycles from the read of the packet's last
 cell to its end word) differ least, the last never below the first, so the
-reorder delay at the two ends never raises the figure. The run fails a case
-below its issue rate, and from 33 bytes a case below 200G line rate,
-(L + 20) x 8 / 200 ns per packet of L bytes. The return-path unit testbench
-(tests/unit/return_path_tb.sv) measures the same cases, and also returns of 2
-to 6 cycles, with one read in two cycles.
+reorder delay at the two ends never raises the figure. When no such pair
+exists, the run fails the case and gives the figure from the first of the 16
+packets over the first span. The run fails a case below its issue rate, and
+from 33 bytes a case below 200G line rate, (L + 20) x 8 / 200 ns per packet
+of L bytes. The return-path unit testbench (tests/unit/return_path_tb.sv)
+measures the same cases, and also returns of 2 to 6 cycles, with one read in
+two cycles.
 
 .. list-table::
    :header-rows: 1
@@ -628,17 +630,18 @@ to 6 cycles, with one read in two cycles.
      - 1.0000
 
 Every case from 33 bytes holds 200G line rate. One-word cells hold the issue
-rate at every return delay, and so does every length at a constant delay.
-With returns that vary from beat to beat, cells of two words or more fall
-short of the issue rate, and ``test=port_rate`` fails those five cases (at
-returns of 2 to 6 cycles the unit test measures 0.90 to 0.98 for four of
-them). The cause is the single port of the ring macro. A word whose beat
-arrives before its entry is free costs its macro a write and a read, and the
-read waits for every write of a beat of the port to that macro. With two-word cells at one word per
-cycle, macros 0 and 1 each need a write and a read in every cycle, so every
-read that waits costs the port a cycle. Longer cells leave the macros cycles
-to spare, but the single entry of position 2 or 3 has one cycle of margin, so
-two writes in a row to its macro still leave a gap on the bus.
+rate at every return delay, and so does every length at a constant delay. With
+returns that vary from beat to beat, cells of two words or more fall short of
+the issue rate, and ``test=port_rate`` fails those five cases (97 to 128 bytes
+also finds no pair of end words and shows the figure of the first span). At
+returns of 2 to 6 cycles the unit test measures 0.90 to 0.98 for four of them.
+The cause is the single port of the ring macro. A word whose beat arrives
+before its entry is free costs its macro a write and a read, and the read
+waits for every write of a beat of the port to that macro. With two-word cells
+at one word per cycle, macros 0 and 1 each need a write and a read in every
+cycle, so every read that waits costs the port a cycle. Longer cells leave the
+macros cycles to spare, but the single entry of position 2 or 3 has one cycle
+of margin, so two writes in a row to its macro still leave a gap on the bus.
 
 The output stage is a two-entry skid buffer, so ``tx{p}_ready`` goes only into
 a register.
@@ -718,7 +721,7 @@ walkers, the shared link port and the 64-cell window.
    * - issue rate, ``PREFETCH_DEPTH`` = 4
      - ``test=workload``
      - at least 0.9
-     - 0.984
+     - 0.979
    * - issue rate, maximum-length packets
      - ``test=max_length``
      - stated, no goal
