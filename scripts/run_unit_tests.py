@@ -60,17 +60,33 @@ def main():
     build = ROOT / args.build
     names = args.names or sorted(manifest)
     failed = []
+    missed = []
     for name in names:
+        entry = manifest[name]
         try:
-            if not run_one(name, manifest[name], build):
-                failed.append(name)
+            passed = run_one(name, entry, build)
         except subprocess.TimeoutExpired:
             print(f"unit {name}: TIMEOUT")
+            passed = False
+
+        # Hold a listed miss to its listing
+        # A bench that is known to fail stays in the run and is reported as a
+        # miss. Once it passes, its listing is stale and the run fails.
+        if "miss" in entry:
+            if passed:
+                print(f"unit {name}: listed as a miss but passes, remove its listing")
+                failed.append(name)
+            else:
+                print(f"unit {name}: MISS (listed: {entry['miss']})")
+                missed.append(name)
+        elif not passed:
             failed.append(name)
+    if missed:
+        print("UNIT LISTED MISSES: " + " ".join(missed))
     if failed:
         print("UNIT TESTS FAILED: " + " ".join(failed))
         sys.exit(1)
-    print(f"UNIT TESTS PASS ({len(names)})")
+    print(f"UNIT TESTS PASS ({len(names) - len(missed)} of {len(names)}, {len(missed)} listed misses)")
 
 
 if __name__ == "__main__":
