@@ -44,46 +44,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export GENERATE_ARTIFACTS_ON_FAILURE = 0
 
 # Detailed route and fill
-# Routing runs to the router's own end, so that the ECO stage starts from a
-# finished route. Route 4 took 48 and 61 minutes for its first two iterations
-# at 10 threads (63,672 and then 16,236 violations). Its workers peaked at
-# 40.7 GB even with the allocator that make route sets, so nothing large can
-# run beside the step. Antennas are repaired after global routing.
+# Routing runs to the router's own end. Route 4 took 48 and 61 minutes for
+# its first two iterations at 10 threads (63,672 and then 16,236 violations).
+# Its workers peaked at 40.7 GB even with the allocator that make route sets,
+# so nothing large can run beside the step. Antennas are repaired after global
+# routing.
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 # The router saves its database after each iteration (flow/route_detail_hook.tcl),
 # and flow/route_resume.tcl goes on from the last one.
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_detail_hook.tcl
-
-# Repair the routed database on extracted parasitics before fill
-# Repaired nets carry no extracted parasitics until the stage extracts again,
-# so both margins are kept at 10 ps. The changed nets are routed in a session
-# of their own with every other net held fixed (flow/eco_route.tcl).
-export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/eco.tcl
-export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 10
-# Input ports that drive a cell other than a buffer get this port buffer.
-export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
-# A ring macro whose write side misses setup takes its clock later by up to
-# ECO_RING_DELAY_STAGES delay cells after its clock buffer, while its write
-# data pins keep 20 ps of hold (the hold margin and 10 ps for the change that
-# the next extraction brings). The stages are chosen in a session of their
-# own (flow/eco_ring.tcl); 0 turns the step off. Each stage delays the clock
-# by at least 43 ps at SS and at most 36 ps at FF (route 5: 43 to 57 and 17
-# to 36 ps a stage).
-export ECO_RING_DELAY_CELL = HB4xp67_ASAP7_75t_L
-export ECO_RING_DELAY_STAGES = 6
-export ECO_RING_HOLD_MARGIN = 20
-export ECO_RING_STAGE_SETUP = 43
-export ECO_RING_STAGE_HOLD = 36
-# The changed nets are routed with the other nets held fixed, so violations
-# that only a fixed net could clear stay after a few iterations.
-export ECO_ROUTE_END_ITERATION = 20
-# Layers of the guide of a changed net that the global router left unrouted
-export ECO_GUIDE_LAYERS = M1 M2 M3 M4 M5
-# Nets with wires on these layers within this distance (um) of a new or
-# moved cell are routed again with the changed nets.
-export ECO_ZONE_LAYERS = M1 M2 M3
-export ECO_ZONE_MARGIN = 0.3
 
 # Final database and GDS
 # The register file stubs have no layout, so the merge must let them pass.

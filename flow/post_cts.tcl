@@ -105,8 +105,7 @@ set register_mean [mean_arrival $register_pins fast min]
 # RING_OFFSET_REFERENCE, the return input data registers. On route 6's
 # placement their mean lay within 1 ps of the mean of all registers at FF.
 # Route 5's extracted clocks put the macros 130 ps ahead of those registers
-# at SS, since the two branches scale differently from FF to SS; the ECO
-# stage takes a macro's clock later where its write side misses setup.
+# at SS, since the two branches scale differently from FF to SS.
 set broadcast_pins {}
 foreach pin $register_pins {
   if { [string match $::env(RING_OFFSET_REFERENCE) [string map {\\ {}} $pin]] } {
