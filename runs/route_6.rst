@@ -268,8 +268,24 @@ and 99 buffers. Hold repair started from 837 endpoints, more than on route
 6's tree, so the tree's better port registers and skew did not cut the
 repairs after global routing back to route 5's level. Why route 6's
 placement starts both repairs from about twice route 5's endpoints was not
-found. The hold repair was stopped from outside after iteration 370, at
--5.0 ps (TNS -211.0 ps) with 196 hold buffers, on the descriptor FIFO's input
-data registers (``g_issue[0].u_desc_fifo.in_data[8]``), so whether it stalls
-as on route 6 was not seen.
+found.
+
+The step was first stopped during its hold repair. Run again to its end
+from the same ``4_cts.odb`` at 6 threads, it repeated the figures above line
+for line and took 51 min 32 s. Hold repair converged at +10.0 ps with 316 hold
+buffers. The second repair on the final routes (``flow/route_post_hook.tcl``)
+found 113 setup endpoints under its margin and 18 slew violations, ended at
++40.2 ps on its own estimate, and left hold at +9.2 ps (RSZ-0064 against the
+10 ps margin). Read back after its incremental route, one broadcast net failed:
+
+.. code-block:: text
+
+   route_post_hook: final routes of the stock step: setup SS 10.7 ps (TNS 0.0 ps), hold SS 10.1 ps, hold FF 5.4 ps, slew violations 26, capacitance violations 0
+   route_post_hook: after the second repair: setup SS -73.1 ps (TNS -73.1 ps), hold SS 10.1 ps, hold FF 4.8 ps, slew violations 7, capacitance violations 0
+   g_return[0].u_ring.g_beat[1].u_sram.u_macro/wd_in[183] (fakeram7_64x256) 1303.1 1376.2  -73.1 (VIOLATED)
+
+This is the broadcast into port 0's beat 1 macro, the same path as route 5's
+worst after extraction. The repair's routes of the changed nets send long
+broadcast nets to lower layers, as on route 3. The database was not routed in
+detail.
 
