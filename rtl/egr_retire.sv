@@ -7,6 +7,7 @@ module egr_retire #(
   input  logic              reset_n,
   input  logic              scan_en,
   input  logic [3:0][3:0]   return_valid,
+  input  logic [3:0][3:0]   return_write,
   input  logic [3:0][5:0]   return_seq,
   input  logic [3:0]        return_error,
   input  logic [3:0][255:0] return_data,
@@ -334,7 +335,7 @@ module egr_retire #(
     // A ring read waits while the same macro takes a beat of this port, because the write wins.
     assign load_allowed = room && target_allocated && target_wanted && !(cell_done && target == 2'd0);
     assign bypass = load_allowed && beat_valid && target_match;
-    assign read = load_allowed && target_arrived && !beat_valid;
+    assign read = load_allowed && target_arrived && !return_write[b][PORT];
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       logic         valid;

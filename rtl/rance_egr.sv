@@ -305,7 +305,9 @@ module rance_egr #(
   );
 
   // Return path signals
+  logic [3:0][1:0]   alloc_last_word;
   logic [3:0][3:0]   return_valid;
+  logic [3:0][3:0]   return_write;
   logic [3:0][5:0]   return_seq;
   logic [3:0]        return_error;
   logic [3:0][255:0] return_data;
@@ -319,18 +321,26 @@ module rance_egr #(
   logic [3:0][14:0]  tx_meta;
 
   // Return input registers
+  for (genvar p = 0; p < 4; p++) begin : g_last_word
+    assign alloc_last_word[p] = alloc_entry[p][3:2];
+  end
+
   egr_ret_in u_ret_in (
-    .clk          (clk),
-    .reset_n      (reset_n),
-    .scan_en      (scan_en),
-    .bufret_valid ({bufret3_valid, bufret2_valid, bufret1_valid, bufret0_valid}),
-    .bufret_tag   ({bufret3_tag, bufret2_tag, bufret1_tag, bufret0_tag}),
-    .bufret_error ({bufret3_error, bufret2_error, bufret1_error, bufret0_error}),
-    .bufret_data  ({bufret3_data, bufret2_data, bufret1_data, bufret0_data}),
-    .return_valid (return_valid),
-    .return_seq   (return_seq),
-    .return_error (return_error),
-    .return_data  (return_data)
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .scan_en         (scan_en),
+    .alloc_valid     (alloc_valid),
+    .alloc_seq       (alloc_seq),
+    .alloc_last_word (alloc_last_word),
+    .bufret_valid    ({bufret3_valid, bufret2_valid, bufret1_valid, bufret0_valid}),
+    .bufret_tag      ({bufret3_tag, bufret2_tag, bufret1_tag, bufret0_tag}),
+    .bufret_error    ({bufret3_error, bufret2_error, bufret1_error, bufret0_error}),
+    .bufret_data     ({bufret3_data, bufret2_data, bufret1_data, bufret0_data}),
+    .return_valid    (return_valid),
+    .return_write    (return_write),
+    .return_seq      (return_seq),
+    .return_error    (return_error),
+    .return_data     (return_data)
   );
 
   // Ring and retire per port
@@ -344,7 +354,7 @@ module rance_egr #(
 
     egr_ring #(.PORT(p)) u_ring (
       .clk                (clk),
-      .return_valid       (return_valid),
+      .return_write       (return_write),
       .return_seq         (return_seq),
       .return_data        (return_data),
       .ring_read          (ring_read),
@@ -363,6 +373,7 @@ module rance_egr #(
       .reset_n            (reset_n),
       .scan_en            (scan_en),
       .return_valid       (return_valid),
+      .return_write       (return_write),
       .return_seq         (return_seq),
       .return_error       (return_error),
       .return_data        (return_data),

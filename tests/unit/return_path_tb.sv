@@ -20,6 +20,7 @@ module return_path_tb;
 
   // Broadcast
   logic [3:0][3:0]   return_valid;
+  logic [3:0][3:0]   return_write;
   logic [3:0][5:0]   return_seq;
   logic [3:0]        return_error;
   logic [3:0][255:0] return_data;
@@ -28,6 +29,7 @@ module return_path_tb;
   logic [3:0]        alloc_valid;
   logic [3:0][5:0]   alloc_seq;
   logic [3:0][24:0]  alloc_entry;
+  logic [3:0][1:0]   alloc_last_word;
   logic [3:0][6:0]   retire_head;
   logic [3:0][2:0]   drop_beats;
   logic [3:0]        pkt_done;
@@ -43,18 +45,26 @@ module return_path_tb;
   logic [3:0]        tx_error;
   logic [3:0][14:0]  tx_meta;
 
+  for (genvar p = 0; p < 4; p++) begin : g_last_word
+    assign alloc_last_word[p] = alloc_entry[p][3:2];
+  end
+
   egr_ret_in u_ret_in (
-    .clk          (clk),
-    .reset_n      (reset_n),
-    .scan_en      (scan_en),
-    .bufret_valid (bufret_valid),
-    .bufret_tag   (bufret_tag),
-    .bufret_error (bufret_error),
-    .bufret_data  (bufret_data),
-    .return_valid (return_valid),
-    .return_seq   (return_seq),
-    .return_error (return_error),
-    .return_data  (return_data)
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .scan_en         (scan_en),
+    .alloc_valid     (alloc_valid),
+    .alloc_seq       (alloc_seq),
+    .alloc_last_word (alloc_last_word),
+    .bufret_valid    (bufret_valid),
+    .bufret_tag      (bufret_tag),
+    .bufret_error    (bufret_error),
+    .bufret_data     (bufret_data),
+    .return_valid    (return_valid),
+    .return_write    (return_write),
+    .return_seq      (return_seq),
+    .return_error    (return_error),
+    .return_data     (return_data)
   );
 
   for (genvar p = 0; p < 4; p++) begin : g_port
@@ -67,7 +77,7 @@ module return_path_tb;
 
     egr_ring #(.PORT(p)) u_ring (
       .clk                (clk),
-      .return_valid       (return_valid),
+      .return_write       (return_write),
       .return_seq         (return_seq),
       .return_data        (return_data),
       .ring_read          (ring_read),
@@ -86,6 +96,7 @@ module return_path_tb;
       .reset_n            (reset_n),
       .scan_en            (scan_en),
       .return_valid       (return_valid),
+      .return_write       (return_write),
       .return_seq         (return_seq),
       .return_error       (return_error),
       .return_data        (return_data),
