@@ -5,7 +5,7 @@ module egr_ring #(
 ) (
   input  logic              clk,
   input  logic [3:0][3:0]   return_write,
-  input  logic [3:0][5:0]   return_seq,
+  input  logic [3:0][5:0]   return_address,
   input  logic [3:0][255:0] return_data,
   input  logic [3:0]        ring_read,
   input  logic [3:0][5:0]   ring_read_address,
@@ -18,15 +18,14 @@ module egr_ring #(
   output logic [24:0]       table_read_data
 );
 
-  // Write beat b of every cell into macro b at its slot
+  // Write the beat of channel b into macro b at its slot
   // A beat that retire drops is written too, which keeps the slot check off the macro enable path. An unallocated slot holds no live data.
-  // A beat past the end of its cell is not written.
   for (genvar b = 0; b < 4; b++) begin : g_beat
     logic         write;
     logic [5:0]   address;
 
     assign write = return_write[b][PORT];
-    assign address = write ? return_seq[b] : ring_read_address[b];
+    assign address = write ? return_address[b] : ring_read_address[b];
 
     egr_sram_64x256 u_sram (
       .clk        (clk),

@@ -305,10 +305,12 @@ module rance_egr #(
   );
 
   // Return path signals
-  logic [3:0][1:0]   alloc_last_word;
+  logic [3:0]        alloc_short;
   logic [3:0][3:0]   return_valid;
   logic [3:0][3:0]   return_write;
   logic [3:0][5:0]   return_seq;
+  logic [3:0][5:0]   return_address;
+  logic [3:0]        return_spread;
   logic [3:0]        return_error;
   logic [3:0][255:0] return_data;
   logic [3:0]        tx_valid;
@@ -321,8 +323,8 @@ module rance_egr #(
   logic [3:0][14:0]  tx_meta;
 
   // Return input registers
-  for (genvar p = 0; p < 4; p++) begin : g_last_word
-    assign alloc_last_word[p] = alloc_entry[p][3:2];
+  for (genvar p = 0; p < 4; p++) begin : g_short
+    assign alloc_short[p] = alloc_entry[p][3:2] == 2'd1;
   end
 
   egr_ret_in u_ret_in (
@@ -331,7 +333,7 @@ module rance_egr #(
     .scan_en         (scan_en),
     .alloc_valid     (alloc_valid),
     .alloc_seq       (alloc_seq),
-    .alloc_last_word (alloc_last_word),
+    .alloc_short     (alloc_short),
     .bufret_valid    ({bufret3_valid, bufret2_valid, bufret1_valid, bufret0_valid}),
     .bufret_tag      ({bufret3_tag, bufret2_tag, bufret1_tag, bufret0_tag}),
     .bufret_error    ({bufret3_error, bufret2_error, bufret1_error, bufret0_error}),
@@ -339,6 +341,8 @@ module rance_egr #(
     .return_valid    (return_valid),
     .return_write    (return_write),
     .return_seq      (return_seq),
+    .return_address  (return_address),
+    .return_spread   (return_spread),
     .return_error    (return_error),
     .return_data     (return_data)
   );
@@ -355,7 +359,7 @@ module rance_egr #(
     egr_ring #(.PORT(p)) u_ring (
       .clk                (clk),
       .return_write       (return_write),
-      .return_seq         (return_seq),
+      .return_address     (return_address),
       .return_data        (return_data),
       .ring_read          (ring_read),
       .ring_read_address  (ring_read_address),
@@ -375,6 +379,7 @@ module rance_egr #(
       .return_valid       (return_valid),
       .return_write       (return_write),
       .return_seq         (return_seq),
+      .return_spread      (return_spread),
       .return_error       (return_error),
       .return_data        (return_data),
       .alloc_valid        (alloc_valid[p]),

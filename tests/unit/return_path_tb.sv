@@ -22,6 +22,8 @@ module return_path_tb;
   logic [3:0][3:0]   return_valid;
   logic [3:0][3:0]   return_write;
   logic [3:0][5:0]   return_seq;
+  logic [3:0][5:0]   return_address;
+  logic [3:0]        return_spread;
   logic [3:0]        return_error;
   logic [3:0][255:0] return_data;
 
@@ -29,7 +31,7 @@ module return_path_tb;
   logic [3:0]        alloc_valid;
   logic [3:0][5:0]   alloc_seq;
   logic [3:0][24:0]  alloc_entry;
-  logic [3:0][1:0]   alloc_last_word;
+  logic [3:0]        alloc_short;
   logic [3:0][6:0]   retire_head;
   logic [3:0][2:0]   drop_beats;
   logic [3:0]        pkt_done;
@@ -45,8 +47,8 @@ module return_path_tb;
   logic [3:0]        tx_error;
   logic [3:0][14:0]  tx_meta;
 
-  for (genvar p = 0; p < 4; p++) begin : g_last_word
-    assign alloc_last_word[p] = alloc_entry[p][3:2];
+  for (genvar p = 0; p < 4; p++) begin : g_short
+    assign alloc_short[p] = alloc_entry[p][3:2] == 2'd1;
   end
 
   egr_ret_in u_ret_in (
@@ -55,7 +57,7 @@ module return_path_tb;
     .scan_en         (scan_en),
     .alloc_valid     (alloc_valid),
     .alloc_seq       (alloc_seq),
-    .alloc_last_word (alloc_last_word),
+    .alloc_short     (alloc_short),
     .bufret_valid    (bufret_valid),
     .bufret_tag      (bufret_tag),
     .bufret_error    (bufret_error),
@@ -63,6 +65,8 @@ module return_path_tb;
     .return_valid    (return_valid),
     .return_write    (return_write),
     .return_seq      (return_seq),
+    .return_address  (return_address),
+    .return_spread   (return_spread),
     .return_error    (return_error),
     .return_data     (return_data)
   );
@@ -78,7 +82,7 @@ module return_path_tb;
     egr_ring #(.PORT(p)) u_ring (
       .clk                (clk),
       .return_write       (return_write),
-      .return_seq         (return_seq),
+      .return_address     (return_address),
       .return_data        (return_data),
       .ring_read          (ring_read),
       .ring_read_address  (ring_read_address),
@@ -98,6 +102,7 @@ module return_path_tb;
       .return_valid       (return_valid),
       .return_write       (return_write),
       .return_seq         (return_seq),
+      .return_spread      (return_spread),
       .return_error       (return_error),
       .return_data        (return_data),
       .alloc_valid        (alloc_valid[p]),
