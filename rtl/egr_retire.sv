@@ -7,9 +7,7 @@ module egr_retire #(
   input  logic              reset_n,
   input  logic              scan_en,
   input  logic [3:0][3:0]   return_valid,
-  input  logic [3:0][3:0]   return_write,
   input  logic [3:0][5:0]   return_seq,
-  input  logic [3:0]        return_spread,
   input  logic [3:0]        return_error,
   input  logic [3:0][255:0] return_data,
   input  logic              alloc_valid,
@@ -53,7 +51,6 @@ module egr_retire #(
   logic [63:0]       allocated;
   logic [3:0][63:0]  arrived;
   logic [3:0][63:0]  beat_error;
-  logic [3:0][63:0]  beat_spread;
 
   // Cell table queue, entry of cell s at index s mod 4
   logic [3:0][24:0]  entry;
@@ -61,12 +58,7 @@ module egr_retire #(
   logic              table_pending;
   logic [1:0]        table_pending_index;
 
-  // Word positions and their ring reads
-  logic [3:0]        read_wanted;
-  logic [3:0]        read_spare;
-  logic [3:0]        read_home;
-  logic [3:0]        read_moved;
-  logic [3:0][5:0]   read_slot;
+  // Word positions
   logic [3:0]        position_ready;
   logic [3:0]        position_error;
   logic [3:0][255:0] position_data;
@@ -205,21 +197,18 @@ module egr_retire #(
   for (genvar b = 0; b < 4; b++) begin : g_position
     localparam int ENTRIES = (b < 2) ? 2 : 1;
     localparam int CELLS = ENTRIES + 1;
-    localparam int SPARE = b + 2;
 
     logic               beat_valid;
     logic [63:0]        beat_arrived;
     logic [63:0]        beat_error_bits;
     logic [CELLS:0]     slot_arrived;
     logic [CELLS:0]     slot_error;
-    logic [CELLS:0]     slot_spread;
     logic [3:0]         slot_match;
     logic [3:0]         cell_wanted;
     logic [3:0]         cell_stale;
     logic [3:0]         cell_allocated;
     logic [3:0]         cell_arrived;
     logic [3:0]         cell_error;
-    logic [3:0]         cell_spread;
     logic [ENTRIES-1:0] occupied;
     logic [ENTRIES-1:0] leaving;
     logic [ENTRIES-1:0] staying;
@@ -238,7 +227,6 @@ module egr_retire #(
     logic               target_match;
     logic               target_arrived;
     logic               target_error;
-    logic               target_spread;
     logic               load_allowed;
     logic               bypass;
     logic               read;
@@ -257,7 +245,6 @@ module egr_retire #(
       assign hit = beat_valid && slot_match[k] && slot_allocated[k];
       assign slot_arrived[k] = (beat_arrived[slot] || hit) && !slot_freed[k];
       assign slot_error[k] = hit ? return_error[b] : beat_error_bits[slot];
-      assign slot_spread[k] = hit && return_spread[b] || !hit && beat_spread[b][slot];
     end
 
     for (genvar k = 0; k < 4; k++) begin : g_match
@@ -278,7 +265,6 @@ module egr_retire #(
       if (d < CELLS) begin : g_reach
         logic arrived_flag;
         logic error_flag;
-        logic spread_flag;
 
         always_ff @(posedge clk) begin
           if (!reset_n) begin
@@ -292,23 +278,13 @@ module egr_retire #(
           error_flag <= cell_done ? slot_error[d + 1] : slot_error[d];
         end
 
-        if (b < 2) begin : g_moved
-          always_ff @(posedge clk) begin
-            spread_flag <= cell_done ? slot_spread[d + 1] : slot_spread[d];
-          end
-        end else begin : g_fixed
-          assign spread_flag = 1'b0;
-        end
-
         assign cell_allocated[d] = slot_allocated[d];
         assign cell_arrived[d] = arrived_flag;
         assign cell_error[d] = error_flag;
-        assign cell_spread[d] = spread_flag;
       end else begin : g_beyond
         assign cell_allocated[d] = 1'b0;
         assign cell_arrived[d] = 1'b0;
         assign cell_error[d] = 1'b0;
-        assign cell_spread[d] = 1'b0;
       end
     end
 
@@ -353,32 +329,12 @@ module egr_retire #(
     assign target_match = slot_match[target];
     assign target_arrived = cell_arrived[target];
     assign target_error = cell_error[target];
-    assign target_spread = cell_spread[target];
 
     // Load from the broadcast, else read the ring
-    // The read is granted below, from macro b or from the spare macro that holds the word.
+    // A ring read waits while the same macro takes a beat of this port, because the write wins.
     assign load_allowed = room && target_allocated && target_wanted && !(cell_done && target == 2'd0);
     assign bypass = load_allowed && beat_valid && target_match;
-    assign read_wanted[b] = load_allowed && target_arrived;
-    assign read_spare[b] = target_spread;
-    assign read_slot[b] = slot_seq[target];
-    assign read = read_home[b] || read_moved[b];
-
-    // Take the read data from the macro that was read
-    // A position makes one read per cycle, so one flag serves its entries.
-    logic         read_spare_done;
-    logic [255:0] read_data;
-
-    if (b < 2) begin : g_spare
-      always_ff @(posedge clk) begin
-        read_spare_done <= read_moved[b];
-      end
-
-      assign read_data = read_spare_done ? ring_read_data[SPARE] : ring_read_data[b];
-    end else begin : g_own
-      assign read_spare_done = 1'b0;
-      assign read_data = ring_read_data[b];
-    end
+    assign read = load_allowed && target_arrived && !beat_valid;
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       logic         valid;
@@ -434,7 +390,7 @@ module egr_retire #(
 
       // Capture ring read data in the cycle after the read
       always_ff @(posedge entry_clk) begin
-        word_data <= pending ? read_data : return_data[b];
+        word_data <= pending ? ring_read_data[b] : return_data[b];
       end
 
       assign occupied[e] = valid || pending;
@@ -458,29 +414,8 @@ module egr_retire #(
       assign position_data[b] = data[0];
     end
 
-  end
-
-  // Grant the ring reads
-  // A macro takes a write of this port before any read, and a read of its own position before one of a word moved
-  // into it.
-  logic [3:0] read_write;
-  logic [3:0] home_wanted;
-  logic [3:0] spare_wanted;
-
-  for (genvar b = 0; b < 4; b++) begin : g_read
-    assign read_write[b] = return_write[b][PORT];
-    assign home_wanted[b] = read_wanted[b] && !read_spare[b];
-    assign spare_wanted[b] = read_wanted[b] && read_spare[b];
-    assign read_home[b] = home_wanted[b] && !read_write[b];
-  end
-
-  for (genvar b = 0; b < 2; b++) begin : g_spare_read
-    assign read_moved[b] = spare_wanted[b] && !home_wanted[b + 2] && !read_write[b + 2];
-    assign read_moved[b + 2] = 1'b0;
-    assign ring_read[b] = read_home[b];
-    assign ring_read[b + 2] = (home_wanted[b + 2] || spare_wanted[b]) && !read_write[b + 2];
-    assign ring_read_address[b] = read_slot[b];
-    assign ring_read_address[b + 2] = home_wanted[b + 2] ? read_slot[b + 2] : read_slot[b];
+    assign ring_read[b] = read;
+    assign ring_read_address[b] = slot_seq[target];
   end
 
   // Read cell table entries ahead of the cursor
@@ -677,7 +612,6 @@ module egr_retire #(
     logic [63:0] arrive;
     logic [63:0] arrived_bits;
     logic [63:0] error_bits;
-    logic [63:0] spread_bits;
 
     assign beat_valid = return_valid[c][PORT];
     assign arrive = beat_valid ? (allocated & (64'd1 << return_seq[c])) : 64'd0;
@@ -696,18 +630,8 @@ module egr_retire #(
       error_bits <= (error_bits & ~arrive) | (arrive & {64{return_error[c]}});
     end
 
-    // Note the beats that were written into a spare macro
-    if (c < 2) begin : g_spread
-      always_ff @(posedge clk) begin
-        spread_bits <= (spread_bits & ~arrive) | (arrive & {64{return_spread[c]}});
-      end
-    end else begin : g_home
-      assign spread_bits = '0;
-    end
-
     assign arrived[c] = arrived_bits;
     assign beat_error[c] = error_bits;
-    assign beat_spread[c] = spread_bits;
   end
 
   always_ff @(posedge clk) begin

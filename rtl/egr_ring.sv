@@ -4,8 +4,8 @@ module egr_ring #(
   parameter int PORT = 0
 ) (
   input  logic              clk,
-  input  logic [3:0][3:0]   return_write,
-  input  logic [3:0][5:0]   return_address,
+  input  logic [3:0][3:0]   return_valid,
+  input  logic [3:0][5:0]   return_seq,
   input  logic [3:0][255:0] return_data,
   input  logic [3:0]        ring_read,
   input  logic [3:0][5:0]   ring_read_address,
@@ -18,14 +18,14 @@ module egr_ring #(
   output logic [24:0]       table_read_data
 );
 
-  // Write the beat of channel b into macro b at its slot
+  // Write beat b of every cell into macro b at its slot
   // A beat that retire drops is written too, which keeps the slot check off the macro enable path. An unallocated slot holds no live data.
   for (genvar b = 0; b < 4; b++) begin : g_beat
     logic         write;
     logic [5:0]   address;
 
-    assign write = return_write[b][PORT];
-    assign address = write ? return_address[b] : ring_read_address[b];
+    assign write = return_valid[b][PORT];
+    assign address = write ? return_seq[b] : ring_read_address[b];
 
     egr_sram_64x256 u_sram (
       .clk        (clk),
@@ -53,10 +53,10 @@ module egr_ring #(
 
   assign table_read_data = table_data[24:0];
 
-  // The write bits of other ports and the upper entry bits, which are written as 0, are not needed here.
+  // The valid bits of other ports and the upper entry bits, which are written as 0, are not needed here.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{return_write, table_data[63:25]};
+  assign unused = ^{return_valid, table_data[63:25]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -305,12 +305,8 @@ module rance_egr #(
   );
 
   // Return path signals
-  logic [3:0]        alloc_short;
   logic [3:0][3:0]   return_valid;
-  logic [3:0][3:0]   return_write;
   logic [3:0][5:0]   return_seq;
-  logic [3:0][5:0]   return_address;
-  logic [3:0]        return_spread;
   logic [3:0]        return_error;
   logic [3:0][255:0] return_data;
   logic [3:0]        tx_valid;
@@ -323,28 +319,18 @@ module rance_egr #(
   logic [3:0][14:0]  tx_meta;
 
   // Return input registers
-  for (genvar p = 0; p < 4; p++) begin : g_short
-    assign alloc_short[p] = alloc_entry[p][3:2] == 2'd1;
-  end
-
   egr_ret_in u_ret_in (
-    .clk             (clk),
-    .reset_n         (reset_n),
-    .scan_en         (scan_en),
-    .alloc_valid     (alloc_valid),
-    .alloc_seq       (alloc_seq),
-    .alloc_short     (alloc_short),
-    .bufret_valid    ({bufret3_valid, bufret2_valid, bufret1_valid, bufret0_valid}),
-    .bufret_tag      ({bufret3_tag, bufret2_tag, bufret1_tag, bufret0_tag}),
-    .bufret_error    ({bufret3_error, bufret2_error, bufret1_error, bufret0_error}),
-    .bufret_data     ({bufret3_data, bufret2_data, bufret1_data, bufret0_data}),
-    .return_valid    (return_valid),
-    .return_write    (return_write),
-    .return_seq      (return_seq),
-    .return_address  (return_address),
-    .return_spread   (return_spread),
-    .return_error    (return_error),
-    .return_data     (return_data)
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .bufret_valid ({bufret3_valid, bufret2_valid, bufret1_valid, bufret0_valid}),
+    .bufret_tag   ({bufret3_tag, bufret2_tag, bufret1_tag, bufret0_tag}),
+    .bufret_error ({bufret3_error, bufret2_error, bufret1_error, bufret0_error}),
+    .bufret_data  ({bufret3_data, bufret2_data, bufret1_data, bufret0_data}),
+    .return_valid (return_valid),
+    .return_seq   (return_seq),
+    .return_error (return_error),
+    .return_data  (return_data)
   );
 
   // Ring and retire per port
@@ -358,8 +344,8 @@ module rance_egr #(
 
     egr_ring #(.PORT(p)) u_ring (
       .clk                (clk),
-      .return_write       (return_write),
-      .return_address     (return_address),
+      .return_valid       (return_valid),
+      .return_seq         (return_seq),
       .return_data        (return_data),
       .ring_read          (ring_read),
       .ring_read_address  (ring_read_address),
@@ -377,9 +363,7 @@ module rance_egr #(
       .reset_n            (reset_n),
       .scan_en            (scan_en),
       .return_valid       (return_valid),
-      .return_write       (return_write),
       .return_seq         (return_seq),
-      .return_spread      (return_spread),
       .return_error       (return_error),
       .return_data        (return_data),
       .alloc_valid        (alloc_valid[p]),

@@ -20,10 +20,7 @@ module return_path_tb;
 
   // Broadcast
   logic [3:0][3:0]   return_valid;
-  logic [3:0][3:0]   return_write;
   logic [3:0][5:0]   return_seq;
-  logic [3:0][5:0]   return_address;
-  logic [3:0]        return_spread;
   logic [3:0]        return_error;
   logic [3:0][255:0] return_data;
 
@@ -31,7 +28,6 @@ module return_path_tb;
   logic [3:0]        alloc_valid;
   logic [3:0][5:0]   alloc_seq;
   logic [3:0][24:0]  alloc_entry;
-  logic [3:0]        alloc_short;
   logic [3:0][6:0]   retire_head;
   logic [3:0][2:0]   drop_beats;
   logic [3:0]        pkt_done;
@@ -47,28 +43,18 @@ module return_path_tb;
   logic [3:0]        tx_error;
   logic [3:0][14:0]  tx_meta;
 
-  for (genvar p = 0; p < 4; p++) begin : g_short
-    assign alloc_short[p] = alloc_entry[p][3:2] == 2'd1;
-  end
-
   egr_ret_in u_ret_in (
-    .clk             (clk),
-    .reset_n         (reset_n),
-    .scan_en         (scan_en),
-    .alloc_valid     (alloc_valid),
-    .alloc_seq       (alloc_seq),
-    .alloc_short     (alloc_short),
-    .bufret_valid    (bufret_valid),
-    .bufret_tag      (bufret_tag),
-    .bufret_error    (bufret_error),
-    .bufret_data     (bufret_data),
-    .return_valid    (return_valid),
-    .return_write    (return_write),
-    .return_seq      (return_seq),
-    .return_address  (return_address),
-    .return_spread   (return_spread),
-    .return_error    (return_error),
-    .return_data     (return_data)
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .bufret_valid (bufret_valid),
+    .bufret_tag   (bufret_tag),
+    .bufret_error (bufret_error),
+    .bufret_data  (bufret_data),
+    .return_valid (return_valid),
+    .return_seq   (return_seq),
+    .return_error (return_error),
+    .return_data  (return_data)
   );
 
   for (genvar p = 0; p < 4; p++) begin : g_port
@@ -81,8 +67,8 @@ module return_path_tb;
 
     egr_ring #(.PORT(p)) u_ring (
       .clk                (clk),
-      .return_write       (return_write),
-      .return_address     (return_address),
+      .return_valid       (return_valid),
+      .return_seq         (return_seq),
       .return_data        (return_data),
       .ring_read          (ring_read),
       .ring_read_address  (ring_read_address),
@@ -100,9 +86,7 @@ module return_path_tb;
       .reset_n            (reset_n),
       .scan_en            (scan_en),
       .return_valid       (return_valid),
-      .return_write       (return_write),
       .return_seq         (return_seq),
-      .return_spread      (return_spread),
       .return_error       (return_error),
       .return_data        (return_data),
       .alloc_valid        (alloc_valid[p]),
