@@ -672,35 +672,34 @@ two cycles.
      - 0.5000
    * - 33 to 64
      - 1.0
-     - 0.8246
+     - 0.8359
      - 1.0000
      - 1.0000
    * - 65 to 96
      - 1.0
-     - 0.9388
+     - 0.9249
      - 1.0000
      - 1.0000
    * - 65
      - 1.0
-     - 0.9314
+     - 0.9229
      - 1.0000
      - 1.0000
    * - 97 to 128
      - 1.0
-     - 0.9861
+     - 0.9856
      - 1.0000
      - 1.0000
    * - 129 to 192
      - 1.0
-     - 0.9365
+     - 0.9382
      - 1.0000
      - 1.0000
 
 Every case from 33 bytes holds 200G line rate. One-word cells hold the issue
 rate at every return delay, and so does every length at a constant delay. With
 returns that vary from beat to beat, cells of two words or more fall short of
-the issue rate, and ``test=port_rate`` fails those five cases (97 to 128 bytes
-also finds no pair of end words and shows the figure of the first span). At
+the issue rate, and ``test=port_rate`` fails those five cases. At
 returns of 2 to 6 cycles the unit test measures 0.90 to 0.98 for four of them.
 The cause is the single port of the ring macro. A word whose beat arrives
 before its entry is free costs its macro a write and a read, and the read
@@ -709,6 +708,16 @@ at one word per cycle, macros 0 and 1 each need a write and a read in every
 cycle, so every read that waits costs the port a cycle. Longer cells leave the
 macros cycles to spare, but the single entry of position 2 or 3 has one cycle
 of margin, so two writes in a row to its macro still leave a gap on the bus.
+
+The limit is kept because removing it costs more cells than the size limit
+leaves. A two-word cell leaves macros 2 and 3 of its slot unused, and
+moving its words there in turn lifts 33 to 64 bytes to 0.9984. The return
+input must then know the length of the cell of every beat, which takes a
+bit per port and slot and a lookup of 256 entries on each channel, and each
+retire unit must record per slot where the words went and select the macro
+that it reads. The netlist then has 108,154 cells, and 103,653 without the
+select of the read data, over the ceiling of 100,000. Three-word cells would need a second bit per slot, and four-word
+cells leave no macro free, so 97 to 128 bytes cannot be helped this way.
 
 The output stage is a two-entry skid buffer, so ``tx{p}_ready`` goes only into
 a register.
