@@ -1,9 +1,5 @@
 // Ring conflict trace of port 0
 
-// Bind beside return_path_tb and print one TRACE line per lone-port phase. A cycle in which port 0 sends no word
-// while words are owed is counted as lost, under the position of the word at the cursor and one cause:
-// late (the beat reached the pins less than four cycles before), blocked (a read of that position waited for a
-// write in the last three cycles), pending (read made, data not yet captured), or no table entry.
 `define RING_TRACE_RETIRE return_path_tb.g_port[0].u_retire
 
 module ring_trace;
@@ -66,6 +62,8 @@ module ring_trace;
                          `RING_TRACE_RETIRE.g_position[1].read, `RING_TRACE_RETIRE.g_position[0].read};
 
     // Classify a lost cycle by the word at the cursor
+    // Late: its beat reached the pins less than four cycles before. Blocked: a read of its position waited for a
+    // write in the last three cycles. Pending: the read is made and its data not yet captured.
     if (return_path_tb.phase >= return_path_tb.RATE_FIRST && return_path_tb.reset_n &&
         return_path_tb.sent_count[0] < return_path_tb.word_count[0]) begin
       int word;
