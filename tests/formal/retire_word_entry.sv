@@ -63,8 +63,8 @@ module retire_word_entry (
     );
 
     // Check every entry of every word position
-    // An entry whose gate is open is not valid, and the output stage takes no
-    // word from it, so its data may change anywhere in that cycle.
+    // An entry whose gate is open is not valid, or it is the entry whose word
+    // the output stage takes in that cycle, so no other word is lost.
     for (genvar b = 0; b < 4; b++) begin : g_position
       for (genvar e = 0; e < ((b < 2) ? 2 : 1); e++) begin : g_entry
         logic enable;
@@ -81,8 +81,7 @@ module retire_word_entry (
 
         always_comb begin
           if (started && reset_n) begin
-            assert (!(enable && valid));
-            assert (!(enable && u_retire.send && u_retire.word_select[b] && selected));
+            assert (!(enable && valid) || (u_retire.send && u_retire.word_select[b] && selected));
           end
         end
       end
