@@ -797,7 +797,7 @@ walkers, the shared link port and the 64-cell window.
    * - issue rate, ``PREFETCH_DEPTH`` = 4
      - ``test=workload``
      - at least 0.9
-     - 0.979
+     - 0.984
    * - issue rate, maximum-length packets
      - ``test=max_length``
      - stated, no goal
@@ -1028,7 +1028,7 @@ scan flops after the floorplan (flow/scan_swap.tcl) and stitch 16 chains by
 location before detailed placement (flow/scan_stitch.tcl), from
 ``scan_in[i]`` to ``scan_out[i]``. The 498 ``hclk`` flops (the AHB
 registers, the counter registers and the held configuration) form chain 15
-alone, so that no chain crosses between the two clock domains. The 16,482
+alone, so that no chain crosses between the two clock domains. The 16,480
 ``clk`` flops are split into the 15 chains 0 to 14 of 1,098 or 1,099 flops.
 The core is cut into 15 horizontal bands of equal flop count, and each chain
 runs east along its band and back west, so both of its ends lie near the
@@ -1673,7 +1673,7 @@ The first synthesis is the flow's synthesis step at the slow corner with
 flops. The fixes of the second review (see the Design review) added the
 second word entries of positions 0 and 1, the registered slot free and the
 registered cell-table view in the retire unit, and the synthesis of the
-current RTL gives 93,276 cells, of which 16,980 are flops. The project's flop
+current RTL gives 93,150 cells, of which 16,978 are flops. The project's flop
 count (scripts/count_flops.sh, which keeps the hierarchy and so merges fewer
 registers) splits the flops by module as below.
 
@@ -1719,8 +1719,8 @@ registers) splits the flops by module as below.
      - link pipeline and request register
    * - ``egr_issue_arb``
      - 1
-     - 105
-     - bank-busy state, credits, port history and request register
+     - 103
+     - bank-busy state, credits, last port and request register
    * - ``egr_cfg_sync``
      - 1
      - 75
@@ -1735,7 +1735,7 @@ registers) splits the flops by module as below.
      - synchronizer flops
    * - Total
      -
-     - 17,052
+     - 17,050
      -
 
 The first plan expected about 11,000 flops and, with about 25,000 logic cells,
@@ -1761,13 +1761,13 @@ and width).
      - Measured
    * - flops
      - about 11,000
-     - 14,074 at the first synthesis, 16,980 now
+     - 14,074 at the first synthesis, 16,978 now
    * - synthesized cells
      - about 36,000
-     - 72,044 at the first synthesis, 93,276 now
+     - 72,044 at the first synthesis, 93,150 now
    * - cell area besides the macros
      - about 6,500 um2
-     - 9,290 um2 at the first synthesis, 11,074 um2 now
+     - 9,290 um2 at the first synthesis, 11,177 um2 now
    * - placed cells
      - 45,000 to 55,000
      - from the placement run

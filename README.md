@@ -4,17 +4,19 @@ Rance-EGR is the egress cell read and reorder engine of a 51.2 Tb/s shared-buffe
 
 ![Routed block](runs/routed.png)
 
-The design is **not signed off**. The latest whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) ran on route 5 of the frozen RTL, pictured above, and gave SIGNOFF FAIL. LVS, DRC and the IR drop met their limits for the first time (they failed only on route 1's pending rows, which no longer applied), as did bench, coverage, mutants, equivalence, crossings, gate-level simulation and the other checks. What remains is setup, hold, slew, three unbuffered scan inputs, 12 port registers outside the clock window at SS, 8 routing violations, and the record check, since runs/signoff.csv still holds route 1's figures. Each of these is now a row of `signoff/pending`. Route 5 (runs/route_5.rst) is the first route since route 1 that detailed routing took to its end. It left 8 violations, one M4 spacing at the seam of each ring macro column, which the router could not clear, and it was taken to GDS without the ECO stage, whose detailed route repeats the router's passes over the whole block with the installed OpenROAD (runs/eco_stage.rst). Extracted, setup at SS is -143.5 ps on the broadcast from the return input registers to the ring macros, against +40.0 ps on global-route parasitics, because the detailed routes of its long nets carry far more vias than a global route models (runs/layer_rc.rst). Hold misses by 27.0 ps at SS on scan inputs that have no port buffer and by 12.1 ps at FF, 423 pins are over the slew limit at SS, and the IR drop is 2.72% on VDD and 2.68% on VSS. Routes 1 to 4 and clock trees 6 to 8 are recorded in runs/. The RTL is frozen at `21d97cc` (see RTL freeze below). Since that run, the ECO stage routes only its changed nets, in a session that holds every other net fixed, and takes the ring macros' clocks later where the broadcast misses setup; its run on route 5 is recorded in runs/eco_stage.rst and has not yet given a final database. The floorplan now parts the stacked ring macros (the 8 routing violations), the scan stitch buffers every scan input, and a placement hook keeps flops out of the cell-table columns; route 6 took these to global route and was stopped there, its clock tree worse than route 5's. Clock tree 9 on route 6's placement then put every port register inside the clock window at SS, TT and FF, with less skew than route 5's tree (runs/route_6.rst); it has not been routed.
+The design is **not signed off**, and its RTL has changed since its last layout. The latest layout is route 5 (pictured above) of the RTL of `21d97cc`. Its whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) gave SIGNOFF FAIL on setup, hold, slew, three unbuffered scan inputs, 12 port registers outside the clock window, 8 routing violations and the record check, each a row of `signoff/pending`. LVS, DRC, the IR drop, equivalence, crossings and gate-level simulation met their limits there. The RTL and constraints have since been repaired in four places, each with a test that failed before the repair. The issue arbiter takes the larger credit first, so shares follow the weights (weights 1, 10, 10, 10 give 0.0323, 0.3226, 0.3226 and 0.3226 of the reads). A configuration written during or just before a core reset is in force after it. A word entry of the retire unit takes its next load in the cycle its word is sent, so one port alone holds its issue rate at constant return delays and one-word cells hold it at every delay. Scan enable is timed on both clocks in the shift mode. The repaired RTL has been placed, given its clock tree and routed globally (route 7, runs/route_7.rst), but not routed in detail or signed off. At returns of 2 to 64 cycles one port alone still stays below one word per cycle for cells of two words or more (0.8359 at 33 to 64 bytes), though it holds 200G. That bench run fails as a listed miss, and while it fails the sign-off coverage and mutant checks do not run. The ECO stage of earlier routes is no longer part of the build (see Back end).
 
 ## Targets and results
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| sustained issue rate, uniform random bank workload | at least 0.9 cells per cycle | 0.979 | bench `test=workload` | met |
-| return beat to port bus, next in order | at most 7 cycles | 6, the worst over the twelve runs (`bench_max_return_latency`) | whole sign-off run, bench | met |
-| one port at 200G, packets of 129 to 192 bytes | line rate (0.791 words per cycle at 129 bytes) | 0.901 to 0.992 words per cycle | bench `test=port_rate` | met |
+| sustained issue rate, uniform random bank workload | at least 0.9 cells per cycle | 0.984 | bench `test=workload` | met |
+| return beat to port bus, next in order | at most 7 cycles | 6, the worst over the twelve runs (`bench_max_return_latency`) | sign-off bench check of the repaired RTL | met |
+| one port alone at 200G | line rate, (L + 20) x 8 / 200 ns per packet | held in every case from 33 bytes, at returns of 2 to 64 cycles and at constant returns of 2 and 30 cycles | bench `test=port_rate` | met |
+| one port alone at its issue rate | 0.5 words per cycle for one-word cells, 1.0 for longer ones | one-word cells 0.5000 at every delay, every class 1.0000 at constant returns of 2 and 30 cycles; at returns of 2 to 64 cycles 0.8359, 0.9249, 0.9856, 0.9229 and 0.9382 for 33 to 64, 65 to 96, 97 to 128, 65 and 129 to 192 bytes | bench `test=port_rate` (seed 12) | open |
+| weighted shares, backlogged ports | within 0.01 of the weights (0.025 for a port held to half), lowest credit not below -4 rounds | every weight set of the specification's table within its limits at `PREFETCH_DEPTH` = 4 (1, 10, 10, 10: 0.0323 and 0.3226; 1, 255, 255, 255: 0.0011 and 0.3330; lowest credit -5); the same sets at returns of 2 to 64 cycles in the bench | unit test `issue_depth4`, bench `test=registers` | met at depth 4, open at depth 2 |
 | issue rate, maximum-length packets | stated, no limit | 0.805 | bench `test=max_length` | recorded |
-| synthesized cells | about 50,000 placed, ceiling 100,000 | 93,024 synthesized (16,980 flops) | synthesis of the current RTL, `PREFETCH_DEPTH` = 4 (clock tree 3) | over the plan, under the ceiling |
+| synthesized cells | about 50,000 placed, ceiling 100,000 | 93,150 synthesized (16,978 flops) | synthesis of the repaired RTL, `PREFETCH_DEPTH` = 4 (route 7) | over the plan, under the ceiling |
 | core clock 1.06 GHz at SS with OCV | worst slack 0 | -143.5 ps at SS (105 endpoints, TNS -2.81 ns), met at TT and FF, extracted from route 5 without the ECO stage, on the broadcast into the ring macros; +40.0 ps on route 5's global-route parasitics. Route 1: -240.6 ps at SS, -23.8 ps at TT | whole sign-off runs on routes 5 and 1; route 5, global route | open |
 | fabric clock 250 MHz, scan shift 100 MHz | slack 0 | setup met in both modes (`hclk` +1.18 ns at SS on route 5, +1.19 ns on route 1); hold in the shift mode as in the functional one | whole sign-off runs on routes 5 and 1 | setup met, hold open |
 | hold 8 ps uncertainty at SS and FF | slack 0 | route 5: -27.0 ps at SS and -10.3 ps at TT (3 endpoints, scan inputs without a port buffer), -12.1 ps at FF (63 endpoints), in both modes, extracted without the ECO stage; +18.5 ps at SS and +10.0 ps at FF on its global-route parasitics with 2,945 hold cells. Route 1: -43.5 ps at FF | whole sign-off runs on routes 5 and 1; route 5, global route | open |
@@ -28,14 +30,14 @@ The design is **not signed off**. The latest whole sign-off run (`signoff run si
 | SLVT share | at most 28% of cells | 3.9% (4,259 of 109,045 logic cells) on route 5; 3.6% on route 1 | `make slvt-share` on routes 5 and 1 | met |
 | signals M1 to M7, power M8 and M9 | | signals M2 to M7; grid straps on M8 and M9, with sparse M7 stitching straps as part of the rail connection (specification, Power) | flow settings, floorplan check | set |
 | no withdrawn macro shape | | none in the netlist; the set-up rejects one | `tests/test_macro_kit.sh` | met |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` | met |
+| coverage | 90% of lines and branches | not run while `test=port_rate` fails; 100% and 100% on the repaired configuration handshake before the retire repair, and met on the retire repair with the rate failures printed instead of failing, in copies outside the repository | sign-off `coverage` | open |
+| mutants | 26 of 30, 14 of 20 | not run while `test=port_rate` fails; 29 of 30 and 20 of 20 in the same two copies | sign-off `mutants` | open |
 
 Figures from the runs are recorded in [runs/](runs/README.md), with a record of each run. The bench figures come from the sign-off bench check of the twelve runs.
 
 ## RTL freeze
 
-The RTL is frozen at commit `21d97cc`, the RTL of route 1 and of the first whole sign-off run. From here on an RTL change needs a reason from a sign-off report, a review or a failing test, and its commit names it. The outline that 52% starting utilization of that netlist gave is fixed with it:
+The RTL was frozen at commit `21d97cc`, the RTL of routes 1 to 6 and of both whole sign-off runs. After the freeze the RTL changes only for a failing test, a sign-off report or a review, and the commit names it. Three changes followed, each with a test that failed before it: the arbiter's order by credit (`e01be76`), the configuration handshake across a core reset (`8745a4d`) and the retire unit's same-cycle entry load (`a480f7c`, `690cb40`). The outline that 52% starting utilization of the frozen netlist gave is fixed with it:
 
 | item | value |
 |---|---|
@@ -52,8 +54,8 @@ The tools needed are the installed sign-off command `signoff` (the project's sig
 The test command is `make ci` (`.ci/run` calls it). It runs:
 
 - `signoff run signoff/rance_egr.toml --only lock,design,bench,mutants,coverage`
-- the unit testbenches (`make unit`) and the four-state check after reset (`make fourstate`)
-- the flow through global placement (`make place`), the check of the netlist for withdrawn shapes, the placed-database checks (unconstrained endpoints, unmatched constraints, legal macros, supplies), the floorplan and scan target check, and the self-tests of those checks on bad inputs
+- the unit testbenches (`make unit`) and the four-state check after reset (`make fourstate`). A unit testbench that is known to fail carries its miss in `tests/unit/manifest.json`, is still run and reported as a miss, and fails the run once it passes
+- the flow through global placement (`make place`), the check of the netlist for withdrawn shapes, the placed-database checks in both modes (unconstrained endpoints, unmatched constraints, legal macros, supplies), the floorplan and scan target check, the scan enable check (`make scan-enable-trial` buffers and repairs `scan_en` on the placed database as the steps after the tree will, and `make check-scan-enable` then requires a met setup and hold check from it to every scan flop and clock gate test enable on its own clock in the shift mode), and the self-tests of those checks on bad inputs
 - `signoff run --early` on the placed database
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make model` (Murphi models), `make unit`, `make power-sources` (bump feed points of the grid for the IR analysis).
@@ -65,7 +67,7 @@ The back end takes the placed database through scan stitching, the clock tree, t
 | target | what it builds |
 |---|---|
 | `make cts` | scan chains stitched by location, detailed placement, clock tree, scan chains ordered again by clock leaf, timing repair at both corners, `4_cts.odb` |
-| `make route` | global route (stops on any overflow, M6 and M4 given more tracks) with a second repair on its final routes, detailed route to the router's end with the database saved after each iteration, the ECO stage on extracted parasitics (`flow/eco.tcl`: later clocks for ring macros whose write side misses setup, counted in a session of their own (`flow/eco_ring.tcl`), port buffers, repair, and a detailed route of the changed nets and of the nets near the changed cells in a session that holds every other net fixed, `flow/eco_route.tcl`; not yet completed on any route), fill cells, `5_route.odb` |
+| `make route` | global route (stops on any overflow, M6 and M4 given more tracks) with a second repair on its final routes, detailed route to the router's end with the database saved after each iteration, fill cells, `5_route.odb` |
 | `make route-resume` | goes on with a detailed route that ended before the router did (a session's end), from the database that the router saved after its last iteration (`flow/route_detail_hook.tcl`, `flow/route_resume.tcl`); `make route` then finishes the step. The installed router repeats its passes over every net of a saved database, so this takes about as long as the route itself |
 | `make final` (or `make gds`) | `6_final.odb`, `6_final.gds` and the final reports |
 | `make handoff` | the hand-off set in `build/handoff/` from the existing `6_final.odb` and `6_final.gds`, without running the flow: GDS, LEF abstract, Liberty, SPEF and the SDC of both modes at SS and FF, netlist, pin order, set-up script, limits and a manifest (see the integration notes) |
@@ -74,7 +76,9 @@ The back end takes the placed database through scan stitching, the clock tree, t
 | `make signoff` | everything from the sources to GDS, then the sign-off run and the project checks below |
 | `make scan-sim` | the scan shift simulation of a netlist through all 16 chains |
 
-The clock enters at the middle of the south edge. The tree is built for the registers alone, with each clock gate given an LVT `ICGx2`, a register that the tree builder left more than 40 um from its driver moves to the nearest leaf of its own tree, and the free leaves of the control column at the west end are then hung on a spine of their own in the column, at most 12 leaves to a spine buffer. Each macro then gets a clock buffer of its own, fed from the tree net that gives the mean register arrival (cell-table and FIFO macros) or arrives the specification's offset (20 ps at FF) ahead of it (ring macros). Every clock gate, every leaf buffer that clocks port registers, and the spine are then moved through a buffer of its own to the tree net that brings its registers nearest their aim: the mean register clock, 30 ps ahead of it for input port registers and 10 ps after it for output port registers, with the error taken as the mean of the errors at SS and at FF scaled to SS (`flow/clock_balance.tcl`). The scan chains are ordered again by clock leaf, keeping their flops and ends. From the tree on, the `HB` delay cells are free for repair, while synthesis and placement keep them barred. Timing is repaired with the constraints read again, with scan enable left free so that the flow buffers it and repairs hold on the shift paths. After global routing, setup is repaired with a margin of 40 ps, and once more on the final global routes (`flow/route_post_hook.tcl`), because the step routes the nets that its repair changed again afterwards and long ones can land on M2 and M3. The clock report (`scripts/clock_report.tcl`, written to `4_cts_clock.rpt`) gives the insertion, skew, clock pin slew, ring macro offset, port register spread and hold buffer count at SS and FF.
+The ECO stage that earlier routes tried on extracted parasitics (`flow/eco.tcl`, `flow/eco_procs.tcl`, `flow/eco_ring.tcl` and `flow/eco_route.tcl`, recorded in runs/eco_stage.rst) is not part of the build and never finished on any route. Its scripts stay in the tree and run at commit `d5b5968`, where `make route` calls them before fill.
+
+The clock enters at the middle of the south edge. The tree is built for the registers alone, with each clock gate given an LVT `ICGx2`, a register that the tree builder left more than 40 um from its driver moves to the nearest leaf of its own tree, and the free leaves of the control column at the west end are then hung on a spine of their own in the column, at most 12 leaves to a spine buffer. Each macro then gets a clock buffer of its own, fed from the tree net that gives the mean register arrival (cell-table and FIFO macros) or arrives the specification's offset (20 ps at FF) ahead of it (ring macros). Every clock gate, every leaf buffer that clocks port registers, and the spine are then moved through a buffer of its own to the tree net that brings its registers nearest their aim: the mean register clock, 30 ps ahead of it for input port registers and 10 ps after it for output port registers, with the error taken as the mean of the errors at SS and at FF scaled to SS (`flow/clock_balance.tcl`). The scan chains are ordered again by clock leaf, keeping their flops and ends. From the tree on, the `HB` delay cells are free for repair, while synthesis and placement keep them barred. Timing is repaired with the constraints read again, with scan enable given its shift budget on both clocks in place of the case analysis, so that the flow buffers it and repairs its setup and hold and the hold of the shift paths. After global routing, setup is repaired with a margin of 40 ps, and once more on the final global routes (`flow/route_post_hook.tcl`), because the step routes the nets that its repair changed again afterwards and long ones can land on M2 and M3. The clock report (`scripts/clock_report.tcl`, written to `4_cts_clock.rpt`) gives the insertion, skew, clock pin slew, ring macro offset, port register spread and hold buffer count at SS and FF.
 
 `make signoff` runs every check below to the end and fails at the end if any of them failed.
 
@@ -106,19 +110,22 @@ Keep `build/` as a link to a folder outside the checkout if you want it elsewher
 
 ## Open items
 
-The misses of the last sign-off run (route 5) are listed in `signoff/pending` with their figures, keyed by the check and item that they cover. The causes and the work on them:
+The misses of the last sign-off run (route 5, RTL of `21d97cc`) and of the repaired RTL's bench and unit tests are listed in `signoff/pending` with their figures, keyed by the check and item that they cover. The causes and the work on them:
 
+- The repaired RTL needs its own layout and sign-off run. Route 7 (runs/route_7.rst) took it through placement, the clock tree and global routing with the settings of route 6 and clock tree 9. Detailed routing took about 4 h 20 min at 10 threads on route 5, so the detailed route, the final database and the sign-off run of route 7 are the next work.
+- At returns of 2 to 64 cycles one port alone stays below its issue rate of one word per cycle for cells of two words or more (`test=port_rate`, seed 12: 0.8359, 0.9249, 0.9856, 0.9229 and 0.9382 words per cycle for 33 to 64, 65 to 96, 97 to 128, 65 and 129 to 192 bytes; the return-path unit test gives 9 of its 24 lone-port cases below rate, four of them at returns of 2 to 6 cycles). 200G holds in every case, one-word cells hold 0.5 at every delay, and every class holds 1.0 at constant returns of 2 and 30 cycles. A word that waits in its ring macro costs the macro a write and a read, and the single-port macro gives every write the cycle (runs/ring_spread.rst). Spreading two-word cells over the macros that their own cells leave free reached 0.9984 at 33 to 64 bytes, but at 108,154 synthesized cells, over the ceiling of 100,000, and four-word cells leave no macro free. While this bench run fails, the sign-off coverage and mutant checks refuse to run.
+- At `PREFETCH_DEPTH` = 2 with candidate banks drawn from all eight, the arbiter unit test `issue_depth2` fails: weights 1, 255, 255, 255 give port 0 0.0259 of the reads against 0.0013, because the three large ports are all blocked in about 2.6% of the cycles and only port 0 can take the read, and port 0 of 1, 10, 10, 10 and 1, 8, 8, 8 waits 265 and 221 cycles against limits of 264 and 216. In a cycle model of the rules (not in a test), weights 255, 255, 1, 1 with random banks at depth 4 give the two weight-1 ports about 0.015 of the reads each against 0.002, with their credit at -256, for the same reason. A port deep in debt when its weight changes waits many rounds (6,441 cycles from -213 at depth 2). With cells on banks of their own per port, 255, 255, 1, 1 gives 0.4980 and 0.0019 and waits of at most 511 cycles.
+- Scan enable is now timed, and after clock tree 9 on the pre-repair RTL its hold missed by 9.5 ps at FF at one scan flop (`g_issue[1].u_desc_fifo.head_data[14]/SE`) with the shift constraints. Whether the later repairs close it was not checked on a route.
+- After a core reset the walkers start no packet until `hclk` runs, because the first configuration transfer after the reset carries the registers (Interface specification, Clocks, resets and scan). The top-level testbench cannot stop `hclk`, so only the AHB unit test covers a stopped `hclk`. The bench's check of a write 0 to 2 `hclk` cycles before a core reset caught the old fault in 2 of its 18 resets; the unit test covers every offset of the transfer.
 - Setup at SS is -143.5 ps on route 5, extracted, on the broadcast from the return input registers to the ring macros (105 endpoints, among them the sequence fan-out into the word-entry clock-gate enables and arrival bits). The same database read +40.0 ps on global-route parasitics. Timing repair builds the broadcast from `INVx4`, `BUFx5` and `BUFx2` stages on nets of 170 to 220 um, and their detailed routes carry 135 to 174 vias, whose resistance the global-route estimate leaves out (runs/layer_rc.rst, measured on route 4, which lost 129 ps the same way). Layer RC fitted to the extraction closes about a quarter of the difference and, tried in the flow, ended global routing worse, so it is not used. The broadcast needs the repeaters that the specification plans (Broadcast budget), placed by the flow instead of by repair.
-- Hold misses by 27.0 ps at SS and 10.3 ps at TT on three scan inputs (`scan_in[0]`, `[1]` and `[5]`), which route 5's scan stitch connected to their first flops with no port buffer. The sign-off electrical check lists the same three ports. The stitch now gives every scan input a `BUFx2` (route 6, not routed), and the ECO stage buffers any input port that drives no buffer. Hold also misses by 12.1 ps at FF on 63 endpoints (44 of the 54 in the final database's own report are port bus data registers, `tx_data`), and 423 pins are over the slew limit at SS. These are left to the ECO stage.
-- The ECO stage (`flow/eco.tcl`) has not completed on any database (runs/eco_stage.rst). The installed router repeats its passes over every net of a routed database, so the stage routes the changed nets in a session of their own, with every other net held as special wires (`flow/eco_route.tcl`). Runs 13 to 16 on route 5 found and removed the faults that stopped the earlier runs: the global router destroys the wire of every net that a repair touched at the end of its incremental route, so the held wires now come back after it; a net that the global router never saw gets a guide over its pins; and the ring macro stages are now counted in a session of their own and inserted before the extraction, which ran without the crashes that every earlier run with the step had. With the stages in (2 on port 0's beats 1 to 3, 1 on three other macros), setup at SS before repair went from -143.5 to -84.2 ps (TNS -2,811.6 to -1,679.0 ps); port 0's beat 0 macro can take no stage within its write data's hold. Run 16's route of its 1,305 changed nets, with every other net held fixed, fell from 7,916 violations to 304 in 16 iterations and ended at 413 after 20, in 97 minutes; the session then stopped on a parse error because its script was edited while it ran, so it wrote no wires and no figures after the route. The stage now also routes the nets whose wires pass within 0.3 um of a new or moved cell on M1 to M3. Runs 17 and 18 released about 6,300 such nets and stopped before routing on their guides (DRT-0218, with the database's guides and with route.guide); a released net is now guided over its pins instead. Run 19 then stopped on a restored wire that did not decode (such a net now keeps its wire), and run 19b had not finished when this was written. `make route-resume` still repeats the router's passes over every net.
+- Hold misses by 27.0 ps at SS and 10.3 ps at TT on three scan inputs (`scan_in[0]`, `[1]` and `[5]`), which route 5's scan stitch connected to their first flops with no port buffer. The sign-off electrical check lists the same three ports. The stitch now gives every scan input a `BUFx2` (routes 6 and 7, not routed in detail). Hold also misses by 12.1 ps at FF on 63 endpoints (44 of the 54 in the final database's own report are port bus data registers, `tx_data`), and 423 pins are over the slew limit at SS. Nothing in the build now repairs timing on extracted parasitics, so route 7 will show whether the repairs after global routing leave such misses.
 - Route 5 left 8 detailed-routing violations, one M4 spacing at the seam of each ring macro column, where the route of the lower macro's `read_data[0]` pin comes within spacing of the upper macro's obstruction at y = 66.14 um. Iterations 13 to 27 didn't clear them. The floorplan now stands the two rows of a stack 0.27 um apart (route 6, not yet routed in detail). Route 5's detailed route took about 4 h 20 min at 10 threads with a 40.8 GB peak. Holding the bands to 70% at placement removed route 4's slow tail (iterations 4 to 12 took 2 to 9 minutes each, against 13 to 29).
 - `make check-final` fails on route 5. Detailed placement, after the cell-table columns' blockages are lifted, moved 6 return input registers of channel 3 into a column (`3_place.odb`; `3_4_place_resized.odb` passes, as did route 4's placement). The CI check runs before the blockages are lifted, so it doesn't see this. A hook after detailed placement now moves such flops back and legalizes them with the columns blocked (20 on route 6's placement, none left).
 - Route 6 (runs/route_6.rst) took the new floorplan, stitch and placement hook to global route: its tree left 30 port registers beyond the window at SS (route 5: 0), and its global-route repairs started from twice route 5's setup and hold endpoints, so it was stopped in its hold repair. Clock tree 9 on the same placement (runs/route_6.rst) lets the branch balance take an early tree net through delay buffers, lets the branches furthest from their aim choose first, and starts each scan chain near the chain's mean clock. It left no port register beyond the window at SS, TT or FF, with skew 111.1 ps at SS and 2,713 hold buffers after the tree (placement parasitics). Its global route had no overflow, but its repairs started from 1,549 setup and 837 hold endpoints (route 5: 808 and 323), about as many as route 6's, so the cause of the larger repair load lies outside the tree and was not found. It has not been routed in detail.
 - Port registers: 12 of 2,499 lie beyond 47.15 ps of the mean register clock at SS in route 5's sign-off run (none at TT or FF; route 1: 164), worst 61.9 ps early on port 0's retire output registers. The skew stays at 127 to 139 ps at SS, set by level-6 buffers of the register tree that stand in a channel 70 um from their south-band leaves; they clock no port register, so the branch balance leaves them.
 - The IR drop of 2.72% on VDD and 2.68% on VSS (route 5, sign-off) leaves about 0.3% of the 3% limit, and the requirements share that limit with the top level.
 - The ring macro clocks lay 38.6 to 85.2 ps ahead of the register mean at SS after route 3's tree (21.4 to 46.3 ps at FF). With the offset at 20 ps, route 4's lie 13.7 to 69.4 ps ahead at SS and 7.6 to 36.5 ps at FF, within the allowed 0 to 80 ps at SS.
-- The hand-off set (`make handoff`) now comes from route 5's final database, the best route so far, without the ECO stage. Read back by `make handoff-trial` (runs/handoff_trial.rst), its abstract holds all 2,586 pins as the pin order file gives them, and every interface meets its setup and hold budgets at SS and FF in the timing model and flat. The design behind it is not signed off (it misses setup and hold inside the block), and release 1.0 waits for a whole `make signoff` run.
+- The hand-off set (`make handoff`) now comes from route 5's final database, the best route so far, of the RTL before the repairs. Read back by `make handoff-trial` (runs/handoff_trial.rst), its abstract holds all 2,586 pins as the pin order file gives them, and every interface meets its setup and hold budgets at SS and FF in the timing model and flat. The design behind it is not signed off (it misses setup and hold inside the block), and release 1.0 waits for a whole `make signoff` run.
 - The timing models of the hand-off set are up to 46.5 ps optimistic against flat timing in route 5's trial (53.2 ps in route 1's), because a model keeps one table per arc and can't hold the early and late clocks of the OCV derates (runs/handoff_trial.rst). The integration notes ask for flat sign-off of the port paths.
 - The issue rate for maximum-length packets is 0.805, because sequence numbers are allocated in packet order.
-- With weights of 255, 255, 1 and 1, the two weight-1 ports can wait about 300 cycles between reads (seen in a cycle model of the arbiter, not in the bench).
-- One mutant survives, an inverted clock on one word entry, which loads the entry's word half a cycle early. A word entry is loaded only while it is not valid (a bypass load needs the other entry occupied and room, and a ring read is never a bypass in the same cycle), so the output stage never selects an entry in the cycle it is loaded. `make proof-word-entry` proves this by k-induction (SymbiYosys, depth 4) on the unchanged retire unit for all four ports with `scan_en` at 0: an entry whose clock gate is open is never valid, and the output stage takes no word from it in that cycle. The target then checks that a copy whose gate also opens for the other entry's bypass load fails the proof. The clock gate cell passes the clock straight through in the proof, since only the word data hangs on it. The proof runs outside `make ci`. The twelve bench runs gave the same port outputs in every cycle with the mutant applied, but that trace comparison is not part of the repository. Scan shift with the mutant was not simulated.
+- `make proof-word-entry` proves by k-induction (SymbiYosys, depth 4) on the retire unit for all four ports, with `scan_en` at 0, that a word entry whose clock gate is open is not valid or is the entry whose word the output stage takes in that cycle, and checks that a copy whose gate also opens for the other entry's bypass load fails the proof. The clock gate cell passes the clock straight through in the proof. The proof runs outside `make ci`.
