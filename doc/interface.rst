@@ -539,7 +539,8 @@ Register map
 A disabled port starts no new packet. Weights set the shares of the issue
 arbiter, which are defined in the Rance-EGR specification, section Prefetch
 and arbitration. A write is in force in the core within 16 ``hclk`` cycles of
-its data phase. From then on a port that it disables makes no first link or
+its data phase or, when a core reset meets that interval, within 16 ``hclk``
+cycles of the end of the reset. From then on a port that it disables makes no first link or
 buffer read of a packet, except of at most two packets that its walker had
 already taken.
 

@@ -383,6 +383,14 @@ nearly all the weight, as in 255, 255, 1, 1, since a large port is then the
 only one with credit in every cycle after the other's read. Cells on banks of
 their own per port are never blocked in this way.
 
+The same blocked reads can hold a port of small weight past the wait limit
+below. It repays the reads charged to it at one refill per round and gets a
+read in the meantime only when the large ports are blocked. At depth 2 port 0
+of 1, 10, 10, 10 and 1, 8, 8, 8 waits 265 and 221 cycles against limits of 264
+and 216 (``issue_depth2``). In a cycle model of these rules at depth 4 with
+random banks, weights 28, 28, 1, 1 keep their shares within 0.01 and their
+credit within -4 rounds, but port 2 waits 565 cycles against 480.
+
 The arbiter unit testbench (``issue_tb``) measures the shares with backlogged
 ports over 20,000 cycles and checks them against the limits below. A round is
 the sum of the weights of the backlogged ports, in which a port held to half
@@ -582,7 +590,9 @@ the cell being sent and the index w of its next word. Each port has word
 positions 0 to 3 at the north end of its channel. Positions 0 and 1 have two
 256-bit entries each, and positions 2 and 3 one, so a port holds six words
 ready. Every entry has an error bit, a valid bit and the distance of its cell
-from the cursor (0, 1 or 2). The entries of position b hold word b of the
+from the cursor (0, 1 or 2). A free entry whose search would reach the cell
+at distance 3 waits for nothing until the cursor moves. The entries of
+position b hold word b of the
 next cells that have a word b, in cell order. An entry is free when it holds
 no word and waits for none, and also in the cycle in which its word goes to
 the output stage. A free entry waits for the first cell that the cell table
@@ -611,7 +621,10 @@ because the slot of t_b then still belongs to the head cell, which has left
 but can still wait for a late beat past its end. Without the guard the
 position would load that stale word as a word of the new cell.
 
-One free entry of position b is loaded per cycle, in one of two ways.
+A free entry of position b is loaded in one of two ways. A position takes at
+most one broadcast load and one ring read per cycle, so the two entries of
+position 0 or 1 can be filled at the same edge, one by the broadcast and the
+other by the capture of the previous cycle's read.
 
 * From the broadcast, when channel b carries beat b of the cell that the
   entry waits for and the entry is free.
@@ -1776,6 +1789,7 @@ and width).
      - from the placement run
 
 ``PREFETCH_DEPTH`` stays at 4. At 2 the netlist has 70,400 cells, only 2.3%
-fewer, but the issue rate of ``test=workload`` falls to 0.947 and the shares
-of weights 4, 3, 2, 1 fall short (port 0 gets 0.324 of the reads against
-0.400). The small saving in area does not pay for that loss.
+fewer, but the issue rate of ``test=workload`` fell to 0.947 on the frozen RTL,
+and the arbiter misses its share and wait limits when one small weight meets
+three large ones (``issue_depth2``, see Prefetch and arbitration). The small
+saving in area does not pay for that loss.
