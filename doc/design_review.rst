@@ -222,3 +222,108 @@ assertion and run on the design before any change.
      - ``test=port_rate`` (``FIGURE port_rate_129to192_2`` and the other
        lone-port cases),
        tests/unit/return_path_tb.sv (stream rates for 1 to 9,000 bytes)
+
+After the RTL freeze, four faults were found by tests that failed on the
+frozen design, F1 to F4 below. Each fix changed a rule of the plan, so the
+changed plan was reviewed again in the same way, by a reviewer who had no part
+in it and got only the requirements and the plan. That review reported the
+cases V1 to V6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - Weights 1, 10, 10, 10 with every port backlogged on banks of its own
+       gave shares of 0.048, 0.358, 0.297 and 0.297 against 0.032 and 0.323.
+       Ports with credit were ordered from the port of the read before the
+       last, so one of three ports was left alone with credit at the end of
+       every round, and the reads between went to a port without credit,
+       whose debt grew to the floor.
+     - The larger credit is taken first, then cyclic order from the port
+       after the last read (Prefetch and arbitration).
+     - ``issue_depth4`` (1, 10, 10, 10, 1, 8, 8, 8 and 1, 255, 255, 255),
+       ``test=registers`` (returns of 2 to 3 and 2 to 64 cycles)
+   * - F2
+     - high
+     - A write of ``PORT_ENABLE`` during a core reset, or 0 to 2 ``hclk``
+       cycles before one, was not in force when the walkers started after
+       the reset. The reset held the acknowledge at 0, so the ``hclk`` side
+       never reloaded its held copy, and the core captured the stale copy.
+     - The core reset sets the request synchronizer and the acknowledge to
+       1, so the first transfer after the reset loads the registers afresh
+       (Reset of the core alone).
+     - ``test=core_reset``, tests/unit/ahb_cdc_tb.sv (every offset of a
+       transfer, a stopped ``hclk``)
+   * - F3
+     - medium
+     - One port alone with 65-byte packets and a constant return delay of 2
+       or 30 cycles sent 0.75 words per cycle, 90% of 200G. Position 2's
+       single entry was read again in the cycle after its word left, exactly
+       when the re-issued slot's beat 2 was written to the same macro.
+     - An entry is free for its next load in the cycle its word is sent
+       (Reorder and retire). Cells of two words or more still fall short of
+       one word per cycle at random returns of 2 to 64 cycles.
+     - ``test=port_rate``, tests/unit/return_path_tb.sv (both fail on the
+       remaining cases, listed in the sign-off configuration's open items)
+   * - F4
+     - medium
+     - Scan enable was held constant by case analysis in both modes and
+       false-pathed in the repairs, so no check measured its arrival at the
+       scan flops and the clock gates' test enables.
+     - The shift mode times it on ``clk`` and ``hclk`` at its 4.0 ns budget,
+       and the repairs give it the same setup (Timing).
+     - ``make check-scan-enable`` and its self-test
+       (tests/test_check_scan_enable.sh), run in ``make ci``
+   * - V1
+     - medium
+     - The repairs' constraints set scan enable's ``clk`` arrival without
+       ``-add_delay``, which removed its ``hclk`` arrivals, and gave
+       ``hclk`` a maximum alone, so its hold at the 498 ``hclk`` scan flops
+       was untimed in every repair.
+     - The repairs' constraints give it a minimum arrival on ``hclk`` as
+       well.
+     - ``make scan-enable-trial``, which fails when the repairs' constraints
+       time no hold from scan enable on either clock, and its case in
+       tests/test_check_scan_enable.sh
+   * - V2
+     - medium
+     - Weights 28, 28, 1, 1 at ``PREFETCH_DEPTH`` = 4 with random banks kept
+       their shares and credit limits, but port 2 waited 565 cycles against
+       the limit of 480 (a cycle model of the rules).
+     - No change. A port of small weight repays reads charged to it at one
+       refill per round, so its wait has a tail that the round does not
+       bound. Stated in Prefetch and arbitration.
+     - not covered by a test (cycle model of the rules only)
+   * - V3
+     - medium
+     - The plan allowed one load per position and cycle, but a next-in-order
+       beat can arrive as the read of the other entry is captured, and the
+       beat would then take the ring path, past 3 + k cycles.
+     - The plan now states that the two entries of a position can be filled
+       at the same edge, one by the broadcast and one by a read capture, as
+       the RTL does.
+     - ``test=latency`` and the other bench runs (latency at most 7, with
+       ``FIGURE return_latency`` 6 at worst); 3 + k is not checked beat by
+       beat
+   * - V4
+     - medium
+     - The plan gave distances 0 to 2, but a free entry's search can reach a
+       cell at distance 3.
+     - The plan now states that such an entry waits for nothing until the
+       cursor moves, as the RTL does.
+     - not covered by a directed test
+   * - V5
+     - low
+     - A write whose data phase falls in the first ``hclk`` cycle of a core
+       reset is in force about 21 ``hclk`` cycles later, past the Interface
+       specification's 16.
+     - The Interface specification, section Register map, gives the bound
+       from the end of a core reset that meets the interval.
+     - ``test=core_reset``

@@ -19,3 +19,8 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$fabric_outside -max 4000 -add_delay [get_ports scan_en]
 set_max_delay 10000 -from [get_ports scan_en]
+
+# Give scan enable its hclk arrival for hold again
+# An input delay without -add_delay removes the port's delays on other
+# clocks, so the line above for clk dropped the hclk minimum of the SDC.
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]

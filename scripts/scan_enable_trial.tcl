@@ -16,6 +16,16 @@ puts "scan_enable_trial: $::env(CHECK_ODB) with [file tail $::env(FLOW_CONSTRAIN
 source $::env(FLOW_CONSTRAINTS_TCL)
 estimate_parasitics -placement
 
+# Check that the repairs time scan enable's hold on both clocks
+foreach clock {clk hclk} {
+  set paths [find_timing_paths -path_delay min -from [get_ports scan_en] -to [get_clocks $clock]]
+  if { [llength $paths] == 0 } {
+    puts "scan_enable_trial: FAIL: the repair constraints time no hold from scan_en on $clock"
+    exit 1
+  }
+  puts "scan_enable_trial: hold from scan_en on $clock timed in the repairs"
+}
+
 # Buffer scan enable and repair setup as the post-tree hook does
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]

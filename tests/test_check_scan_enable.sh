@@ -66,6 +66,26 @@ else
     "scan_en repaired with its setup cut rejected" "$work/setup_cut.odb"
 fi
 
+# Drop scan enable's hclk minimum from the repairs' constraints
+sed '/-min 0 -add_delay \[get_ports scan_en\]$/d' "$flow_constraints" > "$work/no_hclk_hold.tcl"
+if cmp -s "$flow_constraints" "$work/no_hclk_hold.tcl"; then
+  echo "test_check_scan_enable: FAIL: no scan_en hclk minimum in $flow_constraints to build the case from"
+  failures=$((failures + 1))
+else
+  echo "test_check_scan_enable: repairing without scan_en's hclk minimum, expecting a failure"
+  if make -C "$root" --no-print-directory scan-enable-trial FLOW_CONSTRAINTS_TCL="$work/no_hclk_hold.tcl" \
+      SCAN_ENABLE_ODB="$work/no_hclk_hold.odb" > "$work/no_hclk_hold_trial.log" 2>&1; then
+    echo "test_check_scan_enable: FAIL: the repair trial passed without scan_en's hclk minimum"
+    failures=$((failures + 1))
+  elif grep -q 'time no hold from scan_en on hclk' "$work/no_hclk_hold_trial.log"; then
+    echo "test_check_scan_enable: ok: repairs without scan_en's hclk hold rejected"
+  else
+    echo "test_check_scan_enable: FAIL: the repair trial failed for another reason"
+    tail -5 "$work/no_hclk_hold_trial.log"
+    failures=$((failures + 1))
+  fi
+fi
+
 if ((failures)); then
   echo "test_check_scan_enable: FAIL ($failures)"
   exit 1
