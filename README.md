@@ -22,10 +22,10 @@ The design is **not signed off**, and its RTL has changed since its last layout.
 | hold 8 ps uncertainty at SS and FF | slack 0 | route 5: -27.0 ps at SS and -10.3 ps at TT (3 endpoints, scan inputs without a port buffer), -12.1 ps at FF (63 endpoints), in both modes, extracted without the ECO stage; +18.5 ps at SS and +10.0 ps at FF on its global-route parasitics with 2,945 hold cells. Route 1: -43.5 ps at FF | whole sign-off runs on routes 5 and 1; route 5, global route | open |
 | slew and capacitance | Liberty's and the SDC's limits | route 5: 423 pins over 320 ps of slew at SS (195 at TT, 163 at FF), worst 459 ps, none over capacitance; 12 slew violations on its global routes were left to the ECO stage, which did not run. Route 1: 935 and 2 | whole sign-off runs on routes 5 and 1 | slew open, capacitance met |
 | outline about 4:1 from 52% utilization | fixed at RTL freeze | core 580.392 x 130.140 um (75,532 um2), die 582.552 x 132.300 um (77,072 um2), 4.4:1 | floorplan of the frozen netlist | frozen |
-| global route | no overflow | 0 after 14 extra iterations (route 5), 10 (route 4), 15 (clock tree 6), 17 (route 3); route 1 had 6 tracks in 6 gcells | route 5; route 4; clock tree 6; route 3 | met in routes 2 to 5 and clock trees 6 to 8 |
+| global route | no overflow | 0 after 4 extra iterations on the repaired RTL (route 7), 14 (route 5), 10 (route 4), 15 (clock tree 6), 17 (route 3); route 1 had 6 tracks in 6 gcells | route 7; route 5; route 4; clock tree 6; route 3 | met in routes 2 to 5 and clock trees 6 to 8 |
 | detailed route | no violation | route 5: 8 after iteration 13 and still 8 after 27 (one M4 spacing at the seam of each ring macro column), 1,749 after 3 (route 4: 3,024), about 4 h 20 min at 10 threads; route 4: 150 after 15 iterations, stopped; route 1: 14,457 after two | route 5; sign-off `routing` on route 5 lists the same 8 | open |
-| clock skew | | 139.4 ps at SS, 107.4 ps at FF after route 5's tree (placement parasitics), mean register clock 548.3 ps at SS, 318.2 ps at FF; route 3: 101.8 and 66.9 ps | route 5 and route 3 after the tree | recorded |
-| port registers near the mean register clock | 5% of the period (47.15 ps) at every corner | route 5, extracted: 12 of 2,499 beyond it at SS, worst 61.9 ps early (port 0's retire output registers), none at TT or FF. Route 1: 164 at SS, 17 at TT, 14 at FF. After the tree on placement parasitics: route 3 53 at SS, 0 at FF; clock tree 6 13 and 0; route 4 22 and 1; route 5 0 and 0 | whole sign-off runs on routes 5 and 1; route 3; clock tree 6; route 4; route 5 | open |
+| clock skew | | route 7: 85.8 ps at SS, 55.0 ps at FF after the tree (placement parasitics); 139.4 ps at SS, 107.4 ps at FF after route 5's tree (placement parasitics), mean register clock 548.3 ps at SS, 318.2 ps at FF; route 3: 101.8 and 66.9 ps | route 7, route 5 and route 3 after the tree | recorded |
+| port registers near the mean register clock | 5% of the period (47.15 ps) at every corner | route 7 after the tree: none beyond it at SS or FF. Route 5, extracted: 12 of 2,499 beyond it at SS, worst 61.9 ps early (port 0's retire output registers), none at TT or FF. Route 1: 164 at SS, 17 at TT, 14 at FF. After the tree on placement parasitics: route 3 53 at SS, 0 at FF; clock tree 6 13 and 0; route 4 22 and 1; route 5 0 and 0 | whole sign-off runs on routes 5 and 1; route 3; clock tree 6; route 4; route 5 | open |
 | static IR drop | 3% per rail | 2.72% on VDD and 2.68% on VSS on route 5 (two-cut stitching stacks); route 1: 6.04% and 5.86% | whole sign-off runs on routes 5 and 1 | met |
 | SLVT share | at most 28% of cells | 3.9% (4,259 of 109,045 logic cells) on route 5; 3.6% on route 1 | `make slvt-share` on routes 5 and 1 | met |
 | signals M1 to M7, power M8 and M9 | | signals M2 to M7; grid straps on M8 and M9, with sparse M7 stitching straps as part of the rail connection (specification, Power) | flow settings, floorplan check | set |
