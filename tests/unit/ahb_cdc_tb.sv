@@ -40,6 +40,7 @@ module ahb_cdc_tb;
   end
 
   // Stop hclk low after its next falling edge while hclk_stop is 1
+  // It restarts with a rising edge as hclk_stop falls, at any phase, but never less than half a period after its fall.
   logic hclk_stop = 1'b0;
 
   initial begin
@@ -47,9 +48,10 @@ module ahb_cdc_tb;
     #1.37;
     forever begin
       #(HCLK_PERIOD / 2.0);
-      if (hclk || !hclk_stop) begin
-        hclk = ~hclk;
-      end
+      wait (!hclk_stop);
+      hclk = 1'b1;
+      #(HCLK_PERIOD / 2.0);
+      hclk = 1'b0;
     end
   end
 
@@ -359,6 +361,7 @@ module ahb_cdc_tb;
   real snapshot_change_time = 0.0;
   real capture_time = -100.0;
   real copy_time = -100.0;
+  real copy_gap_min = 1.0e9;
 
   // Note when each held register last moved
   real          clk_edge_time = 0.0;
@@ -402,6 +405,9 @@ module ahb_cdc_tb;
       if (copy_time >= snapshot_change_time && copy_time - snapshot_change_time < HCLK_PERIOD) begin
         fail("hclk copied the snapshot just after it moved");
       end
+      if (copy_time >= snapshot_change_time && copy_time - snapshot_change_time < copy_gap_min) begin
+        copy_gap_min = copy_time - snapshot_change_time;
+      end
     end
     snapshot_seen = snapshot_now;
     acknowledge_seen = u_count_sync.acknowledge;
@@ -421,6 +427,9 @@ module ahb_cdc_tb;
       copy_time = $realtime;
       if ($realtime - snapshot_change_time < HCLK_PERIOD) begin
         fail("hclk copied the snapshot while it moved");
+      end
+      if ($realtime - snapshot_change_time < copy_gap_min) begin
+        copy_gap_min = $realtime - snapshot_change_time;
       end
     end
   end
@@ -1142,6 +1151,46 @@ module ahb_cdc_tb;
     end
     phase_done("hclk stopped");
 
+    // Stop hclk once its first synchronizer flop has caught a snapshot acknowledge that a core reset cuts short
+    // The core clock runs slow, so the one-cycle acknowledge is longer than an hclk cycle and its first hclk edge
+    // always catches it. The reset takes effect one clk cycle after the capture. hclk restarts 0 to 24 ns after the
+    // reset ends, which puts its first possible copy on every edge around a capture made three clk cycles after the
+    // reset, and the copy checks above must find every copy clear of a capture.
+    slow_core = 1'b1;
+    core_period = SLOW_CLK_PERIOD;
+    traffic = 1;
+    for (int restart = 0; restart < 49; restart++) begin
+      @(posedge u_count_sync.request);
+      fork
+        begin
+          @(posedge u_count_sync.u_request_sync.stage1);
+          core_reset(CORE_RESET_CYCLES);
+        end
+        begin
+          @(posedge u_count_sync.acknowledge);
+          #0.01;
+          if (reset_n) begin
+            fail("core reset did not follow the capture by one cycle");
+          end
+          @(posedge hclk);
+          hclk_stop = 1'b1;
+          #0.01;
+          if (!u_count_sync.u_acknowledge_sync.stage1 || u_count_sync.u_acknowledge_sync.stage2) begin
+            fail("hclk did not stop with the snapshot acknowledge in its first synchronizer flop alone");
+          end
+          @(posedge reset_n);
+          repeat (restart) #0.5;
+          hclk_stop = 1'b0;
+        end
+      join
+      repeat (40) @(negedge hclk);
+    end
+    check_counters_exact("acknowledge cut by a core reset");
+    slow_core = 1'b0;
+    core_period = CLK_PERIOD;
+    repeat (4) @(negedge clk);
+    phase_done("acknowledge cut by a core reset");
+
     // Reset hclk inside an AHB transfer
     traffic = 0;
     for (int offset = 0; offset < 3; offset++) begin
@@ -1192,6 +1241,7 @@ module ahb_cdc_tb;
     $display("ahb_cdc_tb: %0d core configuration updates, %0d counter copy updates, %0d first configurations after a core reset",
              core_updates, copy_updates, taken_after_reset);
     $display("ahb_cdc_tb: oldest counter copy       %0d clk = %4.1f hclk", age_max, real'(age_max) * CLK_PERIOD / HCLK_PERIOD);
+    $display("ahb_cdc_tb: capture to next copy      %5.2f ns = %4.1f hclk at least", copy_gap_min, copy_gap_min / HCLK_PERIOD);
     $display("ahb_cdc_tb: request to acknowledge    %5.2f .. %5.2f ns = %4.1f .. %4.1f clk", to_core_min, to_core_max, to_core_min / CLK_PERIOD, to_core_max / CLK_PERIOD);
     $display("ahb_cdc_tb: acknowledge to release    %5.2f .. %5.2f ns = %4.1f .. %4.1f hclk", to_fabric_min, to_fabric_max, to_fabric_min / HCLK_PERIOD, to_fabric_max / HCLK_PERIOD);
     $display("ahb_cdc_tb: release to acknowledge low %5.2f .. %5.2f ns = %4.1f .. %4.1f clk", release_min, release_max, release_min / CLK_PERIOD, release_max / CLK_PERIOD);
