@@ -299,24 +299,6 @@ module ahb_cdc_tb;
     end
   end
 
-  // Check the first configuration that the core takes after a core reset
-  // It must be the registers as they stand then, so a write made before the end of the reset is in it.
-  logic taken_since_reset = 1'b1;
-  int   taken_after_reset = 0;
-
-  always @(negedge clk) begin
-    if (!reset_n_at_edge) begin
-      taken_since_reset = 1'b0;
-    end else if (cfg_valid && !taken_since_reset) begin
-      taken_since_reset = 1'b1;
-      taken_after_reset++;
-      if ({port_weight, port_enable} != {reg_port_weight, reg_port_enable}) begin
-        fail($sformatf("core took configuration %09h after a core reset, registers hold %09h", {port_weight, port_enable},
-                       {reg_port_weight, reg_port_enable}));
-      end
-    end
-  end
-
   // Check every new core configuration against recent register values
   logic [35:0] register_history [64];
   int          register_index = 0;
@@ -352,6 +334,34 @@ module ahb_cdc_tb;
       core_updates++;
     end
     core_last = core_now;
+  end
+
+  // Check the first configuration that the core takes after a core reset
+  // It must be the registers as they stood in some hclk cycle after the end of the reset, so every write made
+  // before the end is in it. A write made after the end may come with the next transfer.
+  logic taken_since_reset = 1'b1;
+  int   taken_after_reset = 0;
+  int   reset_end_index = 0;
+
+  always @(negedge clk) begin
+    logic found;
+    if (!reset_n_at_edge) begin
+      taken_since_reset = 1'b0;
+      reset_end_index = register_index;
+    end else if (cfg_valid && !taken_since_reset) begin
+      taken_since_reset = 1'b1;
+      taken_after_reset++;
+      found = 1'b0;
+      for (int index = reset_end_index; index < register_index; index++) begin
+        if (register_index - index <= 64 && register_history[6'(index)] == {port_weight, port_enable}) begin
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("core took configuration %09h after a core reset, not in the registers since the reset ended",
+                       {port_weight, port_enable}));
+      end
+    end
   end
 
   // Check held data against its handshake
