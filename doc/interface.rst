@@ -573,7 +573,8 @@ none after it. Every counter wraps.
      - packets transferred on ``tx{p}`` with ``error``
 
 The core counters restart at 0 with the core reset and count nothing while it
-lasts. The counter registers read 0 after the fabric reset until the next
+lasts. The counter registers hold counts from before the core reset until the
+first snapshot after it, and read 0 after the fabric reset until the next
 snapshot.
 
 

@@ -887,12 +887,16 @@ cycles of the end of the reset (about four are needed). The walkers start no
 packet before that. If ``hclk`` is stopped, its request can still be up when
 the reset ends, and the core takes nothing until ``hclk`` runs again.
 
-The acknowledge of the snapshot handshake resets to 0, because the core takes
-the snapshot data itself at the capture. A request held up through the
-reset brings a snapshot of the restarted counts. The counter snapshot register
-has no reset, so a core reset never changes it while the ``hclk`` side may be
-copying it. The counter registers keep the last snapshot until the first
-snapshot after the reset.
+The snapshot handshake is reset in the same way. Its acknowledge and request
+synchronizer are set to 1, so the core takes no snapshot until the ``hclk``
+side has seen the acknowledge high, copied the snapshot register and lowered
+its request. The snapshot register has no reset and is not loaded during the
+reset, so that copy is the last snapshot taken before the reset. Because a
+reset never lowers the acknowledge, it cannot leave a one-cycle acknowledge
+behind that opens the copy gate while the core captures again, even if
+``hclk`` stops and restarts around the reset. The first snapshot after the
+reset carries the restarted counts and is in the counter registers within 16
+``hclk`` cycles of the end of the reset (about seven are needed).
 
 The port behaviour during and after the reset is given in the Interface
 specification, section Resets.
@@ -953,9 +957,9 @@ transfers start at once, unless the core is in reset too. A shorter reset
 would only delay them, because the acknowledge synchronizers reset to 1.
 
 The handshakes set no bound of their own on either length. During a core
-reset of 72 cycles the ``hclk`` side sees the configuration acknowledge within
-four ``hclk`` cycles and lowers its request, so the first transfer after the
-reset is not delayed.
+reset of 72 cycles the ``hclk`` side sees both acknowledges within four
+``hclk`` cycles and lowers both requests, so the first transfers after the
+reset are not delayed.
 
 
 Protocol models

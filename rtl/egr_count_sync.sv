@@ -136,9 +136,12 @@ module egr_count_sync (
   end
 
   // Bring the request to clk
+  // The core reset sets the request and acknowledge to 1, the state after a capture, so the core takes nothing
+  // until the hclk side has copied the snapshot and lowered its request. An acknowledge that the reset cut to one
+  // cycle could otherwise open the copy gate while the core captures again.
   egr_sync #(
     .WIDTH       (1),
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_request_sync (
     .clk      (clk),
     .reset_n  (reset_n),
@@ -151,7 +154,7 @@ module egr_count_sync (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      acknowledge <= 1'b0;
+      acknowledge <= 1'b1;
     end else begin
       acknowledge <= request_synced;
     end

@@ -63,7 +63,7 @@ scheme = "synchroniser"
 from = ["u_count_sync.request"]
 to = ["u_count_sync.u_request_sync.stage1"]
 gated_by = ["u_reset_sync.stage2"]
-reason = "snapshot request, a single hclk flop, synchronised to clk by two flops that are cleared by the core reset"
+reason = "snapshot request, a single hclk flop, synchronised to clk by two flops that the core reset sets to 1"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -75,7 +75,7 @@ reason = "snapshot acknowledge, a single clk flop, synchronised to hclk by two f
 [[crossing]]
 scheme = "qualified"
 from = ["u_count_sync.snapshot_*"]
-reason = "counter snapshot, loaded only as the core raises acknowledge and never reset; the hclk copies load it through the clock gate u_count_sync.u_copy_gate, enabled by request and u_acknowledge_sync.stage2 (or hresetn low, which loads zero)"
+reason = "counter snapshot, loaded only as the core raises acknowledge and never reset; the core reset sets acknowledge and u_request_sync to 1 without a load, so acknowledge falls only after the request has been seen low and the snapshot stands while acknowledge is up; the hclk copies load it through the clock gate u_count_sync.u_copy_gate, enabled by request and u_acknowledge_sync.stage2 (or hresetn low, which loads zero)"
 
 # Structure
 

@@ -466,6 +466,40 @@ module ahb_cdc_tb;
     hreadyout_last = ahb_hreadyout;
   end
 
+  // Measure the end of a core reset to the first copy of a snapshot taken after it
+  // Only resets with hclk running, hresetn high and the core clock at speed count.
+  real  core_reset_end = 0.0;
+  logic core_reset_copy_due = 1'b0;
+  real  core_reset_copy_max = 0.0;
+  real  snapshot_time = 0.0;
+
+  always @(posedge clk) begin
+    if (reset_n && u_count_sync.capture) begin
+      snapshot_time = $realtime;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!reset_n_at_edge) begin
+      core_reset_end = $realtime;
+      core_reset_copy_due = 1'b1;
+    end
+    if (slow_core || hclk_stop) begin
+      core_reset_copy_due = 1'b0;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      core_reset_copy_due = 1'b0;
+    end else if (core_reset_copy_due && u_count_sync.copy && snapshot_time > core_reset_end) begin
+      core_reset_copy_due = 1'b0;
+      if ($realtime - core_reset_end > core_reset_copy_max) begin
+        core_reset_copy_max = $realtime - core_reset_end;
+      end
+    end
+  end
+
   // Measure the configuration handshake
   logic measure = 1'b0;
   real  request_rise_time = 0.0;
@@ -1252,6 +1286,7 @@ module ahb_cdc_tb;
              core_updates, copy_updates, taken_after_reset);
     $display("ahb_cdc_tb: oldest counter copy       %0d clk = %4.1f hclk", age_max, real'(age_max) * CLK_PERIOD / HCLK_PERIOD);
     $display("ahb_cdc_tb: capture to next copy      %5.2f ns = %4.1f hclk at least", copy_gap_min, copy_gap_min / HCLK_PERIOD);
+    $display("ahb_cdc_tb: core reset end to counters %5.2f ns = %4.1f hclk at most", core_reset_copy_max, core_reset_copy_max / HCLK_PERIOD);
     $display("ahb_cdc_tb: request to acknowledge    %5.2f .. %5.2f ns = %4.1f .. %4.1f clk", to_core_min, to_core_max, to_core_min / CLK_PERIOD, to_core_max / CLK_PERIOD);
     $display("ahb_cdc_tb: acknowledge to release    %5.2f .. %5.2f ns = %4.1f .. %4.1f hclk", to_fabric_min, to_fabric_max, to_fabric_min / HCLK_PERIOD, to_fabric_max / HCLK_PERIOD);
     $display("ahb_cdc_tb: release to acknowledge low %5.2f .. %5.2f ns = %4.1f .. %4.1f clk", release_min, release_max, release_min / CLK_PERIOD, release_max / CLK_PERIOD);
