@@ -327,3 +327,16 @@ cases V1 to V6.
      - The Interface specification, section Register map, gives the bound
        from the end of a core reset that meets the interval.
      - ``test=core_reset``
+   * - V6
+     - low
+     - The core captures a snapshot and a core reset one ``clk`` cycle later
+       cuts its acknowledge to a pulse, which ``hclk``'s first synchronizer
+       flop catches just before ``hclk`` stops. After the reset the core
+       captures again at a time unrelated to ``hclk``, and the restarted
+       ``hclk`` copies the snapshot under the old pulse, so the copy can
+       meet the capture.
+     - The core reset sets the snapshot acknowledge and its request
+       synchronizer to 1, as for the configuration (Reset of the core
+       alone).
+     - tests/unit/ahb_cdc_tb.sv (``hclk`` restarted 0 to 24 ns after the
+       reset in 0.5 ns steps; 11 of 49 failed before the repair)
