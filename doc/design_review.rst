@@ -300,7 +300,9 @@ cases V1 to V6.
      - No change. A port of small weight repays reads charged to it at one
        refill per round, so its wait has a tail that the round does not
        bound. Stated in Prefetch and arbitration.
-     - not covered by a test (cycle model of the rules only)
+     - ``issue_depth4_dominant`` (the arbiter unit testbench, 20,000
+       cycles) passes with longest waits of 258 and 267 cycles for ports 2
+       and 3, so the model's wait of 565 cycles is not reproduced there
    * - V3
      - medium
      - The plan allowed one load per position and cycle, but a next-in-order

@@ -389,7 +389,9 @@ read in the meantime only when the large ports are blocked. At depth 2 port 0
 of 1, 10, 10, 10 and 1, 8, 8, 8 waits 265 and 221 cycles against limits of 264
 and 216 (``issue_depth2``). In a cycle model of these rules at depth 4 with
 random banks, weights 28, 28, 1, 1 keep their shares within 0.01 and their
-credit within -4 rounds, but port 2 waits 565 cycles against 480.
+credit within -4 rounds, but port 2 waits 565 cycles against 480. The unit
+test ``issue_depth4_dominant`` runs the same case for 20,000 cycles, and its
+longest wait is 267 cycles.
 
 The arbiter unit testbench (``issue_tb``) measures the shares with backlogged
 ports over 20,000 cycles and checks them against the limits below. A round is

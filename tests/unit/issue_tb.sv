@@ -399,6 +399,17 @@ module issue_tb #(
     end
   endtask
 
+  task automatic report();
+    if (errors == 0) begin
+      $display("issue_tb: %0d cycles", cycle);
+      $display("UNIT PASS");
+    end else begin
+      $display("issue_tb: %0d errors", errors);
+      $display("UNIT FAIL");
+    end
+    $finish;
+  endtask
+
   initial begin
     reset_n = 1'b0;
     port_weight = {4{8'd1}};
@@ -421,89 +432,87 @@ module issue_tb #(
     @(negedge clk);
     reset_n = 1'b1;
 
-    $display("issue_tb: backlogged ports, weighted shares");
-    measure("weights 1 1 1 1", {8'd1, 8'd1, 8'd1, 8'd1}, 20000);
-    measure("weights 4 3 2 1", {8'd1, 8'd2, 8'd3, 8'd4}, 20000);
-    measure("weights 2 1 1 1", {8'd1, 8'd1, 8'd1, 8'd2}, 20000);
-    measure("weights 0 2 1 0", {8'd0, 8'd1, 8'd2, 8'd0}, 20000);
-    measure("weights 15 1 7 3", {8'd3, 8'd7, 8'd1, 8'd15}, 20000);
-    measure("weights 1 2 3 4", {8'd4, 8'd3, 8'd2, 8'd1}, 20000);
-    measure("weights 3 3 1 1", {8'd1, 8'd1, 8'd3, 8'd3}, 20000);
-    measure("weights 0 0 0 0", {8'd0, 8'd0, 8'd0, 8'd0}, 20000);
-    measure("weights 7 1 1 1", {8'd1, 8'd1, 8'd1, 8'd7}, 20000);
-    measure("weights 1 7 1 1", {8'd1, 8'd1, 8'd7, 8'd1}, 20000);
-    measure("weights 255 1 1 1", {8'd1, 8'd1, 8'd1, 8'd255}, 20000);
-    measure("weights 1 1 1 7", {8'd7, 8'd1, 8'd1, 8'd1}, 20000);
-
-    $display("issue_tb: weights written while the ports stay backlogged");
-    measure("weights 1 1 1 7 changed to 7 1 1 1", {8'd1, 8'd1, 8'd1, 8'd7}, 20000, 4'b1111, 0);
-    measure("weights 7 1 1 1 changed to 1 2 3 4", {8'd4, 8'd3, 8'd2, 8'd1}, 20000, 4'b1111, 0);
-
-    $display("issue_tb: two ports backlogged");
-    measure("ports 0 and 1, weights 7 1", {8'd1, 8'd1, 8'd1, 8'd7}, 20000, 4'b0011);
-
-    $display("issue_tb: two banks of its own per port");
-    own_banks = 1'b1;
-    measure("own banks, weights 1 10 10 10", {8'd10, 8'd10, 8'd10, 8'd1}, 20000);
-    measure("own banks, weights 255 255 1 1", {8'd1, 8'd1, 8'd255, 8'd255}, 20000);
-    own_banks = 1'b0;
-
-    $display("issue_tb: one small weight against equal large ones");
-    measure("weights 1 10 10 10", {8'd10, 8'd10, 8'd10, 8'd1}, 20000);
-    measure("weights 1 8 8 8", {8'd8, 8'd8, 8'd8, 8'd1}, 20000);
-    measure("weights 1 255 255 255", {8'd255, 8'd255, 8'd255, 8'd1}, 20000);
-
-    $display("issue_tb: sparse traffic on two banks");
-    port_weight = {8'd2, 8'd1, 8'd3, 8'd1};
-    push_percent = '{15, 15, 15, 15};
-    bank_span = 2;
-    repeat (20000) @(posedge clk);
-    $display("  %0d reads took a candidate behind an older one", deep_picks);
-    if (deep_picks == 0) begin
-      fail("oldest eligible candidate never behind a blocked one");
-    end
-
-    $display("issue_tb: one port alone");
-    push_percent = '{0, 0, 0, 0};
-    repeat (50) @(posedge clk);
-    push_percent = '{0, 0, 100, 0};
-    bank_span = 8;
-    for (int p = 0; p < 4; p++) begin
-      issued[p] = 0;
-    end
-    issued_total = 0;
-    window_cycles = 0;
-    counting = 1'b1;
-    repeat (2000) @(posedge clk);
-    counting = 1'b0;
-    $display("  port 2 alone: issue rate %0.3f", real'(issued_total) / real'(window_cycles));
-    if (issued[2] * 100 < window_cycles * 49) begin
-      fail("a single port does not reach every other cycle");
-    end
-
-    $display("issue_tb: one bank");
-    bank_span = 1;
-    push_percent = '{100, 100, 100, 100};
-    issued_total = 0;
-    window_cycles = 0;
-    counting = 1'b1;
-    repeat (2000) @(posedge clk);
-    counting = 1'b0;
-    $display("  one bank: issue rate %0.3f", real'(issued_total) / real'(window_cycles));
-    if (issued_total * 100 < window_cycles * 24) begin
-      fail("one bank does not reach one read per four cycles");
-    end
-    bank_span = 8;
-    repeat (2000) @(posedge clk);
-
-    if (errors == 0) begin
-      $display("issue_tb: %0d cycles", cycle);
-      $display("UNIT PASS");
+    // Run two dominant weights against two small ones alone when asked
+    if ($test$plusargs("dominant")) begin
+      $display("issue_tb: two dominant weights against two small ones");
+      measure("weights 28 28 1 1", {8'd1, 8'd1, 8'd28, 8'd28}, 20000);
     end else begin
-      $display("issue_tb: %0d errors", errors);
-      $display("UNIT FAIL");
+      $display("issue_tb: backlogged ports, weighted shares");
+      measure("weights 1 1 1 1", {8'd1, 8'd1, 8'd1, 8'd1}, 20000);
+      measure("weights 4 3 2 1", {8'd1, 8'd2, 8'd3, 8'd4}, 20000);
+      measure("weights 2 1 1 1", {8'd1, 8'd1, 8'd1, 8'd2}, 20000);
+      measure("weights 0 2 1 0", {8'd0, 8'd1, 8'd2, 8'd0}, 20000);
+      measure("weights 15 1 7 3", {8'd3, 8'd7, 8'd1, 8'd15}, 20000);
+      measure("weights 1 2 3 4", {8'd4, 8'd3, 8'd2, 8'd1}, 20000);
+      measure("weights 3 3 1 1", {8'd1, 8'd1, 8'd3, 8'd3}, 20000);
+      measure("weights 0 0 0 0", {8'd0, 8'd0, 8'd0, 8'd0}, 20000);
+      measure("weights 7 1 1 1", {8'd1, 8'd1, 8'd1, 8'd7}, 20000);
+      measure("weights 1 7 1 1", {8'd1, 8'd1, 8'd7, 8'd1}, 20000);
+      measure("weights 255 1 1 1", {8'd1, 8'd1, 8'd1, 8'd255}, 20000);
+      measure("weights 1 1 1 7", {8'd7, 8'd1, 8'd1, 8'd1}, 20000);
+
+      $display("issue_tb: weights written while the ports stay backlogged");
+      measure("weights 1 1 1 7 changed to 7 1 1 1", {8'd1, 8'd1, 8'd1, 8'd7}, 20000, 4'b1111, 0);
+      measure("weights 7 1 1 1 changed to 1 2 3 4", {8'd4, 8'd3, 8'd2, 8'd1}, 20000, 4'b1111, 0);
+
+      $display("issue_tb: two ports backlogged");
+      measure("ports 0 and 1, weights 7 1", {8'd1, 8'd1, 8'd1, 8'd7}, 20000, 4'b0011);
+
+      $display("issue_tb: two banks of its own per port");
+      own_banks = 1'b1;
+      measure("own banks, weights 1 10 10 10", {8'd10, 8'd10, 8'd10, 8'd1}, 20000);
+      measure("own banks, weights 255 255 1 1", {8'd1, 8'd1, 8'd255, 8'd255}, 20000);
+      own_banks = 1'b0;
+
+      $display("issue_tb: one small weight against equal large ones");
+      measure("weights 1 10 10 10", {8'd10, 8'd10, 8'd10, 8'd1}, 20000);
+      measure("weights 1 8 8 8", {8'd8, 8'd8, 8'd8, 8'd1}, 20000);
+      measure("weights 1 255 255 255", {8'd255, 8'd255, 8'd255, 8'd1}, 20000);
+
+      $display("issue_tb: sparse traffic on two banks");
+      port_weight = {8'd2, 8'd1, 8'd3, 8'd1};
+      push_percent = '{15, 15, 15, 15};
+      bank_span = 2;
+      repeat (20000) @(posedge clk);
+      $display("  %0d reads took a candidate behind an older one", deep_picks);
+      if (deep_picks == 0) begin
+        fail("oldest eligible candidate never behind a blocked one");
+      end
+
+      $display("issue_tb: one port alone");
+      push_percent = '{0, 0, 0, 0};
+      repeat (50) @(posedge clk);
+      push_percent = '{0, 0, 100, 0};
+      bank_span = 8;
+      for (int p = 0; p < 4; p++) begin
+        issued[p] = 0;
+      end
+      issued_total = 0;
+      window_cycles = 0;
+      counting = 1'b1;
+      repeat (2000) @(posedge clk);
+      counting = 1'b0;
+      $display("  port 2 alone: issue rate %0.3f", real'(issued_total) / real'(window_cycles));
+      if (issued[2] * 100 < window_cycles * 49) begin
+        fail("a single port does not reach every other cycle");
+      end
+
+      $display("issue_tb: one bank");
+      bank_span = 1;
+      push_percent = '{100, 100, 100, 100};
+      issued_total = 0;
+      window_cycles = 0;
+      counting = 1'b1;
+      repeat (2000) @(posedge clk);
+      counting = 1'b0;
+      $display("  one bank: issue rate %0.3f", real'(issued_total) / real'(window_cycles));
+      if (issued_total * 100 < window_cycles * 24) begin
+        fail("one bank does not reach one read per four cycles");
+      end
+      bank_span = 8;
+      repeat (2000) @(posedge clk);
     end
-    $finish;
+    report();
   end
 
   // Stop a hung run
