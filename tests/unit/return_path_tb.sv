@@ -43,6 +43,15 @@ module return_path_tb;
   logic [3:0]        tx_error;
   logic [3:0][14:0]  tx_meta;
 
+  // Observed retire state
+  logic [3:0][6:0]      retire_cursor;
+  logic [3:0][1:0]      retire_word;
+  logic [3:0][1:0]      joint_load;
+  logic [3:0][1:0][1:0] joint_target;
+  logic [3:0][1:0][1:0] joint_held;
+  logic [3:0][1:0]      second_occupied;
+  logic [3:0][1:0][1:0] second_held;
+
   egr_ret_in u_ret_in (
     .clk          (clk),
     .reset_n      (reset_n),
@@ -109,6 +118,31 @@ module return_path_tb;
       .tx_error           (tx_error[p]),
       .tx_meta            (tx_meta[p])
     );
+
+    // Reach into the retire unit by its internal names
+    // A rename there breaks the build of this bench rather than the checks.
+    assign retire_cursor[p] = u_retire.cursor;
+    assign retire_word[p] = u_retire.word;
+
+    // Flag a read capture kept in one entry while the other loads from the broadcast
+    for (genvar b = 0; b < 2; b++) begin : g_watch
+      logic [1:0]      capture;
+      logic [1:0][1:0] held;
+
+      for (genvar e = 0; e < 2; e++) begin : g_capture
+        assign capture[e] = u_retire.g_position[b].g_entry[e].pending && u_retire.g_position[b].g_entry[e].keep;
+        assign held[e] = u_retire.g_position[b].g_entry[e].held;
+      end
+
+      assign joint_load[p][b] = u_retire.g_position[b].bypass && (u_retire.g_position[b].load_index ? capture[0] : capture[1]);
+      assign joint_target[p][b] = u_retire.g_position[b].target;
+      assign joint_held[p][b] = u_retire.g_position[b].load_index ? held[0] : held[1];
+    end
+
+    for (genvar e = 0; e < 2; e++) begin : g_second
+      assign second_occupied[p][e] = u_retire.g_position[1].occupied[e];
+      assign second_held[p][e] = u_retire.g_position[1].g_entry[e].held;
+    end
   end
 
   // Cells of the current phase, numbered per port from reset
@@ -210,6 +244,27 @@ module return_path_tb;
   int          cell_issue_cycle [4][MAX_CELLS];
   int          cell_length [4][MAX_CELLS];
   int          rate_misses;
+
+  // Review cases, run alone with +review
+  // The edge cases return single-word cells to port 0, cell 1 next in order and cells 2 and 3 at offsets from it.
+  // The reach cases hold port 1 on its four-word cell 0 before a one-word cell 1 and return beat 1 of cell 3 meanwhile.
+  localparam int REVIEW_FIRST = RATE_FIRST + RATE_CLASSES * RATE_DELAYS;
+  localparam int EDGE_NEXT = 5;
+  localparam int EDGE_AFTER = 3;
+  localparam int REACH_FIRST = REVIEW_FIRST + EDGE_NEXT * EDGE_AFTER;
+  localparam int REACH_CASES = 8;
+  localparam int PHASES = REACH_FIRST + REACH_CASES;
+  int          edge_next_offset [EDGE_NEXT] = '{-6, -1, 1, 2, 3};
+  int          edge_after_offset [EDGE_AFTER] = '{1, 2, 3};
+  int          reach_arrival [REACH_CASES] = '{23, 24, 25, 27, 30, 35, 36, 37};
+  int          joint_loads;
+  int          joint_in_order;
+  int          edge_loads;
+  int          edge_in_order;
+  int          joint_first [$];
+  int          joint_second [$];
+  int          reach_broadcasts;
+  int          reach_phase_broadcasts;
 
   // Free-running clock
   initial begin
@@ -765,6 +820,131 @@ module return_path_tb;
     end
   endtask
 
+  function automatic bit edge_case();
+    return phase >= REVIEW_FIRST && phase < REACH_FIRST;
+  endfunction
+
+  function automatic bit reach_case();
+    return phase >= REACH_FIRST;
+  endfunction
+
+  // Count the edges at which a position keeps a read capture in one entry and loads the other from the broadcast
+  // In the edge cases the two cells are noted for the order check.
+  task automatic watch_loads();
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (joint_load[p][b]) begin
+          int n;
+          int m;
+          int k;
+          bit in_order;
+          n = freed_count[p] + int'(7'(retire_cursor[p] + 7'(joint_target[p][b]) - 7'(freed_count[p])));
+          m = freed_count[p] + int'(7'(retire_cursor[p] + 7'(joint_held[p][b]) - 7'(freed_count[p])));
+          k = cell_base[p][n] + b;
+          in_order = b < cell_words[p][n] && word_in_order[p][k] >= 0;
+          joint_loads++;
+          joint_in_order += int'(in_order);
+          if (edge_case() && p == 0 && b == 0) begin
+            edge_loads++;
+            edge_in_order += int'(in_order);
+            joint_first.push_back(m);
+            joint_second.push_back(n);
+          end
+        end
+      end
+    end
+  endtask
+
+  // Hold position 1 of port 1 to one entry while the cursor stays on cell 0 past its word 1
+  // The free entry's search then reaches cell 3 at distance 3, which must load nothing before the cursor moves.
+  task automatic watch_reach();
+    if (reach_case() && retire_cursor[1] == 7'd0 && retire_word[1] >= 2'd2) begin
+      if (second_occupied[1][0] && second_occupied[1][1]) begin
+        fail("port 1 position 1 loaded a second entry while the cursor stayed on cell 0");
+      end
+      for (int e = 0; e < 2; e++) begin
+        if (second_occupied[1][e] && second_held[1][e] == 2'd2 && !second_occupied[1][1 - e] && return_valid[1][1] && return_seq[1] == 6'd3) begin
+          reach_broadcasts++;
+          reach_phase_broadcasts++;
+        end
+      end
+    end
+  endtask
+
+  // Return cell 1 to port 0 at phase time 20, after cell 0, with cells 2 and 3 at the offsets of the phase
+  task automatic edge_event();
+    int next;
+    int after;
+    next = 20 + edge_next_offset[(phase - REVIEW_FIRST) / EDGE_AFTER];
+    after = 20 + edge_after_offset[(phase - REVIEW_FIRST) % EDGE_AFTER];
+    case (phase_time)
+      0: begin
+        for (int i = 0; i < 6; i++) begin
+          add_packet(0, 32, 15'(i));
+        end
+        alloc_enable[0] = 1'b1;
+      end
+      10: begin
+        for (int b = 0; b < 4; b++) begin
+          schedule(0, 0, b, cycle + 2);
+          schedule(0, 1, b, cycle + (b == 0 ? 10 : 2));
+          schedule(0, 2, b, cycle + (b == 0 ? next - 10 : 3));
+          schedule(0, 3, b, cycle + (b == 0 ? after - 10 : 4));
+          schedule(0, 4, b, cycle + 5);
+          schedule(0, 5, b, cycle + 6);
+        end
+      end
+      60: expect_latency(0, 1, 0, 3);
+      default: ;
+    endcase
+    phase_length = 70;
+  endtask
+
+  // Hold port 1 on cell 0 until its beat 3 at phase time 36, and allocate cells 2 and 3 after cell 0 has arrived
+  task automatic reach_event();
+    case (phase_time)
+      0: begin
+        add_packet(1, 128, 15'h11);
+        add_packet(1, 32, 15'h12);
+        alloc_enable[1] = 1'b1;
+      end
+      10: begin
+        for (int b = 0; b < 4; b++) begin
+          schedule(1, 0, b, cycle + (b == 3 ? 26 : 10));
+          schedule(1, 1, b, cycle + 5);
+        end
+      end
+      21: begin
+        add_packet(1, 128, 15'h13);
+        add_packet(1, 128, 15'h14);
+      end
+      22: begin
+        for (int b = 0; b < 4; b++) begin
+          schedule(1, 2, b, cycle + 1);
+          schedule(1, 3, b, cycle + (b == 1 ? reach_arrival[phase - REACH_FIRST] - 22 : 2));
+        end
+      end
+      default: ;
+    endcase
+    phase_length = 70;
+  endtask
+
+  // Check that a word loaded from the broadcast at a capture leaves in the cycle after the captured word
+  task automatic check_edge();
+    $display("  cell 1 next in order, latency %0d", word_latency[0][cell_base[0][1]]);
+    while (joint_first.size() > 0) begin
+      int m;
+      int n;
+      m = joint_first.pop_front();
+      n = joint_second.pop_front();
+      $display("  cell %0d captured from the ring and cell %0d loaded from the broadcast at one edge, sent in cycles %0d and %0d",
+        m, n, cell_sent_cycle[0][m], cell_sent_cycle[0][n]);
+      if (cell_sent_cycle[0][n] != cell_sent_cycle[0][m] + 1) begin
+        fail($sformatf("port 0 cell %0d loaded at the capture of cell %0d did not follow it", n, m));
+      end
+    end
+  endtask
+
   // Directed steps of each phase by cycle within the phase
   task automatic phase_event();
     case (phase)
@@ -935,7 +1115,11 @@ module return_path_tb;
         phase_length = 10;
       end
       default: begin
-        if (phase >= RATE_FIRST) begin
+        if (reach_case()) begin
+          reach_event();
+        end else if (edge_case()) begin
+          edge_event();
+        end else if (phase >= RATE_FIRST) begin
           rate_event();
         end else begin
           stream_event();
@@ -960,6 +1144,8 @@ module return_path_tb;
       check_free();
       check_transfers();
       stream_reads += $countones(g_port[0].ring_read);
+      watch_loads();
+      watch_reach();
       drive_returns();
       drive_alloc();
       drive_issue();
@@ -996,6 +1182,9 @@ module return_path_tb;
     rate_words = 0;
     rate_cells = 0;
     stream_reads = 0;
+    joint_first.delete();
+    joint_second.delete();
+    reach_phase_broadcasts = 0;
     ready_percent = '{100, 100, 100, 100};
     for (int p = 0; p < 4; p++) begin
       cell_count[p] = 0;
@@ -1042,7 +1231,8 @@ module return_path_tb;
 
   initial begin
     int seed;
-    string names [RATE_FIRST + RATE_CLASSES * RATE_DELAYS];
+    bit review;
+    string names [PHASES];
     names[1] = "idle port, whole cell and single beats";
     names[2] = "whole cell followed by 2 and by 4 same-port cells";
     names[3] = "short end cells with late unused beats, then 64 more cells";
@@ -1059,6 +1249,13 @@ module return_path_tb;
         rate_class_min[i % RATE_CLASSES], rate_class_max[i % RATE_CLASSES], rate_delay_min[i / RATE_CLASSES],
         rate_delay_max[i / RATE_CLASSES]);
     end
+    for (int i = 0; i < EDGE_NEXT * EDGE_AFTER; i++) begin
+      names[REVIEW_FIRST + i] = $sformatf("single-word cells on port 0, cell 1 at 20, cell 2 at %0d, cell 3 at %0d",
+        20 + edge_next_offset[i / EDGE_AFTER], 20 + edge_after_offset[i % EDGE_AFTER]);
+    end
+    for (int i = 0; i < REACH_CASES; i++) begin
+      names[REACH_FIRST + i] = $sformatf("port 1 held on cell 0 until 36, beat 1 of cell 3 at %0d", reach_arrival[i]);
+    end
     scan_en = 1'b0;
     hold_valid = '0;
     clear_phase(0);
@@ -1066,9 +1263,10 @@ module return_path_tb;
       seed = 1;
     end
     void'($urandom(seed));
-    $display("return path unit test, seed %0d", seed);
+    review = $test$plusargs("review");
+    $display("return path unit test, seed %0d%s", seed, review ? ", review cases" : "");
 
-    for (int number = 1; number < RATE_FIRST + RATE_CLASSES * RATE_DELAYS; number++) begin
+    for (int number = review ? REVIEW_FIRST : 1; number < (review ? PHASES : REVIEW_FIRST); number++) begin
       int waited;
       $display("phase %0d: %s", number, names[number]);
       clear_phase(number);
@@ -1081,16 +1279,34 @@ module return_path_tb;
       end while (phase_busy() && waited < TIMEOUT);
       repeat (4) @(posedge clk);
       check_phase();
-      if (number >= RATE_FIRST) begin
+      if (edge_case()) begin
+        check_edge();
+      end else if (reach_case()) begin
+        $display("  beat 1 of cell 3 on the broadcast during a search at distance 3 in %0d cycles, cell 0 left in cycle %0d, cell 3 in cycle %0d",
+          reach_phase_broadcasts, cell_sent_cycle[1][0], cell_sent_cycle[1][3]);
+      end else if (number >= RATE_FIRST && number < REVIEW_FIRST) begin
         check_rate();
-      end else if (number >= STREAM_FIRST) begin
+      end else if (number >= STREAM_FIRST && number < RATE_FIRST) begin
         check_stream();
       end
     end
 
-    $display("issue rate with all ports backlogged %0d/%0d cycles", issue_total, issue_cycles);
-    $display("streams below rate %0d of %0d", stream_misses, 2 * STREAM_LENGTHS);
-    $display("lone-port cases below rate %0d of %0d", rate_misses, RATE_CLASSES * RATE_DELAYS);
+    if (review) begin
+      $display("edge cases: %0d loads from the broadcast at a capture on port 0 position 0, %0d of a next-in-order beat",
+        edge_loads, edge_in_order);
+      $display("reach cases: %0d beats 1 of cell 3 on the broadcast while position 1 searched at distance 3", reach_broadcasts);
+      if (edge_loads == 0) begin
+        fail("no edge case loaded from the broadcast at a capture");
+      end
+      if (reach_broadcasts == 0) begin
+        fail("no reach case broadcast beat 1 of cell 3 during a search at distance 3");
+      end
+    end else begin
+      $display("issue rate with all ports backlogged %0d/%0d cycles", issue_total, issue_cycles);
+      $display("streams below rate %0d of %0d", stream_misses, 2 * STREAM_LENGTHS);
+      $display("lone-port cases below rate %0d of %0d", rate_misses, RATE_CLASSES * RATE_DELAYS);
+    end
+    $display("loads from the broadcast at a capture %0d, %0d of a next-in-order beat", joint_loads, joint_in_order);
     $display("FIGURE return_latency %0d (%0d next-in-order beats measured, %0d words checked)", max_latency, in_order_beats, total_words);
     if (failures == 0 && in_order_beats > 0) begin
       $display("UNIT PASS");
