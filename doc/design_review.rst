@@ -312,15 +312,24 @@ cases V1 to V6.
        at the same edge, one by the broadcast and one by a read capture, as
        the RTL does.
      - ``test=latency`` and the other bench runs (latency at most 7, with
-       ``FIGURE return_latency`` 6 at worst); 3 + k is not checked beat by
-       beat
+       ``FIGURE return_latency`` 6 at worst), and the return-path unit
+       tests, which check every next-in-order beat against 3 + k. In
+       ``return_path_review`` single-word cells meet a broadcast load at a
+       read capture in 2 of 15 arrival offsets, and the next-in-order cell
+       has latency 3 in all 15. The beat loaded at a capture is never next
+       in order (0 of 2 there, 0 of 55 in ``return_path``), because a read
+       is made only for a cell after one that the position already keeps.
    * - V4
      - medium
      - The plan gave distances 0 to 2, but a free entry's search can reach a
        cell at distance 3.
      - The plan now states that such an entry waits for nothing until the
        cursor moves, as the RTL does.
-     - not covered by a directed test
+     - ``return_path_review`` holds a four-word cell on its last beat, with
+       a one-word cell after it, and returns beat 1 of the cell at distance
+       3 at eight offsets. In all eight the beat is on the broadcast while
+       the search is at distance 3, position 1 loads nothing until the
+       cursor moves, and every word leaves whole and in order.
    * - V5
      - low
      - A write whose data phase falls in the first ``hclk`` cycle of a core

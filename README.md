@@ -114,7 +114,7 @@ The misses of the last sign-off run (route 5, RTL of `21d97cc`) and of the repai
 
 - The repaired RTL needs its own layout and sign-off run. Route 7 (runs/route_7.rst) took it through placement, the clock tree and global routing with the settings of route 6 and clock tree 9. Detailed routing took about 4 h 20 min at 10 threads on route 5, so the detailed route, the final database and the sign-off run of route 7 are the next work.
 - At returns of 2 to 64 cycles one port alone stays below its issue rate of one word per cycle for cells of two words or more (`test=port_rate`, seed 12: 0.8359, 0.9249, 0.9856, 0.9229 and 0.9382 words per cycle for 33 to 64, 65 to 96, 97 to 128, 65 and 129 to 192 bytes; the return-path unit test gives 9 of its 24 lone-port cases below rate, four of them at returns of 2 to 6 cycles). 200G holds in every case, one-word cells hold 0.5 at every delay, and every class holds 1.0 at constant returns of 2 and 30 cycles. A word that waits in its ring macro costs the macro a write and a read, and the single-port macro gives every write the cycle (runs/ring_spread.rst). Spreading two-word cells over the macros that their own cells leave free reached 0.9984 at 33 to 64 bytes, but at 108,154 synthesized cells, over the ceiling of 100,000, and four-word cells leave no macro free. While this bench run fails, the sign-off coverage and mutant checks refuse to run.
-- At `PREFETCH_DEPTH` = 2 with candidate banks drawn from all eight, the arbiter unit test `issue_depth2` fails: weights 1, 255, 255, 255 give port 0 0.0259 of the reads against 0.0013, because the three large ports are all blocked in about 2.6% of the cycles and only port 0 can take the read, and port 0 of 1, 10, 10, 10 and 1, 8, 8, 8 waits 265 and 221 cycles against limits of 264 and 216. In a cycle model of the rules (not in a test), weights 255, 255, 1, 1 with random banks at depth 4 give the two weight-1 ports about 0.015 of the reads each against 0.002, with their credit at -256, for the same reason. A port deep in debt when its weight changes waits many rounds (6,441 cycles from -213 at depth 2). The same model at depth 4 with random banks gives weights 28, 28, 1, 1 their shares but makes port 2 wait 565 cycles against the limit of 480. With cells on banks of their own per port, 255, 255, 1, 1 gives 0.4980 and 0.0019 and waits of at most 511 cycles.
+- At `PREFETCH_DEPTH` = 2 with candidate banks drawn from all eight, the arbiter unit test `issue_depth2` fails: weights 1, 255, 255, 255 give port 0 0.0259 of the reads against 0.0013, because the three large ports are all blocked in about 2.6% of the cycles and only port 0 can take the read, and port 0 of 1, 10, 10, 10 and 1, 8, 8, 8 waits 265 and 221 cycles against limits of 264 and 216. In a cycle model of the rules (not in a test), weights 255, 255, 1, 1 with random banks at depth 4 give the two weight-1 ports about 0.015 of the reads each against 0.002, with their credit at -256, for the same reason. A port deep in debt when its weight changes waits many rounds (6,441 cycles from -213 at depth 2). The same model at depth 4 with random banks gives weights 28, 28, 1, 1 their shares but makes port 2 wait 565 cycles against the limit of 480, while the unit test `issue_depth4_dominant` runs that case within its limits (longest wait 267 cycles). With cells on banks of their own per port, 255, 255, 1, 1 gives 0.4980 and 0.0019 and waits of at most 511 cycles.
 - Scan enable is now timed, and after clock tree 9 on the pre-repair RTL its hold missed by 9.5 ps at FF at one scan flop (`g_issue[1].u_desc_fifo.head_data[14]/SE`) with the shift constraints. Whether the later repairs close it was not checked on a route.
 - After a core reset the walkers start no packet until `hclk` runs, because the first configuration transfer after the reset carries the registers (Interface specification, Clocks, resets and scan). The top-level testbench cannot stop `hclk`, so only the AHB unit test covers a stopped `hclk`. The bench's check of a write 0 to 2 `hclk` cycles before a core reset caught the old fault in 2 of its 18 resets; the unit test covers every offset of the transfer.
 - Setup at SS is -143.5 ps on route 5, extracted, on the broadcast from the return input registers to the ring macros (105 endpoints, among them the sequence fan-out into the word-entry clock-gate enables and arrival bits). The same database read +40.0 ps on global-route parasitics. Timing repair builds the broadcast from `INVx4`, `BUFx5` and `BUFx2` stages on nets of 170 to 220 um, and their detailed routes carry 135 to 174 vias, whose resistance the global-route estimate leaves out (runs/layer_rc.rst, measured on route 4, which lost 129 ps the same way). Layer RC fitted to the extraction closes about a quarter of the difference and, tried in the flow, ended global routing worse, so it is not used. The broadcast needs the repeaters that the specification plans (Broadcast budget), placed by the flow instead of by repair.
