@@ -98,12 +98,12 @@ ring-slack:
 
 # Fit the layer RC of the parasitic estimates to an extracted route
 # The fit is written to build/layer_rc.tcl for comparison with the platform's
-# values and is not read by the flow. LAYER_RC_RUN names the route in it. The
-# SPEF is the one that the ECO stage extracts before it repairs.
+# values and is not read by the flow. LAYER_RC_RUN names the route in it, and
+# LAYER_RC_SPEF an extraction of the routed database.
 LAYER_RC_ODB ?= $(FLOW_RESULTS)/5_2_route.odb
-LAYER_RC_SPEF ?= $(FLOW_RESULTS)/5_3_eco_before.spef
 layer-rc:
 	@if [ -z "$(LAYER_RC_RUN)" ]; then echo "layer-rc: FAIL: name the route in LAYER_RC_RUN"; exit 1; fi
+	@if [ -z "$(LAYER_RC_SPEF)" ]; then echo "layer-rc: FAIL: name the extracted SPEF in LAYER_RC_SPEF"; exit 1; fi
 	openroad -python -exit -no_splash scripts/fit_layer_rc.py $(LAYER_RC_ODB) $(LAYER_RC_SPEF) \
 		--output $(abspath $(FLOW_BUILD))/layer_rc.tcl --run "$(LAYER_RC_RUN)"
 
