@@ -45,28 +45,19 @@ sed '/-add_delay \[get_ports scan_en\]$/d' "$shift_sdc" > "$work/core_clock_only
 expect_failure core_clock_only 'hold to hclk flops: FAIL \(0 of [0-9]+ pins timed\)' \
   "scan_en without an hclk arrival rejected"
 
-# Cut scan enable's setup in the repairs instead of bounding it
-flow_constraints=$root/flow/flow_constraints.tcl
-if ! grep -q '^set_max_delay 10000 -from \[get_ports scan_en\]$' "$flow_constraints"; then
-  echo "test_check_scan_enable: FAIL: no scan_en bound in $flow_constraints to build the case from"
-  exit 1
-fi
-sed -e '/-max 4000.* \[get_ports scan_en\]$/d' \
-  -e 's/^set_max_delay 10000 -from \[get_ports scan_en\]$/set_false_path -setup -from [get_ports scan_en]/' \
-  "$flow_constraints" > "$work/setup_cut.tcl"
-cp "$shift_sdc" "$work/setup_cut.sdc"
-echo "test_check_scan_enable: repairing with scan_en's setup cut"
-if ! make -C "$root" --no-print-directory scan-enable-trial FLOW_CONSTRAINTS_TCL="$work/setup_cut.tcl" \
-    SCAN_ENABLE_ODB="$work/setup_cut.odb" > "$work/setup_cut_trial.log" 2>&1; then
-  echo "test_check_scan_enable: FAIL: the repair trial did not run"
-  tail -5 "$work/setup_cut_trial.log"
+# Let scan enable arrive 9,990 ps into the 10,000 ps shift period
+# No buffered net reaches its pins in 10 ps, so setup must fail on clk.
+sed 's/-max 4000 \[get_ports scan_en\]$/-max 9990 [get_ports scan_en]/' "$shift_sdc" > "$work/late.sdc"
+if cmp -s "$shift_sdc" "$work/late.sdc"; then
+  echo "test_check_scan_enable: FAIL: no scan_en clk budget in $shift_sdc to build the case from"
   failures=$((failures + 1))
 else
-  expect_failure setup_cut 'setup to clk flops: FAIL \([0-9]+ of [0-9]+ pins timed\) worst slack -' \
-    "scan_en repaired with its setup cut rejected" "$work/setup_cut.odb"
+  expect_failure late 'setup to clk flops: FAIL \([0-9]+ of [0-9]+ pins timed\) worst slack -' \
+    "scan_en missing its setup rejected"
 fi
 
 # Drop scan enable's hclk minimum from the repairs' constraints
+flow_constraints=$root/flow/flow_constraints.tcl
 sed '/-min 0 -add_delay \[get_ports scan_en\]$/d' "$flow_constraints" > "$work/no_hclk_hold.tcl"
 if cmp -s "$flow_constraints" "$work/no_hclk_hold.tcl"; then
   echo "test_check_scan_enable: FAIL: no scan_en hclk minimum in $flow_constraints to build the case from"
