@@ -18,7 +18,7 @@ The design is **not signed off**, and its RTL has changed since its last layout.
 | issue rate, maximum-length packets | stated, no limit | 0.805 | bench `test=max_length` | recorded |
 | synthesized cells | about 50,000 placed, ceiling 100,000 | 93,150 synthesized (16,978 flops) | synthesis of the repaired RTL, `PREFETCH_DEPTH` = 4 (route 7) | over the plan, under the ceiling |
 | core clock 1.06 GHz at SS with OCV | worst slack 0 | -143.5 ps at SS (105 endpoints, TNS -2.81 ns), met at TT and FF, extracted from route 5 without the ECO stage, on the broadcast into the ring macros; +40.0 ps on route 5's global-route parasitics. Route 1: -240.6 ps at SS, -23.8 ps at TT | whole sign-off runs on routes 5 and 1; route 5, global route | open |
-| fabric clock 250 MHz, scan shift 100 MHz | slack 0 | setup met in both modes (`hclk` +1.18 ns at SS on route 5, +1.19 ns on route 1); hold in the shift mode as in the functional one | whole sign-off runs on routes 5 and 1 | setup met, hold open |
+| fabric clock 250 MHz, scan shift 100 MHz | slack 0 | setup met in both modes (`hclk` +1.18 ns at SS on route 5, +1.19 ns on route 1); hold in the shift mode as in the functional one. Scan enable in the shift mode, repaired RTL placed and its `scan_en` buffered as after the tree (ideal clocks): setup +267.8 ps and hold +18.4 ps at the `clk` scan flops, hold +44.3 ps at the `hclk` ones | whole sign-off runs on routes 5 and 1; `make check-scan-enable` in `make ci` | setup met, hold open |
 | hold 8 ps uncertainty at SS and FF | slack 0 | route 5: -27.0 ps at SS and -10.3 ps at TT (3 endpoints, scan inputs without a port buffer), -12.1 ps at FF (63 endpoints), in both modes, extracted without the ECO stage; +18.5 ps at SS and +10.0 ps at FF on its global-route parasitics with 2,945 hold cells. Route 1: -43.5 ps at FF | whole sign-off runs on routes 5 and 1; route 5, global route | open |
 | slew and capacitance | Liberty's and the SDC's limits | route 5: 423 pins over 320 ps of slew at SS (195 at TT, 163 at FF), worst 459 ps, none over capacitance; 12 slew violations on its global routes were left to the ECO stage, which did not run. Route 1: 935 and 2 | whole sign-off runs on routes 5 and 1 | slew open, capacitance met |
 | outline about 4:1 from 52% utilization | fixed at RTL freeze | core 580.392 x 130.140 um (75,532 um2), die 582.552 x 132.300 um (77,072 um2), 4.4:1 | floorplan of the frozen netlist | frozen |
