@@ -101,3 +101,34 @@ the ``hclk`` scan flops was not timed in them.
 
 The picture (``scripts/layout_picture.tcl`` on ``5_1_grt.odb``) uses the
 colours of runs/README.md.
+
+Detailed route
+--------------
+
+The flow's detailed-route step (``do-5_2_route``) on ``5_1_grt.odb`` at 10
+threads with the jemalloc allocator, from the flow files of ``fd65508``, with
+the database saved after each iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Route 7 violations
+     - Wall time
+     - Route 5 violations
+     - Route 5 wall time
+   * - 0
+     - 57,382
+     - 31 min 33 s
+     - 63,339
+     - 57 min
+   * - 1
+     - 11,186
+     - 32 min 57 s
+     - 14,452
+     - 59 min
+   * - 2
+     - 9,250
+     - 17 min 2 s
+     - 11,977
+     - 39 min
