@@ -132,3 +132,29 @@ the database saved after each iteration:
      - 17 min 2 s
      - 11,977
      - 39 min
+   * - 3
+     - 689
+     - 8 min 40 s
+     - 1,749
+     - 22 min
+   * - 4
+     - 157
+     - 2 min 7 s
+     - 629
+     - 9 min
+   * - 5 to 9
+     - 54, 5, 2, 2, 0
+     - 4 min 22 s together
+     - 259 after 6, 54 after 9, 8 from 13 to 27
+     - 6 to 14 min each
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   elapsed time = 01:37:25, memory = 7167.63 (MB), peak = 39254.45 (MB)
+
+The route ended with no violation after iteration 9, in 1 h 42 min for the
+whole step, where route 5 took about 4 h 20 min and kept 8 M4 spacing
+violations at the seams of the ring macro columns. The 0.27 um between the
+rows of a stack removed those, and the shorter global route shortened every
+iteration. The workers peaked at 39.3 GB.
