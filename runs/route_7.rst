@@ -97,10 +97,11 @@ brings this was not traced. The repairs of this step ran with the
 constraints before scan enable's ``hclk`` minimum was restated, so its hold at
 the ``hclk`` scan flops was not timed in them.
 
-.. image:: route_7_grt.png
+.. image:: route_7.png
 
 The picture (``scripts/layout_picture.tcl`` on ``5_1_grt.odb``) uses the
-colours of runs/README.md.
+colours of runs/README.md. It shows the cells alone, so ``6_final.odb`` gives
+the same picture.
 
 Detailed route
 --------------
@@ -158,3 +159,65 @@ whole step, where route 5 took about 4 h 20 min and kept 8 M4 spacing
 violations at the seams of the ring macro columns. The 0.27 um between the
 rows of a stack removed those, and the shorter global route shortened every
 iteration. The workers peaked at 39.3 GB.
+
+Final database and sign-off run
+-------------------------------
+
+Fill and the final step (``do-5_3_fillcell``, ``do-5_route``,
+``do-finish`` and ``do-gds``, 12 threads) wrote ``6_final.odb``, its DEF,
+netlist and SPEF, and then ended on a segmentation fault in the stock final
+report at 12 threads (``sta::ArrivalVisitor::enqueueRefPinInputDelays``).
+Run again alone at 4 threads, the report step ended normally (7 min 25 s):
+
+.. code-block:: text
+
+   final_report: slow: setup WNS -45.6 ps, TNS -456.0 ps, hold WNS -5.3 ps, TNS -7.5 ps
+   final_report: fast: setup WNS 198.4 ps, TNS 0.0 ps, hold WNS -15.2 ps, TNS -45.3 ps
+
+The whole sign-off run (``signoff run signoff/rance_egr.toml -j 12``) ran on
+route 7 from a checkout of ``fd65508``, whose RTL is route 7's, before the
+snapshot handshake repair and the repairs' ``hclk`` hold of scan enable. That
+checkout lies outside the project folder, so the lock was not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Route 7
+     - Route 5
+   * - setup, ``func``, SS
+     - -45.6 ps, 45 endpoints, -0.456 ns, on port 2's retire output data
+     - -143.5 ps, 105 endpoints, -2.81 ns, on the broadcast into the ring
+       macros
+   * - hold, both modes, SS, TT and FF
+     - -5.3, -5.4 and -15.2 ps (3, 3 and 11 endpoints), on scan inputs of
+       retire and walker registers
+     - -27.0, -10.3 and -12.1 ps (3, 3 and 63 endpoints)
+   * - slew over 320 ps, SS, TT and FF
+     - 100, 34 and 56 pins, worst 408.7 ps
+     - 423, 195 and 163 pins, worst 459 ps
+   * - port buffers
+     - met
+     - three scan inputs without a buffer
+   * - routing
+     - met
+     - 8 M4 spacing violations
+   * - DRC, LVS, IR drop
+     - met; IR drop 2.73% on VDD and 2.67% on VSS
+     - met; 2.72% and 2.68%
+   * - equivalence, crossings, placement, macros, grid, power
+     - met
+     - met
+   * - gate-level simulation
+     - 22 of 24 runs, ``test=port_rate`` fails on both netlists as on the
+       RTL
+     - met
+   * - bench, coverage, mutants
+     - open: ``test=port_rate`` fails on its issue-rate misses, so coverage
+       and mutants do not run
+     - met
+
+The project's own checks on ``6_final.odb``: ``make check-final`` passes
+(8 checks, the keep-outs among them), ``make slvt-share`` gives 4.1% SLVT
+(4,490 of 108,601 logic cells), and ``make scan-sim`` shifts all 16 chains
+with their recorded lengths.

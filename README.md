@@ -2,7 +2,7 @@
 
 Rance-EGR is the egress cell read and reorder engine of a 51.2 Tb/s shared-buffer switch. It takes packet descriptors for four 200G egress ports, walks each packet's cell list, issues one 128-byte cell read per cycle to eight buffer banks, puts the returning beats back in order in a reorder ring per port and sends each packet on a 256-bit port bus. The block is one flat level, `rance_egr`, in ASAP7 at 1.06 GHz, with 24 SRAM macros of the new memory release (sixteen 64x256, four two-port 64x64 and four two-port 32x46).
 
-![Routed block](runs/routed.png)
+![Route 7](runs/route_7.png)
 
 The design is **not signed off**, and its RTL has changed since its last layout. The latest layout is route 5 (pictured above) of the RTL of `21d97cc`. Its whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) gave SIGNOFF FAIL on setup, hold, slew, three unbuffered scan inputs, 12 port registers outside the clock window, 8 routing violations and the record check, each a row of `signoff/pending`. LVS, DRC, the IR drop, equivalence, crossings and gate-level simulation met their limits there. The RTL and constraints have since been repaired in five places, each with a test that failed before the repair. The issue arbiter takes the larger credit first, so shares follow the weights (weights 1, 10, 10, 10 give 0.0323, 0.3226, 0.3226 and 0.3226 of the reads). A configuration written during or just before a core reset is in force after it, and a core reset can no longer let `hclk` copy the counter snapshot while the core captures it. A word entry of the retire unit takes its next load in the cycle its word is sent, so one port alone holds its issue rate at constant return delays and one-word cells hold it at every delay. Scan enable is timed on both clocks in the shift mode. The repaired RTL has been placed, given its clock tree and routed globally (route 7, runs/route_7.rst), but not routed in detail or signed off. At returns of 2 to 64 cycles one port alone still stays below one word per cycle for cells of two words or more (0.8359 at 33 to 64 bytes), though it holds 200G. That bench run fails as a listed miss, and while it fails the sign-off coverage and mutant checks do not run. The ECO stage of earlier routes is no longer part of the build (see Back end).
 

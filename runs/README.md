@@ -50,7 +50,7 @@ Each row is one run that decided something. Timing is at the slow corner (SS, 0.
 | [route 7](route_7.rst) | `78b3d51` (arbiter by credit, configuration handshake, retire entry load) | synthesis, placement, clock tree and repair (4_cts), the flow's global-route step with its repairs and the second repair (`5_1_grt.odb`) | +7.9 after placement (the arbiter's choice); -0.1 after the tree; +40.1 on global-route parasitics after the second repair | 0; -0.1; 0 | +18.5 at SS, +8.1 at FF after the tree; +10.3 at SS, +10.0 at FF after global routing | 2,736 after the tree, 392 more in global routing | 0 after 4 extra iterations | not run | 93,150 cells; skew 85.8 ps at SS; no port register beyond the window at SS or FF; wirelength 1,852,495 um (clock tree 9: 2,059,452) |
 | [ring spread](ring_spread.rst) | `2740304` (word-count table, writes past a cell's end dropped), `0b340c3` (two-word cells spread over macros 2 and 3), `b447f5c` (base RTL) | synthesis | | | not run | | not run | | 97,651 and 108,154 cells (base 93,150); 103,653 with the read-data select taken out |
 
-The layout pictures `route_3_grt.png` and `route_3_holds.png` are of the database that route 3's detailed route started from (`5_1_grt.odb` after the second repair), the second with only the hold buffers marked (green, `PICTURE_GROUPS='{hold*}'`). The layout picture `route_3_cts.png` is of route 3 after its committed tree (`4_cts.odb`), with `clk` at the middle of the south edge. The layout picture `route_2_cts.png` is of route 2 after its clock tree (`4_cts.odb`), with the descriptor FIFO macros stacked at the middle of the west edge and the return input registers (cyan) spread along the south edge. The layout picture `routed.png` is of route 5, made by `scripts/layout_picture.tcl` from its `6_final.odb`, with the same colours, and `route_1_routed.png` of route 1 in the same way. The layout picture `placed.png` is of placement 9 (placement 10 differs only in detail), made by `scripts/layout_picture.tcl` from its `3_4_place_resized.odb`. Magenta marks the rings and retire units (with their macros), yellow the descriptor FIFOs, walkers and prefetch entries, red the issue arbiter, cyan the return input registers and green the AHB registers, handshakes and link port.
+The layout pictures `route_3_grt.png` and `route_3_holds.png` are of the database that route 3's detailed route started from (`5_1_grt.odb` after the second repair), the second with only the hold buffers marked (green, `PICTURE_GROUPS='{hold*}'`). The layout picture `route_3_cts.png` is of route 3 after its committed tree (`4_cts.odb`), with `clk` at the middle of the south edge. The layout picture `route_2_cts.png` is of route 2 after its clock tree (`4_cts.odb`), with the descriptor FIFO macros stacked at the middle of the west edge and the return input registers (cyan) spread along the south edge. The layout picture `route_7.png` is of route 7's `5_1_grt.odb`, and shows the same cells as its `6_final.odb`. The layout picture `routed.png` is of route 5, made by `scripts/layout_picture.tcl` from its `6_final.odb`, with the same colours, and `route_1_routed.png` of route 1 in the same way. The layout picture `placed.png` is of placement 9 (placement 10 differs only in detail), made by `scripts/layout_picture.tcl` from its `3_4_place_resized.odb`. Magenta marks the rings and retire units (with their macros), yellow the descriptor FIFOs, walkers and prefetch entries, red the issue arbiter, cyan the return input registers and green the AHB registers, handshakes and link port.
 
 The record [handoff_trial.rst](handoff_trial.rst) reads route 1's hand-off set as the next level would; it is not a run of the flow.
 
