@@ -4,7 +4,7 @@ Rance-EGR is the egress cell read and reorder engine of a 51.2 Tb/s shared-buffe
 
 ![Route 7](runs/route_7.png)
 
-The design is **not signed off**, and its RTL has changed since its last layout. The latest layout is route 5 (pictured above) of the RTL of `21d97cc`. Its whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) gave SIGNOFF FAIL on setup, hold, slew, three unbuffered scan inputs, 12 port registers outside the clock window, 8 routing violations and the record check, each a row of `signoff/pending`. LVS, DRC, the IR drop, equivalence, crossings and gate-level simulation met their limits there. The RTL and constraints have since been repaired in five places, each with a test that failed before the repair. The issue arbiter takes the larger credit first, so shares follow the weights (weights 1, 10, 10, 10 give 0.0323, 0.3226, 0.3226 and 0.3226 of the reads). A configuration written during or just before a core reset is in force after it, and a core reset can no longer let `hclk` copy the counter snapshot while the core captures it. A word entry of the retire unit takes its next load in the cycle its word is sent, so one port alone holds its issue rate at constant return delays and one-word cells hold it at every delay. Scan enable is timed on both clocks in the shift mode. The repaired RTL has been placed, given its clock tree and routed globally (route 7, runs/route_7.rst), but not routed in detail or signed off. At returns of 2 to 64 cycles one port alone still stays below one word per cycle for cells of two words or more (0.8359 at 33 to 64 bytes), though it holds 200G. That bench run fails as a listed miss, and while it fails the sign-off coverage and mutant checks do not run. The ECO stage of earlier routes is no longer part of the build (see Back end).
+The design is **not signed off**. The latest layout is route 7 (pictured above, runs/route_7.rst), the first of the RTL after its repairs: detailed routing ended with no violation in 1 h 42 min, and its whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) met DRC, LVS, the IR drop (2.73%), routing, equivalence, crossings and the port buffers. It misses setup by 45.6 ps at SS (45 endpoints, on port 2's retire output data), hold by 5.3, 5.4 and 15.2 ps at SS, TT and FF on scan inputs, and slew on 100 pins at SS, each a row of `signoff/pending` with its figure. Route 5, the last layout of the frozen RTL (`21d97cc`), missed setup by 143.5 ps. The RTL and constraints were repaired in five places, each with a test that failed before the repair. The issue arbiter takes the larger credit first, so shares follow the weights (weights 1, 10, 10, 10 give 0.0323, 0.3226, 0.3226 and 0.3226 of the reads). A configuration written during or just before a core reset is in force after it, and a core reset can no longer let `hclk` copy the counter snapshot while the core captures it. A word entry of the retire unit takes its next load in the cycle its word is sent, so one port alone holds its issue rate at constant return delays and one-word cells hold it at every delay. Scan enable is timed on both clocks in the shift mode. Route 7 was built before the last two changes (the snapshot handshake and the repairs' `hclk` hold of scan enable), so its sign-off run was made on a checkout of its own RTL (`fd65508`). At returns of 2 to 64 cycles one port alone still stays below one word per cycle for cells of two words or more (0.8359 at 33 to 64 bytes), though it holds 200G. That bench run fails as a listed miss, and while it fails the sign-off coverage and mutant checks do not run. The ECO stage of earlier routes is no longer part of the build (see Back end).
 
 ## Targets and results
 
@@ -17,17 +17,17 @@ The design is **not signed off**, and its RTL has changed since its last layout.
 | weighted shares, backlogged ports | within 0.01 of the weights (0.025 for a port held to half), lowest credit not below -4 rounds | every weight set of the specification's table within its limits at `PREFETCH_DEPTH` = 4 (1, 10, 10, 10: 0.0323 and 0.3226; 1, 255, 255, 255: 0.0011 and 0.3330; lowest credit -5); the same sets at returns of 2 to 64 cycles in the bench | unit test `issue_depth4`, bench `test=registers` | met at depth 4, open at depth 2 |
 | issue rate, maximum-length packets | stated, no limit | 0.805 | bench `test=max_length` | recorded |
 | synthesized cells | about 50,000 placed, ceiling 100,000 | 93,150 synthesized (16,978 flops) | synthesis of the repaired RTL, `PREFETCH_DEPTH` = 4 (route 7) | over the plan, under the ceiling |
-| core clock 1.06 GHz at SS with OCV | worst slack 0 | -143.5 ps at SS (105 endpoints, TNS -2.81 ns), met at TT and FF, extracted from route 5 without the ECO stage, on the broadcast into the ring macros; +40.0 ps on route 5's global-route parasitics. Route 1: -240.6 ps at SS, -23.8 ps at TT | whole sign-off runs on routes 5 and 1; route 5, global route | open |
+| core clock 1.06 GHz at SS with OCV | worst slack 0 | route 7, extracted: -45.6 ps at SS (45 endpoints, TNS -0.456 ns) on port 2's retire output data, met at TT and FF; +40.1 ps on its global-route parasitics. Route 5: -143.5 ps at SS (105 endpoints) on the broadcast into the ring macros | whole sign-off runs on routes 7 and 5 | open |
 | fabric clock 250 MHz, scan shift 100 MHz | slack 0 | setup met in both modes (`hclk` +1.18 ns at SS on route 5, +1.19 ns on route 1); hold in the shift mode as in the functional one. Scan enable in the shift mode, repaired RTL placed and its `scan_en` buffered as after the tree (ideal clocks): setup +267.8 ps and hold +18.4 ps at the `clk` scan flops, hold +44.3 ps at the `hclk` ones | whole sign-off runs on routes 5 and 1; `make check-scan-enable` in `make ci` | setup met, hold open |
-| hold 8 ps uncertainty at SS and FF | slack 0 | route 5: -27.0 ps at SS and -10.3 ps at TT (3 endpoints, scan inputs without a port buffer), -12.1 ps at FF (63 endpoints), in both modes, extracted without the ECO stage; +18.5 ps at SS and +10.0 ps at FF on its global-route parasitics with 2,945 hold cells. Route 1: -43.5 ps at FF | whole sign-off runs on routes 5 and 1; route 5, global route | open |
-| slew and capacitance | Liberty's and the SDC's limits | route 5: 423 pins over 320 ps of slew at SS (195 at TT, 163 at FF), worst 459 ps, none over capacitance; 12 slew violations on its global routes were left to the ECO stage, which did not run. Route 1: 935 and 2 | whole sign-off runs on routes 5 and 1 | slew open, capacitance met |
+| hold 8 ps uncertainty at SS and FF | slack 0 | route 7, extracted: -5.3 ps at SS, -5.4 ps at TT and -15.2 ps at FF (3, 3 and 11 endpoints, scan inputs of retire and walker registers), in both modes; +10.3 ps at SS and +10.0 ps at FF on its global-route parasitics. Route 5: -27.0, -10.3 and -12.1 ps | whole sign-off runs on routes 7 and 5 | open |
+| slew and capacitance | Liberty's and the SDC's limits | route 7: 100 pins over 320 ps of slew at SS (34 at TT, 56 at FF), worst 408.7 ps, none over capacitance, none on its global-route parasitics. Route 5: 423 pins at SS | whole sign-off runs on routes 7 and 5 | slew open, capacitance met |
 | outline about 4:1 from 52% utilization | fixed at RTL freeze | core 580.392 x 130.140 um (75,532 um2), die 582.552 x 132.300 um (77,072 um2), 4.4:1 | floorplan of the frozen netlist | frozen |
 | global route | no overflow | 0 after 4 extra iterations on the repaired RTL (route 7), 14 (route 5), 10 (route 4), 15 (clock tree 6), 17 (route 3); route 1 had 6 tracks in 6 gcells | route 7; route 5; route 4; clock tree 6; route 3 | met in routes 2 to 5 and clock trees 6 to 8 |
-| detailed route | no violation | route 5: 8 after iteration 13 and still 8 after 27 (one M4 spacing at the seam of each ring macro column), 1,749 after 3 (route 4: 3,024), about 4 h 20 min at 10 threads; route 4: 150 after 15 iterations, stopped; route 1: 14,457 after two | route 5; sign-off `routing` on route 5 lists the same 8 | open |
+| detailed route | no violation | route 7: 0 after iteration 9 (57,382 after iteration 0), 1 h 42 min at 10 threads; sign-off `routing` met. Route 5: 8 after iteration 27, about 4 h 20 min | route 7; route 5 | met on route 7 |
 | clock skew | | route 7: 85.8 ps at SS, 55.0 ps at FF after the tree (placement parasitics); 139.4 ps at SS, 107.4 ps at FF after route 5's tree (placement parasitics), mean register clock 548.3 ps at SS, 318.2 ps at FF; route 3: 101.8 and 66.9 ps | route 7, route 5 and route 3 after the tree | recorded |
 | port registers near the mean register clock | 5% of the period (47.15 ps) at every corner | route 7 after the tree: none beyond it at SS or FF. Route 5, extracted: 12 of 2,499 beyond it at SS, worst 61.9 ps early (port 0's retire output registers), none at TT or FF. Route 1: 164 at SS, 17 at TT, 14 at FF. After the tree on placement parasitics: route 3 53 at SS, 0 at FF; clock tree 6 13 and 0; route 4 22 and 1; route 5 0 and 0 | whole sign-off runs on routes 5 and 1; route 3; clock tree 6; route 4; route 5 | open |
-| static IR drop | 3% per rail | 2.72% on VDD and 2.68% on VSS on route 5 (two-cut stitching stacks); route 1: 6.04% and 5.86% | whole sign-off runs on routes 5 and 1 | met |
-| SLVT share | at most 28% of cells | 3.9% (4,259 of 109,045 logic cells) on route 5; 3.6% on route 1 | `make slvt-share` on routes 5 and 1 | met |
+| static IR drop | 3% per rail | route 7: 2.73% on VDD and 2.67% on VSS; route 5: 2.72% and 2.68% | whole sign-off runs on routes 7 and 5 | met |
+| SLVT share | at most 28% of cells | 4.1% (4,490 of 108,601 logic cells) on route 7; 3.9% on route 5 | `make slvt-share` on routes 7 and 5 | met |
 | signals M1 to M7, power M8 and M9 | | signals M2 to M7; grid straps on M8 and M9, with sparse M7 stitching straps as part of the rail connection (specification, Power) | flow settings, floorplan check | set |
 | no withdrawn macro shape | | none in the netlist; the set-up rejects one | `tests/test_macro_kit.sh` | met |
 | coverage | 90% of lines and branches | not run while `test=port_rate` fails; 100% and 100% on the repaired configuration handshake before the retire repair, and met on the retire repair with the rate failures printed instead of failing, in copies outside the repository | sign-off `coverage` | open |
@@ -112,18 +112,18 @@ Keep `build/` as a link to a folder outside the checkout if you want it elsewher
 
 The misses of the last sign-off run (route 5, RTL of `21d97cc`) and of the repaired RTL's bench and unit tests are listed in `signoff/pending` with their figures, keyed by the check and item that they cover. The causes and the work on them:
 
-- The repaired RTL needs its own layout and sign-off run. Route 7 (runs/route_7.rst) took it through placement, the clock tree and global routing with the settings of route 6 and clock tree 9. Detailed routing took about 4 h 20 min at 10 threads on route 5, so the detailed route, the final database and the sign-off run of route 7 are the next work.
+- Route 7's layout is of the RTL before the snapshot handshake repair and the repairs' `hclk` hold of scan enable, so the RTL of the current commit needs a layout of its own and a whole `make signoff` run. Route 7's flow took about 4 h from synthesis to GDS (synthesis and placement 20 min, tree 15 min, global route 24 min, detailed route 1 h 42 min, final 15 min) and its sign-off run about 1 h.
 - At returns of 2 to 64 cycles one port alone stays below its issue rate of one word per cycle for cells of two words or more (`test=port_rate`, seed 12: 0.8359, 0.9249, 0.9856, 0.9229 and 0.9382 words per cycle for 33 to 64, 65 to 96, 97 to 128, 65 and 129 to 192 bytes; the return-path unit test gives 9 of its 24 lone-port cases below rate, four of them at returns of 2 to 6 cycles). 200G holds in every case, one-word cells hold 0.5 at every delay, and every class holds 1.0 at constant returns of 2 and 30 cycles. A word that waits in its ring macro costs the macro a write and a read, and the single-port macro gives every write the cycle (runs/ring_spread.rst). Spreading two-word cells over the macros that their own cells leave free reached 0.9984 at 33 to 64 bytes, but at 108,154 synthesized cells, over the ceiling of 100,000, and four-word cells leave no macro free. While this bench run fails, the sign-off coverage and mutant checks refuse to run.
 - At `PREFETCH_DEPTH` = 2 with candidate banks drawn from all eight, the arbiter unit test `issue_depth2` fails: weights 1, 255, 255, 255 give port 0 0.0259 of the reads against 0.0013, because the three large ports are all blocked in about 2.6% of the cycles and only port 0 can take the read, and port 0 of 1, 10, 10, 10 and 1, 8, 8, 8 waits 265 and 221 cycles against limits of 264 and 216. In a cycle model of the rules (not in a test), weights 255, 255, 1, 1 with random banks at depth 4 give the two weight-1 ports about 0.015 of the reads each against 0.002, with their credit at -256, for the same reason. A port deep in debt when its weight changes waits many rounds (6,441 cycles from -213 at depth 2). The same model at depth 4 with random banks gives weights 28, 28, 1, 1 their shares but makes port 2 wait 565 cycles against the limit of 480, while the unit test `issue_depth4_dominant` runs that case within its limits (longest wait 267 cycles). With cells on banks of their own per port, 255, 255, 1, 1 gives 0.4980 and 0.0019 and waits of at most 511 cycles.
 - Scan enable is now timed, and after clock tree 9 on the pre-repair RTL its hold missed by 9.5 ps at FF at one scan flop (`g_issue[1].u_desc_fifo.head_data[14]/SE`) with the shift constraints. Whether the later repairs close it was not checked on a route.
 - After a core reset the walkers start no packet until `hclk` runs, because the first configuration transfer after the reset carries the registers (Interface specification, Clocks, resets and scan). The top-level testbench cannot stop `hclk`, so only the AHB unit test covers a stopped `hclk`. The bench's check of a write 0 to 2 `hclk` cycles before a core reset caught the old fault in 2 of its 18 resets; the unit test covers every offset of the transfer.
-- Setup at SS is -143.5 ps on route 5, extracted, on the broadcast from the return input registers to the ring macros (105 endpoints, among them the sequence fan-out into the word-entry clock-gate enables and arrival bits). The same database read +40.0 ps on global-route parasitics. Timing repair builds the broadcast from `INVx4`, `BUFx5` and `BUFx2` stages on nets of 170 to 220 um, and their detailed routes carry 135 to 174 vias, whose resistance the global-route estimate leaves out (runs/layer_rc.rst, measured on route 4, which lost 129 ps the same way). Layer RC fitted to the extraction closes about a quarter of the difference and, tried in the flow, ended global routing worse, so it is not used. The broadcast needs the repeaters that the specification plans (Broadcast budget), placed by the flow instead of by repair.
-- Hold misses by 27.0 ps at SS and 10.3 ps at TT on three scan inputs (`scan_in[0]`, `[1]` and `[5]`), which route 5's scan stitch connected to their first flops with no port buffer. The sign-off electrical check lists the same three ports. The stitch now gives every scan input a `BUFx2` (routes 6 and 7, not routed in detail). Hold also misses by 12.1 ps at FF on 63 endpoints (44 of the 54 in the final database's own report are port bus data registers, `tx_data`), and 423 pins are over the slew limit at SS. Nothing in the build now repairs timing on extracted parasitics, so route 7 will show whether the repairs after global routing leave such misses.
-- Route 5 left 8 detailed-routing violations, one M4 spacing at the seam of each ring macro column, where the route of the lower macro's `read_data[0]` pin comes within spacing of the upper macro's obstruction at y = 66.14 um. Iterations 13 to 27 didn't clear them. The floorplan now stands the two rows of a stack 0.27 um apart (route 6, not yet routed in detail). Route 5's detailed route took about 4 h 20 min at 10 threads with a 40.8 GB peak. Holding the bands to 70% at placement removed route 4's slow tail (iterations 4 to 12 took 2 to 9 minutes each, against 13 to 29).
-- `make check-final` fails on route 5. Detailed placement, after the cell-table columns' blockages are lifted, moved 6 return input registers of channel 3 into a column (`3_place.odb`; `3_4_place_resized.odb` passes, as did route 4's placement). The CI check runs before the blockages are lifted, so it doesn't see this. A hook after detailed placement now moves such flops back and legalizes them with the columns blocked (20 on route 6's placement, none left).
+- Setup at SS misses by 45.6 ps on route 7, extracted (45 endpoints, TNS -0.456 ns), worst from a word entry's distance register to port 2's output data register `tx_data[206]`, and the broadcast into the ring macros misses by up to 31.2 ps. The same database read +40.1 ps on global-route parasitics, because the detailed routes of long nets carry far more vias than the estimate models (runs/layer_rc.rst). No step of the build repairs timing on extracted parasitics. Route 5 missed by 143.5 ps on the broadcast.
+- Hold misses by 5.3 ps at SS, 5.4 ps at TT and 15.2 ps at FF on route 7 (3, 3 and 11 endpoints), in both modes, on scan inputs of retire and walker registers (`g_issue[3].u_walker.tail[1]` at FF), and 100 pins are over the slew limit at SS (34 at TT, 56 at FF), worst 408.7 ps at a word register's scan input. Every scan input now has a port buffer (sign-off `port_buffers` met).
+- The floorplan stands the two rows of a ring macro stack 0.27 um apart, which removed the 8 M4 spacing violations that route 5 kept at the seams (route 7 routed with none).
+- `make check-final` passes on route 7's final database. The hook after detailed placement moves flops that detailed placement put into the cell-table columns back out (route 5 had 6 there).
 - Route 6 (runs/route_6.rst) took the new floorplan, stitch and placement hook to global route: its tree left 30 port registers beyond the window at SS (route 5: 0), and its global-route repairs started from twice route 5's setup and hold endpoints, so it was stopped in its hold repair. Clock tree 9 on the same placement (runs/route_6.rst) lets the branch balance take an early tree net through delay buffers, lets the branches furthest from their aim choose first, and starts each scan chain near the chain's mean clock. It left no port register beyond the window at SS, TT or FF, with skew 111.1 ps at SS and 2,713 hold buffers after the tree (placement parasitics). Its global route had no overflow, but its repairs started from 1,549 setup and 837 hold endpoints (route 5: 808 and 323), about as many as route 6's, so the cause of the larger repair load lies outside the tree and was not found. It has not been routed in detail.
 - Port registers: 12 of 2,499 lie beyond 47.15 ps of the mean register clock at SS in route 5's sign-off run (none at TT or FF; route 1: 164), worst 61.9 ps early on port 0's retire output registers. The skew stays at 127 to 139 ps at SS, set by level-6 buffers of the register tree that stand in a channel 70 um from their south-band leaves; they clock no port register, so the branch balance leaves them.
-- The IR drop of 2.72% on VDD and 2.68% on VSS (route 5, sign-off) leaves about 0.3% of the 3% limit, and the requirements share that limit with the top level.
+- The IR drop of 2.73% on VDD and 2.67% on VSS (route 7, sign-off) leaves about 0.3% of the 3% limit, and the requirements share that limit with the top level.
 - The ring macro clocks lay 38.6 to 85.2 ps ahead of the register mean at SS after route 3's tree (21.4 to 46.3 ps at FF). With the offset at 20 ps, route 4's lie 13.7 to 69.4 ps ahead at SS and 7.6 to 36.5 ps at FF, within the allowed 0 to 80 ps at SS.
 - The hand-off set (`make handoff`) now comes from route 5's final database, the best route so far, of the RTL before the repairs. Read back by `make handoff-trial` (runs/handoff_trial.rst), its abstract holds all 2,586 pins as the pin order file gives them, and every interface meets its setup and hold budgets at SS and FF in the timing model and flat. The design behind it is not signed off (it misses setup and hold inside the block), and release 1.0 waits for a whole `make signoff` run.
 - The timing models of the hand-off set are up to 46.5 ps optimistic against flat timing in route 5's trial (53.2 ps in route 1's), because a model keeps one table per arc and can't hold the early and late clocks of the OCV derates (runs/handoff_trial.rst). The integration notes ask for flat sign-off of the port paths.
