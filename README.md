@@ -25,7 +25,7 @@ The design is **not signed off**. The latest layout is route 7 (pictured above, 
 | global route | no overflow | 0 after 4 extra iterations on the repaired RTL (route 7), 14 (route 5), 10 (route 4), 15 (clock tree 6), 17 (route 3); route 1 had 6 tracks in 6 gcells | route 7; route 5; route 4; clock tree 6; route 3 | met in routes 2 to 5 and clock trees 6 to 8 |
 | detailed route | no violation | route 7: 0 after iteration 9 (57,382 after iteration 0), 1 h 42 min at 10 threads; sign-off `routing` met. Route 5: 8 after iteration 27, about 4 h 20 min | route 7; route 5 | met on route 7 |
 | clock skew | | route 7: 85.8 ps at SS, 55.0 ps at FF after the tree (placement parasitics); 139.4 ps at SS, 107.4 ps at FF after route 5's tree (placement parasitics), mean register clock 548.3 ps at SS, 318.2 ps at FF; route 3: 101.8 and 66.9 ps | route 7, route 5 and route 3 after the tree | recorded |
-| port registers near the mean register clock | 5% of the period (47.15 ps) at every corner | route 7 after the tree: none beyond it at SS or FF. Route 5, extracted: 12 of 2,499 beyond it at SS, worst 61.9 ps early (port 0's retire output registers), none at TT or FF. Route 1: 164 at SS, 17 at TT, 14 at FF. After the tree on placement parasitics: route 3 53 at SS, 0 at FF; clock tree 6 13 and 0; route 4 22 and 1; route 5 0 and 0 | whole sign-off runs on routes 5 and 1; route 3; clock tree 6; route 4; route 5 | open |
+| port registers near the mean register clock | 5% of the period (47.15 ps) at every corner | route 7, extracted: none of 2,490 beyond it at SS, TT or FF, worst 46.8 ps at SS (port 0's retire output registers). Route 5, extracted: 12 of 2,499 beyond it at SS, worst 61.9 ps early (port 0's retire output registers), none at TT or FF. Route 1: 164 at SS, 17 at TT, 14 at FF. After the tree on placement parasitics: route 3 53 at SS, 0 at FF; clock tree 6 13 and 0; route 4 22 and 1; route 5 0 and 0 | whole sign-off runs on routes 7, 5 and 1; route 3; clock tree 6; route 4; route 5 | open |
 | static IR drop | 3% per rail | route 7: 2.73% on VDD and 2.67% on VSS; route 5: 2.72% and 2.68% | whole sign-off runs on routes 7 and 5 | met |
 | SLVT share | at most 28% of cells | 4.1% (4,490 of 108,601 logic cells) on route 7; 3.9% on route 5 | `make slvt-share` on routes 7 and 5 | met |
 | signals M1 to M7, power M8 and M9 | | signals M2 to M7; grid straps on M8 and M9, with sparse M7 stitching straps as part of the rail connection (specification, Power) | flow settings, floorplan check | set |
