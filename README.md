@@ -25,7 +25,7 @@ The design is **not signed off**. The latest layout is route 7 (pictured above, 
 | global route | no overflow | 0 after 4 extra iterations on the repaired RTL (route 7), 14 (route 5), 10 (route 4), 15 (clock tree 6), 17 (route 3); route 1 had 6 tracks in 6 gcells | route 7; route 5; route 4; clock tree 6; route 3 | met in routes 2 to 5 and clock trees 6 to 8 |
 | detailed route | no violation | route 7: 0 after iteration 9 (57,382 after iteration 0), 1 h 42 min at 10 threads; sign-off `routing` met. Route 5: 8 after iteration 27, about 4 h 20 min | route 7; route 5 | met on route 7 |
 | clock skew | | route 7: 85.8 ps at SS, 55.0 ps at FF after the tree (placement parasitics); 139.4 ps at SS, 107.4 ps at FF after route 5's tree (placement parasitics), mean register clock 548.3 ps at SS, 318.2 ps at FF; route 3: 101.8 and 66.9 ps | route 7, route 5 and route 3 after the tree | recorded |
-| port registers near the mean register clock | 5% of the period (47.15 ps) at every corner | route 7, extracted: none of 2,490 beyond it at SS, TT or FF, worst 46.8 ps at SS (port 0's retire output registers). Route 5, extracted: 12 of 2,499 beyond it at SS, worst 61.9 ps early (port 0's retire output registers), none at TT or FF. Route 1: 164 at SS, 17 at TT, 14 at FF. After the tree on placement parasitics: route 3 53 at SS, 0 at FF; clock tree 6 13 and 0; route 4 22 and 1; route 5 0 and 0 | whole sign-off runs on routes 7, 5 and 1; route 3; clock tree 6; route 4; route 5 | open |
+| port registers near the mean register clock | 5% of the period (47.15 ps) at every corner | route 7, extracted: none of 2,490 beyond it at SS, TT or FF, worst 46.8 ps at SS (port 0's retire output registers). Route 5, extracted: 12 of 2,499 beyond it at SS, worst 61.9 ps early (port 0's retire output registers), none at TT or FF. Route 1: 164 at SS, 17 at TT, 14 at FF. After the tree on placement parasitics: route 3 53 at SS, 0 at FF; clock tree 6 13 and 0; route 4 22 and 1; route 5 0 and 0 | whole sign-off runs on routes 7, 5 and 1; route 3; clock tree 6; route 4; route 5 | met on route 7 |
 | static IR drop | 3% per rail | route 7: 2.73% on VDD and 2.67% on VSS; route 5: 2.72% and 2.68% | whole sign-off runs on routes 7 and 5 | met |
 | SLVT share | at most 28% of cells | 4.1% (4,490 of 108,601 logic cells) on route 7; 3.9% on route 5 | `make slvt-share` on routes 7 and 5 | met |
 | signals M1 to M7, power M8 and M9 | | signals M2 to M7; grid straps on M8 and M9, with sparse M7 stitching straps as part of the rail connection (specification, Power) | flow settings, floorplan check | set |
@@ -122,7 +122,7 @@ The misses of the last sign-off run (route 5, RTL of `21d97cc`) and of the repai
 - The floorplan stands the two rows of a ring macro stack 0.27 um apart, which removed the 8 M4 spacing violations that route 5 kept at the seams (route 7 routed with none).
 - `make check-final` passes on route 7's final database. The hook after detailed placement moves flops that detailed placement put into the cell-table columns back out (route 5 had 6 there).
 - Route 6 (runs/route_6.rst) took the new floorplan, stitch and placement hook to global route: its tree left 30 port registers beyond the window at SS (route 5: 0), and its global-route repairs started from twice route 5's setup and hold endpoints, so it was stopped in its hold repair. Clock tree 9 on the same placement (runs/route_6.rst) lets the branch balance take an early tree net through delay buffers, lets the branches furthest from their aim choose first, and starts each scan chain near the chain's mean clock. It left no port register beyond the window at SS, TT or FF, with skew 111.1 ps at SS and 2,713 hold buffers after the tree (placement parasitics). Its global route had no overflow, but its repairs started from 1,549 setup and 837 hold endpoints (route 5: 808 and 323), about as many as route 6's, so the cause of the larger repair load lies outside the tree and was not found. It has not been routed in detail.
-- Port registers: 12 of 2,499 lie beyond 47.15 ps of the mean register clock at SS in route 5's sign-off run (none at TT or FF; route 1: 164), worst 61.9 ps early on port 0's retire output registers. The skew stays at 127 to 139 ps at SS, set by level-6 buffers of the register tree that stand in a channel 70 um from their south-band leaves; they clock no port register, so the branch balance leaves them.
+- Port registers: none of 2,490 lies beyond 47.15 ps of the mean register clock on route 7 at SS, TT or FF, but the worst (port 0's retire output register `out_fields[276]`, 46.8 ps early at SS) has 0.3 ps to spare. Route 5 had 12 beyond at SS.
 - The IR drop of 2.73% on VDD and 2.67% on VSS (route 7, sign-off) leaves about 0.3% of the 3% limit, and the requirements share that limit with the top level.
 - The ring macro clocks lay 38.6 to 85.2 ps ahead of the register mean at SS after route 3's tree (21.4 to 46.3 ps at FF). With the offset at 20 ps, route 4's lie 13.7 to 69.4 ps ahead at SS and 7.6 to 36.5 ps at FF, within the allowed 0 to 80 ps at SS.
 - The hand-off set (`make handoff`) now comes from route 5's final database, the best route so far, of the RTL before the repairs. Read back by `make handoff-trial` (runs/handoff_trial.rst), its abstract holds all 2,586 pins as the pin order file gives them, and every interface meets its setup and hold budgets at SS and FF in the timing model and flat. The design behind it is not signed off (it misses setup and hold inside the block), and release 1.0 waits for a whole `make signoff` run.
