@@ -54,6 +54,14 @@ export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 # and flow/route_resume.tcl goes on from the last one.
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_detail_hook.tcl
 
+# Setup repair on extracted parasitics before fill
+# Route 7 met setup by 40.1 ps on its global-route parasitics and missed it
+# by 45.6 ps once extracted. The stage (flow/route_repair.tcl) extracts the
+# routed block and gives cells on the failing paths a faster threshold
+# voltage, which changes no place and no wire, until setup meets the margin.
+export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/route_repair.tcl
+export ROUTE_REPAIR_SETUP_MARGIN = 10
+
 # Final database and GDS
 # The register file stubs have no layout, so the merge must let them pass.
 export GDS_ALLOW_EMPTY = fake.*

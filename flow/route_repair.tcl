@@ -1,0 +1,90 @@
+# Setup repair of the routed database on extracted parasitics
+
+# Runs before fill (PRE_FILLCELL_TCL) on the detailed route. Where the
+# extracted block misses setup, cells on the failing paths take a faster
+# threshold voltage. ASAP7 cells of one function and size have the same
+# footprint and pins at every threshold voltage, so no cell moves and no
+# wire changes. The swaps are chosen in a session of their own
+# (flow/route_repair_swaps.tcl) and applied here. Hold, slew and capacitance
+# are reported and not repaired: a repair of those adds or resizes cells,
+# and the detailed route of the changed nets then redoes the router's first
+# pass over the whole block (route 7's trial: killed for memory at 46.6 GB
+# at 6 threads, 10% into that pass).
+
+set block [ord::get_db_block]
+set script_dir [file dirname [file normalize [info script]]]
+source [file join $script_dir eco_procs.tcl]
+
+if { ![design_is_routed] } {
+  error "route_repair: the routed database has unrouted nets"
+}
+
+# Count the nets that carry no wire, to compare after the swaps
+proc bare_nets { block } {
+  set count 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] == "NULL"
+         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      incr count
+    }
+  }
+  return $count
+}
+set bare_before [bare_nets $block]
+
+# Choose the swaps
+set ::env(ROUTE_REPAIR_SWAPS) $::env(RESULTS_DIR)/5_2_repair_swaps.txt
+file delete -force $::env(ROUTE_REPAIR_SWAPS)
+set log $::env(LOG_DIR)/5_2_repair_swaps.log
+set start [clock seconds]
+if { [catch { exec openroad -exit -no_splash -threads $::env(NUM_CORES) \
+                [file join $script_dir route_repair_swaps.tcl] >& $log } message] } {
+  error "route_repair: choosing the swaps failed (log $log): $message"
+}
+set handle [open $log]
+foreach line [split [read $handle] "\n"] {
+  if { [string match "eco: *" $line] || [string match "route_repair_swaps:*" $line] } {
+    puts $line
+  }
+}
+close $handle
+set handle [open $::env(ROUTE_REPAIR_SWAPS)]
+set swaps [split [string trim [read $handle]] "\n"]
+close $handle
+if { [llength $swaps] == 0 } {
+  puts "route_repair: no swap, the database is left as routed"
+  return
+}
+
+# Apply the swaps
+foreach swap $swaps {
+  lassign $swap name old new
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    error "route_repair: no cell $name"
+  }
+  if { [[$inst getMaster] getName] != $old } {
+    error "route_repair: $name is [[$inst getMaster] getName], not $old"
+  }
+  set old_master [[ord::get_db] findMaster $old]
+  set new_master [[ord::get_db] findMaster $new]
+  if { $new_master == "NULL" || ![same_footprint $old_master $new_master] } {
+    error "route_repair: $new is not $old at another threshold voltage"
+  }
+  $inst swapMaster $new_master
+}
+set bare_after [bare_nets $block]
+if { $bare_after != $bare_before } {
+  error "route_repair: $bare_after nets without a wire after the swaps, $bare_before before"
+}
+puts "route_repair: [llength $swaps] cells swapped to a faster threshold voltage in\
+  [expr { [clock seconds] - $start }] s ($::env(ROUTE_REPAIR_SWAPS))"
+
+# Extract the block as it now stands and report
+set ::clock_tree_built 1
+source $::env(FLOW_CONSTRAINTS_TCL)
+set_propagated_clock [all_clocks]
+extract_corners 5_2_repair
+source $::env(FLOW_CONSTRAINTS_TCL)
+set_propagated_clock [all_clocks]
+report_figures "route repair, after"
