@@ -1,19 +1,22 @@
-# Setup repair of the routed database on extracted parasitics
+# Repair of the routed database on extracted parasitics by threshold swaps
 
-# Runs before fill (PRE_FILLCELL_TCL) on the detailed route. Where the
-# extracted block misses setup, cells on the failing paths take a faster
-# threshold voltage. ASAP7 cells of one function and size have the same
-# footprint and pins at every threshold voltage, so no cell moves and no
-# wire changes. The swaps are chosen in a session of their own
-# (flow/route_repair_swaps.tcl) and applied here. Hold, slew and capacitance
-# are reported and not repaired: a repair of those adds or resizes cells,
-# and the detailed route of the changed nets then redoes the router's first
+# Runs before fill (PRE_FILLCELL_TCL) on the detailed route. ASAP7 cells of
+# one function and size have the same footprint and pins at every threshold
+# voltage, so a swap moves no cell and changes no wire, and the extraction
+# stands. Where the extracted block misses setup, the resizer swaps cells on
+# the failing paths to a faster threshold; those swaps are chosen in a
+# session of their own (flow/route_repair_swaps.tcl) and applied here. Then
+# drivers of pins over their slew limit take a faster threshold, and cells on
+# failing hold paths a slower one, each kept only where the block's figures
+# allow (flow/route_repair_vt.tcl). A repair that adds or resizes cells is
+# not made: the detailed route of the changed nets redoes the router's first
 # pass over the whole block (route 7's trial: killed for memory at 46.6 GB
 # at 6 threads, 10% into that pass).
 
 set block [ord::get_db_block]
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir eco_procs.tcl]
+source [file join $script_dir route_repair_vt.tcl]
 
 if { ![design_is_routed] } {
   error "route_repair: the routed database has unrouted nets"
@@ -51,10 +54,6 @@ close $handle
 set handle [open $::env(ROUTE_REPAIR_SWAPS)]
 set swaps [split [string trim [read $handle]] "\n"]
 close $handle
-if { [llength $swaps] == 0 } {
-  puts "route_repair: no swap, the database is left as routed"
-  return
-}
 
 # Apply the swaps
 foreach swap $swaps {
@@ -80,11 +79,31 @@ if { $bare_after != $bare_before } {
 puts "route_repair: [llength $swaps] cells swapped to a faster threshold voltage in\
   [expr { [clock seconds] - $start }] s ($::env(ROUTE_REPAIR_SWAPS))"
 
-# Extract the block as it now stands and report
+# Extract the block as it now stands
 set ::clock_tree_built 1
 source $::env(FLOW_CONSTRAINTS_TCL)
 set_propagated_clock [all_clocks]
 extract_corners 5_2_repair
 source $::env(FLOW_CONSTRAINTS_TCL)
 set_propagated_clock [all_clocks]
+report_figures "route repair, after the setup swaps"
+
+# Slew, then hold
+set vt_swaps {}
+set start [clock seconds]
+repair_slew_by_vt $::env(ROUTE_REPAIR_SETUP_MARGIN) vt_swaps
+repair_hold_by_vt $::env(ROUTE_REPAIR_SETUP_MARGIN) vt_swaps
+if { [bare_nets $block] != $bare_before } {
+  error "route_repair: [bare_nets $block] nets without a wire after the slew and hold swaps, $bare_before before"
+}
+set handle [open $::env(REPORTS_DIR)/5_2_repair_swaps.rpt w]
+foreach swap $swaps {
+  puts $handle "$swap setup"
+}
+foreach swap $vt_swaps {
+  puts $handle $swap
+}
+close $handle
+puts "route_repair: [llength $vt_swaps] slew and hold swaps in [expr { [clock seconds] - $start }] s,\
+  all swaps in $::env(REPORTS_DIR)/5_2_repair_swaps.rpt"
 report_figures "route repair, after"

@@ -83,6 +83,7 @@ ci-flow: place
 	tests/test_check_scan_enable.sh
 	$(CHECK_FLOORPLAN)
 	tests/test_macro_kit.sh
+	tests/test_route_repair_parse.sh
 	tests/test_check_floorplan.sh $(FLOW_RESULTS)/$(PLACE_STEP).odb
 
 # Write the bump feed points of the floorplan's grid into the sign-off configuration

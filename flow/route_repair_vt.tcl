@@ -1,0 +1,235 @@
+# Threshold swaps for slew and hold on the extracted routed block
+
+# Procedures of the repair before fill (flow/route_repair.tcl). A cell takes
+# another threshold voltage of its own footprint, so no cell moves and no
+# wire changes, and the extracted parasitics stand. From slow to fast the
+# ASAP7 thresholds are RVT (_R), LVT (_L) and SLVT (_SL). Each swap is kept
+# only if the block's figures allow it, and undone otherwise.
+
+# The master of the same function and size at the next threshold, or ""
+proc vt_neighbour { master_name direction } {
+  set order {R L SL}
+  if { ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem vt] } {
+    return ""
+  }
+  set index [expr { [lsearch $order $vt] + ($direction == "faster" ? 1 : -1) }]
+  if { $index < 0 || $index >= [llength $order] } {
+    return ""
+  }
+  set name $stem[lindex $order $index]
+  set old [[ord::get_db] findMaster $master_name]
+  set new [[ord::get_db] findMaster $name]
+  if { $new == "NULL" || ![same_footprint $old $new] } {
+    return ""
+  }
+  return $name
+}
+
+# The odb terminal of an STA pin of a cell, or NULL for a port
+proc pin_db_iterm { pin } {
+  if { [string first / [get_full_name $pin]] < 0 } {
+    return "NULL"
+  }
+  return [sta::sta_to_db_pin $pin]
+}
+
+# The odb instance that drives the net of an STA pin
+proc pin_driver_db_inst { pin } {
+  set iterm [pin_db_iterm $pin]
+  if { $iterm == "NULL" } {
+    return "NULL"
+  }
+  if { [$iterm isOutputSignal] } {
+    return [$iterm getInst]
+  }
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    return "NULL"
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return "NULL"
+  }
+  return [$driver getInst]
+}
+
+# Cells of the clock tree and clock gates keep their thresholds, so that the
+# clock arrivals stay as balanced
+proc clock_driver { inst } {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Pins over their slew limit at any corner, read from the violator report
+# Every line is read: a line that is neither a header nor a violation stops
+# the stage.
+proc parse_slew_violators { text } {
+  set pins {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if { $line == "" || $line == "max slew" || [string match "Pin *Limit*Slew*Slack" $line]
+         || [regexp {^-+$} $line] || [string match "Scene*" $line] } {
+      continue
+    }
+    if { [regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)$} $line -> name] } {
+      if { [lsearch -exact $pins $name] < 0 } {
+        lappend pins $name
+      }
+      continue
+    }
+    error "route_repair: unparsed line in the slew report: $line"
+  }
+  return $pins
+}
+
+proc slew_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  return [parse_slew_violators [sta::redirect_string_end]]
+}
+
+proc block_figures { } {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  return [dict create \
+    setup_wns [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+    setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+    hold_slow_wns [sta::time_sta_ui [sta::worst_slack_scene $slow min]] \
+    hold_slow_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow min]] \
+    hold_fast_wns [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+    hold_fast_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count]]
+}
+
+# Swap an instance and keep the swap if accept_swap allows the new figures
+proc try_swap { inst new_name before accept } {
+  set old_master [$inst getMaster]
+  $inst swapMaster [[ord::get_db] findMaster $new_name]
+  set after [block_figures]
+  if { [{*}$accept $before $after] } {
+    return $after
+  }
+  $inst swapMaster $old_master
+  return ""
+}
+
+# Slew: a faster driver, kept if the slew count falls, setup holds its
+# margin and no hold total at either corner grows
+proc accept_slew_swap { margin before after } {
+  return [expr { [dict get $after slew] < [dict get $before slew]
+                 && [dict get $after capacitance] <= [dict get $before capacitance]
+                 && [dict get $after setup_wns] >= min($margin, [dict get $before setup_wns])
+                 && [dict get $after hold_slow_tns] >= [dict get $before hold_slow_tns]
+                 && [dict get $after hold_fast_tns] >= [dict get $before hold_fast_tns] }]
+}
+
+proc repair_slew_by_vt { margin swaps_var } {
+  upvar $swaps_var swaps
+  set figures [block_figures]
+  set tried [dict create]
+  for { set pass 1 } { $pass <= 4 && [dict get $figures slew] > 0 } { incr pass } {
+    set kept 0
+    set seen [dict create]
+    foreach name [slew_violators] {
+      set pin [sta::find_pin $name]
+      if { $pin == "NULL" } {
+        error "route_repair: no pin $name"
+      }
+      set inst [pin_driver_db_inst $pin]
+      if { $inst == "NULL" || [dict exists $tried [$inst getName]] || [dict exists $seen [$inst getName]]
+           || [clock_driver $inst] } {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set old_name [[$inst getMaster] getName]
+      set new_name [vt_neighbour $old_name faster]
+      if { $new_name == "" } {
+        dict set tried [$inst getName] 1
+        continue
+      }
+      set after [try_swap $inst $new_name $figures [list accept_slew_swap $margin]]
+      if { $after != "" } {
+        lappend swaps [list [$inst getName] $old_name $new_name slew]
+        set figures $after
+        incr kept
+      } else {
+        dict set tried [$inst getName] 1
+      }
+    }
+    puts "route_repair: slew pass $pass: $kept drivers swapped faster, [dict get $figures slew] slew violations left"
+    if { $kept == 0 } {
+      break
+    }
+  }
+}
+
+# Hold: a slower cell on a failing hold path, kept if the hold totals grow
+# at neither corner's cost, setup holds its margin and no slew is added
+proc accept_hold_swap { margin before after } {
+  return [expr { [dict get $after hold_fast_tns] >= [dict get $before hold_fast_tns]
+                 && [dict get $after hold_slow_tns] >= [dict get $before hold_slow_tns]
+                 && ([dict get $after hold_fast_tns] > [dict get $before hold_fast_tns]
+                     || [dict get $after hold_slow_tns] > [dict get $before hold_slow_tns])
+                 && [dict get $after setup_wns] >= min($margin, [dict get $before setup_wns])
+                 && [dict get $after slew] <= [dict get $before slew]
+                 && [dict get $after capacitance] <= [dict get $before capacitance] }]
+}
+
+proc repair_hold_by_vt { margin swaps_var } {
+  upvar $swaps_var swaps
+  set figures [block_figures]
+  set tried [dict create]
+  for { set pass 1 } { $pass <= 4 } { incr pass } {
+    if { [dict get $figures hold_fast_tns] >= 0 && [dict get $figures hold_slow_tns] >= 0 } {
+      break
+    }
+    # The paths are read in full before any swap, since a swap frees them
+    set candidates {}
+    foreach scene {fast slow} {
+      foreach path_end [find_timing_paths -path_delay min -scenes $scene \
+                          -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+          set iterm [pin_db_iterm $pin]
+          if { $iterm != "NULL" && [$iterm isOutputSignal] && ![clock_driver [$iterm getInst]] } {
+            set name [[$iterm getInst] getName]
+            if { ![dict exists $tried $name] && [lsearch -exact $candidates $name] < 0 } {
+              lappend candidates $name
+            }
+          }
+        }
+      }
+    }
+    set kept 0
+    foreach name $candidates {
+      set inst [[ord::get_db_block] findInst $name]
+      set old_name [[$inst getMaster] getName]
+      set new_name [vt_neighbour $old_name slower]
+      if { $new_name == "" } {
+        dict set tried $name 1
+        continue
+      }
+      set after [try_swap $inst $new_name $figures [list accept_hold_swap $margin]]
+      if { $after != "" } {
+        lappend swaps [list $name $old_name $new_name hold]
+        set figures $after
+        incr kept
+      } else {
+        dict set tried $name 1
+      }
+    }
+    puts [format "route_repair: hold pass %d: %d cells swapped slower, hold WNS %.1f ps (TNS %.1f ps) at slow,\
+      %.1f ps (TNS %.1f ps) at fast" $pass $kept [dict get $figures hold_slow_wns] \
+      [dict get $figures hold_slow_tns] [dict get $figures hold_fast_wns] [dict get $figures hold_fast_tns]]
+    if { $kept == 0 } {
+      break
+    }
+  }
+}
