@@ -54,11 +54,13 @@ export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 # and flow/route_resume.tcl goes on from the last one.
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_detail_hook.tcl
 
-# Setup repair on extracted parasitics before fill
-# Route 7 met setup by 40.1 ps on its global-route parasitics and missed it
-# by 45.6 ps once extracted. The stage (flow/route_repair.tcl) extracts the
-# routed block and gives cells on the failing paths a faster threshold
-# voltage, which changes no place and no wire, until setup meets the margin.
+# Repair on extracted parasitics before fill
+# Route 7 met setup by 40.1 ps and hold by 10.0 ps on its global-route
+# parasitics, and missed them by 45.6 and 15.2 ps once extracted. The stage
+# (flow/route_repair.tcl) extracts the routed block and swaps threshold
+# voltages, which changes no place and no wire: faster cells on failing setup
+# paths until setup meets the margin, faster drivers of pins over their slew
+# limit, and slower cells on failing hold paths.
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/route_repair.tcl
 export ROUTE_REPAIR_SETUP_MARGIN = 10
 
