@@ -59,10 +59,13 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_detail_hook.tcl
 # parasitics, and missed them by 45.6 and 15.2 ps once extracted. The stage
 # (flow/route_repair.tcl) extracts the routed block and swaps threshold
 # voltages, which changes no place and no wire: faster cells on failing setup
-# paths until setup meets the margin, faster drivers of pins over their slew
-# limit, and slower cells on failing hold paths.
+# paths until setup meets the margin, clock buffers of port registers that
+# lie beyond the port window (narrower by the port margin, in ps), faster
+# drivers of pins over their slew limit, and slower cells on failing hold
+# paths.
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/route_repair.tcl
 export ROUTE_REPAIR_SETUP_MARGIN = 10
+export ROUTE_REPAIR_PORT_MARGIN = 8
 
 # Final database and GDS
 # The register file stubs have no layout, so the merge must let them pass.

@@ -6,7 +6,9 @@
 # stands. Where the extracted block misses setup, the resizer swaps cells on
 # the failing paths to a faster threshold; those swaps are chosen in a
 # session of their own (flow/route_repair_swaps.tcl) and applied here. Then
-# drivers of pins over their slew limit take a faster threshold, and cells on
+# the clock buffers of port registers beyond the port window take a slower
+# threshold where the registers are early and a faster one where they are
+# late, drivers of pins over their slew limit a faster one, and cells on
 # failing hold paths a slower one, each kept only where the block's figures
 # allow (flow/route_repair_vt.tcl). A repair that adds or resizes cells is
 # not made: the detailed route of the changed nets redoes the router's first
@@ -88,9 +90,10 @@ source $::env(FLOW_CONSTRAINTS_TCL)
 set_propagated_clock [all_clocks]
 report_figures "route repair, after the setup swaps"
 
-# Slew, then hold
+# Port register clocks, slew, then hold
 set vt_swaps {}
 set start [clock seconds]
+repair_port_skew_by_vt $::env(ROUTE_REPAIR_SETUP_MARGIN) vt_swaps
 repair_slew_by_vt $::env(ROUTE_REPAIR_SETUP_MARGIN) vt_swaps
 repair_hold_by_vt $::env(ROUTE_REPAIR_SETUP_MARGIN) vt_swaps
 if { [bare_nets $block] != $bare_before } {
@@ -104,6 +107,6 @@ foreach swap $vt_swaps {
   puts $handle $swap
 }
 close $handle
-puts "route_repair: [llength $vt_swaps] slew and hold swaps in [expr { [clock seconds] - $start }] s,\
+puts "route_repair: [llength $vt_swaps] port clock, slew and hold swaps in [expr { [clock seconds] - $start }] s,\
   all swaps in $::env(REPORTS_DIR)/5_2_repair_swaps.rpt"
 report_figures "route repair, after"

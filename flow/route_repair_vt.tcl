@@ -233,3 +233,126 @@ proc repair_hold_by_vt { margin swaps_var } {
     }
   }
 }
+
+# Port registers beyond the sign-off window of their own mean clock
+# Sign-off holds the clock of every port register within 5% of the period of
+# the port registers' mean, at each corner. The stage's constraints carry no
+# OCV derates, and on route 7 sign-off read the worst port register 46.8 ps
+# from the mean at SS where this measure gives 39.2 ps, so the window here is
+# narrower by ROUTE_REPAIR_PORT_MARGIN. Returns a dict of corner to a list of
+# {pin deviation} beyond the window, and the excess over it in all.
+source $::env(PROJECT_DIR)/scripts/clock_arrival.tcl
+source $::env(PROJECT_DIR)/scripts/port_registers.tcl
+
+proc port_clock_pins { } {
+  set pins {}
+  foreach name [dict keys [find_port_registers [ord::get_db_block]]] {
+    set pin [sta::find_pin [string map {\\ {}} $name]/CLK]
+    if { $pin == "" || $pin == "NULL" } {
+      error "route_repair: port register $name has no CLK pin"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc port_outliers { pins } {
+  set window [expr { 0.05 * [sta::time_sta_ui [[sta::find_clock clk] period]] - $::env(ROUTE_REPAIR_PORT_MARGIN) }]
+  set outliers [dict create]
+  set excess 0.0
+  foreach corner {slow fast} {
+    set times [dict create]
+    foreach pin $pins {
+      set arrival [pin_arrival $pin $corner max]
+      if { $arrival != "" && [lindex $arrival 1] == "clk" } {
+        dict set times $pin [lindex $arrival 0]
+      }
+    }
+    if { [dict size $times] == 0 } {
+      error "route_repair: no clk arrival at the port registers at $corner"
+    }
+    set mean [expr { [tcl::mathop::+ {*}[dict values $times]] / double([dict size $times]) }]
+    set list {}
+    dict for {pin time} $times {
+      set deviation [expr { $time - $mean }]
+      if { abs($deviation) > $window } {
+        lappend list [list $pin $deviation]
+        set excess [expr { $excess + abs($deviation) - $window }]
+      }
+    }
+    dict set outliers $corner $list
+  }
+  return [list $outliers $excess]
+}
+
+# Port clock: the clock buffer that drives an early port register takes a
+# slower threshold and one that drives a late register a faster one. A swap
+# is kept if the port registers' excess over the window falls, setup keeps
+# its margin and no hold total or slew count grows.
+proc repair_port_skew_by_vt { margin swaps_var } {
+  upvar $swaps_var swaps
+  set pins [port_clock_pins]
+  set figures [block_figures]
+  lassign [port_outliers $pins] outliers excess
+  set tried [dict create]
+  for { set pass 1 } { $pass <= 3 && $excess > 0 } { incr pass } {
+    # The drivers and their directions, read before any swap
+    set directions [dict create]
+    dict for {corner list} $outliers {
+      foreach entry $list {
+        lassign $entry pin deviation
+        set iterm [pin_db_iterm $pin]
+        set net [$iterm getNet]
+        set driver [expr { $net == "NULL" ? "NULL" : [$net getFirstOutput] }]
+        if { $driver == "NULL" } {
+          continue
+        }
+        set name [[$driver getInst] getName]
+        set direction [expr { $deviation < 0 ? "slower" : "faster" }]
+        if { [dict exists $directions $name] && [dict get $directions $name] != $direction } {
+          dict set directions $name conflict
+        } else {
+          dict set directions $name $direction
+        }
+      }
+    }
+    set kept 0
+    dict for {name direction} $directions {
+      if { $direction == "conflict" || [dict exists $tried $name] } {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      set old_name [[$inst getMaster] getName]
+      set new_name [vt_neighbour $old_name $direction]
+      if { $new_name == "" } {
+        dict set tried $name 1
+        continue
+      }
+      set old_master [$inst getMaster]
+      $inst swapMaster [[ord::get_db] findMaster $new_name]
+      set after [block_figures]
+      lassign [port_outliers $pins] after_outliers after_excess
+      if { $after_excess < $excess
+           && [dict get $after setup_wns] >= min($margin, [dict get $figures setup_wns])
+           && [dict get $after hold_slow_tns] >= [dict get $figures hold_slow_tns]
+           && [dict get $after hold_fast_tns] >= [dict get $figures hold_fast_tns]
+           && [dict get $after slew] <= [dict get $figures slew] } {
+        lappend swaps [list $name $old_name $new_name port_clock]
+        set figures $after
+        set outliers $after_outliers
+        set excess $after_excess
+        incr kept
+      } else {
+        $inst swapMaster $old_master
+        dict set tried $name 1
+      }
+    }
+    puts [format "route_repair: port clock pass %d: %d clock buffers swapped, %d and %d port registers beyond\
+      the window at slow and fast, %.1f ps over it in all" $pass $kept [llength [dict get $outliers slow]] \
+      [llength [dict get $outliers fast]] $excess]
+    if { $kept == 0 } {
+      break
+    }
+  }
+  return [list [llength [dict get $outliers slow]] [llength [dict get $outliers fast]] $excess]
+}

@@ -27,27 +27,10 @@ proc report_line { text } {
   puts "clock_report: $text"
 }
 
-# Arrival and slew of a rising edge at a clock pin, in ps
-proc pin_arrival { pin corner side } {
-  sta::worst_slack_cmd $side
-  set vertex [lindex [$pin vertices] 0]
-  set found ""
-  set paths [$vertex path_iterator rise $side]
-  while { [$paths has_next] } {
-    set path [$paths next]
-    if { ![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner clock]
-         || $path_corner != $corner } {
-      continue
-    }
-    set time [sta::time_sta_ui [$path arrival]]
-    if { $found == "" || ($side == "min" ? $time < $found : $time > $found) } {
-      set found [list $time $clock]
-    }
-  }
-  $paths finish
-  return $found
-}
+# Arrival of a rising edge at a clock pin (scripts/clock_arrival.tcl)
+source [file join [file dirname [info script]] clock_arrival.tcl]
 
+# Slew of a rising edge at a clock pin, in ps
 proc pin_slew { pin corner } {
   set vertex [lindex [$pin vertices] 0]
   return [$vertex slew_scenes_string rise [list [sta::find_scene $corner]] max 0 3]
