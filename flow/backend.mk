@@ -66,6 +66,8 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_detail_hook.tcl
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/route_repair.tcl
 export ROUTE_REPAIR_SETUP_MARGIN = 10
 export ROUTE_REPAIR_PORT_MARGIN = 8
+# OpenSTA crashed seeding arrivals at 8 and 12 threads (flow/route_repair.tcl)
+export ROUTE_REPAIR_THREADS = 4
 
 # Final database and GDS
 # The register file stubs have no layout, so the merge must let them pass.

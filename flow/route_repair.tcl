@@ -15,6 +15,13 @@
 # pass over the whole block (route 7's trial: killed for memory at 46.6 GB
 # at 6 threads, 10% into that pass).
 
+# Time at ROUTE_REPAIR_THREADS threads
+# OpenSTA stopped on a segmentation fault while seeding arrivals from the
+# port budgets' reference pins (ArrivalVisitor::enqueueRefPinInputDelays) at
+# 8 threads in this stage on route 8, and at 12 threads in route 7's final
+# report; both ran at 4.
+set_thread_count $::env(ROUTE_REPAIR_THREADS)
+
 set block [ord::get_db_block]
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir eco_procs.tcl]
@@ -42,7 +49,7 @@ set ::env(ROUTE_REPAIR_SWAPS) $::env(RESULTS_DIR)/5_2_repair_swaps.txt
 file delete -force $::env(ROUTE_REPAIR_SWAPS)
 set log $::env(LOG_DIR)/5_2_repair_swaps.log
 set start [clock seconds]
-if { [catch { exec openroad -exit -no_splash -threads $::env(NUM_CORES) \
+if { [catch { exec openroad -exit -no_splash -threads $::env(ROUTE_REPAIR_THREADS) \
                 [file join $script_dir route_repair_swaps.tcl] >& $log } message] } {
   error "route_repair: choosing the swaps failed (log $log): $message"
 }
