@@ -285,10 +285,38 @@ proc port_outliers { pins } {
   return [list $outliers $excess]
 }
 
-# Port clock: the clock buffer that drives an early port register takes a
-# slower threshold and one that drives a late register a faster one. A swap
-# is kept if the port registers' excess over the window falls, setup keeps
-# its margin and no hold total or slew count grows.
+# The clock cells from a register's clock pin up to the clock port: the
+# buffers, inverters and clock gates whose output leads to it
+proc clock_chain { iterm } {
+  set chain {}
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 40 && $net != "NULL" } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match BUF* $master] || [string match INV* $master] } {
+      set input [$inst findITerm A]
+    } elseif { [string match ICG* $master] } {
+      set input [$inst findITerm CLK]
+    } else {
+      break
+    }
+    lappend chain $inst
+    set net [expr { $input == "NULL" ? "NULL" : [$input getNet] }]
+  }
+  return $chain
+}
+
+# Port clock: the clock cells above early port registers take a slower
+# threshold and those above late ones a faster one, the cells above the most
+# of them first, so that a late or early branch moves as a whole. A cell
+# above registers of both kinds is left alone. A swap is kept if the port
+# registers' excess over the window falls, setup keeps its margin and no hold
+# total or slew count grows. At most ROUTE_REPAIR_PORT_CANDIDATES cells are
+# tried in a pass, since each trial times the block again.
 proc repair_port_skew_by_vt { margin swaps_var } {
   upvar $swaps_var swaps
   set pins [port_clock_pins]
@@ -296,36 +324,39 @@ proc repair_port_skew_by_vt { margin swaps_var } {
   lassign [port_outliers $pins] outliers excess
   set tried [dict create]
   for { set pass 1 } { $pass <= 3 && $excess > 0 } { incr pass } {
-    # The drivers and their directions, read before any swap
-    set directions [dict create]
+    # The cells above the registers beyond the window, read before any swap
+    set early [dict create]
+    set late [dict create]
     dict for {corner list} $outliers {
       foreach entry $list {
         lassign $entry pin deviation
-        set iterm [pin_db_iterm $pin]
-        set net [$iterm getNet]
-        set driver [expr { $net == "NULL" ? "NULL" : [$net getFirstOutput] }]
-        if { $driver == "NULL" } {
-          continue
-        }
-        set name [[$driver getInst] getName]
-        set direction [expr { $deviation < 0 ? "slower" : "faster" }]
-        if { [dict exists $directions $name] && [dict get $directions $name] != $direction } {
-          dict set directions $name conflict
-        } else {
-          dict set directions $name $direction
+        foreach inst [clock_chain [pin_db_iterm $pin]] {
+          if { $deviation < 0 } {
+            dict incr early [$inst getName]
+          } else {
+            dict incr late [$inst getName]
+          }
         }
       }
     }
-    set kept 0
-    dict for {name direction} $directions {
-      if { $direction == "conflict" || [dict exists $tried $name] } {
-        continue
+    set candidates {}
+    foreach {counts direction other} [list $early slower $late $late faster $early] {
+      dict for {name count} $counts {
+        if { ![dict exists $other $name] && ![dict exists $tried $name] } {
+          lappend candidates [list $name $direction $count]
+        }
       }
+    }
+    set candidates [lrange [lsort -integer -decreasing -index 2 $candidates] \
+                      0 [expr { $::env(ROUTE_REPAIR_PORT_CANDIDATES) - 1 }]]
+    set kept 0
+    foreach candidate $candidates {
+      lassign $candidate name direction
+      dict set tried $name 1
       set inst [[ord::get_db_block] findInst $name]
       set old_name [[$inst getMaster] getName]
       set new_name [vt_neighbour $old_name $direction]
       if { $new_name == "" } {
-        dict set tried $name 1
         continue
       }
       set old_master [$inst getMaster]
@@ -342,14 +373,17 @@ proc repair_port_skew_by_vt { margin swaps_var } {
         set outliers $after_outliers
         set excess $after_excess
         incr kept
+        puts [format "route_repair: port clock: %s %s to %s, %.1f ps over the window in all" \
+                $name $old_name $new_name $excess]
+        # A kept cell may take one more step the next pass
+        dict unset tried $name
       } else {
         $inst swapMaster $old_master
-        dict set tried $name 1
       }
     }
-    puts [format "route_repair: port clock pass %d: %d clock buffers swapped, %d and %d port registers beyond\
-      the window at slow and fast, %.1f ps over it in all" $pass $kept [llength [dict get $outliers slow]] \
-      [llength [dict get $outliers fast]] $excess]
+    puts [format "route_repair: port clock pass %d: %d of %d cells swapped, %d and %d port registers beyond\
+      the window at slow and fast, %.1f ps over it in all" $pass $kept [llength $candidates] \
+      [llength [dict get $outliers slow]] [llength [dict get $outliers fast]] $excess]
     if { $kept == 0 } {
       break
     }
