@@ -241,8 +241,9 @@ proc repair_hold_by_vt { margin swaps_var } {
 # from the mean at SS where this measure gives 39.2 ps, so the window here is
 # narrower by ROUTE_REPAIR_PORT_MARGIN. Returns a dict of corner to a list of
 # {pin deviation} beyond the window, and the excess over it in all.
-source $::env(PROJECT_DIR)/scripts/clock_arrival.tcl
-source $::env(PROJECT_DIR)/scripts/port_registers.tcl
+set route_repair_scripts [file join [file dirname [file dirname [file normalize [info script]]]] scripts]
+source [file join $route_repair_scripts clock_arrival.tcl]
+source [file join $route_repair_scripts port_registers.tcl]
 
 proc port_clock_pins { } {
   set pins {}

@@ -33,4 +33,8 @@ puts "test_route_repair_parse: unknown line stops the reader: \$message"
 puts "test_route_repair_parse: PASS"
 TCL
 openroad -exit -no_init -no_splash "$work/test.tcl" 2>&1 | tee "$work/log" | grep '^test_route_repair_parse:'
-grep -q '^test_route_repair_parse: PASS' "$work/log"
+if ! grep -q '^test_route_repair_parse: PASS' "$work/log"; then
+  echo "test_route_repair_parse: FAIL, the log ends:"
+  tail -5 "$work/log"
+  exit 1
+fi
