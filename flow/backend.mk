@@ -66,7 +66,7 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_detail_hook.tcl
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/route_repair.tcl
 export ROUTE_REPAIR_SETUP_MARGIN = 10
 export ROUTE_REPAIR_PORT_MARGIN = 8
-export ROUTE_REPAIR_PORT_CANDIDATES = 24
+export ROUTE_REPAIR_PORT_CANDIDATES = 10
 # OpenSTA crashed seeding arrivals at 8 and 12 threads (flow/route_repair.tcl)
 export ROUTE_REPAIR_THREADS = 4
 

@@ -316,15 +316,16 @@ proc clock_chain { iterm } {
 # of them first, so that a late or early branch moves as a whole. A cell
 # above registers of both kinds is left alone. A swap is kept if the port
 # registers' excess over the window falls, setup keeps its margin and no hold
-# total or slew count grows. At most ROUTE_REPAIR_PORT_CANDIDATES cells are
-# tried in a pass, since each trial times the block again.
+# total or slew count grows. Each trial times the block again, about a
+# minute at 4 threads on route 8, so at most ROUTE_REPAIR_PORT_CANDIDATES
+# cells are tried in a pass, and there are two passes.
 proc repair_port_skew_by_vt { margin swaps_var } {
   upvar $swaps_var swaps
   set pins [port_clock_pins]
   set figures [block_figures]
   lassign [port_outliers $pins] outliers excess
   set tried [dict create]
-  for { set pass 1 } { $pass <= 3 && $excess > 0 } { incr pass } {
+  for { set pass 1 } { $pass <= 2 && $excess > 0 } { incr pass } {
     # The cells above the registers beyond the window, read before any swap
     set early [dict create]
     set late [dict create]

@@ -55,7 +55,7 @@ The test command is `make ci` (`.ci/run` calls it). It runs:
 
 - `signoff run signoff/rance_egr.toml --only lock,design,bench,mutants,coverage`
 - the unit testbenches (`make unit`) and the four-state check after reset (`make fourstate`). A unit testbench that is known to fail carries its miss in `tests/unit/manifest.json`, is still run and reported as a miss, and fails the run once it passes
-- the flow through global placement (`make place`), the check of the netlist for withdrawn shapes, the placed-database checks in both modes (unconstrained endpoints, unmatched constraints, legal macros, supplies), the floorplan and scan target check, the scan enable check (`make scan-enable-trial` buffers and repairs `scan_en` on the placed database as the steps after the tree will, and `make check-scan-enable` then requires a met setup and hold check from it to every scan flop and clock gate test enable on its own clock in the shift mode), and the self-tests of those checks on bad inputs
+- the flow through global placement (`make place`), the check of the netlist for withdrawn shapes, the placed-database checks in both modes (unconstrained endpoints, unmatched constraints, legal macros, supplies), the floorplan and scan target check, the scan enable check (`make scan-enable-trial` buffers and repairs `scan_en` on the placed database as the steps after the tree will, and `make check-scan-enable` then requires a met setup and hold check from it to every scan flop and clock gate test enable on its own clock in the shift mode), and the self-tests of those checks on bad inputs, with the test of the repair's slew report reader (`tests/test_route_repair_parse.sh`)
 - `signoff run --early` on the placed database
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make model` (Murphi models), `make unit`, `make power-sources` (bump feed points of the grid for the IR analysis).
@@ -67,7 +67,7 @@ The back end takes the placed database through scan stitching, the clock tree, t
 | target | what it builds |
 |---|---|
 | `make cts` | scan chains stitched by location, detailed placement, clock tree, scan chains ordered again by clock leaf, timing repair at both corners, `4_cts.odb` |
-| `make route` | global route (stops on any overflow, M6 and M4 given more tracks) with a second repair on its final routes, detailed route to the router's end with the database saved after each iteration, fill cells, `5_route.odb` |
+| `make route` | global route (stops on any overflow, M6 and M4 given more tracks) with a second repair on its final routes, detailed route to the router's end with the database saved after each iteration, the repair on extracted parasitics by threshold swaps (below), fill cells, `5_route.odb` |
 | `make route-resume` | goes on with a detailed route that ended before the router did (a session's end), from the database that the router saved after its last iteration (`flow/route_detail_hook.tcl`, `flow/route_resume.tcl`); `make route` then finishes the step. The installed router repeats its passes over every net of a saved database, so this takes about as long as the route itself |
 | `make final` (or `make gds`) | `6_final.odb`, `6_final.gds` and the final reports |
 | `make handoff` | the hand-off set in `build/handoff/` from the existing `6_final.odb` and `6_final.gds`, without running the flow: GDS, LEF abstract, Liberty, SPEF and the SDC of both modes at SS and FF, netlist, pin order, set-up script, limits and a manifest (see the integration notes) |
@@ -76,7 +76,9 @@ The back end takes the placed database through scan stitching, the clock tree, t
 | `make signoff` | everything from the sources to GDS, then the sign-off run and the project checks below |
 | `make scan-sim` | the scan shift simulation of a netlist through all 16 chains |
 
-The ECO stage that earlier routes tried on extracted parasitics (`flow/eco.tcl`, `flow/eco_procs.tcl`, `flow/eco_ring.tcl` and `flow/eco_route.tcl`, recorded in runs/eco_stage.rst) is not part of the build and never finished on any route. Its scripts stay in the tree and run at commit `d5b5968`, where `make route` calls them before fill.
+Before fill, `flow/route_repair.tcl` extracts the routed block and repairs it by threshold voltage alone. An ASAP7 cell has the same footprint and pins at every threshold, so a swap moves no cell and changes no wire, and no routing follows. A session of its own (`flow/route_repair_swaps.tcl`) lets the resizer swap cells on failing setup paths to a faster threshold, with a 10 ps margin; the stage applies those swaps, checks that each kept its footprint and that no net lost its wire, and extracts again. Then (`flow/route_repair_vt.tcl`) the clock buffers of port registers beyond the port window take a slower threshold where the registers are early and a faster one where they are late (the window narrowed by 8 ps, since the stage's constraints carry no OCV derates), drivers of pins over their slew limit a faster one, and cells on failing hold paths a slower one, each kept only if its figure improves and setup, hold and slew are no worse elsewhere. The stage times at 4 threads, since OpenSTA crashed seeding arrivals at 8 and 12. A repair that adds or resizes cells is not made: the detailed route of the changed nets redoes the router's first pass over the whole block, and on route 7 that trial was killed for memory at 46.6 GB at 6 threads.
+
+The ECO stage that earlier routes tried on extracted parasitics (`flow/eco.tcl`, `flow/eco_ring.tcl` and `flow/eco_route.tcl`, recorded in runs/eco_stage.rst) is not part of the build and never finished on any route. Its scripts stay in the tree and run at commit `d5b5968`, where `make route` calls them before fill. The repair before fill uses procedures of `flow/eco_procs.tcl`.
 
 The clock enters at the middle of the south edge. The tree is built for the registers alone, with each clock gate given an LVT `ICGx2`, a register that the tree builder left more than 40 um from its driver moves to the nearest leaf of its own tree, and the free leaves of the control column at the west end are then hung on a spine of their own in the column, at most 12 leaves to a spine buffer. Each macro then gets a clock buffer of its own, fed from the tree net that gives the mean register arrival (cell-table and FIFO macros) or arrives the specification's offset (20 ps at FF) ahead of it (ring macros). Every clock gate, every leaf buffer that clocks port registers, and the spine are then moved through a buffer of its own to the tree net that brings its registers nearest their aim: the mean register clock, 30 ps ahead of it for input port registers and 10 ps after it for output port registers, with the error taken as the mean of the errors at SS and at FF scaled to SS (`flow/clock_balance.tcl`). The scan chains are ordered again by clock leaf, keeping their flops and ends. From the tree on, the `HB` delay cells are free for repair, while synthesis and placement keep them barred. Timing is repaired with the constraints read again, with scan enable given its shift budget on both clocks in place of the case analysis, so that the flow buffers it and repairs its setup and hold and the hold of the shift paths. After global routing, setup is repaired with a margin of 40 ps, and once more on the final global routes (`flow/route_post_hook.tcl`), because the step routes the nets that its repair changed again afterwards and long ones can land on M2 and M3. The clock report (`scripts/clock_report.tcl`, written to `4_cts_clock.rpt`) gives the insertion, skew, clock pin slew, ring macro offset, port register spread and hold buffer count at SS and FF.
 
