@@ -66,8 +66,9 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_detail_hook.tcl
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/route_repair.tcl
 export ROUTE_REPAIR_SETUP_MARGIN = 10
 export ROUTE_REPAIR_PORT_MARGIN = 8
-export ROUTE_REPAIR_PORT_CANDIDATES = 10
-# OpenSTA crashed seeding arrivals at 8 and 12 threads (flow/route_repair.tcl)
+export ROUTE_REPAIR_PORT_CANDIDATES = 6
+# OpenSTA crashed seeding arrivals in a first timing at 4, 8 and 12 threads,
+# so first timings run at one thread and the swaps at these (flow/route_repair.tcl)
 export ROUTE_REPAIR_THREADS = 4
 
 # Final database and GDS

@@ -15,12 +15,14 @@
 # pass over the whole block (route 7's trial: killed for memory at 46.6 GB
 # at 6 threads, 10% into that pass).
 
-# Time at ROUTE_REPAIR_THREADS threads
+# Time the whole block at one thread
 # OpenSTA stopped on a segmentation fault while seeding arrivals from the
-# port budgets' reference pins (ArrivalVisitor::enqueueRefPinInputDelays) at
-# 8 threads in this stage on route 8, and at 12 threads in route 7's final
-# report; both ran at 4.
-set_thread_count $::env(ROUTE_REPAIR_THREADS)
+# port budgets' reference pins (ArrivalVisitor::enqueueRefPinInputDelays) in
+# the first timing after the constraints and parasitics were read: at 8 and
+# then at 4 threads in this stage on route 8, and at 12 threads in route 7's
+# final report. Those first timings run at one thread; the swap passes, which
+# time again only what a swap changes, at ROUTE_REPAIR_THREADS.
+set_thread_count 1
 
 set block [ord::get_db_block]
 set script_dir [file dirname [file normalize [info script]]]
@@ -49,7 +51,7 @@ set ::env(ROUTE_REPAIR_SWAPS) $::env(RESULTS_DIR)/5_2_repair_swaps.txt
 file delete -force $::env(ROUTE_REPAIR_SWAPS)
 set log $::env(LOG_DIR)/5_2_repair_swaps.log
 set start [clock seconds]
-if { [catch { exec openroad -exit -no_splash -threads $::env(ROUTE_REPAIR_THREADS) \
+if { [catch { exec openroad -exit -no_splash -threads 1 \
                 [file join $script_dir route_repair_swaps.tcl] >& $log } message] } {
   error "route_repair: choosing the swaps failed (log $log): $message"
 }
@@ -100,6 +102,7 @@ report_figures "route repair, after the setup swaps"
 # Port register clocks, slew, then hold
 set vt_swaps {}
 set start [clock seconds]
+set_thread_count $::env(ROUTE_REPAIR_THREADS)
 repair_port_skew_by_vt $::env(ROUTE_REPAIR_SETUP_MARGIN) vt_swaps
 repair_slew_by_vt $::env(ROUTE_REPAIR_SETUP_MARGIN) vt_swaps
 repair_hold_by_vt $::env(ROUTE_REPAIR_SETUP_MARGIN) vt_swaps

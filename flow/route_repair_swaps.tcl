@@ -9,7 +9,9 @@
 # never written: the repair applies the swaps to its own block, wires and all.
 #
 # Inputs (environment): the flow's variables of the fill step, and
-# ROUTE_REPAIR_SWAPS and ROUTE_REPAIR_SETUP_MARGIN.
+# ROUTE_REPAIR_SWAPS, ROUTE_REPAIR_SETUP_MARGIN and ROUTE_REPAIR_THREADS. The
+# session starts at one thread, and the first timing with it (see
+# flow/route_repair.tcl); the repair runs at ROUTE_REPAIR_THREADS.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] eco_procs.tcl]
@@ -52,6 +54,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+set_thread_count $::env(ROUTE_REPAIR_THREADS)
 for { set pass 1 } { $pass <= 3 } { incr pass } {
   repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -sequence vt_swap \
     -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \

@@ -76,7 +76,7 @@ The back end takes the placed database through scan stitching, the clock tree, t
 | `make signoff` | everything from the sources to GDS, then the sign-off run and the project checks below |
 | `make scan-sim` | the scan shift simulation of a netlist through all 16 chains |
 
-Before fill, `flow/route_repair.tcl` extracts the routed block and repairs it by threshold voltage alone. An ASAP7 cell has the same footprint and pins at every threshold, so a swap moves no cell and changes no wire, and no routing follows. A session of its own (`flow/route_repair_swaps.tcl`) lets the resizer swap cells on failing setup paths to a faster threshold, with a 10 ps margin; the stage applies those swaps, checks that each kept its footprint and that no net lost its wire, and extracts again. Then (`flow/route_repair_vt.tcl`) the clock buffers of port registers beyond the port window take a slower threshold where the registers are early and a faster one where they are late (the window narrowed by 8 ps, since the stage's constraints carry no OCV derates), drivers of pins over their slew limit a faster one, and cells on failing hold paths a slower one, each kept only if its figure improves and setup, hold and slew are no worse elsewhere. The stage times at 4 threads, since OpenSTA crashed seeding arrivals at 8 and 12. A repair that adds or resizes cells is not made: the detailed route of the changed nets redoes the router's first pass over the whole block, and on route 7 that trial was killed for memory at 46.6 GB at 6 threads.
+Before fill, `flow/route_repair.tcl` extracts the routed block and repairs it by threshold voltage alone. An ASAP7 cell has the same footprint and pins at every threshold, so a swap moves no cell and changes no wire, and no routing follows. A session of its own (`flow/route_repair_swaps.tcl`) lets the resizer swap cells on failing setup paths to a faster threshold, with a 10 ps margin; the stage applies those swaps, checks that each kept its footprint and that no net lost its wire, and extracts again. Then (`flow/route_repair_vt.tcl`) the clock buffers of port registers beyond the port window take a slower threshold where the registers are early and a faster one where they are late (the window narrowed by 8 ps, since the stage's constraints carry no OCV derates), drivers of pins over their slew limit a faster one, and cells on failing hold paths a slower one, each kept only if its figure improves and setup, hold and slew are no worse elsewhere. The first timing of the block after its constraints and parasitics are read runs at one thread, and the swaps at 4, since OpenSTA crashed seeding arrivals from the port budgets' reference pins in such a first timing at 4, 8 and 12 threads. A repair that adds or resizes cells is not made: the detailed route of the changed nets redoes the router's first pass over the whole block, and on route 7 that trial was killed for memory at 46.6 GB at 6 threads.
 
 The ECO stage that earlier routes tried on extracted parasitics (`flow/eco.tcl`, `flow/eco_ring.tcl` and `flow/eco_route.tcl`, recorded in runs/eco_stage.rst) is not part of the build and never finished on any route. Its scripts stay in the tree and run at commit `d5b5968`, where `make route` calls them before fill. The repair before fill uses procedures of `flow/eco_procs.tcl`.
 
