@@ -53,6 +53,35 @@ proc pin_driver_db_inst { pin } {
   return [$driver getInst]
 }
 
+# Apply a list of swaps {name old new ...} to the block, each checked to
+# find its cell at the old master and to keep the cell's footprint
+proc apply_swaps { block swaps } {
+  foreach swap $swaps {
+    lassign $swap name old new
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      error "route_repair: no cell $name"
+    }
+    if { [[$inst getMaster] getName] != $old } {
+      error "route_repair: $name is [[$inst getMaster] getName], not $old"
+    }
+    set old_master [[ord::get_db] findMaster $old]
+    set new_master [[ord::get_db] findMaster $new]
+    if { $new_master == "NULL" || ![same_footprint $old_master $new_master] } {
+      error "route_repair: $new is not $old at another threshold voltage"
+    }
+    $inst swapMaster $new_master
+  }
+}
+
+# Read a swap file, one Tcl list a line
+proc read_swaps { file_name } {
+  set handle [open $file_name]
+  set swaps [split [string trim [read $handle]] "\n"]
+  close $handle
+  return $swaps
+}
+
 # Cells of the clock tree and clock gates keep their thresholds, so that the
 # clock arrivals stay as balanced
 proc clock_driver { inst } {
