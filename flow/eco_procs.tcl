@@ -21,17 +21,26 @@ proc extract_corners { name } {
   puts "eco: extracted $spef in [expr { [clock seconds] - $start }] s"
 }
 
-# Print slack and limit figures
-proc report_figures { label } {
+# Slack and limit figures of the block at the slow and fast corners, in ps
+proc block_figures { } {
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
-  set figures [dict create \
+  return [dict create \
     setup_wns [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
     setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
-    hold_slow [sta::time_sta_ui [sta::worst_slack_scene $slow min]] \
-    hold_fast [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+    hold_slow_wns [sta::time_sta_ui [sta::worst_slack_scene $slow min]] \
+    hold_slow_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow min]] \
+    hold_fast_wns [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+    hold_fast_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count]]
+}
+
+# Print slack and limit figures
+proc report_figures { label } {
+  set figures [block_figures]
+  dict set figures hold_slow [dict get $figures hold_slow_wns]
+  dict set figures hold_fast [dict get $figures hold_fast_wns]
   puts [format "eco: %s: setup WNS %.1f ps, TNS %.1f ps at slow, hold WNS %.1f ps at slow, %.1f ps at fast,\
     %d max-slew and %d max-capacitance violations" $label \
     [dict get $figures setup_wns] [dict get $figures setup_tns] [dict get $figures hold_slow] \

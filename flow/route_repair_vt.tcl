@@ -124,20 +124,6 @@ proc slew_violators { } {
   return [parse_slew_violators [sta::redirect_string_end]]
 }
 
-proc block_figures { } {
-  set slow [sta::find_scene slow]
-  set fast [sta::find_scene fast]
-  return [dict create \
-    setup_wns [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
-    setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
-    hold_slow_wns [sta::time_sta_ui [sta::worst_slack_scene $slow min]] \
-    hold_slow_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow min]] \
-    hold_fast_wns [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
-    hold_fast_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]] \
-    slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count]]
-}
-
 # Swap an instance and keep the swap if accept_swap allows the new figures
 proc try_swap { inst new_name before accept } {
   set old_master [$inst getMaster]
