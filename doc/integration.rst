@@ -10,9 +10,9 @@ data or stall a port. The ports themselves are given in the Interface
 specification.
 
 The block is not signed off. The views of the hand-off set come from the
-final database of route 5, the best routed database so far, which was built
-without the ECO stage and failed its sign-off run. ``make handoff`` writes
-them again from each newer database.
+final database of route 8, the layout of the current RTL, whose sign-off run
+failed (run record Route 8). ``make handoff`` writes them again from each
+newer database.
 
 
 Shared buffer
@@ -121,11 +121,13 @@ Clocks and resets
    * - ``clk``
      - south edge, M5, x = 291.276 um
      - 943 ps
-     - 520.1, 383.8 and 308.0 ps (route 5, sign-off run)
+     - 514.7 ps at SS and 302.7 ps at FF (route 8, hand-off set); 520.1,
+       383.8 and 308.0 ps on route 5
    * - ``hclk``
      - west edge, M4, y = 69.324 um
      - 4.0 ns
-     - 242.5, 172.3 and 133.2 ps (route 5, sign-off run)
+     - 253.3 ps at SS and 138.9 ps at FF (route 8, hand-off set); 242.5,
+       172.3 and 133.2 ps on route 5
 
 The mean register clock arrival is the insertion delay that the chip sees.
 It is counted from the clock pin, driven as in the constraints by a
@@ -133,10 +135,12 @@ It is counted from the clock pin, driven as in the constraints by a
 over the registers at each corner. Balance the chip's clock tree so that the
 registers facing the block are clocked at this arrival, because every port
 budget counts from it. The timing models give the spread as the early and
-late clock tree path of each clock pin, for ``clk`` 296.4 to 529.4 ps at SS
-and 191.6 to 373.9 ps at FF (route 5, hand-off trial).
+late clock tree path of each clock pin, for ``clk`` 288.0 to 508.6 ps at SS
+and 190.3 to 334.9 ps at FF, for ``hclk`` 154.8 to 182.4 ps at SS and 95.1 to
+115.4 ps at FF (route 8, hand-off trial). The hand-off set's manifest gives the
+mean arrivals at SS and FF; TT was not measured on route 8.
 
-The clock tree of route 5 was built from the pins in the table. The figures
+The clock tree of route 8 was built from the pins in the table. The figures
 change with every new clock tree, and the views of the next route replace
 them.
 
@@ -284,17 +288,18 @@ written with ``scan_en`` free, and they already contain the block's derates
 (5% on cells and nets, 10% on the memory macros). Keep the chip's derates on
 the block's instance as on any cell. A model has one delay table for each arc
 and no early and late clock, so it is optimistic against flat timing of the
-netlist with its SPEF. In the hand-off trial of route 5 the models were up to
-46.5 ps optimistic in setup (inputs at SS, 32.2 ps on the data interfaces)
-and up to 33.5 ps in hold (outputs at SS, 23.8 ps at FF). Use the models for
-planning, and time the port paths flat with the netlist and SPEF of the set
-to sign the chip off. Flat timing of route 5 meets every setup and hold
-budget at SS and FF. The smallest margins are 70.7 ps of setup on the
-descriptor inputs at SS and 14.0 ps of hold on the port bus outputs at FF.
-The trial times no scan port. In route 5's sign-off run, ``scan_in[0]``,
-``scan_in[1]`` and ``scan_in[5]`` reach their first scan flops with no
-buffer and miss hold by 27.0 ps at SS and 10.3 ps at TT. The trial is
-recorded in the run record Hand-off trial, section Route 5's set.
+netlist with its SPEF. In the hand-off trial of route 8 the models were up to
+49.4 ps optimistic in setup (``ahb_hsel`` at SS) and up to 34.7 ps in hold
+(``link_rsp_next*`` at SS); route 5's trial gave 46.5 and 33.5 ps. Use the
+models for planning, and time the port paths flat with the netlist and SPEF
+of the set to sign the chip off. Flat timing of route 8 meets every setup
+and hold budget at SS and FF. The smallest margins are 45.2 ps of setup on
+the descriptor valid inputs at SS and 0.8 ps of hold on the port bus valid
+outputs at FF. The trial times no scan port; in route 8's sign-off run every
+scan input has a port buffer and no scan port misses hold. The trial of
+route 5's set is recorded in the run record Hand-off trial; route 8's was
+run by ``make handoff-trial`` and is summarized here and in the run record
+Route 8.
 
 Scan
 ====
@@ -331,8 +336,8 @@ from this file, so the layout and the file agree. Pins on the south and
 north edges are 0.024 by 0.084 um on M5, and pins on the west edge 0.084 by
 0.024 um on M4. The table gives the span of each interface from the file,
 which holds the pins of route 2's floorplan with ``clk`` moved. The abstract
-of route 5 holds all 2,586 signal pins on the edges and layers that the file
-gives and in its order along each edge (route 5, hand-off trial).
+of route 8 holds all 2,586 signal pins on the edges and layers that the file
+gives and in its order along each edge (route 8, hand-off trial).
 
 .. list-table::
    :header-rows: 1
@@ -464,8 +469,8 @@ Power and IR drop
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide
 and running the height of the core (y = 1.071 to 131.229 um), one of each
-net in every 5.4 um. The abstract of route 5 has 107 ``VDD`` and 108 ``VSS``
-straps (route 5, hand-off trial). Connect the chip's bumps to these straps
+net in every 5.4 um. The abstract of route 8 has 107 ``VDD`` and 108 ``VSS``
+straps (route 8, hand-off trial). Connect the chip's bumps to these straps
 from above.
 
 The block's sign-off feeds the grid from bumps of 16 um on rows 50 um apart,
@@ -475,15 +480,15 @@ the block under the chip's bumps at this pitch, or have the block's drop
 measured again with the chip's bump positions. The block's power is measured
 by its sign-off run with the activity of the workload run, with the macros
 counted at 2.0 mW per 64x256, 1.2 mW per 64x64 and 0.6 mW per 32x46. The
-sign-off run of route 5 gave 214.5 mW.
+sign-off run of route 8 gave 209.6 mW (route 5: 214.5 mW).
 
 The static drop of 3% per rail is the whole budget from the chip's supply to
 the cell rails inside the block, and the drops of the two levels add. The
 block's own drop, from its M9 pins to its cell rails, is the figure measured
 at its sign-off, and the chip grid must keep its own drop to the block's M9
-pins within 3% less that figure. Route 5's sign-off run measured 2.72% on
-VDD and 2.68% on VSS, worst at the descriptor FIFO macros, which leaves the
-chip grid 0.28% on VDD and 0.32% on VSS.
+pins within 3% less that figure. Route 8's sign-off run measured 2.73% on
+VDD and 2.68% on VSS (route 5: 2.72% and 2.68%, worst at the descriptor FIFO
+macros), which leaves the chip grid 0.27% on VDD and 0.32% on VSS.
 
 Memories and the set-up script
 ==============================
@@ -550,18 +555,14 @@ read the set as the chip would in 5 minutes.
 
 The views are estimates in these respects:
 
-* The memory macros have typical views only. No port path of route 5 passes
+* The memory macros have typical views only. No port path of route 8 passes
   through a macro, so the models' arcs do not rest on them, but the block's
   internal timing does.
 * ASAP7 has one set of extraction rules, so the two SPEF files differ only
   in their date line.
 * The port delays of the SDC files follow the clock tree of the database.
 * The timing models are optimistic against flat timing (see Port timing).
-* Route 5 is not signed off. Its detailed route left 8 M4 spacing
-  violations, one at the seam of each ring macro column, and the database was
-  finished without the ECO stage. Inside the block its sign-off run misses
-  setup at SS by 143.5 ps (105 endpoints) and hold at FF by 12.1 ps (63
-  endpoints), and 423 pins are over the slew limit at SS. Of the 2,499 port
-  registers, 12 are clocked more than 47.15 ps from the mean register clock
-  at SS and none at TT or FF. The run record Route 5, section Final
-  database and sign-off, gives the details.
+* Route 8 is not signed off. Inside the block its sign-off run misses hold
+  at FF by 0.6 ps on one endpoint, 49 pins are over the slew limit at SS,
+  and of the 2,494 port registers 28 are clocked more than 47.15 ps from
+  their mean at SS and one at TT. The run record Route 8 gives the details.
