@@ -2,11 +2,11 @@
 Design review
 =============
 
-Before design work began, the plan was reviewed by reviewers who had no part
-in it and were given only the requirements and the plan. They worked concrete
-cases through it step by step, in ordinary operation, at its limits with
-errors and mode changes, and against its budgets, and reported only faults
-that they could show with a failing case. The plan was then fixed. Each row
+Before design work began, the plan was reviewed apart from its writing, from
+the requirements and the plan alone. The review worked concrete cases through
+it step by step, in ordinary operation, at its limits with errors and mode
+changes, and against its budgets, and reported only faults that it could show
+with a failing case. The plan was then fixed. Each row
 below gives the failing case, its severity, the fix, and the test or run that
 covers it.
 
@@ -157,7 +157,7 @@ covers it.
      - ``test=registers`` (byte and unaligned access), sign-off run
        (structure check)
 
-The reviewers also worked through the macro area and the utilization, the
+The review also worked through the macro area and the utilization, the
 macro orientations, the pin counts on every edge, the port budgets, the
 arbiter loop and the macro-to-register path at SS, and the issue rate at every
 ``PREFETCH_DEPTH`` from 2 to 6, and found them consistent.
@@ -223,11 +223,10 @@ assertion and run on the design before any change.
        lone-port cases),
        tests/unit/return_path_tb.sv (stream rates for 1 to 9,000 bytes)
 
-After the RTL freeze, four faults were found by tests that failed on the
-frozen design, F1 to F4 below. Each fix changed a rule of the plan, so the
-changed plan was reviewed again in the same way, by a reviewer who had no part
-in it and got only the requirements and the plan. That review reported the
-cases V1 to V6.
+After the RTL freeze, five faults were found by tests that failed on the
+design, F1 to F5 below. Each fix changed a rule of the plan. The plan as
+changed by F1 to F4 was reviewed again in the same way, from the requirements
+and the plan alone, and that review reported the cases V1 to V6.
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +280,20 @@ cases V1 to V6.
        and the repairs give it the same setup (Timing).
      - ``make check-scan-enable`` and its self-test
        (tests/test_check_scan_enable.sh), run in ``make ci``
+   * - F5
+     - medium
+     - With candidate banks drawn from all eight and weights written while
+       the ports were backlogged, port 0 waited 149 cycles against 48 after
+       1, 255, 255, 255 became 1, 1, 1, 1 at ``PREFETCH_DEPTH`` = 2 (credit
+       -178), and ports 2 and 3 waited up to 115 cycles after 255, 255, 1, 1
+       became 1, 1, 1, 1 at depth 4 (credit -55).
+       Reads that only a port without credit could take were charged to it,
+       and the debt was repaid at its weight per round.
+     - A read taken without credit is not charged, every refill sets the
+       credits to the weights, and a change of weight starts a refill
+       (Prefetch and arbitration).
+     - ``issue_depth2``, ``issue_depth4`` and ``issue_depth6`` (weights
+       written while backlogged, counted from 300 cycles after the write)
    * - V1
      - medium
      - The repairs' constraints set scan enable's ``clk`` arrival without
@@ -297,12 +310,11 @@ cases V1 to V6.
      - Weights 28, 28, 1, 1 at ``PREFETCH_DEPTH`` = 4 with random banks kept
        their shares and credit limits, but port 2 waited 565 cycles against
        the limit of 480 (a cycle model of the rules).
-     - No change. A port of small weight repays reads charged to it at one
-       refill per round, so its wait has a tail that the round does not
-       bound. Stated in Prefetch and arbitration.
+     - Repaired with F5. A read taken without credit is no longer charged,
+       so a port of small weight has no debt to repay.
      - ``issue_depth4_dominant`` (the arbiter unit testbench, 20,000
-       cycles) passes with longest waits of 258 and 267 cycles for ports 2
-       and 3, so the model's wait of 565 cycles is not reproduced there
+       cycles) passes with longest waits of 112 and 116 cycles for ports 2
+       and 3
    * - V3
      - medium
      - The plan allowed one load per position and cycle, but a next-in-order

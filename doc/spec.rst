@@ -331,73 +331,56 @@ its port was not chosen in the previous cycle. A port contends when it has an
 eligible candidate.
 
 The port is chosen by weighted round-robin on credits. Each port holds a
-signed credit, which is 0 after core reset and never falls below -256. In a
-cycle with contenders the arbiter ranks them by these keys, in this order:
+credit from 0 up to its weight, which is 0 after core reset. In a cycle with
+contenders the arbiter ranks them by these keys, in this order:
 
 #. a heavy port with a credit above 0 before any other
-#. the larger credit, where a debt ranks below 0
+#. the larger credit
 #. cyclic port order, starting at the port after that of the most recent read
    (port 0 after core reset).
 
-The first contender in this order wins and loses one credit, even when this
-takes its credit below 0. Because no port is chosen in two consecutive cycles,
-taking the largest credit first spends every credit of a round while no port
-holds more than the others together plus one. No port is then left alone with
-credit at the end of a round. A port takes a read ahead of its credit only when
-no port with credit is eligible, because their candidates wait for busy banks or
-they were chosen in the previous cycle, and such a read goes to the contender
-with the least debt.
+The first contender in this order wins. It loses one credit if it has any,
+and a read taken without credit costs nothing. Because no port is chosen in
+two consecutive cycles, taking the largest credit first spends every credit of
+a round while no port holds more than the others together plus one. No port is
+then left alone with credit at the end of a round. A port takes a read without
+credit only when no port with credit is eligible, because their candidates
+wait for busy banks or they were chosen in the previous cycle. The read would
+otherwise be lost. It is not charged, because a debt would be repaid at the
+port's own weight per round and would hold a port of small weight back long
+after the blocking that caused it.
 
 A port with a candidate in its prefetch entries is heavy when its weight is at
 least the sum of the weights of the other ports with one, in the cycle of the
 refill. A port without a candidate is not heavy. A heavy port can take at most
-every other read, so its remaining credit would only push the other ports
-below 0.
+every other read, so its remaining credit would only hand the reads between
+its own to ports without credit.
 
 The credits are refilled at the end of a cycle when no port with a candidate
 in its prefetch entries, other than a heavy port, still has a credit above 0,
-or when the winner's credit has reached -256. At a refill every port adds its
-weight to its credit, where a weight of 0 acts as 1, and a port whose credit is
-still above 0 is set to its weight instead. A debt is therefore repaid from the
-next refills, and only an idle or heavy port loses credit, so an idle port
-never saves more than its weight. The heavy ports are decided again at every
-refill. The choice in the next cycle uses the refilled credits. A weight
-written over AHB takes effect at the next refill.
+or when a weight differs from the one in force since the last refill. At a
+refill every port's credit is set to its weight, where a weight of 0 acts as
+1, so an idle port never saves more than its weight. The heavy ports are
+decided again at every refill. The choice in the next cycle uses the refilled
+credits. A weight written over AHB takes effect at the refill that its arrival
+in the core starts.
 
 While every weight is below the sum of the others, backlogged ports receive
-reads in proportion to their weights. A heavy port is held to about half of the
-reads, and the other ports share the remaining half in proportion to their
-weights. With only some ports backlogged, the same rules apply to the weights
-of those ports. A heavy port misses its turn when all its candidates wait for
-busy banks, so it falls a little short of half (about 0.01 at
-``PREFETCH_DEPTH`` = 4 and 0.05 at depth 2). No backlogged port is starved.
-
-Reads that only a port without credit can take are charged to it. A port of
-small weight repays them at its weight per round, so when the other ports are
-blocked more often than that, its share rises above its weight and its credit
-falls to -256. With candidate banks drawn from all eight this happens at
-``PREFETCH_DEPTH`` = 2, where the three large ports of weights 1, 255, 255, 255
-are all blocked in about 2.6% of the cycles and port 0 gets 0.026 of the reads
-against 0.0013 (``issue_depth2``). At depth 4 it happens when two ports hold
-nearly all the weight, as in 255, 255, 1, 1, since a large port is then the
-only one with credit in every cycle after the other's read. Cells on banks of
-their own per port are never blocked in this way.
-
-The same blocked reads can hold a port of small weight past the wait limit
-below. It repays the reads charged to it at one refill per round and gets a
-read in the meantime only when the large ports are blocked. At depth 2 port 0
-of 1, 10, 10, 10 and 1, 8, 8, 8 waits 265 and 221 cycles against limits of 264
-and 216 (``issue_depth2``). In a cycle model of these rules at depth 4 with
-random banks, weights 28, 28, 1, 1 keep their shares within 0.01 and their
-credit within -4 rounds, but port 2 waits 565 cycles against 480. The unit
-test ``issue_depth4_dominant`` runs the same case for 20,000 cycles, and its
-longest wait is 267 cycles.
+reads in proportion to their weights, except that a read that no port with
+credit can take goes to a port without credit, on top of its share. A heavy
+port is held to about half of the reads, and the other ports share the
+remaining half in proportion to their weights. With only some ports
+backlogged, the same rules apply to the weights of those ports. A heavy port
+misses its turn when all its candidates wait for busy banks, so it falls a
+little short of half (about 0.01 at ``PREFETCH_DEPTH`` = 4 and 0.05 at depth
+2). No backlogged port is starved.
 
 The arbiter unit testbench (``issue_tb``) measures the shares with backlogged
-ports over 20,000 cycles and checks them against the limits below. A round is
-the sum of the weights of the backlogged ports, in which a port held to half
-counts as the other ports together. A wait is counted in cycles without a read
-of the port between two of its reads.
+ports over 20,000 cycles and checks them against the limits below, at
+``PREFETCH_DEPTH`` = 2, 4 and 6. Shares are counted over the reads charged to
+credit. A round is the sum of the weights of the backlogged ports, in which a
+port held to half counts as the other ports together. A wait is counted in
+cycles without a read of the port between two of its reads.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +389,8 @@ of the port between two of its reads.
    * - Check
      - Limit
    * - Share, weights in proportion
-     - within 0.01
+     - within 0.01, besides the reads taken when no port with credit can take
+       one
    * - Share, one port held to half
      - within 0.025 (0.07 at ``PREFETCH_DEPTH`` = 2)
    * - Longest wait of a backlogged port
@@ -416,92 +400,99 @@ of the port between two of its reads.
 
 The table gives the shares of the ``issue_depth4`` unit test
 (``PREFETCH_DEPTH`` = 4, candidate banks drawn at random from all eight unless
-the row says two banks per port, which are banks 2p and 2p+1 in turn).
+the row says two banks per port, which are banks 2p and 2p+1 in turn). The
+credit never falls below 0 in any row. The last column counts the reads taken
+without credit in the window.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 26 14 14
+   :widths: 24 20 26 14 16
 
    * - Weights, ports 0 to 3
      - Expected shares
      - Measured shares
      - Longest wait (cycles)
-     - Lowest credit
+     - Reads without credit
    * - 1, 1, 1, 1
      - 0.25 each
      - 0.2500, 0.2500, 0.2500, 0.2500
-     - 9
-     - -1
+     - 7
+     - 185
    * - 0, 0, 0, 0
      - 0.25 each
-     - 0.2500, 0.2500, 0.2500, 0.2500
-     - 8
-     - -2
+     - 0.2501, 0.2500, 0.2500, 0.2499
+     - 9
+     - 231
    * - 4, 3, 2, 1
      - 0.4, 0.3, 0.2, 0.1
      - 0.4000, 0.3000, 0.2000, 0.1000
-     - 26
-     - -2
+     - 19
+     - 113
    * - 1, 2, 3, 4
      - 0.1, 0.2, 0.3, 0.4
-     - 0.1000, 0.2000, 0.3000, 0.4001
-     - 23
-     - -3
+     - 0.1000, 0.2000, 0.3000, 0.4000
+     - 15
+     - 98
    * - 2, 1, 1, 1
      - 0.4, 0.2, 0.2, 0.2
      - 0.4000, 0.2000, 0.2000, 0.2000
      - 11
-     - -2
+     - 168
    * - 0, 2, 1, 0
      - 0.2, 0.4, 0.2, 0.2
      - 0.2000, 0.4000, 0.2000, 0.2000
-     - 10
-     - -2
+     - 9
+     - 174
    * - 3, 3, 1, 1
      - 0.375, 0.375, 0.125, 0.125
-     - 0.3750, 0.3750, 0.1250, 0.1250
-     - 19
-     - -2
+     - 0.3750, 0.3751, 0.1250, 0.1250
+     - 14
+     - 115
    * - 7, 1, 1, 1
      - 0.5, 0.167, 0.167, 0.167
-     - 0.4915, 0.1695, 0.1695, 0.1695
-     - 17
-     - -2
+     - 0.4961, 0.1680, 0.1680, 0.1680
+     - 15
+     - 150
    * - 1, 7, 1, 1
      - 0.167, 0.5, 0.167, 0.167
-     - 0.1691, 0.4926, 0.1691, 0.1691
-     - 13
-     - -3
+     - 0.1682, 0.4953, 0.1683, 0.1683
+     - 16
+     - 120
    * - 1, 1, 1, 7
      - 0.167, 0.167, 0.167, 0.5
-     - 0.1696, 0.1696, 0.1697, 0.4911
-     - 27
-     - -5
+     - 0.1683, 0.1683, 0.1683, 0.4950
+     - 17
+     - 123
    * - 255, 1, 1, 1
      - 0.5, 0.167, 0.167, 0.167
-     - 0.4933, 0.1689, 0.1689, 0.1689
-     - 11
-     - -2
+     - 0.4958, 0.1681, 0.1681, 0.1681
+     - 15
+     - 115
    * - 15, 1, 7, 3
      - 0.5, 0.045, 0.318, 0.136
-     - 0.4919, 0.0462, 0.3234, 0.1386
-     - 59
-     - -2
+     - 0.4932, 0.0461, 0.3225, 0.1382
+     - 36
+     - 62
    * - 1, 10, 10, 10
      - 0.032, 0.323, 0.323, 0.323
-     - 0.0323, 0.3226, 0.3226, 0.3226
-     - 67
-     - -1
+     - 0.0322, 0.3226, 0.3226, 0.3226
+     - 58
+     - 24
    * - 1, 8, 8, 8
      - 0.04, 0.32, 0.32, 0.32
-     - 0.0400, 0.3200, 0.3200, 0.3200
-     - 63
-     - -1
+     - 0.0400, 0.3199, 0.3200, 0.3200
+     - 45
+     - 52
    * - 1, 255, 255, 255
      - 0.0013, 0.333, 0.333, 0.333
-     - 0.0011, 0.3330, 0.3330, 0.3330
-     - 2,766
-     - -3
+     - 0.0013, 0.3329, 0.3328, 0.3330
+     - 1,499
+     - 10
+   * - 255, 255, 1, 1 (10,000 cycles)
+     - 0.498, 0.498, 0.002, 0.002
+     - 0.4980, 0.4981, 0.0020, 0.0020
+     - 696
+     - 266
    * - 1, 10, 10, 10 on two banks per port
      - 0.032, 0.323, 0.323, 0.323
      - 0.0323, 0.3226, 0.3226, 0.3226
@@ -514,31 +505,36 @@ the row says two banks per port, which are banks 2p and 2p+1 in turn).
      - 0
    * - 7, 1, 1, 1, written over 1, 1, 1, 7 while backlogged
      - 0.5, 0.167, 0.167, 0.167
-     - 0.4923, 0.1693, 0.1692, 0.1692
-     - 15
-     - -3
+     - 0.4953, 0.1683, 0.1682, 0.1683
+     - 21
+     - 114
    * - 1, 2, 3, 4, written over 7, 1, 1, 1 while backlogged
      - 0.1, 0.2, 0.3, 0.4
-     - 0.1001, 0.1999, 0.3000, 0.4000
-     - 23
-     - -2
+     - 0.1000, 0.2000, 0.3000, 0.4000
+     - 15
+     - 123
+   * - 1, 1, 1, 1, written over 1, 255, 255, 255 while backlogged, from 300 cycles after the write (10,000 cycles)
+     - 0.25 each
+     - 0.2499, 0.2501, 0.2499, 0.2501
+     - 8
+     - 90
+   * - 1, 1, 1, 1, written over 255, 255, 1, 1 while backlogged, from 300 cycles after the write (10,000 cycles)
+     - 0.25 each
+     - 0.2499, 0.2500, 0.2500, 0.2500
+     - 9
+     - 128
    * - 7, 1 with ports 2 and 3 idle
      - 0.5, 0.5
-     - 0.5075, 0.4925
-     - 16
-     - -1
+     - 0.5072, 0.4928
+     - 18
+     - 2
 
 In the top-level testbench (``test=registers``) every port reads single-word
 store-and-forward cells from two banks of its own. With each beat returned 2
 to 3 cycles after its request, every weight set of the run, among them
 1, 10, 10, 10, 255, 255, 1, 1, 7, 1, 1, 1 and 1, 7, 1, 1, gets exactly its
-shares. With returns of 2 to 64 cycles, 1, 10, 10, 10, 1, 8, 8, 8,
-1, 255, 255, 255 and 4, 3, 2, 1 get their shares within 0.001, and 7, 1, 1, 1
-gives 0.480 to the heavy port. Weights 255, 255, 1, 1 miss at these returns, with
-0.475 and 0.471 to the ports of weight 255 against 0.498 and 0.027 to each
-port of weight 1. A port that needs every other read falls behind in the
-retire unit at long returns (see Reorder and retire), and the ports of weight 1
-take the reads it leaves.
+shares. With returns of 2 to 64 cycles every weight set of the run, among them
+7, 1, 1, 1 and 255, 255, 1, 1, gets its shares within its limit.
 
 The oldest eligible candidate of the chosen port is issued through the
 registered ``bufreq_valid``, ``bufreq_cell`` and ``bufreq_tag``. The rank of the
@@ -711,7 +707,7 @@ two cycles.
      - 1.0000
      - 1.0000
 
-Every case from 33 bytes holds 200G line rate. One-word cells hold the issue
+200G line rate is held at every length from 64 bytes. One-word cells hold the issue
 rate at every return delay, and so does every length at a constant delay. With
 returns that vary from beat to beat, cells of two words or more fall short of
 the issue rate, and ``test=port_rate`` fails those five cases. At

@@ -17,9 +17,6 @@ module egr_issue_arb #(
   output logic [3:0]                           issue_port
 );
 
-  // Credits are two's complement, from the floor of -256 up to the weight
-  localparam logic [8:0] FLOOR = 9'h100;
-
   // Bank and port history
   logic [7:0]      busy;
   logic [7:0]      recent;
@@ -27,7 +24,7 @@ module egr_issue_arb #(
   logic [1:0]      last_port;
 
   // Credit per port, and credit > 0 held in a flop of its own for the choice
-  logic [3:0][8:0] credit;
+  logic [3:0][7:0] credit;
   logic [3:0]      has_credit;
 
   // Heavy ports, and heavy with credit held in a flop of its own for the choice
@@ -53,10 +50,11 @@ module egr_issue_arb #(
 
   // Refill
   logic [3:0][7:0] weight;
+  logic [3:0][7:0] weight_in_force;
+  logic            weight_changed;
   logic [9:0]      active_total;
   logic [3:0]      active;
   logic [3:0]      keeps_credit;
-  logic [3:0]      at_floor;
   logic            refill;
 
   for (genvar p = 0; p < 4; p++) begin : g_port
@@ -66,14 +64,8 @@ module egr_issue_arb #(
     logic [15:0]               cell_sum;
     logic [5:0]                seq_sum;
     logic [7:0]                bank_sum;
-    logic [8:0]                debited;
-    logic [8:0]                topped;
-    logic [8:0]                topped_debited;
-    logic                      topped_positive;
-    logic                      topped_debited_positive;
-    logic [8:0]                spent;
-    logic [8:0]                refilled;
-    logic [8:0]                credit_next;
+    logic [7:0]                spent;
+    logic [7:0]                credit_next;
     logic                      positive_next;
 
     // Find the oldest candidate whose bank is free
@@ -116,38 +108,29 @@ module egr_issue_arb #(
       if (q == p) begin : g_self
         assign beaten_by[p][q] = 1'b0;
       end else begin : g_other
-        assign beaten_by[p][q] = (favoured[q] != favoured[p]) ? favoured[q] : (credit[q] != credit[p]) ? ($signed(credit[q]) > $signed(credit[p])) : (position[q] < position[p]);
+        assign beaten_by[p][q] = (favoured[q] != favoured[p]) ? favoured[q] : (credit[q] != credit[p]) ? (credit[q] > credit[p]) : (position[q] < position[p]);
       end
     end
 
     // Choose the port that no other contender beats
     assign win[p] = contend[p] & ((contend & beaten_by[p]) == 4'd0);
 
-    // Work out the credit with and without a read ahead of the choice, so the late win only selects
+    // Spend a credit only when the winner has one
     assign weight[p] = (port_weight[p] == 8'd0) ? 8'd1 : port_weight[p];
-    assign debited = credit[p] - 9'd1;
-    assign topped = credit[p] + {1'b0, weight[p]};
-    assign topped_debited = topped - 9'd1;
-    assign topped_positive = ~topped[8] & (topped != 9'd0);
-    assign topped_debited_positive = ~topped_debited[8] & (topped_debited != 9'd0);
-
-    // Spend one credit per read, going below zero when the winner has none
-    assign spent = win[p] ? debited : credit[p];
+    assign spent = (win[p] & has_credit[p]) ? credit[p] - 8'd1 : credit[p];
     assign active[p] = |entry_valid[p];
-    assign keeps_credit[p] = has_credit[p] & ~(win[p] & (credit[p] == 9'd1));
-    assign at_floor[p] = win[p] & (credit[p] == FLOOR + 9'd1);
+    assign keeps_credit[p] = has_credit[p] & ~(win[p] & (credit[p] == 8'd1));
 
-    // Add the weight on a refill, cutting any credit left over to the weight
-    assign refilled = keeps_credit[p] ? {1'b0, weight[p]} : (win[p] ? topped_debited : topped);
-    assign credit_next = refill ? refilled : spent;
-    assign positive_next = keeps_credit[p] | (refill & (win[p] ? topped_debited_positive : topped_positive));
+    // Set every credit to its weight on a refill
+    assign credit_next = refill ? weight[p] : spent;
+    assign positive_next = refill | keeps_credit[p];
 
     // Mark a port heavy when its weight is at least the sum of the other active ports
     assign heavy_next[p] = active[p] & ({1'b0, weight[p], 1'b0} >= active_total);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        credit[p] <= 9'd0;
+        credit[p] <= 8'd0;
         has_credit[p] <= 1'b0;
         heavy[p] <= 1'b0;
         favoured[p] <= 1'b0;
@@ -170,10 +153,20 @@ module egr_issue_arb #(
 
   assign chosen = |contend;
 
-  // Refill once no active port other than a heavy one keeps credit, or when a winner reaches the floor.
-  // A heavy port can take only every other read, so letting it hold the round open would run the other credits down
-  // to the floor.
-  assign refill = ((active & ~heavy & keeps_credit) == 4'd0) | (at_floor != 4'd0);
+  // Refill once no active port other than a heavy one keeps credit, or when a weight has changed.
+  // A heavy port can take only every other read, so letting it hold the round open would hand the reads between
+  // its own to ports without credit.
+  assign weight_changed = weight != weight_in_force;
+  assign refill = ((active & ~heavy & keeps_credit) == 4'd0) | weight_changed;
+
+  // Keep the weights of the last refill
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      weight_in_force <= {4{8'd1}};
+    end else if (refill) begin
+      weight_in_force <= weight;
+    end
+  end
 
   // Select the winner's candidate
   always_comb begin

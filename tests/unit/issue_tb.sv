@@ -77,6 +77,7 @@ module issue_tb #(
   logic [15:0] model_cell [4][$];
   logic [5:0]  model_seq [4][$];
   int          credit [4];
+  int          weight_in_force [4] = '{1, 1, 1, 1};
   bit          heavy [4];
   int          last_port = 3;
   logic [7:0]  bank_history [3];
@@ -85,6 +86,7 @@ module issue_tb #(
   logic [15:0] expect_cell;
   logic [7:0]  expect_tag;
   int          expect_port;
+  bit          expect_charged;
   longint      bank_last_read [8];
   int          previous_port = -1;
 
@@ -96,9 +98,11 @@ module issue_tb #(
   bit     own_banks = 1'b0;
   int     next_seq [4];
   longint issued [4];
+  longint charged [4];
   longint last_read [4];
   int     longest_wait [4];
   longint issued_total = 0;
+  longint charged_total = 0;
   longint window_cycles = 0;
   int     deep_picks = 0;
   int     lowest_credit = 0;
@@ -163,8 +167,13 @@ module issue_tb #(
     end
 
     expect_valid = (winner >= 0);
+    expect_charged = 1'b0;
     if (winner >= 0) begin
-      credit[winner]--;
+      // Charge the read only to a port with credit
+      expect_charged = credit[winner] > 0;
+      if (expect_charged) begin
+        credit[winner]--;
+      end
       last_port = winner;
       expect_cell = model_cell[winner][oldest[winner]];
       expect_tag = {2'(winner), model_seq[winner][oldest[winner]]};
@@ -176,7 +185,7 @@ module issue_tb #(
       model_seq[winner].delete(oldest[winner]);
     end
 
-    // Refill when no port holding a candidate, other than a heavy one, keeps credit or when a credit falls to the floor
+    // Refill when no port holding a candidate, other than a heavy one, keeps credit or when a weight has changed
     refill = 1'b1;
     for (int p = 0; p < 4; p++) begin
       if (active[p] && !heavy[p] && credit[p] > 0) begin
@@ -184,7 +193,8 @@ module issue_tb #(
       end
     end
     for (int p = 0; p < 4; p++) begin
-      if (credit[p] == -256) begin
+      weight = (port_weight[p] == 8'd0) ? 1 : int'(port_weight[p]);
+      if (weight != weight_in_force[p]) begin
         refill = 1'b1;
       end
     end
@@ -192,7 +202,8 @@ module issue_tb #(
       total = 0;
       for (int p = 0; p < 4; p++) begin
         weight = (port_weight[p] == 8'd0) ? 1 : int'(port_weight[p]);
-        credit[p] = (credit[p] > 0) ? weight : credit[p] + weight;
+        credit[p] = weight;
+        weight_in_force[p] = weight;
         total += active[p] ? weight : 0;
       end
 
@@ -203,7 +214,7 @@ module issue_tb #(
       end
     end
     for (int p = 0; p < 4; p++) begin
-      if (credit[p] < -255 || credit[p] > 255) begin
+      if (credit[p] < 0 || credit[p] > 255) begin
         fail($sformatf("reference credit of port %0d out of range: %0d", p, credit[p]));
       end
       if (counting && credit[p] < lowest_credit) begin
@@ -242,6 +253,10 @@ module issue_tb #(
         if (counting) begin
           issued[port]++;
           issued_total++;
+          if (expect_charged) begin
+            charged[port]++;
+            charged_total++;
+          end
           if (int'(cycle - last_read[port]) - 1 > longest_wait[port]) begin
             longest_wait[port] = int'(cycle - last_read[port]) - 1;
           end
@@ -337,9 +352,10 @@ module issue_tb #(
     bit  pass;
     string verdict;
 
-    // Allow 0.01 (200 reads of 20000) for the credit carried across the window edges, a few tens of reads. A port
-    // held to half also misses its turn when every candidate waits for a busy bank, so it falls short of half by
-    // about 0.01 at depth 4 and 0.05 at depth 2, and the others gain that together.
+    // Shares count the reads charged to credit, since a read that no port with credit can take goes free to a port
+    // without credit on top of its share. Allow 0.01 (200 reads of 20000) for the credit carried across the window
+    // edges, a few tens of reads. A port held to half also misses its turn when every candidate waits for a busy
+    // bank, so it falls short of half by about 0.01 at depth 4 and 0.05 at depth 2, and the others gain that together.
     held = weight_shares(weights, backlogged, expected, round);
     if (held < 0) begin
       tolerance = 0.01;
@@ -349,8 +365,8 @@ module issue_tb #(
       tolerance = 0.07;
     end
 
-    // Allow a backlogged port WAIT_ROUNDS credit rounds between reads, for a round spent below zero and the reads
-    // lost to busy banks, and no credit more than DEBT_ROUNDS rounds below zero
+    // Allow a backlogged port WAIT_ROUNDS credit rounds between reads, for the reads lost to busy banks, and no credit
+    // more than DEBT_ROUNDS rounds below zero
     wait_limit = WAIT_ROUNDS * round + WAIT_SLACK;
     debt_limit = -DEBT_ROUNDS * round;
 
@@ -361,10 +377,12 @@ module issue_tb #(
     repeat (settle) @(posedge clk);
     for (int p = 0; p < 4; p++) begin
       issued[p] = 0;
+      charged[p] = 0;
       longest_wait[p] = 0;
       last_read[p] = cycle;
     end
     issued_total = 0;
+    charged_total = 0;
     window_cycles = 0;
     lowest_credit = 0;
     counting = 1'b1;
@@ -377,8 +395,9 @@ module issue_tb #(
         longest_wait[p] = int'(cycle - last_read[p]);
       end
     end
-    $display("  %s: issue rate %0.3f, lowest credit %0d (limit %0d), tolerance %0.3f, wait limit %0d", name,
-             real'(issued_total) / real'(window_cycles), lowest_credit, debt_limit, tolerance, wait_limit);
+    $display("  %s: issue rate %0.3f, %0d reads without credit, lowest credit %0d (limit %0d), tolerance %0.3f, wait limit %0d",
+             name, real'(issued_total) / real'(window_cycles), issued_total - charged_total, lowest_credit, debt_limit,
+             tolerance, wait_limit);
     if (lowest_credit < debt_limit) begin
       fail($sformatf("%s: credit fell to %0d, limit %0d", name, lowest_credit, debt_limit));
     end
@@ -386,10 +405,11 @@ module issue_tb #(
       if (!backlogged[p]) begin
         continue;
       end
-      share = real'(issued[p]) / real'(issued_total);
+      share = real'(charged[p]) / real'(charged_total);
       pass = share >= expected[p] - tolerance && share <= expected[p] + tolerance && longest_wait[p] <= wait_limit;
       verdict = pass ? "" : ", FAIL";
-      $display("    port %0d share %0.4f, expected %0.4f, longest wait %0d%s", p, share, expected[p], longest_wait[p], verdict);
+      $display("    port %0d share %0.4f (of all reads %0.4f), expected %0.4f, longest wait %0d%s", p, share,
+               real'(issued[p]) / real'(issued_total), expected[p], longest_wait[p], verdict);
       if (share < expected[p] - tolerance || share > expected[p] + tolerance) begin
         fail($sformatf("%s: port %0d share %0.4f against %0.4f", name, p, share, expected[p]));
       end
@@ -454,6 +474,12 @@ module issue_tb #(
       $display("issue_tb: weights written while the ports stay backlogged");
       measure("weights 1 1 1 7 changed to 7 1 1 1", {8'd1, 8'd1, 8'd1, 8'd7}, 20000, 4'b1111, 0);
       measure("weights 7 1 1 1 changed to 1 2 3 4", {8'd4, 8'd3, 8'd2, 8'd1}, 20000, 4'b1111, 0);
+
+      // Count from 300 cycles after each write, once the written weights are in force
+      measure("weights 1 255 255 255", {8'd255, 8'd255, 8'd255, 8'd1}, 10000);
+      measure("weights 1 255 255 255 changed to 1 1 1 1", {8'd1, 8'd1, 8'd1, 8'd1}, 10000, 4'b1111, 300);
+      measure("weights 255 255 1 1", {8'd1, 8'd1, 8'd255, 8'd255}, 10000);
+      measure("weights 255 255 1 1 changed to 1 1 1 1", {8'd1, 8'd1, 8'd1, 8'd1}, 10000, 4'b1111, 300);
 
       $display("issue_tb: two ports backlogged");
       measure("ports 0 and 1, weights 7 1", {8'd1, 8'd1, 8'd1, 8'd7}, 20000, 4'b0011);
