@@ -343,6 +343,7 @@ package egr_ref_model_pkg;
     int last_activity;
     int last_ready_low;
     int latency_start[int];
+    int beat_cycle[int];
     int beats_now[$];
     int unsigned counter[4];
     int unsigned history[4][HISTORY];
@@ -368,6 +369,7 @@ package egr_ref_model_pkg;
       last_activity = 0;
       last_ready_low = 0;
       latency_start.delete();
+      beat_cycle.delete();
       beats_now.delete();
       for (int kind = 0; kind < 4; kind++) counter[kind] = 0;
     endfunction
@@ -628,6 +630,7 @@ package egr_ref_model_pkg;
         end
         pm.latency_start.delete(w);
       end
+      pm.beat_cycle.delete(w);
       pm.words_done++;
       pm.last_activity = t;
       if (slot.k == pkt.cells - 1 && j == pkt.cell_words[slot.k] - 1) begin
@@ -661,7 +664,16 @@ package egr_ref_model_pkg;
       slot.arrived[c] = 1;
       pm.outstanding--;
       pm.last_activity = t;
-      if (c < slot.pkt.cell_words[slot.k]) pm.beats_now.push_back(slot.first_word + c);
+      if (c < slot.pkt.cell_words[slot.k]) begin
+        pm.beats_now.push_back(slot.first_word + c);
+        pm.beat_cycle[slot.first_word + c] = t;
+      end
+    endfunction
+
+    // Cycles since the beat of the port's next word was on the return pins, -1 before it returns
+    function int next_word_age(int t, int p);
+      if (!port[p].beat_cycle.exists(port[p].words_done)) return -1;
+      return t - port[p].beat_cycle[port[p].words_done];
     endfunction
 
     function void drop(int t, int p, int count);

@@ -4,7 +4,7 @@
 
 module return_path_tb;
 
-  localparam int MAX_CELLS = 1024;
+  localparam int MAX_CELLS = 2048;
   localparam int MAX_WORDS = 4 * MAX_CELLS;
   localparam int TIMEOUT = 20000;
 
@@ -168,6 +168,7 @@ module return_path_tb;
   int          word_in_order [4][MAX_WORDS];
   int          word_ahead [4][MAX_WORDS];
   int          word_latency [4][MAX_WORDS];
+  int          word_pins_cycle [4][MAX_WORDS];
 
   // Progress per port
   int          allocated_count [4];
@@ -198,6 +199,9 @@ module return_path_tb;
   int          stale_percent;
   int          whole_percent;
   int          issue_percent;
+  bit          issue_rotate;
+  bit          return_bounded;
+  bit          channel_taken [4][int];
   int          error_percent;
   int          phase;
   int          phase_time;
@@ -245,10 +249,26 @@ module return_path_tb;
   int          cell_length [4][MAX_CELLS];
   int          rate_misses;
 
+  // Four ports backlogged with four-word cells and one read per cycle, one return delay per phase
+  localparam int FULL_FIRST = RATE_FIRST + RATE_CLASSES * RATE_DELAYS;
+  localparam int FULL_DELAYS = 4;
+  localparam int FULL_CELLS = 2000;
+  localparam int FULL_WARM = 2000;
+  localparam int FULL_SPAN = 4000;
+  localparam int FULL_AGE = 8;
+  int          full_delay_min [FULL_DELAYS] = '{2, 2, 2, 30};
+  int          full_delay_max [FULL_DELAYS] = '{64, 6, 2, 30};
+  int          full_cycles;
+  int          full_reads;
+  int          full_words;
+  int          full_late;
+  int          full_gaps;
+  int          full_misses;
+
   // Review cases, run alone with +review
   // The edge cases return single-word cells to port 0, cell 1 next in order and cells 2 and 3 at offsets from it.
   // The reach cases hold port 1 on its four-word cell 0 before a one-word cell 1 and return beat 1 of cell 3 meanwhile.
-  localparam int REVIEW_FIRST = RATE_FIRST + RATE_CLASSES * RATE_DELAYS;
+  localparam int REVIEW_FIRST = FULL_FIRST + FULL_DELAYS;
   localparam int EDGE_NEXT = 5;
   localparam int EDGE_AFTER = 3;
   localparam int REACH_FIRST = REVIEW_FIRST + EDGE_NEXT * EDGE_AFTER;
@@ -332,10 +352,30 @@ module return_path_tb;
         word_cell[port][word_count[port]] = n;
         word_in_order[port][word_count[port]] = -1;
         word_latency[port][word_count[port]] = -1;
+        word_pins_cycle[port][word_count[port]] = -1;
         word_count[port]++;
       end
       cell_count[port]++;
     end
+  endtask
+
+  // Move a beat to the first cycle from its due cycle on in which its channel is free, within the return window
+  // With one read per cycle every channel is full, and a queue on the channel would stretch the delays past the window.
+  task automatic free_due(input int beat, inout int due);
+    int first;
+    int span;
+    first = cycle + 1 + delay_min;
+    span = delay_max - delay_min + 1;
+    for (int i = 0; i < span; i++) begin
+      int target;
+      target = first + (due - first + i) % span;
+      if (!channel_taken[beat].exists(target)) begin
+        channel_taken[beat][target] = 1'b1;
+        due = target;
+        return;
+      end
+    end
+    fail($sformatf("no free cycle on channel %0d within the return window", beat));
   endtask
 
   task automatic schedule(input int port, input int number, input int beat, input int due);
@@ -482,6 +522,7 @@ module return_path_tb;
         pins_port[c] = p;
         if (c < cell_words[p][n]) begin
           pins_word[c] = cell_base[p][n] + c;
+          word_pins_cycle[p][pins_word[c]] = cycle;
         end
       end else if (stale_allowed && $urandom_range(99) < stale_percent) begin
         int p;
@@ -546,6 +587,7 @@ module return_path_tb;
   endtask
 
   // Issue one allocated cell per cycle, never the same port twice in a row
+  // The search starts at a random port, or after the last port in turn, as the arbiter does with equal weights.
   task automatic drive_issue();
     int start;
     issued_now = 1'b0;
@@ -553,7 +595,11 @@ module return_path_tb;
       last_issue_port = -1;
       return;
     end
-    start = $urandom_range(3);
+    if (issue_rotate && last_issue_port >= 0) begin
+      start = (last_issue_port + 1) % 4;
+    end else begin
+      start = $urandom_range(3);
+    end
     for (int i = 0; i < 4; i++) begin
       int p;
       int n;
@@ -565,7 +611,12 @@ module return_path_tb;
         whole = $urandom_range(99) < whole_percent;
         delay = $urandom_range(delay_max, delay_min);
         for (int b = 0; b < 4; b++) begin
-          schedule(p, n, b, cycle + 1 + (whole ? delay : $urandom_range(delay_max, delay_min)));
+          int due;
+          due = cycle + 1 + (whole ? delay : $urandom_range(delay_max, delay_min));
+          if (return_bounded) begin
+            free_due(b, due);
+          end
+          schedule(p, n, b, due);
         end
         cell_issue_cycle[p][n] = cycle;
         last_issue_port = p;
@@ -817,6 +868,55 @@ module return_path_tb;
     if (rate < issue_words || (rate_class_min[rate_class()] > 32 && real'(cycles) * 0.943 > line_ns)) begin
       rate_misses++;
       fail($sformatf("port 0 below its issue rate or 200G with %s", label));
+    end
+  endtask
+
+  // Fill all four ports with one-cell packets of four words and issue one cell per cycle
+  // Reads and words are counted over a span after the warm-up, in which the windows fill if the words leave too slowly.
+  // A port that sends no word is at fault when the beat of its next word reached the pins FULL_AGE cycles before,
+  // one more than the seven-cycle bound allows, and its gap is counted as late otherwise.
+  task automatic full_event();
+    if (phase_time == 0) begin
+      for (int p = 0; p < 4; p++) begin
+        while (cell_count[p] < FULL_CELLS) begin
+          add_packet(p, $urandom_range(128, 97), 15'($urandom));
+        end
+      end
+      delay_min = full_delay_min[phase - FULL_FIRST];
+      delay_max = full_delay_max[phase - FULL_FIRST];
+      alloc_enable = '1;
+      issue_enable = 1'b1;
+      issue_rotate = 1'b1;
+      return_bounded = 1'b1;
+    end
+    if (phase_time >= FULL_WARM && phase_time < FULL_WARM + FULL_SPAN) begin
+      full_cycles++;
+      full_reads += int'(issued_now);
+      for (int p = 0; p < 4; p++) begin
+        int next;
+        next = sent_count[p];
+        if (tx_valid[p] && tx_ready[p]) begin
+          full_words++;
+        end else if (next < word_count[p] && word_pins_cycle[p][next] >= 0 && cycle - word_pins_cycle[p][next] >= FULL_AGE) begin
+          full_gaps++;
+        end else begin
+          full_late++;
+        end
+      end
+    end
+    phase_length = 10;
+  endtask
+
+  // Check one read and four words in every cycle of the span
+  task automatic check_full();
+    string label;
+    label = $sformatf("four ports, four-word cells, returns after %0d to %0d cycles", delay_min, delay_max);
+    $display("  %s: %0d reads and %0d words in %0d cycles, %.4f reads and %.4f words per cycle, %0d gaps after late beats, %0d with the next word in the block",
+      label, full_reads, full_words, full_cycles, real'(full_reads) / real'(full_cycles), real'(full_words) / real'(full_cycles),
+      full_late, full_gaps);
+    if (full_cycles != FULL_SPAN || full_reads != full_cycles || full_gaps != 0) begin
+      full_misses++;
+      fail($sformatf("%s below one read and four words per cycle", label));
     end
   endtask
 
@@ -1119,6 +1219,8 @@ module return_path_tb;
           reach_event();
         end else if (edge_case()) begin
           edge_event();
+        end else if (phase >= FULL_FIRST) begin
+          full_event();
         end else if (phase >= RATE_FIRST) begin
           rate_event();
         end else begin
@@ -1174,6 +1276,8 @@ module return_path_tb;
     stale_percent = 0;
     whole_percent = 0;
     issue_percent = 100;
+    issue_rotate = 1'b0;
+    return_bounded = 1'b0;
     error_percent = 0;
     delay_min = 2;
     delay_max = 64;
@@ -1181,6 +1285,11 @@ module return_path_tb;
     rate_from = -1;
     rate_words = 0;
     rate_cells = 0;
+    full_cycles = 0;
+    full_reads = 0;
+    full_words = 0;
+    full_late = 0;
+    full_gaps = 0;
     stream_reads = 0;
     joint_first.delete();
     joint_second.delete();
@@ -1205,6 +1314,7 @@ module return_path_tb;
       queue_due[p].delete();
       queue_port[p].delete();
       queue_cell[p].delete();
+      channel_taken[p].delete();
     end
   endtask
 
@@ -1249,6 +1359,10 @@ module return_path_tb;
         rate_class_min[i % RATE_CLASSES], rate_class_max[i % RATE_CLASSES], rate_delay_min[i / RATE_CLASSES],
         rate_delay_max[i / RATE_CLASSES]);
     end
+    for (int i = 0; i < FULL_DELAYS; i++) begin
+      names[FULL_FIRST + i] = $sformatf("four ports backlogged with 97- to 128-byte packets, returns after %0d to %0d cycles",
+        full_delay_min[i], full_delay_max[i]);
+    end
     for (int i = 0; i < EDGE_NEXT * EDGE_AFTER; i++) begin
       names[REVIEW_FIRST + i] = $sformatf("single-word cells on port 0, cell 1 at 20, cell 2 at %0d, cell 3 at %0d",
         20 + edge_next_offset[i / EDGE_AFTER], 20 + edge_after_offset[i % EDGE_AFTER]);
@@ -1284,6 +1398,8 @@ module return_path_tb;
       end else if (reach_case()) begin
         $display("  beat 1 of cell 3 on the broadcast during a search at distance 3 in %0d cycles, cell 0 left in cycle %0d, cell 3 in cycle %0d",
           reach_phase_broadcasts, cell_sent_cycle[1][0], cell_sent_cycle[1][3]);
+      end else if (number >= FULL_FIRST && number < REVIEW_FIRST) begin
+        check_full();
       end else if (number >= RATE_FIRST && number < REVIEW_FIRST) begin
         check_rate();
       end else if (number >= STREAM_FIRST && number < RATE_FIRST) begin
@@ -1305,6 +1421,7 @@ module return_path_tb;
       $display("issue rate with all ports backlogged %0d/%0d cycles", issue_total, issue_cycles);
       $display("streams below rate %0d of %0d", stream_misses, 2 * STREAM_LENGTHS);
       $display("lone-port cases below rate %0d of %0d", rate_misses, RATE_CLASSES * RATE_DELAYS);
+      $display("four-port cases below one read and four words per cycle %0d of %0d", full_misses, FULL_DELAYS);
     end
     $display("loads from the broadcast at a capture %0d, %0d of a next-in-order beat", joint_loads, joint_in_order);
     $display("FIGURE return_latency %0d (%0d next-in-order beats measured, %0d words checked)", max_latency, in_order_beats, total_words);
