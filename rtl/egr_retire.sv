@@ -14,6 +14,9 @@ module egr_retire #(
   output logic [3:0]        ring_read,
   output logic [3:0][5:0]   ring_read_address,
   input  logic [3:0][255:0] ring_read_data,
+  output logic [3:0]        ring_loaded,
+  input  logic [3:0]        ring_held,
+  input  logic [3:0][5:0]   ring_held_address,
   output logic              table_read,
   output logic [5:0]        table_read_address,
   input  logic [24:0]       table_read_data,
@@ -192,10 +195,11 @@ module egr_retire #(
   assign within_after = ~(4'b1110 << after_last_word);
 
   // Word position b queues beat b of the next cells that have a word b, in cell order.
-  // Positions 0 and 1 keep two entries, because their words can leave in consecutive cycles of two cells, where a single register would wait for its own ring read.
-  // An entry is held with its distance from the cursor cell, 0 to ENTRIES.
+  // Each position keeps two entries. Words of two cells can leave one position in consecutive cycles, and a burst
+  // of beats into the macro can hold a read back for several cycles, which the second entry covers.
+  // An entry is held with its distance from the cursor cell, 0 to CELLS.
   for (genvar b = 0; b < 4; b++) begin : g_position
-    localparam int ENTRIES = (b < 2) ? 2 : 1;
+    localparam int ENTRIES = 2;
     localparam int CELLS = ENTRIES + 1;
 
     logic               beat_valid;
@@ -228,6 +232,8 @@ module egr_retire #(
     logic               target_arrived;
     logic               target_error;
     logic               load_allowed;
+    logic               held_wanted;
+    logic               held_due;
     logic               bypass;
     logic               read;
 
@@ -291,26 +297,19 @@ module egr_retire #(
     // Choose the free entry and the cell it waits for
     // The search starts after the cell of an occupied entry and skips a cell known to end before word b.
     // An entry whose word is sent in this cycle takes its next load in the same cycle. Its ring read then
-    // has a cycle to spare before the word is due, so a write to the macro in that cycle costs no gap.
+    // has a cycle to spare before the word is due, so a held beat written in that cycle costs no gap.
     // With both entries occupied only the entry of the cursor cell can leave, so the entry and the search
     // start are chosen without the send, which reaches only the read enable.
-    if (ENTRIES == 2) begin : g_pair
-      assign room = !(staying[0] && staying[1]);
-      assign load_index = occupied[0] && (!occupied[1] || current[1]);
-      assign first_open = !(occupied[0] || occupied[1]);
-      assign first_distance = (load_index ? distance[0] : distance[1]) + 2'd1;
-    end else begin : g_single
-      assign room = !staying[0];
-      assign load_index = 1'b0;
-      assign first_open = !occupied[0];
-      assign first_distance = distance[0] + 2'd1;
-    end
+    assign room = !(staying[0] && staying[1]);
+    assign load_index = occupied[0] && (!occupied[1] || current[1]);
+    assign first_open = !(occupied[0] || occupied[1]);
+    assign first_distance = (load_index ? distance[0] : distance[1]) + 2'd1;
 
     always_comb begin
       if (first_open) begin
         if (cell_wanted[0]) begin
           target = 2'd0;
-        end else if (cell_wanted[1] || CELLS == 2) begin
+        end else if (cell_wanted[1]) begin
           target = 2'd1;
         end else begin
           target = 2'd2;
@@ -331,10 +330,15 @@ module egr_retire #(
     assign target_error = cell_error[target];
 
     // Load from the broadcast, else read the ring
-    // A ring read waits while the same macro takes a beat of this port, because the write wins.
+    // A ring read waits only while the macro's held beat must be written, because a new beat of this port
+    // displaces it or the read wants that very beat. A read no longer waits for every beat of the port, so the
+    // broadcast load also checks that its beat has not arrived before, which keeps the two loads apart even for a
+    // beat returned twice.
+    assign held_wanted = ring_held_address[b] == slot_seq[target];
+    assign held_due = ring_held[b] && (beat_valid || held_wanted);
     assign load_allowed = room && target_allocated && target_wanted && !(cell_done && target == 2'd0);
-    assign bypass = load_allowed && beat_valid && target_match;
-    assign read = load_allowed && target_arrived && !beat_valid;
+    assign bypass = load_allowed && beat_valid && target_match && !target_arrived;
+    assign read = load_allowed && target_arrived && !held_due;
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       logic         valid;
@@ -404,17 +408,12 @@ module egr_retire #(
     end
 
     // Present the entry of the cursor cell
-    if (ENTRIES == 2) begin : g_second
-      assign position_ready[b] = entry_ready[0] || entry_ready[1];
-      assign position_error[b] = entry_ready[1] ? error[1] : error[0];
-      assign position_data[b] = entry_ready[1] ? data[1] : data[0];
-    end else begin : g_first
-      assign position_ready[b] = entry_ready[0];
-      assign position_error[b] = error[0];
-      assign position_data[b] = data[0];
-    end
+    assign position_ready[b] = entry_ready[0] || entry_ready[1];
+    assign position_error[b] = entry_ready[1] ? error[1] : error[0];
+    assign position_data[b] = entry_ready[1] ? data[1] : data[0];
 
     assign ring_read[b] = read;
+    assign ring_loaded[b] = bypass;
     assign ring_read_address[b] = slot_seq[target];
   end
 
