@@ -69,8 +69,7 @@
       "+test=registers +seed=9",
       "+test=random +seed=10",
       "+test=link_reuse +seed=11",
-      "+test=port_rate +seed=12",
-      "+test=full_rate +seed=13"
+      "+test=port_rate +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

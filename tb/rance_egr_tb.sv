@@ -2,9 +2,7 @@
 
 `timescale 1ns/1ps
 
-module rance_egr_tb #(
-  parameter int PREFETCH_DEPTH = 4
-);
+module rance_egr_tb;
   import egr_ref_model_pkg::*;
 
   localparam int RING = 128;
@@ -67,9 +65,7 @@ module rance_egr_tb #(
   logic [15:0] scan_in;
   wire [15:0] scan_out;
 
-  rance_egr #(
-    .PREFETCH_DEPTH(PREFETCH_DEPTH)
-  ) dut (
+  rance_egr dut (
     .clk(clk),
     .hclk(hclk),
     .rst_n(rst_n),
@@ -1400,8 +1396,8 @@ module rance_egr_tb #(
     end
     default_knobs();
     measure(-1, -1);
-    watchdog_cycles = (test_name == "full_rate") ? 130000 : 60000;
-    $display("test %s seed %0d, clk period %0.3f ns, prefetch depth %0d", test_name, seed, clk_period, PREFETCH_DEPTH);
+    watchdog_cycles = (test_name == "port_rate") ? 130000 : 60000;
+    $display("test %s seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
     fork
       begin
         #(clk_period * watchdog_cycles);
@@ -1423,7 +1419,6 @@ module rance_egr_tb #(
       "random": test_random();
       "link_reuse": test_link_reuse();
       "port_rate": test_port_rate();
-      "full_rate": test_full_rate();
       default: begin
         $display("ERROR unknown test %s", test_name);
         model.errors++;

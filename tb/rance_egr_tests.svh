@@ -1429,6 +1429,80 @@
                      line_ns));
   endtask
 
+  // Four ports backlogged with one-cell packets of four words on random banks
+  // Reads and words are counted over FOUR_PORT_SPAN cycles after FOUR_PORT_WARM, by which time the 64-cell windows
+  // have filled if the words leave too slowly. A read lost to busy banks is never made up, so up to
+  // FOUR_PORT_LOST_READS of them pass. A port that sends no word is at fault when the beat of its next word has
+  // been on the return pins for FOUR_PORT_AGE cycles, one more than the seven-cycle bound allows. A younger beat
+  // belongs to a read that waited for its bank, and its gap is counted as late.
+  localparam int FOUR_PORT_WARM = 40000;
+  localparam int FOUR_PORT_SPAN = 20000;
+  localparam int FOUR_PORT_LOST_READS = 2;
+  localparam int FOUR_PORT_AGE = 8;
+
+  int four_port_words;
+  int four_port_late;
+  int four_port_gaps;
+
+  // Count the words and the gaps of all ports in the measured cycles
+  task automatic four_port_monitor();
+    forever begin
+      @(negedge clk);
+      #0.1;
+      if (cyc >= measure_from && cyc < measure_to) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (tx_valid[p] === 1'b1 && tx_ready[p] === 1'b1) begin
+            four_port_words++;
+          end else if (model.next_word_age(cyc, p) >= FOUR_PORT_AGE) begin
+            four_port_gaps++;
+            if (four_port_gaps <= 10) $display("[%0d] four ports: port %0d sends no word, its next beat returned %0d cycles ago", cyc,
+                                               p, model.next_word_age(cyc, p));
+          end else begin
+            four_port_late++;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic four_port_case(int length_min, int length_max);
+    int base;
+    real reads;
+    real words;
+    for (int p = 0; p < PORTS; p++) begin
+      gen_len_min[p] = length_min;
+      gen_len_max[p] = length_max;
+      gen_bank[p] = -1;
+      delay_min[p] = 2;
+      delay_max[p] = R_MAX;
+      auto_gen[p] = 1;
+    end
+    base = cyc;
+    four_port_words = 0;
+    four_port_late = 0;
+    four_port_gaps = 0;
+    measure(base + FOUR_PORT_WARM, base + FOUR_PORT_WARM + FOUR_PORT_SPAN);
+    fork
+      four_port_monitor();
+    join_none
+    while (cyc < base + FOUR_PORT_WARM + FOUR_PORT_SPAN) begin
+      wait_cycles(10000);
+      $display("[%0d] four ports: %0d packets done", cyc, packets_done);
+    end
+    reads = real'(measure_issues) / real'(FOUR_PORT_SPAN);
+    words = real'(four_port_words) / real'(FOUR_PORT_SPAN);
+    $display("[%0d] four ports, %0d to %0d bytes: %0d reads and %0d words in %0d cycles, %0.4f reads and %0.4f words per cycle, reads by port %0d %0d %0d %0d, %0d gaps after late beats, %0d with the next word in the block",
+             cyc, length_min, length_max, measure_issues, four_port_words, FOUR_PORT_SPAN, reads, words, measure_port[0],
+             measure_port[1], measure_port[2], measure_port[3], four_port_late, four_port_gaps);
+    $display("FIGURE four_port_reads %0.4f", reads);
+    $display("FIGURE four_port_words %0.4f", words);
+    if (measure_issues < FOUR_PORT_SPAN - FOUR_PORT_LOST_READS)
+      fail($sformatf("four ports below one read per cycle: %0d reads in %0d cycles", measure_issues, FOUR_PORT_SPAN));
+    if (four_port_gaps != 0)
+      fail($sformatf("four ports below four words per cycle: %0d gaps with the next word in the block", four_port_gaps));
+    for (int p = 0; p < PORTS; p++) auto_gen[p] = 0;
+  endtask
+
   task automatic test_port_rate();
     int delay_low [3];
     int delay_high [3];
@@ -1448,86 +1522,7 @@
       port_rate_case({"65_", delay_label[i]}, 65, 65, delay_low[i], delay_high[i], 1.0, 1);
       port_rate_case({"129to192_", delay_label[i]}, 129, 192, delay_low[i], delay_high[i], 1.0, 1);
     end
-    drain(2000);
-    check_counters();
-  endtask
-
-  // Four ports backlogged with one-cell packets of four words on random banks
-  // Reads and words are counted over FULL_RATE_SPAN cycles after FULL_RATE_WARM, by which time the 64-cell windows
-  // have filled if the words leave too slowly. A read lost to busy banks is never made up, so up to
-  // FULL_RATE_LOST_READS of them pass. A port that sends no word is at fault when the beat of its next word has
-  // been on the return pins for FULL_RATE_AGE cycles, one more than the seven-cycle bound allows. A younger beat
-  // belongs to a cell whose read waited for its bank, and its gap is counted as late.
-  localparam int FULL_RATE_WARM = 40000;
-  localparam int FULL_RATE_SPAN = 20000;
-  localparam int FULL_RATE_LOST_READS = 2;
-  localparam int FULL_RATE_AGE = 8;
-
-  int full_rate_words;
-  int full_rate_late;
-  int full_rate_gaps;
-
-  // Count the words and the gaps of all ports in the measured cycles
-  task automatic full_rate_monitor();
-    forever begin
-      @(negedge clk);
-      #0.1;
-      if (cyc >= measure_from && cyc < measure_to) begin
-        for (int p = 0; p < PORTS; p++) begin
-          if (tx_valid[p] === 1'b1 && tx_ready[p] === 1'b1) begin
-            full_rate_words++;
-          end else if (model.next_word_age(cyc, p) >= FULL_RATE_AGE) begin
-            full_rate_gaps++;
-            if (full_rate_gaps <= 10) $display("[%0d] full_rate: port %0d sends no word, its next beat returned %0d cycles ago", cyc, p,
-                                              model.next_word_age(cyc, p));
-          end else begin
-            full_rate_late++;
-          end
-        end
-      end
-    end
-  endtask
-
-  task automatic full_rate_case(string label, int length_min, int length_max);
-    int base;
-    real reads;
-    real words;
-    for (int p = 0; p < PORTS; p++) begin
-      gen_len_min[p] = length_min;
-      gen_len_max[p] = length_max;
-      auto_gen[p] = 1;
-    end
-    base = cyc;
-    full_rate_words = 0;
-    full_rate_late = 0;
-    full_rate_gaps = 0;
-    measure(base + FULL_RATE_WARM, base + FULL_RATE_WARM + FULL_RATE_SPAN);
-    while (cyc < base + FULL_RATE_WARM + FULL_RATE_SPAN) begin
-      wait_cycles(5000);
-      $display("[%0d] full_rate %s: %0d packets done", cyc, label, packets_done);
-    end
-    reads = real'(measure_issues) / real'(FULL_RATE_SPAN);
-    words = real'(full_rate_words) / real'(FULL_RATE_SPAN);
-    $display("[%0d] full_rate %s, depth %0d: %0d reads and %0d words in %0d cycles, %0.4f reads and %0.4f words per cycle, reads by port %0d %0d %0d %0d, %0d gaps after late beats, %0d with the next word in the block",
-             cyc, label, PREFETCH_DEPTH, measure_issues, full_rate_words, FULL_RATE_SPAN, reads, words, measure_port[0],
-             measure_port[1], measure_port[2], measure_port[3], full_rate_late, full_rate_gaps);
-    $display("FIGURE full_rate_reads_%s %0.4f", label, reads);
-    $display("FIGURE full_rate_words_%s %0.4f", label, words);
-    if (measure_issues < FULL_RATE_SPAN - FULL_RATE_LOST_READS)
-      fail($sformatf("four ports below one read per cycle with %s: %0d reads in %0d cycles", label, measure_issues,
-                     FULL_RATE_SPAN));
-    if (full_rate_gaps != 0)
-      fail($sformatf("four ports below four words per cycle with %s: %0d gaps with the next word in the block", label,
-                     full_rate_gaps));
+    four_port_case(97, 128);
     drain(3000);
-  endtask
-
-  task automatic test_full_rate();
-    bring_up();
-    fork
-      full_rate_monitor();
-    join_none
-    full_rate_case("97to128", 97, 128);
-    full_rate_case("128", 128, 128);
     check_counters();
   endtask

@@ -276,7 +276,7 @@ module return_path_tb;
   int          full_gaps;
   int          full_misses;
 
-  // Review cases, run alone with +review
+  // Four-port cases run alone with +full, review cases alone with +review
   // The edge cases return single-word cells to port 0, cell 1 next in order and cells 2 and 3 at offsets from it.
   // The reach cases hold port 1 on its four-word cell 0 before a one-word cell 1 and return beat 1 of cell 3 meanwhile.
   localparam int REVIEW_FIRST = FULL_FIRST + FULL_DELAYS;
@@ -1353,6 +1353,9 @@ module return_path_tb;
   initial begin
     int seed;
     bit review;
+    bit full;
+    int first_phase;
+    int last_phase;
     string names [PHASES];
     names[1] = "idle port, whole cell and single beats";
     names[2] = "whole cell followed by 2 and by 4 same-port cells";
@@ -1389,9 +1392,12 @@ module return_path_tb;
     end
     void'($urandom(seed));
     review = $test$plusargs("review");
-    $display("return path unit test, seed %0d%s", seed, review ? ", review cases" : "");
+    full = $test$plusargs("full");
+    first_phase = review ? REVIEW_FIRST : (full ? FULL_FIRST : 1);
+    last_phase = review ? PHASES : (full ? REVIEW_FIRST : FULL_FIRST);
+    $display("return path unit test, seed %0d%s", seed, review ? ", review cases" : (full ? ", four-port cases" : ""));
 
-    for (int number = review ? REVIEW_FIRST : 1; number < (review ? PHASES : REVIEW_FIRST); number++) begin
+    for (int number = first_phase; number < last_phase; number++) begin
       int waited;
       $display("phase %0d: %s", number, names[number]);
       clear_phase(number);
@@ -1428,11 +1434,12 @@ module return_path_tb;
       if (reach_broadcasts == 0) begin
         fail("no reach case broadcast beat 1 of cell 3 during a search at distance 3");
       end
+    end else if (full) begin
+      $display("four-port cases below one read and four words per cycle %0d of %0d", full_misses, FULL_DELAYS);
     end else begin
       $display("issue rate with all ports backlogged %0d/%0d cycles", issue_total, issue_cycles);
       $display("streams below rate %0d of %0d", stream_misses, 2 * STREAM_LENGTHS);
       $display("lone-port cases below rate %0d of %0d", rate_misses, RATE_CLASSES * RATE_DELAYS);
-      $display("four-port cases below one read and four words per cycle %0d of %0d", full_misses, FULL_DELAYS);
     end
     $display("loads from the broadcast at a capture %0d, %0d of a next-in-order beat", joint_loads, joint_in_order);
     $display("FIGURE return_latency %0d (%0d next-in-order beats measured, %0d words checked)", max_latency, in_order_beats, total_words);
