@@ -1728,13 +1728,17 @@ setup of about 26 ps in place of the macro's 50 ps and no ring macro offset
 against it. The macro's write data, address and enables come from the held
 registers and from the retire unit's read decision over the width of the
 macro column, and the ring macro offset pays for their hold as before. The
-read decision of each position now also compares the held address with the
-read address (6 bits) and takes the held flag, about three gate levels more
-from the retire unit's registers to the macro's enable and address pins. The
-broadcast valid still reaches the read enable through a gate or two, as it
-did before. The held flag takes the broadcast load of its position, which
-compares the beat's sequence number, as the valid bits of the word entries
-do. The next layout measures these paths.
+read decision of each position now also takes the held flag and a select of
+the held address's compares with the four cells from the cursor, and it
+chooses the macro's address between the held and the read address. In the
+synthesized netlist, with ideal clocks and no wires, the worst path from the
+retire unit's registers to a ring macro's address pins arrives at 646 ps
+(545 ps before) and keeps 217 ps of slack, the worst of the netlist, whose
+worst slack was 184 ps on another path before. The broadcast valid still
+reaches the read enable through a gate or two, as it did before. The held
+flag takes the broadcast load of its position, which compares the beat's
+sequence number, as the valid bits of the word entries do. The next layout
+measures these paths.
 
 The macro read path, from the ring macro's read pins to the word-position
 register about 60 um away, has 943 + 28 - 30 - 218 - 26 = 697 ps at SS (macro
@@ -1763,7 +1767,7 @@ second word entries of positions 0 and 1, the registered slot free and the
 registered cell-table view in the retire unit, which gave 93,132 cells, of
 which 16,978 were flops. The held registers of the ring macros and the second
 entries of positions 2 and 3 (see Reorder and retire) bring the current RTL
-to 108,847 cells, of which 23,290 are flops. The synthesis takes about 2
+to 108,739 cells, of which 23,290 are flops. The synthesis takes about 2
 minutes at 4 threads. The project's flop count (scripts/count_flops.sh, which
 keeps the hierarchy and so merges fewer registers) splits the flops by module
 as below.
@@ -1850,10 +1854,10 @@ no inverter at either end, and the second entries of positions 2 and 3 about
 11,000. Neither alone holds four ports at four words per cycle
 (runs/ring_held.rst).
 
-The synthesis report gives the cells other than the macros 14,737 um2 of
-Liberty area, 2,945 um2 more than the RTL before the held registers in the
-same report (11,792 um2), and the whole netlist 40,263 um2 with the macros.
-SLVT cells are 8.3% of the logic cells. The outline was fixed for the earlier
+The synthesis report gives the cells other than the macros 14,704 um2 of
+Liberty area, 2,912 um2 more than the RTL before the held registers in the
+same report (11,792 um2), and the whole netlist 40,233 um2 with the macros.
+SLVT cells are 8.0% of the logic cells. The outline was fixed for the earlier
 netlist, and the added area raises the starting utilization by about 4% of
 the core, which the next placement must confirm. The floorplan uses the area
 with scan flops (see Core height and width).
@@ -1872,11 +1876,11 @@ with scan flops (see Core height and width).
    * - synthesized cells
      - about 36,000
      - 72,044 at the first synthesis, 93,132 before the held registers,
-       108,847 now
+       108,739 now
    * - cell area besides the macros
      - about 6,500 um2
      - 9,290 um2 at the first synthesis, 11,177 um2 before the held
-       registers, about 2,950 um2 more now
+       registers, about 2,900 um2 more now
    * - placed cells
      - 45,000 to 55,000
      - from the placement run

@@ -208,6 +208,7 @@ module egr_retire #(
     logic [CELLS:0]     slot_arrived;
     logic [CELLS:0]     slot_error;
     logic [3:0]         slot_match;
+    logic [3:0]         held_match;
     logic [3:0]         cell_wanted;
     logic [3:0]         cell_stale;
     logic [3:0]         cell_allocated;
@@ -253,8 +254,12 @@ module egr_retire #(
       assign slot_error[k] = hit ? return_error[b] : beat_error_bits[slot];
     end
 
+    // Compare the beat and the held address with the cells from the cursor
+    // The held address is compared with all four cells beside the target search, so that only a select by the
+    // target stays on the read enable.
     for (genvar k = 0; k < 4; k++) begin : g_match
       assign slot_match[k] = return_seq[b] == slot_seq[k];
+      assign held_match[k] = ring_held_address[b] == slot_seq[k];
     end
 
     // Mark the cells that have a word b and those that end before it
@@ -334,7 +339,7 @@ module egr_retire #(
     // displaces it or the read wants that very beat. A read no longer waits for every beat of the port, so the
     // broadcast load also checks that its beat has not arrived before, which keeps the two loads apart even for a
     // beat returned twice.
-    assign held_wanted = ring_held_address[b] == slot_seq[target];
+    assign held_wanted = held_match[target];
     assign held_due = ring_held[b] && (beat_valid || held_wanted);
     assign load_allowed = room && target_allocated && target_wanted && !(cell_done && target == 2'd0);
     assign bypass = load_allowed && beat_valid && target_match && !target_arrived;

@@ -67,7 +67,8 @@ threads) and run on the unit test at seed 1 and on ``test=full_rate`` (seed
      - 0 and 0 gaps
      - 0.9994
    * - both, beats taken from the broadcast not held (``c1f3dfe``)
-     - 108,847
+     - 108,847 (108,739 once the held address is compared with every cell
+       before the select by the target)
      - 4.0000, no gap at seeds 1 to 6
      - 0 and 0 gaps, also at seeds 14 to 16 and at depth 6
      - 1.0000
