@@ -336,9 +336,8 @@ module egr_retire #(
 
     // Load from the broadcast, else read the ring
     // A ring read waits only while the macro's held beat must be written, because a new beat of this port
-    // displaces it or the read wants that very beat. A read no longer waits for every beat of the port, so the
-    // broadcast load also checks that its beat has not arrived before, which keeps the two loads apart even for a
-    // beat returned twice.
+    // displaces it or the read wants that very beat. The broadcast load takes only a beat that has not arrived
+    // before, so that a beat returned twice never meets a read of the same entry.
     assign held_wanted = held_match[target];
     assign held_due = ring_held[b] && (beat_valid || held_wanted);
     assign load_allowed = room && target_allocated && target_wanted && !(cell_done && target == 2'd0);
