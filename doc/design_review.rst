@@ -223,8 +223,8 @@ assertion and run on the design before any change.
        lone-port cases),
        tests/unit/return_path_tb.sv (stream rates for 1 to 9,000 bytes)
 
-After the RTL freeze, five faults were found by tests that failed on the
-design, F1 to F5 below. Each fix changed a rule of the plan. The plan as
+After the RTL freeze, six faults were found by tests that failed on the
+design, F1 to F6 below. Each fix changed a rule of the plan. The plan as
 changed by F1 to F4 was reviewed again in the same way, from the requirements
 and the plan alone, and that review reported the cases V1 to V6.
 
@@ -267,8 +267,9 @@ and the plan alone, and that review reported the cases V1 to V6.
        single entry was read again in the cycle after its word left, exactly
        when the re-issued slot's beat 2 was written to the same macro.
      - An entry is free for its next load in the cycle its word is sent
-       (Reorder and retire). Cells of two words or more still fall short of
-       one word per cycle at random returns of 2 to 64 cycles.
+       (Reorder and retire). Cells of two, three, five and six words still
+       fall short of one word per cycle at random returns of 2 to 64 cycles
+       (F6).
      - ``test=port_rate``, tests/unit/return_path_tb.sv (both fail on the
        remaining cases, listed in the sign-off configuration's open items)
    * - F4
@@ -294,6 +295,20 @@ and the plan alone, and that review reported the cases V1 to V6.
        (Prefetch and arbitration).
      - ``issue_depth2``, ``issue_depth4`` and ``issue_depth6`` (weights
        written while backlogged, counted from 300 cycles after the write)
+   * - F6
+     - medium
+     - Four ports with one-cell packets of 97 to 128 bytes at returns of 2
+       to 64 cycles retired 0.9975 reads and 3.9834 words per cycle, with 332
+       cycles in which a port sent nothing while its next word was in the
+       block. A ring read waited for every write of a beat of its port to
+       the same macro.
+     - Each ring macro takes its port's beats through a held register and
+       writes it in a cycle without a read, and positions 2 and 3 have two
+       entries like positions 0 and 1 (Reorder and retire). Two-word cells
+       still need a write and a read of macros 0 and 1 in nearly every
+       cycle, which a single-port macro cannot give (``test=port_rate``
+       fails at 33 to 64 bytes).
+     - ``test=port_rate`` (its four-port case), ``return_path_full``
    * - V1
      - medium
      - The repairs' constraints set scan enable's ``clk`` arrival without

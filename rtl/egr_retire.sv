@@ -14,6 +14,9 @@ module egr_retire #(
   output logic [3:0]        ring_read,
   output logic [3:0][5:0]   ring_read_address,
   input  logic [3:0][255:0] ring_read_data,
+  output logic [3:0]        ring_loaded,
+  input  logic [3:0]        ring_held,
+  input  logic [3:0][5:0]   ring_held_address,
   output logic              table_read,
   output logic [5:0]        table_read_address,
   input  logic [24:0]       table_read_data,
@@ -192,10 +195,11 @@ module egr_retire #(
   assign within_after = ~(4'b1110 << after_last_word);
 
   // Word position b queues beat b of the next cells that have a word b, in cell order.
-  // Positions 0 and 1 keep two entries, because their words can leave in consecutive cycles of two cells, where a single register would wait for its own ring read.
-  // An entry is held with its distance from the cursor cell, 0 to ENTRIES.
+  // Each position keeps two entries. Words of two cells can leave one position in consecutive cycles, and a burst
+  // of beats into the macro can hold a read back for several cycles, which the second entry covers.
+  // An entry is held with its distance from the cursor cell, 0 to CELLS.
   for (genvar b = 0; b < 4; b++) begin : g_position
-    localparam int ENTRIES = (b < 2) ? 2 : 1;
+    localparam int ENTRIES = 2;
     localparam int CELLS = ENTRIES + 1;
 
     logic               beat_valid;
@@ -204,6 +208,7 @@ module egr_retire #(
     logic [CELLS:0]     slot_arrived;
     logic [CELLS:0]     slot_error;
     logic [3:0]         slot_match;
+    logic [3:0]         held_match;
     logic [3:0]         cell_wanted;
     logic [3:0]         cell_stale;
     logic [3:0]         cell_allocated;
@@ -228,6 +233,8 @@ module egr_retire #(
     logic               target_arrived;
     logic               target_error;
     logic               load_allowed;
+    logic               held_wanted;
+    logic               held_due;
     logic               bypass;
     logic               read;
 
@@ -247,8 +254,12 @@ module egr_retire #(
       assign slot_error[k] = hit ? return_error[b] : beat_error_bits[slot];
     end
 
+    // Compare the beat and the held address with the cells from the cursor
+    // The held address is compared with all four cells beside the target search, so that only a select by the
+    // target stays on the read enable.
     for (genvar k = 0; k < 4; k++) begin : g_match
       assign slot_match[k] = return_seq[b] == slot_seq[k];
+      assign held_match[k] = ring_held_address[b] == slot_seq[k];
     end
 
     // Mark the cells that have a word b and those that end before it
@@ -291,26 +302,19 @@ module egr_retire #(
     // Choose the free entry and the cell it waits for
     // The search starts after the cell of an occupied entry and skips a cell known to end before word b.
     // An entry whose word is sent in this cycle takes its next load in the same cycle. Its ring read then
-    // has a cycle to spare before the word is due, so a write to the macro in that cycle costs no gap.
+    // has a cycle to spare before the word is due, so a held beat written in that cycle costs no gap.
     // With both entries occupied only the entry of the cursor cell can leave, so the entry and the search
     // start are chosen without the send, which reaches only the read enable.
-    if (ENTRIES == 2) begin : g_pair
-      assign room = !(staying[0] && staying[1]);
-      assign load_index = occupied[0] && (!occupied[1] || current[1]);
-      assign first_open = !(occupied[0] || occupied[1]);
-      assign first_distance = (load_index ? distance[0] : distance[1]) + 2'd1;
-    end else begin : g_single
-      assign room = !staying[0];
-      assign load_index = 1'b0;
-      assign first_open = !occupied[0];
-      assign first_distance = distance[0] + 2'd1;
-    end
+    assign room = !(staying[0] && staying[1]);
+    assign load_index = occupied[0] && (!occupied[1] || current[1]);
+    assign first_open = !(occupied[0] || occupied[1]);
+    assign first_distance = (load_index ? distance[0] : distance[1]) + 2'd1;
 
     always_comb begin
       if (first_open) begin
         if (cell_wanted[0]) begin
           target = 2'd0;
-        end else if (cell_wanted[1] || CELLS == 2) begin
+        end else if (cell_wanted[1]) begin
           target = 2'd1;
         end else begin
           target = 2'd2;
@@ -331,10 +335,14 @@ module egr_retire #(
     assign target_error = cell_error[target];
 
     // Load from the broadcast, else read the ring
-    // A ring read waits while the same macro takes a beat of this port, because the write wins.
+    // A ring read waits only while the macro's held beat must be written, because a new beat of this port
+    // displaces it or the read wants that very beat. The broadcast load takes only a beat that has not arrived
+    // before, so that a beat returned twice never meets a read of the same entry.
+    assign held_wanted = held_match[target];
+    assign held_due = ring_held[b] && (beat_valid || held_wanted);
     assign load_allowed = room && target_allocated && target_wanted && !(cell_done && target == 2'd0);
-    assign bypass = load_allowed && beat_valid && target_match;
-    assign read = load_allowed && target_arrived && !beat_valid;
+    assign bypass = load_allowed && beat_valid && target_match && !target_arrived;
+    assign read = load_allowed && target_arrived && !held_due;
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       logic         valid;
@@ -404,17 +412,12 @@ module egr_retire #(
     end
 
     // Present the entry of the cursor cell
-    if (ENTRIES == 2) begin : g_second
-      assign position_ready[b] = entry_ready[0] || entry_ready[1];
-      assign position_error[b] = entry_ready[1] ? error[1] : error[0];
-      assign position_data[b] = entry_ready[1] ? data[1] : data[0];
-    end else begin : g_first
-      assign position_ready[b] = entry_ready[0];
-      assign position_error[b] = error[0];
-      assign position_data[b] = data[0];
-    end
+    assign position_ready[b] = entry_ready[0] || entry_ready[1];
+    assign position_error[b] = entry_ready[1] ? error[1] : error[0];
+    assign position_data[b] = entry_ready[1] ? data[1] : data[0];
 
     assign ring_read[b] = read;
+    assign ring_loaded[b] = bypass;
     assign ring_read_address[b] = slot_seq[target];
   end
 

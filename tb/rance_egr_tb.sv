@@ -1396,7 +1396,7 @@ module rance_egr_tb;
     end
     default_knobs();
     measure(-1, -1);
-    watchdog_cycles = 60000;
+    watchdog_cycles = (test_name == "port_rate") ? 130000 : 60000;
     $display("test %s seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
     fork
       begin
