@@ -79,7 +79,7 @@ proc port_sides { iterms port_registers } {
 
 # Find the branches on the core clock tree and their error
 # A branch is a clock gate, or a leaf buffer of the free tree whose
-# registers include a port register.
+# registers include a port register or lie far from the mean.
 set ::register_mean_slow [mean_arrival $register_pins slow max]
 set ::register_mean_fast [mean_arrival $register_pins fast max]
 set ::corner_ratio [expr { $::register_mean_slow / $::register_mean_fast }]
@@ -232,10 +232,20 @@ if { [llength $spine_leaves] } {
 }
 
 # Take the other leaves of port registers as branches
+# A leaf without port registers is a branch too when its registers lie more
+# than 30 ps from the mean. Route 8's tree hung one leaf of the walker and
+# counter registers 132 um from its parent behind a long-wire buffer, and its
+# 66 registers came up to 80 ps after the mean register clock at SS, which
+# doubled the skew of route 7's tree.
 foreach leaf $free_leaves {
   lassign $leaf inst net registers
   lassign [port_sides $registers $port_registers] inputs outputs
   if { $inputs + $outputs > 0 } {
+    lappend branches [list [$inst findITerm A] $net $registers $inputs $outputs 0]
+    continue
+  }
+  set error [branch_error [lmap iterm $registers { pin_name $iterm }] 0]
+  if { $error != "" && abs($error) > 30 } {
     lappend branches [list [$inst findITerm A] $net $registers $inputs $outputs 0]
   }
 }

@@ -31,3 +31,12 @@ set_global_routing_layer_adjustment M4 0.15
 # Spread return pins took that crowding away in route 2, so the repair after
 # global routing aims 40 ps above zero, not the whole 92 ps.
 set ::env(SETUP_SLACK_MARGIN) 40
+
+# Repair hold and slew with margins on global-route parasitics
+# Extraction took route 8's worst hold at FF from +10.0 ps on global-route
+# parasitics to -12.8 ps, and left 180 pins over the slew limit that the
+# global-route figures had met. The repairs of this step and of the second
+# repair (flow/route_post_hook.tcl) therefore aim 20 ps above zero for hold
+# and 20% below the slew limit.
+set ::env(HOLD_SLACK_MARGIN) 20
+set ::env(SLEW_MARGIN) 20
