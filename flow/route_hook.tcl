@@ -36,7 +36,9 @@ set ::env(SETUP_SLACK_MARGIN) 40
 # Extraction took route 8's worst hold at FF from +10.0 ps on global-route
 # parasitics to -12.8 ps, and left 180 pins over the slew limit that the
 # global-route figures had met. The repairs of this step and of the second
-# repair (flow/route_post_hook.tcl) therefore aim 20 ps above zero for hold
-# and 20% below the slew limit.
-set ::env(HOLD_SLACK_MARGIN) 20
+# repair (flow/route_post_hook.tcl) therefore aim 15 ps above zero for hold
+# and 20% below the slew limit. At 20 ps the hold repair found 11,335
+# endpoints below the margin and stalled on one that setup held 0.2 ps short,
+# trying it once for every endpoint, about an hour.
+set ::env(HOLD_SLACK_MARGIN) 15
 set ::env(SLEW_MARGIN) 20
