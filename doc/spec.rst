@@ -1508,7 +1508,8 @@ The distribution is built in five steps after placement.
    registers from buffers 80 um east of it, 44 to 85 ps late. With one spine
    buffer for each quarter of the column height, one of them drove 46 leaves
    at 61.5 ps of slew in route 4.
-5. Every clock gate, every leaf buffer that clocks port registers, and the
+5. Every clock gate, every leaf buffer that clocks port registers or whose
+   registers lie more than 30 ps from the mean register clock, and the
    spine are branches. Each branch is moved, through a ``BUFx12`` of its own, to the tree
    net that brings the mean of its registers nearest its aim. The aim is the
    mean register clock, 30 ps ahead of it for branches that clock mostly
@@ -1524,7 +1525,10 @@ The distribution is built in five steps after placement.
    On route 6's placement the balance could bring three port leaves at the
    north end of port 3's channel only to the gate tree's leaf, which took
    two of them 87 and 92 ps early, or to a register net behind a long-wire
-   buffer, which left the third 79 ps late (runs/, clock tree 9).
+   buffer, which left the third 79 ps late (runs/, clock tree 9). Route
+   8's tree hung one leaf of walker and counter registers 132 um from its
+   parent behind a long-wire buffer, 80 ps after the mean register clock,
+   which is why far leaves without port registers are branches too.
 
 Step 5 exists because the tree builder balances the gates' trees against the
 free tree only roughly. After route 2's tree the registers below one gate
@@ -1589,42 +1593,50 @@ Measured after the tree
 
 The figures below come from the project's clock report (``4_cts_clock.rpt``)
 after the tree and its repair on placement parasitics: route 3's committed
-tree, and clock tree 6, the same step on the same placement with the ``HB``
-delay cells free for hold repair, as the flow now runs it. TT is not loaded
-in the flow, so the sign-off run gives the TT figures.
+tree, clock tree 6, the same step on the same placement with the ``HB``
+delay cells free for hold repair, and route 9, with far leaves balanced as
+in step 5. TT is not loaded in the flow, so the sign-off run gives the TT
+figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 25 25
+   :widths: 28 14 20 20 18
 
    * - Figure
      - Budget
      - Route 3, SS / FF
      - Clock tree 6, SS / FF
+     - Route 9, SS / FF
    * - mean register clock
      - 600 / 350 ps
      - 583.9 / 338.2 ps
      - 592.5 / 341.8 ps
+     - 538.5 / 309.7 ps
    * - skew of the late arrivals
      -
      - 101.8 / 66.9 ps
      - 99.0 / 79.0 ps
+     - 76.6 / 41.9 ps
    * - port registers beyond 47.15 ps of their mean
      - 0
      - 53 of 2,496, worst -58.1 ps / 0
      - 13 of 2,496, worst -48.4 ps / 0
+     - 0 of 2,491, worst -40.4 ps / 0, worst +22.3 ps
    * - ring macro clock ahead of the registers
      - 25 to 80 / 15 to 55 ps
      - 38.6 to 85.2 / 21.4 to 46.3 ps
      - 30.4 to 85.2 / 15.5 to 47.7 ps
+     - 11.9 to 61.4 / 7.2 to 40.0 ps
    * - clock pin slew
      - 60 ps at TT
      - at most 51.7 / 42.0 ps
      - at most 51.7 / 42.0 ps
+     - at most 35.2 / 25.0 ps
    * - hold buffers
      -
      - 4,562
      - 2,709 (3,736 after global route)
+     - 2,833
 
 In clock tree 6 the 13 port registers outside the window at SS are return
 input registers of channel 3, and the one ring macro beyond 80 ps at SS is

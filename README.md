@@ -81,7 +81,7 @@ Before fill, `flow/route_repair.tcl` extracts the routed block and repairs it by
 
 The ECO stage that earlier routes tried on extracted parasitics (`flow/eco.tcl`, `flow/eco_ring.tcl` and `flow/eco_route.tcl`, recorded in runs/eco_stage.rst) is not part of the build and never finished on any route. Its scripts stay in the tree and run at commit `d5b5968`, where `make route` calls them before fill. The repair before fill uses procedures of `flow/eco_procs.tcl`.
 
-The clock enters at the middle of the south edge. The tree is built for the registers alone, with each clock gate given an LVT `ICGx2`, a register that the tree builder left more than 40 um from its driver moves to the nearest leaf of its own tree, and the free leaves of the control column at the west end are then hung on a spine of their own in the column, at most 12 leaves to a spine buffer. Each macro then gets a clock buffer of its own, fed from the tree net that gives the mean register arrival (cell-table and FIFO macros) or arrives the specification's offset (20 ps at FF) ahead of it (ring macros). Every clock gate, every leaf buffer that clocks port registers, and the spine are then moved through a buffer of its own to the tree net that brings its registers nearest their aim: the mean register clock, 30 ps ahead of it for input port registers and 10 ps after it for output port registers, with the error taken as the mean of the errors at SS and at FF scaled to SS (`flow/clock_balance.tcl`). The scan chains are ordered again by clock leaf, keeping their flops and ends. From the tree on, the `HB` delay cells are free for repair, while synthesis and placement keep them barred. Timing is repaired with the constraints read again, with scan enable given its shift budget on both clocks in place of the case analysis, so that the flow buffers it and repairs its setup and hold and the hold of the shift paths. After global routing, setup is repaired with a margin of 40 ps, and once more on the final global routes (`flow/route_post_hook.tcl`), because the step routes the nets that its repair changed again afterwards and long ones can land on M2 and M3. The clock report (`scripts/clock_report.tcl`, written to `4_cts_clock.rpt`) gives the insertion, skew, clock pin slew, ring macro offset, port register spread and hold buffer count at SS and FF.
+The clock enters at the middle of the south edge. The tree is built for the registers alone, with each clock gate given an LVT `ICGx2`, a register that the tree builder left more than 40 um from its driver moves to the nearest leaf of its own tree, and the free leaves of the control column at the west end are then hung on a spine of their own in the column, at most 12 leaves to a spine buffer. Each macro then gets a clock buffer of its own, fed from the tree net that gives the mean register arrival (cell-table and FIFO macros) or arrives the specification's offset (20 ps at FF) ahead of it (ring macros). Every clock gate, every leaf buffer that clocks port registers or whose registers lie more than 30 ps from the mean register clock, and the spine are then moved through a buffer of its own to the tree net that brings its registers nearest their aim: the mean register clock, 30 ps ahead of it for input port registers and 10 ps after it for output port registers, with the error taken as the mean of the errors at SS and at FF scaled to SS (`flow/clock_balance.tcl`). The scan chains are ordered again by clock leaf, keeping their flops and ends. From the tree on, the `HB` delay cells are free for repair, while synthesis and placement keep them barred. Timing is repaired with the constraints read again, with scan enable given its shift budget on both clocks in place of the case analysis, so that the flow buffers it and repairs its setup and hold and the hold of the shift paths. After global routing, setup is repaired with a margin of 40 ps, hold with 15 ps and slew 20% below its limit, and once more on the final global routes (`flow/route_post_hook.tcl`), because the step routes the nets that its repair changed again afterwards and long ones can land on M2 and M3. The clock report (`scripts/clock_report.tcl`, written to `4_cts_clock.rpt`) gives the insertion, skew, clock pin slew, ring macro offset, port register spread and hold buffer count at SS and FF.
 
 `make signoff` runs every check below to the end and fails at the end if any of them failed.
 
