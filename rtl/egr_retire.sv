@@ -17,6 +17,7 @@ module egr_retire #(
   output logic [3:0]        ring_loaded,
   input  logic [3:0]        ring_held,
   input  logic [3:0][5:0]   ring_held_address,
+  input  logic [1:0]        ring_moved,
   output logic              table_read,
   output logic [5:0]        table_read_address,
   input  logic [24:0]       table_read_data,
@@ -54,6 +55,7 @@ module egr_retire #(
   logic [63:0]       allocated;
   logic [3:0][63:0]  arrived;
   logic [3:0][63:0]  beat_error;
+  logic [1:0][63:0]  moved;
 
   // Cell table queue, entry of cell s at index s mod 4
   logic [3:0][24:0]  entry;
@@ -198,6 +200,11 @@ module egr_retire #(
   // Each position keeps two entries. Words of two cells can leave one position in consecutive cycles, and a burst
   // of beats into the macro can hold a read back for several cycles, which the second entry covers.
   // An entry is held with its distance from the cursor cell, 0 to CELLS.
+  // Positions 0 and 1 read a word that the ring moved to macro 2 or 3 from there, ahead of that macro's own
+  // position.
+  logic [1:0]      moved_read;
+  logic [1:0][5:0] moved_address;
+
   for (genvar b = 0; b < 4; b++) begin : g_position
     localparam int ENTRIES = 2;
     localparam int CELLS = ENTRIES + 1;
@@ -237,6 +244,8 @@ module egr_retire #(
     logic               held_due;
     logic               bypass;
     logic               read;
+    logic               macro_read;
+    logic [255:0]       ring_word;
 
     assign beat_valid = return_valid[b][PORT];
     assign beat_arrived = arrived[b];
@@ -260,6 +269,38 @@ module egr_retire #(
     for (genvar k = 0; k < 4; k++) begin : g_match
       assign slot_match[k] = return_seq[b] == slot_seq[k];
       assign held_match[k] = ring_held_address[b] == slot_seq[k];
+    end
+
+    // Follow the cells whose word b the ring moved to macro b + 2
+    logic [3:0] cell_moved;
+
+    if (b < 2) begin : g_moved
+      logic [63:0]    moved_bits;
+      logic [CELLS:0] slot_moved;
+
+      assign moved_bits = moved[b];
+
+      for (genvar k = 0; k <= CELLS; k++) begin : g_moved_slot
+        assign slot_moved[k] = (moved_bits[slot_seq[k]] || (ring_moved[b] && held_match[k] && slot_allocated[k])) && !slot_freed[k];
+      end
+
+      for (genvar d = 0; d < CELLS; d++) begin : g_moved_cell
+        logic moved_flag;
+
+        always_ff @(posedge clk) begin
+          if (!reset_n) begin
+            moved_flag <= 1'b0;
+          end else begin
+            moved_flag <= cell_done ? slot_moved[d + 1] : slot_moved[d];
+          end
+        end
+
+        assign cell_moved[d] = moved_flag;
+      end
+
+      assign cell_moved[CELLS] = 1'b0;
+    end else begin : g_unmoved
+      assign cell_moved = '0;
     end
 
     // Mark the cells that have a word b and those that end before it
@@ -339,10 +380,38 @@ module egr_retire #(
     // displaces it or the read wants that very beat. The broadcast load takes only a beat that has not arrived
     // before, so that a beat returned twice never meets a read of the same entry.
     assign held_wanted = held_match[target];
-    assign held_due = ring_held[b] && (beat_valid || held_wanted);
     assign load_allowed = room && target_allocated && target_wanted && !(cell_done && target == 2'd0);
     assign bypass = load_allowed && beat_valid && target_match && !target_arrived;
-    assign read = load_allowed && target_arrived && !held_due;
+
+    // Read a moved word from macro b + 2
+    // Such a read waits while its beat is still held and while that macro must write, its own held beat or one
+    // moved into it in this cycle.
+    if (b < 2) begin : g_read
+      logic target_moved;
+      logic moved_due;
+      logic moved_pending;
+
+      assign target_moved = cell_moved[target];
+      assign held_due = ring_held[b] && ((beat_valid && !ring_moved[b]) || held_wanted);
+      assign moved_due = (ring_held[b] && held_wanted) || ring_moved[b] || (ring_held[b + 2] && return_valid[b + 2][PORT]);
+      assign read = load_allowed && target_arrived && (target_moved ? !moved_due : !held_due);
+      assign macro_read = read && !target_moved;
+      assign moved_read[b] = read && target_moved;
+      assign moved_address[b] = slot_seq[target];
+      assign ring_read_address[b] = slot_seq[target];
+
+      always_ff @(posedge clk) begin
+        moved_pending <= moved_read[b];
+      end
+
+      assign ring_word = moved_pending ? ring_read_data[b + 2] : ring_read_data[b];
+    end else begin : g_read
+      assign held_due = ring_held[b] && (beat_valid || held_wanted);
+      assign read = load_allowed && target_arrived && !held_due && !ring_moved[b - 2] && !moved_read[b - 2];
+      assign macro_read = read || moved_read[b - 2];
+      assign ring_read_address[b] = moved_read[b - 2] ? moved_address[b - 2] : slot_seq[target];
+      assign ring_word = ring_read_data[b];
+    end
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       logic         valid;
@@ -398,7 +467,7 @@ module egr_retire #(
 
       // Capture ring read data in the cycle after the read
       always_ff @(posedge entry_clk) begin
-        word_data <= pending ? ring_read_data[b] : return_data[b];
+        word_data <= pending ? ring_word : return_data[b];
       end
 
       assign occupied[e] = valid || pending;
@@ -416,9 +485,8 @@ module egr_retire #(
     assign position_error[b] = entry_ready[1] ? error[1] : error[0];
     assign position_data[b] = entry_ready[1] ? data[1] : data[0];
 
-    assign ring_read[b] = read;
+    assign ring_read[b] = macro_read;
     assign ring_loaded[b] = bypass;
-    assign ring_read_address[b] = slot_seq[target];
   end
 
   // Read cell table entries ahead of the cursor
@@ -635,6 +703,24 @@ module egr_retire #(
 
     assign arrived[c] = arrived_bits;
     assign beat_error[c] = error_bits;
+  end
+
+  // Record the slots whose word 0 or 1 the ring moved to macro 2 or 3
+  for (genvar b = 0; b < 2; b++) begin : g_moved
+    logic [63:0] moving;
+    logic [63:0] moved_bits;
+
+    assign moving = ring_moved[b] ? (allocated & (64'd1 << ring_held_address[b])) : 64'd0;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        moved_bits <= '0;
+      end else begin
+        moved_bits <= (moved_bits | moving) & ~free_mask;
+      end
+    end
+
+    assign moved[b] = moved_bits;
   end
 
   always_ff @(posedge clk) begin

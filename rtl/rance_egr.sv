@@ -341,6 +341,7 @@ module rance_egr #(
     logic [3:0]        ring_loaded;
     logic [3:0]        ring_held;
     logic [3:0][5:0]   ring_held_address;
+    logic [1:0]        ring_moved;
     logic              table_read;
     logic [5:0]        table_read_address;
     logic [24:0]       table_read_data;
@@ -358,6 +359,7 @@ module rance_egr #(
       .ring_loaded        (ring_loaded),
       .ring_held          (ring_held),
       .ring_held_address  (ring_held_address),
+      .ring_moved         (ring_moved),
       .alloc_valid        (alloc_valid[p]),
       .alloc_seq          (alloc_seq[p]),
       .alloc_entry        (alloc_entry[p]),
@@ -381,6 +383,7 @@ module rance_egr #(
       .ring_loaded        (ring_loaded),
       .ring_held          (ring_held),
       .ring_held_address  (ring_held_address),
+      .ring_moved         (ring_moved),
       .table_read         (table_read),
       .table_read_address (table_read_address),
       .table_read_data    (table_read_data),

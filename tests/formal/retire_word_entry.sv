@@ -12,6 +12,7 @@ module retire_word_entry (
   input logic [3:0][3:0][255:0] ring_read_data,
   input logic [3:0][3:0]        ring_held,
   input logic [3:0][3:0][5:0]   ring_held_address,
+  input logic [3:0][1:0]        ring_moved,
   input logic [3:0][24:0]       table_read_data,
   input logic [3:0]             tx_ready
 );
@@ -50,6 +51,7 @@ module retire_word_entry (
       .ring_loaded        (),
       .ring_held          (ring_held[p]),
       .ring_held_address  (ring_held_address[p]),
+      .ring_moved         (ring_moved[p]),
       .table_read         (),
       .table_read_address (),
       .table_read_data    (table_read_data[p]),

@@ -73,6 +73,7 @@ module return_path_tb;
     logic [3:0]        ring_loaded;
     logic [3:0]        ring_held;
     logic [3:0][5:0]   ring_held_address;
+    logic [1:0]        ring_moved;
     logic              table_read;
     logic [5:0]        table_read_address;
     logic [24:0]       table_read_data;
@@ -90,6 +91,7 @@ module return_path_tb;
       .ring_loaded        (ring_loaded),
       .ring_held          (ring_held),
       .ring_held_address  (ring_held_address),
+      .ring_moved         (ring_moved),
       .alloc_valid        (alloc_valid[p]),
       .alloc_seq          (alloc_seq[p]),
       .alloc_entry        (alloc_entry[p]),
@@ -113,6 +115,7 @@ module return_path_tb;
       .ring_loaded        (ring_loaded),
       .ring_held          (ring_held),
       .ring_held_address  (ring_held_address),
+      .ring_moved         (ring_moved),
       .table_read         (table_read),
       .table_read_address (table_read_address),
       .table_read_data    (table_read_data),
