@@ -185,12 +185,13 @@ never reads a register-file entry in the cycle that it is written.
 
 Ring data
    Port p owns four 64x256 macros. Beat b of every cell of port p lives in
-   macro b at the address of the cell's sequence number. Return channel c
-   feeds only macro c of each port, so a ring macro gets at most one beat
-   per cycle. The beat waits in a held register beside the macro and is
-   written in the first cycle without a read (see Reorder and retire). Read
-   data is captured into a word-position register in the cycle after the
-   read.
+   macro b at the address of the cell's sequence number, except that words 0
+   and 1 of every other two-word cell live in macros 2 and 3. Return channel
+   c feeds macro c of each port, or macro c + 2 for such a word, and a ring
+   macro takes at most one write per cycle. The beat waits in a held
+   register beside its own macro and is written in the first cycle without
+   a read (see Reorder and retire). Read data is captured into a
+   word-position register in the cycle after the read.
 
 Cell table
    The walker writes a cell's entry when the cell is allocated. The retire
@@ -572,7 +573,7 @@ counted from cycle i, in which the beat is on the ``bufret{c}`` pins.
      - Arrival bit and error bit of the beat set. If position register c is
        free and waits for this beat, the beat is loaded into it. Otherwise it
        is loaded into the held register of macro c of port p, and written
-       to the macro at i+3 or later.
+       to that macro or to macro c + 2 at i+3 or later.
      - port quarter, channel
    * - i+3
      - First entry of the output stage loaded from the position register of
@@ -629,20 +630,37 @@ by the capture of the previous cycle's read.
 
 * From the broadcast, when channel b carries beat b of the cell that the
   entry waits for, the entry is free and the beat has not arrived before.
-* Otherwise from macro b at that cell's address, when the arrival bit of the
-  beat is set, the entry is free and no read of the position is pending. The
-  read is made unless the macro's held beat must be written in that cycle,
-  and the read data is captured in the next cycle, never later.
+* Otherwise from macro b at that cell's address, or from macro b + 2 when
+  the word was moved there (below), when the arrival bit of the beat is set,
+  the entry is free and no read of the position is pending. The read is made
+  unless the macro must take a write in that cycle, and the read data is
+  captured in the next cycle, never later.
 
 Each ring macro has a held register of one beat and its address. A beat of
 port p on channel b that no entry takes from the broadcast is loaded into it,
 and the held beat is written in the first cycle without a read. A beat taken
 from the broadcast is never read from the ring, so it is not held. The held
 beat must be written in a cycle in which a new beat of port p arrives on
-channel b, or in which the read wants the held beat itself, and only then
-does the read wait. A read therefore never waits for a single write, only for
-a burst of the port's beats into one macro. The arrival bit is set when the
+channel b, or in which the read wants the held beat itself, and only then, or
+while a moved word (below) is written into the macro, does the read wait. A
+read therefore never waits for a single write of the macro's own beats, only
+for a burst of the port's beats into one macro. The arrival bit is set when the
 beat is on the broadcast, whether it is held or taken.
+
+A two-word cell leaves macros 2 and 3 of its slot unused, and at one read in
+two cycles its words would keep macros 0 and 1 busy in every cycle. The ring
+therefore keeps a bit per slot, written at allocation, that marks two-word
+cells, and looks it up for every beat of the port on the broadcast. Held
+beats 0 and 1 of such cells are written in turns to their own macro and to
+macro 2 or 3 of their slot. A move takes that macro ahead of its reads but
+waits while the macro holds a beat of its own, and a moving beat that a new
+beat displaces before then is written to its own macro. Beats 2 and 3 of a
+two-word cell are not written, since they would overwrite a moved word. The
+retire unit keeps a bit per slot and moved word, set by the move and cleared
+when the slot is freed, and registers it for the cells from the cursor like
+the arrival bits. A read of a moved word goes to macro 2 or 3 ahead of that
+macro's own position, and a register notes which macro the read of position
+0 or 1 used, so that the capture selects its data.
 
 A beat that is next in order therefore never takes the ring path. Error bits
 follow their word. A word loaded from the broadcast takes the beat's own
@@ -696,17 +714,17 @@ two cycles.
      - 0.5000
    * - 33 to 64
      - 1.0
-     - 0.8672
+     - 1.0000
      - 1.0000
      - 1.0000
    * - 65 to 96
      - 1.0
-     - 0.9941
+     - 0.9892
      - 1.0000
      - 1.0000
    * - 65
      - 1.0
-     - 0.9916
+     - 0.9856
      - 1.0000
      - 1.0000
    * - 97 to 128
@@ -716,29 +734,30 @@ two cycles.
      - 1.0000
    * - 129 to 192
      - 1.0
-     - 0.9828
+     - 0.9872
      - 1.0000
      - 1.0000
 
-200G line rate is held at every length from 64 bytes. One-word cells hold the issue
-rate at every return delay, and so does every length at a constant delay and,
-in the unit test, at returns of 2 to 6 cycles. Four-word cells hold it at
-returns of 2 to 64 cycles in the bench run and at five of six seeds of the
-unit test (0.9984 at the sixth). The other four cases fall short at returns of
-2 to 64 cycles, and ``test=port_rate`` fails them.
+200G line rate is held at every length from 64 bytes. One-word, two-word
+and four-word cells hold the issue rate at returns of 2 to 64 cycles in the
+bench run, and so does every length at a constant delay. The other three
+cases fall short at returns of 2 to 64 cycles, and ``test=port_rate`` fails
+them. In the unit test over seeds 1 to 8, two-word cells hold the rate at
+five seeds and miss it at three by one or two cycles (0.9969 to 0.9984), where
+a beat reaches the pins less than four cycles before its word is due, and
+four-word cells hold it at every seed. At returns of 2 to 6 cycles every case
+holds at every seed but 129 to 192 bytes at one (0.9989).
 
-Two-word cells meet the bound of the single-port macro. At one word per cycle
-the port reads a two-word cell every two cycles, and nearly every word
-arrives long before the cursor reaches it, so macros 0 and 1 each need a
-write and a read in nearly every cycle. A cycle in which such a macro does
-neither, because both entries of its position are full or a burst holds the
-read back, is lost to the port. Only moving the words of two-word cells into
-macros 2 and 3, which their own cells leave unused, gets past that bound. A
-trial of it reached 0.9984 at 33 to 64 bytes but needs the cell length of
-every beat at the return input (runs/ring_spread.rst). Cells of three words
-and the five- and six-word packets of 129 to 192 bytes leave the macros time
-to spare and lose a cycle only where a burst of beats into one macro
-outlasts both entries of its position.
+Without the moved words, two-word cells met the bound of the single-port
+macro (0.8672), since macros 0 and 1 each needed a write and a read in nearly
+every cycle (runs/ring_moved.rst). Cells of three words and the five- and
+six-word packets of 129 to 192 bytes keep each macro busy in up to two thirds
+of the cycles. They lose a cycle where a burst of the port's beats into one
+macro outlasts both entries of its position, because a read waits in every
+cycle in which a new beat displaces the held one. Moving their words into
+macro 3 as well, or a second held beat at every macro, raised these rates to
+0.994 to 1.000 in the unit test but not to the issue rate at every seed
+(runs/ring_moved.rst).
 
 The output stage is a two-entry skid buffer, so ``tx{p}_ready`` goes only into
 a register.
@@ -855,18 +874,20 @@ the block.
      - Gaps, next word in the block / late beat
    * - 4
      - 1.0000 (19,999 of 20,000)
-     - 3.9994
-     - 0 / 13
+     - 3.9980
+     - 0 / 40
    * - 6
      - 1.0000
-     - 4.0000
-     - 0 / 0
+     - 3.9994
+     - 0 / 12
 
 The bench builds the block at its default depth of 4, and the figures at
 depth 6 come from a build whose top has 6 as its default. Seeds 13 to 16 give
 no gap with the next word in the block at either depth, at least 0.9999 reads
-per cycle, and 0 to 29 late gaps (3.9985 to 4.0000 words per cycle). The unit
+per cycle, and 0 to 35 late gaps (3.9983 to 4.0000 words per cycle). The unit
 test gives 4.0000 words per cycle at every return delay and at seeds 1 to 8.
+Four-word cells move no word, so these figures differ from those before the
+moved words only because the run's earlier cases end at other cycles.
 
 One port alone holds 200G at every length from 64 bytes (see Reorder and
 retire for the measured rates). The four ports hold it together only while
@@ -1726,19 +1747,49 @@ registers and from the retire unit's read decision over the width of the
 macro column, and the ring macro offset pays for their hold as before. The
 read decision of each position now also takes the held flag and a select of
 the held address's compares with the four cells from the cursor, and it
-chooses the macro's address between the held and the read address. In the
-synthesized netlist, with ideal clocks and no wires, the worst path from the
-retire unit's registers to a ring macro's address pins arrives at 646 ps
-(545 ps before) and keeps 217 ps of slack, the worst of the netlist, whose
-worst slack was 184 ps on another path before. The broadcast valid still
-reaches the read enable through a gate or two, as it did before. The held
-flag takes the broadcast load of its position, which compares the beat's
-sequence number, as the valid bits of the word entries do. The next layout
-measures these paths.
+chooses the macro's address between the held and the read address. The
+broadcast valid still reaches the read enable through a gate or two, as it
+did before. The held flag takes the broadcast load of its position, which
+compares the beat's sequence number, as the valid bits of the word entries
+do.
+
+The moved words of two-word cells add three paths. A read of a moved word by
+position 0 or 1 takes macro 2 or 3 ahead of that macro's own position and
+chooses its address. The held flags of macros 2 and 3 and the move choice of
+macros 0 and 1 take the two-word bit of the beat's slot, a 64-way lookup by
+the broadcast sequence number that ends at those flags and at no macro pin.
+The read data of positions 0 and 1 passes a select between two macros before
+the word-position register. In the synthesized netlist, with ideal clocks and
+no wires, the three paths arrive as below. The worst path of the netlist is
+the first, whose slack was 234 ps on the same flow before the moved words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Path
+     - Before
+     - Now
+     - Slack now
+   * - retire unit's registers to a ring macro's address pins
+     - 629 ps
+     - 660 ps
+     - 203 ps
+   * - broadcast sequence number to the held flags
+     - not a path
+     - 529 ps
+     - 367 ps
+   * - ring macro's read pins to a word-position register
+     - 269 ps
+     - 345 ps
+     - 560 ps
+
+The next layout measures these paths.
 
 The macro read path, from the ring macro's read pins to the word-position
 register about 60 um away, has 943 + 28 - 30 - 218 - 26 = 697 ps at SS (macro
-read 218 ps and flop setup 26 ps, typical macro view). The ring macro offset
+read 218 ps and flop setup 26 ps, typical macro view), of which the select of
+positions 0 and 1 takes about 80 ps. The ring macro offset
 helps it by the same amount that it costs the broadcast. Both figures rest on
 the typical macro views and are estimates.
 
@@ -1762,8 +1813,10 @@ flops. The fixes of the second review (see the Design review) added the
 second word entries of positions 0 and 1, the registered slot free and the
 registered cell-table view in the retire unit, which gave 93,132 cells, of
 which 16,978 were flops. The held registers of the ring macros and the second
-entries of positions 2 and 3 (see Reorder and retire) bring the current RTL
-to 108,739 cells, of which 23,290 are flops. The synthesis takes about 2
+entries of positions 2 and 3 (see Reorder and retire) brought it to 108,739
+cells, of which 23,290 were flops, and the moved words of two-word cells
+bring the current RTL to 126,898 cells, of which 24,134 are flops. The
+synthesis takes about 2
 minutes at 4 threads. The project's flop count (scripts/count_flops.sh, which
 keeps the hierarchy and so merges fewer registers) splits the flops by module
 as below.
@@ -1778,16 +1831,16 @@ as below.
      - Content
    * - ``egr_retire``
      - 4
-     - 14,300
+     - 14,844
      - per port: eight word entries of 256 bits with their flags, arrival and
-       per-beat error bits 512, allocated map and one-hot head 128, cell-table
-       queue and registered view about 180, output stage 560, and the cursor,
-       head and pending reads
+       per-beat error bits 512, allocated map and one-hot head 128, moved-word
+       bits 128, cell-table queue and registered view about 180, output stage
+       560, and the cursor, head and pending reads
    * - ``egr_ring``
      - 4
-     - 4,208
+     - 4,480
      - per port: a held beat of 256 bits, its 6-bit address and a flag for
-       each of the four ring macros
+       each of the four ring macros, and the two-word bit of each slot
    * - ``egr_walker``
      - 4
      - 1,308
@@ -1815,7 +1868,7 @@ as below.
      - link pipeline and request register
    * - ``egr_issue_arb``
      - 1
-     - 103
+     - 131
      - bank-busy state, credits, last port and request register
    * - ``egr_cfg_sync``
      - 1
@@ -1831,7 +1884,7 @@ as below.
      - synchronizer flops
    * - Total
      -
-     - 23,362
+     - 24,206
      -
 
 The first plan expected about 11,000 flops and, with about 25,000 logic cells,
@@ -1848,13 +1901,16 @@ of 100,000 cells, which the sign-off limit of 150,000 still allows. The held
 registers cost about 4,000 cells, since their data is kept inverted and needs
 no inverter at either end, and the second entries of positions 2 and 3 about
 11,000. Neither alone holds four ports at four words per cycle
-(runs/ring_held.rst).
+(runs/ring_held.rst). The moved words of two-word cells cost 18,459 cells
+more on the same flow (108,439 before), mostly the 256-bit selects at the
+write pins of macros 2 and 3 and at the read captures of positions 0 and 1,
+which take about 2.5 cells per bit with their buffers (runs/ring_moved.rst).
 
-The synthesis report gives the cells other than the macros 14,704 um2 of
-Liberty area, 2,912 um2 more than the RTL before the held registers in the
-same report (11,792 um2), and the whole netlist 40,233 um2 with the macros.
-SLVT cells are 8.0% of the logic cells. The outline was fixed for the earlier
-netlist, and the added area raises the starting utilization by about 4% of
+The synthesis report gives the cells other than the macros 16,501 um2 of
+Liberty area, 4,709 um2 more than the RTL before the held registers in the
+same report (11,792 um2), and the whole netlist 42,023 um2 with the macros.
+SLVT cells are 7.2% of the logic cells. The outline was fixed for the earlier
+netlist, and the added area raises the starting utilization by about 6% of
 the core, which the next placement must confirm. The floorplan uses the area
 with scan flops (see Core height and width).
 
@@ -1868,15 +1924,15 @@ with scan flops (see Core height and width).
    * - flops
      - about 11,000
      - 14,074 at the first synthesis, 16,978 before the held registers,
-       23,290 now
+       23,290 before the moved words, 24,134 now
    * - synthesized cells
      - about 36,000
      - 72,044 at the first synthesis, 93,132 before the held registers,
-       108,739 now
+       108,739 before the moved words, 126,898 now
    * - cell area besides the macros
      - about 6,500 um2
      - 9,290 um2 at the first synthesis, 11,177 um2 before the held
-       registers, about 2,900 um2 more now
+       registers, about 2,900 um2 more with them, about 4,700 um2 more now
    * - placed cells
      - 45,000 to 55,000
      - from the placement run
