@@ -183,6 +183,15 @@ module egr_retire #(
     assign slot_freed[k] = free_head && (head[5:0] == slot_seq[k]);
   end
 
+  // Decode the slots of the four cells once
+  // Every per-slot bit of these cells is looked up as an AND with the shared one-hot and an OR, which synthesizes
+  // to a fraction of a 64-way multiplexer for each of the 40 lookups of a port.
+  logic [3:0][63:0] slot_onehot;
+
+  for (genvar k = 0; k < 4; k++) begin : g_onehot
+    assign slot_onehot[k] = 64'd1 << slot_seq[k];
+  end
+
   // Decode word positions
   logic [3:0] word_select;
   logic [3:0] from_word;
@@ -254,13 +263,11 @@ module egr_retire #(
     // Update the arrival and error bits of the cells the position can wait for
     // These registers follow the arrival bits one to one, which takes the slot lookup off the ring read path.
     for (genvar k = 0; k <= CELLS; k++) begin : g_slot
-      logic [5:0] slot;
-      logic       hit;
+      logic hit;
 
-      assign slot = slot_seq[k];
       assign hit = beat_valid && slot_match[k] && slot_allocated[k];
-      assign slot_arrived[k] = (beat_arrived[slot] || hit) && !slot_freed[k];
-      assign slot_error[k] = hit ? return_error[b] : beat_error_bits[slot];
+      assign slot_arrived[k] = (|(beat_arrived & slot_onehot[k]) || hit) && !slot_freed[k];
+      assign slot_error[k] = hit ? return_error[b] : |(beat_error_bits & slot_onehot[k]);
     end
 
     // Compare the beat and the held address with the cells from the cursor
@@ -281,7 +288,7 @@ module egr_retire #(
       assign moved_bits = moved[b];
 
       for (genvar k = 0; k <= CELLS; k++) begin : g_moved_slot
-        assign slot_moved[k] = (moved_bits[slot_seq[k]] || (ring_moved[b] && held_match[k] && slot_allocated[k])) && !slot_freed[k];
+        assign slot_moved[k] = (|(moved_bits & slot_onehot[k]) || (ring_moved[b] && held_match[k] && slot_allocated[k])) && !slot_freed[k];
       end
 
       for (genvar d = 0; d < CELLS; d++) begin : g_moved_cell

@@ -61,8 +61,10 @@ module egr_ring #(
     logic         held_clk;
 
     assign arrive = return_valid[b][PORT];
-    assign two_word_beat = two_word[return_seq[b]];
     assign write = held[b] && !move_out && !ring_read[b];
+
+    // Look up the two-word bit as an AND with a one-hot, far smaller than a 64-way multiplexer
+    assign two_word_beat = |(two_word & (64'd1 << return_seq[b]));
 
     // Move words 0 and 1 of every other two-word cell to macros 2 and 3
     // A two-word cell leaves macros 2 and 3 of its slot unused, so its words can be written and read there while
