@@ -1760,8 +1760,9 @@ macros 0 and 1 take the two-word bit of the beat's slot, a 64-way lookup by
 the broadcast sequence number that ends at those flags and at no macro pin.
 The read data of positions 0 and 1 passes a select between two macros before
 the word-position register. In the synthesized netlist, with ideal clocks and
-no wires, the three paths arrive as below. The worst path of the netlist is
-the first, whose slack was 234 ps on the same flow before the moved words.
+no wires, the three paths arrive as below, with the per-slot lookups of the
+retire unit taken through a shared one-hot (see Size). The worst path of the
+netlist is the first.
 
 .. list-table::
    :header-rows: 1
@@ -1773,12 +1774,12 @@ the first, whose slack was 234 ps on the same flow before the moved words.
      - Slack now
    * - retire unit's registers to a ring macro's address pins
      - 629 ps
-     - 660 ps
-     - 203 ps
+     - 626 ps
+     - 237 ps
    * - broadcast sequence number to the held flags
      - not a path
-     - 529 ps
-     - 367 ps
+     - 560 ps
+     - 344 ps
    * - ring macro's read pins to a word-position register
      - 269 ps
      - 345 ps
@@ -1814,12 +1815,11 @@ second word entries of positions 0 and 1, the registered slot free and the
 registered cell-table view in the retire unit, which gave 93,132 cells, of
 which 16,978 were flops. The held registers of the ring macros and the second
 entries of positions 2 and 3 (see Reorder and retire) brought it to 108,739
-cells, of which 23,290 were flops, and the moved words of two-word cells
-bring the current RTL to 126,898 cells, of which 24,134 are flops. The
-synthesis takes about 2
-minutes at 4 threads. The project's flop count (scripts/count_flops.sh, which
-keeps the hierarchy and so merges fewer registers) splits the flops by module
-as below.
+cells, of which 23,290 were flops. The moved words of two-word cells and
+lookups through a shared one-hot bring the current RTL to 113,084 cells, of
+which 24,134 are flops. The synthesis takes about 2 minutes at 4 threads. The
+project's flop count (scripts/count_flops.sh, which keeps the hierarchy and
+so merges fewer registers) splits the flops by module as below.
 
 .. list-table::
    :header-rows: 1
@@ -1901,16 +1901,20 @@ of 100,000 cells, which the sign-off limit of 150,000 still allows. The held
 registers cost about 4,000 cells, since their data is kept inverted and needs
 no inverter at either end, and the second entries of positions 2 and 3 about
 11,000. Neither alone holds four ports at four words per cycle
-(runs/ring_held.rst). The moved words of two-word cells cost 18,459 cells
-more on the same flow (108,439 before), mostly the 256-bit selects at the
-write pins of macros 2 and 3 and at the read captures of positions 0 and 1,
-which take about 2.5 cells per bit with their buffers (runs/ring_moved.rst).
+(runs/ring_held.rst). The retire unit looks up 40 per-slot bits per port
+for the cells from the cursor. As 64-way multiplexers they took about 9,200
+cells, and as an AND with a one-hot of each cell's slot, decoded once, they
+take the RTL before the moved words from 108,439 to 99,206 cells on the same
+flow. The moved words of two-word cells then add about 13,900 cells, mostly
+the 256-bit selects at the write pins of macros 2 and 3 and at the read
+captures of positions 0 and 1, which take about 2.5 cells per bit with their
+buffers (runs/ring_moved.rst).
 
-The synthesis report gives the cells other than the macros 16,501 um2 of
-Liberty area, 4,709 um2 more than the RTL before the held registers in the
-same report (11,792 um2), and the whole netlist 42,023 um2 with the macros.
-SLVT cells are 7.2% of the logic cells. The outline was fixed for the earlier
-netlist, and the added area raises the starting utilization by about 6% of
+The synthesis report gives the cells other than the macros 15,520 um2 of
+Liberty area, 3,728 um2 more than the RTL before the held registers in the
+same report (11,792 um2), and the whole netlist 41,044 um2 with the macros.
+SLVT cells are 8.7% of the logic cells. The outline was fixed for the earlier
+netlist, and the added area raises the starting utilization by about 5% of
 the core, which the next placement must confirm. The floorplan uses the area
 with scan flops (see Core height and width).
 
@@ -1928,11 +1932,11 @@ with scan flops (see Core height and width).
    * - synthesized cells
      - about 36,000
      - 72,044 at the first synthesis, 93,132 before the held registers,
-       108,739 before the moved words, 126,898 now
+       108,739 before the moved words, 113,084 now
    * - cell area besides the macros
      - about 6,500 um2
      - 9,290 um2 at the first synthesis, 11,177 um2 before the held
-       registers, about 2,900 um2 more with them, about 4,700 um2 more now
+       registers, about 2,900 um2 more with them, about 3,700 um2 more now
    * - placed cells
      - 45,000 to 55,000
      - from the placement run

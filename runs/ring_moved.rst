@@ -55,7 +55,7 @@ returns of 2 and 30 cycles give 1.0000 in every class from 33 bytes and
 
    * - Packets (bytes)
      - Before (``cf839ea``)
-     - After (``c2db113``)
+     - After (``c2db113``, ``c2e5ed1``)
    * - 1 to 32
      - 0.5000
      - 0.5000
@@ -134,8 +134,9 @@ Variants
 --------
 
 Each variant was run on the unit test and synthesized with ``make synth`` at
-4 threads. The parent synthesizes to 108,439 cells on the same flow (the
-recorded 108,739 came from an earlier run).
+4 threads, all with the lookups as 64-way multiplexers. The parent
+synthesizes to 108,439 cells on the same flow (the recorded 108,739 came from
+an earlier run).
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +145,7 @@ recorded 108,739 came from an earlier run).
    * - RTL
      - Cells
      - Rates at 2 to 64 cycles, 33 to 64, 65 to 96, 65 and 129 to 192 bytes
-   * - kept, two-word cells moved (``c2db113``)
+   * - kept, two-word cells moved (``c2db113``, multiplexer lookups)
      - 126,898
      - unit seed 1: 1.0000, 0.9928, 0.9909, 0.9890; bench: 1.0000, 0.9892,
        0.9856, 0.9872
@@ -176,21 +177,75 @@ leave bursts. A second held beat per macro would cost about 512 flops and a
 Size and timing
 ---------------
 
-``make synth`` gives 126,898 cells, of which 24,134 are flops, against
-108,439 and 23,318 for the parent (+18,459 cells, +816 flops). Most of the
-growth is the four 256-bit selects of each port, at the write pins of macros
-2 and 3 and at the read captures of positions 0 and 1, each about 2.5 cells
-per bit with its buffers, and the per-slot bits and their lookups.
+``make synth`` on ``c2db113`` gave 126,898 cells, of which 24,134 are flops,
+against 108,439 and 23,318 for the parent (+18,459 cells, +816 flops). Most of
+the growth was the four 256-bit selects of each port, at the write pins of
+macros 2 and 3 and at the read captures of positions 0 and 1, each about 2.5
+cells per bit with its buffers, and the lookups of the new per-slot bits.
 
-With ideal clocks and no wires at SS the worst path of the netlist runs from
-the retire unit's registers through the send to a ring macro's address pins
-and arrives at 660 ps with 203 ps of slack (parent: 629 ps and 234 ps). It now
-passes the moved read of position 0 or 1, which chooses the address of macro
-2 or 3. The path from a macro's read pins to a word-position register arrives
-at 345 ps (parent 269 ps), through the select of positions 0 and 1. The
-lookup of the two-word bit sits on the broadcast between the return input
-register and the held flags, and arrives at 529 ps with 367 ps of slack. No
-path from the broadcast reaches a macro pin.
+Each lookup of a per-slot bit was a 64-way multiplexer, and the retire unit
+makes 40 of them per port for the cells from the cursor (arrival and error
+bits at four positions, moved bits at two, each for four cells). Commit
+``c2e5ed1`` decodes the four cells' slots once and takes every lookup as an
+AND with that one-hot and an OR, and the ring does the same for the two-word
+bit. The unit test gives the same figures line for line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - RTL
+     - Cells
+     - Flops
+     - Area with macros (um2)
+   * - parent (``cf839ea``)
+     - 108,439
+     - 23,318
+     - 40,221
+   * - parent with one-hot lookups
+     - 99,206
+     - 23,318
+     - 39,589
+   * - moved words (``c2db113``)
+     - 126,898
+     - 24,134
+     - 42,023
+   * - moved words with one-hot lookups (``c2e5ed1``)
+     - 113,084
+     - 24,134
+     - 41,044
+
+The moved words therefore cost about 13,900 cells, and the current RTL is
+4,645 cells above the parent.
+
+With ideal clocks and no wires at SS, the paths that the moved words touch
+arrive as below. The worst path of the netlist still runs from the retire
+unit's registers through the send to a ring macro's address pins, and now
+passes the read of a moved word, which chooses the address of macro 2 or 3.
+The lookup of the two-word bit sits on the broadcast between the return
+input register and the held flags. No path from the broadcast reaches a
+macro pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Path
+     - Parent
+     - ``c2db113``
+     - ``c2e5ed1``
+   * - retire unit's registers to a ring macro's address pins
+     - 629 ps, 234 ps slack
+     - 660 ps, 203 ps slack
+     - 626 ps, 237 ps slack
+   * - broadcast sequence number to the held flags
+     - not a path
+     - 529 ps
+     - 560 ps, 344 ps slack
+   * - ring macro's read pins to a word-position register
+     - 269 ps
+     - 345 ps
+     - 345 ps, 560 ps slack
 
 Not run
 -------

@@ -4,7 +4,7 @@ Rance-EGR is the egress cell read and reorder engine of a 51.2 Tb/s shared-buffe
 
 ![Route 8](runs/route_8.png)
 
-The design is **not signed off**. The latest layout is route 8 (pictured above, runs/route_8.rst), of the RTL before the latest repairs of the arbiter and the retire unit below. Detailed routing ended with no violation in 1 h 15 min. A new stage before fill then repairs the extracted block by threshold swaps alone, which move no cell and change no wire: setup went from -45.4 to +0.2 ps at SS, hold from -4.5 and -12.8 ps at SS and FF to +1.2 and -0.6 ps, the slew pins from 180 to 95 in the stage's count, and port 1's late output registers were brought back by swapping the clock gate and buffers above them. Its whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) met setup, DRC, LVS, routing, the IR drop, equivalence, crossings and the port buffers, on its second run; the first, on a database that the stage had written after extracting in the same session, failed DRC, LVS and routing (see Open items). It misses hold by 0.6 ps at FF on one endpoint, slew on 49, 25 and 66 pins at SS, TT and FF (worst 478 ps), and the port register window at SS by 14.9 ps (28 registers, worst return channel 2's input data register `data[45]`, 62.0 ps early against 47.15 ps) and at TT by 0.1 ps, each a row of `signoff/pending` with its figure. The RTL and constraints were repaired in five places before route 8, each with a test that failed before the repair. The issue arbiter takes the larger credit first, so shares follow the weights (weights 1, 10, 10, 10 give 0.0322, 0.3226, 0.3226 and 0.3226 of the reads). A configuration written during or just before a core reset is in force after it, and a core reset can no longer let `hclk` copy the counter snapshot while the core captures it. A word entry of the retire unit takes its next load in the cycle its word is sent, so one port alone holds its issue rate at constant return delays and one-word cells hold it at every delay. Scan enable is timed on both clocks in the shift mode. Since route 8 the RTL changed three times more. The arbiter no longer charges a read that no port with credit can take, and a change of weight starts a refill, so a port of small weight keeps the wait and credit limits at every prefetch depth and after a weight is written while the ports are backlogged. A ring read no longer waits for a write, because each ring macro takes its port's beats through a held register, and every word position has two entries. Four ports with four-word cells now hold one read and four words per cycle at returns of 2 to 64 cycles with no gap caused by the retire path (the four-port case of `test=port_rate`), and one port alone holds one word per cycle with four-word cells. The ring then moves the words of every other two-word cell into macros 2 and 3, which such a cell leaves unused, so one port alone also holds one word per cycle with two-word cells (0.8672 before). None of the three changes is laid out yet, and they take the synthesis to 126,898 cells, over the project's ceiling of 100,000. At returns of 2 to 64 cycles one port alone still stays below one word per cycle for cells of three, five and six words (0.9892, 0.9856 and 0.9872), though it holds 200G. That bench run fails as a listed miss, and while it fails the sign-off coverage and mutant checks do not run.
+The design is **not signed off**. The latest layout is route 8 (pictured above, runs/route_8.rst), of the RTL before the latest repairs of the arbiter and the retire unit below. Detailed routing ended with no violation in 1 h 15 min. A new stage before fill then repairs the extracted block by threshold swaps alone, which move no cell and change no wire: setup went from -45.4 to +0.2 ps at SS, hold from -4.5 and -12.8 ps at SS and FF to +1.2 and -0.6 ps, the slew pins from 180 to 95 in the stage's count, and port 1's late output registers were brought back by swapping the clock gate and buffers above them. Its whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) met setup, DRC, LVS, routing, the IR drop, equivalence, crossings and the port buffers, on its second run; the first, on a database that the stage had written after extracting in the same session, failed DRC, LVS and routing (see Open items). It misses hold by 0.6 ps at FF on one endpoint, slew on 49, 25 and 66 pins at SS, TT and FF (worst 478 ps), and the port register window at SS by 14.9 ps (28 registers, worst return channel 2's input data register `data[45]`, 62.0 ps early against 47.15 ps) and at TT by 0.1 ps, each a row of `signoff/pending` with its figure. The RTL and constraints were repaired in five places before route 8, each with a test that failed before the repair. The issue arbiter takes the larger credit first, so shares follow the weights (weights 1, 10, 10, 10 give 0.0322, 0.3226, 0.3226 and 0.3226 of the reads). A configuration written during or just before a core reset is in force after it, and a core reset can no longer let `hclk` copy the counter snapshot while the core captures it. A word entry of the retire unit takes its next load in the cycle its word is sent, so one port alone holds its issue rate at constant return delays and one-word cells hold it at every delay. Scan enable is timed on both clocks in the shift mode. Since route 8 the RTL changed three times more. The arbiter no longer charges a read that no port with credit can take, and a change of weight starts a refill, so a port of small weight keeps the wait and credit limits at every prefetch depth and after a weight is written while the ports are backlogged. A ring read no longer waits for a write, because each ring macro takes its port's beats through a held register, and every word position has two entries. Four ports with four-word cells now hold one read and four words per cycle at returns of 2 to 64 cycles with no gap caused by the retire path (the four-port case of `test=port_rate`), and one port alone holds one word per cycle with four-word cells. The ring then moves the words of every other two-word cell into macros 2 and 3, which such a cell leaves unused, so one port alone also holds one word per cycle with two-word cells (0.8672 before). None of the three changes is laid out yet, and with the per-slot lookups of the retire unit taken through a shared one-hot they take the synthesis to 113,084 cells, over the project's ceiling of 100,000 (99,206 without the moved words). At returns of 2 to 64 cycles one port alone still stays below one word per cycle for cells of three, five and six words (0.9892, 0.9856 and 0.9872), though it holds 200G. That bench run fails as a listed miss, and while it fails the sign-off coverage and mutant checks do not run.
 
 ## Targets and results
 
@@ -17,7 +17,7 @@ The design is **not signed off**. The latest layout is route 8 (pictured above, 
 | four ports with four-word cells | one read and four words per cycle, no gap while a port's next word is in the block | 1.0000 reads and 3.9980 words per cycle at depth 4, 3.9994 at depth 6, no gap with the next word in the block; the rest follows reads that waited for their banks | bench `test=port_rate` (its four-port case), unit test `return_path_full` | met |
 | weighted shares, backlogged ports | within 0.01 of the weights (0.025 for a port held to half), besides the reads taken when no port with credit can take one; longest wait 8 rounds + 16 cycles; lowest credit not below -4 rounds | every weight set of the specification's table within its limits at `PREFETCH_DEPTH` = 2, 4 and 6 (depth 4: 1, 10, 10, 10 0.0322 and 0.3226; 1, 255, 255, 255 0.0013 and 0.3329; 1, 1, 1, 1 written over 255, 255, 1, 1 0.2499 to 0.2500 with waits of at most 9 cycles; credit never below 0); the register run's sets at returns of 2 to 64 cycles in the bench | unit tests `issue_depth2`, `issue_depth4`, `issue_depth6`, bench `test=registers` | met |
 | issue rate, maximum-length packets | stated, no limit | 0.805 | bench `test=max_length` | recorded |
-| synthesized cells | about 50,000 placed, ceiling 100,000 | 126,898 synthesized (24,134 flops); route 8's RTL 93,132 (16,978) | synthesis of the current RTL, `PREFETCH_DEPTH` = 4 | over the ceiling, within the sign-off limit of 150,000 |
+| synthesized cells | about 50,000 placed, ceiling 100,000 | 113,084 synthesized (24,134 flops), 99,206 without the moved words of two-word cells; route 8's RTL 93,132 (16,978) | synthesis of the current RTL, `PREFETCH_DEPTH` = 4 | over the ceiling, within the sign-off limit of 150,000 |
 | core clock 1.06 GHz at SS with OCV | worst slack 0 | route 8, extracted: +0.2 ps at SS after the repair before fill (-45.4 ps before it, +19.9 ps on its global-route parasitics). Route 7: -45.6 ps; route 5: -143.5 ps | whole sign-off run on route 8 | met |
 | fabric clock 250 MHz, scan shift 100 MHz | slack 0 | setup met in both modes (`hclk` +1.18 ns at SS on route 5, +1.19 ns on route 1); hold in the shift mode as in the functional one. Scan enable in the shift mode, repaired RTL placed and its `scan_en` buffered as after the tree (ideal clocks): setup +267.8 ps and hold +18.4 ps at the `clk` scan flops, hold +44.3 ps at the `hclk` ones | whole sign-off runs on routes 5 and 1; `make check-scan-enable` in `make ci` | setup met, hold open |
 | hold 8 ps uncertainty at SS and FF | slack 0 | route 8, extracted: met at SS and TT, -0.6 ps at FF on one endpoint in both modes (port 3's `skid_word[260]` to `out_fields[260]`). Route 7: -5.3, -5.4 and -15.2 ps at SS, TT and FF | whole sign-off run on route 8 | open at FF |
@@ -116,8 +116,8 @@ Keep `build/` as a link to a folder outside the checkout if you want it elsewher
 The misses of the last sign-off run (route 8, the RTL before the latest repairs of the arbiter and the retire unit) and of the bench and unit tests are listed in `signoff/pending` with their figures, keyed by the check and item that they cover. The causes and the work on them:
 
 - Route 8 is the layout of the RTL before the latest repairs of the arbiter and the retire unit. Its steps took about 2 h 30 min from synthesis to GDS at 8 and 10 threads (synthesis and placement 10 min, tree 9 min, global route 21 min, detailed route 1 h 15 min, the repair before fill 28 min, final 7 min), and its second whole sign-off run 34 min at 10 jobs. Its tree came out with 140.8 ps of skew at SS against route 7's 85.8 ps on the same flow; route 8 was placed at 8 threads and route 7 at 4, and the cause was not traced further.
-- At returns of 2 to 64 cycles one port alone stays below its issue rate of one word per cycle for cells of three, five and six words (`test=port_rate`, seed 12: 0.9892, 0.9856 and 0.9872 words per cycle for 65 to 96, 65 and 129 to 192 bytes; the return-path unit test gives 3 of its 24 lone-port cases below rate at seed 1, and over seeds 1 to 8 two-word cells miss at three seeds by one or two cycles of late beats and 129 to 192 bytes at one seed at returns of 2 to 6 cycles). 200G holds in every case, one-word, two-word and four-word cells hold their issue rate in the bench, and every class holds 1.0 at constant returns of 2 and 30 cycles. Held ring writes and a second entry at every word position (runs/ring_held.rst), and then the moved words of two-word cells (runs/ring_moved.rst), took the rates up from 0.8359, 0.9249, 0.9856, 0.9229 and 0.9382. The remaining classes keep each ring macro busy in up to two thirds of the cycles and lose a cycle where a burst of the port's beats into one macro outlasts both entries of its position. Moving their words into macro 3 as well (141,716 cells) or a second held beat at every macro brought them close to 1.0 in the unit test but not to the issue rate at every seed. While this bench run fails, the sign-off coverage and mutant checks refuse to run.
-- The repairs of the retire rate take the synthesis to 126,898 cells (24,134 flops), over the project's ceiling of 100,000 and within the sign-off limit of 150,000. The held registers cost about 4,000 cells, the second entries of positions 2 and 3 about 11,000 and the moved words of two-word cells 18,459, mostly 256-bit selects at the write pins of macros 2 and 3 and at the read captures of positions 0 and 1. None of them is laid out: the outline was fixed for 93,132 cells, the added 4,700 um2 of cells raise the starting utilization by about 6% of the core, and the paths from the retire unit's read decision to the ring macros gain a 6-bit compare and the choice of macro 2 or 3 for a moved word (specification, Broadcast budget).
+- At returns of 2 to 64 cycles one port alone stays below its issue rate of one word per cycle for cells of three, five and six words (`test=port_rate`, seed 12: 0.9892, 0.9856 and 0.9872 words per cycle for 65 to 96, 65 and 129 to 192 bytes; the return-path unit test gives 3 of its 24 lone-port cases below rate at seed 1, and over seeds 1 to 8 two-word cells miss at three seeds by one or two cycles of late beats and 129 to 192 bytes at one seed at returns of 2 to 6 cycles). 200G holds in every case, one-word, two-word and four-word cells hold their issue rate in the bench, and every class holds 1.0 at constant returns of 2 and 30 cycles. Held ring writes and a second entry at every word position (runs/ring_held.rst), and then the moved words of two-word cells (runs/ring_moved.rst), took the rates up from 0.8359, 0.9249, 0.9856, 0.9229 and 0.9382. The remaining classes keep each ring macro busy in up to two thirds of the cycles and lose a cycle where a burst of the port's beats into one macro outlasts both entries of its position. Moving their words into macro 3 as well (about 15,000 cells more) or a second held beat at every macro brought them close to 1.0 in the unit test but not to the issue rate at every seed. While this bench run fails, the sign-off coverage and mutant checks refuse to run.
+- The repairs of the retire rate take the synthesis to 113,084 cells (24,134 flops), over the project's ceiling of 100,000 and within the sign-off limit of 150,000. The held registers cost about 4,000 cells, the second entries of positions 2 and 3 about 11,000 and the moved words of two-word cells about 13,900, mostly 256-bit selects at the write pins of macros 2 and 3 and at the read captures of positions 0 and 1. Taking the retire unit's per-slot lookups through a shared one-hot saves about 9,200 (99,206 cells without the moved words). None of them is laid out: the outline was fixed for 93,132 cells, the added 3,700 um2 of cells raise the starting utilization by about 5% of the core, and the paths from the retire unit's read decision to the ring macros gain a 6-bit compare and the choice of macro 2 or 3 for a moved word (specification, Broadcast budget).
 - Scan enable is timed on both clocks in the shift mode. On route 8 the shift mode's hold misses only at the functional endpoint that the `func` mode misses (0.6 ps at FF), so no scan enable path misses there.
 - After a core reset the walkers start no packet until `hclk` runs, because the first configuration transfer after the reset carries the registers (Interface specification, Clocks, resets and scan). The top-level testbench cannot stop `hclk`, so only the AHB unit test covers a stopped `hclk`. The bench's check of a write 0 to 2 `hclk` cycles before a core reset caught the old fault in 2 of its 18 resets; the unit test covers every offset of the transfer.
 - Setup at SS meets by 0.2 ps on route 8 after the repair before fill (-45.4 ps extracted before it, +19.9 ps on global-route parasitics; route 7: -45.6 ps extracted against +40.1 ps). The detailed routes of long nets carry far more vias than the estimate models (runs/layer_rc.rst). The setup swaps ran out of faster cells on the worst paths, so the stage's 10 ps margin was not reached.
