@@ -161,6 +161,11 @@ an earlier run).
      - 141,716
      - unit seed 1: 0.9969, 0.9969, 0.9959, 0.9938; seeds 2 to 5: from
        0.9938 to 1.0000, every seed with a miss
+   * - as above, but a word of a three-word cell moves only when a new beat
+       displaces it and no other word of its cell has moved
+     - not synthesized
+     - unit seeds 1 to 8: 0.9816 to 0.9990 for three-word cells and 129 to
+       192 bytes, every seed with a miss
    * - kept, with a second held beat at every ring macro, so that a read
        waits only for a new beat while two are held
      - not synthesized
