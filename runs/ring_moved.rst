@@ -171,13 +171,19 @@ an earlier run).
      - not synthesized
      - unit seeds 1 to 4: seed 3 holds every class, the others miss one to
        three classes by 0.0010 to 0.0047
+   * - the 141,716-cell variant with a second held beat at every ring macro
+     - not synthesized
+     - unit seeds 1 to 8: seeds 1 and 8 hold every class, the others miss one
+       to four classes by one or two cycles (0.9969 to 0.9990)
 
 Moving three-word cells into macro 3 needs every beat's cell length, a
 select of four sources at macro 3's write pins and of three read sources at
 position 0. A three-word cell has only macro 3 free, so its three words can
 never all move, and the moves lower each macro's load to about half but
 leave bursts. A second held beat per macro would cost about 512 flops and a
-256-bit select at each of the 16 ring macros, and still leaves misses.
+256-bit select at each of the 16 ring macros, and still leaves misses, also
+together with the moves of three-word cells. Its queue delays some beats that
+are needed next, which costs two-word cells a cycle at more seeds.
 
 Size and timing
 ---------------
