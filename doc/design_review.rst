@@ -267,9 +267,8 @@ and the plan alone, and that review reported the cases V1 to V6.
        single entry was read again in the cycle after its word left, exactly
        when the re-issued slot's beat 2 was written to the same macro.
      - An entry is free for its next load in the cycle its word is sent
-       (Reorder and retire). Cells of two, three, five and six words still
-       fall short of one word per cycle at random returns of 2 to 64 cycles
-       (F6).
+       (Reorder and retire). Cells of three, five and six words still fall
+       short of one word per cycle at random returns of 2 to 64 cycles (F6).
      - ``test=port_rate``, tests/unit/return_path_tb.sv (both fail on the
        remaining cases, listed in the sign-off configuration's open items)
    * - F4
@@ -303,11 +302,12 @@ and the plan alone, and that review reported the cases V1 to V6.
        block. A ring read waited for every write of a beat of its port to
        the same macro.
      - Each ring macro takes its port's beats through a held register and
-       writes it in a cycle without a read, and positions 2 and 3 have two
-       entries like positions 0 and 1 (Reorder and retire). Two-word cells
-       still need a write and a read of macros 0 and 1 in nearly every
-       cycle, which a single-port macro cannot give (``test=port_rate``
-       fails at 33 to 64 bytes).
+       writes it in a cycle without a read, positions 2 and 3 have two
+       entries like positions 0 and 1, and every other two-word cell moves
+       its words into macros 2 and 3 (Reorder and retire). A lone port with
+       cells of three, five or six words still loses a cycle where a burst
+       of its beats into one macro outlasts both entries (``test=port_rate``
+       fails at 65 to 96, 65 and 129 to 192 bytes).
      - ``test=port_rate`` (its four-port case), ``return_path_full``
    * - V1
      - medium
