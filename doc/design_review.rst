@@ -224,7 +224,7 @@ assertion and run on the design before any change.
        tests/unit/return_path_tb.sv (stream rates for 1 to 9,000 bytes)
 
 After the RTL freeze, six faults were found by tests that failed on the
-design, F1 to F6 below. Each fix changed a rule of the plan. The plan as
+design, F1 to F6 below. Each fix of F1 to F5 changed a rule of the plan. The plan as
 changed by F1 to F4 was reviewed again in the same way, from the requirements
 and the plan alone, and that review reported the cases V1 to V6.
 
@@ -267,8 +267,8 @@ and the plan alone, and that review reported the cases V1 to V6.
        single entry was read again in the cycle after its word left, exactly
        when the re-issued slot's beat 2 was written to the same macro.
      - An entry is free for its next load in the cycle its word is sent
-       (Reorder and retire). Cells of three, five and six words still fall
-       short of one word per cycle at random returns of 2 to 64 cycles (F6).
+       (Reorder and retire). Cells of two words or more still fall short of
+       one word per cycle at random returns of 2 to 64 cycles.
      - ``test=port_rate``, tests/unit/return_path_tb.sv (both fail on the
        remaining cases, listed in the sign-off configuration's open items)
    * - F4
@@ -297,18 +297,15 @@ and the plan alone, and that review reported the cases V1 to V6.
    * - F6
      - medium
      - Four ports with one-cell packets of 97 to 128 bytes at returns of 2
-       to 64 cycles retired 0.9975 reads and 3.9834 words per cycle, with 332
-       cycles in which a port sent nothing while its next word was in the
-       block. A ring read waited for every write of a beat of its port to
-       the same macro.
-     - Each ring macro takes its port's beats through a held register and
-       writes it in a cycle without a read, positions 2 and 3 have two
-       entries like positions 0 and 1, and every other two-word cell moves
-       its words into macros 2 and 3 (Reorder and retire). A lone port with
-       cells of three, five or six words still loses a cycle where a burst
-       of its beats into one macro outlasts both entries (``test=port_rate``
-       fails at 65 to 96, 65 and 129 to 192 bytes).
-     - ``test=port_rate`` (its four-port case), ``return_path_full``
+       to 64 cycles retire 0.9980 reads and 3.9842 words per cycle, with 315
+       cycles in which a port waited for a word already in the block. A ring
+       read waits for every write of a beat of its port to the same macro.
+     - Not repaired. Held ring writes, second entries at positions 2 and 3
+       and moved words of two-word cells mend it, but need 57.1% starting
+       utilization of the fixed outline against 52% +/- 2 (Reorder and
+       retire).
+     - ``test=port_rate`` (its four-port case) and ``return_path_full``,
+       both listed misses
    * - V1
      - medium
      - The repairs' constraints set scan enable's ``clk`` arrival without

@@ -605,18 +605,14 @@ Where requests meet
      - Outcome
    * - A return beat and a read of the ring meet on one ring macro in one
        cycle
-     - The read goes first, and the beat waits in the macro's held register
-       until a cycle without a read. The read waits a cycle only when a new
-       beat of the port must displace the held beat, when it wants the held
-       beat itself, or when a word of a two-word cell moves into the macro,
-       so only a burst of the port's beats into one macro delays reads. A
-       beat that is next in order never takes this path. What this costs a
-       port's rate is given in the Rance-EGR specification, section Reorder
-       and retire.
+     - The write wins and the read waits a cycle, which delays the word being
+       read. A beat that is next in order never takes this path. What this
+       costs a port's rate is given in the Rance-EGR specification, section
+       Reorder and retire.
    * - Beats of one port arrive on several channels in one cycle
-     - All are taken. Channel c feeds macro c of the port, or macro c + 2
-       for a word of a two-word cell, so up to four beats of one port, of
-       one cell or of different cells, are taken in the same cycle.
+     - All are taken. Channel c writes only macro c of the port, so up to
+       four beats of one port, of one cell or of different cells, are written
+       in the same cycle.
    * - A beat arrives for a slot that is not allocated
      - The beat is dropped and counted in ``DROP_COUNT`` of the port in its
        tag. Up to four beats of one port can be dropped in one cycle.

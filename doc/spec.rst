@@ -185,12 +185,10 @@ never reads a register-file entry in the cycle that it is written.
 
 Ring data
    Port p owns four 64x256 macros. Beat b of every cell of port p lives in
-   macro b at the address of the cell's sequence number, except that words 0
-   and 1 of every other two-word cell live in macros 2 and 3. Return channel
-   c feeds macro c of each port, or macro c + 2 for such a word, and a ring
-   macro takes at most one write per cycle. The beat waits in a held
-   register beside its own macro and is written in the first cycle without
-   a read (see Reorder and retire). Read data is captured into a
+   macro b at the address of the cell's sequence number. Return channel c
+   feeds only macro c of each port, so a ring macro takes at most one write
+   per cycle. A write never waits. A read that meets a write to the same
+   macro in the same cycle waits a cycle. Read data is captured into a
    word-position register in the cycle after the read.
 
 Cell table
@@ -570,10 +568,9 @@ counted from cycle i, in which the beat is on the ``bufret{c}`` pins.
        tag decoded, broadcast to the four rings
      - south band, middle of the ring region
    * - i+2
-     - Arrival bit and error bit of the beat set. If position register c is
-       free and waits for this beat, the beat is loaded into it. Otherwise it
-       is loaded into the held register of macro c of port p, and written
-       to that macro or to macro c + 2 at i+3 or later.
+     - Macro c of port p written at the sequence number, arrival bit and
+       error bit of the beat set. If position register c is free and waits
+       for this beat, the beat is loaded into it too.
      - port quarter, channel
    * - i+3
      - First entry of the output stage loaded from the position register of
@@ -588,11 +585,12 @@ Reorder and retire
 
 The retire unit of each port keeps a cursor (r, w), the sequence number r of
 the cell being sent and the index w of its next word. Each port has word
-positions 0 to 3 at the north end of its channel. Each position has two
-256-bit entries, so a port holds eight words ready. Every entry has an error
-bit, a valid bit and the distance of its cell from the cursor (0, 1 or 2).
-A free entry whose search would reach the cell at distance 3 waits for
-nothing until the cursor moves. The entries of position b hold word b of the
+positions 0 to 3 at the north end of its channel. Positions 0 and 1 have two
+256-bit entries each, and positions 2 and 3 one, so a port holds six words
+ready. Every entry has an error bit, a valid bit and the distance of its cell
+from the cursor (0, 1 or 2). A free entry whose search would reach the cell
+at distance 3 waits for nothing until the cursor moves. The entries of
+position b hold word b of the
 next cells that have a word b, in cell order. An entry is free when it holds
 no word and waits for none, and also in the cycle in which its word goes to
 the output stage. A free entry waits for the first cell that the cell table
@@ -609,12 +607,10 @@ leaves in cycle 4 is read from the macro in cycle 4, captured in cycle 5 and
 sent in cycle 6, a cycle late for every packet. Packets of 161 to 192 bytes
 meet the same limit at positions 0 and 1. With the second entry the word of
 the cell after next is read while the first entry still waits to be sent.
-Positions 2 and 3 send at most once in three cycles, but returns that vary
-bring the beats of one port to a macro in bursts, and a read waits while a
-burst refills the macro's held register (below). A single entry there is read
-again in the cycle its word leaves and has three cycles before its next word
-of a four-word cell is due, so a burst of four beats costs the port a cycle.
-With the second entry the read of the cell after next has seven cycles.
+Positions 2 and 3 send at most once in three cycles. Their single entry is
+read again in the cycle its word leaves, and its next word is due three
+cycles later at the earliest, so one write of the port to the macro in that
+cycle delays the read without delaying the word.
 
 An entry waits for its cell only while that cell is allocated, between the
 head and the tail. Otherwise it waits for nothing and takes neither a
@@ -624,43 +620,16 @@ but can still wait for a late beat past its end. Without the guard the
 position would load that stale word as a word of the new cell.
 
 A free entry of position b is loaded in one of two ways. A position takes at
-most one broadcast load and one ring read per cycle, so the two entries of a
-position can be filled at the same edge, one by the broadcast and the other
-by the capture of the previous cycle's read.
+most one broadcast load and one ring read per cycle, so the two entries of
+position 0 or 1 can be filled at the same edge, one by the broadcast and the
+other by the capture of the previous cycle's read.
 
 * From the broadcast, when channel b carries beat b of the cell that the
-  entry waits for, the entry is free and the beat has not arrived before.
-* Otherwise from macro b at that cell's address, or from macro b + 2 when
-  the word was moved there (below), when the arrival bit of the beat is set,
-  the entry is free and no read of the position is pending. The read is made
-  unless the macro must take a write in that cycle, and the read data is
-  captured in the next cycle, never later.
-
-Each ring macro has a held register of one beat and its address. A beat of
-port p on channel b that no entry takes from the broadcast is loaded into it,
-and the held beat is written in the first cycle without a read. A beat taken
-from the broadcast is never read from the ring, so it is not held. The held
-beat must be written in a cycle in which a new beat of port p arrives on
-channel b, or in which the read wants the held beat itself, and only then, or
-while a moved word (below) is written into the macro, does the read wait. A
-read therefore never waits for a single write of the macro's own beats, only
-for a burst of the port's beats into one macro. The arrival bit is set when the
-beat is on the broadcast, whether it is held or taken.
-
-A two-word cell leaves macros 2 and 3 of its slot unused, and at one read in
-two cycles its words would keep macros 0 and 1 busy in every cycle. The ring
-therefore keeps a bit per slot, written at allocation, that marks two-word
-cells, and looks it up for every beat of the port on the broadcast. Held
-beats 0 and 1 of such cells are written in turns to their own macro and to
-macro 2 or 3 of their slot. A move takes that macro ahead of its reads but
-waits while the macro holds a beat of its own, and a moving beat that a new
-beat displaces before then is written to its own macro. Beats 2 and 3 of a
-two-word cell are not written, since they would overwrite a moved word. The
-retire unit keeps a bit per slot and moved word, set by the move and cleared
-when the slot is freed, and registers it for the cells from the cursor like
-the arrival bits. A read of a moved word goes to macro 2 or 3 ahead of that
-macro's own position, and a register notes which macro the read of position
-0 or 1 used, so that the capture selects its data.
+  entry waits for and the entry is free.
+* Otherwise from macro b at that cell's address, when the arrival bit of the
+  beat is set, the entry is free and no read of the position is pending. The
+  read is made only in a cycle in which channel b writes no beat of port p,
+  and the read data is captured in the next cycle, never later.
 
 A beat that is next in order therefore never takes the ring path. Error bits
 follow their word. A word loaded from the broadcast takes the beat's own
@@ -714,50 +683,56 @@ two cycles.
      - 0.5000
    * - 33 to 64
      - 1.0
-     - 1.0000
+     - 0.8359
      - 1.0000
      - 1.0000
    * - 65 to 96
      - 1.0
-     - 0.9892
+     - 0.9249
      - 1.0000
      - 1.0000
    * - 65
      - 1.0
-     - 0.9856
+     - 0.9229
      - 1.0000
      - 1.0000
    * - 97 to 128
      - 1.0
-     - 1.0000
+     - 0.9856
      - 1.0000
      - 1.0000
    * - 129 to 192
      - 1.0
-     - 0.9872
+     - 0.9382
      - 1.0000
      - 1.0000
 
-200G line rate is held at every length from 64 bytes. One-word, two-word
-and four-word cells hold the issue rate at returns of 2 to 64 cycles in the
-bench run, and so does every length at a constant delay. The other three
-cases fall short at returns of 2 to 64 cycles, and ``test=port_rate`` fails
-them. In the unit test over seeds 1 to 8, two-word cells hold the rate at
-five seeds and miss it at three by one or two cycles (0.9969 to 0.9984), where
-a beat reaches the pins less than four cycles before its word is due, and
-four-word cells hold it at every seed. At returns of 2 to 6 cycles every case
-holds at every seed but 129 to 192 bytes at one (0.9989).
+200G line rate is held at every length from 64 bytes. One-word cells hold the issue
+rate at every return delay, and so does every length at a constant delay. With
+returns that vary from beat to beat, cells of two words or more fall short of
+the issue rate, and ``test=port_rate`` fails those five cases. At
+returns of 2 to 6 cycles the unit test measures 0.90 to 0.98 for four of them.
+The cause is the single port of the ring macro. A word whose beat arrives
+before its entry is free costs its macro a write and a read, and the read
+waits for every write of a beat of the port to that macro. With two-word cells
+at one word per cycle, macros 0 and 1 each need a write and a read in every
+cycle, so every read that waits costs the port a cycle. Longer cells leave the
+macros cycles to spare, but the single entry of position 2 or 3 has one cycle
+of margin, so two writes in a row to its macro still leave a gap on the bus.
 
-Without the moved words, two-word cells met the bound of the single-port
-macro (0.8672), since macros 0 and 1 each needed a write and a read in nearly
-every cycle (runs/ring_moved.rst). Cells of three words and the five- and
-six-word packets of 129 to 192 bytes keep each macro busy in up to two thirds
-of the cycles. They lose a cycle where a burst of the port's beats into one
-macro outlasts both entries of its position, because a read waits in every
-cycle in which a new beat displaces the held one. Moving their words into
-macro 3 as well, or a second held beat at every macro, raised these rates to
-0.994 to 1.000 in the unit test but not to the issue rate at every seed
-(runs/ring_moved.rst).
+The limit is kept because removing it takes more area than the outline
+leaves. The outline is fixed from 52% starting utilization, and the
+floorplan check holds the placed netlist within 2 points of it (51.7% for route 8's netlist).
+A held register of one beat beside each ring macro, written in a cycle
+without a read so that a read waits only for a burst of the port's beats,
+and a second entry at positions 2 and 3 bring four ports with four-word
+cells to one read and four words per cycle, and one port alone to one word
+per cycle with four-word cells. Moving the words of every other two-word
+cell into macros 2 and 3, which such a cell leaves unused, brings 33 to 64
+bytes to 1.0000. Cells of three, five and six words still fall short
+(0.9892, 0.9856 and 0.9872 at 65 to 96, 65 and 129 to 192 bytes). That
+netlist has 113,084 cells and starts at 57.1% utilization of the outline
+(runs/ring_held.rst, runs/ring_moved.rst).
 
 The output stage is a two-entry skid buffer, so ``tx{p}_ready`` goes only into
 a register.
@@ -855,39 +830,19 @@ since a read lost to busy banks is never made up and at depth 4 such a cycle
 is expected about 0.16 times in the span. It also fails on any cycle in which
 a port sends no word although the beat of its next word has been on the
 return pins for 8 cycles or more, one past the seven-cycle bound, because
-that word was in the block and only the retire path held it back. A port
-that waits for a younger beat waits for a read that its bank held back while
-younger reads of the port went first, and those gaps are counted and printed
-but do not fail. The return-path unit test runs the same case alone with
-``+full`` (``return_path_full``), with one read per cycle in turn and no
-banks, over 4,000 cycles after 2,000, at returns of 2 to 64, 2 to 6, 2 and
-30 cycles, and requires one read per cycle and no gap with the next word in
-the block.
+that word was in the block and only the retire path held it back. The
+return-path unit test runs the same case alone with ``+full``
+(``return_path_full``), with one read per cycle in turn and no banks, over
+4,000 cycles after 2,000, at returns of 2 to 64, 2 to 6, 2 and 30 cycles,
+and requires one read per cycle and no gap with the next word in the block.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
-
-   * - Depth
-     - Reads per cycle
-     - Words per cycle
-     - Gaps, next word in the block / late beat
-   * - 4
-     - 1.0000 (19,999 of 20,000)
-     - 3.9980
-     - 0 / 40
-   * - 6
-     - 1.0000
-     - 3.9994
-     - 0 / 12
-
-The bench builds the block at its default depth of 4, and the figures at
-depth 6 come from a build whose top has 6 as its default. Seeds 13 to 16 give
-no gap with the next word in the block at either depth, at least 0.9999 reads
-per cycle, and 0 to 35 late gaps (3.9983 to 4.0000 words per cycle). The unit
-test gives 4.0000 words per cycle at every return delay and at seeds 1 to 8.
-Four-word cells move no word, so these figures differ from those before the
-moved words only because the run's earlier cases end at other cycles.
+Both fail at returns of 2 to 64 cycles. The bench case (seed 12,
+``PREFETCH_DEPTH`` = 4) gives 0.9980 reads and 3.9842 words per cycle with
+315 cycles in which a port waited for a word already in the block, and the
+unit test 3.9903 words per cycle with 39 such cycles. The cause is the ring
+read that waits for every write of the port's beats to its macro (Reorder
+and retire). With returns of 2 to 6, 2 and 30 cycles the unit test gives
+4.0000.
 
 One port alone holds 200G at every length from 64 bytes (see Reorder and
 retire for the measured rates). The four ports hold it together only while
@@ -1750,59 +1705,9 @@ resistance of the vias that the detailed route adds on a long net (135 to
 route doesn't see. A broadcast branch must therefore be repeated before its
 wire is long enough for that resistance to matter, as planned above.
 
-Routes 1 to 8 were built before the held registers. Since then the broadcast
-ends at the held registers beside each ring macro and reaches no macro pin.
-Its longest branch then has 943 - 30 - 26 - 35 = 852 ps at SS, with a flop's
-setup of about 26 ps in place of the macro's 50 ps and no ring macro offset
-against it. The macro's write data, address and enables come from the held
-registers and from the retire unit's read decision over the width of the
-macro column, and the ring macro offset pays for their hold as before. The
-read decision of each position now also takes the held flag and a select of
-the held address's compares with the four cells from the cursor, and it
-chooses the macro's address between the held and the read address. The
-broadcast valid still reaches the read enable through a gate or two, as it
-did before. The held flag takes the broadcast load of its position, which
-compares the beat's sequence number, as the valid bits of the word entries
-do.
-
-The moved words of two-word cells add three paths. A read of a moved word by
-position 0 or 1 takes macro 2 or 3 ahead of that macro's own position and
-chooses its address. The held flags of macros 2 and 3 and the move choice of
-macros 0 and 1 take the two-word bit of the beat's slot, a 64-way lookup by
-the broadcast sequence number that ends at those flags and at no macro pin.
-The read data of positions 0 and 1 passes a select between two macros before
-the word-position register. In the synthesized netlist, with ideal clocks and
-no wires, the three paths arrive as below, with the per-slot lookups of the
-retire unit taken through a shared one-hot (see Size). The worst path of the
-netlist is the first.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 16 16 16
-
-   * - Path
-     - Before
-     - Now
-     - Slack now
-   * - retire unit's registers to a ring macro's address pins
-     - 629 ps
-     - 626 ps
-     - 237 ps
-   * - broadcast sequence number to the held flags
-     - not a path
-     - 560 ps
-     - 344 ps
-   * - ring macro's read pins to a word-position register
-     - 269 ps
-     - 345 ps
-     - 560 ps
-
-The next layout measures these paths.
-
 The macro read path, from the ring macro's read pins to the word-position
 register about 60 um away, has 943 + 28 - 30 - 218 - 26 = 697 ps at SS (macro
-read 218 ps and flop setup 26 ps, typical macro view), of which the select of
-positions 0 and 1 takes about 80 ps. The ring macro offset
+read 218 ps and flop setup 26 ps, typical macro view). The ring macro offset
 helps it by the same amount that it costs the broadcast. Both figures rest on
 the typical macro views and are estimates.
 
@@ -1824,14 +1729,10 @@ The first synthesis is the flow's synthesis step at the slow corner with
 ``PREFETCH_DEPTH`` = 4. Its report gave 72,044 cells, of which 14,074 were
 flops. The fixes of the second review (see the Design review) added the
 second word entries of positions 0 and 1, the registered slot free and the
-registered cell-table view in the retire unit, which gave 93,132 cells, of
-which 16,978 were flops. The held registers of the ring macros and the second
-entries of positions 2 and 3 (see Reorder and retire) brought it to 108,739
-cells, of which 23,290 were flops. The moved words of two-word cells and
-lookups through a shared one-hot bring the current RTL to 113,084 cells, of
-which 24,134 are flops. The synthesis takes about 2 minutes at 4 threads. The
-project's flop count (scripts/count_flops.sh, which keeps the hierarchy and
-so merges fewer registers) splits the flops by module as below.
+registered cell-table view in the retire unit, and the synthesis of the
+current RTL gives 93,150 cells, of which 16,978 are flops. The project's flop
+count (scripts/count_flops.sh, which keeps the hierarchy and so merges fewer
+registers) splits the flops by module as below.
 
 .. list-table::
    :header-rows: 1
@@ -1843,16 +1744,11 @@ so merges fewer registers) splits the flops by module as below.
      - Content
    * - ``egr_retire``
      - 4
-     - 14,844
-     - per port: eight word entries of 256 bits with their flags, arrival and
-       per-beat error bits 512, allocated map and one-hot head 128, moved-word
-       bits 128, cell-table queue and registered view about 180, output stage
-       560, and the cursor, head and pending reads
-   * - ``egr_ring``
-     - 4
-     - 4,480
-     - per port: a held beat of 256 bits, its 6-bit address and a flag for
-       each of the four ring macros, and the two-word bit of each slot
+     - 12,196
+     - per port: six word entries of 256 bits with their flags, arrival and
+       per-beat error bits 512, allocated map and one-hot head 128, cell-table
+       queue and registered view about 180, output stage 560, and the cursor,
+       head and pending reads
    * - ``egr_walker``
      - 4
      - 1,308
@@ -1880,7 +1776,7 @@ so merges fewer registers) splits the flops by module as below.
      - link pipeline and request register
    * - ``egr_issue_arb``
      - 1
-     - 131
+     - 103
      - bank-busy state, credits, last port and request register
    * - ``egr_cfg_sync``
      - 1
@@ -1896,7 +1792,7 @@ so merges fewer registers) splits the flops by module as below.
      - synchronizer flops
    * - Total
      -
-     - 24,206
+     - 17,050
      -
 
 The first plan expected about 11,000 flops and, with about 25,000 logic cells,
@@ -1905,30 +1801,13 @@ per beat rather than per cell, the counters are held three times, and the
 logic around the 4,096 word-position bits (the bypass and macro-load
 multiplexers) is larger than planned, and the second word entries add about
 2,000 flops with their multiplexers. The size of record is therefore the
-current synthesis, and the clock tree and repair buffers are added at
-placement.
+current synthesis. It stays under the ceiling of 100,000 cells in the limits,
+and the clock tree and repair buffers are added at placement.
 
-The repair of the retire rate took the synthesis over the project's ceiling
-of 100,000 cells, which the sign-off limit of 150,000 still allows. The held
-registers cost about 4,000 cells, since their data is kept inverted and needs
-no inverter at either end, and the second entries of positions 2 and 3 about
-11,000. Neither alone holds four ports at four words per cycle
-(runs/ring_held.rst). The retire unit looks up 40 per-slot bits per port
-for the cells from the cursor. As 64-way multiplexers they took about 9,200
-cells, and as an AND with a one-hot of each cell's slot, decoded once, they
-take the RTL before the moved words from 108,439 to 99,206 cells on the same
-flow. The moved words of two-word cells then add about 13,900 cells, mostly
-the 256-bit selects at the write pins of macros 2 and 3 and at the read
-captures of positions 0 and 1, which take about 2.5 cells per bit with their
-buffers (runs/ring_moved.rst).
-
-The synthesis report gives the cells other than the macros 15,520 um2 of
-Liberty area, 3,728 um2 more than the RTL before the held registers in the
-same report (11,792 um2), and the whole netlist 41,044 um2 with the macros.
-SLVT cells are 8.7% of the logic cells. The outline was fixed for the earlier
-netlist, and the added area raises the starting utilization by about 5% of
-the core, which the next placement must confirm. The floorplan uses the area
-with scan flops (see Core height and width).
+The cells other than the macros have a Liberty area of 11,074 um2, and the
+whole netlist, macros included, 37,317 um2. SLVT cells are 7.4% of the
+logic cells. The floorplan uses the area with scan flops (see Core height
+and width).
 
 .. list-table::
    :header-rows: 1
@@ -1939,16 +1818,13 @@ with scan flops (see Core height and width).
      - Measured
    * - flops
      - about 11,000
-     - 14,074 at the first synthesis, 16,978 before the held registers,
-       23,290 before the moved words, 24,134 now
+     - 14,074 at the first synthesis, 16,978 now
    * - synthesized cells
      - about 36,000
-     - 72,044 at the first synthesis, 93,132 before the held registers,
-       108,739 before the moved words, 113,084 now
+     - 72,044 at the first synthesis, 93,150 now
    * - cell area besides the macros
      - about 6,500 um2
-     - 9,290 um2 at the first synthesis, 11,177 um2 before the held
-       registers, about 2,900 um2 more with them, about 3,700 um2 more now
+     - 9,290 um2 at the first synthesis, 11,177 um2 now
    * - placed cells
      - 45,000 to 55,000
      - from the placement run

@@ -14,10 +14,6 @@ module egr_retire #(
   output logic [3:0]        ring_read,
   output logic [3:0][5:0]   ring_read_address,
   input  logic [3:0][255:0] ring_read_data,
-  output logic [3:0]        ring_loaded,
-  input  logic [3:0]        ring_held,
-  input  logic [3:0][5:0]   ring_held_address,
-  input  logic [1:0]        ring_moved,
   output logic              table_read,
   output logic [5:0]        table_read_address,
   input  logic [24:0]       table_read_data,
@@ -55,7 +51,6 @@ module egr_retire #(
   logic [63:0]       allocated;
   logic [3:0][63:0]  arrived;
   logic [3:0][63:0]  beat_error;
-  logic [1:0][63:0]  moved;
 
   // Cell table queue, entry of cell s at index s mod 4
   logic [3:0][24:0]  entry;
@@ -183,15 +178,6 @@ module egr_retire #(
     assign slot_freed[k] = free_head && (head[5:0] == slot_seq[k]);
   end
 
-  // Decode the slots of the four cells once
-  // Every per-slot bit of these cells is looked up as an AND with the shared one-hot and an OR, which synthesizes
-  // to a fraction of a 64-way multiplexer for each of the 40 lookups of a port.
-  logic [3:0][63:0] slot_onehot;
-
-  for (genvar k = 0; k < 4; k++) begin : g_onehot
-    assign slot_onehot[k] = 64'd1 << slot_seq[k];
-  end
-
   // Decode word positions
   logic [3:0] word_select;
   logic [3:0] from_word;
@@ -206,16 +192,10 @@ module egr_retire #(
   assign within_after = ~(4'b1110 << after_last_word);
 
   // Word position b queues beat b of the next cells that have a word b, in cell order.
-  // Each position keeps two entries. Words of two cells can leave one position in consecutive cycles, and a burst
-  // of beats into the macro can hold a read back for several cycles, which the second entry covers.
-  // An entry is held with its distance from the cursor cell, 0 to CELLS.
-  // Positions 0 and 1 read a word that the ring moved to macro 2 or 3 from there, ahead of that macro's own
-  // position.
-  logic [1:0]      moved_read;
-  logic [1:0][5:0] moved_address;
-
+  // Positions 0 and 1 keep two entries, because their words can leave in consecutive cycles of two cells, where a single register would wait for its own ring read.
+  // An entry is held with its distance from the cursor cell, 0 to ENTRIES.
   for (genvar b = 0; b < 4; b++) begin : g_position
-    localparam int ENTRIES = 2;
+    localparam int ENTRIES = (b < 2) ? 2 : 1;
     localparam int CELLS = ENTRIES + 1;
 
     logic               beat_valid;
@@ -224,7 +204,6 @@ module egr_retire #(
     logic [CELLS:0]     slot_arrived;
     logic [CELLS:0]     slot_error;
     logic [3:0]         slot_match;
-    logic [3:0]         held_match;
     logic [3:0]         cell_wanted;
     logic [3:0]         cell_stale;
     logic [3:0]         cell_allocated;
@@ -249,12 +228,8 @@ module egr_retire #(
     logic               target_arrived;
     logic               target_error;
     logic               load_allowed;
-    logic               held_wanted;
-    logic               held_due;
     logic               bypass;
     logic               read;
-    logic               macro_read;
-    logic [255:0]       ring_word;
 
     assign beat_valid = return_valid[b][PORT];
     assign beat_arrived = arrived[b];
@@ -263,51 +238,17 @@ module egr_retire #(
     // Update the arrival and error bits of the cells the position can wait for
     // These registers follow the arrival bits one to one, which takes the slot lookup off the ring read path.
     for (genvar k = 0; k <= CELLS; k++) begin : g_slot
-      logic hit;
+      logic [5:0] slot;
+      logic       hit;
 
+      assign slot = slot_seq[k];
       assign hit = beat_valid && slot_match[k] && slot_allocated[k];
-      assign slot_arrived[k] = (|(beat_arrived & slot_onehot[k]) || hit) && !slot_freed[k];
-      assign slot_error[k] = hit ? return_error[b] : |(beat_error_bits & slot_onehot[k]);
+      assign slot_arrived[k] = (beat_arrived[slot] || hit) && !slot_freed[k];
+      assign slot_error[k] = hit ? return_error[b] : beat_error_bits[slot];
     end
 
-    // Compare the beat and the held address with the cells from the cursor
-    // The held address is compared with all four cells beside the target search, so that only a select by the
-    // target stays on the read enable.
     for (genvar k = 0; k < 4; k++) begin : g_match
       assign slot_match[k] = return_seq[b] == slot_seq[k];
-      assign held_match[k] = ring_held_address[b] == slot_seq[k];
-    end
-
-    // Follow the cells whose word b the ring moved to macro b + 2
-    logic [3:0] cell_moved;
-
-    if (b < 2) begin : g_moved
-      logic [63:0]    moved_bits;
-      logic [CELLS:0] slot_moved;
-
-      assign moved_bits = moved[b];
-
-      for (genvar k = 0; k <= CELLS; k++) begin : g_moved_slot
-        assign slot_moved[k] = (|(moved_bits & slot_onehot[k]) || (ring_moved[b] && held_match[k] && slot_allocated[k])) && !slot_freed[k];
-      end
-
-      for (genvar d = 0; d < CELLS; d++) begin : g_moved_cell
-        logic moved_flag;
-
-        always_ff @(posedge clk) begin
-          if (!reset_n) begin
-            moved_flag <= 1'b0;
-          end else begin
-            moved_flag <= cell_done ? slot_moved[d + 1] : slot_moved[d];
-          end
-        end
-
-        assign cell_moved[d] = moved_flag;
-      end
-
-      assign cell_moved[CELLS] = 1'b0;
-    end else begin : g_unmoved
-      assign cell_moved = '0;
     end
 
     // Mark the cells that have a word b and those that end before it
@@ -350,19 +291,26 @@ module egr_retire #(
     // Choose the free entry and the cell it waits for
     // The search starts after the cell of an occupied entry and skips a cell known to end before word b.
     // An entry whose word is sent in this cycle takes its next load in the same cycle. Its ring read then
-    // has a cycle to spare before the word is due, so a held beat written in that cycle costs no gap.
+    // has a cycle to spare before the word is due, so a write to the macro in that cycle costs no gap.
     // With both entries occupied only the entry of the cursor cell can leave, so the entry and the search
     // start are chosen without the send, which reaches only the read enable.
-    assign room = !(staying[0] && staying[1]);
-    assign load_index = occupied[0] && (!occupied[1] || current[1]);
-    assign first_open = !(occupied[0] || occupied[1]);
-    assign first_distance = (load_index ? distance[0] : distance[1]) + 2'd1;
+    if (ENTRIES == 2) begin : g_pair
+      assign room = !(staying[0] && staying[1]);
+      assign load_index = occupied[0] && (!occupied[1] || current[1]);
+      assign first_open = !(occupied[0] || occupied[1]);
+      assign first_distance = (load_index ? distance[0] : distance[1]) + 2'd1;
+    end else begin : g_single
+      assign room = !staying[0];
+      assign load_index = 1'b0;
+      assign first_open = !occupied[0];
+      assign first_distance = distance[0] + 2'd1;
+    end
 
     always_comb begin
       if (first_open) begin
         if (cell_wanted[0]) begin
           target = 2'd0;
-        end else if (cell_wanted[1]) begin
+        end else if (cell_wanted[1] || CELLS == 2) begin
           target = 2'd1;
         end else begin
           target = 2'd2;
@@ -383,42 +331,10 @@ module egr_retire #(
     assign target_error = cell_error[target];
 
     // Load from the broadcast, else read the ring
-    // A ring read waits only while the macro's held beat must be written, because a new beat of this port
-    // displaces it or the read wants that very beat. The broadcast load takes only a beat that has not arrived
-    // before, so that a beat returned twice never meets a read of the same entry.
-    assign held_wanted = held_match[target];
+    // A ring read waits while the same macro takes a beat of this port, because the write wins.
     assign load_allowed = room && target_allocated && target_wanted && !(cell_done && target == 2'd0);
-    assign bypass = load_allowed && beat_valid && target_match && !target_arrived;
-
-    // Read a moved word from macro b + 2
-    // Such a read waits while its beat is still held and while that macro must write, its own held beat or one
-    // moved into it in this cycle.
-    if (b < 2) begin : g_read
-      logic target_moved;
-      logic moved_due;
-      logic moved_pending;
-
-      assign target_moved = cell_moved[target];
-      assign held_due = ring_held[b] && ((beat_valid && !ring_moved[b]) || held_wanted);
-      assign moved_due = (ring_held[b] && held_wanted) || ring_moved[b] || (ring_held[b + 2] && return_valid[b + 2][PORT]);
-      assign read = load_allowed && target_arrived && (target_moved ? !moved_due : !held_due);
-      assign macro_read = read && !target_moved;
-      assign moved_read[b] = read && target_moved;
-      assign moved_address[b] = slot_seq[target];
-      assign ring_read_address[b] = slot_seq[target];
-
-      always_ff @(posedge clk) begin
-        moved_pending <= moved_read[b];
-      end
-
-      assign ring_word = moved_pending ? ring_read_data[b + 2] : ring_read_data[b];
-    end else begin : g_read
-      assign held_due = ring_held[b] && (beat_valid || held_wanted);
-      assign read = load_allowed && target_arrived && !held_due && !ring_moved[b - 2] && !moved_read[b - 2];
-      assign macro_read = read || moved_read[b - 2];
-      assign ring_read_address[b] = moved_read[b - 2] ? moved_address[b - 2] : slot_seq[target];
-      assign ring_word = ring_read_data[b];
-    end
+    assign bypass = load_allowed && beat_valid && target_match;
+    assign read = load_allowed && target_arrived && !beat_valid;
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       logic         valid;
@@ -474,7 +390,7 @@ module egr_retire #(
 
       // Capture ring read data in the cycle after the read
       always_ff @(posedge entry_clk) begin
-        word_data <= pending ? ring_word : return_data[b];
+        word_data <= pending ? ring_read_data[b] : return_data[b];
       end
 
       assign occupied[e] = valid || pending;
@@ -488,12 +404,18 @@ module egr_retire #(
     end
 
     // Present the entry of the cursor cell
-    assign position_ready[b] = entry_ready[0] || entry_ready[1];
-    assign position_error[b] = entry_ready[1] ? error[1] : error[0];
-    assign position_data[b] = entry_ready[1] ? data[1] : data[0];
+    if (ENTRIES == 2) begin : g_second
+      assign position_ready[b] = entry_ready[0] || entry_ready[1];
+      assign position_error[b] = entry_ready[1] ? error[1] : error[0];
+      assign position_data[b] = entry_ready[1] ? data[1] : data[0];
+    end else begin : g_first
+      assign position_ready[b] = entry_ready[0];
+      assign position_error[b] = error[0];
+      assign position_data[b] = data[0];
+    end
 
-    assign ring_read[b] = macro_read;
-    assign ring_loaded[b] = bypass;
+    assign ring_read[b] = read;
+    assign ring_read_address[b] = slot_seq[target];
   end
 
   // Read cell table entries ahead of the cursor
@@ -710,24 +632,6 @@ module egr_retire #(
 
     assign arrived[c] = arrived_bits;
     assign beat_error[c] = error_bits;
-  end
-
-  // Record the slots whose word 0 or 1 the ring moved to macro 2 or 3
-  for (genvar b = 0; b < 2; b++) begin : g_moved
-    logic [63:0] moving;
-    logic [63:0] moved_bits;
-
-    assign moving = ring_moved[b] ? (allocated & (64'd1 << ring_held_address[b])) : 64'd0;
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        moved_bits <= '0;
-      end else begin
-        moved_bits <= (moved_bits | moving) & ~free_mask;
-      end
-    end
-
-    assign moved[b] = moved_bits;
   end
 
   always_ff @(posedge clk) begin

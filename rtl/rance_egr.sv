@@ -338,28 +338,18 @@ module rance_egr #(
     logic [3:0]        ring_read;
     logic [3:0][5:0]   ring_read_address;
     logic [3:0][255:0] ring_read_data;
-    logic [3:0]        ring_loaded;
-    logic [3:0]        ring_held;
-    logic [3:0][5:0]   ring_held_address;
-    logic [1:0]        ring_moved;
     logic              table_read;
     logic [5:0]        table_read_address;
     logic [24:0]       table_read_data;
 
     egr_ring #(.PORT(p)) u_ring (
       .clk                (clk),
-      .reset_n            (reset_n),
-      .scan_en            (scan_en),
       .return_valid       (return_valid),
       .return_seq         (return_seq),
       .return_data        (return_data),
       .ring_read          (ring_read),
       .ring_read_address  (ring_read_address),
       .ring_read_data     (ring_read_data),
-      .ring_loaded        (ring_loaded),
-      .ring_held          (ring_held),
-      .ring_held_address  (ring_held_address),
-      .ring_moved         (ring_moved),
       .alloc_valid        (alloc_valid[p]),
       .alloc_seq          (alloc_seq[p]),
       .alloc_entry        (alloc_entry[p]),
@@ -380,10 +370,6 @@ module rance_egr #(
       .ring_read          (ring_read),
       .ring_read_address  (ring_read_address),
       .ring_read_data     (ring_read_data),
-      .ring_loaded        (ring_loaded),
-      .ring_held          (ring_held),
-      .ring_held_address  (ring_held_address),
-      .ring_moved         (ring_moved),
       .table_read         (table_read),
       .table_read_address (table_read_address),
       .table_read_data    (table_read_data),

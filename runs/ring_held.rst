@@ -192,3 +192,11 @@ depth 6 it first failed: a read and a broadcast load chose the same entry for
 a beat that the proof returned twice, which the old rule excluded by waiting
 for every beat. The broadcast load now also requires that its beat has not
 arrived before.
+
+Not adopted
+-----------
+
+Together with the moved words of runs/ring_moved.rst, this repair took the
+netlist to 113,084 cells and 57.1% starting utilization of the fixed outline,
+against the floorplan check's 52% +/- 2 points, and the RTL was returned to
+that of ``96191b5``. The record gives the measured figures of the repair.

@@ -265,3 +265,22 @@ The change is not laid out, so placement, routing and the gate-level runs
 were not made. The sign-off coverage and mutant checks need every bench run
 to pass and were not run, since ``test=port_rate`` still fails its three
 classes.
+
+Not adopted
+-----------
+
+The placed-design check of the flow (``make ci``, from a clean checkout of
+``b5107ac``) failed on utilization:
+
+.. code-block:: text
+
+   check_floorplan: utilization: FAIL 57.1% at the start, 59.6% with added buffers, of 75532 um2, target 52% +/- 2 points
+
+The outline is fixed from 52% starting utilization of the netlist at RTL
+freeze (51.7% for route 8's netlist), so the repair of this record and of
+runs/ring_held.rst needs more area than the outline gives. The RTL was
+returned to the retire unit and ring of ``96191b5`` in the commit after
+``b5107ac``. The tests that the repair passes, the four-port case of
+``test=port_rate`` and ``return_path_full``, stay in and fail as listed
+misses. The one-hot lookups alone, which save about 9,200 cells on the
+parent, were not measured on the returned RTL.

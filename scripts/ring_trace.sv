@@ -47,15 +47,15 @@ module ring_trace;
       end
     end
 
-    // Note the reads that want a macro and those that wait for a held write
+    // Note the reads that want a macro and those that wait for a write
     wanted[0] = `RING_TRACE_RETIRE.g_position[0].load_allowed && `RING_TRACE_RETIRE.g_position[0].target_arrived;
     wanted[1] = `RING_TRACE_RETIRE.g_position[1].load_allowed && `RING_TRACE_RETIRE.g_position[1].target_arrived;
     wanted[2] = `RING_TRACE_RETIRE.g_position[2].load_allowed && `RING_TRACE_RETIRE.g_position[2].target_arrived;
     wanted[3] = `RING_TRACE_RETIRE.g_position[3].load_allowed && `RING_TRACE_RETIRE.g_position[3].target_arrived;
     reading[0] = `RING_TRACE_RETIRE.g_position[0].read || `RING_TRACE_RETIRE.g_position[0].g_entry[0].pending || `RING_TRACE_RETIRE.g_position[0].g_entry[1].pending;
     reading[1] = `RING_TRACE_RETIRE.g_position[1].read || `RING_TRACE_RETIRE.g_position[1].g_entry[0].pending || `RING_TRACE_RETIRE.g_position[1].g_entry[1].pending;
-    reading[2] = `RING_TRACE_RETIRE.g_position[2].read || `RING_TRACE_RETIRE.g_position[2].g_entry[0].pending || `RING_TRACE_RETIRE.g_position[2].g_entry[1].pending;
-    reading[3] = `RING_TRACE_RETIRE.g_position[3].read || `RING_TRACE_RETIRE.g_position[3].g_entry[0].pending || `RING_TRACE_RETIRE.g_position[3].g_entry[1].pending;
+    reading[2] = `RING_TRACE_RETIRE.g_position[2].read || `RING_TRACE_RETIRE.g_position[2].g_entry[0].pending;
+    reading[3] = `RING_TRACE_RETIRE.g_position[3].read || `RING_TRACE_RETIRE.g_position[3].g_entry[0].pending;
     blocked_2 = blocked_1;
     blocked_1 = blocked;
     blocked = wanted & ~{`RING_TRACE_RETIRE.g_position[3].read, `RING_TRACE_RETIRE.g_position[2].read,

@@ -10,9 +10,6 @@ module retire_word_entry (
   input logic [3:0][3:0][255:0] return_data,
   input logic [3:0]             alloc_valid,
   input logic [3:0][3:0][255:0] ring_read_data,
-  input logic [3:0][3:0]        ring_held,
-  input logic [3:0][3:0][5:0]   ring_held_address,
-  input logic [3:0][1:0]        ring_moved,
   input logic [3:0][24:0]       table_read_data,
   input logic [3:0]             tx_ready
 );
@@ -48,10 +45,6 @@ module retire_word_entry (
       .ring_read          (),
       .ring_read_address  (),
       .ring_read_data     (ring_read_data[p]),
-      .ring_loaded        (),
-      .ring_held          (ring_held[p]),
-      .ring_held_address  (ring_held_address[p]),
-      .ring_moved         (ring_moved[p]),
       .table_read         (),
       .table_read_address (),
       .table_read_data    (table_read_data[p]),
@@ -73,14 +66,18 @@ module retire_word_entry (
     // An entry whose gate is open is not valid, or it is the entry whose word
     // the output stage takes in that cycle, so no other word is lost.
     for (genvar b = 0; b < 4; b++) begin : g_position
-      for (genvar e = 0; e < 2; e++) begin : g_entry
+      for (genvar e = 0; e < ((b < 2) ? 2 : 1); e++) begin : g_entry
         logic enable;
         logic valid;
         logic selected;
 
         assign enable = u_retire.g_position[b].g_entry[e].enable;
         assign valid = u_retire.g_position[b].g_entry[e].valid;
-        assign selected = (e == 1) == u_retire.g_position[b].entry_ready[1];
+        if (b < 2) begin : g_pair
+          assign selected = (e == 1) == u_retire.g_position[b].entry_ready[1];
+        end else begin : g_single
+          assign selected = 1'b1;
+        end
 
         always_comb begin
           if (started && reset_n) begin
