@@ -20,6 +20,7 @@ ci-function:
 
 # unit testbenches
 unit:
+	tests/test_unit_runner.sh
 	$(PYTHON) scripts/run_unit_tests.py --build $(UNIT_BUILD)
 
 # four-state simulation after reset

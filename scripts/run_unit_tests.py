@@ -37,17 +37,24 @@ def run_one(name, entry, build):
         print(built.stdout[-4000:])
         print(built.stderr[-4000:])
         print(f"unit {name}: BUILD FAILED")
-        return False
+        return "ERROR"
     print(f"unit {name}: running", flush=True)
     ran = subprocess.run([str(folder / "sim")] + entry.get("plusargs", []), cwd=ROOT,
                          capture_output=True, text=True, timeout=entry.get("seconds", 120))
     lines = ran.stdout.strip().splitlines()
     for line in lines[-5:]:
         print(f"  {line}")
-    verdicts = [line.strip() for line in lines if line.strip() in ("UNIT PASS", "UNIT FAIL")]
-    passed = ran.returncode == 0 and verdicts == ["UNIT PASS"]
-    print(f"unit {name}: {'PASS' if passed else 'FAIL'} in {time.time() - started:.0f} s", flush=True)
-    return passed
+    verdicts = [line.strip() for line in lines if line.strip() == "UNIT PASS" or line.strip().startswith("UNIT FAIL")]
+
+    # Give a verdict only to a bench that ran to its own end
+    # A crash or a run without exactly one verdict line is an error, which a
+    # listed miss does not cover.
+    if ran.returncode != 0 or len(verdicts) != 1:
+        status = "ERROR"
+    else:
+        status = "PASS" if verdicts == ["UNIT PASS"] else "FAIL"
+    print(f"unit {name}: {status} in {time.time() - started:.0f} s", flush=True)
+    return status
 
 
 def main():
@@ -64,22 +71,22 @@ def main():
     for name in names:
         entry = manifest[name]
         try:
-            passed = run_one(name, entry, build)
+            status = run_one(name, entry, build)
         except subprocess.TimeoutExpired:
             print(f"unit {name}: TIMEOUT")
-            passed = False
+            status = "ERROR"
 
         # Hold a listed miss to its listing
         # A bench that is known to fail stays in the run and is reported as a
-        # miss. Once it passes, its listing is stale and the run fails.
-        if "miss" in entry:
-            if passed:
-                print(f"unit {name}: listed as a miss but passes, remove its listing")
-                failed.append(name)
-            else:
-                print(f"unit {name}: MISS (listed: {entry['miss']})")
-                missed.append(name)
-        elif not passed:
+        # miss when it runs and fails. Once it passes, its listing is stale, and
+        # a build failure, crash or time-out fails the run whether listed or not.
+        if "miss" in entry and status == "FAIL":
+            print(f"unit {name}: MISS (listed: {entry['miss']})")
+            missed.append(name)
+        elif "miss" in entry and status == "PASS":
+            print(f"unit {name}: listed as a miss but passes, remove its listing")
+            failed.append(name)
+        elif status != "PASS":
             failed.append(name)
     if missed:
         print("UNIT LISTED MISSES: " + " ".join(missed))
