@@ -55,7 +55,7 @@ The tools needed are the installed sign-off command `signoff` (the project's sig
 The test command is `make ci` (`.ci/run` calls it). It runs:
 
 - `signoff run signoff/rance_egr.toml --only lock,design,bench,mutants,coverage`
-- the unit testbenches (`make unit`) and the four-state check after reset (`make fourstate`). A unit testbench that is known to fail carries its miss in `tests/unit/manifest.json`, is still run and reported as a miss, and fails the run once it passes
+- the unit testbenches (`make unit`) and the four-state check after reset (`make fourstate`). A unit testbench that is known to fail carries its miss in `tests/unit/manifest.json`, is still run and reported as a miss, and fails the run once it passes or when it does not build or run to its end (self-test `tests/test_unit_runner.sh`)
 - the flow through global placement (`make place`), the check of the netlist for withdrawn shapes, the placed-database checks in both modes (unconstrained endpoints, unmatched constraints, legal macros, supplies), the floorplan and scan target check, the scan enable check (`make scan-enable-trial` buffers and repairs `scan_en` on the placed database as the steps after the tree will, and `make check-scan-enable` then requires a met setup and hold check from it to every scan flop and clock gate test enable on its own clock in the shift mode), and the self-tests of those checks on bad inputs, with the test of the repair's slew report reader (`tests/test_route_repair_parse.sh`)
 - `signoff run --early` on the placed database
 
