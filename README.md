@@ -2,9 +2,9 @@
 
 Rance-EGR is the egress cell read and reorder engine of a 51.2 Tb/s shared-buffer switch. It takes packet descriptors for four 200G egress ports, walks each packet's cell list, issues one 128-byte cell read per cycle to eight buffer banks, puts the returning beats back in order in a reorder ring per port and sends each packet on a 256-bit port bus. The block is one flat level, `rance_egr`, in ASAP7 at 1.06 GHz, with 24 SRAM macros of the new memory release (sixteen 64x256, four two-port 64x64 and four two-port 32x46).
 
-![Route 8](runs/route_8.png)
+![Route 9](runs/route_9.png)
 
-The design is **not signed off**. The latest layout is route 8 (pictured above, runs/route_8.rst), of the RTL before the arbiter's latest repair below. Detailed routing ended with no violation in 1 h 15 min. A new stage before fill then repairs the extracted block by threshold swaps alone, which move no cell and change no wire: setup went from -45.4 to +0.2 ps at SS, hold from -4.5 and -12.8 ps at SS and FF to +1.2 and -0.6 ps, the slew pins from 180 to 95 in the stage's count, and port 1's late output registers were brought back by swapping the clock gate and buffers above them. Its whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) met setup, DRC, LVS, routing, the IR drop, equivalence, crossings and the port buffers, on its second run; the first, on a database that the stage had written after extracting in the same session, failed DRC, LVS and routing (see Open items). It misses hold by 0.6 ps at FF on one endpoint, slew on 49, 25 and 66 pins at SS, TT and FF (worst 478 ps), and the port register window at SS by 14.9 ps (28 registers, worst return channel 2's input data register `data[45]`, 62.0 ps early against 47.15 ps) and at TT by 0.1 ps, each a row of `signoff/pending` with its figure. The RTL and constraints were repaired in six places, each with a test that failed before the repair. The issue arbiter takes the larger credit first, so shares follow the weights (weights 1, 10, 10, 10 give 0.0322, 0.3226, 0.3226 and 0.3226 of the reads). It no longer charges a read that no port with credit can take, and a change of weight starts a refill, so a port of small weight keeps the wait and credit limits at every prefetch depth and after a weight is written while the ports are backlogged. This last repair is not in route 8. A configuration written during or just before a core reset is in force after it, and a core reset can no longer let `hclk` copy the counter snapshot while the core captures it. A word entry of the retire unit takes its next load in the cycle its word is sent, so one port alone holds its issue rate at constant return delays and one-word cells hold it at every delay. Scan enable is timed on both clocks in the shift mode. At returns of 2 to 64 cycles one port alone still stays below one word per cycle for cells of two words or more (0.8359 at 33 to 64 bytes), though it holds 200G. That bench run fails as a listed miss, and while it fails the sign-off coverage and mutant checks do not run.
+The design is **not signed off**. The latest layout is route 9 (pictured above, runs/route_9.rst), of the current RTL. It reached a detailed route with no violation (1 h 46 min at 10 threads, 21 iterations) and the repair before fill by threshold swaps, but its whole sign-off run has not been run to its end, so the open sign-off items still carry the figures of route 8 (runs/route_8.rst), whose RTL differs only in the arbiter repair below. Route 9 balanced the clock tree's far leaves, which took the skew after the tree from 140.8 to 76.6 ps at SS, but extracted setup came out at -85.5 ps before the repair and -32.2 ps after it in the repair's own timing (route 8: -45.4 and +0.2 ps), with 394 and 309 pins over the slew limit (route 8: 180 and 95). Hold came out at +12.9 and +0.3 ps at SS and FF, and one port register 0.3 ps beyond the repair's narrowed window at SS (route 8 in the same timing: -0.6 ps at FF and 287 port registers beyond that window). Route 8's whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) met setup, DRC, LVS, routing, the IR drop, equivalence, crossings and the port buffers. It misses hold by 0.6 ps at FF on one endpoint, slew on 49, 25 and 66 pins at SS, TT and FF (worst 478 ps), and the port register window at SS by 14.9 ps (28 registers, worst return channel 2's input data register `data[45]`, 62.0 ps early against 47.15 ps) and at TT by 0.1 ps, each a row of `signoff/pending` with its figure. The RTL and constraints were repaired in six places, each with a test that failed before the repair. The issue arbiter takes the larger credit first, so shares follow the weights (weights 1, 10, 10, 10 give 0.0322, 0.3226, 0.3226 and 0.3226 of the reads). It no longer charges a read that no port with credit can take, and a change of weight starts a refill, so a port of small weight keeps the wait and credit limits at every prefetch depth and after a weight is written while the ports are backlogged. A configuration written during or just before a core reset is in force after it, and a core reset can no longer let `hclk` copy the counter snapshot while the core captures it. A word entry of the retire unit takes its next load in the cycle its word is sent, so one port alone holds its issue rate at constant return delays and one-word cells hold it at every delay. Scan enable is timed on both clocks in the shift mode. At returns of 2 to 64 cycles one port alone still stays below one word per cycle for cells of two words or more (0.8359 at 33 to 64 bytes), though it holds 200G, and four ports with four-word cells stay below four words per cycle (3.9842). A repair of both was built and measured, but its netlist needs 57.1% starting utilization of the fixed outline against 52% +/- 2, so the RTL stays as it was (see Open items). Those bench and unit runs fail as listed misses, and while the bench run fails the sign-off coverage and mutant checks do not run.
 
 ## Targets and results
 
@@ -18,15 +18,15 @@ The design is **not signed off**. The latest layout is route 8 (pictured above, 
 | weighted shares, backlogged ports | within 0.01 of the weights (0.025 for a port held to half), besides the reads taken when no port with credit can take one; longest wait 8 rounds + 16 cycles; lowest credit not below -4 rounds | every weight set of the specification's table within its limits at `PREFETCH_DEPTH` = 2, 4 and 6 (depth 4: 1, 10, 10, 10 0.0322 and 0.3226; 1, 255, 255, 255 0.0013 and 0.3329; 1, 1, 1, 1 written over 255, 255, 1, 1 0.2499 to 0.2500 with waits of at most 9 cycles; credit never below 0); the register run's sets at returns of 2 to 64 cycles in the bench | unit tests `issue_depth2`, `issue_depth4`, `issue_depth6`, bench `test=registers` | met |
 | issue rate, maximum-length packets | stated, no limit | 0.805 | bench `test=max_length` | recorded |
 | synthesized cells | about 50,000 placed, ceiling 100,000 | 92,867 synthesized | synthesis of the current RTL, `PREFETCH_DEPTH` = 4 (route 9) | over the plan, under the ceiling |
-| core clock 1.06 GHz at SS with OCV | worst slack 0 | route 8, extracted: +0.2 ps at SS after the repair before fill (-45.4 ps before it, +19.9 ps on its global-route parasitics). Route 7: -45.6 ps; route 5: -143.5 ps | whole sign-off run on route 8 | met |
+| core clock 1.06 GHz at SS with OCV | worst slack 0 | route 9, extracted: -32.2 ps after the repair before fill in its own timing (-85.5 ps before it, +40.0 ps on its global-route parasitics), sign-off not run. Route 8, extracted: +0.2 ps at SS after the repair before fill (-45.4 ps before it, +19.9 ps on its global-route parasitics). Route 7: -45.6 ps; route 5: -143.5 ps | route 9's repair before fill; whole sign-off run on route 8 | open on route 9, met on route 8 |
 | fabric clock 250 MHz, scan shift 100 MHz | slack 0 | setup met in both modes (`hclk` +1.18 ns at SS on route 5, +1.19 ns on route 1); hold in the shift mode as in the functional one. Scan enable in the shift mode, repaired RTL placed and its `scan_en` buffered as after the tree (ideal clocks): setup +267.8 ps and hold +18.4 ps at the `clk` scan flops, hold +44.3 ps at the `hclk` ones | whole sign-off runs on routes 5 and 1; `make check-scan-enable` in `make ci` | setup met, hold open |
-| hold 8 ps uncertainty at SS and FF | slack 0 | route 8, extracted: met at SS and TT, -0.6 ps at FF on one endpoint in both modes (port 3's `skid_word[260]` to `out_fields[260]`). Route 7: -5.3, -5.4 and -15.2 ps at SS, TT and FF | whole sign-off run on route 8 | open at FF |
-| slew and capacitance | Liberty's and the SDC's limits | route 8: 49, 25 and 66 pins over 320 ps of slew at SS, TT and FF, worst 478 ps, none over capacitance. Route 7: 100, 34 and 56 pins | whole sign-off run on route 8 | slew open, capacitance met |
+| hold 8 ps uncertainty at SS and FF | slack 0 | route 9, extracted: +12.9 ps at SS and +0.3 ps at FF after the repair before fill in its own timing, sign-off not run. Route 8, extracted: met at SS and TT, -0.6 ps at FF on one endpoint in both modes (port 3's `skid_word[260]` to `out_fields[260]`). Route 7: -5.3, -5.4 and -15.2 ps at SS, TT and FF | whole sign-off run on route 8 | open at FF |
+| slew and capacitance | Liberty's and the SDC's limits | route 9: 309 pins over the slew limit after the repair before fill in its own timing (394 before it), sign-off not run. Route 8: 49, 25 and 66 pins over 320 ps of slew at SS, TT and FF, worst 478 ps, none over capacitance. Route 7: 100, 34 and 56 pins | whole sign-off run on route 8 | slew open, capacitance met |
 | outline about 4:1 from 52% utilization | fixed at RTL freeze | core 580.392 x 130.140 um (75,532 um2), die 582.552 x 132.300 um (77,072 um2), 4.4:1 | floorplan of the frozen netlist | frozen |
-| global route | no overflow | 0 after 4 extra iterations on the current RTL (route 8) and on route 7, 14 (route 5), 10 (route 4), 15 (clock tree 6), 17 (route 3); route 1 had 6 tracks in 6 gcells | route 8; route 7; route 5; route 4; clock tree 6; route 3 | met in routes 2 to 8 and clock trees 6 to 8 |
-| detailed route | no violation | route 8: 0 after iteration 16 (55,094 after iteration 0), 1 h 15 min at 10 threads; sign-off `routing`, DRC and LVS met. Route 7: 0 after iteration 9, 1 h 42 min | route 8; route 7 | met on routes 7 and 8 |
-| clock skew | | route 8: 140.8 ps at SS, 100.8 ps at FF after the tree (placement parasitics), mean register clock 559.2 ps at SS; route 7: 85.8 and 55.0 ps; route 5: 139.4 and 107.4 ps | routes 8, 7 and 5 after the tree | recorded |
-| port registers near the mean register clock | 5% of the period (47.15 ps) at every corner | route 8, extracted: 28 of 2,494 beyond it at SS (worst 62.0 ps early, return channel 2's input data registers), 1 at TT (47.3 ps), none at FF, after the repair before fill brought port 1's late output registers inside. Route 7: none beyond (worst 46.8 ps at SS). Route 5: 12 at SS | whole sign-off runs on routes 8, 7 and 5 | open at SS and TT |
+| global route | no overflow | 0 after 12 extra iterations on the current RTL (route 9), 4 on route 8 and on route 7, 14 (route 5), 10 (route 4), 15 (clock tree 6), 17 (route 3); route 1 had 6 tracks in 6 gcells | route 9; route 8; route 7; route 5; route 4; clock tree 6; route 3 | met in routes 2 to 9 and clock trees 6 to 8 |
+| detailed route | no violation | route 9: 0 after iteration 21 (58,514 after iteration 0), 1 h 46 min at 10 threads, sign-off not run. Route 8: 0 after iteration 16 (55,094 after iteration 0), 1 h 15 min; sign-off `routing`, DRC and LVS met. Route 7: 0 after iteration 9, 1 h 42 min | route 9; route 8; route 7 | met on routes 7 to 9 (the router's count) |
+| clock skew | | route 9: 76.6 ps at SS, 41.9 ps at FF after the tree (placement parasitics), mean register clock 538.5 ps at SS, with far leaves balanced; route 8: 140.8 and 100.8 ps, mean 559.2 ps at SS; route 7: 85.8 and 55.0 ps; route 5: 139.4 and 107.4 ps | routes 9, 8, 7 and 5 after the tree | recorded |
+| port registers near the mean register clock | 5% of the period (47.15 ps) at every corner | route 9: none beyond after the tree; extracted, one register 0.3 ps beyond the repair's window narrowed by 8 ps at SS after its port clock swaps, sign-off not run. Route 8, extracted: 28 of 2,494 beyond it at SS (worst 62.0 ps early, return channel 2's input data registers), 1 at TT (47.3 ps), none at FF, after the repair before fill brought port 1's late output registers inside. Route 7: none beyond (worst 46.8 ps at SS). Route 5: 12 at SS | whole sign-off runs on routes 8, 7 and 5 | open at SS and TT |
 | static IR drop | 3% per rail | route 8: 2.73% on VDD and 2.68% on VSS; route 7: 2.73% and 2.67% | whole sign-off runs on routes 8 and 7 | met |
 | SLVT share | at most 28% of cells | 4.3% (4,643 of 109,192 logic cells) on route 8; 4.1% on route 7 | `make slvt-share` on routes 8 and 7 | met |
 | signals M1 to M7, power M8 and M9 | | signals M2 to M7; grid straps on M8 and M9, with sparse M7 stitching straps as part of the rail connection (specification, Power) | flow settings, floorplan check | set |
@@ -115,9 +115,9 @@ Keep `build/` as a link to a folder outside the checkout if you want it elsewher
 
 The misses of the last sign-off run (route 8, the current RTL) and of the bench and unit tests are listed in `signoff/pending` with their figures, keyed by the check and item that they cover. The causes and the work on them:
 
-- Route 8 is the layout of the current RTL. Its steps took about 2 h 30 min from synthesis to GDS at 8 and 10 threads (synthesis and placement 10 min, tree 9 min, global route 21 min, detailed route 1 h 15 min, the repair before fill 28 min, final 7 min), and its second whole sign-off run 34 min at 10 jobs. Its tree came out with 140.8 ps of skew at SS against route 7's 85.8 ps on the same flow; route 8 was placed at 8 threads and route 7 at 4, and the cause was not traced further.
+- Route 9 is the layout of the current RTL (runs/route_9.rst). Its steps took about 3 h 30 min up to fill at 8 and 10 threads (synthesis, placement and tree 20 min, global route 46 min, detailed route 1 h 46 min, the repair before fill about 1 h 10 min with the machine shared), against route 8's 2 h 30 min to GDS. Balancing the far leaves of the free tree took the skew after the tree from route 8's 140.8 ps to 76.6 ps at SS, with no port register beyond the window at the tree. The global-route repairs' hold margin of 15 ps and slew margin of 20% gave +15.0 ps of hold at FF and no slew violation on global-route parasitics, but extracted, setup came out at -85.5 ps and 394 pins over the slew limit before the repair before fill (route 8: -45.4 ps and 180). The detailed route needed 21 iterations against route 8's 16, with its violations crowded in the south band near the middle of the block, and the cause of the larger gap between global-route and extracted timing was not traced. Route 9's whole sign-off run has not been run to its end.
+- Route 8's tree came out with 140.8 ps of skew at SS, caused by one leaf of walker and counter registers that the tree builder hung 132 um from its parent behind a long-wire buffer, 80 ps after the mean register clock (traced on route 8's tree database); route 7's tree had no such leaf.
 - At returns of 2 to 64 cycles one port alone stays below its issue rate of one word per cycle for cells of two words or more (`test=port_rate`, seed 12: 0.8359, 0.9249, 0.9856, 0.9229 and 0.9382 words per cycle for 33 to 64, 65 to 96, 97 to 128, 65 and 129 to 192 bytes; the return-path unit test gives 9 of its 24 lone-port cases below rate, four of them at returns of 2 to 6 cycles), and four ports with four-word cells stay below four words per cycle (0.9980 reads and 3.9842 words per cycle, 315 cycles in which a port waited for a word already in the block; `return_path_full`: 3.9903). 200G holds at every length from 64 bytes, one-word cells hold 0.5 at every delay, and every class holds 1.0 at constant returns of 2 and 30 cycles. A word that waits in its ring macro costs the macro a write and a read, and the single-port macro gives every write the cycle. A repair was built and measured (runs/ring_held.rst, runs/ring_moved.rst): a held register of one beat beside each ring macro, written in a cycle without a read, a second entry at positions 2 and 3, and the words of every other two-word cell moved into macros 2 and 3. It brings four ports to 1.0000 reads and 3.9980 words per cycle with no cycle waiting for a word in the block, and one port alone to 1.0000 at 33 to 64 and 97 to 128 bytes, while 65 to 96, 65 and 129 to 192 bytes stay at 0.9892, 0.9856 and 0.9872. Its netlist has 113,084 cells and starts at 57.1% utilization of the outline that the requirements fix at RTL freeze from 52%, against the floorplan check's 52% +/- 2 points (the held registers and the second entries alone: 108,739 cells, an estimated 55.5% from their added cell area). The RTL therefore stays as it was; the repair is in the history at the merges `cf839ea` and `b5107ac`, and the tests that it passes stay in as listed misses. While the bench run fails, the sign-off coverage and mutant checks refuse to run.
-- Route 8 holds the arbiter before its latest repair (reads without credit charged, a weight change taking effect only at the end of the round). Its layout figures stand for the rest of the RTL, which is unchanged.
 - Scan enable is timed on both clocks in the shift mode. On route 8 the shift mode's hold misses only at the functional endpoint that the `func` mode misses (0.6 ps at FF), so no scan enable path misses there.
 - After a core reset the walkers start no packet until `hclk` runs, because the first configuration transfer after the reset carries the registers (Interface specification, Clocks, resets and scan). The top-level testbench cannot stop `hclk`, so only the AHB unit test covers a stopped `hclk`. The bench's check of a write 0 to 2 `hclk` cycles before a core reset caught the old fault in 2 of its 18 resets; the unit test covers every offset of the transfer.
 - Setup at SS meets by 0.2 ps on route 8 after the repair before fill (-45.4 ps extracted before it, +19.9 ps on global-route parasitics; route 7: -45.6 ps extracted against +40.1 ps). The detailed routes of long nets carry far more vias than the estimate models (runs/layer_rc.rst). The setup swaps ran out of faster cells on the worst paths, so the stage's 10 ps margin was not reached.
