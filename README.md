@@ -38,7 +38,7 @@ Figures from the runs are recorded in [runs/](runs/README.md), with a record of 
 
 ## RTL freeze
 
-The RTL was frozen at commit `21d97cc`, the RTL of routes 1 to 6 and of both whole sign-off runs. After the freeze the RTL changes only for a failing test, a sign-off report or a review, and the commit names it. Four changes followed, each with a test that failed before it: the arbiter's order by credit (`e01be76`), the configuration handshake across a core reset (`8745a4d`), the retire unit's same-cycle entry load (`a480f7c`, `690cb40`) and the counter snapshot handshake across a core reset (`e08ca2d`, found by the review of the changed plan, see the Design review). Route 8 is the first layout with all of them. The outline that 52% starting utilization of the frozen netlist gave is fixed with it:
+The RTL was frozen at commit `21d97cc`, the RTL of routes 1 to 6 and of both whole sign-off runs. After the freeze the RTL changes only for a failing test, a sign-off report or a review, and the commit names it. Five changes followed, each with a test that failed before it: the arbiter's order by credit (`e01be76`), the configuration handshake across a core reset (`8745a4d`), the retire unit's same-cycle entry load (`a480f7c`, `690cb40`), the counter snapshot handshake across a core reset (`e08ca2d`, found by the review of the changed plan, see the Design review) and the arbiter's free reads without credit and refill on a weight change (`96191b5`). Route 8 is the first layout with the first four, route 9 the first with all five. A repair of the retire rate (merges `cf839ea` and `b5107ac`) was returned in `9d5e0be` because it does not fit the outline. The outline that 52% starting utilization of the frozen netlist gave is fixed with it:
 
 | item | value |
 |---|---|
