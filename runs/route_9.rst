@@ -173,14 +173,31 @@ Final
 
 ``make final`` wrote ``6_final.odb`` and the picture ``route_9.png``
 (``scripts/layout_picture.tcl``, the colours of runs/README.md). The whole
-sign-off run was started on the final database and had not ended when this
-record was written, so route 9 has no sign-off figures. The open sign-off
-items keep route 8's.
+sign-off run (``signoff run signoff/rance_egr.toml -j 10``) was started on
+the final database. These checks had ended when this record was written:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 98 s
+   PASS  lvs          7 of 7 items passed, 298 s
+   OPEN  electrical   7 of 13 items passed, 455 s
+           fail slew/func/SS: 275 pins over; worst _137653_/C 0.4258 ns (at most 0.32), place34247/A 0.4216 ns (at most 0.32)
+   FAIL  slack        35 of 37 items passed, 459 s
+           fail setup/func/SS: -0.03217 ns (at least 0), u_ret_in.g_channel[1].data[250]$_DFF_P_/QN to g_return[0].u_ring.g_beat[1].u_sram.u_macro/wd_in[250]; 29 of 38682 endpoints miss, by 0.3605 ns in all
+           fail pending/hold/*/FF: nothing fails under the pending row rance_egr:slack:hold/*/FF: remove the row
+   PASS  ir           2 of 2 items passed, 806 s
+   PASS  drc          3 of 3 items passed, 1162 s
+
+Hold is met at every corner, the row of route 8's hold miss is gone from the
+open items, and setup and slew carry route 9's figures there. The clocks,
+routing and SDC checks had not ended, so the port window rows keep route 8's
+figures.
 
 Not done
 --------
 
-* The whole sign-off run, ``make slvt-share``, ``make check-final``, the
-  hand-off set and its trial on route 9.
+* The end of the whole sign-off run (clocks, routing, SDC and the rest),
+  ``make slvt-share``, ``make check-final``, the hand-off set and its trial
+  on route 9.
 * A trace of the larger gap between global-route and extracted setup, and of
   the detailed route's crowding in the south band.

@@ -4,7 +4,7 @@ Rance-EGR is the egress cell read and reorder engine of a 51.2 Tb/s shared-buffe
 
 ![Route 9](runs/route_9.png)
 
-The design is **not signed off**. The latest layout is route 9 (pictured above, runs/route_9.rst), of the current RTL. It reached a detailed route with no violation (1 h 46 min at 10 threads, 21 iterations) and the repair before fill by threshold swaps, but its whole sign-off run has not been run to its end, so the open sign-off items still carry the figures of route 8 (runs/route_8.rst), whose RTL differs only in the arbiter repair below. Route 9 balanced the clock tree's far leaves, which took the skew after the tree from 140.8 to 76.6 ps at SS, but extracted setup came out at -85.5 ps before the repair and -32.2 ps after it in the repair's own timing (route 8: -45.4 and +0.2 ps), with 394 and 309 pins over the slew limit (route 8: 180 and 95). Hold came out at +12.9 and +0.3 ps at SS and FF, and one port register 0.3 ps beyond the repair's narrowed window at SS (route 8 in the same timing: -0.6 ps at FF and 287 port registers beyond that window). Route 8's whole sign-off run (`signoff run signoff/rance_egr.toml`, both modes, SS, TT and FF) met setup, DRC, LVS, routing, the IR drop, equivalence, crossings and the port buffers. It misses hold by 0.6 ps at FF on one endpoint, slew on 49, 25 and 66 pins at SS, TT and FF (worst 478 ps), and the port register window at SS by 14.9 ps (28 registers, worst return channel 2's input data register `data[45]`, 62.0 ps early against 47.15 ps) and at TT by 0.1 ps, each a row of `signoff/pending` with its figure. The RTL and constraints were repaired in six places, each with a test that failed before the repair. The issue arbiter takes the larger credit first, so shares follow the weights (weights 1, 10, 10, 10 give 0.0322, 0.3226, 0.3226 and 0.3226 of the reads). It no longer charges a read that no port with credit can take, and a change of weight starts a refill, so a port of small weight keeps the wait and credit limits at every prefetch depth and after a weight is written while the ports are backlogged. A configuration written during or just before a core reset is in force after it, and a core reset can no longer let `hclk` copy the counter snapshot while the core captures it. A word entry of the retire unit takes its next load in the cycle its word is sent, so one port alone holds its issue rate at constant return delays and one-word cells hold it at every delay. Scan enable is timed on both clocks in the shift mode. At returns of 2 to 64 cycles one port alone still stays below one word per cycle for cells of two words or more (0.8359 at 33 to 64 bytes), though it holds 200G, and four ports with four-word cells stay below four words per cycle (3.9842). A repair of both was built and measured, but its netlist needs 57.1% starting utilization of the fixed outline against 52% +/- 2, so the RTL stays as it was (see Open items). Those bench and unit runs fail as listed misses, and while the bench run fails the sign-off coverage and mutant checks do not run.
+The design is **not signed off**. The latest layout is route 9 (pictured above, runs/route_9.rst), of the current RTL. It reached a detailed route with no violation (1 h 46 min at 10 threads, 21 iterations) and the repair before fill by threshold swaps. Its whole sign-off run has not been run to its end: of the checks that ended, DRC, LVS, the IR drop, equivalence, crossings, power and the corners were met, hold was met at every corner, setup missed by 32.2 ps at SS on 29 endpoints (the broadcast into port 0's beat 1 ring macro), and 275, 198 and 185 pins were over the slew limit at SS, TT and FF, each a row of `signoff/pending`. The clocks check of route 9 has not ended, so the port window rows carry route 8's figures (runs/route_8.rst, whose RTL differs only in the arbiter repair below). Route 9 balanced the clock tree's far leaves, which took the skew after the tree from 140.8 to 76.6 ps at SS, but extracted setup came out at -85.5 ps before the repair before fill (route 8: -45.4 ps), with 394 pins over the slew limit (route 8: 180). Route 8's whole sign-off run met setup and missed hold by 0.6 ps at FF, slew on 49, 25 and 66 pins, and the port register window at SS by 14.9 ps (28 registers, worst return channel 2's input data register `data[45]`, 62.0 ps early against 47.15 ps) and at TT by 0.1 ps. The RTL and constraints were repaired in six places, each with a test that failed before the repair. The issue arbiter takes the larger credit first, so shares follow the weights (weights 1, 10, 10, 10 give 0.0322, 0.3226, 0.3226 and 0.3226 of the reads). It no longer charges a read that no port with credit can take, and a change of weight starts a refill, so a port of small weight keeps the wait and credit limits at every prefetch depth and after a weight is written while the ports are backlogged. A configuration written during or just before a core reset is in force after it, and a core reset can no longer let `hclk` copy the counter snapshot while the core captures it. A word entry of the retire unit takes its next load in the cycle its word is sent, so one port alone holds its issue rate at constant return delays and one-word cells hold it at every delay. Scan enable is timed on both clocks in the shift mode. At returns of 2 to 64 cycles one port alone still stays below one word per cycle for cells of two words or more (0.8359 at 33 to 64 bytes), though it holds 200G, and four ports with four-word cells stay below four words per cycle (3.9842). A repair of both was built and measured, but its netlist needs 57.1% starting utilization of the fixed outline against 52% +/- 2, so the RTL stays as it was (see Open items). Those bench and unit runs fail as listed misses, and while the bench run fails the sign-off coverage and mutant checks do not run.
 
 ## Targets and results
 
@@ -18,13 +18,13 @@ The design is **not signed off**. The latest layout is route 9 (pictured above, 
 | weighted shares, backlogged ports | within 0.01 of the weights (0.025 for a port held to half), besides the reads taken when no port with credit can take one; longest wait 8 rounds + 16 cycles; lowest credit not below -4 rounds | every weight set of the specification's table within its limits at `PREFETCH_DEPTH` = 2, 4 and 6 (depth 4: 1, 10, 10, 10 0.0322 and 0.3226; 1, 255, 255, 255 0.0013 and 0.3329; 1, 1, 1, 1 written over 255, 255, 1, 1 0.2499 to 0.2500 with waits of at most 9 cycles; credit never below 0); the register run's sets at returns of 2 to 64 cycles in the bench | unit tests `issue_depth2`, `issue_depth4`, `issue_depth6`, bench `test=registers` | met |
 | issue rate, maximum-length packets | stated, no limit | 0.805 | bench `test=max_length` | recorded |
 | synthesized cells | about 50,000 placed, ceiling 100,000 | 92,867 synthesized | synthesis of the current RTL, `PREFETCH_DEPTH` = 4 (route 9) | over the plan, under the ceiling |
-| core clock 1.06 GHz at SS with OCV | worst slack 0 | route 9, extracted: -32.2 ps after the repair before fill in its own timing (-85.5 ps before it, +40.0 ps on its global-route parasitics), sign-off not run. Route 8, extracted: +0.2 ps at SS after the repair before fill (-45.4 ps before it, +19.9 ps on its global-route parasitics). Route 7: -45.6 ps; route 5: -143.5 ps | route 9's repair before fill; whole sign-off run on route 8 | open on route 9, met on route 8 |
+| core clock 1.06 GHz at SS with OCV | worst slack 0 | route 9, extracted: -32.2 ps at SS on 29 endpoints in its sign-off run (-85.5 ps before the repair before fill, +40.0 ps on its global-route parasitics). Route 8, extracted: +0.2 ps at SS after the repair before fill (-45.4 ps before it, +19.9 ps on its global-route parasitics). Route 7: -45.6 ps; route 5: -143.5 ps | sign-off runs on routes 9 (not ended) and 8 | open on route 9, met on route 8 |
 | fabric clock 250 MHz, scan shift 100 MHz | slack 0 | setup met in both modes (`hclk` +1.18 ns at SS on route 5, +1.19 ns on route 1); hold in the shift mode as in the functional one. Scan enable in the shift mode, repaired RTL placed and its `scan_en` buffered as after the tree (ideal clocks): setup +267.8 ps and hold +18.4 ps at the `clk` scan flops, hold +44.3 ps at the `hclk` ones | whole sign-off runs on routes 5 and 1; `make check-scan-enable` in `make ci` | setup met, hold open |
-| hold 8 ps uncertainty at SS and FF | slack 0 | route 9, extracted: +12.9 ps at SS and +0.3 ps at FF after the repair before fill in its own timing, sign-off not run. Route 8, extracted: met at SS and TT, -0.6 ps at FF on one endpoint in both modes (port 3's `skid_word[260]` to `out_fields[260]`). Route 7: -5.3, -5.4 and -15.2 ps at SS, TT and FF | whole sign-off run on route 8 | open at FF |
-| slew and capacitance | Liberty's and the SDC's limits | route 9: 309 pins over the slew limit after the repair before fill in its own timing (394 before it), sign-off not run. Route 8: 49, 25 and 66 pins over 320 ps of slew at SS, TT and FF, worst 478 ps, none over capacitance. Route 7: 100, 34 and 56 pins | whole sign-off run on route 8 | slew open, capacitance met |
+| hold 8 ps uncertainty at SS and FF | slack 0 | route 9, extracted: met at SS, TT and FF in its sign-off run (+12.9 and +0.3 ps at SS and FF in the repair's own timing). Route 8, extracted: met at SS and TT, -0.6 ps at FF on one endpoint in both modes (port 3's `skid_word[260]` to `out_fields[260]`). Route 7: -5.3, -5.4 and -15.2 ps at SS, TT and FF | sign-off runs on routes 9 (not ended) and 8 | met on route 9, open at FF on route 8 |
+| slew and capacitance | Liberty's and the SDC's limits | route 9: 275, 198 and 185 pins over 320 ps at SS, TT and FF in its sign-off run, worst 425.8 ps (394 before the repair before fill), none over capacitance. Route 8: 49, 25 and 66 pins over 320 ps of slew at SS, TT and FF, worst 478 ps, none over capacitance. Route 7: 100, 34 and 56 pins | sign-off runs on routes 9 (not ended) and 8 | slew open, capacitance met |
 | outline about 4:1 from 52% utilization | fixed at RTL freeze | core 580.392 x 130.140 um (75,532 um2), die 582.552 x 132.300 um (77,072 um2), 4.4:1 | floorplan of the frozen netlist | frozen |
 | global route | no overflow | 0 after 12 extra iterations on the current RTL (route 9), 4 on route 8 and on route 7, 14 (route 5), 10 (route 4), 15 (clock tree 6), 17 (route 3); route 1 had 6 tracks in 6 gcells | route 9; route 8; route 7; route 5; route 4; clock tree 6; route 3 | met in routes 2 to 9 and clock trees 6 to 8 |
-| detailed route | no violation | route 9: 0 after iteration 21 (58,514 after iteration 0), 1 h 46 min at 10 threads, sign-off not run. Route 8: 0 after iteration 16 (55,094 after iteration 0), 1 h 15 min; sign-off `routing`, DRC and LVS met. Route 7: 0 after iteration 9, 1 h 42 min | route 9; route 8; route 7 | met on routes 7 to 9 (the router's count) |
+| detailed route | no violation | route 9: 0 after iteration 21 (58,514 after iteration 0), 1 h 46 min at 10 threads; sign-off DRC and LVS met, its routing check not ended. Route 8: 0 after iteration 16 (55,094 after iteration 0), 1 h 15 min; sign-off `routing`, DRC and LVS met. Route 7: 0 after iteration 9, 1 h 42 min | route 9; route 8; route 7 | met on routes 7 to 9 (the router's count) |
 | clock skew | | route 9: 76.6 ps at SS, 41.9 ps at FF after the tree (placement parasitics), mean register clock 538.5 ps at SS, with far leaves balanced; route 8: 140.8 and 100.8 ps, mean 559.2 ps at SS; route 7: 85.8 and 55.0 ps; route 5: 139.4 and 107.4 ps | routes 9, 8, 7 and 5 after the tree | recorded |
 | port registers near the mean register clock | 5% of the period (47.15 ps) at every corner | route 9: none beyond after the tree; extracted, one register 0.3 ps beyond the repair's window narrowed by 8 ps at SS after its port clock swaps, sign-off not run. Route 8, extracted: 28 of 2,494 beyond it at SS (worst 62.0 ps early, return channel 2's input data registers), 1 at TT (47.3 ps), none at FF, after the repair before fill brought port 1's late output registers inside. Route 7: none beyond (worst 46.8 ps at SS). Route 5: 12 at SS | whole sign-off runs on routes 8, 7 and 5 | open at SS and TT |
 | static IR drop | 3% per rail | route 8: 2.73% on VDD and 2.68% on VSS; route 7: 2.73% and 2.67% | whole sign-off runs on routes 8 and 7 | met |
