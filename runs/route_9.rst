@@ -70,6 +70,15 @@ No overflow after 12 extra iterations (route 8: 4), 1,945,278 um of wire
 (route 8: 1,856,433 um), 31.33% of all layers used. The step took 45 min
 33 s (route 8: 21 min), and its slew repair buffered 508 nets (route 8: 32).
 
+The RSZ-0032 lines count 122 hold buffers, but the step's database holds
+1,910 more ``hold`` cells than the tree's (4,743 against 2,833, nearly all
+``HB4xp67``), and 825 more ``wire`` cells of the slew repair. Route 8's step
+added 480 and 60 (its RSZ-0032 lines: 351). Of route 9's 2,857 new cells,
+526 stand in the south band between x = 240 and 360 um, under the return
+pins (route 8: about 60), where the detailed route below crowded. The
+counts come from the instance names of ``4_cts.odb`` and ``5_1_grt.odb``
+(a script of the run).
+
 Detailed route
 --------------
 
@@ -172,32 +181,75 @@ Final
 -----
 
 ``make final`` wrote ``6_final.odb`` and the picture ``route_9.png``
-(``scripts/layout_picture.tcl``, the colours of runs/README.md). The whole
-sign-off run (``signoff run signoff/rance_egr.toml -j 10``) was started on
-the final database. These checks had ended when this record was written:
+(``scripts/layout_picture.tcl``, the colours of runs/README.md).
+
+Sign-off
+--------
+
+A first whole sign-off run was cut off by the end of a session after its
+DRC check. The whole run was then made again with ``--record``
+(``signoff run signoff/rance_egr.toml -j 8 --record``, 35 min), which wrote
+the route's figures into runs/signoff.csv:
 
 .. code-block:: text
 
-   PASS  equiv        6 of 6 items passed, 98 s
-   PASS  lvs          7 of 7 items passed, 298 s
-   OPEN  electrical   7 of 13 items passed, 455 s
-           fail slew/func/SS: 275 pins over; worst _137653_/C 0.4258 ns (at most 0.32), place34247/A 0.4216 ns (at most 0.32)
-   FAIL  slack        35 of 37 items passed, 459 s
-           fail setup/func/SS: -0.03217 ns (at least 0), u_ret_in.g_channel[1].data[250]$_DFF_P_/QN to g_return[0].u_ring.g_beat[1].u_sram.u_macro/wd_in[250]; 29 of 38682 endpoints miss, by 0.3605 ns in all
-           fail pending/hold/*/FF: nothing fails under the pending row rance_egr:slack:hold/*/FF: remove the row
-   PASS  ir           2 of 2 items passed, 806 s
-   PASS  drc          3 of 3 items passed, 1162 s
+   OPEN  electrical   7 of 13 items passed, 479 s
+   OPEN  slack        35 of 36 items passed, 480 s
+   FAIL  clocks       15 of 17 items passed, 2074 s
+           fail pending/port_skew/func/TT/clk: nothing fails under the pending row rance_egr:clocks:port_skew/func/TT/clk: remove the row
+           fail port_skew/func/SS/clk: 0.047887 ns (at most 0.04715), g_return[0].u_retire.pkt_done$_SDFF_PN0_/CLK at 0.453, mean 0.5008; 2 of 2491 port registers over
+   PASS  drc          3 of 3 items passed, 1460 s
+   PASS  routing      6 of 6 items passed, 1486 s
+   FAIL  record       0 of 1 items passed, 0 s
+           note: 16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL rance_egr (not signed off): 21 passed; failed: clocks, record; open: bench, coverage, mutants, gatesim, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_issue_rate=0.9843 bench_return_latency=4 bench_issue_rate_max_length=0.8053 synth_cells=92843 die_area_um2=77072 core_area_um2=75532 cell_area_um2=15328 wire_length_um=1.7424e+06 power_mw=212.69 period_ns=0.943 setup_slack_ns=-0.03217 hold_slack_ns=0.000297 timed_endpoints=96860 exceptions=13 excepted_endpoints=35828 max_delays_ns=10.943
 
-Hold is met at every corner, the row of route 8's hold miss is gone from the
-open items, and setup and slew carry route 9's figures there. The clocks,
-routing and SDC checks had not ended, so the port window rows keep route 8's
-figures.
+The record failed only on its pending row, which the new file makes
+unneeded, and clocks on the port window at SS and on route 8's TT row,
+under which nothing fails now. Setup (-32.2 ps at SS), slew (275, 198 and
+185 pins at SS, TT and FF), the port window at SS (47.9 ps against 47.15 ps,
+two registers, port 0's ``pkt_done`` the worst, early) and the bench's
+port-rate run with the checks that wait for it stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Route 9
+     - Route 8
+   * - setup at SS
+     - -32.2 ps, 29 endpoints
+     - +0.2 ps
+   * - hold
+     - met at SS, TT and FF (worst +0.3 ps)
+     - -0.6 ps at FF
+   * - pins over the slew limit at SS, TT, FF
+     - 275, 198, 185
+     - 49, 25, 66
+   * - port window at SS, TT
+     - 47.9 ps (2 registers), met
+     - 62.0 ps (28), 47.3 ps (1)
+   * - cell area, power
+     - 15,328 um2, 212.7 mW
+     - 15,013 um2, 209.6 mW
+
+Other checks on the final database:
+
+.. code-block:: text
+
+   slvt_share: 110923 logic cells: SLVT 4960, LVT 31981, RVT 73982
+   slvt_share: PASS: SLVT is 4.5% of the cells, limit 28%
+   check_floorplan: utilization: PASS 52.5% at the start, 55.4% with added buffers, of 75532 um2, target 52% +/- 2 points
+   check_floorplan: PASS (8 checks)
+
+``make handoff`` wrote the hand-off set from the final database, and
+``make handoff-trial`` read it back at SS and FF: all 2,586 pins as the pin
+order file gives them, and every interface within its budget in the timing
+model and flat. The smallest slacks were 85.4 ps of setup flat at SS
+(``desc*_valid``) and 14.4 ps of hold flat at FF (``link_req_valid``).
 
 Not done
 --------
 
-* The end of the whole sign-off run (clocks, routing, SDC and the rest),
-  ``make slvt-share``, ``make check-final``, the hand-off set and its trial
-  on route 9.
-* A trace of the larger gap between global-route and extracted setup, and of
-  the detailed route's crowding in the south band.
+* A trace of the larger gap between global-route and extracted setup.

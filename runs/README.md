@@ -48,8 +48,8 @@ Each row is one run that decided something. Timing is at the slow corner (SS, 0.
 | [clock tree 9](route_6.rst#clock-tree-9) | `21d97cc` (frozen) | clock tree and repair (4_cts) on route 6's placement, with delay stages behind the balance buffers, the branches furthest off choosing first and each scan chain's first flop taken near the chain's mean clock | -1.1 after the tree | -2.4 | +9.0 at SS, +8.4 at FF after the tree | 2,713 after the tree | not run | not run | skew 111.1 ps at SS, 95.9 at TT, 87.0 at FF; no port register beyond the window at SS, TT or FF (route 6: 30, 27, 14) |
 | [clock tree 9, global route](route_6.rst#global-route-of-clock-tree-9) | `21d97cc` (frozen) | the flow's global-route step on clock tree 9 with its repairs and the second repair, 6 threads, 51 min 32 s (a first run was stopped in its hold repair) | +29.8 on global-route parasitics after setup repair (75 endpoints under the 40 ps margin, RSZ-0062); -73.1 after the second repair's routes, on one broadcast net into port 0's beat 1 macro | -2,307.1 at the start of repair; -73.1 | 837 hold endpoints at the start of repair (route 5: 323); +10.0 after 316 hold buffers; +10.1 at SS and +4.8 at FF after the second repair | 2,713 after the tree, 316 more in the step | 0 | not run | 1,279 resized and 99 buffers in setup repair |
 | [route 7](route_7.rst) | `78b3d51` (arbiter by credit, configuration handshake, retire entry load) | synthesis, placement, clock tree and repair (4_cts), the flow's global-route step with its repairs and the second repair, detailed route at 10 threads to no violation after iteration 9 (1 h 42 min), fill, final database, GDS, whole sign-off run (SIGNOFF FAIL) | +7.9 after placement (the arbiter's choice); -0.1 after the tree; +40.1 on global-route parasitics after the second repair; -45.6 extracted (sign-off) | 0; -0.1; 0; -456 extracted | +18.5 at SS, +8.1 at FF after the tree; +10.3 at SS, +10.0 at FF after global routing; -5.3 at SS, -15.2 at FF extracted | 2,736 after the tree, 392 more in global routing | 0 after 4 extra iterations | 57,382 after iteration 0, 0 after iteration 9; sign-off DRC, LVS and routing met | 93,150 cells; skew 85.8 ps at SS; no port register beyond the window at SS, TT or FF (sign-off); IR drop 2.73%; 100 slew pins at SS |
-| [route 8](route_8.rst) | `ab6f92a` (every repair), fill on from `40f70d4` (repair before fill) | synthesis, placement, clock tree and repair (4_cts), the flow's global-route step with its repairs and the second repair, detailed route at 10 threads to no violation after iteration 16 (1 h 15 min), the repair before fill by threshold swaps, fill, final database, GDS, two whole sign-off runs (SIGNOFF FAIL both) | +27.6 after placement; +2.4 after the tree; +19.9 on global-route parasitics after the second repair; -45.4 extracted before the repair before fill, +0.2 after it (sign-off) | 0; 0; 0; -520 extracted before the repair, 0 after | +11.5 at SS, +8.2 at FF after the tree; +14.3 at SS, +10.0 at FF after global routing; -4.5 at SS, -12.8 at FF extracted before the repair, met at SS and TT and -0.6 at FF after it (sign-off) | 2,898 after the tree, 351 more in global routing | 0 after 4 extra iterations | 55,094 after iteration 0, 0 after iteration 16; sign-off DRC, LVS and routing met on the second final database (failed on the first, whose repair had extracted in the fill session) | 93,132 cells; skew 140.8 ps at SS after the tree; 28 port registers beyond the window at SS, 1 at TT (sign-off); IR drop 2.73%; 49 slew pins at SS; 127 threshold swaps |
-| [route 9](route_9.rst) | `96191b5` (arbiter repair), flow `96285ec` to the tree and `5d7bb1e` after it (far leaves balanced, hold and slew margins in the global-route repairs) | synthesis, placement, clock tree and repair, the global-route step with its repairs and the second repair, detailed route at 10 threads to no violation after iteration 21 (1 h 46 min), the repair before fill, fill, final database, a whole sign-off run not ended (setup, slew open; hold, DRC, LVS, IR drop met) | -9.8 after placement; +0.5 after the tree; +40.0 on global-route parasitics after the second repair; -85.5 extracted before the repair before fill, -32.2 after it (sign-off) | 0; 0; 0; -4,541.8 extracted before the repair, -360.5 after it | +19.1 at SS, -8.4 at FF after the tree; +26.1 at SS, +15.0 at FF after global routing; -7.6 at SS, -11.8 at FF extracted before the repair, +12.9 and +0.3 after it, met at every corner (sign-off) | 2,833 after the tree, 122 more in global routing | 0 after 12 extra iterations | 58,514 after iteration 0, 0 after iteration 21; sign-off DRC and LVS met | 92,867 cells; skew 76.6 ps at SS after the tree; 1 port register 0.3 ps beyond the repair's narrowed window; 275 slew pins at SS (sign-off) |
+| [route 8](route_8.rst) | `ab6f92a` (every repair), fill on from `40f70d4` (repair before fill) | synthesis, placement, clock tree and repair (4_cts), the flow's global-route step with its repairs and the second repair, detailed route at 10 threads to no violation after iteration 16 (1 h 15 min), the repair before fill by threshold swaps, fill, final database, GDS, two whole sign-off runs (SIGNOFF FAIL both) | +27.6 after placement; +2.4 after the tree; +19.9 on global-route parasitics after the second repair; -45.4 extracted before the repair before fill, +0.2 after it (sign-off) | 0; 0; 0; -520 extracted before the repair, 0 after | +11.5 at SS, +8.2 at FF after the tree; +14.3 at SS, +10.0 at FF after global routing; -4.5 at SS, -12.8 at FF extracted before the repair, met at SS and TT and -0.6 at FF after it (sign-off) | 2,898 after the tree, 480 more in global routing (its RSZ-0032 lines: 351) | 0 after 4 extra iterations | 55,094 after iteration 0, 0 after iteration 16; sign-off DRC, LVS and routing met on the second final database (failed on the first, whose repair had extracted in the fill session) | 93,132 cells; skew 140.8 ps at SS after the tree; 28 port registers beyond the window at SS, 1 at TT (sign-off); IR drop 2.73%; 49 slew pins at SS; 127 threshold swaps |
+| [route 9](route_9.rst) | `96191b5` (arbiter repair), flow `96285ec` to the tree and `5d7bb1e` after it (far leaves balanced, hold and slew margins in the global-route repairs) | synthesis, placement, clock tree and repair, the global-route step with its repairs and the second repair, detailed route at 10 threads to no violation after iteration 21 (1 h 46 min), the repair before fill, fill, final database, GDS, whole sign-off run with `--record` (SIGNOFF FAIL: setup, slew and the port window at SS open; hold, DRC, LVS, IR drop met) | -9.8 after placement; +0.5 after the tree; +40.0 on global-route parasitics after the second repair; -85.5 extracted before the repair before fill, -32.2 after it (sign-off) | 0; 0; 0; -4,541.8 extracted before the repair, -360.5 after it | +19.1 at SS, -8.4 at FF after the tree; +26.1 at SS, +15.0 at FF after global routing; -7.6 at SS, -11.8 at FF extracted before the repair, +12.9 and +0.3 after it, met at every corner (sign-off) | 2,833 after the tree, 1,910 more in global routing (its RSZ-0032 lines: 122) | 0 after 12 extra iterations | 58,514 after iteration 0, 0 after iteration 21; sign-off DRC and LVS met | 92,867 cells; skew 76.6 ps at SS after the tree; 2 port registers beyond the window at SS, worst 47.9 ps (sign-off); 275 slew pins at SS (sign-off); cell area 15,328 um2, 212.7 mW |
 | [ring spread](ring_spread.rst) | `2740304` (word-count table, writes past a cell's end dropped), `0b340c3` (two-word cells spread over macros 2 and 3), `b447f5c` (base RTL) | synthesis | | | not run | | not run | | 97,651 and 108,154 cells (base 93,150); 103,653 with the read-data select taken out |
 | [held ring writes](ring_held.rst) | `68e24ff` (base), `c1f3dfe` (held registers, second entries at positions 2 and 3) and variants | synthesis; not adopted (outline utilization) | | | not run | | not run | | 108,739 cells (base 93,132); 97,099 with the held registers alone, 104,263 with the second entries alone |
 | [moved words](ring_moved.rst) | `cf839ea` (base), `c2db113` (words of two-word cells moved into macros 2 and 3), `c2e5ed1` (per-slot lookups through a shared one-hot) and variants | synthesis, flow through placement in `make ci`; not adopted, 57.1% starting utilization against 52% +/- 2 | | | not run | | not run | | 113,084 cells (base 108,439 on the same flow, 99,206 with the one-hot lookups); 126,898 for `c2db113`, 130,040 and 141,716 for the variants that also move words of other cells |
@@ -58,4 +58,4 @@ The layout pictures `route_3_grt.png` and `route_3_holds.png` are of the databas
 
 The record [handoff_trial.rst](handoff_trial.rst) reads route 1's hand-off set as the next level would; it is not a run of the flow.
 
-`signoff.csv` holds the figures of the whole sign-off run on route 1, written by `signoff run --record`; a later run with `--record` compares its figures with it.
+`signoff.csv` holds the figures of the whole sign-off run on route 9, written by `signoff run --record`; a later whole run compares its figures with it.
