@@ -39,6 +39,7 @@ set ::env(SETUP_SLACK_MARGIN) 40
 # repair (flow/route_post_hook.tcl) therefore aim 15 ps above zero for hold
 # and 20% below the slew limit. At 20 ps the hold repair found 11,335
 # endpoints below the margin and stalled on one that setup held 0.2 ps short,
-# trying it once for every endpoint, about an hour.
+# trying it once for every endpoint, about an hour. Route 10, at the tree's
+# 10 ps and with route 9's tree, ended 0.3 ps short at FF.
 set ::env(HOLD_SLACK_MARGIN) 15
 set ::env(SLEW_MARGIN) 20

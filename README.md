@@ -115,7 +115,7 @@ Keep `build/` as a link to a folder outside the checkout if you want it elsewher
 
 The misses of the last sign-off run (route 9, the current RTL) and of the bench and unit tests are listed in `signoff/pending` with their figures, keyed by the check and item that they cover. The causes and the work on them:
 
-- Route 9 is the layout of the current RTL (runs/route_9.rst). Its steps took about 3 h 30 min up to fill at 8 and 10 threads (synthesis, placement and tree 20 min, global route 46 min, detailed route 1 h 46 min, the repair before fill about 1 h 10 min with the machine shared), against route 8's 2 h 30 min to GDS. Balancing the far leaves of the free tree took the skew after the tree from route 8's 140.8 ps to 76.6 ps at SS, with no port register beyond the window at the tree. The global-route repairs' hold margin of 15 ps and slew margin of 20% gave +15.0 ps of hold at FF and no slew violation on global-route parasitics, but extracted, setup came out at -85.5 ps and 394 pins over the slew limit before the repair before fill (route 8: -45.4 ps and 180). The detailed route needed 21 iterations against route 8's 16, with its violations crowded in the south band near the middle of the block, and the cause of the larger gap between global-route and extracted timing was not traced. The global-route step's repairs added 1,910 hold cells and 825 slew buffers (route 8: 480 and 60), 526 of the step's new cells in the south band under the return pins, where the detailed route crowded.
+- Route 9 is the layout of the current RTL (runs/route_9.rst). Its steps took about 3 h 30 min up to fill at 8 and 10 threads (synthesis, placement and tree 20 min, global route 46 min, detailed route 1 h 46 min, the repair before fill about 1 h 10 min with the machine shared), against route 8's 2 h 30 min to GDS. Balancing the far leaves of the free tree took the skew after the tree from route 8's 140.8 ps to 76.6 ps at SS, with no port register beyond the window at the tree. The global-route repairs' hold margin of 15 ps and slew margin of 20% gave +15.0 ps of hold at FF and no slew violation on global-route parasitics, but extracted, setup came out at -85.5 ps and 394 pins over the slew limit before the repair before fill (route 8: -45.4 ps and 180). The detailed route needed 21 iterations against route 8's 16, with its violations crowded in the south band near the middle of the block, and the cause of the larger gap between global-route and extracted timing was not traced. The global-route step's repairs added 1,910 hold cells and 825 slew buffers (route 8: 480 and 60), 526 of the step's new cells in the south band under the return pins, where the detailed route crowded. Route 10 (runs/route_10.rst) repeated the step from route 9's tree with the hold margin of the tree's repair (10 ps): it added 759 hold cells, 300 new cells in the south band, and extraction still took 132.6 ps from its global-route setup (route 9: 125.5 ps), so the margins were not the cause. Route 10 ended at -33.8 ps of setup, -0.3 ps of hold at FF and 257 port registers beyond the repair's window, so it was not adopted.
 - Route 8's tree came out with 140.8 ps of skew at SS, caused by one leaf of walker and counter registers that the tree builder hung 132 um from its parent behind a long-wire buffer, 80 ps after the mean register clock (traced on route 8's tree database); route 7's tree had no such leaf.
 - At returns of 2 to 64 cycles one port alone stays below its issue rate of one word per cycle for cells of two words or more (`test=port_rate`, seed 12: 0.8359, 0.9249, 0.9856, 0.9229 and 0.9382 words per cycle for 33 to 64, 65 to 96, 97 to 128, 65 and 129 to 192 bytes; the return-path unit test gives 9 of its 24 lone-port cases below rate, four of them at returns of 2 to 6 cycles), and four ports with four-word cells stay below four words per cycle (0.9980 reads and 3.9842 words per cycle, 315 cycles in which a port waited for a word already in the block; `return_path_full`: 3.9903). 200G holds at every length from 64 bytes, one-word cells hold 0.5 at every delay, and every class holds 1.0 at constant returns of 2 and 30 cycles. A word that waits in its ring macro costs the macro a write and a read, and the single-port macro gives every write the cycle. A repair was built and measured (runs/ring_held.rst, runs/ring_moved.rst): a held register of one beat beside each ring macro, written in a cycle without a read, a second entry at positions 2 and 3, and the words of every other two-word cell moved into macros 2 and 3. It brings four ports to 1.0000 reads and 3.9980 words per cycle with no cycle waiting for a word in the block, and one port alone to 1.0000 at 33 to 64 and 97 to 128 bytes, while 65 to 96, 65 and 129 to 192 bytes stay at 0.9892, 0.9856 and 0.9872. Its netlist has 113,084 cells and starts at 57.1% utilization of the outline that the requirements fix at RTL freeze from 52%, against the floorplan check's 52% +/- 2 points (the held registers and the second entries alone: 108,739 cells, an estimated 55.5% from their added cell area). The RTL therefore stays as it was; the repair is in the history at the merges `cf839ea` and `b5107ac`, and the tests that it passes stay in as listed misses. While the bench run fails, the sign-off coverage and mutant checks refuse to run.
 - Scan enable is timed on both clocks in the shift mode. Route 9 meets hold in both modes at every corner.

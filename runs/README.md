@@ -50,6 +50,8 @@ Each row is one run that decided something. Timing is at the slow corner (SS, 0.
 | [route 7](route_7.rst) | `78b3d51` (arbiter by credit, configuration handshake, retire entry load) | synthesis, placement, clock tree and repair (4_cts), the flow's global-route step with its repairs and the second repair, detailed route at 10 threads to no violation after iteration 9 (1 h 42 min), fill, final database, GDS, whole sign-off run (SIGNOFF FAIL) | +7.9 after placement (the arbiter's choice); -0.1 after the tree; +40.1 on global-route parasitics after the second repair; -45.6 extracted (sign-off) | 0; -0.1; 0; -456 extracted | +18.5 at SS, +8.1 at FF after the tree; +10.3 at SS, +10.0 at FF after global routing; -5.3 at SS, -15.2 at FF extracted | 2,736 after the tree, 392 more in global routing | 0 after 4 extra iterations | 57,382 after iteration 0, 0 after iteration 9; sign-off DRC, LVS and routing met | 93,150 cells; skew 85.8 ps at SS; no port register beyond the window at SS, TT or FF (sign-off); IR drop 2.73%; 100 slew pins at SS |
 | [route 8](route_8.rst) | `ab6f92a` (every repair), fill on from `40f70d4` (repair before fill) | synthesis, placement, clock tree and repair (4_cts), the flow's global-route step with its repairs and the second repair, detailed route at 10 threads to no violation after iteration 16 (1 h 15 min), the repair before fill by threshold swaps, fill, final database, GDS, two whole sign-off runs (SIGNOFF FAIL both) | +27.6 after placement; +2.4 after the tree; +19.9 on global-route parasitics after the second repair; -45.4 extracted before the repair before fill, +0.2 after it (sign-off) | 0; 0; 0; -520 extracted before the repair, 0 after | +11.5 at SS, +8.2 at FF after the tree; +14.3 at SS, +10.0 at FF after global routing; -4.5 at SS, -12.8 at FF extracted before the repair, met at SS and TT and -0.6 at FF after it (sign-off) | 2,898 after the tree, 480 more in global routing (its RSZ-0032 lines: 351) | 0 after 4 extra iterations | 55,094 after iteration 0, 0 after iteration 16; sign-off DRC, LVS and routing met on the second final database (failed on the first, whose repair had extracted in the fill session) | 93,132 cells; skew 140.8 ps at SS after the tree; 28 port registers beyond the window at SS, 1 at TT (sign-off); IR drop 2.73%; 49 slew pins at SS; 127 threshold swaps |
 | [route 9](route_9.rst) | `96191b5` (arbiter repair), flow `96285ec` to the tree and `5d7bb1e` after it (far leaves balanced, hold and slew margins in the global-route repairs) | synthesis, placement, clock tree and repair, the global-route step with its repairs and the second repair, detailed route at 10 threads to no violation after iteration 21 (1 h 46 min), the repair before fill, fill, final database, GDS, whole sign-off run with `--record` (SIGNOFF FAIL: setup, slew and the port window at SS open; hold, DRC, LVS, IR drop met) | -9.8 after placement; +0.5 after the tree; +40.0 on global-route parasitics after the second repair; -85.5 extracted before the repair before fill, -32.2 after it (sign-off) | 0; 0; 0; -4,541.8 extracted before the repair, -360.5 after it | +19.1 at SS, -8.4 at FF after the tree; +26.1 at SS, +15.0 at FF after global routing; -7.6 at SS, -11.8 at FF extracted before the repair, +12.9 and +0.3 after it, met at every corner (sign-off) | 2,833 after the tree, 1,910 more in global routing (its RSZ-0032 lines: 122) | 0 after 12 extra iterations | 58,514 after iteration 0, 0 after iteration 21; sign-off DRC and LVS met | 92,867 cells; skew 76.6 ps at SS after the tree; 2 port registers beyond the window at SS, worst 47.9 ps (sign-off); 275 slew pins at SS (sign-off); cell area 15,328 um2, 212.7 mW |
+| [route 10, both margins removed](route_10.rst#both-margins-removed) | `96191b5`, route 9's tree; flow `59571cc` without the hold and slew margins of the global-route repairs | the global-route step with its repairs and the second repair, 8 threads, 20 min; detailed route stopped in its first iteration | -75.8 after the stock step's routes; -104.5 on global-route parasitics after the second repair | -159.1 | +26.1 at SS, +9.8 at FF | 155 (RSZ-0032) | 0 after 12 extra iterations (as route 9) | not run | 216 slew buffers in 145 nets; setup repair short (RSZ-0062) |
+| [route 10](route_10.rst#slew-margin-kept-hold-margin-of-the-tree) | `96191b5`, route 9's tree; flow `59571cc` with the hold margin of the global-route repairs at 10 ps | the global-route step with its repairs and the second repair (33 min), detailed route at 10 threads to no violation after iteration 16 (1 h 30 min), the repair before fill, fill, final database; not adopted | +15.2 on global-route parasitics after the second repair; -117.4 extracted before the repair before fill, -33.8 after it | 0; -4,303.9 before the repair, -95.4 after it | +26.1 at SS, +10.0 at FF after global routing; -10.3 at SS, -12.2 at FF extracted before the repair, +15.3 and -0.3 after it | 759 more in global routing | 0 after 12 extra iterations | 58,339 after iteration 0, 0 after iteration 16 | 1,706 cells added in global routing, 300 in the south band (route 9: 2,857, 526); 257 port registers beyond the repair's narrowed window; 270 slew pins in the repair's timing |
 | [ring spread](ring_spread.rst) | `2740304` (word-count table, writes past a cell's end dropped), `0b340c3` (two-word cells spread over macros 2 and 3), `b447f5c` (base RTL) | synthesis | | | not run | | not run | | 97,651 and 108,154 cells (base 93,150); 103,653 with the read-data select taken out |
 | [held ring writes](ring_held.rst) | `68e24ff` (base), `c1f3dfe` (held registers, second entries at positions 2 and 3) and variants | synthesis; not adopted (outline utilization) | | | not run | | not run | | 108,739 cells (base 93,132); 97,099 with the held registers alone, 104,263 with the second entries alone |
 | [moved words](ring_moved.rst) | `cf839ea` (base), `c2db113` (words of two-word cells moved into macros 2 and 3), `c2e5ed1` (per-slot lookups through a shared one-hot) and variants | synthesis, flow through placement in `make ci`; not adopted, 57.1% starting utilization against 52% +/- 2 | | | not run | | not run | | 113,084 cells (base 108,439 on the same flow, 99,206 with the one-hot lookups); 126,898 for `c2db113`, 130,040 and 141,716 for the variants that also move words of other cells |
