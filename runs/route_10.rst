@@ -210,3 +210,6 @@ Not run
 No sign-off run and no layout picture were made of route 10, since it is
 not adopted. The cause of the larger setup gap of routes 9 and 10 against
 route 8 (65 ps) was not found; both share route 9's placement and tree.
+``make ring-slack`` on the tree databases (placement parasitics) gives
+route 8 and route 9 the same worst ring macro write setup after the tree
+(+2.8 and +1.3 ps), so the ring macro offset does not explain it.
