@@ -125,7 +125,8 @@ module egr_issue_arb #(
     assign credit_next = refill ? weight[p] : spent;
     assign positive_next = refill | keeps_credit[p];
 
-    // Mark a port heavy when its weight is at least the sum of the other active ports
+    // Mark a port heavy in every cycle when its weight is at least the sum of the other active ports, so a port
+    // whose backlog starts after the others' is held to half from its first candidate on
     assign heavy_next[p] = active[p] & ({1'b0, weight[p], 1'b0} >= active_total);
 
     always_ff @(posedge clk) begin
@@ -137,8 +138,8 @@ module egr_issue_arb #(
       end else begin
         credit[p] <= credit_next;
         has_credit[p] <= positive_next;
-        heavy[p] <= refill ? heavy_next[p] : heavy[p];
-        favoured[p] <= positive_next & (refill ? heavy_next[p] : heavy[p]);
+        heavy[p] <= heavy_next[p];
+        favoured[p] <= positive_next & heavy_next[p];
       end
     end
   end

@@ -199,19 +199,22 @@ module issue_tb #(
       end
     end
     if (refill) begin
-      total = 0;
       for (int p = 0; p < 4; p++) begin
         weight = (port_weight[p] == 8'd0) ? 1 : int'(port_weight[p]);
         credit[p] = weight;
         weight_in_force[p] = weight;
-        total += active[p] ? weight : 0;
       end
+    end
 
-      // Mark the ports whose weight is at least that of the other ports holding candidates
-      for (int p = 0; p < 4; p++) begin
-        weight = (port_weight[p] == 8'd0) ? 1 : int'(port_weight[p]);
-        heavy[p] = active[p] && 2 * weight >= total;
-      end
+    // Mark the ports whose weight is at least that of the other ports holding candidates, in every cycle
+    total = 0;
+    for (int p = 0; p < 4; p++) begin
+      weight = (port_weight[p] == 8'd0) ? 1 : int'(port_weight[p]);
+      total += active[p] ? weight : 0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      weight = (port_weight[p] == 8'd0) ? 1 : int'(port_weight[p]);
+      heavy[p] = active[p] && 2 * weight >= total;
     end
     for (int p = 0; p < 4; p++) begin
       if (credit[p] < 0 || credit[p] > 255) begin
@@ -419,6 +422,25 @@ module issue_tb #(
     end
   endtask
 
+  // Let every port drain, then start ports 1 to 3 and, delay cycles later, port 0, and measure from port 0's start
+  task automatic late_start(input string name, input logic [3:0][7:0] weights, input int delay, input int cycles);
+    bit busy_port;
+
+    push_percent = '{0, 0, 0, 0};
+    do begin
+      @(posedge clk);
+      busy_port = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        busy_port |= model_cell[p].size() > 0;
+      end
+    end while (busy_port);
+    port_weight = weights;
+    repeat (20) @(posedge clk);
+    push_percent = '{0, 100, 100, 100};
+    repeat (delay) @(posedge clk);
+    measure(name, weights, cycles, 4'b1111, 0);
+  endtask
+
   task automatic report();
     if (errors == 0) begin
       $display("issue_tb: %0d cycles", cycle);
@@ -494,6 +516,11 @@ module issue_tb #(
       measure("weights 1 10 10 10", {8'd10, 8'd10, 8'd10, 8'd1}, 20000);
       measure("weights 1 8 8 8", {8'd8, 8'd8, 8'd8, 8'd1}, 20000);
       measure("weights 1 255 255 255", {8'd255, 8'd255, 8'd255, 8'd1}, 20000);
+
+      $display("issue_tb: a port of weight at least the others' together whose backlog starts after theirs");
+      late_start("weights 255 1 1 1, port 0 from 100 cycles after the others", {8'd1, 8'd1, 8'd1, 8'd255}, 100, 4000);
+      late_start("weights 255 1 1 1, port 0 from 2 cycles after the others", {8'd1, 8'd1, 8'd1, 8'd255}, 2, 4000);
+      late_start("weights 255 0 0 0, port 0 from 2 cycles after the others", {8'd0, 8'd0, 8'd0, 8'd255}, 2, 4000);
 
       $display("issue_tb: sparse traffic on two banks");
       port_weight = {8'd2, 8'd1, 8'd3, 8'd1};
