@@ -223,8 +223,8 @@ assertion and run on the design before any change.
        lone-port cases),
        tests/unit/return_path_tb.sv (stream rates for 1 to 9,000 bytes)
 
-After the RTL freeze, six faults were found by tests that failed on the
-design, F1 to F6 below. Each fix of F1 to F5 changed a rule of the plan. The plan as
+After the RTL freeze, seven faults were found by tests that failed on the
+design, F1 to F7 below. Each fix of F1 to F5 and of F7 changed a rule of the plan. The plan as
 changed by F1 to F4 was reviewed again in the same way, from the requirements
 and the plan alone, and that review reported the cases V1 to V6.
 
@@ -306,6 +306,19 @@ and the plan alone, and that review reported the cases V1 to V6.
        retire).
      - ``test=port_rate`` (its four-port case) and ``return_path_full``,
        both listed misses
+   * - F7
+     - medium
+     - Weights 255, 1, 1, 1 with candidate banks drawn from all eight, port
+       0's backlog starting after the others': ports 2 and 3 waited up to
+       516 cycles against 64 at ``PREFETCH_DEPTH`` = 4 (84 at depth 2, 515
+       at depth 6). A port was made heavy only at a refill, so port 0 stayed
+       not heavy, its credit of 255 held the round open, and the reads
+       between its own went to port 1, the first port in cyclic order.
+     - The heavy ports are decided in every cycle from the ports holding a
+       candidate (Prefetch and arbitration).
+     - ``issue_depth2``, ``issue_depth4`` and ``issue_depth6`` (port 0 with
+       weight 255 started 100 and 2 cycles after ports 1 to 3, and 255, 0,
+       0, 0; longest waits of at most 25 cycles after the fix)
    * - V1
      - medium
      - The repairs' constraints set scan enable's ``clk`` arrival without

@@ -351,18 +351,21 @@ port's own weight per round and would hold a port of small weight back long
 after the blocking that caused it.
 
 A port with a candidate in its prefetch entries is heavy when its weight is at
-least the sum of the weights of the other ports with one, in the cycle of the
-refill. A port without a candidate is not heavy. A heavy port can take at most
-every other read, so its remaining credit would only hand the reads between
-its own to ports without credit.
+least the sum of the weights of the other ports with one. A port without a
+candidate is not heavy. The heavy ports are decided at the end of every cycle
+from the ports holding a candidate in it, and the next cycle's choice and
+refill use them. A port whose backlog starts after the others', or whose
+prefetch entries were empty at the last refill, is therefore heavy from the
+cycle after its first candidate. A heavy port can take at most every other
+read, so its remaining credit would only hand the reads between its own to
+ports without credit.
 
 The credits are refilled at the end of a cycle when no port with a candidate
 in its prefetch entries, other than a heavy port, still has a credit above 0,
 or when a weight differs from the one in force since the last refill. At a
 refill every port's credit is set to its weight, where a weight of 0 acts as
-1, so an idle port never saves more than its weight. The heavy ports are
-decided again at every refill. The choice in the next cycle uses the refilled
-credits. A weight written over AHB takes effect at the refill that its arrival
+1, so an idle port never saves more than its weight. The choice in the next
+cycle uses the refilled credits. A weight written over AHB takes effect at the refill that its arrival
 in the core starts.
 
 While every weight is below the sum of the others, backlogged ports receive
@@ -380,7 +383,10 @@ ports over 20,000 cycles and checks them against the limits below, at
 ``PREFETCH_DEPTH`` = 2, 4 and 6. Shares are counted over the reads charged to
 credit. A round is the sum of the weights of the backlogged ports, in which a
 port held to half counts as the other ports together. A wait is counted in
-cycles without a read of the port between two of its reads.
+cycles without a read of the port between two of its reads. The testbench
+also drains every port, starts ports 1 to 3 and then port 0 with a weight of
+255 against weights of 1 (or of 0) 100 or 2 cycles later, and measures over
+4,000 cycles from port 0's start.
 
 .. list-table::
    :header-rows: 1
@@ -528,6 +534,21 @@ without credit in the window.
      - 0.5072, 0.4928
      - 18
      - 2
+   * - 255, 1, 1, 1, port 0 from 100 cycles after ports 1 to 3 (4,000 cycles)
+     - 0.5, 0.167, 0.167, 0.167
+     - 0.4923, 0.1692, 0.1692, 0.1692
+     - 11
+     - 17
+   * - 255, 1, 1, 1, port 0 from 2 cycles after ports 1 to 3 (4,000 cycles)
+     - 0.5, 0.167, 0.167, 0.167
+     - 0.4931, 0.1691, 0.1689, 0.1689
+     - 10
+     - 14
+   * - 255, 0, 0, 0, port 0 from 2 cycles after ports 1 to 3 (4,000 cycles)
+     - 0.5, 0.167, 0.167, 0.167
+     - 0.4955, 0.1682, 0.1682, 0.1682
+     - 9
+     - 27
 
 In the top-level testbench (``test=registers``) every port reads single-word
 store-and-forward cells from two banks of its own. With each beat returned 2
