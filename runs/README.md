@@ -52,11 +52,12 @@ Each row is one run that decided something. Timing is at the slow corner (SS, 0.
 | [route 9](route_9.rst) | `96191b5` (arbiter repair), flow `96285ec` to the tree and `5d7bb1e` after it (far leaves balanced, hold and slew margins in the global-route repairs) | synthesis, placement, clock tree and repair, the global-route step with its repairs and the second repair, detailed route at 10 threads to no violation after iteration 21 (1 h 46 min), the repair before fill, fill, final database, GDS, whole sign-off run with `--record` (SIGNOFF FAIL: setup, slew and the port window at SS open; hold, DRC, LVS, IR drop met) | -9.8 after placement; +0.5 after the tree; +40.0 on global-route parasitics after the second repair; -85.5 extracted before the repair before fill, -32.2 after it (sign-off) | 0; 0; 0; -4,541.8 extracted before the repair, -360.5 after it | +19.1 at SS, -8.4 at FF after the tree; +26.1 at SS, +15.0 at FF after global routing; -7.6 at SS, -11.8 at FF extracted before the repair, +12.9 and +0.3 after it, met at every corner (sign-off) | 2,833 after the tree, 1,910 more in global routing (its RSZ-0032 lines: 122) | 0 after 12 extra iterations | 58,514 after iteration 0, 0 after iteration 21; sign-off DRC and LVS met | 92,867 cells; skew 76.6 ps at SS after the tree; 2 port registers beyond the window at SS, worst 47.9 ps (sign-off); 275 slew pins at SS (sign-off); cell area 15,328 um2, 212.7 mW |
 | [route 10, both margins removed](route_10.rst#both-margins-removed) | `96191b5`, route 9's tree; flow `59571cc` without the hold and slew margins of the global-route repairs | the global-route step with its repairs and the second repair, 8 threads, 20 min; detailed route stopped in its first iteration | -75.8 after the stock step's routes; -104.5 on global-route parasitics after the second repair | -159.1 | +26.1 at SS, +9.8 at FF | 155 (RSZ-0032) | 0 after 12 extra iterations (as route 9) | not run | 216 slew buffers in 145 nets; setup repair short (RSZ-0062) |
 | [route 10](route_10.rst#slew-margin-kept-hold-margin-of-the-tree) | `96191b5`, route 9's tree; flow `59571cc` with the hold margin of the global-route repairs at 10 ps | the global-route step with its repairs and the second repair (33 min), detailed route at 10 threads to no violation after iteration 16 (1 h 30 min), the repair before fill, fill, final database; not adopted | +15.2 on global-route parasitics after the second repair; -117.4 extracted before the repair before fill, -33.8 after it | 0; -4,303.9 before the repair, -95.4 after it | +26.1 at SS, +10.0 at FF after global routing; -10.3 at SS, -12.2 at FF extracted before the repair, +15.3 and -0.3 after it | 759 more in global routing | 0 after 12 extra iterations | 58,339 after iteration 0, 0 after iteration 16 | 1,706 cells added in global routing, 300 in the south band (route 9: 2,857, 526); 257 port registers beyond the repair's narrowed window; 270 slew pins in the repair's timing |
+| [route 11](route_11.rst) | `b08b514` (heavy ports decided in every cycle), route 9's flow | synthesis, placement, clock tree and repair (8 threads), the global-route step with its repairs and the second repair (8 threads, 54 min), detailed route at 10 threads to no violation after iteration 9 (1 h 26 min), the repair before fill, fill, final database, GDS, whole sign-off run with `--record` (SIGNOFF OPEN: setup, slew and the port window at SS open; hold, DRC, LVS, IR drop met) | +31.6 after placement; -0.9 after the tree; +28.2 on global-route parasitics after the second repair; -135.0 extracted before the repair before fill, -16.0 after it (sign-off) | 0 after placement; -2.6 after the tree; 0; -2,265.8 extracted before the repair, -31.3 after it | +13.5 at SS, +7.6 at FF after the tree; +15.1 at SS, -16.2 at FF after global routing (stalled); +1.9 at SS, +3.4 at FF extracted, met at every corner (sign-off, worst +2.0) | 2,881 after the tree, 2,954 more in global routing | 0 after 10 extra iterations | 60,179 after iteration 0, 0 after iteration 9; sign-off DRC and LVS met | 93,040 cells; skew 77.7 ps at SS after the tree; 16 port registers beyond the window at SS, worst 48.5 ps (sign-off); 219 slew pins at SS (sign-off); cell area 15,422 um2, 213.0 mW |
 | [ring spread](ring_spread.rst) | `2740304` (word-count table, writes past a cell's end dropped), `0b340c3` (two-word cells spread over macros 2 and 3), `b447f5c` (base RTL) | synthesis | | | not run | | not run | | 97,651 and 108,154 cells (base 93,150); 103,653 with the read-data select taken out |
 | [held ring writes](ring_held.rst) | `68e24ff` (base), `c1f3dfe` (held registers, second entries at positions 2 and 3) and variants | synthesis; not adopted (outline utilization) | | | not run | | not run | | 108,739 cells (base 93,132); 97,099 with the held registers alone, 104,263 with the second entries alone |
 | [moved words](ring_moved.rst) | `cf839ea` (base), `c2db113` (words of two-word cells moved into macros 2 and 3), `c2e5ed1` (per-slot lookups through a shared one-hot) and variants | synthesis, flow through placement in `make ci`; not adopted, 57.1% starting utilization against 52% +/- 2 | | | not run | | not run | | 113,084 cells (base 108,439 on the same flow, 99,206 with the one-hot lookups); 126,898 for `c2db113`, 130,040 and 141,716 for the variants that also move words of other cells |
 
-The layout pictures `route_3_grt.png` and `route_3_holds.png` are of the database that route 3's detailed route started from (`5_1_grt.odb` after the second repair), the second with only the hold buffers marked (green, `PICTURE_GROUPS='{hold*}'`). The layout picture `route_3_cts.png` is of route 3 after its committed tree (`4_cts.odb`), with `clk` at the middle of the south edge. The layout picture `route_2_cts.png` is of route 2 after its clock tree (`4_cts.odb`), with the descriptor FIFO macros stacked at the middle of the west edge and the return input registers (cyan) spread along the south edge. The layout picture `route_9.png` is of route 9's `6_final.odb`. The layout picture `route_7.png` is of route 7's `5_1_grt.odb`, and shows the same cells as its `6_final.odb`. The layout picture `routed.png` is of route 5, made by `scripts/layout_picture.tcl` from its `6_final.odb`, with the same colours, and `route_1_routed.png` of route 1 in the same way. The layout picture `placed.png` is of placement 9 (placement 10 differs only in detail), made by `scripts/layout_picture.tcl` from its `3_4_place_resized.odb`. Magenta marks the rings and retire units (with their macros), yellow the descriptor FIFOs, walkers and prefetch entries, red the issue arbiter, cyan the return input registers and green the AHB registers, handshakes and link port.
+The layout pictures `route_3_grt.png` and `route_3_holds.png` are of the database that route 3's detailed route started from (`5_1_grt.odb` after the second repair), the second with only the hold buffers marked (green, `PICTURE_GROUPS='{hold*}'`). The layout picture `route_3_cts.png` is of route 3 after its committed tree (`4_cts.odb`), with `clk` at the middle of the south edge. The layout picture `route_2_cts.png` is of route 2 after its clock tree (`4_cts.odb`), with the descriptor FIFO macros stacked at the middle of the west edge and the return input registers (cyan) spread along the south edge. The layout picture `route_11.png` is of route 11's `6_final.odb`, and `route_9.png` of route 9's. The layout picture `route_7.png` is of route 7's `5_1_grt.odb`, and shows the same cells as its `6_final.odb`. The layout picture `routed.png` is of route 5, made by `scripts/layout_picture.tcl` from its `6_final.odb`, with the same colours, and `route_1_routed.png` of route 1 in the same way. The layout picture `placed.png` is of placement 9 (placement 10 differs only in detail), made by `scripts/layout_picture.tcl` from its `3_4_place_resized.odb`. Magenta marks the rings and retire units (with their macros), yellow the descriptor FIFOs, walkers and prefetch entries, red the issue arbiter, cyan the return input registers and green the AHB registers, handshakes and link port.
 
 The record [handoff_trial.rst](handoff_trial.rst) reads route 1's hand-off set as the next level would; it is not a run of the flow.
 
