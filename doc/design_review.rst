@@ -269,8 +269,11 @@ and the plan alone, and that review reported the cases V1 to V6.
      - An entry is free for its next load in the cycle its word is sent
        (Reorder and retire). Cells of two words or more still fall short of
        one word per cycle at random returns of 2 to 64 cycles.
-     - ``test=port_rate``, tests/unit/return_path_tb.sv (both fail on the
-       remaining cases, listed in the sign-off configuration's open items)
+     - ``test=latency`` and the unit test ``return_path_constant``, which
+       run the constant-delay cases alone and fail on any below the issue
+       rate; ``test=port_rate`` and the unit test ``return_path`` measure
+       them too, but fail on the remaining cases, listed in the sign-off
+       configuration's open items
    * - F4
      - medium
      - Scan enable was held constant by case analysis in both modes and

@@ -686,7 +686,10 @@ packets over the first span. The run fails a case below its issue rate, and
 from 33 bytes a case below 200G line rate, (L + 20) x 8 / 200 ns per packet
 of L bytes. The return-path unit testbench (tests/unit/return_path_tb.sv)
 measures the same cases, and also returns of 2 to 6 cycles, with one read in
-two cycles.
+two cycles. Because ``test=port_rate`` fails on the delays that vary, the
+cases at constant delays of 2 and 30 cycles also run where every case has to
+pass: at the end of ``test=latency``, and alone in the unit test
+``return_path_constant``.
 
 .. list-table::
    :header-rows: 1

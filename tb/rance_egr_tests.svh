@@ -306,6 +306,18 @@
     // Error flags on beats past the end word
     $display("[%0d] error flags on unused and sent beats of end cells", cyc);
     end_cell_errors(1);
+    drain(2000);
+
+    // Port 0 alone at constant return delays of 2 and 30 cycles, every packet class at its issue rate and 200G
+    // test=port_rate measures these cases too, but it fails on varying delays, so a word late at a constant
+    // delay would not change its verdict. The entries of positions 2 and 3 show here: one that is loaded a
+    // cycle after its word leaves costs three-word cells a cycle each.
+    $display("[%0d] port 0 alone at constant returns of 2 and 30 cycles", cyc);
+    fork
+      port_rate_monitor();
+    join_none
+    port_rate_classes("2", 2, 2);
+    port_rate_classes("30", 30, 30);
 
     drain(2000);
     check_counters();
@@ -1503,6 +1515,16 @@
     for (int p = 0; p < PORTS; p++) auto_gen[p] = 0;
   endtask
 
+  // Every packet class of port_rate_case at one range of return delays
+  task automatic port_rate_classes(string delay_label, int delay_low, int delay_high);
+    port_rate_case({"1to32_", delay_label}, 1, 32, delay_low, delay_high, 0.5, 0);
+    port_rate_case({"33to64_", delay_label}, 33, 64, delay_low, delay_high, 1.0, 1);
+    port_rate_case({"65to96_", delay_label}, 65, 96, delay_low, delay_high, 1.0, 1);
+    port_rate_case({"97to128_", delay_label}, 97, 128, delay_low, delay_high, 1.0, 1);
+    port_rate_case({"65_", delay_label}, 65, 65, delay_low, delay_high, 1.0, 1);
+    port_rate_case({"129to192_", delay_label}, 129, 192, delay_low, delay_high, 1.0, 1);
+  endtask
+
   task automatic test_port_rate();
     int delay_low [3];
     int delay_high [3];
@@ -1514,14 +1536,7 @@
     fork
       port_rate_monitor();
     join_none
-    foreach (delay_low[i]) begin
-      port_rate_case({"1to32_", delay_label[i]}, 1, 32, delay_low[i], delay_high[i], 0.5, 0);
-      port_rate_case({"33to64_", delay_label[i]}, 33, 64, delay_low[i], delay_high[i], 1.0, 1);
-      port_rate_case({"65to96_", delay_label[i]}, 65, 96, delay_low[i], delay_high[i], 1.0, 1);
-      port_rate_case({"97to128_", delay_label[i]}, 97, 128, delay_low[i], delay_high[i], 1.0, 1);
-      port_rate_case({"65_", delay_label[i]}, 65, 65, delay_low[i], delay_high[i], 1.0, 1);
-      port_rate_case({"129to192_", delay_label[i]}, 129, 192, delay_low[i], delay_high[i], 1.0, 1);
-    end
+    foreach (delay_low[i]) port_rate_classes(delay_label[i], delay_low[i], delay_high[i]);
     four_port_case(97, 128);
     drain(3000);
     check_counters();

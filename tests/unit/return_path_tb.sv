@@ -245,6 +245,7 @@ module return_path_tb;
   int          rate_class_max [RATE_CLASSES] = '{32, 64, 96, 128, 65, 192};
   int          rate_delay_min [RATE_DELAYS] = '{2, 2, 2, 30};
   int          rate_delay_max [RATE_DELAYS] = '{64, 6, 2, 30};
+  localparam int RATE_CONSTANT_FIRST = RATE_FIRST + 2 * RATE_CLASSES;  // from here on the delays are constant
   int          cell_issue_cycle [4][MAX_CELLS];
   int          cell_length [4][MAX_CELLS];
   int          rate_misses;
@@ -265,7 +266,8 @@ module return_path_tb;
   int          full_gaps;
   int          full_misses;
 
-  // Four-port cases run alone with +full, review cases alone with +review
+  // Four-port cases run alone with +full, review cases alone with +review, and the lone-port cases at constant
+  // return delays alone with +constant
   // The edge cases return single-word cells to port 0, cell 1 next in order and cells 2 and 3 at offsets from it.
   // The reach cases hold port 1 on its four-word cell 0 before a one-word cell 1 and return beat 1 of cell 3 meanwhile.
   localparam int REVIEW_FIRST = FULL_FIRST + FULL_DELAYS;
@@ -1343,6 +1345,7 @@ module return_path_tb;
     int seed;
     bit review;
     bit full;
+    bit constant;
     int first_phase;
     int last_phase;
     string names [PHASES];
@@ -1382,9 +1385,18 @@ module return_path_tb;
     void'($urandom(seed));
     review = $test$plusargs("review");
     full = $test$plusargs("full");
-    first_phase = review ? REVIEW_FIRST : (full ? FULL_FIRST : 1);
+    constant = $test$plusargs("constant");
+    first_phase = review ? REVIEW_FIRST : (full ? FULL_FIRST : (constant ? RATE_CONSTANT_FIRST : 1));
     last_phase = review ? PHASES : (full ? REVIEW_FIRST : FULL_FIRST);
-    $display("return path unit test, seed %0d%s", seed, review ? ", review cases" : (full ? ", four-port cases" : ""));
+    $display("return path unit test, seed %0d%s", seed, review ? ", review cases" :
+      (full ? ", four-port cases" : (constant ? ", lone-port cases at constant return delays" : "")));
+    if (constant) begin
+      for (int i = (RATE_CONSTANT_FIRST - RATE_FIRST) / RATE_CLASSES; i < RATE_DELAYS; i++) begin
+        if (rate_delay_min[i] != rate_delay_max[i]) begin
+          fail($sformatf("lone-port delay range %0d to %0d selected as constant", rate_delay_min[i], rate_delay_max[i]));
+        end
+      end
+    end
 
     for (int number = first_phase; number < last_phase; number++) begin
       int waited;
@@ -1425,6 +1437,8 @@ module return_path_tb;
       end
     end else if (full) begin
       $display("four-port cases below one read and four words per cycle %0d of %0d", full_misses, FULL_DELAYS);
+    end else if (constant) begin
+      $display("lone-port cases at constant return delays below rate %0d of %0d", rate_misses, FULL_FIRST - RATE_CONSTANT_FIRST);
     end else begin
       $display("issue rate with all ports backlogged %0d/%0d cycles", issue_total, issue_cycles);
       $display("streams below rate %0d of %0d", stream_misses, 2 * STREAM_LENGTHS);

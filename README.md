@@ -12,8 +12,8 @@ The design is **not signed off**. The latest layout is route 11 (pictured above,
 |---|---|---|---|---|
 | sustained issue rate, uniform random bank workload | at least 0.9 cells per cycle | 0.984 | bench `test=workload` | met |
 | return beat to port bus, next in order | at most 7 cycles | 6, the worst over the twelve runs (`bench_max_return_latency`) | sign-off bench check of the repaired RTL | met |
-| one port alone at 200G | line rate, (L + 20) x 8 / 200 ns per packet | held at every length from 64 bytes, at returns of 2 to 64 cycles and at constant returns of 2 and 30 cycles | bench `test=port_rate` | met |
-| one port alone at its issue rate | 0.5 words per cycle for one-word cells, 1.0 for longer ones | one-word cells 0.5000 at every delay, every class 1.0000 at constant returns of 2 and 30 cycles; at returns of 2 to 64 cycles 0.8359, 0.9249, 0.9856, 0.9229 and 0.9382 for 33 to 64, 65 to 96, 97 to 128, 65 and 129 to 192 bytes | bench `test=port_rate` (seed 12) | open |
+| one port alone at 200G | line rate, (L + 20) x 8 / 200 ns per packet | held at every length from 64 bytes, at returns of 2 to 64 cycles and at constant returns of 2 and 30 cycles | bench `test=port_rate`; at constant returns also bench `test=latency` and unit test `return_path_constant` | met |
+| one port alone at its issue rate | 0.5 words per cycle for one-word cells, 1.0 for longer ones | one-word cells 0.5000 at every delay, every class 1.0000 at constant returns of 2 and 30 cycles; at returns of 2 to 64 cycles 0.8359, 0.9249, 0.9856, 0.9229 and 0.9382 for 33 to 64, 65 to 96, 97 to 128, 65 and 129 to 192 bytes | bench `test=port_rate` (seed 12); the constant returns also in bench `test=latency` (seed 3) and unit test `return_path_constant`, which pass | open |
 | four ports with four-word cells | one read and four words per cycle, no gap while a port's next word is in the block | 0.9980 reads and 3.9842 words per cycle at returns of 2 to 64 cycles, 315 cycles in which a port waited for a word already in the block (unit test: 3.9903, 39 such cycles; 4.0000 at returns of 2 to 6, 2 and 30 cycles) | bench `test=port_rate` (its four-port case, seed 12), unit test `return_path_full` | open |
 | weighted shares, backlogged ports | within 0.01 of the weights (0.025 for a port held to half), besides the reads taken when no port with credit can take one; longest wait 8 rounds + 16 cycles; lowest credit not below -4 rounds | every weight set of the specification's table within its limits at `PREFETCH_DEPTH` = 2, 4 and 6 (depth 4: 1, 10, 10, 10 0.0322 and 0.3226; 1, 255, 255, 255 0.0013 and 0.3329; 1, 1, 1, 1 written over 255, 255, 1, 1 0.2499 to 0.2500 with waits of at most 9 cycles; 255, 1, 1, 1 with port 0 started 100 cycles after the others 0.4923 and 0.1692 with waits of at most 11 cycles, at most 25 at depth 2; credit never below 0); the register run's sets at returns of 2 to 64 cycles in the bench | unit tests `issue_depth2`, `issue_depth4`, `issue_depth6`, bench `test=registers` | met |
 | issue rate, maximum-length packets | stated, no limit | 0.805 | bench `test=max_length` | recorded |
